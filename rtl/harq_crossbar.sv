@@ -1,0 +1,275 @@
+// Crossbar from the four channels to the four lane inputs, switched per
+// codeblock. A free lane takes one waiting header, round robin over the
+// channels, and then only that channel's data beats until the last one. When
+// no header waits, a header whose mode is being decided goes straight to its
+// lane, a cycle ahead of the channel's header register. The descriptor fields
+// of a header go to every lane from one shared register, so a new header is
+// granted only once the lane holding the previous one has taken it. Each
+// grant is pushed into the gather's order queue of the channel.
+module harq_crossbar
+  import harq_pkg::*;
+#(
+  parameter int ORDER_DEPTH = 4
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // Channels
+  input  logic [CHANNELS-1:0]              header_valid,
+  input  logic [CHANNELS*2-1:0]            header_lane,
+  input  logic [CHANNELS-1:0]              header_combine,
+  input  logic [CHANNELS*ID_BITS-1:0]      header_id,
+  input  logic [CHANNELS*DESC_BITS-1:0]    header_word,
+  output logic [CHANNELS-1:0]              header_take,
+  input  logic [CHANNELS-1:0]              decision_load,
+  input  logic                             decision_combine,
+  input  logic [1:0]                       decision_lane,
+  input  logic [1:0]                       decision_steer,
+  input  logic [1:0]                       decision_home,
+  input  logic [ID_BITS-1:0]               decision_id,
+  input  logic [DESC_BITS-1:0]             decision_word,
+  input  logic [CHANNELS-1:0]              data_valid,
+  input  logic [CHANNELS-1:0]              data_last,
+  input  logic [CHANNELS*IN_BEAT_BITS-1:0] data_llr,
+  output logic [CHANNELS-1:0]              data_take,
+
+  // Lane inputs
+  output logic [LANES-1:0]                 lane_valid,
+  input  logic [LANES-1:0]                 lane_ready,
+  output logic [LANES-1:0]                 lane_header,
+  output logic [LANES-1:0]                 lane_last,
+  output logic [LANES*2-1:0]               lane_channel,
+  output logic [LANES*IN_BEAT_BITS-1:0]    lane_llr,
+  output logic                             lane_combine,
+  output logic [ID_BITS-1:0]               lane_id,
+  output logic [DESC_BITS-1:0]             lane_word,
+
+  // Order queues of the gather
+  output logic [CHANNELS-1:0]              order_valid,
+  output logic [CHANNELS*2-1:0]            order_lane,
+
+  // Last beats taken from the lanes by the gather
+  input  logic [LANES-1:0]                 done_valid,
+  input  logic [LANES*2-1:0]               done_channel
+);
+
+  localparam int CREDIT_BITS = $clog2(ORDER_DEPTH + 1);
+
+  // Codeblocks per channel between grant and gather, so that the gather's
+  // order queue never overflows. The count follows the order push a cycle
+  // after the grant, which is safe because a channel's next header comes at
+  // least five cycles later.
+  logic [CHANNELS-1:0] credit_ok;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_credit
+    logic [CREDIT_BITS-1:0] outstanding;
+    logic [LANES-1:0]       done_here;
+    logic                   done;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_done
+      assign done_here[lane] = done_valid[lane] & done_channel[lane*2 +: 2] == 2'(channel);
+    end
+
+    // The gather serves a channel's codeblocks in order, so at most one lane
+    // finishes a codeblock of this channel in a cycle
+    assign done = |done_here;
+    assign credit_ok[channel] = outstanding != CREDIT_BITS'(ORDER_DEPTH);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding <= '0;
+      end else begin
+        outstanding <= outstanding + CREDIT_BITS'(order_valid[channel]) - CREDIT_BITS'(done);
+      end
+    end
+  end
+
+  // Lane state
+  logic [LANES-1:0] can_load;
+  logic [LANES-1:0] locked;
+  logic [LANES-1:0] lane_free;
+  logic [1:0]       owner [LANES];
+  logic             header_pending;
+
+  assign can_load = ~lane_valid | lane_ready;
+  assign lane_free = ~locked & can_load;
+  assign header_pending = |(lane_valid & lane_header & ~lane_ready);
+
+  // Header grant, one a cycle, round robin over the channels
+  logic [CHANNELS-1:0] request;
+  logic [1:0]          last_grant;
+  logic                found;
+  logic [1:0]          pick;
+  logic [1:0]          grant_lane;
+  logic                grant;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_request
+    logic [1:0] lane;
+
+    assign lane = header_lane[channel*2 +: 2];
+    assign request[channel] = header_valid[channel] & credit_ok[channel] & lane_free[lane];
+  end
+
+  always_comb begin
+    found = 1'b0;
+    pick = last_grant;
+    for (int step = 1; step <= CHANNELS; step++) begin
+      if (!found & request[2'(last_grant + 2'(step))]) begin
+        found = 1'b1;
+        pick = 2'(last_grant + 2'(step));
+      end
+    end
+  end
+
+  // Decision bypass. The lane of a first transmission is known early, and
+  // that of a combining one comes from the word as read, so both lanes'
+  // states are looked up before the mode picks one.
+  logic       decision_valid;
+  logic [1:0] decision_channel;
+  logic       steer_free;
+  logic       home_free;
+  logic       bypass;
+
+  always_comb begin
+    decision_channel = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (decision_load[channel]) begin
+        decision_channel = 2'(channel);
+      end
+    end
+  end
+
+  assign decision_valid = |decision_load;
+  assign steer_free = lane_free[decision_steer];
+  assign home_free = lane_free[decision_home];
+  assign bypass = !found & decision_valid & credit_ok[decision_channel]
+                & (decision_combine ? home_free : steer_free);
+
+  // Grant
+  logic [1:0] grant_channel;
+
+  assign grant = (found | bypass) & !header_pending;
+  assign grant_channel = found ? pick : decision_channel;
+  assign grant_lane = found ? header_lane[pick*2 +: 2] : decision_lane;
+
+  // Only grants from the header registers move the round robin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= 2'd3;
+    end else if (found & !header_pending) begin
+      last_grant <= pick;
+    end
+  end
+
+  // Shared header fields
+  logic header_clk;
+
+  harq_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (grant),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (found) begin
+      lane_combine <= header_combine[pick];
+      lane_id <= header_id[pick*ID_BITS +: ID_BITS];
+      lane_word <= header_word[pick*DESC_BITS +: DESC_BITS];
+    end else begin
+      lane_combine <= decision_combine;
+      lane_id <= decision_id;
+      lane_word <= decision_word;
+    end
+  end
+
+  // Each channel also keeps the lane it streams to, so that its take needs
+  // only that lane's ready
+  logic [CHANNELS-1:0] streaming;
+  logic [1:0]          stream_lane [CHANNELS];
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_stream
+    assign data_take[channel] = streaming[channel] & data_valid[channel]
+                              & can_load[stream_lane[channel]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        streaming[channel] <= 1'b0;
+      end else if (header_take[channel]) begin
+        streaming[channel] <= 1'b1;
+      end else if (data_take[channel] & data_last[channel]) begin
+        streaming[channel] <= 1'b0;
+      end
+    end
+
+    // Loaded while idle, so that the grant is not an enable here
+    always_ff @(posedge clk) begin
+      if (!streaming[channel]) begin
+        stream_lane[channel] <= grant_lane;
+      end
+    end
+  end
+
+  // Lane input registers
+  logic [LANES-1:0] lane_grant;
+  logic [LANES-1:0] move_data;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_grant[lane] = grant & grant_lane == 2'(lane);
+    assign move_data[lane] = can_load[lane] & locked[lane] & data_valid[owner[lane]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        locked[lane] <= 1'b0;
+        lane_valid[lane] <= 1'b0;
+      end else begin
+        if (lane_grant[lane]) begin
+          locked[lane] <= 1'b1;
+        end else if (move_data[lane] & data_last[owner[lane]]) begin
+          locked[lane] <= 1'b0;
+        end
+        if (can_load[lane]) begin
+          lane_valid[lane] <= lane_grant[lane] | move_data[lane];
+        end
+      end
+    end
+
+    // Owner and channel load while the lane is free, so that the late grant
+    // only decides the valid and header flags
+    always_ff @(posedge clk) begin
+      if (lane_free[lane]) begin
+        owner[lane] <= grant_channel;
+        lane_channel[lane*2 +: 2] <= grant_channel;
+      end
+      if (can_load[lane]) begin
+        lane_header[lane] <= lane_grant[lane];
+        lane_last[lane] <= !lane_grant[lane] & data_last[owner[lane]];
+      end
+      if (move_data[lane]) begin
+        lane_llr[lane*IN_BEAT_BITS +: IN_BEAT_BITS] <= data_llr[owner[lane]*IN_BEAT_BITS +: IN_BEAT_BITS];
+      end
+    end
+  end
+
+  always_comb begin
+    header_take = '0;
+    header_take[grant_channel] = grant;
+  end
+
+  // Order pushes, one cycle after the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_valid <= '0;
+    end else begin
+      order_valid <= header_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      order_lane[grant_channel*2 +: 2] <= grant_lane;
+    end
+  end
+
+endmodule

@@ -1,0 +1,325 @@
+// Input stage of one channel. Beats are framed at the port, so that every beat
+// inside a codeblock counts as data, and queued in a two-entry buffer that lets
+// in_ready come from a flop. A header or release at the head of the buffer asks
+// the descriptor table for a read, and the mode that comes back goes to the
+// crossbar, through the header register when the lane is not free. After a
+// header, in_ready stays low until the data beats can follow it without
+// waiting, which for a combining header means until the lane's first stored
+// beat is due.
+module harq_input_stage
+  import harq_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       port_rst_n,
+  input  logic                       scan_en,
+  input  logic                       running,
+
+  // Port
+  input  logic                       in_valid,
+  output logic                       in_ready,
+  input  logic [IN_BEAT_BITS-1:0]    in_llr,
+  input  logic [TAG_BITS-1:0]        in_tag,
+
+  // Descriptor read request
+  output logic                       req_valid,
+  output logic                       req_release,
+  output logic                       req_new,
+  output logic [ID_BITS-1:0]         req_id,
+  output logic [GROUPS_BITS-1:0]     req_groups,
+  output logic [1:0]                 req_steer,
+  input  logic                       req_grant,
+  input  logic                       grant_release,
+
+  // Mode decision from the descriptor table, with the grant
+  input  logic                       decision_load,
+  input  logic                       decision_combine,
+  input  logic [1:0]                 decision_lane,
+  input  logic                       decision_pool_head,
+  input  logic [ID_BITS-1:0]         decision_id,
+  input  logic [DESC_BITS-1:0]       decision_word,
+
+  // Header and data beats to the crossbar
+  output logic                       header_valid,
+  output logic [1:0]                 header_lane,
+  output logic                       header_combine,
+  output logic [ID_BITS-1:0]         header_id,
+  output logic [DESC_BITS-1:0]       header_word,
+  input  logic                       header_take,
+  output logic                       data_valid,
+  output logic                       data_last,
+  output logic [IN_BEAT_BITS-1:0]    data_llr,
+  input  logic                       data_take,
+
+  // Configuration and errors
+  output logic                       pool_low_write,
+  output logic [POOL_COUNT_BITS-1:0] pool_low_value,
+  output logic                       status_clear,
+  output logic                       error
+);
+
+  // Edges from the crossbar's take of a combining header to the rise of
+  // in_ready. The lane takes its first stored beat 6 cycles after it takes
+  // the header, 10 when the head page lies in the pool, and the first data
+  // beat then reaches the lane input register in time for it.
+  localparam int WAIT_LANE_PAGE = 3;
+  localparam int WAIT_POOL_PAGE = 7;
+
+  // Beats dropped at the port keep the reserved kind in the buffer and leave
+  // its head at once. Queuing them keeps the LLR bits out of the buffer's
+  // load enables.
+  localparam logic [1:0] KIND_DROP = 2'd3;
+
+  // Port framing
+  logic [BEATS_BITS-1:0]  remaining;
+  logic                   in_codeblock;
+  logic                   final_beat;
+  logic                   accept;
+  logic [1:0]             tag_kind;
+  logic                   tag_last;
+  logic [GROUPS_BITS-1:0] port_groups;
+  logic [3:0]             port_opcode;
+  logic                   port_opcode_known;
+  logic                   port_header;
+  logic                   port_config;
+  logic [1:0]             push_kind;
+  logic                   port_error;
+
+  assign accept = in_valid & in_ready;
+  assign tag_kind = in_tag[TAG_KIND_LSB +: 2];
+  assign tag_last = in_tag[TAG_LAST_BIT];
+  assign port_groups = in_llr[HDR_GROUPS_LSB +: GROUPS_BITS];
+  assign port_opcode = in_llr[CFG_OP_LSB +: 4];
+  assign in_codeblock = remaining != '0;
+  assign final_beat = remaining == BEATS_BITS'(1);
+
+  assign port_opcode_known = port_opcode == CFG_STEER
+                           | port_opcode == CFG_POOL_LOW
+                           | port_opcode == CFG_RELEASE
+                           | port_opcode == CFG_CLEAR;
+  assign port_header = !in_codeblock & tag_kind == KIND_HEADER & port_groups != '0;
+  assign port_config = !in_codeblock & tag_kind == KIND_CONFIG & port_opcode_known;
+
+  always_comb begin
+    push_kind = KIND_DROP;
+    if (in_codeblock) begin
+      push_kind = KIND_DATA;
+    end else if (port_header) begin
+      push_kind = KIND_HEADER;
+    end else if (port_config) begin
+      push_kind = KIND_CONFIG;
+    end
+  end
+
+  // Misplaced last flags, stray data or reserved beats, empty headers and
+  // unknown opcodes are counted here, in port order
+  always_comb begin
+    port_error = 1'b0;
+    if (accept) begin
+      if (in_codeblock) begin
+        port_error = tag_last != final_beat;
+      end else begin
+        port_error = !port_header & !port_config;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      error <= 1'b0;
+    end else begin
+      error <= port_error;
+      // An empty header loads zero, so its length needs no test here
+      if (accept & in_codeblock) begin
+        remaining <= remaining - BEATS_BITS'(1);
+      end else if (accept & tag_kind == KIND_HEADER) begin
+        remaining <= {port_groups, 2'b00};
+      end
+    end
+  end
+
+  // Beat buffer, entry 0 is the head
+  logic [1:0]              count;
+  logic [1:0]              count_next;
+  logic [1:0]              entry_kind [2];
+  logic                    entry_last [2];
+  logic [IN_BEAT_BITS-1:0] entry_payload [2];
+  logic                    pop;
+
+  assign count_next = count + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & (count_next == 2'd1)) begin
+      entry_kind[0] <= push_kind;
+      entry_last[0] <= final_beat;
+      entry_payload[0] <= in_llr;
+    end else if (pop & (count == 2'd2)) begin
+      entry_kind[0] <= entry_kind[1];
+      entry_last[0] <= entry_last[1];
+      entry_payload[0] <= entry_payload[1];
+    end
+    if (accept & (count_next == 2'd2)) begin
+      entry_kind[1] <= push_kind;
+      entry_last[1] <= final_beat;
+      entry_payload[1] <= in_llr;
+    end
+  end
+
+  // Head of the buffer
+  logic       head_valid;
+  logic       head_header;
+  logic       head_config;
+  logic [3:0] head_opcode;
+  logic       head_release;
+
+  assign head_valid = count != '0;
+  assign head_header = head_valid & entry_kind[0] == KIND_HEADER;
+  assign head_config = head_valid & entry_kind[0] == KIND_CONFIG;
+  assign head_opcode = entry_payload[0][CFG_OP_LSB +: 4];
+  assign head_release = head_config & head_opcode == CFG_RELEASE;
+
+  assign data_valid = head_valid & entry_kind[0] == KIND_DATA;
+  assign data_last = entry_last[0];
+  assign data_llr = entry_payload[0];
+
+  // A release leaves the buffer for its own register, so that the header
+  // behind it can be read first. A header of the same id still waits for it.
+  logic               release_pending;
+  logic [ID_BITS-1:0] release_id;
+  logic [ID_BITS-1:0] head_id;
+  logic               release_take;
+  logic               header_request;
+
+  assign head_id = entry_payload[0][HDR_ID_LSB +: ID_BITS];
+  assign release_take = head_release & !release_pending;
+  assign header_request = head_header & !(release_pending & release_id == head_id);
+
+  assign req_valid = header_request | release_pending;
+  assign req_release = !header_request;
+  assign req_new = entry_payload[0][HDR_NDI_BIT];
+  assign req_id = header_request ? head_id : release_id;
+  assign req_groups = entry_payload[0][HDR_GROUPS_LSB +: GROUPS_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pending <= 1'b0;
+    end else if (release_take) begin
+      release_pending <= 1'b1;
+    end else if (req_grant & grant_release) begin
+      release_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_take) begin
+      release_id <= entry_payload[0][CFG_ARG_LSB +: ID_BITS];
+    end
+  end
+
+  always_comb begin
+    pop = 1'b0;
+    if (data_valid) begin
+      pop = data_take;
+    end else if (head_header) begin
+      pop = req_grant & !grant_release;
+    end else if (head_release) begin
+      pop = release_take;
+    end else if (head_valid) begin
+      pop = 1'b1;
+    end
+  end
+
+  // Configuration
+  logic [1:0] steer;
+
+  assign req_steer = steer;
+  assign pool_low_write = head_config & head_opcode == CFG_POOL_LOW;
+  assign pool_low_value = entry_payload[0][CFG_ARG_LSB +: POOL_COUNT_BITS];
+  assign status_clear = head_config & head_opcode == CFG_CLEAR;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steer <= 2'(CHANNEL);
+    end else if (head_config & head_opcode == CFG_STEER) begin
+      steer <= entry_payload[0][CFG_ARG_LSB +: 2];
+    end
+  end
+
+  // Header register
+  logic header_clk;
+
+  // The crossbar can take a header in the cycle of its decision, and then the
+  // header register is not needed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid <= 1'b0;
+    end else begin
+      header_valid <= (header_valid | decision_load) & !header_take;
+    end
+  end
+
+  harq_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (decision_load),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_lane <= decision_lane;
+    header_combine <= decision_combine;
+    header_id <= decision_id;
+    header_word <= decision_word;
+  end
+
+  // Hold after a header. The grant of a header's read comes with its mode. A
+  // first transmission releases the hold there, and so does a retransmission
+  // that is not combined. A combining one starts the wait for the lane's first
+  // stored beat, which stands still while the header waits for the crossbar.
+  logic       hold;
+  logic       hold_next;
+  logic       header_granted;
+  logic       hold_release;
+  logic [2:0] wait_count;
+
+  assign header_granted = head_header & req_grant & !grant_release;
+  assign hold_release = (header_granted & !decision_combine)
+                      | (wait_count == 3'd1 & !header_valid);
+  assign hold_next = (accept & port_header) | (hold & !hold_release);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      hold <= hold_next;
+      if (header_granted & decision_combine) begin
+        wait_count <= decision_pool_head ? 3'(WAIT_POOL_PAGE) : 3'(WAIT_LANE_PAGE);
+      end else if (wait_count != '0 & !header_valid) begin
+        wait_count <= wait_count - 3'd1;
+      end
+    end
+  end
+
+  // Ready for the next beat. The port reset runs a stage ahead of rst_n, so
+  // in_ready is already low in the first cycle that the stage is in reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= running & !hold_next & (count_next != 2'd2);
+    end
+  end
+
+endmodule
