@@ -388,3 +388,416 @@ outside a codeblock (dropped); a last flag set before the final data beat or
 missing on it (framing follows the header's length); a configuration beat with
 an unknown opcode; a beat with the reserved tag kind outside a codeblock
 (dropped). ``status_overflow`` is set when a lane overflows.
+
+Top units
+---------
+
+Each input channel has an input stage. It registers the beat, decodes the
+tag, keeps the channel's configuration registers (steering lane, pool-low
+threshold) and handles headers and releases. At a header or release it checks
+the busy bit of the codeblock id, reads the descriptor and chooses the mode
+from the table in "Codeblock modes". The descriptor table has a single port,
+shared by the four input stages, the lane write-backs and the valid-bit
+clears. Clears take the port first, then write-backs, then header and release
+reads. A header therefore holds its channel until its read is granted.
+
+The crossbar connects the four channels to the four lanes, one codeblock at a
+time. A first transmission goes to the channel's steering lane and a
+combining one to the home lane in its descriptor. A lane takes waiting
+channels in round-robin order, and a channel whose lane is busy holds its
+header. Codeblocks streaming through different lanes do not wait on each
+other.
+
+The page allocator keeps five free lists (one per lane, one for the pool)
+linked through the link table, and serves the page requests, page frees and
+link table requests of the lanes. It also walks chains back onto the free
+lists: the old chain of a first transmission or rejected retransmission over a
+valid descriptor, the chain of a released codeblock, and the new copy of an
+overflowed codeblock. A walk starts only after the valid bit of that
+descriptor has been cleared in the table. The busy bit of an id clears when
+the write-back and every walk that its header or release started are done.
+
+The overflow pool has four banks behind a round-robin arbiter. Every request
+is answered exactly ``POOL_LATENCY`` (4) cycles after it is accepted, reads
+with data and writes as completions. The top does no reads of its own. A lane
+issues the reads of a pool head page itself when it takes the header.
+
+The output gather keeps, for each output channel, a queue of the lanes that
+hold its next codeblocks, in arrival order. It forwards that lane's beats into
+an 8-entry asynchronous FIFO (Gray-coded pointers, two-flop synchronizers)
+and from there to the output register on ``ldpc_clk``. Each entry carries the
+first-beat flag and the beat count that the reset rules below rely on.
+
+The status registers, the reset synchronizers and the clock gates complete
+the top.
+
+Lane units
+----------
+
+A lane stores the codeblocks steered to it in its own 32 pages and in pool
+pages that it borrows.
+
+The unpacker serves a combining codeblock. It starts on the head page when the
+header arrives, reads words into a bit window, and issues the link read of
+each page when it reads the page's first word. Group headers are parsed one
+group ahead so that the group decoders know where each group starts. Two or
+more decoders take groups in turn, each finding up to four codeword
+boundaries a cycle, and together they decode about 10 LLRs a cycle, a quarter
+more than the stream needs, so bank conflicts and page crossings are made up.
+Group 0 is raw, so its beats come straight from the first bank reads. An old
+page is freed once its last word has been read and its link response has
+come back.
+
+The combiner adds the 8 new LLRs to the 8 stored ones with saturation, or
+passes the new ones on a first transmission. Its register feeds the lane
+output and the encoder.
+
+The statistics and encoder unit computes k at the start of each group from A
+and N, makes the codewords and their lengths for 8 LLRs a cycle, sums the
+group's length and takes the raw decision at the group's end.
+
+The packer holds one group of codewords, merges eight codewords a cycle by
+prefix-sum offsets and shifters, and emits header and group at the running
+bit pointer. It keeps two spare pages taken from the lane's own list, so that
+a page crossing never waits for the allocator. When the own list is empty the
+lane asks for a pool page about half a page before the crossing, and gives a
+pool spare back as soon as one of its own pages is free again. The head page
+of a codeblock is an own page whenever the own list has one. Words go to the
+banks or to the pool through a write queue. The descriptor is written back
+only when every word and link of the codeblock has been acknowledged. A lane
+holds at most one finished codeblock waiting for that, and the end of the
+next codeblock waits until it has been written back.
+
+The bank interface holds the eight bank wrappers, with an arbiter per bank
+between packer writes and unpacker reads.
+
+Latency recount
+---------------
+
+The counts below are for ``LANE_LLRS`` = 8, without contention, with the
+header or beat accepted at edge E. Values of 6 and 7 are legal, but only 8 is
+built so far, and the counts for them will be added with that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Data beat
+     - Header, lane head page
+     - Header, pool head page
+   * - top input register
+     - E
+     - E
+     - E
+   * - descriptor read address taken by the table
+     -
+     - E + 1
+     - E + 1
+   * - descriptor word registered
+     -
+     - E + 2
+     - E + 2
+   * - crossbar register
+     - E + 1
+     - E + 3
+     - E + 3
+   * - lane input register
+     - E + 2
+     - E + 4
+     - E + 4
+   * - bank read of words 0 and 1, or pool request registered
+     -
+     - E + 5
+     - E + 5
+   * - pool request accepted
+     -
+     -
+     - E + 6
+   * - read data registered in the lane
+     -
+     - E + 6
+     - E + 11
+   * - combiner register
+     - E + 3
+     - E + 7
+     - E + 12
+   * - lane output register
+     - E + 4
+     - E + 8
+     - E + 13
+   * - gather register
+     - E + 5
+     - E + 9
+     - E + 14
+   * - output FIFO write
+     - E + 6
+     - E + 10
+     - E + 15
+   * - bound
+     - 9
+     - 16
+     - 16
+
+The pool response comes ``POOL_LATENCY`` cycles after acceptance (E + 10) and
+is registered at the lane input. The margins are 3 cycles for a data beat, 6
+for a lane head page and 1 for a pool head page. The pool path leaves no room
+for a longer pool latency.
+
+The first data beat of a combining codeblock must reach the combiner with the
+first stored beat. Counted back from the combiner, it is accepted at E + 4 at
+the earliest with a lane head page and at E + 9 with a pool head page. A later
+acceptance at D still meets the header bound as long as D is at most E + 10,
+because the first combined beat is then written at D + 6. The hold of about 5
+cycles given under "Latency" puts D at E + 6 for a lane head page.
+
+Throughput
+----------
+
+A workload codeblock of 2,048 LLRs has 64 groups, so it takes 256 data beats
+and one header beat. A first transmission occupies its channel for 257 cycles.
+A combining retransmission also holds ``in_ready`` low after its header, for
+about 5 cycles with a lane head page, so it takes about 262. With half of the
+codeblocks retransmitted, a channel passes 256 beats in 259.5 cycles on
+average, which is 98.7% of its peak, or 31.6 LLRs per cycle for the four
+channels. The target of 30.4 (95%) leaves 1.2 LLRs a cycle for losses that the
+count above does not include, for example a pool head page (3 more cycles of
+hold) or a descriptor read that waits for the table port.
+
+The next header needs no extra time, because the lane is still streaming the
+previous codeblock while that header's descriptor is read. The table port
+carries about three accesses per codeblock (read, write-back and sometimes a
+clear), so four channels use it in about 5% of the cycles. A workload
+codeblock needs about 2 pages (64 groups of about 125 bits at 3.5 bits per
+LLR).
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361
+
+A lane holds about 25,000 cells at about 0.13 um2 each (3,250 um2) and eight
+bank SRAMs (5,618 um2). At the starting utilization of 56% that needs
+(3,250 + 5,618) / 0.56 = 15,840 um2, so the lane outline is 160 x 100 um
+(16,000 um2, 1.6:1, 55.4%). Utilization counts standard cells and macros over
+the core area, before scan, clock tree and repair. The banks stand in facing
+pairs, pins toward each other across a pin channel, on the long edge away from
+the spine. A single row of eight takes 133.8 um of the 160 um edge and leaves
+channels under 6 um for the 278 pins of a facing pair, so the first lane
+floorplan is also placed and globally routed with two rows of two pairs
+(about 86 x 94 um with a channel between the rows). The outline follows from
+those two runs. The unpacker is placed toward the inputs, the packer toward
+the outputs, and the combiner and encoder along the port edge.
+
+All 488 lane pins are on the long edge that faces the spine. Inputs are at the
+west end, outputs at the east end, and the page and pool ports in the middle.
+At 160 um that is one pin every 0.33 um, or about seven M4 tracks per pin. North lanes are placed R0 and south lanes MX, so their port edges
+face the spine from both sides.
+
+The top is 355 x 258 um (1.38:1). Across, it is a west cap of 10 um, two lanes
+of 160 um with a 10 um channel between them, and an east cap of 15 um. Down,
+it is a lane (100 um), the spine (58 um) and a lane. The spine holds the four
+pool banks, the link table and the descriptor table, 3,521 um2 of macros in a
+row about 92 um long, against one side of the spine. The other 16 um of the
+spine is a corridor with every layer free.
+
+About 670 signals cross the spine east to west. Over the SRAMs only M6 of the
+horizontal layers is free, which gives 42 / 0.064 = 656 tracks. The 16 um
+corridor adds 16 / 0.048 = 333 tracks on M4 and 16 / 0.064 = 250 on M6, so the
+crossing signals take about 54% of 1,239 tracks, with M2 in the corridor left
+for short connections.
+
+The west cap holds the input port registers and tag decode, and the east cap
+the read side of the gather FIFOs and the output registers, which is the whole
+``ldpc_clk`` domain. Inputs are on the west edge, outputs and ``ldpc_clk`` on
+the east edge, and the status outputs, the scan ports and ``clk`` on the south
+edge, entering through the south channel. Routes north and south over the
+lanes use M7.
+
+Clocking
+--------
+
+The ``clk`` root sits at the centre of the spine, at the same distance from
+the four lane clock pins. Each lane's timing view carries its own insertion
+delay, and the top tree reaches the lane clock pins earlier by exactly that
+amount, so that lane registers and top registers see the clock at the same
+time. Without this, top registers at about 275 ps and lane registers at about
+375 ps would fail hold on every path from the top into a lane (finding R9 of
+the design review). With a lane insertion delay of 100 ps, for example, the
+top tree targets 175 ps at the lane clock pins. These are estimates until the
+first clock tree run gives the real values.
+
+Port budgets count from the mean clock arrival at the port registers. The
+constraints give the port clocks a latency equal to that arrival, so that the
+external flops are taken to be clocked at the same time as ours and the
+budget is not charged the tree. The resulting budgets are listed in the
+integration notes.
+
+``ldpc_clk`` enters on the east edge and drives only the east cap. Its tree is
+local and short.
+
+Power
+-----
+
+The supply is 0.63 V at SS, so the static IR drop limit of 3% is 18.9 mV per
+rail. A lane may use 1.0% (6.3 mV) and the top 2.0% (12.6 mV), because the two
+drops add. Each SRAM is taken at 4 mW at full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - SRAMs
+     - SRAM power
+     - SRAM current at 0.63 V
+   * - one lane
+     - 8
+     - 32 mW
+     - 51 mA
+   * - top macros
+     - 6
+     - 24 mW
+     - 38 mA
+   * - block
+     - 38
+     - 152 mW
+     - 241 mA
+
+A lane has M1 and M2 rails and M5 and M6 straps over the SRAMs' M4 pins, with
+its supply pins on M6. The top has an M8 and M9 mesh fed from a bump array on
+M9 at a pitch of about 40 um, which gives 8 x 6 bump sites over the block (24
+per rail), and M7 straps of a macro grid down to the lanes' M6 pins. With
+SRAM power alone each supply bump carries about 10 mA. The cell power of each
+level is added from the activity of the workload run. The top's IR-drop run
+loads every lane over its M6 supply pins with its 32 mW of SRAM power plus
+its measured cell power, and fails when a lane has no load.
+
+Memory timing
+-------------
+
+Each SRAM macro is single-ported and sits behind its wrapper
+(``harq_sram_256x64``, ``harq_sram_256x32``, ``harq_sram_128x64``). Its
+address, data and enables are driven from registers, and its read data is
+registered by the reader in the next cycle, so an SRAM access costs 0.22 ns
+clock-to-output plus 0.05 ns setup inside a 909 ps cycle. Timing and power
+figures that rest on these abstract macro models are estimates.
+
+Resets and scan
+---------------
+
+Both resets are asserted asynchronously and released through
+``harq_reset_sync`` in their own domain. The logic behind them uses
+synchronous resets, and only control flops are reset. The core reset is
+pipelined to each lane through a register stage, so every lane leaves reset
+on the same edge. After the core reset the init sequence clears the 128
+descriptor valid bits and writes the 144 link entries of the five free lists.
+The two run in parallel on different SRAMs, so the sequence takes about 150
+cycles, during which ``in_ready`` is low.
+
+Muxed-D SDFH flops (QN only, so every chain inverts) replace the flops after
+synthesis. Each lane has 8 chains on its own scan ports, which the top wires
+straight to ``scan_in`` and ``scan_out`` bits 8l to 8l + 7. The top's own
+flops form chains 32 to 39, and the ``ldpc_clk`` flops have chains of their
+own, because no chain mixes the two clocks. No chain is longer than about 600
+flops. In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at
+10 ns, the clock gates are held enabled through their test input, and the
+reset synchronizers pass the reset pins straight through.
+
+Model checking
+--------------
+
+Two Murphi models check the page protocol and the descriptor pipeline.
+``make model`` runs both (``models/check.sh``, with
+rumur, the C compiler at -O2 and 4 threads) and fails on any error or on a
+run over five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - Page protocol (``pages.m``)
+     - 2 lanes, 2 ids, 2 own pages a lane, 2 pool pages, copies of up to 2
+       pages, 5 headers or releases
+     - 3,985,372
+     - 82 s
+     - no error
+   * - Descriptor pipeline (``descriptor.m``)
+     - 2 channels, 2 lanes, 2 ids, 3 headers or releases
+     - 495,448
+     - 27 s
+     - no error
+
+The page model checks that every page has exactly one holder in every state
+(a free list, a spare, a lane's new copy, the unpacker's old chain, a valid
+descriptor's chain or a walk), that spares are own pages, that a retransmission
+reads only pages whose words were all written before the write-back, that no
+page is written twice or freed twice, and that a link is never read before it
+is written. A message that its receiver does not expect is an error. Any
+state with work left and nothing enabled is a deadlock.
+
+The descriptor model checks the table port cycle by cycle: that a descriptor
+does not change between its read and its use, that a clear hits the copy
+that was read, that a write-back never comes before the clear of its own
+header or from an older transmission, that a retransmission starts only
+after every write of the old copy is acknowledged, and that an idle id has no
+work in flight. It checks with a liveness property that all work can always
+finish.
+
+To stay within five minutes the models leave out the following. The page
+model has one input stage whose steering lane can change at every codeblock,
+so two headers in the same cycle are covered only by the descriptor model. It
+lets any free page of a list be granted instead of keeping the list order,
+grants own pages at once, writes the words and link of a page as one request,
+walks a chain in one step, and decides a retransmission's length match
+without lengths. Both models bound the number of headers and releases, and
+the descriptor model lets a codeblock end one cycle after it starts. The page
+model without the bound on headers and releases has 12,896,328 states. It
+passed its invariants in 272 s, without a deadlock check because its inputs
+never stop, and it is not part of ``make model`` because that is too close to
+the five-minute limit. Neither model covers the gearbox for ``LANE_LLRS``
+below 8, the output order, the clock crossing, the resets or the error
+counters.
+
+The models found or forced these decisions:
+
+* An old page is freed only after its link response has come back, because
+  putting the page on a free list overwrites its link. A free that overtakes
+  the link read makes the unpacker follow a free-list link.
+* The interlock must count three operations for one id. A first transmission
+  over a valid descriptor starts a walk of the old chain, and when its new
+  copy overflows the write-back starts a second walk.
+* A new copy can overflow while its own old chain is still being walked back
+  and the pages it needs are about to be free. We accept this, because it
+  needs an empty own list, no spares and an empty pool, and the walk of a
+  chain is much shorter than the time to the first page crossing.
+* The busy bit clears at the edge where the write-back is written into the
+  table, not when the lane offers it.
+* A lane holds one finished codeblock waiting for its acknowledgements, and
+  the end of the next codeblock waits for its write-back.
+
+With the fixes of the design review taken out one at a time, the models give
+the failing traces of findings R4, R5, S1, S3 and S4 and of two headers of one
+id served at once, in 6 to 26 steps of the page model and 5 to 11 cycles of
+the descriptor model. Each trace is a case in ``tests/cases``. Two changes
+gave no failure at these sizes. Taking spares from the pool cannot happen in
+the page model, which refills spares only from the own list, so R12 rests on
+the spare property alone. Serving write-backs ahead of clears on the table
+port gave no trace either, because no clear waits long enough. We keep clears
+first anyway, so that a clear waits only for other clears.

@@ -1,0 +1,182 @@
+Eulachon-HARQ design review
+===========================
+
+The plan was reviewed against the requirements before design work started,
+and again after the first specification. Rows R1 to R14 come from the first
+review, S1 to S5 from the second, and M1 to M3 from the Murphi models. Each
+row gives the failing case, the fix now in the specification or the reason
+for none, and the run that shows it. Model runs are ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The retransmission header count left out the top input register. With
+       two decoders at 4 LLRs a cycle, beat 3 of group 0 is ready only 8
+       cycles after they start, so the first output comes at about 16 cycles
+       (19 with a pool head page) against 16.
+     - serious
+     - Group 0 is always stored raw and comes straight from the first bank
+       reads, and group headers are parsed a group ahead. The count is 10
+       cycles, 15 with a pool head page.
+     - latency run
+   * - R2
+     - The first data beat of a retransmission enters one cycle after its
+       header and waits about 11 cycles for its stored LLRs, against 9.
+     - serious
+     - ``in_ready`` stays low after a combining header until the first stored
+       beat is due. This costs about 1% of the workload.
+     - latency run
+   * - R3
+     - An unpacker at exactly 8 LLRs a cycle never makes up a bubble from a
+       bank conflict or page crossing, so throughput falls below 95%.
+     - serious
+     - The decoders together exceed 8 LLRs a cycle by about a quarter, with at
+       most four boundaries in one serial chain per cycle.
+     - workload run, placement
+   * - R4
+     - A first transmission of id 9 starts freeing its old chain, and a
+       release of id 9 reads the still valid descriptor and frees the same
+       chain again.
+     - serious
+     - Releases wait on the same busy bit as headers, and the valid bit is
+       cleared before any walk.
+     - release run, page model
+   * - R5
+     - On overflow, freeing both copies returns old pages that the unpacker
+       has not read yet, and it frees them again after reading.
+     - serious
+     - Overflow frees only the new copy. The unpacker stays the single owner
+       of the old chain.
+     - overflow run, page model
+   * - R6
+     - A core reset alone cuts a codeblock short at ``out_``, and the decoder
+       takes the next codeblock's beats as its rest.
+     - serious
+     - FIFO entries flag first beats and carry the beat count, and the
+       ``ldpc_clk`` side pads a cut codeblock with zero LLRs.
+     - core_reset run
+   * - R7
+     - After ``ldpc_rst_n``, which codeblock comes out first depended on how
+       far the core side had run ahead.
+     - serious
+     - The decoder-side reset leaves the FIFO pointers alone, drops only the
+       codeblock already started at ``out_`` and resumes at the next first
+       beat.
+     - ldpc_reset run
+   * - R8
+     - Eight banks in one row take 133.8 um of the lane edge and leave
+       channels under 6 um for 278 pins a facing pair.
+     - serious
+     - The first lane floorplan is run with one row and with two rows of two
+       pairs, and the outline follows.
+     - placement, global route (lane)
+   * - R9
+     - Top registers at about 275 ps and lane registers at about 375 ps fail
+       hold on every path from the top into a lane.
+     - serious
+     - The lane timing view carries its insertion delay, and the top tree
+       reaches the lane clock pins earlier by that amount. Port budgets count
+       from the mean arrival at the port registers.
+     - flat timing
+   * - R10
+     - About 670 signals cross the spine SRAMs east to west with only M6 free
+       above them, using 74% of the tracks over 100 um.
+     - moderate
+     - The spine is about 58 um tall with the SRAMs against one side and a
+       corridor of at least 14 um with every layer.
+     - global route (top)
+   * - R11
+     - One cross-channel retransmission in 30 codeblocks stalls a channel,
+       idles a lane and takes the block below 30.4 LLRs a cycle.
+     - moderate
+     - The workload keeps every codeblock on a channel steered to its home
+       lane. Cross-channel traffic is legal and measured without a target.
+     - steering run
+   * - R12
+     - When lanes are full their spares are refilled from the pool, eight
+       pool pages idle as spares, and a 46-page codeblock overflows.
+     - moderate
+     - Spares come only from the own list. A lane out of own pages asks for a
+       pool page half a page ahead and returns a pool spare when an own page
+       is freed.
+     - overflow run, page model
+   * - R13
+     - After an all-zero group, A = 0 and N = 32 fail the k test for every k.
+     - moderate
+     - k is 0 when no value passes.
+     - random run (all-zero group)
+   * - R14
+     - With ``LANE_LLRS`` of 6 a beat spans two cycles of the datapath and
+       waits a cycle at the top, which leaves the data bound without margin.
+     - moderate
+     - The top paces each channel at ``LANE_LLRS``/8 beats a cycle, and the
+       latency is counted for each legal value built.
+     - latency run
+   * - S1
+     - A retransmission reads a codeblock before its last words reach the
+       SRAM, because the pool writes queue behind other lanes and the
+       write-back clears the busy bit first.
+     - serious
+     - The lane writes the descriptor back only after every word and link is
+       acknowledged.
+     - overflow run, latency run, page model, descriptor model
+   * - S2
+     - Early pool reads by the top for a waiting codeblock return to a lane
+       that is still busy with another one.
+     - serious
+     - The top makes no early reads. The lane issues the head page reads when
+       it takes the header, so they are always for the codeblock it serves.
+       A pool head page then gives 15 cycles, within 16.
+     - latency run
+   * - S3
+     - A rejected retransmission had no defined storage result and could leak
+       its old pages.
+     - serious
+     - It is stored as a first transmission, and a valid old chain is walked
+       back.
+     - errors run, page model
+   * - S4
+     - The busy bit could clear while the walk of a replaced codeblock was
+       still running.
+     - serious
+     - The bit clears only when the write-back and every walk that the header
+       started are done.
+     - release run, page model, descriptor model
+   * - S5
+     - The top IR-drop run had no stated load for the four lanes.
+     - moderate
+     - Not built yet. The top IR-drop run must load each lane with its 32 mW
+       of SRAM power plus its measured cell power over its M6 supply pins,
+       and fail when a lane has no load. It belongs to the power grid stage.
+     - IR drop (top)
+   * - M1
+     - The unpacker frees an old page after reading its last word while the
+       link read of that page is still queued. The free puts the page on a
+       free list, which overwrites its link, and the unpacker then follows a
+       free-list link.
+     - serious
+     - An old page is freed only after its link response has come back.
+     - release run, random run, page model
+   * - M2
+     - A first transmission over a valid descriptor starts a walk of the old
+       chain, and when its new copy overflows the write-back starts a second
+       walk. An interlock that counts two operations overflows its counter.
+     - moderate
+     - The interlock counts up to three operations for one id.
+     - overflow run, page model
+   * - M3
+     - With the own list and the pool empty, a new copy overflows while its
+       own old chain is being walked back and the pages it needs are about to
+       be free.
+     - minor
+     - No fix. It needs an empty own list, no spares and an empty pool, and
+       the walk of a chain is much shorter than the time to the first page
+       crossing.
+     - overflow run

@@ -1,0 +1,10 @@
+Eulachon-HARQ
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
