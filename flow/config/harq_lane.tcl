@@ -1,0 +1,52 @@
+# Lane partition settings, by stage
+
+set design(top) harq_lane
+set design(blackboxes) {}
+set design(signal_top) $tech(signal_top,harq_lane)
+set design(async_inputs) {}
+
+# Synthesis
+set synth(period_ps) 909
+set synth(keep_hierarchy) 1
+
+# Scan
+# Chains run from scan_in[i] to scan_out[i] for i from the first chain on.
+set scan(first_chain) 0
+set scan(chains) 8
+set scan(max_length) 600
+
+# Floorplan
+# Utilization counts standard cells before scan plus the SRAMs over the core.
+set floorplan(utilization) 0.56
+set floorplan(aspect) 1.5
+# The single row of four facing pairs is used. At the same 1.5:1 outline the
+# two rows of two pairs routed without overflow but with 12% more wire and
+# 30 ps less slack after global placement. MACRO_LAYOUT=pairs rebuilds it.
+set floorplan(macro_layout) [expr {[info exists ::env(MACRO_LAYOUT)] ? $::env(MACRO_LAYOUT) : "row"}]
+set floorplan(pin_channel) 10.0
+set floorplan(pair_gap) 3.0
+set floorplan(row_gap) 8.0
+set floorplan(logic_band) 20.0
+set floorplan(macro_halo) 2.0
+set floorplan(core_margin) 0.54
+set floorplan(pin_layer) M5
+set floorplan(pin_spacing_tracks) 2
+
+# Pin groups along the south edge, west to east, as fractions of the width
+set floorplan(pin_groups) {
+  west   {0.02 0.36} {in_* desc_rd_*}
+  middle {0.38 0.62} {page_* pool_* clk rst_n scan_*}
+  east   {0.64 0.98} {out_* desc_wb_*}
+}
+
+# Power grid
+# M1 and M2 follow the rails, M5 and M6 straps cross the SRAMs' M4 pins.
+set pdn(pin_layers) M6
+set pdn(m5_pitch) 5.4
+set pdn(m6_pitch) 5.4
+
+# Placement
+set place(density) 0.62
+set place(threads) 4
+set place(padding) 1
+set place(setup_margin_ps) 0

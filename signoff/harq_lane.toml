@@ -1,0 +1,48 @@
+# Eulachon-HARQ lane partition
+include = "signoff/harq_lane.limits.toml"
+design = "designs/harq_lane.json"
+
+[files]
+synth = "build/harq_lane/base/1_synth.v"
+odb = "build/harq_lane/base/final.odb"
+gds = "build/harq_lane/base/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/harq_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/harq_lane_shift.sdc"]
+
+# Drivers and loads as at the top's ports
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Port budgets of the lane, which share one period with the top's wiring
+# (derived in the lane's functional constraints)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan flops replace the plain ones after synthesis and are stitched after
+# placement, so scan_out is rewired and scan_en holds them in capture.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement"
