@@ -1,0 +1,755 @@
+// Reference model of Eulachon-HARQ at its ports
+package harq_ref_model_pkg;
+  import harq_pkg::*;
+
+  typedef logic [IN_BEAT_BITS-1:0] in_beat_t;
+  typedef logic [OUT_BEAT_BITS-1:0] out_beat_t;
+  typedef logic [TAG_BITS-1:0] tag_t;
+
+  localparam int MODE_FIRST = 0;
+  localparam int MODE_COMBINE = 1;
+
+  localparam int STORE_FIT = 0;
+  localparam int STORE_OVERFLOW = 1;
+  localparam int STORE_UNSURE = 2;
+
+  localparam int EARLY_PAGES = 6;
+
+  // Code
+
+  function automatic int code_k(int acc, int cnt);
+    int result;
+    result = 0;
+    for (int k = 0; k <= K_MAX; k++) begin
+      if (cnt * (1 << k) <= acc + (49 * cnt) / 128) begin
+        result = k;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int codeword_bits(int mag, int k);
+    int q;
+    q = mag >> k;
+    if (q >= PREFIX_LIMIT) begin
+      return MAX_CODEWORD_BITS;
+    end
+    return q + 1 + k + ((mag != 0) ? 1 : 0);
+  endfunction
+
+  function automatic int coded_group_bits(const ref int mags[GROUP_LLRS], input int k);
+    int total;
+    total = 0;
+    foreach (mags[i]) begin
+      total += codeword_bits(mags[i], k);
+    end
+    return total;
+  endfunction
+
+  // Stored bits of group `index`, header included; moves A and N on
+  function automatic int group_stored_bits(const ref int mags[GROUP_LLRS], input int index,
+                                           inout int acc, inout int cnt);
+    int k;
+    int coded;
+    int sum;
+    k = code_k(acc, cnt);
+    coded = coded_group_bits(mags, k);
+    sum = 0;
+    foreach (mags[i]) begin
+      sum += mags[i];
+    end
+    acc += sum;
+    cnt += GROUP_LLRS;
+    if (cnt == COUNT_LIMIT) begin
+      acc = acc / 2;
+      cnt = COUNT_LIMIT / 2;
+    end
+    if (index == 0 || coded > MAX_CODED_BITS) begin
+      return GROUP_HEADER_BITS + RAW_BODY_BITS;
+    end
+    return GROUP_HEADER_BITS + coded;
+  endfunction
+
+  // Stream length of a whole copy (values -63..63, 32 per group)
+  function automatic int stream_bits(const ref int values[$], inout int acc, inout int cnt);
+    int mags[GROUP_LLRS];
+    int total;
+    total = 0;
+    for (int g = 0; g < values.size() / GROUP_LLRS; g++) begin
+      for (int i = 0; i < GROUP_LLRS; i++) begin
+        int v;
+        v = values[g * GROUP_LLRS + i];
+        mags[i] = (v < 0) ? -v : v;
+      end
+      total += group_stored_bits(mags, g, acc, cnt);
+    end
+    return total;
+  endfunction
+
+  function automatic int pages_of(int bits);
+    return (bits + PAGE_BITS - 1) / PAGE_BITS;
+  endfunction
+
+  function automatic int saturate(int value);
+    if (value > MAG_MAX) begin
+      return MAG_MAX;
+    end
+    if (value < -MAG_MAX) begin
+      return -MAG_MAX;
+    end
+    return value;
+  endfunction
+
+  function automatic int llr_of(in_beat_t beat, int i);
+    logic signed [LLR_IN_BITS-1:0] field;
+    field = beat[i*LLR_IN_BITS +: LLR_IN_BITS];
+    return int'(field);
+  endfunction
+
+  function automatic out_beat_t pack_out(const ref int values[$], input int first);
+    out_beat_t beat;
+    for (int i = 0; i < BEAT_LLRS; i++) begin
+      logic [LLR_OUT_BITS-1:0] field;
+      field = LLR_OUT_BITS'(values[first + i]);
+      beat[i*LLR_OUT_BITS +: LLR_OUT_BITS] = field;
+    end
+    return beat;
+  endfunction
+
+  function automatic in_beat_t pack_in(const ref int values[$], input int first);
+    in_beat_t beat;
+    for (int i = 0; i < BEAT_LLRS; i++) begin
+      logic [LLR_IN_BITS-1:0] field;
+      field = LLR_IN_BITS'(values[first + i]);
+      beat[i*LLR_IN_BITS +: LLR_IN_BITS] = field;
+    end
+    return beat;
+  endfunction
+
+  // Beats on the input channels
+
+  function automatic tag_t make_tag(logic [1:0] kind, bit last);
+    tag_t tag;
+    tag = '0;
+    tag[TAG_KIND_LSB +: 2] = kind;
+    tag[TAG_LAST_BIT] = last;
+    return tag;
+  endfunction
+
+  function automatic in_beat_t header_payload(int id, bit ndi, int groups);
+    in_beat_t payload;
+    payload = '0;
+    payload[HDR_ID_LSB +: ID_BITS] = ID_BITS'(id);
+    payload[HDR_NDI_BIT] = ndi;
+    payload[HDR_GROUPS_LSB +: GROUPS_BITS] = GROUPS_BITS'(groups);
+    return payload;
+  endfunction
+
+  function automatic in_beat_t config_payload(int opcode, int argument);
+    in_beat_t payload;
+    payload = '0;
+    payload[CFG_OP_LSB +: 4] = 4'(opcode);
+    payload[CFG_ARG_LSB +: 16] = 16'(argument);
+    return payload;
+  endfunction
+
+  // A codeblock as the rate dematcher sends it
+  class codeblock;
+    int id;
+    bit ndi;
+    int groups;
+    int llr[$];
+    int early_last = -1;
+    bit missing_last = 0;
+    int odd_kind_beat = -1;
+
+    function new(int id, bit ndi, int groups);
+      this.id = id;
+      this.ndi = ndi;
+      this.groups = groups;
+    endfunction
+
+    function int beats();
+      return groups * GROUP_BEATS;
+    endfunction
+
+    function tag_t data_tag(int beat);
+      bit last;
+      tag_t tag;
+      last = (beat == beats() - 1) ? !missing_last : (beat == early_last);
+      tag = make_tag(KIND_DATA, last);
+      if (beat == odd_kind_beat) begin
+        tag[TAG_KIND_LSB +: 2] = KIND_CONFIG;
+      end
+      return tag;
+    endfunction
+  endclass
+
+  // Descriptor of one codeblock id, with the copy it describes
+  class descriptor;
+    bit valid;
+    int home;
+    int groups;
+    int acc;
+    int cnt;
+    int tx;
+    int bits;
+    int own_pages;
+    int pool_pages;
+    int values[$];
+
+    function descriptor copy();
+      descriptor other;
+      other = new();
+      other.valid = valid;
+      other.home = home;
+      other.groups = groups;
+      other.acc = acc;
+      other.cnt = cnt;
+      other.tx = tx;
+      other.bits = bits;
+      other.own_pages = own_pages;
+      other.pool_pages = pool_pages;
+      other.values = values;
+      return other;
+    endfunction
+
+    function int pages();
+      return own_pages + pool_pages;
+    endfunction
+  endclass
+
+  // What one codeblock must look like at out_
+  class expectation;
+    int channel;
+    int id;
+    int lane;
+    int beats;
+    int mode;
+    out_beat_t data[$];
+    out_beat_t alternative[$];
+    bit has_alternative;
+    descriptor alternative_final;
+    expectation partner;
+    realtime header_time;
+    realtime accept_time[$];
+    int seen;
+    bit match_main = 1;
+    bit match_alternative = 1;
+    bit check_latency;
+    bit cut_allowed;
+    bit lossable;
+    bit padding;
+    bit done;
+  endclass
+
+  // Accepted input beat, waiting for its turn in the model
+  class input_event;
+    in_beat_t llr;
+    tag_t tag;
+    realtime time_accepted;
+    codeblock block;
+  endclass
+
+  class harq_model;
+    descriptor desc[CODEBLOCKS];
+    int busy_channel[CODEBLOCKS];
+    bit in_flight[CODEBLOCKS];
+
+    // Configuration and status
+    int steer[CHANNELS];
+    int pool_low_threshold;
+    int error_count;
+    bit overflow_flag;
+    int overflow_events;
+    int unsure_events;
+
+    // Pages held beyond the stored chains until the next quiet point
+    int pending_free_own[LANES];
+    int pending_free_pool;
+    int transient[LANES];
+
+    // Input side of each channel
+    input_event waiting[CHANNELS][$];
+    bit in_codeblock[CHANNELS];
+    int beat_index[CHANNELS];
+    codeblock current_block[CHANNELS];
+    expectation current_expect[CHANNELS];
+
+    // Output side of each channel
+    expectation expected[CHANNELS][$];
+
+    bit latency_checks;
+    bit verbose;
+
+    function new();
+      foreach (desc[i]) begin
+        desc[i] = new();
+      end
+      reset();
+    endfunction
+
+    // Core reset: descriptors, configuration and status back to their reset values
+    function void reset();
+      foreach (desc[i]) begin
+        desc[i].valid = 0;
+        desc[i].values.delete();
+        desc[i].own_pages = 0;
+        desc[i].pool_pages = 0;
+        busy_channel[i] = -1;
+        in_flight[i] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        steer[c] = c;
+        waiting[c].delete();
+        in_codeblock[c] = 0;
+        current_block[c] = null;
+        current_expect[c] = null;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        pending_free_own[l] = 0;
+        transient[l] = 0;
+      end
+      pending_free_pool = 0;
+      pool_low_threshold = 4;
+      error_count = 0;
+      overflow_flag = 0;
+    endfunction
+
+    // Expectations behind a core reset can be cut short or lost
+    function void core_reset();
+      for (int c = 0; c < CHANNELS; c++) begin
+        foreach (expected[c][i]) begin
+          expected[c][i].cut_allowed = 1;
+          expected[c][i].check_latency = 0;
+          if (expected[c][i].seen == 0) begin
+            expected[c][i].lossable = 1;
+          end
+        end
+      end
+      reset();
+    endfunction
+
+    // After the reset has reached the output side, unstarted codeblocks are gone
+    function void drop_lost();
+      for (int c = 0; c < CHANNELS; c++) begin
+        expectation kept[$];
+        foreach (expected[c][i]) begin
+          if (!(expected[c][i].lossable && expected[c][i].seen == 0)) begin
+            kept.push_back(expected[c][i]);
+          end
+        end
+        expected[c] = kept;
+      end
+    endfunction
+
+    function void count_error(string reason);
+      if (error_count < 15) begin
+        error_count++;
+      end
+      if (verbose) begin
+        $display("%t model: error counted, %s", $realtime, reason);
+      end
+    endfunction
+
+    // Page accounting: 0 counts finished chains only, 1 adds chains in flight,
+    // 2 also counts pages that walks and combines may still hold
+    function int own_held(int lane, int skip_id, int view);
+      int total;
+      total = (view == 2) ? pending_free_own[lane] + transient[lane] : 0;
+      foreach (desc[i]) begin
+        if (desc[i].valid && desc[i].home == lane && i != skip_id && (view > 0 || !in_flight[i])) begin
+          total += desc[i].own_pages;
+        end
+      end
+      return total;
+    endfunction
+
+    function int pool_held(int skip_id, int view);
+      int total;
+      total = (view == 2) ? pending_free_pool : 0;
+      foreach (desc[i]) begin
+        if (desc[i].valid && i != skip_id && (view > 0 || !in_flight[i])) begin
+          total += desc[i].pool_pages;
+        end
+      end
+      return total;
+    endfunction
+
+    // Lanes at their own limit can each hold one pool page as a spare
+    function int pool_spare_slack(int lane, int extra);
+      int slack;
+      slack = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (own_held(l, -1, 2) + ((l == lane) ? extra : 0) + 2 >= LANE_PAGES) begin
+          slack++;
+        end
+      end
+      return slack;
+    endfunction
+
+    // Whether a copy of `need` pages will be stored on `lane`. A combine reuses
+    // the old pages as the unpacker frees them, with up to two pages of lag.
+    function int storage_outcome(int lane, int need, int id, bit combine, output int own_part);
+      int margin;
+      int own_worst;
+      int pool_worst;
+      int own_best;
+      int pool_best;
+      int own_expected;
+      int own_clear;
+      int pool_clear;
+      margin = combine ? 2 : 0;
+      own_worst = LANE_PAGES - own_held(lane, id, 2);
+      if (own_worst < 0) begin
+        own_worst = 0;
+      end
+      pool_worst = POOL_PAGES - pool_held(id, 2) - pool_spare_slack(lane, need + margin);
+      own_clear = LANE_PAGES - own_held(lane, id, 1) - transient[lane];
+      if (own_clear < 0) begin
+        own_clear = 0;
+      end
+      pool_clear = POOL_PAGES - pool_held(id, 1) - pool_spare_slack(lane, need + margin);
+      own_best = LANE_PAGES - own_held(lane, id, 0);
+      pool_best = POOL_PAGES - pool_held(id, 0);
+      own_expected = LANE_PAGES - own_held(lane, id, 1);
+      if (own_expected < 0) begin
+        own_expected = 0;
+      end
+      own_part = (need < own_expected) ? need : own_expected;
+      // Walks started just before free their pages long before the copy has
+      // filled its first few pages, so they count only against those
+      if (need + margin <= own_clear + pool_clear
+          && ((need + margin <= EARLY_PAGES) ? need + margin : EARLY_PAGES) <= own_worst + pool_worst) begin
+        return STORE_FIT;
+      end
+      if (need > own_best + pool_best) begin
+        return STORE_OVERFLOW;
+      end
+      return STORE_UNSURE;
+    endfunction
+
+    function void free_copy(int id);
+      descriptor d;
+      d = desc[id];
+      if (d.valid) begin
+        pending_free_own[d.home] += d.own_pages;
+        pending_free_pool += d.pool_pages;
+      end
+      d.valid = 0;
+    endfunction
+
+    // A quiet point: every write-back and chain walk is done
+    function void settle();
+      for (int l = 0; l < LANES; l++) begin
+        pending_free_own[l] = 0;
+        transient[l] = 0;
+      end
+      pending_free_pool = 0;
+      foreach (in_flight[i]) begin
+        in_flight[i] = 0;
+      end
+    endfunction
+
+    function int predicted_pool_used();
+      return pool_held(-1, 1);
+    endfunction
+
+    // Pool pages that spare handling can move either way
+    function int pool_tolerance();
+      int tolerance;
+      tolerance = 0;
+      for (int l = 0; l < LANES; l++) begin
+        int lane_pool;
+        lane_pool = 0;
+        foreach (desc[i]) begin
+          if (desc[i].valid && desc[i].home == l) begin
+            lane_pool += desc[i].pool_pages;
+          end
+        end
+        if (lane_pool > 0 || own_held(l, -1, 1) + 2 >= LANE_PAGES) begin
+          tolerance += 2;
+        end
+      end
+      return tolerance;
+    endfunction
+
+    function int lane_pages(int lane);
+      int total;
+      total = 0;
+      foreach (desc[i]) begin
+        if (desc[i].valid && desc[i].home == lane) begin
+          total += desc[i].pages();
+        end
+      end
+      return total;
+    endfunction
+
+    // One codeblock against a descriptor: outputs, new copy, counted error
+    function void run_codeblock(descriptor previous, codeblock block, int channel,
+                                output descriptor after, output int mode,
+                                output bit rejected, ref out_beat_t beats[$]);
+      int values[$];
+      bit combine;
+      combine = !block.ndi && previous.valid && previous.groups == block.groups;
+      rejected = !block.ndi && !combine;
+      mode = combine ? MODE_COMBINE : MODE_FIRST;
+      for (int i = 0; i < block.llr.size(); i++) begin
+        int value;
+        value = block.llr[i];
+        if (combine) begin
+          value = saturate(value + previous.values[i]);
+        end
+        values.push_back(value);
+      end
+      beats.delete();
+      for (int b = 0; b < block.beats(); b++) begin
+        beats.push_back(pack_out(values, b * BEAT_LLRS));
+      end
+      after = new();
+      after.valid = 1;
+      after.home = combine ? previous.home : steer[channel];
+      after.groups = block.groups;
+      after.acc = combine ? previous.acc : 0;
+      after.cnt = combine ? previous.cnt : 0;
+      after.tx = combine ? ((previous.tx < 7) ? previous.tx + 1 : 7) : 1;
+      after.bits = stream_bits(values, after.acc, after.cnt);
+      after.values = values;
+    endfunction
+
+    // Header of a codeblock reaches its turn
+    function void start_codeblock(int channel, input_event header);
+      codeblock block;
+      descriptor previous;
+      descriptor after;
+      expectation exp;
+      int mode;
+      bit rejected;
+      int need;
+      int own_part;
+      int outcome;
+      block = header.block;
+      if (block == null || block.id != int'(header.llr[HDR_ID_LSB +: ID_BITS])
+          || block.groups != int'(header.llr[HDR_GROUPS_LSB +: GROUPS_BITS])) begin
+        $fatal(1, "bench: header beat on channel %0d has no matching codeblock", channel);
+      end
+      previous = desc[block.id];
+      exp = new();
+      exp.channel = channel;
+      exp.id = block.id;
+      exp.beats = block.beats();
+      exp.header_time = header.time_accepted;
+      exp.check_latency = latency_checks;
+      run_codeblock(previous, block, channel, after, mode, rejected, exp.data);
+      exp.mode = mode;
+      exp.lane = after.home;
+
+      // Walk of a replaced copy
+      if (mode != MODE_COMBINE && previous.valid) begin
+        free_copy(block.id);
+      end
+      if (rejected) begin
+        count_error($sformatf("retransmission of id %0d rejected", block.id));
+      end
+
+      // Storage of the new copy
+      need = pages_of(after.bits);
+      outcome = storage_outcome(after.home, need, block.id, mode == MODE_COMBINE, own_part);
+      if (outcome == STORE_UNSURE) begin
+        unsure_events++;
+        $display("BENCH FAIL model: storage of id %0d (%0d pages on lane %0d) is not determined by the test",
+                 block.id, need, after.home);
+      end
+      if (mode == MODE_COMBINE) begin
+        transient[after.home] += 2;
+      end
+      if (outcome == STORE_FIT) begin
+        after.own_pages = own_part;
+        after.pool_pages = need - own_part;
+      end else begin
+        after.valid = 0;
+        overflow_flag = 1;
+        overflow_events++;
+        transient[after.home] += LANE_PAGES;
+        pending_free_pool += POOL_PAGES;
+      end
+      desc[block.id] = after;
+      in_flight[block.id] = 1;
+      busy_channel[block.id] = channel;
+      if (verbose) begin
+        $display("%t model: ch%0d id %0d %s groups %0d lane %0d bits %0d pages %0d%s", $realtime,
+                 channel, block.id, (mode == MODE_COMBINE) ? "combine" : "first", block.groups,
+                 after.home, after.bits, need, (outcome == STORE_FIT) ? "" : " overflow");
+      end
+
+      expected[channel].push_back(exp);
+      current_expect[channel] = exp;
+      current_block[channel] = block;
+      in_codeblock[channel] = 1;
+      beat_index[channel] = 0;
+    endfunction
+
+    // Two headers of one id in one cycle: the other order is also legal
+    function void add_other_order(expectation first, codeblock first_block, descriptor first_before,
+                                  expectation second, codeblock second_block);
+      descriptor middle;
+      descriptor final_state;
+      int mode;
+      bit rejected;
+      run_codeblock(first_before, second_block, second.channel, middle, mode, rejected,
+                    second.alternative);
+      run_codeblock(middle, first_block, first.channel, final_state, mode, rejected,
+                    first.alternative);
+      first.has_alternative = 1;
+      second.has_alternative = 1;
+      first.partner = second;
+      second.partner = first;
+      final_state.own_pages = desc[second_block.id].own_pages;
+      final_state.pool_pages = desc[second_block.id].pool_pages;
+      final_state.valid = desc[second_block.id].valid;
+      second.alternative_final = final_state;
+    endfunction
+
+    function void configure(int channel, in_beat_t payload);
+      int opcode;
+      int argument;
+      opcode = int'(payload[CFG_OP_LSB +: 4]);
+      argument = int'(payload[IN_BEAT_BITS-1:CFG_ARG_LSB]);
+      case (opcode)
+        CFG_STEER: steer[channel] = argument & 3;
+        CFG_POOL_LOW: pool_low_threshold = argument & 31;
+        CFG_RELEASE: free_copy(argument & 127);
+        CFG_CLEAR: begin
+          error_count = 0;
+          overflow_flag = 0;
+        end
+        default: count_error($sformatf("opcode %0d", opcode));
+      endcase
+    endfunction
+
+    // Header or release of an id that another channel still holds
+    function bit blocked(int channel, input_event event_in);
+      int kind;
+      int id;
+      kind = int'(event_in.tag[TAG_KIND_LSB +: 2]);
+      if (in_codeblock[channel]) begin
+        return 0;
+      end
+      if (kind == int'(KIND_HEADER)) begin
+        id = int'(event_in.llr[HDR_ID_LSB +: ID_BITS]);
+        if (int'(event_in.llr[HDR_GROUPS_LSB +: GROUPS_BITS]) == 0) begin
+          return 0;
+        end
+      end else if (kind == int'(KIND_CONFIG) && event_in.llr[CFG_OP_LSB +: 4] == CFG_RELEASE) begin
+        id = int'(event_in.llr[CFG_ARG_LSB +: ID_BITS]);
+      end else begin
+        return 0;
+      end
+      return busy_channel[id] != -1 && busy_channel[id] != channel;
+    endfunction
+
+    function void step(int channel, input_event event_in);
+      int kind;
+      kind = int'(event_in.tag[TAG_KIND_LSB +: 2]);
+      if (in_codeblock[channel]) begin
+        int index;
+        codeblock block;
+        index = beat_index[channel];
+        block = current_block[channel];
+        if (event_in.llr != pack_in(block.llr, index * BEAT_LLRS)) begin
+          $fatal(1, "bench: data beat %0d of id %0d on channel %0d differs from its codeblock",
+                 index, block.id, channel);
+        end
+        current_expect[channel].accept_time.push_back(event_in.time_accepted);
+        if (event_in.tag[TAG_LAST_BIT] && index != block.beats() - 1) begin
+          count_error("last flag before the final beat");
+        end
+        if (!event_in.tag[TAG_LAST_BIT] && index == block.beats() - 1) begin
+          count_error("last flag missing");
+        end
+        beat_index[channel] = index + 1;
+        if (index + 1 == block.beats()) begin
+          in_codeblock[channel] = 0;
+          busy_channel[block.id] = -1;
+        end
+        return;
+      end
+      case (kind)
+        int'(KIND_HEADER): begin
+          if (int'(event_in.llr[HDR_GROUPS_LSB +: GROUPS_BITS]) == 0) begin
+            count_error("header with length 0");
+          end else begin
+            start_codeblock(channel, event_in);
+          end
+        end
+        int'(KIND_CONFIG): configure(channel, event_in.llr);
+        int'(KIND_DATA): count_error("data beat outside a codeblock");
+        default: count_error("reserved kind outside a codeblock");
+      endcase
+    endfunction
+
+    // Work through every channel until each is empty or blocked
+    function void advance();
+      bit moved;
+      do begin
+        moved = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          while (waiting[c].size() > 0 && !blocked(c, waiting[c][0])) begin
+            step(c, waiting[c].pop_front());
+            moved = 1;
+          end
+        end
+      end while (moved);
+    endfunction
+
+    // Beat accepted at an input port
+    function void accept(int channel, in_beat_t llr, tag_t tag, realtime when, codeblock block);
+      input_event event_in;
+      event_in = new();
+      event_in.llr = llr;
+      event_in.tag = tag;
+      event_in.time_accepted = when;
+      event_in.block = block;
+      waiting[channel].push_back(event_in);
+    endfunction
+
+    // Same-cycle headers of one id on two channels get both orders
+    function void accept_cycle_done();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int other = c + 1; other < CHANNELS; other++) begin
+          if (waiting[c].size() == 1 && waiting[other].size() == 1 && !in_codeblock[c]
+              && !in_codeblock[other]
+              && waiting[c][0].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
+              && waiting[other][0].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
+              && waiting[c][0].block != null && waiting[other][0].block != null
+              && waiting[c][0].block.id == waiting[other][0].block.id
+              && busy_channel[waiting[c][0].block.id] == -1) begin
+            descriptor previous;
+            input_event first;
+            input_event second;
+            first = waiting[c][0];
+            second = waiting[other][0];
+            previous = desc[first.block.id].copy();
+            step(c, waiting[c].pop_front());
+            busy_channel[first.block.id] = -1;
+            step(other, waiting[other].pop_front());
+            add_other_order(current_expect[c], first.block, previous, current_expect[other],
+                            second.block);
+            busy_channel[first.block.id] = other;
+          end
+        end
+      end
+      advance();
+    endfunction
+
+    function bit idle();
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (waiting[c].size() > 0 || in_codeblock[c] || expected[c].size() > 0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+  endclass
+
+endpackage

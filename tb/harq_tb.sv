@@ -1,0 +1,1208 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of harq_top
+module harq_tb;
+  import harq_pkg::*;
+  import harq_ref_model_pkg::*;
+
+  `include "tests/cases/harq_groups.svh"
+
+  localparam real LDPC_PERIOD_NS = 0.833;
+  localparam int DATA_BOUND_CYCLES = 9;
+  localparam int HEADER_BOUND_CYCLES = 16;
+  localparam int CROSSING_BOUND_PERIODS = 5;
+  localparam int RESET_GRACE_EDGES = 4;
+
+  // Clocks and resets
+
+  real clk_period_ns = 0.909;
+  int clk_high_ps;
+  int clk_low_ps;
+  logic clk = 0;
+  logic ldpc_clk = 0;
+  logic rst_n = 0;
+  logic ldpc_rst_n = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
+    clk_low_ps = int'(clk_period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_high_ps * 1ps);
+      clk = 0;
+      #(clk_low_ps * 1ps);
+      clk = 1;
+    end
+  end
+
+  // The decoder clock starts out of phase and drifts against clk
+  initial begin
+    #(0.3ns);
+    forever begin
+      ldpc_clk = 1;
+      #(417ps);
+      ldpc_clk = 0;
+      #(416ps);
+    end
+  end
+
+  // Design
+
+  logic [CHANNELS-1:0] in_valid;
+  logic [CHANNELS-1:0] in_ready;
+  logic [CHANNELS*IN_BEAT_BITS-1:0] in_llr;
+  logic [CHANNELS*TAG_BITS-1:0] in_tag;
+  logic [CHANNELS-1:0] out_valid;
+  logic [CHANNELS-1:0] out_ready;
+  logic [CHANNELS*OUT_BEAT_BITS-1:0] out_llr;
+  logic [POOL_COUNT_BITS-1:0] status_pool_free;
+  logic status_pool_low;
+  logic status_overflow;
+  logic status_error;
+  logic [ERROR_COUNT_BITS-1:0] status_error_count;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  harq_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ldpc_clk           (ldpc_clk),
+    .ldpc_rst_n         (ldpc_rst_n),
+    .in_valid           (in_valid),
+    .in_ready           (in_ready),
+    .in_llr             (in_llr),
+    .in_tag             (in_tag),
+    .out_valid          (out_valid),
+    .out_ready          (out_ready),
+    .out_llr            (out_llr),
+    .status_pool_free   (status_pool_free),
+    .status_pool_low    (status_pool_low),
+    .status_overflow    (status_overflow),
+    .status_error       (status_error),
+    .status_error_count (status_error_count),
+    .scan_en            (1'b0),
+    .scan_mode          (1'b0),
+    .scan_in            ('0),
+    .scan_out           (scan_out)
+  );
+
+  // Bench state
+
+  class stimulus_beat;
+    in_beat_t llr;
+    tag_t tag;
+    codeblock block;
+    int gap;
+  endclass
+
+  harq_model model;
+  stimulus_beat stimulus [CHANNELS][$];
+  stimulus_beat presented [CHANNELS];
+  int in_stall_percent = 0;
+  int out_stall_percent = 0;
+  bit out_hold_low = 0;
+  bit flush_inputs = 0;
+  bit checking = 0;
+  int failures = 0;
+  int failure_limit = 1;
+  string test_name;
+  longint cycle = 0;
+  int reset_low_edges = 0;
+  int ldpc_reset_low_edges = 0;
+  bit resync [CHANNELS];
+  int beats_out [CHANNELS];
+  int blocks_out [CHANNELS];
+  realtime first_beat_time [CHANNELS][$];
+  realtime beat_times [$];
+  int whole_drops = 0;
+  int padded_beats = 0;
+  int cut_blocks = 0;
+  realtime worst_data_latency = 0;
+  realtime worst_header_latency = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("%t BENCH FAIL %s: %s", $realtime, test_name, message);
+    if (failures >= failure_limit) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // Input drivers
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (in_valid[c] && in_ready[c] && presented[c] != null) begin
+        if (!rst_n) begin
+          note($sformatf("channel %0d beat taken as the core reset hit it, lost", c));
+        end else begin
+          model.accept(c, presented[c].llr, presented[c].tag, $realtime, presented[c].block);
+        end
+        presented[c] = null;
+      end
+    end
+    model.accept_cycle_done();
+    if (flush_inputs) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        stimulus[c].delete();
+        presented[c] = null;
+      end
+      flush_inputs = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (presented[c] == null && stimulus[c].size() > 0) begin
+        if (stimulus[c][0].gap > 0) begin
+          stimulus[c][0].gap--;
+        end else if (!chance(in_stall_percent)) begin
+          presented[c] = stimulus[c].pop_front();
+        end
+      end
+      in_valid[c] <= presented[c] != null;
+      if (presented[c] != null) begin
+        in_llr[c*IN_BEAT_BITS +: IN_BEAT_BITS] <= presented[c].llr;
+        in_tag[c*TAG_BITS +: TAG_BITS] <= presented[c].tag;
+      end else begin
+        in_llr[c*IN_BEAT_BITS +: IN_BEAT_BITS] <= in_beat_t'({$urandom, $urandom});
+        in_tag[c*TAG_BITS +: TAG_BITS] <= tag_t'($urandom);
+      end
+    end
+  end
+
+  // Port rules on the core side
+
+  always @(posedge clk) begin
+    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
+    if (!rst_n && reset_low_edges >= RESET_GRACE_EDGES && in_ready != '0) begin
+      fail($sformatf("in_ready %b during the core reset", in_ready));
+    end
+    if (checking && rst_n) begin
+      if ($isunknown({in_ready, status_pool_free, status_pool_low, status_overflow, status_error,
+                      status_error_count})) begin
+        fail("unknown value on a core-side control output");
+      end
+      if (status_pool_free > POOL_PAGES) begin
+        fail($sformatf("status_pool_free %0d above %0d", status_pool_free, POOL_PAGES));
+      end
+    end
+  end
+
+  // Output monitors
+
+  always @(posedge ldpc_clk) begin
+    ldpc_reset_low_edges <= ldpc_rst_n ? 0 : ldpc_reset_low_edges + 1;
+    if (checking) begin
+      if ($isunknown(out_valid)) begin
+        fail("unknown value on out_valid");
+      end
+      if (!ldpc_rst_n && ldpc_reset_low_edges >= RESET_GRACE_EDGES && out_valid != '0) begin
+        fail($sformatf("out_valid %b during the decoder-side reset", out_valid));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (out_valid[c] && out_ready[c]) begin
+          check_beat(c, out_llr[c*OUT_BEAT_BITS +: OUT_BEAT_BITS]);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      out_ready[c] <= !out_hold_low && !chance(out_stall_percent);
+    end
+  end
+
+  function automatic bit beat_matches(expectation item, out_beat_t beat);
+    int index;
+    index = item.seen;
+    return (item.match_main && beat == item.data[index])
+        || (item.has_alternative && item.match_alternative && beat == item.alternative[index]);
+  endfunction
+
+  // After a decoder-side reset the next beat is the first beat of a codeblock
+  function automatic void resynchronize(int c, out_beat_t beat);
+    expectation item;
+    resync[c] = 0;
+    if (model.expected[c].size() > 0 && model.expected[c][0].seen > 0) begin
+      note($sformatf("channel %0d: rest of id %0d dropped after beat %0d of %0d", c,
+                     model.expected[c][0].id, model.expected[c][0].seen, model.expected[c][0].beats));
+      void'(model.expected[c].pop_front());
+      blocks_out[c]++;
+      return;
+    end
+    if (model.expected[c].size() > 1) begin
+      item = model.expected[c][0];
+      if (!(item.accept_time.size() > 0 && beat_matches(item, beat))
+          && model.expected[c][1].accept_time.size() > 0 && beat_matches(model.expected[c][1], beat)) begin
+        note($sformatf("channel %0d: id %0d, presented when the reset came, dropped whole", c, item.id));
+        void'(model.expected[c].pop_front());
+        blocks_out[c]++;
+        whole_drops++;
+      end
+    end
+  endfunction
+
+  function automatic void check_beat(int c, out_beat_t beat);
+    expectation item;
+    int index;
+    bit accepted;
+    bit main_ok;
+    bit other_ok;
+    realtime now;
+    realtime appeared;
+    now = $realtime;
+    if (resync[c]) begin
+      resynchronize(c, beat);
+    end
+    if (model.expected[c].size() == 0) begin
+      fail($sformatf("channel %0d: beat %h with no codeblock due", c, beat));
+      return;
+    end
+    item = model.expected[c][0];
+    index = item.seen;
+    accepted = index < item.accept_time.size();
+    if (index == 0) begin
+      first_beat_time[c].push_back(now);
+    end
+    if (item.padding || (item.cut_allowed && beat == '0 && (!accepted || !beat_matches(item, beat)))) begin
+      if (beat != '0) begin
+        fail($sformatf("channel %0d id %0d beat %0d: %h after padding began, zero due", c, item.id,
+                       index, beat));
+      end
+      if (!item.padding) begin
+        cut_blocks++;
+      end
+      item.padding = 1;
+      padded_beats++;
+    end else begin
+      if (!accepted) begin
+        fail($sformatf("channel %0d id %0d beat %0d left before its input beat was accepted", c,
+                       item.id, index));
+        return;
+      end
+      main_ok = item.match_main && beat == item.data[index];
+      other_ok = item.has_alternative && item.match_alternative && beat == item.alternative[index];
+      item.match_main = main_ok;
+      item.match_alternative = other_ok;
+      if (!main_ok && !other_ok) begin
+        fail($sformatf("channel %0d id %0d (%s) beat %0d of %0d: got %h, expected %h", c, item.id,
+                       item.mode == MODE_COMBINE ? "combine" : "first", index, item.beats, beat,
+                       item.data[index]));
+      end
+
+      // Both bounds count from acceptance to the ldpc edge where the beat appeared
+      appeared = now - LDPC_PERIOD_NS;
+      if (appeared - item.accept_time[index] > worst_data_latency) begin
+        worst_data_latency = appeared - item.accept_time[index];
+      end
+      if (index == 0 && appeared - item.header_time > worst_header_latency) begin
+        worst_header_latency = appeared - item.header_time;
+      end
+      if (item.check_latency) begin
+        if (appeared - item.accept_time[index]
+            > DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS + 0.001) begin
+          fail($sformatf("channel %0d id %0d beat %0d: %.3f ns from acceptance, bound %.3f ns", c,
+                         item.id, index, appeared - item.accept_time[index],
+                         DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
+        end
+        if (index == 0 && appeared - item.header_time
+            > HEADER_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS + 0.001) begin
+          fail($sformatf("channel %0d id %0d first beat: %.3f ns from its header, bound %.3f ns", c,
+                         item.id, appeared - item.header_time,
+                         HEADER_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
+        end
+      end
+    end
+    beat_times.push_back(now);
+    beats_out[c]++;
+    item.seen++;
+    if (item.seen == item.beats) begin
+      void'(model.expected[c].pop_front());
+      blocks_out[c]++;
+      item.done = 1;
+      if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
+        model.transient[item.lane] -= 2;
+      end
+      if (item.partner != null && item.partner.done) begin
+        resolve_pair(item);
+      end
+    end
+  endfunction
+
+  // Two same-cycle headers of one id: both channels must show the same order
+  function automatic void resolve_pair(expectation item);
+    expectation first;
+    expectation second;
+    bit main_order;
+    first = item.partner.alternative_final != null ? item : item.partner;
+    second = item.partner.alternative_final != null ? item.partner : item;
+    main_order = first.match_main && second.match_main;
+    if (!main_order && !(first.match_alternative && second.match_alternative)) begin
+      fail($sformatf("id %0d on channels %0d and %0d: outputs fit neither order", first.id,
+                     first.channel, second.channel));
+      return;
+    end
+    note($sformatf("id %0d: channel %0d was served %s", first.id, first.channel,
+                   main_order ? "first" : "second"));
+    if (!main_order) begin
+      model.desc[first.id] = second.alternative_final;
+    end
+  endfunction
+
+  // Stimulus
+
+  function automatic int small_llr();
+    int magnitude;
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 30) begin
+      magnitude = 0;
+    end else if (draw < 55) begin
+      magnitude = 1;
+    end else if (draw < 70) begin
+      magnitude = 2;
+    end else if (draw < 80) begin
+      magnitude = 3;
+    end else begin
+      magnitude = $urandom_range(15, 4);
+    end
+    return $urandom_range(1) ? -magnitude : magnitude;
+  endfunction
+
+  // Styles: 0 small, 1 uniform, 2 large (stored raw), 3 zero, 4 fixed cases
+  function automatic codeblock make_block(int id, bit ndi, int groups, int style);
+    codeblock block;
+    block = new(id, ndi, groups);
+    for (int g = 0; g < groups; g++) begin
+      for (int i = 0; i < GROUP_LLRS; i++) begin
+        int value;
+        case (style)
+          0: value = small_llr();
+          1: value = int'($urandom_range(63)) - 32;
+          2: value = $urandom_range(1) ? -int'($urandom_range(32, 20)) : int'($urandom_range(31, 20));
+          3: value = 0;
+          default: begin
+            case (g % 5)
+              0: value = CASE_ZERO_GROUP[i];
+              1: value = CASE_FITS_224[i];
+              2: value = CASE_OVER_224[i];
+              3: value = CASE_MAX_MAGNITUDE[i];
+              default: value = small_llr();
+            endcase
+          end
+        endcase
+        block.llr.push_back(value);
+      end
+    end
+    return block;
+  endfunction
+
+  // Groups of raw data that fill at most `pages` pages
+  function automatic int groups_for_pages(int pages);
+    return pages * PAGE_BITS / (GROUP_HEADER_BITS + RAW_BODY_BITS);
+  endfunction
+
+  function automatic stimulus_beat beat_of(in_beat_t llr, tag_t tag, codeblock block, int gap);
+    stimulus_beat beat;
+    beat = new();
+    beat.llr = llr;
+    beat.tag = tag;
+    beat.block = block;
+    beat.gap = gap;
+    return beat;
+  endfunction
+
+  function automatic void send_block(int c, codeblock block, int gap = 0);
+    stimulus[c].push_back(beat_of(header_payload(block.id, block.ndi, block.groups),
+                                  make_tag(KIND_HEADER, 0), block, gap));
+    for (int b = 0; b < block.beats(); b++) begin
+      stimulus[c].push_back(beat_of(pack_in(block.llr, b * BEAT_LLRS), block.data_tag(b), null, 0));
+    end
+  endfunction
+
+  function automatic codeblock send(int c, int id, bit ndi, int groups, int style, int gap = 0);
+    codeblock block;
+    block = make_block(id, ndi, groups, style);
+    send_block(c, block, gap);
+    return block;
+  endfunction
+
+  function automatic void send_config(int c, int opcode, int argument, int gap = 0);
+    stimulus[c].push_back(beat_of(config_payload(opcode, argument), make_tag(KIND_CONFIG, 0), null, gap));
+  endfunction
+
+  function automatic void send_beat(int c, in_beat_t llr, tag_t tag, int gap = 0);
+    stimulus[c].push_back(beat_of(llr, tag, null, gap));
+  endfunction
+
+  function automatic void send_release(int c, int id, int gap = 0);
+    send_config(c, CFG_RELEASE, id, gap);
+  endfunction
+
+  // Waiting
+
+  function automatic bit inputs_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (stimulus[c].size() > 0 || presented[c] != null) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic string pending_summary();
+    string text;
+    text = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      text = {text, $sformatf(" ch%0d: %0d to send, %0d waiting, %0d codeblocks due", c,
+                              stimulus[c].size() + (presented[c] != null), model.waiting[c].size(),
+                              model.expected[c].size())};
+      if (model.expected[c].size() > 0) begin
+        text = {text, $sformatf(" (id %0d at beat %0d of %0d)", model.expected[c][0].id,
+                                model.expected[c][0].seen, model.expected[c][0].beats)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_inputs(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!inputs_drained()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail({"inputs stuck:", pending_summary()});
+        return;
+      end
+    end
+  endtask
+
+  // Everything sent has come out, then time for write-backs and chain walks
+  task automatic wait_quiet(int settle_cycles = 200, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!inputs_drained() || !model.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail({"no progress:", pending_summary()});
+        return;
+      end
+    end
+    wait_cycles(settle_cycles);
+  endtask
+
+  // Status outputs against the model at a quiet point
+  task automatic check_status(string where);
+    int expected_free;
+    int tolerance;
+    int difference;
+    @(posedge clk);
+    if (status_error_count != ERROR_COUNT_BITS'(model.error_count)) begin
+      fail($sformatf("%s: status_error_count %0d, model %0d", where, status_error_count,
+                     model.error_count));
+    end
+    if (status_error != (model.error_count != 0)) begin
+      fail($sformatf("%s: status_error %0d with %0d errors counted", where, status_error,
+                     model.error_count));
+    end
+    if (status_overflow != model.overflow_flag) begin
+      fail($sformatf("%s: status_overflow %0d, model %0d", where, status_overflow,
+                     model.overflow_flag));
+    end
+    expected_free = POOL_PAGES - model.predicted_pool_used();
+    tolerance = model.pool_tolerance();
+    difference = int'(status_pool_free) - expected_free;
+    if (difference > tolerance || -difference > tolerance) begin
+      fail($sformatf("%s: status_pool_free %0d, model %0d (tolerance %0d)", where, status_pool_free,
+                     expected_free, tolerance));
+    end
+    if (status_pool_low != (int'(status_pool_free) < model.pool_low_threshold)) begin
+      fail($sformatf("%s: status_pool_low %0d with %0d free and threshold %0d", where,
+                     status_pool_low, status_pool_free, model.pool_low_threshold));
+    end
+    note($sformatf("%s: pool free %0d (model %0d +- %0d), lane pages %0d %0d %0d %0d, errors %0d, overflow %0d",
+                   where, status_pool_free, expected_free, tolerance, model.lane_pages(0),
+                   model.lane_pages(1), model.lane_pages(2), model.lane_pages(3), status_error_count,
+                   status_overflow));
+    model.settle();
+  endtask
+
+  // Resets
+
+  task automatic wait_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (in_ready != '1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("in_ready %b still low %0d cycles after the core reset", in_ready, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 0;
+    ldpc_rst_n = 0;
+    out_hold_low = 0;
+    repeat (12) @(posedge clk);
+    #(0.2ns);
+    ldpc_rst_n = 1;
+    rst_n = 1;
+    repeat (4) @(posedge ldpc_clk);
+    checking = 1;
+    wait_ready();
+    note($sformatf("ready after reset at cycle %0d", cycle));
+  endtask
+
+  // Core reset in mid-traffic: stimulus is cut, and the next header waits at the port
+  task automatic core_reset(int low_cycles);
+    @(posedge clk);
+    #(0.1ns);
+    rst_n = 0;
+    model.core_reset();
+    flush_inputs = 1;
+    repeat (low_cycles) @(posedge clk);
+    #(0.1ns);
+    rst_n = 1;
+    repeat (8) @(posedge ldpc_clk);
+    model.drop_lost();
+  endtask
+
+  task automatic ldpc_reset(int low_cycles);
+    @(posedge ldpc_clk);
+    #(0.1ns);
+    ldpc_rst_n = 0;
+    repeat (low_cycles) @(posedge ldpc_clk);
+    #(0.1ns);
+    ldpc_rst_n = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      resync[c] = 1;
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    localparam int BLOCKS = 16;
+    localparam int GROUPS = 2048 / GROUP_LLRS;
+    real llr_per_cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int base;
+      base = 32 * c;
+      for (int pair = 0; pair < BLOCKS / 4; pair++) begin
+        int first_id;
+        first_id = base + 2 * (pair % 8);
+        void'(send(c, first_id, 1, GROUPS, 0));
+        if (pair > 0) begin
+          send_release(c, base + 2 * ((pair - 1) % 8));
+          send_release(c, base + 2 * ((pair - 1) % 8) + 1);
+        end
+        void'(send(c, first_id + 1, 1, GROUPS, 0));
+        void'(send(c, first_id, 0, GROUPS, 0));
+        void'(send(c, first_id + 1, 0, GROUPS, 0));
+      end
+    end
+    wait_quiet();
+    check_status("workload");
+
+    measured_window(2, BLOCKS - 2, llr_per_cycle);
+    note($sformatf("worst data latency %.3f ns, worst header latency %.3f ns", worst_data_latency,
+                   worst_header_latency));
+    $display("FIGURE llr_per_cycle %.2f", llr_per_cycle);
+  endtask
+
+  task automatic run_latency();
+    model.latency_checks = 1;
+
+    // Each channel alone, short codeblocks, lane head pages
+    for (int c = 0; c < CHANNELS; c++) begin
+      int base;
+      base = 32 * c;
+      void'(send(c, base, 1, 5, 4));
+      void'(send(c, base + 1, 1, 40, 2));
+      void'(send(c, base + 2, 1, 1, 0));
+      void'(send(c, base, 0, 5, 4));
+      void'(send(c, base + 1, 0, 40, 1));
+      void'(send(c, base + 2, 0, 1, 0));
+      void'(send(c, base, 0, 5, 0));
+      wait_quiet(100);
+    end
+    check_status("lane head pages");
+
+    // Lane 0 own pages used up, so the next heads are pool pages
+    void'(send(0, 10, 1, groups_for_pages(35), 2));
+    wait_quiet(100);
+    void'(send(0, 11, 1, 2, 0));
+    void'(send(0, 12, 1, 30, 4));
+    wait_quiet(100);
+    void'(send(0, 11, 0, 2, 1));
+    void'(send(0, 12, 0, 30, 0));
+    void'(send(0, 11, 0, 2, 2));
+    void'(send(0, 12, 0, 30, 2));
+    wait_quiet(100);
+    check_status("pool head pages");
+    model.latency_checks = 0;
+  endtask
+
+  task automatic run_core_reset();
+    out_stall_percent = 30;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        void'(send(c, 32 * c + k, 1, 16, 0));
+      end
+    end
+    wait_quiet(50);
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c, 0, 16, 1));
+      void'(send(c, 32 * c + 3, 1, 24, 0));
+      void'(send(c, 32 * c + 1, 0, 16, 1));
+    end
+    wait_cycles(90);
+    core_reset(20);
+
+    // Held at the port through reset and init, taken in the first cycle in_ready allows
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 1, 0, 16, 0));
+      void'(send(c, 32 * c + 5, 1, 8, 0));
+    end
+    wait_ready();
+    wait_quiet();
+    check_status("after a core reset in traffic");
+
+    // Second cut with the output FIFOs full
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 5, 0, 8, 0));
+      void'(send(c, 32 * c + 6, 1, 32, 0));
+    end
+    out_hold_low = 1;
+    wait_cycles(60);
+    core_reset(20);
+    out_hold_low = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 6, 0, 32, 0));
+    end
+    wait_ready();
+    wait_quiet();
+    check_status("after a core reset with full FIFOs");
+    note($sformatf("%0d codeblocks cut at out_, %0d zero beats padded", cut_blocks, padded_beats));
+    if (cut_blocks == 0) begin
+      fail("no codeblock was cut short at out_, so padding went unchecked");
+    end
+  endtask
+
+  task automatic run_ldpc_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c, 1, 16, 0));
+      void'(send(c, 32 * c + 1, 1, 24, 1));
+      void'(send(c, 32 * c + 2, 1, 16, 0));
+    end
+    wait_cycles(120);
+    ldpc_reset(6);
+    wait_quiet();
+    check_status("decoder-side reset, FIFOs nearly empty");
+
+    // With the FIFOs full: out_ready low, then high from the first cycle after the reset
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 1, 0, 24, 1));
+      void'(send(c, 32 * c + 3, 1, 16, 0));
+      void'(send(c, 32 * c + 4, 1, 16, 0));
+    end
+    out_hold_low = 1;
+    wait_cycles(80);
+    ldpc_reset(6);
+    out_hold_low = 0;
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 3, 0, 16, 0));
+      void'(send(c, 32 * c + 1, 0, 24, 2));
+    end
+    wait_quiet();
+    check_status("decoder-side reset, FIFOs full");
+  endtask
+
+  task automatic run_overflow();
+
+    // Four lanes at 24 pages each
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c, 1, groups_for_pages(24), 2));
+    end
+    wait_quiet();
+    check_status("lanes at 24 pages");
+
+    // Tails in the pool on every lane; the retransmission on channel 0 follows
+    // its own first transmission while the other lanes still write pool pages
+    void'(send(0, 1, 1, groups_for_pages(10), 2));
+    void'(send(0, 1, 0, groups_for_pages(10), 2));
+    void'(send(1, 33, 1, groups_for_pages(6), 2, 60));
+    void'(send(1, 34, 1, 300, 3));
+    void'(send(2, 65, 1, groups_for_pages(10), 2, 60));
+    void'(send(3, 97, 1, groups_for_pages(10), 2, 60));
+    wait_quiet();
+    check_status("lanes full, pool in use");
+
+    // Nothing left for these: outputs still right, copies not kept
+    void'(send(0, 2, 1, groups_for_pages(12), 2));
+    void'(send(1, 34, 0, 300, 2));
+    wait_quiet();
+    check_status("overflow");
+    if (model.overflow_events != 2) begin
+      fail($sformatf("model saw %0d overflows, 2 planned", model.overflow_events));
+    end
+    void'(send(0, 2, 0, groups_for_pages(12), 1));
+    void'(send(1, 34, 0, 300, 1));
+    wait_quiet();
+    check_status("retransmissions after overflow");
+
+    // Everything back
+    send_config(0, CFG_CLEAR, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        send_release(c, 32 * c + k);
+      end
+    end
+    send_release(1, 34);
+    wait_quiet();
+    check_status("all released");
+
+    // The largest codeblock on lane 0 while the other lanes are near full
+    for (int c = 1; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 5, 1, groups_for_pages(28), 2));
+    end
+    void'(send(0, 5, 1, groups_for_pages(46), 2));
+    wait_quiet();
+    check_status("46 pages on lane 0");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 5);
+    end
+    wait_quiet();
+    check_status("released again");
+  endtask
+
+  task automatic run_release();
+    // Release right behind a retransmission of the same id, then the other way round
+    void'(send(0, 7, 1, 8, 0));
+    void'(send(1, 40, 1, 8, 0));
+    wait_quiet(50);
+    void'(send(0, 7, 0, 8, 0));
+    send_release(0, 7);
+    void'(send(0, 7, 0, 8, 0));
+    send_release(1, 40);
+    void'(send(1, 40, 0, 8, 0));
+    void'(send(1, 40, 0, 8, 1));
+    wait_quiet(50);
+    check_status("release and retransmission back to back");
+
+    // Release on another channel one cycle behind a retransmission's header
+    void'(send(2, 41, 1, 6, 0));
+    wait_quiet(50);
+    void'(send(2, 41, 0, 6, 0));
+    send_release(3, 41, 1);
+    wait_quiet(50);
+    void'(send(2, 41, 0, 6, 0));
+    wait_quiet(50);
+    check_status("release behind a header on another channel");
+
+    // Headers of one id on two channels in one cycle
+    void'(send(0, 20, 1, 12, 0));
+    wait_quiet(50);
+    void'(send(0, 20, 0, 12, 0));
+    void'(send(1, 20, 0, 12, 0));
+    wait_quiet(50);
+    void'(send(2, 20, 0, 12, 0));
+    wait_quiet(50);
+    check_status("same id on two channels");
+
+    // A long copy replaced by a first transmission, released one cycle behind it
+    void'(send(0, 9, 1, groups_for_pages(36), 2));
+    wait_quiet();
+    check_status("long copy stored");
+    void'(send(0, 9, 1, groups_for_pages(36), 2));
+    send_release(1, 9, 1);
+    wait_quiet();
+    check_status("replaced and released");
+    void'(send(0, 9, 0, groups_for_pages(36), 1));
+    wait_quiet();
+    check_status("retransmission after the release");
+    release_all();
+    check_status("all released");
+    capacity_probe();
+  endtask
+
+  function automatic void release_all();
+    foreach (model.desc[id]) begin
+      if (model.desc[id].valid) begin
+        send_release(id % CHANNELS, id);
+      end
+    end
+  endfunction
+
+  // Storage fills as far as before: 47 of 48 pages on lane 0 beside three
+  // lanes of 29, so a leaked page overflows and a page on two lists corrupts
+  task automatic capacity_probe();
+    send_config(0, CFG_CLEAR, 0);
+    for (int c = 1; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 30, 1, groups_for_pages(29), 2));
+    end
+    void'(send(0, 30, 1, groups_for_pages(37), 2));
+    void'(send(0, 31, 1, groups_for_pages(10), 2));
+    wait_quiet();
+    check_status("capacity probe stored");
+    send_release(0, 31);
+    wait_quiet();
+    check_status("capacity probe, one copy released");
+    void'(send(0, 30, 0, groups_for_pages(37), 3));
+    wait_quiet();
+    check_status("capacity probe combined");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 30);
+    end
+    wait_quiet();
+    check_status("capacity probe released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
+  task automatic measured_window(int from_block, int to_block, output real llr_per_cycle);
+    realtime window_start;
+    realtime window_end;
+    int beats_in_window;
+    window_start = 0;
+    window_end = 1.0e12;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (first_beat_time[c][from_block] > window_start) begin
+        window_start = first_beat_time[c][from_block];
+      end
+      if (first_beat_time[c][to_block] < window_end) begin
+        window_end = first_beat_time[c][to_block];
+      end
+    end
+    beats_in_window = 0;
+    foreach (beat_times[i]) begin
+      if (beat_times[i] >= window_start && beat_times[i] < window_end) begin
+        beats_in_window++;
+      end
+    end
+    llr_per_cycle = beats_in_window * BEAT_LLRS / ((window_end - window_start) / clk_period_ns);
+  endtask
+
+  task automatic run_steering();
+    localparam int GROUPS = 2048 / GROUP_LLRS;
+    real llr_per_cycle;
+    int start_block;
+
+    // Four copies on each lane
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(send(c, 32 * c + k, 1, GROUPS, 0));
+      end
+    end
+    wait_quiet();
+    check_status("copies stored");
+
+    // Every channel retransmits its neighbour's codeblocks between its own
+    start_block = blocks_out[0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(send(c, 32 * ((c + 1) % CHANNELS) + k, 0, GROUPS, 0));
+        void'(send(c, 32 * c + 8 + k, 1, GROUPS, 0));
+      end
+    end
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (blocks_out[c] != start_block + 8) begin
+        fail($sformatf("channel %0d: %0d codeblocks out, %0d due", c, blocks_out[c], start_block + 8));
+      end
+    end
+    measured_window(start_block + 1, start_block + 7, llr_per_cycle);
+    $display("FIGURE cross_llr_per_cycle %.2f", llr_per_cycle);
+    check_status("cross-channel retransmissions");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!(c == 0 && k == 0)) begin
+          send_release(c, 32 * c + k);
+        end
+        send_release(c, 32 * c + 8 + k);
+      end
+    end
+    wait_quiet();
+    check_status("released");
+
+    // Lane 0 streams into pool pages while channel 1 waits for it with a retransmission
+    void'(send(0, 1, 1, groups_for_pages(28), 2));
+    wait_quiet();
+    void'(send(0, 2, 1, groups_for_pages(6), 2));
+    void'(send(1, 0, 0, GROUPS, 1, 40));
+    wait_quiet();
+    check_status("retransmission behind a pool-paged codeblock");
+  endtask
+
+  task automatic run_config();
+    // Reset values: channel c steers to lane c, pool-low threshold 4
+    check_status("reset values");
+
+    // Channel 0 steered to lane 2 shares that lane with channel 2
+    send_config(0, CFG_STEER, 2);
+    void'(send(0, 1, 1, groups_for_pages(20), 2));
+    void'(send(2, 65, 1, groups_for_pages(20), 2));
+    wait_quiet();
+    check_status("two channels on lane 2");
+    void'(send(2, 1, 0, groups_for_pages(20), 0));
+    send_config(1, CFG_STEER, 3);
+    void'(send(1, 33, 1, 20, 0));
+    wait_quiet(50);
+    void'(send(3, 33, 0, 20, 1));
+    void'(send(0, 33, 0, 20, 0, 400));
+    wait_quiet();
+    check_status("steered retransmissions");
+
+    // Pool-low threshold around the observed free count
+    for (int step = 0; step < 5; step++) begin
+      int threshold;
+      case (step)
+        0: threshold = 0;
+        1: threshold = int'(status_pool_free);
+        2: threshold = int'(status_pool_free) + 1;
+        3: threshold = 16;
+        default: threshold = 4;
+      endcase
+      send_config(step % CHANNELS, CFG_POOL_LOW, threshold);
+      wait_quiet(20);
+      check_status($sformatf("pool-low threshold %0d", threshold));
+    end
+
+    // Unknown opcodes count and change nothing else
+    send_config(0, 0, 1);
+    send_config(1, 5, 1);
+    send_config(2, 15, 3);
+    wait_quiet(20);
+    check_status("unknown opcodes");
+    void'(send(0, 2, 1, 8, 0));
+    void'(send(2, 2, 0, 8, 0, 60));
+    wait_quiet();
+    check_status("steering kept");
+
+    // Clear
+    send_config(3, CFG_CLEAR, 0);
+    wait_quiet(20);
+    check_status("cleared");
+    send_config(0, CFG_STEER, 0);
+    send_config(1, CFG_STEER, 1);
+    for (int id = 1; id < 3; id++) begin
+      send_release(0, id);
+    end
+    send_release(1, 33);
+    send_release(2, 65);
+    wait_quiet();
+    check_status("released");
+  endtask
+
+  task automatic run_errors();
+    codeblock block;
+
+    // Storage that fits before the faults below
+    capacity_probe();
+
+    // Header of length 0, data and reserved beats outside a codeblock
+    stimulus[0].push_back(beat_of(header_payload(3, 1, 0), make_tag(KIND_HEADER, 0), null, 0));
+    void'(send(0, 3, 1, 4, 0));
+    send_beat(1, 48'h123456789abc, make_tag(KIND_DATA, 0));
+    send_beat(1, 48'h0, make_tag(KIND_DATA, 1));
+    send_beat(1, 48'h5, make_tag(2'd3, 0));
+    void'(send(1, 35, 1, 4, 0));
+
+    // Last flag early, last flag missing, a beat of another kind inside a codeblock
+    block = make_block(66, 1, 2, 0);
+    block.early_last = 2;
+    send_block(2, block);
+    block = make_block(67, 1, 2, 0);
+    block.missing_last = 1;
+    send_block(2, block);
+    block = make_block(68, 1, 2, 0);
+    block.odd_kind_beat = 3;
+    send_block(2, block);
+    void'(send(2, 66, 0, 2, 0));
+    wait_quiet();
+    check_status("framing errors");
+
+    // Retransmission of an id never stored
+    void'(send(3, 100, 0, 4, 0));
+    wait_quiet(50);
+    check_status("invalid descriptor");
+
+    // Length mismatch: passed through, stored as a first transmission, old chain walked
+    void'(send(0, 8, 1, groups_for_pages(20), 2));
+    wait_quiet();
+    void'(send(0, 8, 0, 30, 1));
+    wait_quiet(50);
+    void'(send(0, 8, 0, 30, 0));
+    void'(send(3, 100, 0, 4, 1));
+    wait_quiet();
+    check_status("length mismatch");
+
+    // Count saturates at 15
+    for (int k = 0; k < 12; k++) begin
+      send_config(k % CHANNELS, 9, k);
+    end
+    wait_quiet(50);
+    check_status("error count saturated");
+    send_config(1, CFG_CLEAR, 0);
+    release_all();
+    wait_quiet();
+    check_status("released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+    capacity_probe();
+  endtask
+
+  task automatic run_random();
+    int items;
+    bit stored [CODEBLOCKS];
+    int length [CODEBLOCKS];
+    in_stall_percent = 20;
+    out_stall_percent = 30;
+    items = 0;
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 10; k++) begin
+          int id;
+          int draw;
+          id = 32 * c + $urandom_range(5);
+          draw = $urandom_range(99);
+          if (draw < 30 && stored[id]) begin
+            void'(send(c, id, 0, length[id], $urandom_range(4), $urandom_range(3)));
+          end else if (draw < 60) begin
+            length[id] = $urandom_range(12, 1);
+            stored[id] = 1;
+            void'(send(c, id, 1, length[id], $urandom_range(4), $urandom_range(3)));
+          end else if (draw < 68) begin
+            send_release(c, id);
+            stored[id] = 0;
+          end else if (draw < 74) begin
+            send_config(c, CFG_STEER, $urandom_range(3));
+          end else if (draw < 78) begin
+            void'(send(c, id, 0, $urandom_range(12, 1), 1));
+            stored[id] = 1;
+          end else if (draw < 80) begin
+            send_config(c, $urandom_range(1) ? 0 : $urandom_range(15, 5), $urandom);
+          end else if (draw < 82) begin
+            send_beat(c, in_beat_t'({$urandom, $urandom}), make_tag(KIND_DATA, $urandom_range(1)));
+          end else if (draw < 84) begin
+            send_config(c, CFG_POOL_LOW, $urandom_range(16));
+          end else if (draw < 86) begin
+            send_config(c, CFG_CLEAR, 0);
+          end else begin
+            codeblock block;
+            block = make_block(id, 1, $urandom_range(8, 1), $urandom_range(4));
+            if ($urandom_range(1)) begin
+              block.early_last = $urandom_range(block.beats() - 1);
+            end else begin
+              block.odd_kind_beat = $urandom_range(block.beats() - 1);
+            end
+            length[id] = block.groups;
+            stored[id] = 1;
+            send_block(c, block, $urandom_range(3));
+          end
+          items++;
+        end
+      end
+      wait_quiet(100);
+      check_status($sformatf("random round %0d", round));
+    end
+    note($sformatf("%0d random items", items));
+  endtask
+
+  // Checks of the model against the worked example and the fixed groups
+  function automatic void check_model_cases();
+    int mags [GROUP_LLRS];
+    if (code_k(CASE_EXAMPLE_ACC, CASE_EXAMPLE_CNT) != CASE_EXAMPLE_K
+        || codeword_bits(CASE_EXAMPLE_MAG, CASE_EXAMPLE_K) != CASE_EXAMPLE_BITS) begin
+      fail("model disagrees with the worked example of the code");
+    end
+    if (code_k(0, GROUP_LLRS) != 0 || code_k(0, 0) != K_MAX) begin
+      fail("model picks the wrong k after an all-zero group or at the start");
+    end
+    foreach (mags[i]) mags[i] = CASE_FITS_224[i] < 0 ? -CASE_FITS_224[i] : CASE_FITS_224[i];
+    if (coded_group_bits(mags, 0) != CASE_FITS_224_BITS) begin
+      fail("model length of the 224-bit group");
+    end
+    foreach (mags[i]) mags[i] = CASE_OVER_224[i] < 0 ? -CASE_OVER_224[i] : CASE_OVER_224[i];
+    if (coded_group_bits(mags, 0) != CASE_OVER_224_BITS) begin
+      fail("model length of the 225-bit group");
+    end
+  endfunction
+
+  // Watchdog
+
+  initial begin
+    int limit_us;
+    limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1us);
+    fail($sformatf("watchdog after %0d us:%s", limit_us, pending_summary()));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Sequence of a run
+
+  initial begin
+    int seed;
+    $timeformat(-9, 3, " ns", 12);
+    model = new();
+    in_valid = '0;
+    in_llr = '0;
+    in_tag = '0;
+    out_ready = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("failures=%d", failure_limit));
+    model.verbose = $test$plusargs("verbose");
+    check_model_cases();
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "ldpc_reset": run_ldpc_reset();
+      "overflow": run_overflow();
+      "release": run_release();
+      "steering": run_steering();
+      "config": run_config();
+      "errors": run_errors();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_quiet(50);
+    if (model.unsure_events != 0) begin
+      fail($sformatf("%0d storage outcomes left open by the test", model.unsure_events));
+    end
+    note($sformatf("%0d cycles, beats out %0d %0d %0d %0d, worst latency data %.3f ns header %.3f ns",
+                   cycle, beats_out[0], beats_out[1], beats_out[2], beats_out[3], worst_data_latency,
+                   worst_header_latency));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
