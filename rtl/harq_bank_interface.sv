@@ -1,10 +1,13 @@
 // Bank interface.
-// The eight lane banks serve unpacker reads first. Packer words wait in a
-// short write queue and go to their bank in any cycle that the bank is not
-// being read, or to the pool port. Reads of pool pages share the pool port
-// with pool writes, and a bank read waits until every earlier pool read has
-// returned, so that read data reaches the unpacker in request order. The
-// link and free ports are shared in the same way, unpacker first.
+// The eight lane banks serve unpacker reads first. A read request is
+// registered on arrival, and every bank pin is driven from a flop near its
+// bank, so a bank read returns its word three edges after the request is
+// taken. Packer words wait in a short write queue and go to their bank in any
+// cycle that the bank is not being read, or to the pool port. Reads of pool
+// pages share the pool port with pool writes, and a bank read waits until
+// every earlier pool read has returned, so that read data reaches the
+// unpacker in request order. The link and free ports are shared in the same
+// way, unpacker first.
 module harq_bank_interface
   import harq_pkg::*;
 (
@@ -87,6 +90,8 @@ module harq_bank_interface
   localparam int QUEUE = 4;
   localparam int POOL_TRACK = 8;
   localparam int LINK_TRACK = 4;
+  localparam int POOL_REQUEST_BITS = 1 + 4 + 6 + WORD_BITS;
+  localparam int LINK_REQUEST_BITS = 1 + 2 * PAGE_ID_BITS;
 
   // Write queue
   logic [WORD_BITS-1:0]    queue_data [QUEUE];
@@ -141,35 +146,59 @@ module harq_bank_interface
     end
   end
 
-  // Pool request stage
-  logic                 pool_in_valid;
-  logic                 pool_in_ready;
-  logic [74:0]          pool_in_data;
-  logic [74:0]          pool_out_data;
-  logic                 read_to_pool;
-  logic                 read_to_bank;
-  logic                 write_to_pool;
-  logic                 write_to_bank;
-  logic [3:0]           pool_reads;
-  logic                 read_is_pool;
-
-  assign read_is_pool = unpack_rd_page[PAGE_ID_BITS-1];
-  assign read_to_pool = unpack_rd_valid && read_is_pool && pool_in_ready;
-  assign read_to_bank = unpack_rd_valid && !read_is_pool && pool_reads == 4'd0;
-  assign unpack_rd_ready = read_is_pool ? pool_in_ready : (pool_reads == 4'd0);
-
-  assign write_to_pool = queue_head_valid && head_pool && pool_in_ready && !(unpack_rd_valid && read_is_pool);
-  assign write_to_bank = queue_head_valid && !head_pool && !(read_to_bank && unpack_rd_word[2:0] == head_index[2:0]);
-  assign queue_pop = write_to_pool || write_to_bank;
-
-  // Only the address follows the unpacker's late read request. A read
-  // carries the queue head's data along, which the pool ignores.
-  assign pool_in_valid = read_to_pool || write_to_pool;
-  assign pool_in_data[74:64] = read_to_pool ? {1'b0, unpack_rd_page[3:0], unpack_rd_word} : {1'b1, head_page[3:0], head_index};
-  assign pool_in_data[63:0] = head_data;
+  // Read request register
+  // The unpacker's request is late in its cycle, so it is only registered
+  // here, and rd_ready comes from a flop.
+  logic                    request_valid;
+  logic                    request_ready;
+  logic [PAGE_ID_BITS-1:0] request_page;
+  logic [5:0]              request_word;
+  logic                    request_pool;
 
   harq_lane_skid #(
-    .WIDTH(75)
+    .WIDTH(PAGE_ID_BITS + 6)
+  ) u_read_request (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (unpack_rd_valid),
+    .in_ready (unpack_rd_ready),
+    .in_data  ({unpack_rd_page, unpack_rd_word}),
+    .out_valid(request_valid),
+    .out_ready(request_ready),
+    .out_data ({request_page, request_word})
+  );
+
+  assign request_pool = request_page[PAGE_ID_BITS-1];
+
+  // Requests to the pool
+  logic                         pool_in_valid;
+  logic                         pool_in_ready;
+  logic [POOL_REQUEST_BITS-1:0] pool_in_data;
+  logic [POOL_REQUEST_BITS-1:0] pool_out_data;
+  logic                         read_to_pool;
+  logic                         read_to_bank;
+  logic                         write_to_pool;
+  logic                         write_to_bank;
+  logic [3:0]                   pool_reads;
+
+  // A bank read waits for earlier pool reads, so that data comes back in
+  // request order
+  assign read_to_pool = request_valid && request_pool && pool_in_ready;
+  assign read_to_bank = request_valid && !request_pool && pool_reads == 4'd0;
+  assign request_ready = request_pool ? pool_in_ready : (pool_reads == 4'd0);
+
+  assign write_to_pool = queue_head_valid && head_pool && pool_in_ready && !(request_valid && request_pool);
+  assign write_to_bank = queue_head_valid && !head_pool && !(read_to_bank && request_word[2:0] == head_index[2:0]);
+  assign queue_pop = write_to_pool || write_to_bank;
+
+  // A read carries the queue head's data along, which the pool ignores
+  assign pool_in_valid = read_to_pool || write_to_pool;
+  assign pool_in_data[POOL_REQUEST_BITS-1 -: 11] = read_to_pool ? {1'b0, request_page[3:0], request_word}
+                                                                : {1'b1, head_page[3:0], head_index};
+  assign pool_in_data[WORD_BITS-1:0] = head_data;
+
+  harq_lane_sender #(
+    .WIDTH(POOL_REQUEST_BITS)
   ) u_pool_request (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -181,81 +210,81 @@ module harq_bank_interface
     .out_data (pool_out_data)
   );
 
-  assign pool_req_write = pool_out_data[74];
-  assign pool_req_page = pool_out_data[73:70];
-  assign pool_req_word = pool_out_data[69:64];
-  assign pool_req_wdata = pool_out_data[63:0];
+  assign {pool_req_write, pool_req_page, pool_req_word, pool_req_wdata} = pool_out_data;
 
   // Lane banks
-  logic [WORD_BITS-1:0] bank_rdata [LANE_BANKS];
-  logic [7:0]           read_address;
-  logic [7:0]           write_address;
+  // Every SRAM pin comes from a flop of its own bank, or of its facing pair
+  // for the write data, so that only a short wire is left in front of the
+  // macro. The access itself takes place at the next edge.
+  logic [WORD_BITS-1:0]                   bank_rdata [LANE_BANKS];
+  logic [7:0]                             read_address;
+  logic [7:0]                             write_address;
+  logic [LANE_BANKS-1:0]                  read_hit;
+  logic [LANE_BANKS-1:0]                  write_go;
+  logic [LANE_BANKS/2-1:0][WORD_BITS-1:0] pair_wdata;
 
-  assign read_address = {unpack_rd_page[4:0], unpack_rd_word[5:3]};
+  assign read_address = {request_page[4:0], request_word[5:3]};
   assign write_address = {head_page[4:0], head_index[5:3]};
 
-  // A queued write to this bank goes ahead unless a read takes the bank
   for (genvar b = 0; b < LANE_BANKS; b++) begin : g_bank
-    logic read_hit;
-    logic write_wanted;
+    logic       ce_q;
+    logic       we_q;
+    logic [7:0] addr_q;
 
-    assign read_hit = read_to_bank && unpack_rd_word[2:0] == 3'(b);
-    assign write_wanted = queue_head_valid && !head_pool && head_index[2:0] == 3'(b);
+    assign read_hit[b] = read_to_bank && request_word[2:0] == 3'(b);
+    assign write_go[b] = queue_head_valid && !head_pool && head_index[2:0] == 3'(b) && !read_hit[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ce_q <= 1'b0;
+        we_q <= 1'b0;
+      end else begin
+        ce_q <= read_hit[b] || write_go[b];
+        we_q <= write_go[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      addr_q <= read_hit[b] ? read_address : write_address;
+    end
 
     harq_sram_256x64 u_sram (
       .clk  (clk),
-      .ce   (read_hit || write_wanted),
-      .we   (write_wanted && !read_hit),
-      .addr (read_hit ? read_address : write_address),
-      .wdata(head_data),
+      .ce   (ce_q),
+      .we   (we_q),
+      .addr (addr_q),
+      .wdata(pair_wdata[b/2]),
       .rdata(bank_rdata[b])
     );
   end
 
-  // The acknowledgement goes out a cycle late, because write_to_bank sits at
-  // the end of the unpacker's read request path
+  // One write data register for each facing pair, as at most one word is
+  // written a cycle
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LANE_BANKS / 2; p++) begin
+      if (write_go[2*p] || write_go[2*p+1]) begin
+        pair_wdata[p] <= head_data;
+      end
+    end
+  end
+
+  // Write acknowledgements, once the word is in its bank
+  logic write_sent_q;
+  logic write_sent_gen_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_sent_q <= 1'b0;
       bank_done <= 1'b0;
     end else begin
-      bank_done <= write_to_bank;
+      write_sent_q <= write_to_bank;
+      bank_done <= write_sent_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_done_gen <= head_gen;
-  end
-
-  // Read data
-  logic                 bank_read_q;
-  logic [2:0]           bank_select_q;
-  logic                 bank_resp_q;
-  logic [WORD_BITS-1:0] bank_data_q;
-  logic                 pool_resp_q;
-  logic [WORD_BITS-1:0] pool_data_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_read_q <= 1'b0;
-      bank_resp_q <= 1'b0;
-      pool_resp_q <= 1'b0;
-    end else begin
-      bank_read_q <= read_to_bank;
-      bank_resp_q <= bank_read_q;
-      pool_resp_q <= pool_resp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_to_bank) begin
-      bank_select_q <= unpack_rd_word[2:0];
-    end
-    if (bank_read_q) begin
-      bank_data_q <= bank_rdata[bank_select_q];
-    end
-    if (pool_resp_valid) begin
-      pool_data_q <= pool_resp_rdata;
-    end
+    write_sent_gen_q <= head_gen;
+    bank_done_gen <= write_sent_gen_q;
   end
 
   // Pool responses in request order
@@ -263,14 +292,18 @@ module harq_bank_interface
   logic                 pool_kind_gen [POOL_TRACK];
   logic [2:0]           pool_kind_wp;
   logic [2:0]           pool_kind_rp;
-  logic                 pool_read_back;
+  logic [2:0]           pool_kind_next;
+  logic                 pool_resp_q;
+  logic                 pool_read_done;
+  logic                 pool_read_now;
 
-  assign pool_read_back = pool_resp_q && pool_kind_read[pool_kind_rp];
+  // The pointer moves a cycle after the response, so a response that
+  // arrives now belongs to the entry after a response seen in the last cycle
+  assign pool_kind_next = pool_kind_rp + 3'(pool_resp_q);
+  assign pool_read_now = pool_resp_valid && pool_kind_read[pool_kind_next];
+  assign pool_read_done = pool_resp_q && pool_kind_read[pool_kind_rp];
   assign pool_done = pool_resp_q && !pool_kind_read[pool_kind_rp];
   assign pool_done_gen = pool_kind_gen[pool_kind_rp];
-
-  assign unpack_rd_resp_valid = bank_resp_q || pool_read_back;
-  assign unpack_rd_resp_data = bank_resp_q ? bank_data_q : pool_data_q;
 
   always_ff @(posedge clk) begin
     if (pool_in_valid && pool_in_ready) begin
@@ -284,6 +317,7 @@ module harq_bank_interface
       pool_kind_wp <= '0;
       pool_kind_rp <= '0;
       pool_reads <= '0;
+      pool_resp_q <= 1'b0;
     end else begin
       if (pool_in_valid && pool_in_ready) begin
         pool_kind_wp <= pool_kind_wp + 3'd1;
@@ -291,41 +325,86 @@ module harq_bank_interface
       if (pool_resp_q) begin
         pool_kind_rp <= pool_kind_rp + 3'd1;
       end
-      pool_reads <= pool_reads + 4'(read_to_pool) - 4'(pool_read_back);
+      pool_reads <= pool_reads + 4'(read_to_pool) - 4'(pool_read_done);
+      pool_resp_q <= pool_resp_valid;
     end
   end
 
-  // Link table requests
-  logic                 link_accept;
-  logic                 link_from_unpacker;
-  logic [2:0]           link_count;
-  logic                 link_resp_q;
-  logic [PAGE_ID_BITS-1:0] link_next_q;
-  logic                 link_kind_read [LINK_TRACK];
-  logic                 link_kind_gen [LINK_TRACK];
-  logic [1:0]           link_kind_wp;
-  logic [1:0]           link_kind_rp;
-
-  assign unpack_link_ready = !page_link_valid && link_count != 3'(LINK_TRACK);
-  assign pack_link_ready = unpack_link_ready && !unpack_link_valid;
-  assign link_from_unpacker = unpack_link_valid && unpack_link_ready;
-  assign link_accept = link_from_unpacker || (pack_link_valid && pack_link_ready);
+  // Read data to the unpacker, straight from flops
+  // Pool data passes one select in front of the response register instead of
+  // a register of its own, which saves a cycle on a pool head page.
+  logic       read_sent_q;
+  logic [2:0] read_bank_q;
+  logic       read_done_q;
+  logic [2:0] done_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      page_link_valid <= 1'b0;
+      read_sent_q <= 1'b0;
+      read_done_q <= 1'b0;
+      unpack_rd_resp_valid <= 1'b0;
+    end else begin
+      read_sent_q <= read_to_bank;
+      read_done_q <= read_sent_q;
+      unpack_rd_resp_valid <= read_done_q || pool_read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_q <= request_word[2:0];
+    done_bank_q <= read_bank_q;
+    unpack_rd_resp_data <= read_done_q ? bank_rdata[done_bank_q] : pool_resp_rdata;
+  end
+
+  // Link table requests
+  logic                         link_in_valid;
+  logic                         link_in_ready;
+  logic                         link_from_unpacker;
+  logic [LINK_REQUEST_BITS-1:0] link_out_data;
+  logic [2:0]                   link_count;
+  logic                         link_resp_q;
+  logic [PAGE_ID_BITS-1:0]      link_next_q;
+  logic                         link_kind_read [LINK_TRACK];
+  logic                         link_kind_gen [LINK_TRACK];
+  logic [1:0]                   link_kind_wp;
+  logic [1:0]                   link_kind_rp;
+
+  assign unpack_link_ready = link_in_ready && link_count != 3'(LINK_TRACK);
+  assign pack_link_ready = unpack_link_ready && !unpack_link_valid;
+  assign link_from_unpacker = unpack_link_valid && unpack_link_ready;
+  assign link_in_valid = link_from_unpacker || (pack_link_valid && pack_link_ready);
+
+  harq_lane_sender #(
+    .WIDTH(LINK_REQUEST_BITS)
+  ) u_link_request (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (link_in_valid),
+    .in_ready (link_in_ready),
+    .in_data  ({!link_from_unpacker, link_from_unpacker ? unpack_link_page : pack_link_page, pack_link_next}),
+    .out_valid(page_link_valid),
+    .out_ready(page_link_ready),
+    .out_data (link_out_data)
+  );
+
+  assign {page_link_write, page_link_page, page_link_next} = link_out_data;
+
+  always_ff @(posedge clk) begin
+    if (link_in_valid) begin
+      link_kind_read[link_kind_wp] <= link_from_unpacker;
+      link_kind_gen[link_kind_wp] <= pack_link_gen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       link_count <= '0;
       link_kind_wp <= '0;
       link_kind_rp <= '0;
       link_resp_q <= 1'b0;
     end else begin
-      if (link_accept) begin
-        page_link_valid <= 1'b1;
-      end else if (page_link_ready) begin
-        page_link_valid <= 1'b0;
-      end
-      link_count <= link_count + 3'(link_accept) - 3'(link_resp_q);
-      if (link_accept) begin
+      link_count <= link_count + 3'(link_in_valid) - 3'(link_resp_q);
+      if (link_in_valid) begin
         link_kind_wp <= link_kind_wp + 2'd1;
       end
       if (link_resp_q) begin
@@ -336,16 +415,7 @@ module harq_bank_interface
   end
 
   always_ff @(posedge clk) begin
-    if (link_accept) begin
-      page_link_write <= !link_from_unpacker;
-      page_link_page <= link_from_unpacker ? unpack_link_page : pack_link_page;
-      page_link_next <= pack_link_next;
-      link_kind_read[link_kind_wp] <= link_from_unpacker;
-      link_kind_gen[link_kind_wp] <= pack_link_gen;
-    end
-    if (page_link_resp_valid) begin
-      link_next_q <= page_link_resp_next;
-    end
+    link_next_q <= page_link_resp_next;
   end
 
   assign unpack_link_resp_valid = link_resp_q && link_kind_read[link_kind_rp];
@@ -354,23 +424,22 @@ module harq_bank_interface
   assign link_done_gen = link_kind_gen[link_kind_rp];
 
   // Page frees
-  assign unpack_free_ready = !page_free_valid;
-  assign pack_free_ready = !page_free_valid && !unpack_free_valid;
+  logic free_in_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      page_free_valid <= 1'b0;
-    end else if (!page_free_valid) begin
-      page_free_valid <= unpack_free_valid || pack_free_valid;
-    end else if (page_free_ready) begin
-      page_free_valid <= 1'b0;
-    end
-  end
+  assign unpack_free_ready = free_in_ready;
+  assign pack_free_ready = free_in_ready && !unpack_free_valid;
 
-  always_ff @(posedge clk) begin
-    if (!page_free_valid) begin
-      page_free_page <= unpack_free_valid ? unpack_free_page : pack_free_page;
-    end
-  end
+  harq_lane_sender #(
+    .WIDTH(PAGE_ID_BITS)
+  ) u_free_request (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (unpack_free_valid || pack_free_valid),
+    .in_ready (free_in_ready),
+    .in_data  (unpack_free_valid ? unpack_free_page : pack_free_page),
+    .out_valid(page_free_valid),
+    .out_ready(page_free_ready),
+    .out_data (page_free_page)
+  );
 
 endmodule

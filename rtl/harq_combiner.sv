@@ -36,7 +36,7 @@ module harq_combiner
   input  logic [BEAT_LLRS-1:0]        beat_sign,
   input  logic [BEAT_LLRS*MAG_BITS-1:0] beat_mag,
 
-  // Room in the output register and the encoder, both from flops
+  // Room in the output stage and the encoder, both decided on flops
   input  logic                        out_room,
   input  logic                        enc_room,
 

@@ -49,52 +49,46 @@ module harq_crossbar
   output logic [CHANNELS-1:0]              order_valid,
   output logic [CHANNELS*2-1:0]            order_lane,
 
-  // Last beats taken from the lanes by the gather
-  input  logic [LANES-1:0]                 done_valid,
-  input  logic [LANES*2-1:0]               done_channel
+  // Order queue pops of the gather
+  input  logic [CHANNELS-1:0]              order_pop
 );
 
   localparam int CREDIT_BITS = $clog2(ORDER_DEPTH + 1);
 
-  // Codeblocks per channel between grant and gather, so that the gather's
-  // order queue never overflows. The count follows the order push a cycle
-  // after the grant, which is safe because a channel's next header comes at
-  // least five cycles later.
+  // Codeblocks per channel in the gather's order queue, so that the queue
+  // never overflows. The count follows the order push a cycle after the
+  // grant, which is safe because a channel's next header comes at least five
+  // cycles later.
   logic [CHANNELS-1:0] credit_ok;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_credit
     logic [CREDIT_BITS-1:0] outstanding;
-    logic [LANES-1:0]       done_here;
-    logic                   done;
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_done
-      assign done_here[lane] = done_valid[lane] & done_channel[lane*2 +: 2] == 2'(channel);
-    end
-
-    // The gather serves a channel's codeblocks in order, so at most one lane
-    // finishes a codeblock of this channel in a cycle
-    assign done = |done_here;
     assign credit_ok[channel] = outstanding != CREDIT_BITS'(ORDER_DEPTH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding <= '0;
       end else begin
-        outstanding <= outstanding + CREDIT_BITS'(order_valid[channel]) - CREDIT_BITS'(done);
+        outstanding <= outstanding + CREDIT_BITS'(order_valid[channel]) - CREDIT_BITS'(order_pop[channel]);
       end
     end
   end
 
-  // Lane state
-  logic [LANES-1:0] can_load;
+  // Lane state. Each lane input has a second entry behind its register, and
+  // the channels see only whether that entry is free, so that lane_ready
+  // reaches no further than the register enables.
+  logic [LANES-1:0] room;
+  logic [LANES-1:0] skid_valid;
+  logic [LANES-1:0] skid_header;
   logic [LANES-1:0] locked;
   logic [LANES-1:0] lane_free;
   logic [1:0]       owner [LANES];
   logic             header_pending;
 
-  assign can_load = ~lane_valid | lane_ready;
-  assign lane_free = ~locked & can_load;
-  assign header_pending = |(lane_valid & lane_header & ~lane_ready);
+  assign room = ~skid_valid;
+  assign lane_free = ~locked & room;
+  assign header_pending = |(lane_valid & lane_header) | |(skid_valid & skid_header);
 
   // Header grant, one a cycle, round robin over the channels
   logic [CHANNELS-1:0] request;
@@ -191,7 +185,7 @@ module harq_crossbar
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_stream
     assign data_take[channel] = streaming[channel] & data_valid[channel]
-                              & can_load[stream_lane[channel]];
+                              & room[stream_lane[channel]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -211,43 +205,69 @@ module harq_crossbar
     end
   end
 
-  // Lane input registers
+  // Lane input registers and their second entries. A push goes to the
+  // register when the register is free or the lane takes its beat, and
+  // otherwise to the second entry, which empties into the register first.
   logic [LANES-1:0] lane_grant;
   logic [LANES-1:0] move_data;
+  logic [LANES-1:0] push;
+  logic [LANES-1:0] lane_load;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic                    push_last;
+    logic [1:0]              push_channel;
+    logic [IN_BEAT_BITS-1:0] push_llr;
+    logic                    skid_last;
+    logic [1:0]              skid_channel;
+    logic [IN_BEAT_BITS-1:0] skid_llr;
+
     assign lane_grant[lane] = grant & grant_lane == 2'(lane);
-    assign move_data[lane] = can_load[lane] & locked[lane] & data_valid[owner[lane]];
+    assign move_data[lane] = room[lane] & locked[lane] & data_valid[owner[lane]];
+    assign push[lane] = lane_grant[lane] | move_data[lane];
+    assign lane_load[lane] = !lane_valid[lane] | lane_ready[lane];
+
+    assign push_last = !lane_grant[lane] & data_last[owner[lane]];
+    assign push_channel = locked[lane] ? owner[lane] : grant_channel;
+    assign push_llr = data_llr[owner[lane]*IN_BEAT_BITS +: IN_BEAT_BITS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         locked[lane] <= 1'b0;
         lane_valid[lane] <= 1'b0;
+        skid_valid[lane] <= 1'b0;
       end else begin
         if (lane_grant[lane]) begin
           locked[lane] <= 1'b1;
         end else if (move_data[lane] & data_last[owner[lane]]) begin
           locked[lane] <= 1'b0;
         end
-        if (can_load[lane]) begin
-          lane_valid[lane] <= lane_grant[lane] | move_data[lane];
+        if (lane_load[lane]) begin
+          lane_valid[lane] <= skid_valid[lane] | push[lane];
+          skid_valid[lane] <= 1'b0;
+        end else if (push[lane]) begin
+          skid_valid[lane] <= 1'b1;
         end
       end
     end
 
-    // Owner and channel load while the lane is free, so that the late grant
-    // only decides the valid and header flags
+    // Owner loads while the lane is free, so that the late grant only decides
+    // the valid and header flags. The second entry samples whenever it is
+    // empty, for the same reason.
     always_ff @(posedge clk) begin
       if (lane_free[lane]) begin
         owner[lane] <= grant_channel;
-        lane_channel[lane*2 +: 2] <= grant_channel;
       end
-      if (can_load[lane]) begin
-        lane_header[lane] <= lane_grant[lane];
-        lane_last[lane] <= !lane_grant[lane] & data_last[owner[lane]];
+      if (lane_load[lane]) begin
+        lane_header[lane] <= skid_valid[lane] ? skid_header[lane] : lane_grant[lane];
+        lane_last[lane] <= skid_valid[lane] ? skid_last : push_last;
+        lane_channel[lane*2 +: 2] <= skid_valid[lane] ? skid_channel : push_channel;
+        lane_llr[lane*IN_BEAT_BITS +: IN_BEAT_BITS] <= skid_valid[lane] ? skid_llr : push_llr;
       end
-      if (move_data[lane]) begin
-        lane_llr[lane*IN_BEAT_BITS +: IN_BEAT_BITS] <= data_llr[owner[lane]*IN_BEAT_BITS +: IN_BEAT_BITS];
+      if (!lane_load[lane] & !skid_valid[lane]) begin
+        skid_header[lane] <= lane_grant[lane];
+        skid_last <= push_last;
+        skid_channel <= push_channel;
+        skid_llr <= push_llr;
       end
     end
   end

@@ -140,13 +140,47 @@ module harq_descriptor_table
     end
   end
 
+  // Write-back registers, one per lane. A register takes a write-back only
+  // when it is empty, so wb_ready is a flop output. The arbiter behind it is
+  // too deep to share the lane's input budget, and a lane writes back once a
+  // codeblock, so the lost cycle costs nothing.
+  logic [LANES-1:0]     held_valid;
+  logic [ID_BITS-1:0]   held_id [LANES];
+  logic [DESC_BITS-1:0] held_word [LANES];
+  logic [LANES-1:0]     held_leave;
+
+  assign wb_ready = {LANES{rst_n}} & ~held_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (wb_ready[lane]) begin
+          held_valid[lane] <= wb_valid[lane];
+        end else if (held_leave[lane]) begin
+          held_valid[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (wb_valid[lane] & wb_ready[lane]) begin
+        held_id[lane] <= wb_id[lane*ID_BITS +: ID_BITS];
+        held_word[lane] <= wb_word[lane*DESC_BITS +: DESC_BITS];
+      end
+    end
+  end
+
   // Write-back eligibility. An invalid write-back may need a walk of the
   // overflowed copy, so it waits for room in the walk table.
   logic [LANES-1:0] wb_eligible;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_eligible
-    assign wb_eligible[lane] = wb_valid[lane]
-                             & (wb_word[lane*DESC_BITS + DESC_VALID_BIT] | walk_credit);
+    assign wb_eligible[lane] = held_valid[lane]
+                             & (held_word[lane][DESC_VALID_BIT] | walk_credit);
   end
 
   // Arbitration, round robin within write-backs and within reads
@@ -217,8 +251,8 @@ module harq_descriptor_table
   assign read_offer = init_done & !action_clear & !wb_found & read_found;
   assign grant_read = read_offer & !picked_busy & walk_credit;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_ready
-    assign wb_ready[lane] = grant_wb & wb_pick == 2'(lane);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_leave
+    assign held_leave[lane] = grant_wb & wb_pick == 2'(lane);
   end
 
   always_ff @(posedge clk) begin
@@ -239,8 +273,8 @@ module harq_descriptor_table
   logic [DESC_BITS-1:0] picked_wb_word;
   logic [ID_BITS-1:0]   picked_wb_id;
 
-  assign picked_wb_word = wb_word[wb_pick*DESC_BITS +: DESC_BITS];
-  assign picked_wb_id = wb_id[wb_pick*ID_BITS +: ID_BITS];
+  assign picked_wb_word = held_word[wb_pick];
+  assign picked_wb_id = held_id[wb_pick];
 
   // The picked id is read whether or not it is busy, which keeps the busy
   // lookup off the SRAM pins. A read that is not granted is dropped.

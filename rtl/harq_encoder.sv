@@ -228,10 +228,10 @@ module harq_encoder
   logic [1:0]          decision_count;
   logic                decision_wp;
   logic                decision_rp;
-  logic [2:0]          decision_k [2];
-  logic [7:0]          decision_length [2];
-  logic                decision_first [2];
-  logic                decision_last [2];
+  logic [1:0][2:0]     decision_k;
+  logic [1:0][7:0]     decision_length;
+  logic [1:0]          decision_first;
+  logic [1:0]          decision_last;
   logic                decision_push;
   logic                decision_pop;
 

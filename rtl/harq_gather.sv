@@ -1,8 +1,8 @@
 // Output gather. The crossbar pushes, for each output channel, the lane that
-// holds the channel's next codeblock, and a lane beat for channel c is taken
-// only while that lane heads c's queue, which pops at the codeblock's last
-// beat. Taken beats pass a gather register into the channel's clock-crossing
-// FIFO, whose read side feeds the registered output on ldpc_clk.
+// holds the channel's next codeblock. Every lane beat is taken into a register
+// of its lane, and it goes on into channel c's clock-crossing FIFO only while
+// that lane heads c's queue, which pops at the codeblock's last beat. The
+// FIFO's read side feeds the registered output on ldpc_clk.
 module harq_gather
   import harq_pkg::*;
 (
@@ -22,9 +22,10 @@ module harq_gather
   input  logic [LANES-1:0]                  lane_last,
   input  logic [LANES*BEATS_BITS-1:0]       lane_beats,
 
-  // Lane order from the crossbar
+  // Lane order from the crossbar, and the last beats that leave it
   input  logic [CHANNELS-1:0]               order_valid,
   input  logic [CHANNELS*2-1:0]             order_lane,
+  output logic [CHANNELS-1:0]               order_pop,
 
   // Output channels
   output logic [CHANNELS-1:0]               out_valid,
@@ -79,65 +80,90 @@ module harq_gather
     end
   end
 
-  // Lane selection
-  logic [CHANNELS-1:0] gather_valid;
-  logic [CHANNELS-1:0] fifo_ready;
-  logic [CHANNELS-1:0] gather_space;
-  logic [CHANNELS-1:0] channel_take;
-  logic [1:0]          channel_lane [CHANNELS];
-  logic [1:0]          lane_target [LANES];
+  // Lane registers. A lane's beat waits here until its channel's queue names
+  // the lane and the channel's FIFO has room, and the leaving beat is written
+  // straight into the FIFO. A second entry behind each register takes a beat
+  // while the register is stuck, so that lane_ready is a flop output and the
+  // queue and FIFO state stay off the lane's input.
+  logic [LANES-1:0]         held_valid;
+  logic [OUT_BEAT_BITS-1:0] held_llr [LANES];
+  logic [1:0]               held_channel [LANES];
+  logic [LANES-1:0]         held_first;
+  logic [LANES-1:0]         held_last;
+  logic [BEATS_BITS-1:0]    held_beats [LANES];
+  logic [LANES-1:0]         held_leave;
+  logic [LANES-1:0]         held_load;
+  logic [LANES-1:0]         skid_valid;
+  logic [LANES-1:0]         push;
+  logic [CHANNELS-1:0]      fifo_ready;
 
-  assign gather_space = ~gather_valid | fifo_ready;
+  localparam int BEAT_FIELDS = OUT_BEAT_BITS + 2 + 2 + BEATS_BITS;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_target[l] = lane_channel[l*2 +: 2];
-      lane_ready[l] = rst_n
-                   && order_ready[lane_target[l]]
-                   && order_head[lane_target[l]] == 2'(l)
-                   && gather_space[lane_target[l]];
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      channel_take[c] = 1'b0;
-      channel_pop[c] = 1'b0;
-      channel_lane[c] = order_head[c];
-      for (int l = 0; l < LANES; l++) begin
-        if (lane_valid[l] && lane_ready[l] && lane_target[l] == 2'(c)) begin
-          channel_take[c] = 1'b1;
-          channel_pop[c] = lane_last[l];
-        end
-      end
+      held_leave[l] = held_valid[l]
+                   && order_ready[held_channel[l]]
+                   && order_head[held_channel[l]] == 2'(l)
+                   && fifo_ready[held_channel[l]];
     end
   end
 
-  // Gather registers
-  logic [OUT_BEAT_BITS-1:0] gather_llr [CHANNELS];
-  logic [CHANNELS-1:0]      gather_first;
-  logic [BEATS_BITS-1:0]    gather_beats [CHANNELS];
+  assign lane_ready = {LANES{rst_n}} & ~skid_valid;
+  assign push = lane_valid & lane_ready;
+  assign held_load = ~held_valid | held_leave;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gather_valid <= '0;
+      held_valid <= '0;
+      skid_valid <= '0;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (channel_take[c]) begin
-          gather_valid[c] <= 1'b1;
-        end else if (fifo_ready[c]) begin
-          gather_valid[c] <= 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (held_load[l]) begin
+          held_valid[l] <= skid_valid[l] | push[l];
+          skid_valid[l] <= 1'b0;
+        end else if (push[l]) begin
+          skid_valid[l] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (channel_take[c]) begin
-        gather_llr[c] <= lane_llr[channel_lane[c]*OUT_BEAT_BITS +: OUT_BEAT_BITS];
-        gather_first[c] <= lane_first[channel_lane[c]];
-        gather_beats[c] <= lane_beats[channel_lane[c]*BEATS_BITS +: BEATS_BITS];
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [BEAT_FIELDS-1:0] beat;
+    logic [BEAT_FIELDS-1:0] skid_beat;
+
+    assign beat = {lane_llr[l*OUT_BEAT_BITS +: OUT_BEAT_BITS], lane_channel[l*2 +: 2],
+                   lane_first[l], lane_last[l], lane_beats[l*BEATS_BITS +: BEATS_BITS]};
+
+    // The second entry samples whenever it is empty, so that its enable does
+    // not wait for lane_valid
+    always_ff @(posedge clk) begin
+      if (held_load[l]) begin
+        {held_llr[l], held_channel[l], held_first[l], held_last[l], held_beats[l]} <= skid_valid[l] ? skid_beat : beat;
+      end
+      if (!held_load[l] && !skid_valid[l]) begin
+        skid_beat <= beat;
       end
     end
   end
+
+  // FIFO writes, from the lane at the head of each channel's queue
+  logic [CHANNELS-1:0] write_valid;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_valid[c] = 1'b0;
+      channel_pop[c] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (held_leave[l] && held_channel[l] == 2'(c)) begin
+          write_valid[c] = 1'b1;
+          channel_pop[c] = held_last[l];
+        end
+      end
+    end
+  end
+
+  assign order_pop = channel_pop;
 
   // Clock crossing and output, one per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -154,9 +180,9 @@ module harq_gather
       .write_clk  (clk),
       .write_rst_n(rst_n),
       .scan_en    (scan_en),
-      .write_valid(gather_valid[c]),
+      .write_valid(write_valid[c]),
       .write_ready(fifo_ready[c]),
-      .write_data ({gather_beats[c], gather_first[c], gather_llr[c]}),
+      .write_data ({held_beats[order_head[c]], held_first[order_head[c]], held_llr[order_head[c]]}),
       .read_clk   (ldpc_clk),
       .read_rst_n (core_rst_ldpc_n),
       .read_valid (read_valid),

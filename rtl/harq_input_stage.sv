@@ -61,10 +61,12 @@ module harq_input_stage
 );
 
   // Edges from the crossbar's take of a combining header to the rise of
-  // in_ready. The lane takes its first stored beat 6 cycles after it takes
-  // the header, 10 when the head page lies in the pool, and the first data
-  // beat then reaches the lane input register in time for it.
-  localparam int WAIT_LANE_PAGE = 3;
+  // in_ready. The lane takes its first stored beat 7 cycles after it takes
+  // the header, 10 when the head page lies in the pool and the pool is not
+  // contended. A coded group 1 comes up to 3 cycles later than the stream
+  // would need it, so the lane-page wait is 3 edges longer than the first
+  // beat alone needs. That puts the first FIFO write at the 16-cycle bound.
+  localparam int WAIT_LANE_PAGE = 7;
   localparam int WAIT_POOL_PAGE = 7;
 
   // Beats dropped at the port keep the reserved kind in the buffer and leave

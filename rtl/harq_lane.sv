@@ -2,7 +2,8 @@
 // Beats pass the input register, the combiner and the output register, three
 // edges in all, while the encoder and packer store the combined copy behind
 // them. The unpacker reads the old copy of a combining codeblock through the
-// bank interface, which also owns the shared page, link and pool ports.
+// bank interface, which also owns the shared page, link and pool ports. Every
+// input is registered on arrival, and a ready input goes only into a flop.
 module harq_lane
   import harq_pkg::*;
 (
@@ -76,43 +77,70 @@ module harq_lane
   output logic [LANE_CHAINS-1:0]   scan_out
 );
 
+  // Reset register
+  // The reset port feeds this flop alone, and every unit, the unpacker
+  // included, leaves reset one edge after the port.
+  logic lane_rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
   // Lane input register
-  localparam int PAYLOAD_BITS = 1 + ID_BITS + PAGE_ID_BITS + GROUPS_BITS + ACC_BITS + CNT_BITS + TX_BITS;
-  localparam int INPUT_BITS = 4 + PAYLOAD_BITS;
+  // The descriptor fields and the LLRs are registered side by side, so that
+  // in_header selects between them only behind the register.
+  localparam int DESC_FIELD_BITS = 1 + ID_BITS + PAGE_ID_BITS + GROUPS_BITS + ACC_BITS + CNT_BITS + TX_BITS;
+  localparam int INPUT_BITS = 4 + IN_BEAT_BITS + DESC_FIELD_BITS;
 
-  logic [PAYLOAD_BITS-1:0] in_payload;
-  logic [INPUT_BITS-1:0]   input_data;
-  logic                    input_valid;
-  logic                    input_ready;
-  logic                    input_header;
-  logic                    input_last;
-  logic [1:0]              input_channel;
-  logic [PAYLOAD_BITS-1:0] input_payload;
-
-  // A header beat carries the descriptor fields in place of LLRs
-  assign in_payload = in_header ? {desc_rd_combine,
-                                   desc_rd_id,
-                                   desc_rd_word[DESC_HEAD_LSB +: PAGE_ID_BITS],
-                                   desc_rd_word[DESC_GROUPS_LSB +: GROUPS_BITS],
-                                   desc_rd_word[DESC_ACC_LSB +: ACC_BITS],
-                                   desc_rd_word[DESC_CNT_LSB +: CNT_BITS],
-                                   desc_rd_word[DESC_TX_LSB +: TX_BITS]}
-                                : PAYLOAD_BITS'(in_llr);
+  logic [INPUT_BITS-1:0]      input_data;
+  logic                       input_valid;
+  logic                       input_ready;
+  logic                       input_header;
+  logic                       input_last;
+  logic [1:0]                 input_channel;
+  logic [IN_BEAT_BITS-1:0]    input_llr;
+  logic                       input_combine;
+  logic [ID_BITS-1:0]         input_id;
+  logic [PAGE_ID_BITS-1:0]    input_head;
+  logic [GROUPS_BITS-1:0]     input_groups;
+  logic [ACC_BITS-1:0]        input_acc;
+  logic [CNT_BITS-1:0]        input_cnt;
+  logic [TX_BITS-1:0]         input_tx;
 
   harq_lane_skid #(
     .WIDTH(INPUT_BITS)
   ) u_input (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (lane_rst_n),
     .in_valid (in_valid),
     .in_ready (in_ready),
-    .in_data  ({in_header, in_last, in_channel, in_payload}),
+    .in_data  ({in_header,
+                in_last,
+                in_channel,
+                in_llr,
+                desc_rd_combine,
+                desc_rd_id,
+                desc_rd_word[DESC_HEAD_LSB +: PAGE_ID_BITS],
+                desc_rd_word[DESC_GROUPS_LSB +: GROUPS_BITS],
+                desc_rd_word[DESC_ACC_LSB +: ACC_BITS],
+                desc_rd_word[DESC_CNT_LSB +: CNT_BITS],
+                desc_rd_word[DESC_TX_LSB +: TX_BITS]}),
     .out_valid(input_valid),
     .out_ready(input_ready),
     .out_data (input_data)
   );
 
-  assign {input_header, input_last, input_channel, input_payload} = input_data;
+  assign {input_header,
+          input_last,
+          input_channel,
+          input_llr,
+          input_combine,
+          input_id,
+          input_head,
+          input_groups,
+          input_acc,
+          input_cnt,
+          input_tx} = input_data;
 
   // Combiner
   logic                          start_valid;
@@ -141,20 +169,20 @@ module harq_lane
 
   harq_combiner u_combiner (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lane_rst_n),
     .in_valid       (input_valid),
     .in_ready       (input_ready),
     .in_header      (input_header),
     .in_last        (input_last),
     .in_channel     (input_channel),
-    .in_llr         (input_payload[IN_BEAT_BITS-1:0]),
-    .in_combine     (input_payload[PAYLOAD_BITS-1]),
-    .in_id          (input_payload[PAYLOAD_BITS-2 -: ID_BITS]),
-    .in_head        (input_payload[PAYLOAD_BITS-2-ID_BITS -: PAGE_ID_BITS]),
-    .in_groups      (input_payload[TX_BITS+CNT_BITS+ACC_BITS +: GROUPS_BITS]),
-    .in_acc         (input_payload[TX_BITS+CNT_BITS +: ACC_BITS]),
-    .in_cnt         (input_payload[TX_BITS +: CNT_BITS]),
-    .in_tx          (input_payload[TX_BITS-1:0]),
+    .in_llr         (input_llr),
+    .in_combine     (input_combine),
+    .in_id          (input_id),
+    .in_head        (input_head),
+    .in_groups      (input_groups),
+    .in_acc         (input_acc),
+    .in_cnt         (input_cnt),
+    .in_tx          (input_tx),
     .start_valid    (start_valid),
     .start_ready    (start_ready),
     .start_head     (start_head),
@@ -192,11 +220,11 @@ module harq_lane
     end
   end
 
-  harq_lane_skid #(
+  harq_lane_sender #(
     .WIDTH(OUT_BEAT_BITS + BEATS_BITS + 4)
   ) u_output (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (lane_rst_n),
     .in_valid (comb_move && !comb_header),
     .in_ready (out_room),
     .in_data  ({comb_llr, comb_channel, comb_first, comb_last, comb_beats}),
@@ -222,7 +250,7 @@ module harq_lane
 
   harq_encoder u_encoder (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n),
     .in_valid        (comb_move),
     .in_header       (comb_header),
     .in_last         (comb_last),
@@ -269,10 +297,17 @@ module harq_lane
   logic                    pool_done_gen;
   logic                    link_done;
   logic                    link_done_gen;
+  logic                    request_valid;
+  logic                    request_ready;
+  logic                    request_pool;
+  logic                    writeback_valid;
+  logic                    writeback_ready;
+  logic [ID_BITS-1:0]      writeback_id;
+  logic [DESC_BITS-1:0]    writeback_word;
 
   harq_packer u_packer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n),
     .in_valid        (code_valid),
     .in_ready        (code_ready),
     .in_start        (code_start),
@@ -313,18 +348,45 @@ module harq_lane
     .pool_done_gen   (pool_done_gen),
     .link_done       (link_done),
     .link_done_gen   (link_done_gen),
-    .page_req_valid  (page_req_valid),
-    .page_req_ready  (page_req_ready),
-    .page_req_pool   (page_req_pool),
+    .page_req_valid  (request_valid),
+    .page_req_ready  (request_ready),
+    .page_req_pool   (request_pool),
     .page_grant_valid(page_grant_valid),
     .page_grant_none (page_grant_none),
     .page_grant_page (page_grant_page),
     .page_own_avail  (page_own_avail),
     .page_pool_avail (page_pool_avail),
-    .desc_wb_valid   (desc_wb_valid),
-    .desc_wb_ready   (desc_wb_ready),
-    .desc_wb_id      (desc_wb_id),
-    .desc_wb_word    (desc_wb_word)
+    .desc_wb_valid   (writeback_valid),
+    .desc_wb_ready   (writeback_ready),
+    .desc_wb_id      (writeback_id),
+    .desc_wb_word    (writeback_word)
+  );
+
+  // Page request and descriptor write-back stages
+  harq_lane_sender #(
+    .WIDTH(1)
+  ) u_page_request (
+    .clk      (clk),
+    .rst_n    (lane_rst_n),
+    .in_valid (request_valid),
+    .in_ready (request_ready),
+    .in_data  (request_pool),
+    .out_valid(page_req_valid),
+    .out_ready(page_req_ready),
+    .out_data (page_req_pool)
+  );
+
+  harq_lane_sender #(
+    .WIDTH(ID_BITS + DESC_BITS)
+  ) u_writeback (
+    .clk      (clk),
+    .rst_n    (lane_rst_n),
+    .in_valid (writeback_valid),
+    .in_ready (writeback_ready),
+    .in_data  ({writeback_id, writeback_word}),
+    .out_valid(desc_wb_valid),
+    .out_ready(desc_wb_ready),
+    .out_data ({desc_wb_id, desc_wb_word})
   );
 
   // Unpacker
@@ -345,7 +407,7 @@ module harq_lane
 
   harq_unpacker u_unpacker (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lane_rst_n),
     .start_valid    (start_valid),
     .start_ready    (start_ready),
     .start_head     (start_head),
@@ -373,7 +435,7 @@ module harq_lane
   // Banks and shared ports
   harq_bank_interface u_banks (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (lane_rst_n),
     .unpack_rd_valid       (unpack_rd_valid),
     .unpack_rd_ready       (unpack_rd_ready),
     .unpack_rd_page        (unpack_rd_page),

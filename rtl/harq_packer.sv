@@ -190,6 +190,7 @@ module harq_packer
   logic [PAGE_ID_BITS-1:0] spare_page;
   logic                    spare_pool;
   logic                    grant_wait_q;
+  logic                    request_pool_q;
   logic                    grant_valid_q;
   logic                    grant_none_q;
   logic [PAGE_ID_BITS-1:0] grant_page_q;
@@ -206,7 +207,7 @@ module harq_packer
   assign spare_pool = spare_page[PAGE_ID_BITS-1];
   assign own_usable = own_avail_q && own_none_q == 3'd0;
   assign pool_usable = pool_avail_q && pool_none_q == 3'd0;
-  assign request_busy = page_req_valid || grant_wait_q;
+  assign request_busy = grant_wait_q;
 
   // Step of the emitter
   logic                    busy_step;
@@ -384,6 +385,8 @@ module harq_packer
   assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start));
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
   assign ask_pool = !request_busy && !spare_valid && !own_usable && pool_usable && pool_wanted;
+  assign page_req_valid = ask_own || ask_pool;
+  assign page_req_pool = ask_pool;
 
   always_ff @(posedge clk) begin
     if (spare_push) begin
@@ -396,9 +399,8 @@ module harq_packer
       spare_rp <= 1'b0;
       spare_wp <= 1'b0;
       spare_count <= '0;
-      page_req_valid <= 1'b0;
-      page_req_pool <= 1'b0;
       grant_wait_q <= 1'b0;
+      request_pool_q <= 1'b0;
       own_none_q <= '0;
       pool_none_q <= '0;
     end else begin
@@ -410,14 +412,9 @@ module harq_packer
       end
       spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
 
-      if (page_req_valid) begin
-        if (page_req_ready) begin
-          page_req_valid <= 1'b0;
-          grant_wait_q <= 1'b1;
-        end
-      end else if (ask_own || ask_pool) begin
-        page_req_valid <= 1'b1;
-        page_req_pool <= ask_pool;
+      if (page_req_valid && page_req_ready) begin
+        grant_wait_q <= 1'b1;
+        request_pool_q <= ask_pool;
       end
 
       // A none grant holds off that list for a few cycles, until its
@@ -430,10 +427,10 @@ module harq_packer
       end
       if (grant_valid_q) begin
         grant_wait_q <= 1'b0;
-        if (grant_none_q && page_req_pool) begin
+        if (grant_none_q && request_pool_q) begin
           pool_none_q <= 3'd7;
         end
-        if (grant_none_q && !page_req_pool) begin
+        if (grant_none_q && !request_pool_q) begin
           own_none_q <= 3'd7;
         end
       end
@@ -469,12 +466,12 @@ module harq_packer
   end
 
   // End of codeblock records
-  logic [PAGE_ID_BITS-1:0] end_head [2];
-  logic [STREAM_BITS-1:0]  end_bits [2];
-  logic                    end_stored [2];
-  logic                    wb_gen_q;
-  logic                    wb_load;
-  logic [5:0]              end_pages;
+  logic [1:0][PAGE_ID_BITS-1:0] end_head;
+  logic [1:0][STREAM_BITS-1:0]  end_bits;
+  logic [1:0]                   end_stored;
+  logic                         wb_gen_q;
+  logic                         wb_load;
+  logic [5:0]                   end_pages;
 
   assign end_pages = pages_q + 6'(take);
 
@@ -491,15 +488,15 @@ module harq_packer
   end
 
   // Codeblock headers in order
-  logic [ID_BITS-1:0]     info_id_q [4];
-  logic [GROUPS_BITS-1:0] info_groups_q [4];
-  logic [TX_BITS-1:0]     info_tx_q [4];
-  logic [ACC_BITS-1:0]    info_acc_q [4];
-  logic [CNT_BITS-1:0]    info_cnt_q [4];
-  logic [1:0]             info_wp;
-  logic [1:0]             final_wp;
-  logic [1:0]             info_rp;
-  logic [2:0]             info_count;
+  logic [3:0][ID_BITS-1:0]     info_id_q;
+  logic [3:0][GROUPS_BITS-1:0] info_groups_q;
+  logic [3:0][TX_BITS-1:0]     info_tx_q;
+  logic [3:0][ACC_BITS-1:0]    info_acc_q;
+  logic [3:0][CNT_BITS-1:0]    info_cnt_q;
+  logic [1:0]                  info_wp;
+  logic [1:0]                  final_wp;
+  logic [1:0]                  info_rp;
+  logic [2:0]                  info_count;
 
   assign info_room = !info_count[2];
 
@@ -516,13 +513,13 @@ module harq_packer
   end
 
   // Write-back, once the codeblock's writes are all acknowledged
-  assign wb_load = end_pending[wb_gen_q] && outstanding[wb_gen_q] == 7'd0 && (!desc_wb_valid || desc_wb_ready);
+  assign desc_wb_valid = end_pending[wb_gen_q] && outstanding[wb_gen_q] == 7'd0;
+  assign wb_load = desc_wb_valid && desc_wb_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_pending <= '0;
       wb_gen_q <= 1'b0;
-      desc_wb_valid <= 1'b0;
       info_wp <= '0;
       final_wp <= '0;
       info_rp <= '0;
@@ -534,9 +531,6 @@ module harq_packer
       if (wb_load) begin
         end_pending[wb_gen_q] <= 1'b0;
         wb_gen_q <= !wb_gen_q;
-        desc_wb_valid <= 1'b1;
-      end else if (desc_wb_ready) begin
-        desc_wb_valid <= 1'b0;
       end
       if (info_valid) begin
         info_wp <= info_wp + 2'd1;
@@ -551,23 +545,21 @@ module harq_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_load) begin
-      logic [TX_BITS-1:0] tx;
-      tx = info_tx_q[info_rp];
-      if (tx != 3'd7) begin
-        tx = tx + 3'd1;
-      end
-      desc_wb_id <= info_id_q[info_rp];
-      desc_wb_word <= '0;
-      desc_wb_word[DESC_VALID_BIT] <= end_stored[wb_gen_q];
-      desc_wb_word[DESC_HEAD_LSB +: PAGE_ID_BITS] <= end_head[wb_gen_q];
-      desc_wb_word[DESC_STREAM_LSB +: STREAM_BITS] <= end_bits[wb_gen_q];
-      desc_wb_word[DESC_GROUPS_LSB +: GROUPS_BITS] <= info_groups_q[info_rp];
-      desc_wb_word[DESC_ACC_LSB +: ACC_BITS] <= info_acc_q[info_rp];
-      desc_wb_word[DESC_CNT_LSB +: CNT_BITS] <= info_cnt_q[info_rp];
-      desc_wb_word[DESC_TX_LSB +: TX_BITS] <= tx;
-    end
+  // The word is registered in the lane's output stage
+  logic [TX_BITS-1:0] wb_tx;
+
+  assign wb_tx = (info_tx_q[info_rp] == 3'd7) ? 3'd7 : info_tx_q[info_rp] + 3'd1;
+  assign desc_wb_id = info_id_q[info_rp];
+
+  always_comb begin
+    desc_wb_word = '0;
+    desc_wb_word[DESC_VALID_BIT] = end_stored[wb_gen_q];
+    desc_wb_word[DESC_HEAD_LSB +: PAGE_ID_BITS] = end_head[wb_gen_q];
+    desc_wb_word[DESC_STREAM_LSB +: STREAM_BITS] = end_bits[wb_gen_q];
+    desc_wb_word[DESC_GROUPS_LSB +: GROUPS_BITS] = info_groups_q[info_rp];
+    desc_wb_word[DESC_ACC_LSB +: ACC_BITS] = info_acc_q[info_rp];
+    desc_wb_word[DESC_CNT_LSB +: CNT_BITS] = info_cnt_q[info_rp];
+    desc_wb_word[DESC_TX_LSB +: TX_BITS] = wb_tx;
   end
 
 endmodule

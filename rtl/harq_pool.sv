@@ -1,10 +1,12 @@
 // Overflow pool. Word w of pool page p lies in bank w mod 4 at address
-// p * 16 + w / 4. Each bank takes one lane request a cycle, chosen round
-// robin, and a lane's request is accepted only when its bank grants it, so
-// every accepted request runs down a fixed pipeline of POOL_LATENCY
-// registers: bank command, SRAM, bank read data and lane response. Note that
-// pool_req_ready is combinational from the lane's request through the bank
-// arbiter, which keeps the latency fixed under contention.
+// p * 16 + w / 4. Each lane's request waits in a register of its own, which
+// takes the next request when it is empty or its request leaves, so
+// pool_req_ready depends on our flops only. Every bank grants one waiting
+// register a cycle, round robin, and a granted request runs down a fixed
+// pipeline of bank command, SRAM and lane response. A lane therefore gets its
+// responses in request order, POOL_LATENCY cycles after acceptance when no
+// other lane wants the same bank, and up to LANES - 1 cycles later when one
+// does.
 module harq_pool
   import harq_pkg::*;
 (
@@ -23,6 +25,40 @@ module harq_pool
   localparam int BANK_BITS = $clog2(POOL_BANKS);
   localparam int LANE_BITS = $clog2(LANES);
 
+  // Request registers. The bank is kept one-hot, so that the arbiters start
+  // from flops.
+  logic [LANES-1:0]      request_valid;
+  logic [POOL_BANKS-1:0] request_bank [LANES];
+  logic [LANES-1:0]      request_write;
+  logic [7:0]            request_addr [LANES];
+  logic [WORD_BITS-1:0]  request_wdata [LANES];
+  logic [LANES-1:0]      request_leave;
+
+  assign pool_req_ready = {LANES{rst_n}} & (~request_valid | request_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (pool_req_ready[l]) begin
+          request_valid[l] <= pool_req_valid[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (pool_req_valid[l] && pool_req_ready[l]) begin
+        request_bank[l] <= POOL_BANKS'(1) << pool_req_word[l*6 +: BANK_BITS];
+        request_write[l] <= pool_req_write[l];
+        request_addr[l] <= {pool_req_page[l*4 +: 4], pool_req_word[l*6+BANK_BITS +: 4]};
+        request_wdata[l] <= pool_req_wdata[l*WORD_BITS +: WORD_BITS];
+      end
+    end
+  end
+
   // Bank arbitration
   logic [LANES-1:0] bank_request [POOL_BANKS];
   logic [LANES-1:0] above_last [POOL_BANKS];
@@ -33,16 +69,16 @@ module harq_pool
   always_comb begin
     for (int b = 0; b < POOL_BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        bank_request[b][l] = rst_n && pool_req_valid[l] && pool_req_word[l*6 +: BANK_BITS] == BANK_BITS'(b);
+        bank_request[b][l] = request_valid[l] && request_bank[l][b];
       end
       masked[b] = bank_request[b] & above_last[b];
       candidates[b] = (|masked[b]) ? masked[b] : bank_request[b];
       bank_grant[b] = candidates[b] & (~candidates[b] + 1'b1);
     end
 
-    pool_req_ready = '0;
+    request_leave = '0;
     for (int b = 0; b < POOL_BANKS; b++) begin
-      pool_req_ready = pool_req_ready | bank_grant[b];
+      request_leave = request_leave | bank_grant[b];
     end
   end
 
@@ -81,10 +117,10 @@ module harq_pool
     for (int b = 0; b < POOL_BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
         if (bank_grant[b][l]) begin
-          command_write[b] <= pool_req_write[l];
+          command_write[b] <= request_write[l];
           command_lane[b] <= LANE_BITS'(l);
-          command_addr[b] <= {pool_req_page[l*4 +: 4], pool_req_word[l*6+BANK_BITS +: 4]};
-          command_wdata[b] <= pool_req_wdata[l*WORD_BITS +: WORD_BITS];
+          command_addr[b] <= request_addr[l];
+          command_wdata[b] <= request_wdata[l];
         end
       end
     end
@@ -124,35 +160,14 @@ module harq_pool
     end
   end
 
-  // Bank read registers
-  logic [POOL_BANKS-1:0] read_valid;
-  logic [LANE_BITS-1:0]  read_lane [POOL_BANKS];
-  logic [WORD_BITS-1:0]  read_data [POOL_BANKS];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= '0;
-    end else begin
-      read_valid <= access_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < POOL_BANKS; b++) begin
-      read_lane[b] <= access_lane[b];
-      if (access_valid[b] && access_read[b]) begin
-        read_data[b] <= bank_rdata[b];
-      end
-    end
-  end
-
-  // Lane responses
+  // Lane responses. The read data goes from the SRAM straight into the
+  // response register, with a select that comes from flops.
   logic [LANES-1:0] response_hit [POOL_BANKS];
 
   always_comb begin
     for (int b = 0; b < POOL_BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        response_hit[b][l] = read_valid[b] && read_lane[b] == LANE_BITS'(l);
+        response_hit[b][l] = access_valid[b] && access_lane[b] == LANE_BITS'(l);
       end
     end
   end
@@ -170,8 +185,8 @@ module harq_pool
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int b = 0; b < POOL_BANKS; b++) begin
-        if (response_hit[b][l]) begin
-          pool_resp_rdata[l*WORD_BITS +: WORD_BITS] <= read_data[b];
+        if (response_hit[b][l] && access_read[b]) begin
+          pool_resp_rdata[l*WORD_BITS +: WORD_BITS] <= bank_rdata[b];
         end
       end
     end

@@ -259,9 +259,7 @@ module harq_top
   // Crossbar
   logic [CHANNELS-1:0]   order_valid;
   logic [CHANNELS*2-1:0] order_lane;
-  logic [LANES-1:0]      lane_done;
-
-  assign lane_done = lane_out_valid & lane_out_ready & lane_out_last;
+  logic [CHANNELS-1:0]   order_pop;
 
   harq_crossbar u_crossbar (
     .clk             (clk),
@@ -295,8 +293,7 @@ module harq_top
     .lane_word       (lane_rd_word),
     .order_valid     (order_valid),
     .order_lane      (order_lane),
-    .done_valid      (lane_done),
-    .done_channel    (lane_out_channel)
+    .order_pop       (order_pop)
   );
 
   // Lanes
@@ -586,6 +583,7 @@ module harq_top
     .lane_beats     (lane_out_beats),
     .order_valid    (order_valid),
     .order_lane     (order_lane),
+    .order_pop      (order_pop),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_llr        (out_llr)

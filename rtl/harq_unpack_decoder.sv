@@ -57,6 +57,11 @@ module harq_unpack_decoder
   logic [5:0]               lag;
   logic [11:0]              last_word;
   logic [11:0]              next_word;
+  logic [11:0]              next_word_d;
+  logic [11:0]              last_word_d;
+  logic                     arrive_match;
+  logic                     more;
+  logic                     last_next;
   logic [2:0]               count;
   logic [WORD_BITS-1:0]     words [LOCAL_WORDS];
   logic                     busy;
@@ -106,10 +111,10 @@ module harq_unpack_decoder
   assign offset = 7'(base_bit) + 7'(lag);
   assign slide = busy && offset[6];
   assign wanted = loading ? load_start[STREAM_BITS-1:6] : next_word;
-  assign want_offer = offer_valid && offer_index == wanted && (loading || (busy && next_word <= last_word));
-  assign want_arrive = arrive_valid && arrive_index == wanted && (loading || (busy && next_word <= last_word));
+  assign want_offer = offer_valid && offer_index == wanted && (loading || (busy && more));
+  assign want_arrive = arrive_valid && (loading ? arrive_index == wanted : busy && more && arrive_match);
   assign want = want_offer || want_arrive;
-  assign arrive_next = arrive_valid && arrive_index == next_word && busy && next_word <= last_word;
+  assign arrive_next = arrive_valid && arrive_match && busy && more;
   assign take_data = want_arrive ? arrive_data : offer_data;
   assign take = want && (loading || count != 3'(LOCAL_WORDS) || slide);
   assign offer_held = want_offer && !take;
@@ -139,20 +144,35 @@ module harq_unpack_decoder
   // Bits present. The view needs 48 bits, and a step also needs the 48 after
   // them for the next view. A group whose words are all in needs no more.
   assign present = count + 3'(arrive_next);
-  assign group_in = next_word + 12'(arrive_next) > last_word;
+  assign group_in = !more || (arrive_next && last_next);
   assign view_ok = group_in || {present, 6'd0} >= 9'(offset) + 9'(VIEW_BITS);
   assign next_ok = group_in || {present, 6'd0} >= 9'(offset) + 9'(CURRENT_BITS);
   assign beat_ok = {present, 6'd0} >= 9'(offset) + 9'(BEAT_BITS);
 
-  // Local words, dropped from the bottom as the base passes them
+  // Local words, dropped from the bottom as the base passes them. The word
+  // comparisons for the next cycle are registered, because the arriving word
+  // feeds the view through them.
+  always_comb begin
+    if (loading) begin
+      next_word_d = load_start[STREAM_BITS-1:6] + 12'(take);
+      last_word_d = load_start[STREAM_BITS-1:6] + 12'd4;
+    end else begin
+      next_word_d = next_word + 12'(take);
+      last_word_d = last_valid ? last_word_in : last_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (loading) begin
       count <= 3'(take);
-      next_word <= load_start[STREAM_BITS-1:6] + 12'(take);
     end else begin
       count <= count - 3'(slide) + 3'(take);
-      next_word <= next_word + 12'(take);
     end
+    next_word <= next_word_d;
+    last_word <= last_word_d;
+    arrive_match <= arrive_index + 12'(arrive_valid) == next_word_d;
+    more <= next_word_d <= last_word_d;
+    last_next <= next_word_d == last_word_d;
   end
 
   always_ff @(posedge clk) begin
@@ -268,12 +288,8 @@ module harq_unpack_decoder
       base_word <= load_start[STREAM_BITS-1:6];
       base_bit <= load_start[5:0];
       lag <= '0;
-      last_word <= load_start[STREAM_BITS-1:6] + 12'd4;
       view_valid <= 1'b0;
     end else begin
-      if (last_valid) begin
-        last_word <= last_word_in;
-      end
       if (step || raw_step) begin
         half <= half + 3'd1;
       end

@@ -51,7 +51,6 @@ module harq_unpack_window
 
   logic [WORD_BITS-1:0]     words [QUEUE_WORDS];
   logic [11:0]              word_count;
-  logic [11:0]              arrived;
   logic                     pop;
 
   logic                     parsing;
@@ -68,6 +67,9 @@ module harq_unpack_window
   logic [2:0]               header_k;
   logic [9:0]               header_length;
   logic                     raw;
+  logic [11:0]              header_next_word;
+  logic                     header_both;
+  logic                     header_first;
   logic                     header_in;
   logic                     dispatch;
   logic                     last_group;
@@ -77,6 +79,7 @@ module harq_unpack_window
   logic [9:0]               pending_bits;
   logic [STREAM_BITS-1:0]   group_end;
   logic [STREAM_BITS-1:0]   floor_reach;
+  logic                     floor_held;
 
   // Queue, written in stream order and read from the oldest word
   always_ff @(posedge clk) begin
@@ -99,10 +102,11 @@ module harq_unpack_window
   end
 
   // The arriving word is offered straight from the port when the queue is
-  // empty, and headers are read from it in the same way
-  assign arrived = word_count + 12'(word_valid);
+  // empty, and headers are read from it in the same way. Word counts are
+  // compared with and without the arriving word, to keep an adder off the
+  // read response path.
   assign arrive_index = word_count;
-  assign offer_valid = offer_index != arrived;
+  assign offer_valid = offer_index != word_count || word_valid;
   assign offer_data = (offer_index == word_count) ? word_data : words[offer_index[INDEX_BITS-1:0]];
 
   assign group_word = group_start[STREAM_BITS-1:6];
@@ -138,7 +142,10 @@ module harq_unpack_window
   assign header_k = header[2:0];
   assign header_length = header[GROUP_HEADER_BITS-1:3];
   assign raw = header_k == 3'(K_RAW);
-  assign header_in = parsing && !pending && (arrived > group_word + 12'd1 || (arrived == group_word + 12'd1 && group_start[5:0] <= 6'(WORD_BITS - GROUP_HEADER_BITS)));
+  assign header_next_word = group_word + 12'd1;
+  assign header_both = word_count > header_next_word || (word_valid && word_count == header_next_word);
+  assign header_first = word_count > group_word || (word_valid && word_count == group_word);
+  assign header_in = parsing && !pending && (header_both || (header_first && group_start[5:0] <= 6'(WORD_BITS - GROUP_HEADER_BITS)));
   assign last_group = group_index == group_last;
 
   // A raw group is always 224 bits long, whatever its length field says
@@ -220,7 +227,7 @@ module harq_unpack_window
     end
   end
 
-  assign done = fetching && end_known && arrived > end_word;
+  assign done = fetching && end_known && (word_count > end_word || (word_valid && word_count == end_word));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,9 +242,12 @@ module harq_unpack_window
   // Every group left takes at least a header and 32 one-bit codewords, so the
   // stream is known to reach this far before the headers get there. Pages
   // are entered early on this bound and bubbles at page crossings are
-  // avoided. The bound is held while a group end is being added up, because
-  // the pointer lags the count of groups left in that cycle.
-  assign floor_reach = group_start + tail_floor;
+  // avoided. The sum is registered, and it is not used when it was taken
+  // while a group end was being added up, because the pointer lags the count
+  // of groups left in that cycle.
+  always_ff @(posedge clk) begin
+    floor_reach <= group_start + tail_floor;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -250,8 +260,12 @@ module harq_unpack_window
   always_ff @(posedge clk) begin
     if (start) begin
       sure_page <= '0;
-    end else if (!pending) begin
-      sure_page <= 6'((floor_reach - STREAM_BITS'(1)) >> 12);
+      floor_held <= 1'b1;
+    end else begin
+      floor_held <= pending;
+      if (!floor_held) begin
+        sure_page <= 6'((floor_reach - STREAM_BITS'(1)) >> 12);
+      end
     end
   end
 
