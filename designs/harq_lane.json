@@ -46,6 +46,8 @@
       "rtl/harq_sram_256x32.sv",
       "rtl/harq_status.sv",
       "rtl/harq_top.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/harq_ref_model.sv",
       "tb/harq_tb.sv"
     ],

@@ -239,6 +239,7 @@ package harq_ref_model_pkg;
     bit check_latency;
     bit cut_allowed;
     bit lossable;
+    bit presented;
     bit padding;
     bit done;
   endclass
@@ -330,12 +331,14 @@ package harq_ref_model_pkg;
       reset();
     endfunction
 
-    // After the reset has reached the output side, unstarted codeblocks are gone
+    // After the reset has reached the output side, codeblocks not yet started
+    // at out_ are gone. One whose first beat was already offered at out_ has
+    // started, because out_valid is not taken back, and it is padded.
     function void drop_lost();
       for (int c = 0; c < CHANNELS; c++) begin
         expectation kept[$];
         foreach (expected[c][i]) begin
-          if (!(expected[c][i].lossable && expected[c][i].seen == 0)) begin
+          if (!(expected[c][i].lossable && expected[c][i].seen == 0 && !expected[c][i].presented)) begin
             kept.push_back(expected[c][i]);
           end
         end
@@ -449,6 +452,16 @@ package harq_ref_model_pkg;
       foreach (in_flight[i]) begin
         in_flight[i] = 0;
       end
+    endfunction
+
+    // Pages that chain walks may still be returning
+    function int pages_to_walk();
+      int total;
+      total = pending_free_pool;
+      for (int l = 0; l < LANES; l++) begin
+        total += pending_free_own[l] + transient[l];
+      end
+      return total;
     endfunction
 
     function int predicted_pool_used();

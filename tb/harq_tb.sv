@@ -1,6 +1,13 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of harq_top
+
+// The bench's large tasks are kept out of line (no_inline_task), because
+// inlining every call into one initial block gave a C++ coroutine too large
+// to compile in reasonable time. Out-of-line tasks touch only bench state
+// that is read at clock edges, so the IMPURE scheduling warning is waived.
+// Tasks that drive rst_n or ldpc_rst_n stay inline.
+/* verilator lint_off IMPURE */
 module harq_tb;
   import harq_pkg::*;
   import harq_ref_model_pkg::*;
@@ -12,6 +19,11 @@ module harq_tb;
   localparam int HEADER_BOUND_CYCLES = 16;
   localparam int CROSSING_BOUND_PERIODS = 5;
   localparam int RESET_GRACE_EDGES = 4;
+  localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
+
+  // Chain walks run one after another in the allocator, so a quiet point
+  // waits this long for every page that was freed since the last one
+  localparam int WALK_CYCLES_PER_PAGE = 4;
 
   // Clocks and resets
 
@@ -26,7 +38,7 @@ module harq_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
-    clk_low_ps = int'(clk_period_ns * 1000.0 + 0.5) - clk_high_ps;
+    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
     forever begin
       #(clk_high_ps * 1ps);
       clk = 0;
@@ -120,6 +132,7 @@ module harq_tb;
   realtime worst_header_latency = 0;
 
   function automatic void fail(string message);
+    /*verilator no_inline_task*/
     failures++;
     $display("%t BENCH FAIL %s: %s", $realtime, test_name, message);
     if (failures >= failure_limit) begin
@@ -128,6 +141,7 @@ module harq_tb;
   endfunction
 
   function automatic void note(string message);
+    /*verilator no_inline_task*/
     $display("%t %s: %s", $realtime, test_name, message);
   endfunction
 
@@ -206,6 +220,9 @@ module harq_tb;
         fail($sformatf("out_valid %b during the decoder-side reset", out_valid));
       end
       for (int c = 0; c < CHANNELS; c++) begin
+        if (out_valid[c] && model.expected[c].size() > 0) begin
+          model.expected[c][0].presented = 1;
+        end
         if (out_valid[c] && out_ready[c]) begin
           check_beat(c, out_llr[c*OUT_BEAT_BITS +: OUT_BEAT_BITS]);
         end
@@ -225,6 +242,7 @@ module harq_tb;
 
   // After a decoder-side reset the next beat is the first beat of a codeblock
   function automatic void resynchronize(int c, out_beat_t beat);
+    /*verilator no_inline_task*/
     expectation item;
     resync[c] = 0;
     if (model.expected[c].size() > 0 && model.expected[c][0].seen > 0) begin
@@ -247,6 +265,7 @@ module harq_tb;
   endfunction
 
   function automatic void check_beat(int c, out_beat_t beat);
+    /*verilator no_inline_task*/
     expectation item;
     int index;
     bit accepted;
@@ -335,6 +354,7 @@ module harq_tb;
 
   // Two same-cycle headers of one id: both channels must show the same order
   function automatic void resolve_pair(expectation item);
+    /*verilator no_inline_task*/
     expectation first;
     expectation second;
     bit main_order;
@@ -356,6 +376,7 @@ module harq_tb;
   // Stimulus
 
   function automatic int small_llr();
+    /*verilator no_inline_task*/
     int magnitude;
     int draw;
     draw = $urandom_range(99);
@@ -375,6 +396,7 @@ module harq_tb;
 
   // Styles: 0 small, 1 uniform, 2 large (stored raw), 3 zero, 4 fixed cases
   function automatic codeblock make_block(int id, bit ndi, int groups, int style);
+    /*verilator no_inline_task*/
     codeblock block;
     block = new(id, ndi, groups);
     for (int g = 0; g < groups; g++) begin
@@ -417,6 +439,7 @@ module harq_tb;
   endfunction
 
   function automatic void send_block(int c, codeblock block, int gap = 0);
+    /*verilator no_inline_task*/
     stimulus[c].push_back(beat_of(header_payload(block.id, block.ndi, block.groups),
                                   make_tag(KIND_HEADER, 0), block, gap));
     for (int b = 0; b < block.beats(); b++) begin
@@ -425,6 +448,7 @@ module harq_tb;
   endfunction
 
   function automatic codeblock send(int c, int id, bit ndi, int groups, int style, int gap = 0);
+    /*verilator no_inline_task*/
     codeblock block;
     block = make_block(id, ndi, groups, style);
     send_block(c, block, gap);
@@ -432,14 +456,17 @@ module harq_tb;
   endfunction
 
   function automatic void send_config(int c, int opcode, int argument, int gap = 0);
+    /*verilator no_inline_task*/
     stimulus[c].push_back(beat_of(config_payload(opcode, argument), make_tag(KIND_CONFIG, 0), null, gap));
   endfunction
 
   function automatic void send_beat(int c, in_beat_t llr, tag_t tag, int gap = 0);
+    /*verilator no_inline_task*/
     stimulus[c].push_back(beat_of(llr, tag, null, gap));
   endfunction
 
   function automatic void send_release(int c, int id, int gap = 0);
+    /*verilator no_inline_task*/
     send_config(c, CFG_RELEASE, id, gap);
   endfunction
 
@@ -455,6 +482,7 @@ module harq_tb;
   endfunction
 
   function automatic string pending_summary();
+    /*verilator no_inline_task*/
     string text;
     text = "";
     for (int c = 0; c < CHANNELS; c++) begin
@@ -474,6 +502,7 @@ module harq_tb;
   endtask
 
   task automatic wait_inputs(int limit = 200000);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!inputs_drained()) begin
@@ -488,6 +517,7 @@ module harq_tb;
 
   // Everything sent has come out, then time for write-backs and chain walks
   task automatic wait_quiet(int settle_cycles = 200, int limit = 200000);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!inputs_drained() || !model.idle()) begin
@@ -498,11 +528,12 @@ module harq_tb;
         return;
       end
     end
-    wait_cycles(settle_cycles);
+    wait_cycles(settle_cycles + WALK_CYCLES_PER_PAGE * model.pages_to_walk());
   endtask
 
   // Status outputs against the model at a quiet point
   task automatic check_status(string where);
+    /*verilator no_inline_task*/
     int expected_free;
     int tolerance;
     int difference;
@@ -540,6 +571,7 @@ module harq_tb;
   // Resets
 
   task automatic wait_ready(int limit = 2000);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (in_ready != '1) begin
@@ -595,6 +627,7 @@ module harq_tb;
   // Runs
 
   task automatic run_workload();
+    /*verilator no_inline_task*/
     localparam int BLOCKS = 16;
     localparam int GROUPS = 2048 / GROUP_LLRS;
     real llr_per_cycle;
@@ -621,9 +654,13 @@ module harq_tb;
     note($sformatf("worst data latency %.3f ns, worst header latency %.3f ns", worst_data_latency,
                    worst_header_latency));
     $display("FIGURE llr_per_cycle %.2f", llr_per_cycle);
+    if (llr_per_cycle < WORKLOAD_LLR_PER_CYCLE) begin
+      fail($sformatf("%.2f LLRs per cycle, at least %.1f due", llr_per_cycle, WORKLOAD_LLR_PER_CYCLE));
+    end
   endtask
 
   task automatic run_latency();
+    /*verilator no_inline_task*/
     model.latency_checks = 1;
 
     // Each channel alone, short codeblocks, lane head pages
@@ -733,6 +770,7 @@ module harq_tb;
   endtask
 
   task automatic run_overflow();
+    /*verilator no_inline_task*/
 
     // Four lanes at 24 pages each
     for (int c = 0; c < CHANNELS; c++) begin
@@ -791,6 +829,7 @@ module harq_tb;
   endtask
 
   task automatic run_release();
+    /*verilator no_inline_task*/
     // Release right behind a retransmission of the same id, then the other way round
     void'(send(0, 7, 1, 8, 0));
     void'(send(1, 40, 1, 8, 0));
@@ -836,11 +875,13 @@ module harq_tb;
     wait_quiet();
     check_status("retransmission after the release");
     release_all();
+    wait_quiet();
     check_status("all released");
     capacity_probe();
   endtask
 
   function automatic void release_all();
+    /*verilator no_inline_task*/
     foreach (model.desc[id]) begin
       if (model.desc[id].valid) begin
         send_release(id % CHANNELS, id);
@@ -851,6 +892,7 @@ module harq_tb;
   // Storage fills as far as before: 47 of 48 pages on lane 0 beside three
   // lanes of 29, so a leaked page overflows and a page on two lists corrupts
   task automatic capacity_probe();
+    /*verilator no_inline_task*/
     send_config(0, CFG_CLEAR, 0);
     for (int c = 1; c < CHANNELS; c++) begin
       void'(send(c, 32 * c + 30, 1, groups_for_pages(29), 2));
@@ -876,6 +918,7 @@ module harq_tb;
   endtask
 
   task automatic measured_window(int from_block, int to_block, output real llr_per_cycle);
+    /*verilator no_inline_task*/
     realtime window_start;
     realtime window_end;
     int beats_in_window;
@@ -899,6 +942,7 @@ module harq_tb;
   endtask
 
   task automatic run_steering();
+    /*verilator no_inline_task*/
     localparam int GROUPS = 2048 / GROUP_LLRS;
     real llr_per_cycle;
     int start_block;
@@ -950,6 +994,7 @@ module harq_tb;
   endtask
 
   task automatic run_config();
+    /*verilator no_inline_task*/
     // Reset values: channel c steers to lane c, pool-low threshold 4
     check_status("reset values");
 
@@ -1010,6 +1055,7 @@ module harq_tb;
   endtask
 
   task automatic run_errors();
+    /*verilator no_inline_task*/
     codeblock block;
 
     // Storage that fits before the faults below
@@ -1069,12 +1115,11 @@ module harq_tb;
   endtask
 
   task automatic run_random();
-    int items;
+    /*verilator no_inline_task*/
     bit stored [CODEBLOCKS];
     int length [CODEBLOCKS];
     in_stall_percent = 20;
     out_stall_percent = 30;
-    items = 0;
     for (int round = 0; round < 6; round++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int k = 0; k < 10; k++) begin
@@ -1100,10 +1145,8 @@ module harq_tb;
             send_config(c, $urandom_range(1) ? 0 : $urandom_range(15, 5), $urandom);
           end else if (draw < 82) begin
             send_beat(c, in_beat_t'({$urandom, $urandom}), make_tag(KIND_DATA, $urandom_range(1)));
-          end else if (draw < 84) begin
-            send_config(c, CFG_POOL_LOW, $urandom_range(16));
           end else if (draw < 86) begin
-            send_config(c, CFG_CLEAR, 0);
+            send_config(c, CFG_POOL_LOW, $urandom_range(16));
           end else begin
             codeblock block;
             block = make_block(id, 1, $urandom_range(8, 1), $urandom_range(4));
@@ -1116,17 +1159,24 @@ module harq_tb;
             stored[id] = 1;
             send_block(c, block, $urandom_range(3));
           end
-          items++;
         end
       end
       wait_quiet(100);
       check_status($sformatf("random round %0d", round));
+
+      // Clear only at a quiet point, because the order between a clear and
+      // an error counted on another channel is free
+      if (round % 2 == 1) begin
+        send_config(round % CHANNELS, CFG_CLEAR, 0);
+        wait_quiet(20);
+        check_status($sformatf("random round %0d cleared", round));
+      end
     end
-    note($sformatf("%0d random items", items));
   endtask
 
   // Checks of the model against the worked example and the fixed groups
   function automatic void check_model_cases();
+    /*verilator no_inline_task*/
     int mags [GROUP_LLRS];
     if (code_k(CASE_EXAMPLE_ACC, CASE_EXAMPLE_CNT) != CASE_EXAMPLE_K
         || codeword_bits(CASE_EXAMPLE_MAG, CASE_EXAMPLE_K) != CASE_EXAMPLE_BITS) begin
