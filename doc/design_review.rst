@@ -133,8 +133,10 @@ for none, and the run that shows it. Model runs are ``make model``.
      - serious
      - The top makes no early reads. The lane issues the head page reads when
        it takes the header, so they are always for the codeblock it serves.
-       A pool head page then gives 15 cycles, within 16.
-     - latency run
+       An idle lane with a pool head page then writes the first beat at
+       E + 16, on the bound. Case F2 below still misses it.
+     - steering run (a retransmission waits while its home lane writes pool
+       pages for another channel), latency run
    * - S3
      - A rejected retransmission had no defined storage result and could leak
        its old pages.
@@ -162,7 +164,10 @@ for none, and the run that shows it. Model runs are ``make model``.
        free list, which overwrites its link, and the unpacker then follows a
        free-list link.
      - serious
-     - An old page is freed only after its link response has come back.
+     - An old page is freed only after its link response has come back. The
+       RTL frees a page once its last word has left the window, at least 64
+       reads after its link read. For the last page, whose link response is
+       dropped, an early free is harmless.
      - release run, random run, page model
    * - M2
      - A first transmission over a valid descriptor starts a walk of the old
@@ -180,3 +185,32 @@ for none, and the run that shows it. Model runs are ``make model``.
        the walk of a chain is much shorter than the time to the first page
        crossing.
      - overflow run
+   * - F1
+     - A lane whose old and new copies both lie in pool pages sends reads and
+       writes through its one pool port at one request a cycle. The stream
+       then runs at about half rate, and data beats of the latency run's
+       codeblock 12 reach the ports up to 34 ns after acceptance against a
+       bound of 12.3 ns.
+     - serious
+     - Not fixed yet. The candidates are a second pool request path per lane
+       (reads and writes apart), or keeping a combining codeblock's new copy
+       out of the pool while its old copy is read from it.
+     - latency run (fails, listed in ``signoff/pending``)
+   * - F2
+     - A combining header that follows a codeblock of case F1 on the same
+       lane waits for the unpacker to finish it. The first beat comes 20
+       cycles after the header, against 16.
+     - serious
+     - Not fixed yet. It goes with F1, and the unpacker's start after a
+       codeblock read from the pool also has to become quicker.
+     - latency run (fails, listed in ``signoff/pending``)
+   * - F3
+     - The lane is far above its planned size: 74,998 synthesized and 79,660
+       placed cells against about 25,000, and 6,461 flops, so 8 scan chains
+       hold about 810 flops each against about 600. The unpacker's three
+       group decoders and its window take about 50,000 of the cells.
+     - moderate
+     - Not fixed yet. ``LANE_LLRS`` of 6 would need two decoders instead of
+       three, but only 8 is built. The synthesized count sits just inside
+       1.5 times the ceiling of 50,000 that the size check allows.
+     - first synthesis and placement runs (``runs/``)

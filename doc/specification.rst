@@ -282,8 +282,10 @@ Link table (``page_link_``)
 Pool (``pool_``)
   A valid/ready stream of word reads and writes in pool pages (page 0 to 15
   of the pool, word 0 to 63). Each accepted request gets one
-  ``pool_resp_valid`` pulse exactly ``POOL_LATENCY`` cycles later, with the
-  read data, or as the completion of a write.
+  ``pool_resp_valid`` pulse, in request order, with the read data or as the
+  completion of a write. The response comes ``POOL_LATENCY`` (4) cycles after
+  acceptance when no other lane uses the same bank, and at most 3 cycles later
+  under contention. The lane relies on the order, never on the count.
 
 Scan (``scan_``)
   ``scan_en``, ``scan_mode`` and 8 chains. In the RTL ``scan_out`` is 0; the
@@ -341,7 +343,13 @@ and delivers its LLRs a beat at a time.
 
 The unpacker issues the link read of a page as soon as it starts reading the
 page, so the next page id is known before the crossing. It frees each old page
-once its last word is read, and the last page at the end of the codeblock.
+once its last word has left the window, and the last page once the last word
+of the stream is in. A page must never be freed before its link response has
+come back, because the free writes the page's link entry with its free-list
+successor. For every page but the last this follows from the timing: the link
+read goes out with the first of at least 64 word reads, and the allocator
+answers it within a few tens of cycles under full load. The link response of
+the last page is dropped, so freeing it early is harmless.
 
 Latency
 -------
@@ -373,10 +381,10 @@ clock crossing adds at most 5 ``ldpc_clk`` periods from the FIFO write to
    * - output FIFO write
      - E + 6
 
-After a combining header the input stage holds ``in_ready`` low until the first
-stored beat is due at the combiner, so that the first data beat also meets its
-bound: about 5 cycles when the head page is a lane page and 8 when it is a pool
-page.
+After a combining header the input stage holds ``in_ready`` low for 7 edges
+after the crossbar takes the header (``WAIT_LANE_PAGE`` and ``WAIT_POOL_PAGE``
+in ``harq_input_stage``), so that the first data beat also meets its bound.
+The first data beat is then accepted at E + 10.
 
 Errors and status
 -----------------
@@ -417,9 +425,12 @@ overflowed codeblock. A walk starts only after the valid bit of that
 descriptor has been cleared in the table. The busy bit of an id clears when
 the write-back and every walk that its header or release started are done.
 
-The overflow pool has four banks behind a round-robin arbiter. Every request
-is answered exactly ``POOL_LATENCY`` (4) cycles after it is accepted, reads
-with data and writes as completions. The top does no reads of its own. A lane
+The overflow pool has a request register for each lane and four banks behind
+round-robin arbiters. Every request is answered in request order, 4 cycles
+after it is accepted when the bank is free and at most 7 under contention,
+reads with data and writes as completions. The pool's ready signals come from
+its own flops, so no combinational path runs from one lane to another through
+the top. The top does no reads of its own. A lane
 issues the reads of a pool head page itself when it takes the header.
 
 The output gather keeps, for each output channel, a queue of the lanes that
@@ -475,13 +486,14 @@ Latency recount
 ---------------
 
 The counts below are for ``LANE_LLRS`` = 8, without contention, with the
-header or beat accepted at edge E. Values of 6 and 7 are legal, but only 8 is
-built so far, and the counts for them will be added with that build.
+header or beat accepted at edge E. They were measured in simulation of the
+whole top. Values of 6 and 7 are legal, but only 8 is built so far, and their
+counts will be added with that build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Step
      - Data beat
      - Header, lane head page
      - Header, pool head page
@@ -489,79 +501,77 @@ built so far, and the counts for them will be added with that build.
      - E
      - E
      - E
-   * - descriptor read address taken by the table
+   * - descriptor read issued, mode known
      -
-     - E + 1
-     - E + 1
-   * - descriptor word registered
-     -
-     - E + 2
-     - E + 2
+     - E + 1, E + 2
+     - E + 1, E + 2
    * - crossbar register
      - E + 1
-     - E + 3
-     - E + 3
-   * - lane input register
      - E + 2
-     - E + 4
-     - E + 4
-   * - bank read of words 0 and 1, or pool request registered
+     - E + 2
+   * - lane input register, unpacker started
+     - E + 2
+     - E + 3
+     - E + 3
+   * - first stored beat at the combiner
      -
-     - E + 5
-     - E + 5
-   * - pool request accepted
+     - E + 10
+     - E + 13
+   * - first data beat accepted at the port
      -
-     -
-     - E + 6
-   * - read data registered in the lane
-     -
-     - E + 6
-     - E + 11
+     - E + 10
+     - E + 10
    * - combiner register
      - E + 3
-     - E + 7
-     - E + 12
-   * - lane output register
-     - E + 4
-     - E + 8
      - E + 13
-   * - gather register
-     - E + 5
-     - E + 9
-     - E + 14
+     - E + 13
+   * - lane output register, gather register
+     - E + 4, E + 5
+     - E + 14, E + 15
+     - E + 14, E + 15
    * - output FIFO write
      - E + 6
-     - E + 10
-     - E + 15
+     - E + 16
+     - E + 16
    * - bound
      - 9
      - 16
      - 16
 
-The pool response comes ``POOL_LATENCY`` cycles after acceptance (E + 10) and
-is registered at the lane input. The margins are 3 cycles for a data beat, 6
-for a lane head page and 1 for a pool head page. The pool path leaves no room
-for a longer pool latency.
+A stored read costs 7 edges from the unpacker's start to the combiner with a
+lane head page: the read request register and the pin flops of the bank
+interface, the SRAM, the response register, and the raw extraction of group
+0. A pool head page adds the pool's request register and its 4-cycle
+latency. The data beats would allow the first one at E + 7 with a lane head
+page, but a coded group 1 reaches the combiner up to 3 cycles later than the
+stream needs it, because each group decoder finds four codewords a cycle and
+writes a beat every second cycle until the later groups have been decoded
+ahead. The hold puts the first data beat at E + 10 in both cases, which is
+the latest that meets the header bound.
 
-The first data beat of a combining codeblock must reach the combiner with the
-first stored beat. Counted back from the combiner, it is accepted at E + 4 at
-the earliest with a lane head page and at E + 9 with a pool head page. A later
-acceptance at D still meets the header bound as long as D is at most E + 10,
-because the first combined beat is then written at D + 6. The hold of about 5
-cycles given under "Latency" puts D at E + 6 for a lane head page.
+Both header paths therefore meet the bound of 16 with no margin, and only
+when the lane is idle. Two cases miss it, and are listed in the review table:
+
+* A lane whose old copy and new copy both lie in pool pages sends its reads
+  and its writes through its one pool port, one request a cycle, so the
+  stream runs at about half rate and data beats wait up to 34 ns against a
+  bound of 12.3 ns at the ports.
+* A combining header that follows such a codeblock on the same lane waits for
+  the unpacker to finish it, and its first beat comes 20 cycles after the
+  header.
 
 Throughput
 ----------
 
 A workload codeblock of 2,048 LLRs has 64 groups, so it takes 256 data beats
-and one header beat. A first transmission occupies its channel for 257 cycles.
-A combining retransmission also holds ``in_ready`` low after its header, for
-about 5 cycles with a lane head page, so it takes about 262. With half of the
-codeblocks retransmitted, a channel passes 256 beats in 259.5 cycles on
-average, which is 98.7% of its peak, or 31.6 LLRs per cycle for the four
-channels. The target of 30.4 (95%) leaves 1.2 LLRs a cycle for losses that the
-count above does not include, for example a pool head page (3 more cycles of
-hold) or a descriptor read that waits for the table port.
+and one header beat. A first transmission occupies its channel for 257 cycles
+plus 2 cycles of ``in_ready`` low after its header. A combining retransmission
+holds ``in_ready`` low for about 9 cycles, so it takes about 266. With half of
+the codeblocks retransmitted, a channel passes 256 beats in about 263 cycles,
+which is 97% of its peak, or 31.1 LLRs per cycle for the four channels. The
+workload run of the testbench measures 30.85, above the target of 30.4 (95%).
+The rest is lost to descriptor reads that wait for the table port and to the
+unpacker's start after a codeblock.
 
 The next header needs no extra time, because the lane is still streaming the
 previous codeblock while that header's descriptor is read. The table port

@@ -2,10 +2,15 @@
 include = "signoff/harq_lane.limits.toml"
 design = "designs/harq_lane.json"
 
+# Netlist before scan, and the routed lane, of the release run or of the run
+# given by -D run=NAME
+[vars]
+run = "base"
+
 [files]
-synth = "build/harq_lane/base/1_synth.v"
-odb = "build/harq_lane/base/final.odb"
-gds = "build/harq_lane/base/final.gds"
+synth = "build/harq_lane/$run/1_synth.v"
+odb = "build/harq_lane/$run/final.odb"
+gds = "build/harq_lane/$run/final.gds"
 
 [[mode]]
 name = "func"
@@ -35,14 +40,18 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Bank SRAMs, simulated by our own model because the kit's ORs a write into
+# the old word
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # Scan flops replace the plain ones after synthesis and are stitched after
-# placement, so scan_out is rewired and scan_en holds them in capture.
+# placement, so scan_in and scan_out are rewired and scan_en holds them in
+# capture. The lane has one clock and a synchronous reset that the top has
+# already synchronized, so it has no crossing of its own.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"

@@ -47,6 +47,22 @@ set pdn(m6_pitch) 5.4
 
 # Placement
 set place(density) 0.62
-set place(threads) 4
+# CI has the machine to itself and sets FLOW_THREADS to 8
+set place(threads) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set place(padding) 1
-set place(setup_margin_ps) 0
+
+# Stage margins
+# Setup slack that each stage must leave for the stages after it, checked at
+# the stage's end. A miss fails the stage, or with "record" is written to the
+# run's margins.txt and the flow goes on.
+# Placement is timed with ideal clocks and estimated wires. We expect the tree
+# to cost about 40 ps (25 to 30 ps of skew between launch and capture leaves
+# over a core of about 200 x 130 um, and hold buffers on paths that are also
+# critical for setup), and routing about 30 ps over the placement estimate
+# (detours, vias and upper layers on long nets). Global route still differs
+# from extraction, for which we keep 15 ps, a third of the 5% correlation
+# limit. That gives 15 ps after global route, 45 ps after the tree and 85 ps
+# after placement.
+set stage_margin(place) {85 record}
+set stage_margin(cts) {45 record}
+set stage_margin(grt) {15 record}

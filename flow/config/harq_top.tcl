@@ -42,6 +42,20 @@ set pdn(mesh_pitch) 20.0
 
 # Placement
 set place(density) 0.55
-set place(threads) 4
+# CI has the machine to itself and sets FLOW_THREADS to 8
+set place(threads) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set place(padding) 1
-set place(setup_margin_ps) 0
+
+# Stage margins
+# Setup slack that each stage must leave for the stages after it, checked at
+# the stage's end. A miss fails the stage, or with "record" is written to the
+# run's margins.txt and the flow goes on.
+# The top's tree spans about 450 x 330 um and reaches the lane pins early by
+# the lanes' own insertion delay, so we expect it to cost about 50 ps. Routing
+# costs about 40 ps over the placement estimate, mostly on the long spine and
+# corridor nets. With 15 ps kept for the difference between global route and
+# extraction, that gives 15 ps after global route, 55 ps after the tree and
+# 105 ps after placement.
+set stage_margin(place) {105 record}
+set stage_margin(cts) {55 record}
+set stage_margin(grt) {15 record}

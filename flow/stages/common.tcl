@@ -6,7 +6,7 @@ suppress_message STA 1212
 source build/tech/tech.tcl
 source flow/config/$level.tcl
 
-# A fixed thread count, so that placement repeats exactly
+# Threads
 ord::set_thread_count $place(threads)
 
 # Views
@@ -193,4 +193,31 @@ proc unit_of {pin} {
     return top
   }
   return [string map {# /} [join [lrange $parts 0 end-2] /]]
+}
+
+# Stage margin
+# The worst setup slack against the stage's row of the margin table. A miss
+# fails the stage, or is added to the run's margins.txt when the row says
+# record. A failed stage keeps its database only as NAME_missed.odb, so that
+# make runs it again. A slack that can't be found fails too.
+proc check_margin {stage checkpoint} {
+  global stage_margin run_dir
+  lassign $stage_margin($stage) wanted action
+  if {[catch {sta::worst_slack -max} slack] || ![string is double -strict $slack]} {
+    error "margin: no setup slack for $stage"
+  }
+  set line [format "%s: worst setup slack %.1f ps, margin %s ps" $stage $slack $wanted]
+  if {$slack >= $wanted} {
+    puts "margin: $line, met"
+    return
+  }
+  set line [format "%s, missed by %.1f ps" $line [expr {$wanted - $slack}]]
+  if {$action ne "record"} {
+    write_db $run_dir/${checkpoint}_missed.odb
+    error "margin: $line"
+  }
+  puts "margin: $line, recorded"
+  set channel [open $run_dir/margins.txt a]
+  puts $channel $line
+  close $channel
 }

@@ -14,9 +14,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Setup repair
+# Setup repair, up to the stage margin
 # The flow may use SLVT here, and is held to the cap just below.
-repair_timing -setup -setup_margin $place(setup_margin_ps) -repair_tns 100
+repair_timing -setup -setup_margin [lindex $stage_margin(place) 0] -repair_tns 100
 detailed_placement
 
 # SLVT cap
@@ -40,4 +40,5 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_design_area
 cell_summary "placed"
 
+check_margin place 6_place
 save_stage 6_place

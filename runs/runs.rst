@@ -1,0 +1,207 @@
+Runs
+====
+
+Every run so far, in the order it finished. A run is a folder under
+``build/LEVEL/``, and ``make LEVEL=... RUN=...`` rebuilds it from the checkout
+of its day. None is routed yet, so hold, routing overflow and DRC are not
+measured. Slack is setup slack at SS with ideal clocks and estimated wire
+parasitics. The SRAMs have only a typical view, derated in the constraints,
+and the top is timed against the placed lane's abstract, so every figure here
+is an estimate. Area is the standard-cell area at the stage reached, without
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Finished
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - harq_lane/try
+     - 12-21 06:45
+     - synthesis of the port list
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 19
+     - 260
+   * - harq_lane/row, first
+     - 12-21 07:38
+     - trial global route
+     - -372.0
+     - -414.9
+     - not timed
+     - 5
+     - not routed
+     - 8,356
+     - 70,693
+   * - harq_lane/pairs
+     - 12-21 07:39
+     - trial global route
+     - -403.1
+     - -453.5
+     - not timed
+     - 0
+     - not routed
+     - 8,401
+     - 71,102
+   * - harq_lane/row, second
+     - 12-21 08:12
+     - detailed placement
+     - -70.6
+     - -32.7
+     - not timed
+     - 0.21% of tiles (placer)
+     - not routed
+     - 8,475
+     - 71,817
+   * - harq_lane/ci
+     - 12-21 08:16
+     - global placement and CI checks
+     - -264.9
+     - -183.1
+     - not timed
+     - 0.32% of tiles (placer)
+     - not routed
+     - 8,378
+     - 71,113
+   * - harq_top/det
+     - 12-21 08:25
+     - global placement
+     - -240.0
+     - -8.5
+     - not timed
+     - not routed
+     - not routed
+     - 4,389
+     - 30,347
+   * - harq_lane/base
+     - 12-21 09:06
+     - detailed placement
+     - -277.7
+     - -240.0
+     - not timed
+     - 0.91% of tiles (placer)
+     - not routed
+     - 11,065
+     - 96,443
+   * - harq_top/base
+     - 12-21 09:21
+     - detailed placement
+     - -294.3
+     - -1.2
+     - not timed
+     - not routed
+     - not routed
+     - 4,500
+     - 31,383
+   * - harq_lane/t8a
+     - 12-21 09:41
+     - global placement, 8 threads
+     - -264.9
+     - -183.1
+     - not timed
+     - 0.32% of tiles (placer)
+     - not routed
+     - 8,378
+     - 71,113
+   * - harq_lane/t8b
+     - 12-21 09:57
+     - global placement, 8 threads
+     - -264.9
+     - -183.1
+     - not timed
+     - 0.32% of tiles (placer)
+     - not routed
+     - 8,378
+     - 71,113
+   * - harq_top/top2
+     - 12-21 09:52
+     - detailed placement
+     - +0.6
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 4,851
+     - 32,850
+   * - harq_lane/lane2
+     - 12-21 10:16
+     - detailed placement
+     - -39.3
+     - -14.1
+     - not timed
+     - 0.23% of tiles (placer)
+     - not routed
+     - 9,530
+     - 78,992
+   * - harq_lane/ci, clean checkout
+     - 12-21 10:21
+     - global placement and CI checks
+     - -720.9
+     - -879.2
+     - not timed
+     - 0.23% of tiles (placer)
+     - not routed
+     - 9,429
+     - 79,622
+   * - harq_lane/rework
+     - 12-21 11:03
+     - detailed placement
+     - -32.0
+     - -2.4
+     - not timed
+     - 0.21% of tiles (placer)
+     - not routed
+     - 9,587
+     - 79,660
+
+``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
+RTL of their timing rework before it was committed. The last row is the CI
+run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
+from the reworked RTL in the work tree.
+
+The trial global routes count overflow in routing resources over the whole
+lane. For placement alone, the figure is the share of global-placement tiles
+that the placer's own congestion estimate finds over capacity. At the top that
+estimate counts the lane areas as full and reports 36% of tiles, which says
+nothing about routing, so it is left out.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   first_synthesis
+   lane_floorplan
+   lane_placed
+   top_placed
+   placement_threads
+   lane_rework
+
+Pictures
+--------
+
+``harq_lane_base.png`` is the placed lane of ``harq_lane/base``. The eight
+bank SRAMs stand in one row along the north edge, in facing pairs with a
+10 um pin channel inside each pair and 3 um between pairs. The standard cells
+fill the rest of the core evenly, with a thinner patch west of the centre, and
+the pins sit in three groups on the south edge.
+
+``harq_top_base.png`` is the placed top of ``harq_top/base``. The four lanes
+stand 2 x 2 around the spine, with the six spine SRAMs in a row against its
+north side, west of the centre. The top's own cells fill the spine on both
+sides of the SRAMs, most densely at the east end where the gather and its
+FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
+the outputs on the east edge, and ``clk`` enters at the south channel.
+
+Both are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
