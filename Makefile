@@ -16,10 +16,10 @@ YOSYS := yosys -q
 SIGNOFF := signoff
 PYTHON_EXE ?= python3
 
-# Build results live under /var/cache, which outlives the work tree, so a new
-# checkout finds its runs again. Without the cache folder build/ is local.
-BUILD_CACHE ?= /var/cache/harq-build
-$(shell test -e build || { mkdir -p $(BUILD_CACHE) 2>/dev/null && ln -s $(BUILD_CACHE) build; } || mkdir -p build)
+# A working checkout may make build/ a link to a folder under /var/cache by
+# hand, so that its runs outlive the work tree. CI and the release run start
+# from an empty build/ of their own.
+$(shell mkdir -p build)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 TECH := build/tech/tech.tcl
