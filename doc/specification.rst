@@ -612,6 +612,15 @@ floorplan is also placed and globally routed with two rows of two pairs
 those two runs. The unpacker is placed toward the inputs, the packer toward
 the outputs, and the combiner and encoder along the port edge.
 
+The lane as built is about three times the estimate, so the flow derives the
+outline from the synthesized area at 56% and 1.5:1 instead of the figures
+above. Run ``harq_lane/rework`` (74,998 synthesized cells) gives a core of
+194.8 x 130.1 um. At that width a single row of eight banks leaves 10 um pin
+channels between facing pairs, and the comparison of finding R8 chose it:
+after global placement the single row had -338 ps and 5 overflows against
+-371 ps and none for two rows, with 12% less wire. The top grows with the
+lane, to a core of 446.4 x 330.5 um (1.35:1) in run ``harq_top/top2``.
+
 All 488 lane pins are on the long edge that faces the spine. Inputs are at the
 west end, outputs at the east end, and the page and pool ports in the middle.
 At 160 um that is one pin every 0.33 um, or about seven M4 tracks per pin. North lanes are placed R0 and south lanes MX, so their port edges
