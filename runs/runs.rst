@@ -163,11 +163,24 @@ macros.
      - not routed
      - 9,587
      - 79,660
+   * - harq_top/rework
+     - 12-21 11:46
+     - detailed placement
+     - +105.1
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 5,075
+     - 34,900
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
-from the reworked RTL in the work tree.
+from the reworked RTL in the work tree. ``harq_top/rework`` is the top of the
+committed RTL placed against a view of ``harq_lane/rework``; with that view the
+worst top path gains about 105 ps over ``harq_top/top2``, whose view came from
+the slower ``harq_lane/base``.
 
 The trial global routes count overflow in routing resources over the whole
 lane. For placement alone, the figure is the share of global-placement tiles

@@ -9,7 +9,7 @@ identical lane partitions (`harq_lane`, 8 SRAMs each) do the coding and
 storage; the top (`harq_top`, 6 SRAMs) steers codeblocks, owns the descriptor
 table, the page allocator and the overflow pool, and gathers the outputs.
 
-![Placed top, harq_top/base](runs/harq_top_base.png)
+![Placed top, run harq_top/rework: four lanes around the spine](runs/harq_top_rework.png)
 
 The design is **not signed off**. It is placed at 909 ps on both levels; clock
 tree, routing, GDS and the whole `signoff` run are the next stage of work.
@@ -19,13 +19,13 @@ tree, routing, GDS and the whole `signoff` run are the next stage of work.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 909 ps | WNS -32.0 ps after placement, ideal clocks | harq_lane/rework |
-| Top at 909 ps | 909 ps | WNS +0.1 ps after placement, against the placed lane's view | harq_top/top2 |
+| Top at 909 ps | 909 ps | WNS +105.1 ps after placement, against the placed lane's view | harq_top/rework |
 | Lane size | about 25,000 cells (ceiling 50,000) | 74,998 synthesized, 79,660 placed (missed) | harq_lane/rework |
-| Top own logic | about 17,000 cells (ceiling 34,000) | 34,016 placed (missed the estimate) | harq_top/top2 |
-| SLVT share | at most 25% | 7.7% (lane), 0.1% (top) | harq_lane/rework |
-| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | bench workload |
-| Data beat latency | at most 9 core cycles | met with lane pages; missed when old and new copies lie in the pool (up to 34 ns at the ports against 12.3 ns) | bench latency |
-| First combined beat | at most 16 core cycles after its header | 16 on an idle lane; missed after a codeblock read from the pool (20) | bench latency |
+| Top own logic | about 17,000 cells (ceiling 34,000) | 34,900 placed, over the estimate | harq_top/rework |
+| SLVT share | at most 25% | 7.7% (lane), 0.3% (top) | harq_lane/rework, harq_top/rework |
+| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit 7d4d40b |
+| Data beat latency | at most 9 core cycles | met with lane pages; missed when old and new copies lie in the pool (up to 34 ns at the ports against 12.3 ns) | testbench run latency, commit 7d4d40b |
+| First combined beat | at most 16 core cycles after its header | 16 on an idle lane; missed after a codeblock read from the pool (20) | testbench run latency, commit 7d4d40b |
 | Hold, IR drop, DRC, LVS, correlation | see the specification | not measured: no routed database yet | |
 
 ## Use
