@@ -206,7 +206,9 @@ rises (the descriptor valid bits are cleared and the free lists rebuilt),
 ``in_ready`` is low. Stored codeblocks are lost. The core reset also resets the
 output FIFO pointers. A codeblock that was cut short at ``out_`` is padded with
 zero LLRs to its full length, so that the decoder keeps its framing, and the
-codeblocks still inside the block are lost.
+codeblocks still inside the block are lost. A codeblock whose first beat is
+already offered at ``out_`` (``out_valid`` high) when ``rst_n`` is asserted
+counts as started, and is padded too.
 
 ``ldpc_rst_n`` resets only the decoder-side output state. While it is low
 ``out_valid`` is low. Afterwards the rest of a codeblock already started at

@@ -421,7 +421,8 @@ linked through the link table, and serves the page requests, page frees and
 link table requests of the lanes. It also walks chains back onto the free
 lists: the old chain of a first transmission or rejected retransmission over a
 valid descriptor, the chain of a released codeblock, and the new copy of an
-overflowed codeblock. A walk starts only after the valid bit of that
+overflowed codeblock. A walk returns about one page every 3 cycles while the
+lanes also use the link table, and the testbench allows 4. A walk starts only after the valid bit of that
 descriptor has been cleared in the table. The busy bit of an id clears when
 the write-back and every walk that its header or release started are done.
 
