@@ -56,10 +56,12 @@ Code
 ----
 
 The code parameter of a group comes from an accumulator A and a counter N kept
-per codeblock, as in the sample-adaptive entropy coder of the CCSDS 123.0-B
-lossless multispectral compression standard (as presented in the reference
-slides "Fast lossless hyperspectral compressor" and "High performance CCSDS
-image compression implementations on space-grade SRAM FPGAs").
+per codeblock, as in the sample-adaptive entropy coder of the CCSDS standard
+for lossless multispectral and hyperspectral image compression, as presented
+in the slides "Fast lossless hyperspectral compressor" (section on the
+sample-adaptive coder) and "High Performance CCSDS Image Compression
+Implementations on Space-Grade SRAM FPGAs" (section on the multispectral and
+hyperspectral IP core).
 
 A transmission starts with (A, N) = (0, 0) when it is stored as a first
 transmission, and with the descriptor's (A, N) when it is combined. For group

@@ -75,7 +75,7 @@ Both levels run through detailed placement at the specification's clock.
 The testbench passes 9 of its 10 runs on the RTL; the latency run fails on
 codeblocks whose copies lie in the overflow pool. Every check that `signoff`
 cannot pass before routing, and every known miss, stands in
-`signoff/pending` with its figure. The review table (`doc/design_review.rst`)
+`signoff/pending` with its figure. The design review table
 lists the design's findings, F1 to F3 among them:
 
 - A lane whose old and new copies both lie in the pool shares one pool
