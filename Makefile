@@ -6,6 +6,8 @@ LANE_RUN ?= base
 RUN_DIR := build/$(LEVEL)/$(RUN)
 LANE_DIR := build/harq_lane/$(LANE_RUN)
 VIEW_DIR := build/harq_lane/view
+# The top is built on the routed lane; 6_place gives an early view
+VIEW_STAGE ?= final
 
 export LEVEL
 export RUN_DIR
@@ -24,6 +26,7 @@ $(shell mkdir -p build)
 RTL := $(sort $(wildcard rtl/*.sv))
 TECH := build/tech/tech.tcl
 SDC_FUNC := constraints/$(LEVEL)_func.sdc /opt/signoff/sdc.tcl
+SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
 
 # Each stage prints its wall time and appends it to the run's times.txt
 define timed
@@ -44,7 +47,7 @@ define stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: tech synth scan floorplan global-place place route-trial view picture \
+.PHONY: tech synth scan floorplan global-place place cts grt route gds gds-selftest bumps route-trial view picture \
 	model ci-place check-floorplan early early-lane early-top ci clean-run FORCE
 
 # Technology setup
@@ -71,8 +74,8 @@ $(RUN_DIR)/1_synth.stamp: FORCE | $(TECH)
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp $(TECH)
 	$(call timed,$(YOSYS) -l $(RUN_DIR)/1_synth.log -c flow/stages/synth.tcl)
 
-$(RUN_DIR)/2_scan.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/scan.tcl flow/stages/common.tcl,design scan)
+$(RUN_DIR)/2_scan.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
+	$(call stamp,flow/stages/scan.tcl flow/stages/common.tcl $(FLOORPLAN_VIEW),design scan)
 
 $(RUN_DIR)/2_scan.odb: $(RUN_DIR)/2_scan.stamp $(RUN_DIR)/1_synth.v
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/2_scan.log flow/stages/scan.tcl)
@@ -80,12 +83,17 @@ $(RUN_DIR)/2_scan.odb: $(RUN_DIR)/2_scan.stamp $(RUN_DIR)/1_synth.v
 # The top is floorplanned around the placed lane's view
 ifeq ($(LEVEL),harq_top)
 FLOORPLAN_VIEW := $(VIEW_DIR)/harq_lane.lef
+TIMING_VIEWS := $(VIEW_DIR)/harq_lane_SS.lib $(VIEW_DIR)/harq_lane_FF.lib
 endif
+
+# The top follows the lane's views by content: the abstract from the stage
+# that first reads it (scan), and the Liberty files from the tree on. A view written again
+# from a later stage of the same lane leaves the earlier stages alone.
 
 $(RUN_DIR)/3_floorplan.stamp: FORCE | $(TECH)
 	$(call stamp,flow/stages/floorplan.tcl flow/plan/$(LEVEL).tcl flow/stages/common.tcl,design floorplan)
 
-$(RUN_DIR)/3_floorplan.odb: $(RUN_DIR)/3_floorplan.stamp $(RUN_DIR)/2_scan.odb $(FLOORPLAN_VIEW)
+$(RUN_DIR)/3_floorplan.odb: $(RUN_DIR)/3_floorplan.stamp $(RUN_DIR)/2_scan.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/3_floorplan.log flow/stages/floorplan.tcl)
 
 $(RUN_DIR)/4_pdn.stamp: FORCE | $(TECH)
@@ -106,6 +114,69 @@ $(RUN_DIR)/6_place.stamp: FORCE | $(TECH)
 $(RUN_DIR)/6_place.odb: $(RUN_DIR)/6_place.stamp $(RUN_DIR)/5_global_place.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/6_place.log flow/stages/detail_place.tcl)
 
+cts: $(RUN_DIR)/7_hold.odb
+grt: $(RUN_DIR)/8_grt.odb
+route: $(RUN_DIR)/final.odb
+
+$(RUN_DIR)/7_cts.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
+	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
+
+$(RUN_DIR)/7_cts.odb: $(RUN_DIR)/7_cts.stamp $(RUN_DIR)/6_place.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_cts.log flow/stages/cts.tcl)
+
+$(RUN_DIR)/7_hold.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/hold.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route stage_margin)
+
+$(RUN_DIR)/7_hold.odb: $(RUN_DIR)/7_hold.stamp $(RUN_DIR)/7_cts.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_hold.log flow/stages/hold.tcl)
+
+$(RUN_DIR)/8_grt.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/grt.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route stage_margin)
+
+$(RUN_DIR)/8_grt.odb: $(RUN_DIR)/8_grt.stamp $(RUN_DIR)/7_hold.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/8_grt.log flow/stages/grt.tcl)
+
+$(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/route.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route)
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts. The kit has no
+# layout for the SRAMs, so they stay black boxes, and the top takes the
+# lane's own GDS.
+gds: $(RUN_DIR)/final.gds
+
+ifeq ($(LEVEL),harq_top)
+GDS_MACROS := --lef $(VIEW_DIR)/harq_lane.lef --macro harq_lane=$(LANE_DIR)/final.gds
+GDS_VIEWS := $(VIEW_DIR)/harq_lane.lef $(LANE_DIR)/final.gds
+
+$(LANE_DIR)/final.gds:
+	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) gds
+endif
+
+$(RUN_DIR)/final_gds.stamp: FORCE | $(TECH)
+	$(call stamp,scripts/stream_gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds),design)
+
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final_gds.stamp $(RUN_DIR)/final.odb $(GDS_VIEWS)
+	$(call timed,$(PYTHON_EXE) scripts/stream_gds.py --tech $(TECH) --def $(RUN_DIR)/final.def --out $@ --black-box 'fakeram*' $(GDS_MACROS))
+
+# A DEF that names a master with no layout must stop the stream
+gds-selftest: | $(TECH)
+	mkdir -p $(CHECK_DIR)/gds
+	! $(PYTHON_EXE) scripts/stream_gds.py --tech $(TECH) --def tests/cases/gds_missing_layout/harq_lane.def --out $(CHECK_DIR)/gds/missing.gds --black-box 'fakeram_256x64' > $(CHECK_DIR)/gds/missing.txt
+	grep -F "has no layout" $(CHECK_DIR)/gds/missing.txt
+	test ! -e $(CHECK_DIR)/gds/missing.gds
+
+# Feed points of the top's bump array, for its IR-drop check
+bumps: signoff/harq_top.power.toml
+
+ifeq ($(LEVEL),harq_top)
+signoff/harq_top.power.toml: scripts/bumps.tcl $(RUN_DIR)/4_pdn.odb
+	$(OPENROAD) -log $(RUN_DIR)/bumps.log scripts/bumps.tcl
+endif
+
 # Trial global route, for the floorplan comparison
 route-trial: $(RUN_DIR)/5_global_place.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/5_route_trial.log flow/stages/route_trial.tcl)
@@ -113,12 +184,14 @@ route-trial: $(RUN_DIR)/5_global_place.odb
 # Lane view for the top: abstract and Liberty per corner from the placed lane
 view: $(VIEW_DIR)/harq_lane.lef
 
-$(VIEW_DIR)/view.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl,design,harq_lane)
+# The stamp holds the hash of the lane database, so a view follows the lane
+# that it was written from and nothing else.
+$(VIEW_DIR)/view.stamp: FORCE $(LANE_DIR)/$(VIEW_STAGE).odb | $(TECH)
+	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl $(LANE_DIR)/$(VIEW_STAGE).odb,design view,harq_lane)
 
-$(VIEW_DIR)/harq_lane.lef: $(VIEW_DIR)/view.stamp $(LANE_DIR)/6_place.odb
+$(VIEW_DIR)/harq_lane.lef: $(VIEW_DIR)/view.stamp
 	for corner in SS TT FF; do \
-	  LEVEL=harq_lane RUN_DIR=$(LANE_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
+	  LEVEL=harq_lane RUN_DIR=$(LANE_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
 	    $(OPENROAD) -log $(VIEW_DIR)/view_$$corner.log flow/stages/view.tcl || exit 1; \
 	done
 
@@ -128,6 +201,9 @@ $(VIEW_DIR)/harq_lane.lef: $(VIEW_DIR)/view.stamp $(LANE_DIR)/6_place.odb
 ifeq ($(LEVEL),harq_top)
 $(LANE_DIR)/6_place.odb:
 	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) place
+
+$(LANE_DIR)/final.odb:
+	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) route
 endif
 
 # Picture of the placed level for runs/, at most 1000 pixels wide
@@ -181,3 +257,49 @@ ci:
 
 clean-run:
 	rm -rf $(RUN_DIR)
+
+# Own checks
+CHECK_DIR := build/checks
+
+# Scan shift simulation through every chain of a level's netlist, written
+# from its routed database when there is one, else from the placed one. The
+# top takes the lane's netlist for the lane's ports, and with SCAN_LANE=stub
+# each lane chain stands in as one flop (the lane's chains are then checked
+# by the lane's own run).
+SCAN_DIR := $(CHECK_DIR)/scan_shift/$(LEVEL)_$(RUN)
+SCAN_DB = $(firstword $(wildcard $(RUN_DIR)/final.odb) $(RUN_DIR)/6_place.odb)
+LANE_SCAN_DB = $(firstword $(wildcard $(LANE_DIR)/final.odb) $(LANE_DIR)/6_place.odb)
+SCAN_LANE ?= stub
+
+.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-netlist reset-sim-selftest
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	DB=$(SCAN_DB) NETLIST=$(SCAN_DIR)/$(LEVEL).v $(OPENROAD) -log $(SCAN_DIR)/netlist.log scripts/scan_shift/write_netlist.tcl
+ifeq ($(LEVEL),harq_top)
+	DB=$(LANE_SCAN_DB) NETLIST=$(SCAN_DIR)/harq_lane.v $(OPENROAD) -log $(SCAN_DIR)/lane_netlist.log scripts/scan_shift/write_netlist.tcl
+	$(PYTHON_EXE) scripts/scan_shift/scan_shift.py --netlist $(SCAN_DIR)/$(LEVEL).v --lane $(SCAN_DIR)/harq_lane.v $(if $(filter stub,$(SCAN_LANE)),--lane-stub) --config flow/config/$(LEVEL).tcl --work $(SCAN_DIR)
+else
+	$(PYTHON_EXE) scripts/scan_shift/scan_shift.py --netlist $(SCAN_DIR)/$(LEVEL).v --config flow/config/$(LEVEL).tcl --work $(SCAN_DIR)
+endif
+
+# Each bad input must make its check fail with the message in its expected file
+scan-shift-selftest:
+	mkdir -p $(CHECK_DIR)/scan_shift
+	! $(PYTHON_EXE) scripts/scan_shift/scan_shift.py --netlist tests/cases/scan_cut_chain/netlist.v --work $(CHECK_DIR)/scan_shift/scan_cut_chain > $(CHECK_DIR)/scan_shift/scan_cut_chain.txt
+	grep -F -f tests/cases/scan_cut_chain/expected $(CHECK_DIR)/scan_shift/scan_cut_chain.txt
+	! $(PYTHON_EXE) scripts/scan_shift/scan_shift.py --netlist tests/cases/scan_enable_tied_low/netlist.v --work $(CHECK_DIR)/scan_shift/scan_enable_tied_low > $(CHECK_DIR)/scan_shift/scan_enable_tied_low.txt
+	grep -F -f tests/cases/scan_enable_tied_low/expected $(CHECK_DIR)/scan_shift/scan_enable_tied_low.txt
+
+# Four-state reset simulation of the top, on the RTL and on the synthesized
+# netlists of the top run and the lane run
+reset-sim:
+	$(PYTHON_EXE) scripts/reset_sim/reset_sim.py --work $(CHECK_DIR)/reset_sim/rtl
+
+reset-sim-netlist:
+	$(PYTHON_EXE) scripts/reset_sim/reset_sim.py --netlist build/harq_top/$(RUN)/1_synth.v --lane-netlist $(LANE_DIR)/1_synth.v --work $(CHECK_DIR)/reset_sim/harq_top_$(RUN)
+
+reset-sim-selftest:
+	mkdir -p $(CHECK_DIR)/reset_sim
+	! $(PYTHON_EXE) scripts/reset_sim/reset_sim.py --patch tests/cases/reset_status_no_reset/harq_status.patch --work $(CHECK_DIR)/reset_sim/status_no_reset > $(CHECK_DIR)/reset_sim/status_no_reset.txt
+	grep -F -f tests/cases/reset_status_no_reset/expected $(CHECK_DIR)/reset_sim/status_no_reset.txt

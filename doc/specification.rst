@@ -265,6 +265,8 @@ Descriptor write-back (``desc_``)
 Output (``out_``)
   Combined beats in input order with the channel, a first-beat flag, a
   last-beat flag and the codeblock's beat count (4 x groups) on every beat.
+  These fields are defined only while ``out_valid`` is high, and the top
+  reads them only then. They are not reset.
 
 Page allocation (``page_req_``, ``page_grant_``)
   An accepted request (``page_req_valid`` and ``page_req_ready``) gets exactly
@@ -737,6 +739,19 @@ own, because no chain mixes the two clocks. No chain is longer than about 600
 flops. In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at
 10 ns, the clock gates are held enabled through their test input, and the
 reset synchronizers pass the reset pins straight through.
+
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for later metal-only changes: four
+in the lane and six in the top, each of four NAND2, four NOR2, four INV, two
+AOI22, two BUF and two plain flops (``DFFHQNx1``), with a tie-low cell of its
+own. A cluster is placed beside the flop nearest its spot on a regular grid
+over the core, after placement and before the clock tree. All spare inputs
+are tied low. The spare gates are ``dont_touch``, so repair leaves them alone.
+The spare flops take the core clock and get tree leaves like any register,
+so a change that uses one needs no clock rework. They are not on a scan
+chain, and their outputs are open until a change connects them.
 
 Model checking
 --------------

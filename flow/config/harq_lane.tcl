@@ -51,6 +51,31 @@ set place(density) 0.62
 set place(threads) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set place(padding) 1
 
+# Spare cells
+# Clusters for metal-only changes, at fractions of the core (x y), each moved
+# to the nearest flop
+set spares(spots) {0.2 0.35 0.4 0.65 0.6 0.35 0.8 0.65}
+set spares(cells) {
+  NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 4
+  AOI22x1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 DFFHQNx1_ASAP7_75t_L 2
+}
+
+# Clock tree
+# Hold is repaired with 10 ps over the constraints' 8 ps, because hold inside
+# a block reads 4 to 6 ps worse in flat timing than alone.
+set cts(hold_margin) 10
+set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+
+# Routing
+# The tree and routing stages run at a pinned thread count, so that a run
+# repeats exactly.
+set route(threads) 8
+set route(adjustment) 0.25
+
+# View for the top
+# Supply pins are written in pieces of at most the top's M7 strap pitch
+set view(supply_piece) 5.4
+
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at
 # the stage's end. A miss fails the stage, or with "record" is written to the

@@ -34,17 +34,52 @@ set floorplan(lane_view) build/harq_lane/view
 
 # Power grid
 # M8 and M9 mesh over the whole top, M7 straps down to the lanes' M6 pins.
+# The kit has no resistance for M8 and M9, and the IR-drop check takes M7's
+# 0.4 ohm a square for them, so the mesh is wide. M8 keeps the 1.6 um straps
+# that passed the deck (the LEF allows 2.0 um at most). The M9 pairs sit
+# under every bump column and halfway between.
 set pdn(pin_layers) {M8 M9}
 set pdn(m5_pitch) 5.4
 set pdn(m6_pitch) 5.4
 set pdn(m7_pitch) 10.8
-set pdn(mesh_pitch) 20.0
+set pdn(m8_width) 1.6
+set pdn(m8_spacing) 1.0
+set pdn(m8_pitch) 5.2
+set pdn(m9_width) 7.0
+set pdn(m9_spacing) 1.0
+
+# Bumps
+# Square array centred on the die, VDD and VSS alternating along every row and
+# column, 16 um pads
+set pdn(bump_pitch) 40.0
+set pdn(bump_pad) 16.0
 
 # Placement
 set place(density) 0.55
 # CI has the machine to itself and sets FLOW_THREADS to 8
 set place(threads) [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set place(padding) 1
+
+# Spare cells
+# Clusters for metal-only changes, at fractions of the core (x y), each moved
+# to the nearest flop
+set spares(spots) {0.15 0.3 0.5 0.3 0.85 0.3 0.15 0.7 0.5 0.7 0.85 0.7}
+set spares(cells) {
+  NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 4
+  AOI22x1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 DFFHQNx1_ASAP7_75t_L 2
+}
+
+# Clock tree
+# Hold is repaired with 10 ps over the constraints' 8 ps, because hold inside
+# a block reads 4 to 6 ps worse in flat timing than alone.
+set cts(hold_margin) 10
+set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+
+# Routing
+# The tree and routing stages run at a pinned thread count, so that a run
+# repeats exactly.
+set route(threads) 8
+set route(adjustment) 0.25
 
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at

@@ -1,26 +1,82 @@
-# Lane view for the top: abstract LEF and one Liberty corner from the placed lane
+# Lane view for the top: abstract LEF and one Liberty corner, from the
+# routed lane (final) or the placed one (6_place)
 source flow/stages/common.tcl
 
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 file mkdir $view_dir
-load_stage 6_place $corner
+load_stage $stage $corner
 
 # Constraints without port drivers
 # The timing model would count the clock port's driving cell into every arc,
 # so the drivers are left out of this session.
+set built [expr {$stage ne "6_place"}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 rename set_driving_cell view_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 
+# A lane with its tree gives a view with its clock insertion delay, which
+# the top's tree must match. A routed lane is extracted.
 set_wire_parasitics
-estimate_parasitics -placement
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Abstract, once
+# Each supply strap is written as pieces no longer than the pitch of the
+# top's M7 straps that cross it. The IR-drop solver draws a block's current
+# at the middle of each pin shape, so a strap written whole drew all of its
+# current 5 um from the nearest via, and read about 10% of drop at the top.
+# The metal is the same.
+proc split_supply_pins {file piece} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set output {}
+  set supply 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    if {!$supply || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      lappend output $line
+      continue
+    }
+    set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+    set start [expr {$horizontal ? $x1 : $y1}]
+    set end [expr {$horizontal ? $x2 : $y2}]
+    set count [expr {max(1, int(ceil(($end - $start) / $piece - 1e-9)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set from [expr {$start + ($end - $start) * $index / $count}]
+      set to [expr {$start + ($end - $start) * ($index + 1) / $count}]
+      if {$horizontal} {
+        lappend output [format "%sRECT %.3f %s %.3f %s ;" $indent $from $y1 $to $y2]
+      } else {
+        lappend output [format "%sRECT %s %.3f %s %.3f ;" $indent $x1 $from $x2 $to]
+      }
+    }
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/harq_lane.lef
+  split_supply_pins $view_dir/harq_lane.lef $view(supply_piece)
 }
 
 # Liberty

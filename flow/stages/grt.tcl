@@ -1,0 +1,62 @@
+# Global route and timing repair on routed wire estimates
+source flow/stages/corners.tcl
+ord::set_thread_count $route(threads)
+
+load_stage_corners 7_hold
+# The tree is built, so port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $tech(place_dont_use)
+
+# Global route
+set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) $route(adjustment)
+set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
+  -clock $tech(clock_bottom)-$design(signal_top)
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $run_dir/8_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics
+# Each pass moves cells, so the routes of the touched nets are redone
+# incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/8_grt_congestion_final.rpt
+
+# Hold in shift mode
+read_constraints shift
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $cts(hold_margin) -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+read_constraints
+set_propagated_clock [all_clocks]
+
+# SLVT cap
+estimate_parasitics -global_routing
+hold_slvt_cap
+global_connect
+check_placement -verbose
+
+# Timing on global route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_worst_paths $run_dir/8_grt_worst.rpt 5000
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+  > $run_dir/8_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $run_dir/8_grt_hold.rpt
+cell_summary "global route"
+
+check_margin grt 8_grt
+save_stage 8_grt
