@@ -78,7 +78,9 @@
       "+test=steering",
       "+test=config",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=code",
+      "+test=pressure"
     ]
   },
   "spec": "doc/specification.rst",

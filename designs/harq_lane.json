@@ -68,7 +68,9 @@
       "+test=steering",
       "+test=config",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=code",
+      "+test=pressure"
     ],
     "instance": "dut.u_lane0"
   },

@@ -379,12 +379,14 @@ package harq_ref_model_pkg;
       return total;
     endfunction
 
-    // Lanes at their own limit can each hold one pool page as a spare
-    function int pool_spare_slack(int lane, int extra);
+    // Other lanes at their own limit can each hold one pool page as a spare.
+    // A pool spare of the storing lane is not counted, because that lane
+    // takes it for its own next page.
+    function int pool_spare_slack(int lane);
       int slack;
       slack = 0;
       for (int l = 0; l < LANES; l++) begin
-        if (own_held(l, -1, 2) + ((l == lane) ? extra : 0) + 2 >= LANE_PAGES) begin
+        if (l != lane && own_held(l, -1, 2) + 2 >= LANE_PAGES) begin
           slack++;
         end
       end
@@ -407,12 +409,12 @@ package harq_ref_model_pkg;
       if (own_worst < 0) begin
         own_worst = 0;
       end
-      pool_worst = POOL_PAGES - pool_held(id, 2) - pool_spare_slack(lane, need + margin);
+      pool_worst = POOL_PAGES - pool_held(id, 2) - pool_spare_slack(lane);
       own_clear = LANE_PAGES - own_held(lane, id, 1) - transient[lane];
       if (own_clear < 0) begin
         own_clear = 0;
       end
-      pool_clear = POOL_PAGES - pool_held(id, 1) - pool_spare_slack(lane, need + margin);
+      pool_clear = POOL_PAGES - pool_held(id, 1) - pool_spare_slack(lane);
       own_best = LANE_PAGES - own_held(lane, id, 0);
       pool_best = POOL_PAGES - pool_held(id, 0);
       own_expected = LANE_PAGES - own_held(lane, id, 1);

@@ -25,6 +25,10 @@ module harq_tb;
   // waits this long for every page that was freed since the last one
   localparam int WALK_CYCLES_PER_PAGE = 4;
 
+  // A wait fails after this many cycles with no beat taken or delivered, so
+  // that a hung design ends its run early
+  localparam int STALL_CYCLES = 5000;
+
   // Clocks and resets
 
   real clk_period_ns = 0.909;
@@ -118,6 +122,7 @@ module harq_tb;
   int failure_limit = 1;
   string test_name;
   longint cycle = 0;
+  longint last_progress = 0;
   int reset_low_edges = 0;
   int ldpc_reset_low_edges = 0;
   bit resync [CHANNELS];
@@ -160,6 +165,7 @@ module harq_tb;
         end else begin
           model.accept(c, presented[c].llr, presented[c].tag, $realtime, presented[c].block);
         end
+        last_progress = cycle;
         presented[c] = null;
       end
     end
@@ -337,6 +343,7 @@ module harq_tb;
       end
     end
     beat_times.push_back(now);
+    last_progress = cycle;
     beats_out[c]++;
     item.seen++;
     if (item.seen == item.beats) begin
@@ -423,6 +430,147 @@ module harq_tb;
     return block;
   endfunction
 
+  // Groups that take k up and down through every value, most of them coded.
+  // A and N follow the encoder of a first transmission. Each group is the
+  // best of a few random groups of every size at bringing (A + 49N/128)/N
+  // towards the middle of the next k's range, and a coded group beats a raw
+  // one that is nearly as good. Magnitudes of 32 alone reach k = 5, and the
+  // doubled copy of a combine covers the rest.
+  localparam int K_SWEEP [10] = '{0, 1, 2, 3, 4, 5, 4, 3, 2, 1};
+
+  function automatic int sweep_magnitude(int level);
+    int draw;
+    draw = $urandom_range(99);
+    if (level < 0) begin
+      return (draw < 90) ? 0 : $urandom_range(1);
+    end
+    if (level > K_MAX) begin
+      return (draw < 80) ? 32 : $urandom_range(32, 28);
+    end
+    if (draw < 10) begin
+      return 0;
+    end
+    if (draw < 25) begin
+      return $urandom_range(32);
+    end
+    return ((2 << level) - 1 > 32) ? $urandom_range(32, (1 << level) / 2)
+                                   : $urandom_range((2 << level) - 1, (1 << level) / 2);
+  endfunction
+
+  function automatic codeblock make_sweep_block(int id, int groups);
+    /*verilator no_inline_task*/
+    codeblock block;
+    int acc;
+    int cnt;
+    block = new(id, 1, groups);
+    acc = 0;
+    cnt = 0;
+    for (int g = 0; g < groups; g++) begin
+      real ideal;
+      real best_score;
+      int best [GROUP_LLRS];
+      int best_mags [GROUP_LLRS];
+      ideal = 1.41 * (1 << K_SWEEP[(g / 3) % 10]);
+      best_score = 1.0e9;
+      for (int level = -1; level <= K_MAX + 1; level++) begin
+        for (int attempt = 0; attempt < 2; attempt++) begin
+          int trial [GROUP_LLRS];
+          int mags [GROUP_LLRS];
+          int next_acc;
+          int next_cnt;
+          real ratio;
+          real score;
+          for (int i = 0; i < GROUP_LLRS; i++) begin
+            mags[i] = sweep_magnitude(level);
+            trial[i] = (mags[i] == 32 || (mags[i] != 0 && $urandom_range(1))) ? -mags[i] : mags[i];
+          end
+          next_acc = acc;
+          next_cnt = cnt;
+          void'(group_stored_bits(mags, g, next_acc, next_cnt));
+          ratio = real'(next_acc + 49 * next_cnt / 128) / next_cnt;
+          score = ((ratio > ideal) ? ratio - ideal : ideal - ratio) / ideal;
+          if (coded_group_bits(mags, code_k(acc, cnt)) > MAX_CODED_BITS) begin
+            score += 0.3;
+          end
+          if (score < best_score) begin
+            best_score = score;
+            best = trial;
+            best_mags = mags;
+          end
+        end
+      end
+      void'(group_stored_bits(best_mags, g, acc, cnt));
+      foreach (best[i]) begin
+        block.llr.push_back(best[i]);
+      end
+    end
+    return block;
+  endfunction
+
+  // Retransmission of a codeblock: the same LLRs again, or zeros, which
+  // return the stored copy unchanged
+  function automatic codeblock repeat_block(codeblock block, bit zero);
+    /*verilator no_inline_task*/
+    codeblock again;
+    again = new(block.id, 0, block.groups);
+    foreach (block.llr[i]) begin
+      again.llr.push_back(zero ? 0 : block.llr[i]);
+    end
+    return again;
+  endfunction
+
+  // A first transmission whose stored copy ends at most 64 bits short of
+  // `pages` full pages. Small LLRs fill most of it, then groups of zeros and
+  // ones, whose coded length moves in steps of one or two bits, close it.
+  function automatic codeblock make_exact_block(int id, int pages);
+    /*verilator no_inline_task*/
+    codeblock block;
+    int acc;
+    int cnt;
+    int left;
+    block = new(id, 1, 0);
+    acc = 0;
+    cnt = 0;
+    left = pages * PAGE_BITS;
+    while (left > 64) begin
+      int values [GROUP_LLRS];
+      int mags [GROUP_LLRS];
+      int next_acc;
+      int next_cnt;
+      int bits;
+      int ones;
+      ones = 32;
+      do begin
+        for (int i = 0; i < GROUP_LLRS; i++) begin
+          if (left > 400) begin
+            values[i] = small_llr();
+          end else begin
+            values[i] = (i < ones) ? ($urandom_range(1) ? 1 : -1) : 0;
+          end
+          mags[i] = values[i] < 0 ? -values[i] : values[i];
+        end
+        next_acc = acc;
+        next_cnt = cnt;
+        bits = group_stored_bits(mags, block.groups, next_acc, next_cnt);
+        ones--;
+      end while (left <= 400 && ones >= 0 && (bits > left || (left - bits > 64 && left - bits < 110)));
+      if (bits > left || (left <= 400 && left - bits > 64 && left - bits < 110)) begin
+        break;
+      end
+      acc = next_acc;
+      cnt = next_cnt;
+      left -= bits;
+      block.groups++;
+      foreach (values[i]) begin
+        block.llr.push_back(values[i]);
+      end
+    end
+    if (left > 64) begin
+      fail($sformatf("codeblock %0d ends %0d bits short of %0d pages", id, left, pages));
+    end
+    return block;
+  endfunction
+
   // Groups of raw data that fill at most `pages` pages
   function automatic int groups_for_pages(int pages);
     return pages * PAGE_BITS / (GROUP_HEADER_BITS + RAW_BODY_BITS);
@@ -501,30 +649,18 @@ module harq_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_inputs(int limit = 200000);
-    /*verilator no_inline_task*/
-    int waited;
-    waited = 0;
-    while (!inputs_drained()) begin
-      @(posedge clk);
-      waited++;
-      if (waited > limit) begin
-        fail({"inputs stuck:", pending_summary()});
-        return;
-      end
-    end
-  endtask
+  function automatic bit stalled();
+    return cycle - last_progress > STALL_CYCLES;
+  endfunction
 
   // Everything sent has come out, then time for write-backs and chain walks
-  task automatic wait_quiet(int settle_cycles = 200, int limit = 200000);
+  task automatic wait_quiet(int settle_cycles = 200);
     /*verilator no_inline_task*/
-    int waited;
-    waited = 0;
+    last_progress = cycle;
     while (!inputs_drained() || !model.idle()) begin
       @(posedge clk);
-      waited++;
-      if (waited > limit) begin
-        fail({"no progress:", pending_summary()});
+      if (stalled()) begin
+        fail($sformatf("no progress for %0d cycles:%s", STALL_CYCLES, pending_summary()));
         return;
       end
     end
@@ -733,6 +869,25 @@ module harq_tb;
     wait_ready();
     wait_quiet();
     check_status("after a core reset with full FIFOs");
+
+    // Third cut while every unpacker is reading an old copy
+    out_stall_percent = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 7, 1, 24, 0));
+    end
+    wait_quiet(50);
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 7, 0, 24, 1));
+    end
+    wait_cycles(40);
+    core_reset(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 7, 1, 12, 2));
+      void'(send(c, 32 * c + 7, 0, 12, 1));
+    end
+    wait_ready();
+    wait_quiet();
+    check_status("after a core reset in a combine");
     note($sformatf("%0d codeblocks cut at out_, %0d zero beats padded", cut_blocks, padded_beats));
     if (cut_blocks == 0) begin
       fail("no codeblock was cut short at out_, so padding went unchecked");
@@ -993,6 +1148,132 @@ module harq_tb;
     check_status("retransmission behind a pool-paged codeblock");
   endtask
 
+  task automatic run_code();
+    /*verilator no_inline_task*/
+    codeblock sweep [CHANNELS][3];
+
+    // Coded groups of k 0 to 5, long prefixes and escapes through the group
+    // decoders of each lane
+    for (int c = 0; c < CHANNELS; c++) begin
+      sweep[c][0] = make_sweep_block(32 * c, 48);
+      sweep[c][1] = make_sweep_block(32 * c + 1, 25 + 7 * c);
+      sweep[c][2] = make_sweep_block(32 * c + 3, 60);
+      foreach (sweep[c][k]) begin
+        send_block(c, sweep[c][k]);
+      end
+    end
+    wait_quiet();
+    check_status("sweeps stored");
+
+    // The same LLRs again give stored magnitudes up to 63, and zeros then
+    // read that copy back through the decoders
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (sweep[c][k]) begin
+        send_block(c, repeat_block(sweep[c][k], 0));
+      end
+    end
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (sweep[c][k]) begin
+        send_block(c, repeat_block(sweep[c][2 - k], 1));
+      end
+    end
+    wait_quiet();
+    check_status("sweeps combined");
+
+    // Transmission count past its limit of 7
+    for (int k = 0; k < 9; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 2, k == 0, 3, k % 2 == 0 ? 0 : 4));
+      end
+    end
+    wait_quiet();
+    check_status("nine transmissions");
+    release_all();
+    wait_quiet();
+    check_status("released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
+  task automatic run_pressure();
+    /*verilator no_inline_task*/
+    codeblock exact;
+
+    // Chain walks load the link table while every lane crosses pages in a
+    // combine. The new copy is longer than the old one, so the packer's page
+    // crossings drift against the unpacker's link reads.
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c, 1, groups_for_pages(16), 2));
+      void'(send(c, 32 * c + 1, 1, groups_for_pages(6), 0));
+    end
+    wait_quiet();
+    check_status("chains stored");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * ((c + 1) % CHANNELS));
+      void'(send(c, 32 * c + 1, 0, groups_for_pages(6), 1));
+    end
+    wait_quiet();
+    check_status("combined during walks");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 1);
+    end
+    wait_quiet();
+
+    // Own pages used up on every lane, so short codeblocks are written and
+    // read in the pool by all lanes at once
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 2, 1, groups_for_pages(LANE_PAGES), 2));
+    end
+    wait_quiet();
+    check_status("lanes full");
+    for (int round = 0; round < 3; round++) begin
+      int groups;
+      groups = 1 + 8 * round;
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 3, 1, groups, 2));
+        void'(send(c, 32 * c + 4, 1, groups + c, 0));
+      end
+      wait_quiet();
+      check_status($sformatf("pool round %0d stored", round));
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 3, 0, groups, 1));
+        send_release(c, 32 * c + 4);
+      end
+      wait_quiet();
+      check_status($sformatf("pool round %0d combined", round));
+      for (int c = 0; c < CHANNELS; c++) begin
+        send_release(c, 32 * c + 3);
+      end
+      wait_quiet();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 2);
+    end
+    wait_quiet();
+    check_status("released");
+
+    // A codeblock of exactly the pages left on lane 0 and in the pool is
+    // stored, where a few bits more would overflow
+    void'(send(0, 8, 1, groups_for_pages(28), 2));
+    wait_quiet();
+    exact = make_exact_block(9, LANE_PAGES - model.lane_pages(0) + POOL_PAGES);
+    send_block(0, exact);
+    wait_quiet();
+    check_status("own and pool pages used up exactly");
+    if (status_pool_free != 0) begin
+      fail($sformatf("status_pool_free %0d with every pool page stored", status_pool_free));
+    end
+    send_release(1, 8);
+    send_release(2, 9);
+    wait_quiet();
+    check_status("released again");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
   task automatic run_config();
     /*verilator no_inline_task*/
     // Reset values: channel c steers to lane c, pool-low threshold 4
@@ -1199,7 +1480,7 @@ module harq_tb;
 
   initial begin
     int limit_us;
-    limit_us = 200;
+    limit_us = 60;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog after %0d us:%s", limit_us, pending_summary()));
@@ -1238,6 +1519,8 @@ module harq_tb;
       "config": run_config();
       "errors": run_errors();
       "random": run_random();
+      "code": run_code();
+      "pressure": run_pressure();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet(50);
