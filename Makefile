@@ -303,3 +303,101 @@ reset-sim-selftest:
 	mkdir -p $(CHECK_DIR)/reset_sim
 	! $(PYTHON_EXE) scripts/reset_sim/reset_sim.py --patch tests/cases/reset_status_no_reset/harq_status.patch --work $(CHECK_DIR)/reset_sim/status_no_reset > $(CHECK_DIR)/reset_sim/status_no_reset.txt
 	grep -F -f tests/cases/reset_status_no_reset/expected $(CHECK_DIR)/reset_sim/status_no_reset.txt
+
+# Project checks on the layout: flat timing, SLVT share and utilization,
+# clock tree, RC correlation. Every check fails when it can't run. They have
+# no prerequisites, so that a check never starts a long rebuild.
+STA := sta -no_init -no_splash -threads 4 -exit
+LAYOUT_CHECK_DIR := build/checks/$(LEVEL)/$(RUN)
+CASES := build/checks/cases
+
+.PHONY: flat-timing layout-figures clock-tree rc-correlation check-cases \
+	case-flat-timing case-layout-figures case-clock-tree case-rc-correlation
+
+# Flat timing of the top with the lanes as netlists, one corner a session.
+# RUN names the top's run and LANE_RUN the lane's; the SPEF is sign-off's.
+flat-timing:
+	mkdir -p build/checks/harq_top/$(RUN)
+	@status=0; \
+	for corner in SS FF; do \
+	  RUN_DIR=build/harq_top/$(RUN) LANE_DIR=$(LANE_DIR) CORNER=$$corner \
+	    REPORT_DIR=build/checks/harq_top/$(RUN) $(STA) scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share and utilization of LEVEL
+layout-figures:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	$(OPENROAD) -log $(LAYOUT_CHECK_DIR)/layout_figures.log scripts/layout_figures.tcl
+
+# Skew and insertion delay of LEVEL at SS and FF
+clock-tree:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner REPORT_DIR=$(LAYOUT_CHECK_DIR) \
+	    $(OPENROAD) -log $(LAYOUT_CHECK_DIR)/clock_tree_$$corner.log scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Placement estimates against OpenRCX on the routed LEVEL
+rc-correlation:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	REPORT_DIR=$(LAYOUT_CHECK_DIR) $(OPENROAD) -log $(LAYOUT_CHECK_DIR)/rc_correlation.log scripts/rc_correlation.tcl
+
+# Bad inputs: each target passes only when its check fails, for the reason given
+check-cases: case-flat-timing case-layout-figures case-clock-tree case-rc-correlation
+
+case-flat-timing:
+	mkdir -p $(CASES)/flat_timing_hold
+	! RUN_DIR=tests/cases/flat_timing_hold/top LANE_DIR=tests/cases/flat_timing_hold/lane \
+	  TOP_SPEF=tests/cases/flat_timing_hold/top.spef LANE_SPEF=tests/cases/flat_timing_hold/lane.spef \
+	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
+	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/hold.out 2>&1
+	grep -q "^FAIL: hold slack" $(CASES)/flat_timing_hold/hold.out
+	! RUN_DIR=tests/cases/flat_timing_hold/top LANE_DIR=tests/cases/flat_timing_hold/lane \
+	  TOP_SPEF=tests/cases/flat_timing_hold/top.spef LANE_SPEF=$(CASES)/flat_timing_hold/missing.spef \
+	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
+	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/missing.out 2>&1
+	grep -q "^FAIL: cannot read" $(CASES)/flat_timing_hold/missing.out
+
+case-layout-figures:
+	CASE_DEF=tests/cases/layout_figures_slvt/harq_lane.def RUN_DIR=$(CASES)/layout_figures_slvt \
+	  STAGES="3_floorplan 6_place" $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/layout_figures_slvt \
+	  $(OPENROAD) -log $(CASES)/layout_figures_slvt/check.log scripts/layout_figures.tcl > /dev/null
+	grep -q "^FAIL: SLVT share" $(CASES)/layout_figures_slvt/check.log
+	CASE_DEF=tests/cases/layout_figures_utilization/harq_lane.def RUN_DIR=$(CASES)/layout_figures_utilization \
+	  STAGES="3_floorplan 6_place" $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/layout_figures_utilization \
+	  $(OPENROAD) -log $(CASES)/layout_figures_utilization/check.log scripts/layout_figures.tcl > /dev/null
+	grep -q "^FAIL: starting utilization" $(CASES)/layout_figures_utilization/check.log
+
+case-clock-tree:
+	CASE_DEF=tests/cases/clock_tree_unbuffered/harq_lane.def RUN_DIR=$(CASES)/clock_tree_unbuffered \
+	  STAGES=7_cts $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/clock_tree_unbuffered SDC=tests/cases/clock_tree_unbuffered/func.sdc \
+	  CORNER=SS $(OPENROAD) -log $(CASES)/clock_tree_unbuffered/check.log scripts/clock_tree.tcl > /dev/null
+	grep -q "^FAIL: clock clk has no tree" $(CASES)/clock_tree_unbuffered/check.log
+	CASE_DEF=tests/cases/clock_tree_skew/harq_lane.def RUN_DIR=$(CASES)/clock_tree_skew \
+	  STAGES=7_cts $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/clock_tree_skew SDC=tests/cases/clock_tree_skew/func.sdc \
+	  CORNER=FF $(OPENROAD) -log $(CASES)/clock_tree_skew/check.log scripts/clock_tree.tcl > /dev/null
+	grep -q "^FAIL: clock clk: .* clock pins lie more than" $(CASES)/clock_tree_skew/check.log
+
+case-rc-correlation:
+	CASE_DEF=tests/cases/rc_correlation_bad_rc/harq_lane.def RUN_DIR=$(CASES)/rc_correlation_bad_rc \
+	  STAGES=final ROUTE=1 $(OPENROAD) -threads 4 scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/rc_correlation_bad_rc SDC=tests/cases/rc_correlation_bad_rc/func.sdc \
+	  LAYER_RC=tests/cases/rc_correlation_bad_rc/layer_rc.tcl \
+	  $(OPENROAD) -log $(CASES)/rc_correlation_bad_rc/check.log scripts/rc_correlation.tcl > /dev/null
+	grep -q "^FAIL: .* endpoints differ by more than 5%" $(CASES)/rc_correlation_bad_rc/check.log
+	CASE_DEF=tests/cases/clock_tree_unbuffered/harq_lane.def RUN_DIR=$(CASES)/rc_correlation_unrouted \
+	  STAGES=final $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/rc_correlation_unrouted SDC=tests/cases/clock_tree_unbuffered/func.sdc \
+	  $(OPENROAD) -log $(CASES)/rc_correlation_unrouted/check.log scripts/rc_correlation.tcl > /dev/null
+	grep -q "^FAIL: .* has no routed net to extract" $(CASES)/rc_correlation_unrouted/check.log
+
+# Every own check on its bad inputs, for CI
+.PHONY: selftests
+selftests: scan-shift-selftest reset-sim-selftest gds-selftest check-cases

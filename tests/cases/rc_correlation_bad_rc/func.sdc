@@ -1,0 +1,3 @@
+# One clock at the core period (ps, fF)
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27.3 [get_clocks clk]
