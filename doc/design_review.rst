@@ -133,8 +133,8 @@ for none, and the run that shows it. Model runs are ``make model``.
      - serious
      - The top makes no early reads. The lane issues the head page reads when
        it takes the header, so they are always for the codeblock it serves.
-       An idle lane with a pool head page then writes the first beat at
-       E + 16, on the bound. Case F2 below still misses it.
+       An idle lane with a pool head page then has its first stored beat at
+       E + 11 and writes the first beat at E + 16, on the bound.
      - steering run (a retransmission waits while its home lane writes pool
        pages for another channel), latency run
    * - S3
@@ -192,21 +192,35 @@ for none, and the run that shows it. Model runs are ``make model``.
        codeblock 12 reach the ports up to 34 ns after acceptance against a
        bound of 12.3 ns.
      - serious
-     - Not fixed yet. The candidates are a second pool request path per lane
-       (reads and writes apart), or keeping a combining codeblock's new copy
-       out of the pool while its old copy is read from it.
-     - latency run (fails, listed in ``signoff/pending``)
+     - Each lane has a pool read port (``pool_rd_``) beside its write port,
+       and the pool arbitrates the eight ports per bank. Keeping the new copy
+       out of the pool was no option, because in this case the own list is
+       empty. Pool reads also skip the lane's bank read register and the
+       pool's response register, so a pool head page costs one cycle more
+       than a lane head page instead of three. With the own list empty the
+       packer asks for a pool head page when the header leaves the combiner.
+       The worst data beat of the latency run now takes 10.62 ns against
+       12.35 ns.
+     - latency run
    * - F2
      - A combining header that follows a codeblock of case F1 on the same
        lane waits for the unpacker to finish it. The first beat comes 20
        cycles after the header, against 16.
      - serious
-     - Not fixed yet. It goes with F1, and the unpacker's start after a
-       codeblock read from the pool also has to become quicker.
-     - latency run (fails, listed in ``signoff/pending``)
+     - A coded group 1 of a short codeblock with a pool head page ended it
+       late and so delayed the next start. The input stage now drops
+       ``in_ready`` for 3 cycles after the fourth data beat of such a
+       codeblock. A retransmission that follows its own previous
+       transmission closely also waited a cycle at the busy bit, so the lane
+       now counts the acknowledgements of the current cycle when it decides
+       the write-back. Every first beat of the latency run comes 16 cycles
+       after its header. One that comes sooner after the previous
+       transmission of its id still waits at the busy bit, which we count as
+       contention.
+     - latency run
    * - F3
-     - The lane is far above its planned size: 74,998 synthesized and 79,660
-       placed cells against about 25,000, and 6,461 flops, so 8 scan chains
+     - The lane is far above its planned size: 74,986 synthesized and 79,501
+       placed cells against about 25,000, and 6,471 flops, so 8 scan chains
        hold about 810 flops each against about 600. The unpacker's three
        group decoders and its window take about 50,000 of the cells.
      - moderate

@@ -236,8 +236,8 @@ accepted, and a header or release of a busy id waits at its input stage. The
 bit is cleared only when every operation that the header or release started is
 done: the lane's descriptor write-back, the walk of the old chain, and the walk
 of the new copy after an overflow. The lane writes the descriptor back only
-after every word and link of the codeblock is in its SRAM, so a retransmission
-that follows reads the whole copy.
+after every word and link of the codeblock is in its SRAM, or granted by its
+bank for a pool word, so a retransmission that follows reads the whole copy.
 
 Lane interfaces
 ---------------
@@ -282,12 +282,30 @@ Link table (``page_link_``)
   entry's next page for a read, and the completion of the write for a write.
 
 Pool (``pool_``)
-  A valid/ready stream of word reads and writes in pool pages (page 0 to 15
-  of the pool, word 0 to 63). Each accepted request gets one
-  ``pool_resp_valid`` pulse, in request order, with the read data or as the
-  completion of a write. The response comes ``POOL_LATENCY`` (4) cycles after
-  acceptance when no other lane uses the same bank, and at most 3 cycles later
-  under contention. The lane relies on the order, never on the count.
+  Two valid/ready streams of word accesses in pool pages (page 0 to 15 of the
+  pool, word 0 to 63), one for writes and one for reads, so that a lane can
+  read its old copy and write its new copy in the pool at full rate. Each
+  stream is answered in its own request order. The lane relies on the order,
+  never on the count.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Use
+       - Answer, without contention
+     * - ``pool_req_``
+       - word writes (``pool_req_write`` is always 1)
+       - one ``pool_req_done`` pulse, 2 cycles after acceptance
+     * - ``pool_rd_``
+       - word reads
+       - one ``pool_resp_valid`` pulse with ``pool_resp_rdata``,
+         ``POOL_LATENCY`` (3) cycles after acceptance
+
+  When other ports want the same bank, an answer comes up to 7 cycles later.
+  A write is reported complete once its bank has granted it. Every read of
+  that bank granted afterwards returns the new word, so the write-back rule
+  of the interlock holds with this earlier completion.
 
 Scan (``scan_``)
   ``scan_en``, ``scan_mode`` and 8 chains. In the RTL ``scan_out`` is 0; the
@@ -386,7 +404,9 @@ clock crossing adds at most 5 ``ldpc_clk`` periods from the FIFO write to
 After a combining header the input stage holds ``in_ready`` low for 7 edges
 after the crossbar takes the header (``WAIT_LANE_PAGE`` and ``WAIT_POOL_PAGE``
 in ``harq_input_stage``), so that the first data beat also meets its bound.
-The first data beat is then accepted at E + 10.
+The first data beat is then accepted at E + 10. When the stored copy starts
+in a pool page, ``in_ready`` also drops for 3 cycles after the fourth data
+beat (``PAUSE_POOL_PAGE``), as derived in "Latency recount".
 
 Errors and status
 -----------------
@@ -428,13 +448,16 @@ lanes also use the link table, and the testbench allows 4. A walk starts only af
 descriptor has been cleared in the table. The busy bit of an id clears when
 the write-back and every walk that its header or release started are done.
 
-The overflow pool has a request register for each lane and four banks behind
-round-robin arbiters. Every request is answered in request order, 4 cycles
-after it is accepted when the bank is free and at most 7 under contention,
-reads with data and writes as completions. The pool's ready signals come from
-its own flops, so no combinational path runs from one lane to another through
-the top. The top does no reads of its own. A lane
-issues the reads of a pool head page itself when it takes the header.
+The overflow pool has a request register for each lane's write port and for
+each lane's read port, and four banks behind round-robin arbiters over those
+eight registers. A write completes 2 cycles after it is accepted and read
+data reaches the lane's register 3 cycles after, when the bank is free, and
+up to 7 cycles later under contention. The read data passes no register of
+the pool after the SRAM, only a select on the pool's flops, to save a cycle
+on a pool head page. The pool's ready signals come from its own flops, so no
+combinational path runs from one lane to another through the top. The top
+does no reads of its own. A lane issues the reads of a pool head page itself
+when it takes the header.
 
 The output gather keeps, for each output channel, a queue of the lanes that
 hold its next codeblocks, in arrival order. It forwards that lane's beats into
@@ -474,16 +497,20 @@ The packer holds one group of codewords, merges eight codewords a cycle by
 prefix-sum offsets and shifters, and emits header and group at the running
 bit pointer. It keeps two spare pages taken from the lane's own list, so that
 a page crossing never waits for the allocator. When the own list is empty the
-lane asks for a pool page about half a page before the crossing, and gives a
+lane asks for a pool page about half a page before the crossing, or for the
+head page as soon as the codeblock's header leaves the combiner, and gives a
 pool spare back as soon as one of its own pages is free again. The head page
 of a codeblock is an own page whenever the own list has one. Words go to the
-banks or to the pool through a write queue. The descriptor is written back
-only when every word and link of the codeblock has been acknowledged. A lane
-holds at most one finished codeblock waiting for that, and the end of the
-next codeblock waits until it has been written back.
+banks or to the pool write port through a write queue. The descriptor is
+written back only when every word and link of the codeblock has been
+acknowledged. A lane holds at most one finished codeblock waiting for that,
+and the end of the next codeblock waits until it has been written back.
 
 The bank interface holds the eight bank wrappers, with an arbiter per bank
-between packer writes and unpacker reads.
+between packer writes and unpacker reads. Unpacker reads of pool pages go
+straight from the unpacker into the register of the pool read port. A bank
+read waits until every earlier pool read has returned, and no read is taken
+from the unpacker while one waits, so the read data keeps request order.
 
 Latency recount
 ---------------
@@ -519,7 +546,7 @@ counts will be added with that build.
    * - first stored beat at the combiner
      -
      - E + 10
-     - E + 13
+     - E + 11
    * - first data beat accepted at the port
      -
      - E + 10
@@ -544,24 +571,43 @@ counts will be added with that build.
 A stored read costs 7 edges from the unpacker's start to the combiner with a
 lane head page: the read request register and the pin flops of the bank
 interface, the SRAM, the response register, and the raw extraction of group
-0. A pool head page adds the pool's request register and its 4-cycle
-latency. The data beats would allow the first one at E + 7 with a lane head
+0. A pool head page costs one edge more. Its read goes from the unpacker
+straight into the register of the lane's pool read port, then through the
+pool's request and command registers and the SRAM into the lane's response
+register. The data beats would allow the first one at E + 7 with a lane head
 page, but a coded group 1 reaches the combiner up to 3 cycles later than the
 stream needs it, because each group decoder finds four codewords a cycle and
 writes a beat every second cycle until the later groups have been decoded
 ahead. The hold puts the first data beat at E + 10 in both cases, which is
 the latest that meets the header bound.
 
-Both header paths therefore meet the bound of 16 with no margin, and only
-when the lane is idle. Two cases miss it, and are listed in the review table:
+With a pool head page the hold leaves group 1 only 2 of those 3 cycles. The
+input stage therefore drops ``in_ready`` for 3 cycles after the fourth data
+beat of such a codeblock. Without this pause, in the latency run, beats of
+group 1 missed the data bound by one cycle, and a 2-group codeblock ended 3
+cycles late, which delayed the start of the next header by as much.
 
-* A lane whose old copy and new copy both lie in pool pages sends its reads
-  and its writes through its one pool port, one request a cycle, so the
-  stream runs at about half rate and data beats wait up to 34 ns against a
-  bound of 12.3 ns at the ports.
-* A combining header that follows such a codeblock on the same lane waits for
-  the unpacker to finish it, and its first beat comes 20 cycles after the
-  header.
+Both header paths therefore meet the bound of 16 with no margin. A header
+behind another codeblock on the same lane starts the unpacker in the cycle
+after the last data beat of that codeblock is combined, which is on time as
+long as the stored beats keep up with the stream. They keep up also when the
+old and the new copy both lie in the pool, because reads and writes have
+separate pool ports (finding F1 of the design review).
+
+A retransmission of an id whose previous transmission has just ended waits at
+the busy bit for that transmission's write-back, which reaches the table
+about 20 cycles after its last data beat is accepted. In the latency run the
+third transmission of codeblock 12 follows the second after a 2-group
+codeblock and just meets the count: its descriptor read is granted at E + 2,
+because the lane counts the acknowledgements of the current cycle when it
+decides the write-back. A retransmission that comes sooner after the
+previous transmission of its id waits longer, and the bound of 16 does not
+hold for it. We take this as contention, since the same id cannot be
+retransmitted before the decoder has seen the previous copy.
+
+The latency run measures at most 10.62 ns from acceptance for a data beat
+(bound 12.35 ns) and 17.03 ns from the header for a first beat (bound
+18.71 ns), both with the clock crossing.
 
 Throughput
 ----------
@@ -574,7 +620,8 @@ the codeblocks retransmitted, a channel passes 256 beats in about 263 cycles,
 which is 97% of its peak, or 31.1 LLRs per cycle for the four channels. The
 workload run of the testbench measures 30.85, above the target of 30.4 (95%).
 The rest is lost to descriptor reads that wait for the table port and to the
-unpacker's start after a codeblock.
+unpacker's start after a codeblock. A combining codeblock whose stored copy
+starts in a pool page takes 3 cycles more, for the pause after group 0.
 
 The next header needs no extra time, because the lane is still streaming the
 previous codeblock while that header's descriptor is read. The table port
@@ -624,9 +671,9 @@ after global placement the single row had -338 ps and 5 overflows against
 -371 ps and none for two rows, with 12% less wire. The top grows with the
 lane, to a core of 446.4 x 330.5 um (1.35:1) in run ``harq_top/top2``.
 
-All 488 lane pins are on the long edge that faces the spine. Inputs are at the
+All 501 lane pins are on the long edge that faces the spine. Inputs are at the
 west end, outputs at the east end, and the page and pool ports in the middle.
-At 160 um that is one pin every 0.33 um, or about seven M4 tracks per pin. North lanes are placed R0 and south lanes MX, so their port edges
+At 160 um that is one pin every 0.32 um, or almost seven M4 tracks per pin. North lanes are placed R0 and south lanes MX, so their port edges
 face the spine from both sides.
 
 The top is 355 x 258 um (1.38:1). Across, it is a west cap of 10 um, two lanes

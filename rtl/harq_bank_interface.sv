@@ -3,11 +3,12 @@
 // registered on arrival, and every bank pin is driven from a flop near its
 // bank, so a bank read returns its word three edges after the request is
 // taken. Packer words wait in a short write queue and go to their bank in any
-// cycle that the bank is not being read, or to the pool port. Reads of pool
-// pages share the pool port with pool writes, and a bank read waits until
-// every earlier pool read has returned, so that read data reaches the
-// unpacker in request order. The link and free ports are shared in the same
-// way, unpacker first.
+// cycle that the bank is not being read, or to the pool write port. Reads of
+// pool pages have a pool port of their own, so a lane whose old and new
+// copies both lie in the pool streams both at full rate. A bank read waits
+// until every earlier pool read has returned, so that read data reaches the
+// unpacker in request order. The link and free ports are shared between
+// unpacker and packer, unpacker first.
 module harq_bank_interface
   import harq_pkg::*;
 (
@@ -76,13 +77,20 @@ module harq_bank_interface
   input  logic                     page_link_resp_valid,
   input  logic [PAGE_ID_BITS-1:0]  page_link_resp_next,
 
-  // Overflow pool
+  // Overflow pool, writes
   output logic                     pool_req_valid,
   input  logic                     pool_req_ready,
   output logic                     pool_req_write,
   output logic [3:0]               pool_req_page,
   output logic [5:0]               pool_req_word,
   output logic [WORD_BITS-1:0]     pool_req_wdata,
+  input  logic                     pool_req_done,
+
+  // Overflow pool, reads
+  output logic                     pool_rd_valid,
+  input  logic                     pool_rd_ready,
+  output logic [3:0]               pool_rd_page,
+  output logic [5:0]               pool_rd_word,
   input  logic                     pool_resp_valid,
   input  logic [WORD_BITS-1:0]     pool_resp_rdata
 );
@@ -90,7 +98,7 @@ module harq_bank_interface
   localparam int QUEUE = 4;
   localparam int POOL_TRACK = 8;
   localparam int LINK_TRACK = 4;
-  localparam int POOL_REQUEST_BITS = 1 + 4 + 6 + WORD_BITS;
+  localparam int POOL_WRITE_BITS = 4 + 6 + WORD_BITS;
   localparam int LINK_REQUEST_BITS = 1 + 2 * PAGE_ID_BITS;
 
   // Write queue
@@ -146,71 +154,80 @@ module harq_bank_interface
     end
   end
 
-  // Read request register
+  // Read requests
   // The unpacker's request is late in its cycle, so it is only registered
-  // here, and rd_ready comes from a flop.
+  // here, in the bank read register or in the pool read port's register. A
+  // pool read must not overtake a bank read that waits for earlier pool
+  // reads, so no read is taken while one waits.
+  logic                    unpack_rd_pool;
   logic                    request_valid;
   logic                    request_ready;
-  logic [PAGE_ID_BITS-1:0] request_page;
+  logic                    request_free;
+  logic [4:0]              request_page;
   logic [5:0]              request_word;
-  logic                    request_pool;
+  logic                    request_wait;
+  logic                    pool_read_ready;
+  logic                    read_to_pool;
+  logic                    read_to_bank;
+  logic [3:0]              pool_reads;
+
+  assign unpack_rd_pool = unpack_rd_page[PAGE_ID_BITS-1];
+  assign request_wait = request_valid && pool_reads != 4'd0;
+  assign unpack_rd_ready = request_free && pool_read_ready && !request_wait;
+  assign read_to_pool = unpack_rd_valid && unpack_rd_pool && unpack_rd_ready;
 
   harq_lane_skid #(
-    .WIDTH(PAGE_ID_BITS + 6)
+    .WIDTH(5 + 6)
   ) u_read_request (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_valid (unpack_rd_valid),
-    .in_ready (unpack_rd_ready),
-    .in_data  ({unpack_rd_page, unpack_rd_word}),
+    .in_valid (unpack_rd_valid && !unpack_rd_pool && unpack_rd_ready),
+    .in_ready (request_free),
+    .in_data  ({unpack_rd_page[4:0], unpack_rd_word}),
     .out_valid(request_valid),
     .out_ready(request_ready),
     .out_data ({request_page, request_word})
   );
 
-  assign request_pool = request_page[PAGE_ID_BITS-1];
+  harq_lane_sender #(
+    .WIDTH(4 + 6)
+  ) u_pool_read (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (read_to_pool),
+    .in_ready (pool_read_ready),
+    .in_data  ({unpack_rd_page[3:0], unpack_rd_word}),
+    .out_valid(pool_rd_valid),
+    .out_ready(pool_rd_ready),
+    .out_data ({pool_rd_page, pool_rd_word})
+  );
 
-  // Requests to the pool
-  logic                         pool_in_valid;
-  logic                         pool_in_ready;
-  logic [POOL_REQUEST_BITS-1:0] pool_in_data;
-  logic [POOL_REQUEST_BITS-1:0] pool_out_data;
-  logic                         read_to_pool;
-  logic                         read_to_bank;
-  logic                         write_to_pool;
-  logic                         write_to_bank;
-  logic [3:0]                   pool_reads;
+  assign read_to_bank = request_valid && pool_reads == 4'd0;
+  assign request_ready = pool_reads == 4'd0;
 
-  // A bank read waits for earlier pool reads, so that data comes back in
-  // request order
-  assign read_to_pool = request_valid && request_pool && pool_in_ready;
-  assign read_to_bank = request_valid && !request_pool && pool_reads == 4'd0;
-  assign request_ready = request_pool ? pool_in_ready : (pool_reads == 4'd0);
+  // Pool writes
+  logic pool_write_ready;
+  logic write_to_pool;
+  logic write_to_bank;
 
-  assign write_to_pool = queue_head_valid && head_pool && pool_in_ready && !(request_valid && request_pool);
+  assign write_to_pool = queue_head_valid && head_pool && pool_write_ready;
   assign write_to_bank = queue_head_valid && !head_pool && !(read_to_bank && request_word[2:0] == head_index[2:0]);
   assign queue_pop = write_to_pool || write_to_bank;
 
-  // A read carries the queue head's data along, which the pool ignores
-  assign pool_in_valid = read_to_pool || write_to_pool;
-  assign pool_in_data[POOL_REQUEST_BITS-1 -: 11] = read_to_pool ? {1'b0, request_page[3:0], request_word}
-                                                                : {1'b1, head_page[3:0], head_index};
-  assign pool_in_data[WORD_BITS-1:0] = head_data;
-
   harq_lane_sender #(
-    .WIDTH(POOL_REQUEST_BITS)
-  ) u_pool_request (
+    .WIDTH(POOL_WRITE_BITS)
+  ) u_pool_write (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_valid (pool_in_valid),
-    .in_ready (pool_in_ready),
-    .in_data  (pool_in_data),
+    .in_valid (write_to_pool),
+    .in_ready (pool_write_ready),
+    .in_data  ({head_page[3:0], head_index, head_data}),
     .out_valid(pool_req_valid),
     .out_ready(pool_req_ready),
-    .out_data (pool_out_data)
+    .out_data ({pool_req_page, pool_req_word, pool_req_wdata})
   );
 
-  assign {pool_req_write, pool_req_page, pool_req_word, pool_req_wdata} = pool_out_data;
+  assign pool_req_write = 1'b1;
 
   // Lane banks
   // Every SRAM pin comes from a flop of its own bank, or of its facing pair
@@ -287,46 +304,37 @@ module harq_bank_interface
     bank_done_gen <= write_sent_gen_q;
   end
 
-  // Pool responses in request order
-  logic                 pool_kind_read [POOL_TRACK];
-  logic                 pool_kind_gen [POOL_TRACK];
-  logic [2:0]           pool_kind_wp;
-  logic [2:0]           pool_kind_rp;
-  logic [2:0]           pool_kind_next;
-  logic                 pool_resp_q;
+  // Pool write completions in request order
+  logic                 pool_write_gen [POOL_TRACK];
+  logic [2:0]           pool_write_wp;
+  logic [2:0]           pool_write_rp;
   logic                 pool_read_done;
-  logic                 pool_read_now;
 
-  // The pointer moves a cycle after the response, so a response that
-  // arrives now belongs to the entry after a response seen in the last cycle
-  assign pool_kind_next = pool_kind_rp + 3'(pool_resp_q);
-  assign pool_read_now = pool_resp_valid && pool_kind_read[pool_kind_next];
-  assign pool_read_done = pool_resp_q && pool_kind_read[pool_kind_rp];
-  assign pool_done = pool_resp_q && !pool_kind_read[pool_kind_rp];
-  assign pool_done_gen = pool_kind_gen[pool_kind_rp];
+  assign pool_done_gen = pool_write_gen[pool_write_rp];
 
   always_ff @(posedge clk) begin
-    if (pool_in_valid && pool_in_ready) begin
-      pool_kind_read[pool_kind_wp] <= read_to_pool;
-      pool_kind_gen[pool_kind_wp] <= head_gen;
+    if (write_to_pool) begin
+      pool_write_gen[pool_write_wp] <= head_gen;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pool_kind_wp <= '0;
-      pool_kind_rp <= '0;
+      pool_write_wp <= '0;
+      pool_write_rp <= '0;
+      pool_done <= 1'b0;
+      pool_read_done <= 1'b0;
       pool_reads <= '0;
-      pool_resp_q <= 1'b0;
     end else begin
-      if (pool_in_valid && pool_in_ready) begin
-        pool_kind_wp <= pool_kind_wp + 3'd1;
+      if (write_to_pool) begin
+        pool_write_wp <= pool_write_wp + 3'd1;
       end
-      if (pool_resp_q) begin
-        pool_kind_rp <= pool_kind_rp + 3'd1;
+      if (pool_done) begin
+        pool_write_rp <= pool_write_rp + 3'd1;
       end
+      pool_done <= pool_req_done;
+      pool_read_done <= pool_resp_valid;
       pool_reads <= pool_reads + 4'(read_to_pool) - 4'(pool_read_done);
-      pool_resp_q <= pool_resp_valid;
     end
   end
 
@@ -346,7 +354,7 @@ module harq_bank_interface
     end else begin
       read_sent_q <= read_to_bank;
       read_done_q <= read_sent_q;
-      unpack_rd_resp_valid <= read_done_q || pool_read_now;
+      unpack_rd_resp_valid <= read_done_q || pool_resp_valid;
     end
   end
 

@@ -61,13 +61,19 @@ module harq_input_stage
 );
 
   // Edges from the crossbar's take of a combining header to the rise of
-  // in_ready. The lane takes its first stored beat 7 cycles after it takes
-  // the header, 10 when the head page lies in the pool and the pool is not
-  // contended. A coded group 1 comes up to 3 cycles later than the stream
-  // would need it, so the lane-page wait is 3 edges longer than the first
-  // beat alone needs. That puts the first FIFO write at the 16-cycle bound.
+  // in_ready. The lane has its first stored beat 7 cycles after it takes the
+  // header, 8 when the head page lies in the pool. A coded group 1 comes up
+  // to 3 cycles later than the stream would need it, so the wait is 3 edges
+  // longer than the first beat alone needs with a lane head page. That puts
+  // the first FIFO write at the 16-cycle bound.
   localparam int WAIT_LANE_PAGE = 7;
   localparam int WAIT_POOL_PAGE = 7;
+
+  // With a pool head page the wait leaves group 1 one cycle less, and the
+  // bound allows no longer wait. We drop in_ready for a few cycles after the
+  // fourth data beat instead, so that group 1 neither holds its own beats
+  // past the data bound nor, in a short codeblock, delays the next header.
+  localparam int PAUSE_POOL_PAGE = 3;
 
   // Beats dropped at the port keep the reserved kind in the buffer and leave
   // its head at once. Queuing them keeps the LLR bits out of the buffer's
@@ -314,13 +320,44 @@ module harq_input_stage
     end
   end
 
+  // Pause after group 0
+  logic       pause_armed;
+  logic [1:0] pause_beats;
+  logic [1:0] pause_count;
+  logic       pause_start;
+  logic       pause_next;
+
+  assign pause_start = accept & in_codeblock & pause_armed & (pause_beats == 2'd3);
+  assign pause_next = pause_start | (pause_count > 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pause_armed <= 1'b0;
+      pause_beats <= '0;
+      pause_count <= '0;
+    end else begin
+      if (header_granted & decision_combine & decision_pool_head) begin
+        pause_armed <= 1'b1;
+        pause_beats <= '0;
+      end else if (accept & in_codeblock & pause_armed) begin
+        pause_armed <= pause_beats != 2'd3;
+        pause_beats <= pause_beats + 2'd1;
+      end
+      if (pause_start) begin
+        pause_count <= 2'(PAUSE_POOL_PAGE);
+      end else if (pause_count != '0) begin
+        pause_count <= pause_count - 2'd1;
+      end
+    end
+  end
+
   // Ready for the next beat. The port reset runs a stage ahead of rst_n, so
   // in_ready is already low in the first cycle that the stage is in reset.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= running & !hold_next & (count_next != 2'd2);
+      in_ready <= running & !hold_next & !pause_next & (count_next != 2'd2);
     end
   end
 

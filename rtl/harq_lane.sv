@@ -60,13 +60,19 @@ module harq_lane
   input  logic                     page_link_resp_valid,
   input  logic [PAGE_ID_BITS-1:0]  page_link_resp_next,
 
-  // Overflow pool
+  // Overflow pool: writes on pool_req_, reads on pool_rd_ with their data
+  // on pool_resp_
   output logic                     pool_req_valid,
   input  logic                     pool_req_ready,
   output logic                     pool_req_write,
   output logic [3:0]               pool_req_page,
   output logic [5:0]               pool_req_word,
   output logic [WORD_BITS-1:0]     pool_req_wdata,
+  input  logic                     pool_req_done,
+  output logic                     pool_rd_valid,
+  input  logic                     pool_rd_ready,
+  output logic [3:0]               pool_rd_page,
+  output logic [5:0]               pool_rd_word,
   input  logic                     pool_resp_valid,
   input  logic [WORD_BITS-1:0]     pool_resp_rdata,
 
@@ -490,6 +496,11 @@ module harq_lane
     .pool_req_page         (pool_req_page),
     .pool_req_word         (pool_req_word),
     .pool_req_wdata        (pool_req_wdata),
+    .pool_req_done         (pool_req_done),
+    .pool_rd_valid         (pool_rd_valid),
+    .pool_rd_ready         (pool_rd_ready),
+    .pool_rd_page          (pool_rd_page),
+    .pool_rd_word          (pool_rd_word),
     .pool_resp_valid       (pool_resp_valid),
     .pool_resp_rdata       (pool_resp_rdata)
   );

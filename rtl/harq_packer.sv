@@ -376,13 +376,14 @@ module harq_packer
   logic ask_own;
   logic ask_pool;
   logic pool_wanted;
+  logic head_due_q;
 
   assign give_back = spare_valid && spare_pool && own_usable && !take;
   assign free_valid = give_back;
   assign free_page = spare_page;
   assign spare_push = grant_valid_q && !grant_none_q;
   assign spare_pop = take || (give_back && free_ready);
-  assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start));
+  assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || (head_due_q && !active_q));
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
   assign ask_pool = !request_busy && !spare_valid && !own_usable && pool_usable && pool_wanted;
   assign page_req_valid = ask_own || ask_pool;
@@ -391,6 +392,19 @@ module harq_packer
   always_ff @(posedge clk) begin
     if (spare_push) begin
       spare[spare_wp] <= grant_page_q;
+    end
+  end
+
+  // The next codeblock's head page is wanted from the time its header leaves
+  // the combiner, because its first piece comes through the encoder's group
+  // buffer several cycles later and would otherwise wait for the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_due_q <= 1'b0;
+    end else if (info_valid) begin
+      head_due_q <= 1'b1;
+    end else if (consume && p2_start) begin
+      head_due_q <= 1'b0;
     end
   end
 
@@ -512,8 +526,17 @@ module harq_packer
     end
   end
 
-  // Write-back, once the codeblock's writes are all acknowledged
-  assign desc_wb_valid = end_pending[wb_gen_q] && outstanding[wb_gen_q] == 7'd0;
+  // Write-back, once the codeblock's writes are all acknowledged. The
+  // acknowledgements of this cycle count already, which saves the cycle that
+  // a retransmission of the same id waits for at the busy bit. No write of
+  // that generation can start meanwhile, because a start waits on its
+  // end_pending bit.
+  logic [1:0] wb_acks;
+
+  assign wb_acks = 2'(bank_done && bank_done_gen == wb_gen_q)
+                 + 2'(pool_done && pool_done_gen == wb_gen_q)
+                 + 2'(link_done && link_done_gen == wb_gen_q);
+  assign desc_wb_valid = end_pending[wb_gen_q] && outstanding[wb_gen_q] == 7'(wb_acks);
   assign wb_load = desc_wb_valid && desc_wb_ready;
 
   always_ff @(posedge clk) begin

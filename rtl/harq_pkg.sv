@@ -71,7 +71,7 @@ package harq_pkg;
   localparam int BEATS_BITS = 12;
   localparam int ID_BITS = 7;
   localparam int TX_BITS = 3;
-  localparam int POOL_LATENCY = 4;
+  localparam int POOL_LATENCY = 3;
 
   // Descriptor word
   localparam int DESC_BITS = 64;

@@ -1,75 +1,95 @@
 // Overflow pool. Word w of pool page p lies in bank w mod 4 at address
-// p * 16 + w / 4. Each lane's request waits in a register of its own, which
-// takes the next request when it is empty or its request leaves, so
-// pool_req_ready depends on our flops only. Every bank grants one waiting
-// register a cycle, round robin, and a granted request runs down a fixed
-// pipeline of bank command, SRAM and lane response. A lane therefore gets its
-// responses in request order, POOL_LATENCY cycles after acceptance when no
-// other lane wants the same bank, and up to LANES - 1 cycles later when one
-// does.
+// p * 16 + w / 4. Each lane has a write port and a read port, and each port's
+// request waits in a register of its own, which takes the next request when it
+// is empty or its request leaves, so the ready signals depend on our flops
+// only. Every bank grants one waiting register a cycle, round robin over the
+// eight, and a granted request runs down a fixed pipeline of bank command and
+// SRAM. Each port therefore gets its responses in request order: read data
+// POOL_LATENCY cycles after acceptance and a write completion one cycle after
+// the grant, when no other port wants the same bank.
 module harq_pool
   import harq_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic [LANES-1:0]           pool_req_valid,
-  output logic [LANES-1:0]           pool_req_ready,
-  input  logic [LANES-1:0]           pool_req_write,
-  input  logic [LANES*4-1:0]         pool_req_page,
-  input  logic [LANES*6-1:0]         pool_req_word,
-  input  logic [LANES*WORD_BITS-1:0] pool_req_wdata,
-  output logic [LANES-1:0]           pool_resp_valid,
-  output logic [LANES*WORD_BITS-1:0] pool_resp_rdata
+
+  // Word writes, one completion each
+  input  logic [LANES-1:0]           pool_wr_valid,
+  output logic [LANES-1:0]           pool_wr_ready,
+  input  logic [LANES*4-1:0]         pool_wr_page,
+  input  logic [LANES*6-1:0]         pool_wr_word,
+  input  logic [LANES*WORD_BITS-1:0] pool_wr_wdata,
+  output logic [LANES-1:0]           pool_wr_done,
+
+  // Word reads, one response each
+  input  logic [LANES-1:0]           pool_rd_valid,
+  output logic [LANES-1:0]           pool_rd_ready,
+  input  logic [LANES*4-1:0]         pool_rd_page,
+  input  logic [LANES*6-1:0]         pool_rd_word,
+  output logic [LANES-1:0]           pool_rd_resp_valid,
+  output logic [LANES*WORD_BITS-1:0] pool_rd_resp_rdata
 );
 
   localparam int BANK_BITS = $clog2(POOL_BANKS);
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int PORTS = 2 * LANES;
 
-  // Request registers. The bank is kept one-hot, so that the arbiters start
-  // from flops.
-  logic [LANES-1:0]      request_valid;
-  logic [POOL_BANKS-1:0] request_bank [LANES];
-  logic [LANES-1:0]      request_write;
-  logic [7:0]            request_addr [LANES];
+  // Request registers, write ports first. The bank is kept one-hot, so that
+  // the arbiters start from flops.
+  logic [PORTS-1:0]      port_valid;
+  logic [PORTS-1:0]      port_ready;
+  logic [PORTS*4-1:0]    port_page;
+  logic [PORTS*6-1:0]    port_word;
+  logic [PORTS-1:0]      request_valid;
+  logic [POOL_BANKS-1:0] request_bank [PORTS];
+  logic [7:0]            request_addr [PORTS];
   logic [WORD_BITS-1:0]  request_wdata [LANES];
-  logic [LANES-1:0]      request_leave;
+  logic [PORTS-1:0]      request_leave;
 
-  assign pool_req_ready = {LANES{rst_n}} & (~request_valid | request_leave);
+  assign port_valid = {pool_rd_valid, pool_wr_valid};
+  assign port_page = {pool_rd_page, pool_wr_page};
+  assign port_word = {pool_rd_word, pool_wr_word};
+  assign port_ready = {PORTS{rst_n}} & (~request_valid | request_leave);
+  assign pool_wr_ready = port_ready[LANES-1:0];
+  assign pool_rd_ready = port_ready[PORTS-1:LANES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (pool_req_ready[l]) begin
-          request_valid[l] <= pool_req_valid[l];
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_ready[p]) begin
+          request_valid[p] <= port_valid[p];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_valid[p] && port_ready[p]) begin
+        request_bank[p] <= POOL_BANKS'(1) << port_word[p*6 +: BANK_BITS];
+        request_addr[p] <= {port_page[p*4 +: 4], port_word[p*6+BANK_BITS +: 4]};
+      end
+    end
     for (int l = 0; l < LANES; l++) begin
-      if (pool_req_valid[l] && pool_req_ready[l]) begin
-        request_bank[l] <= POOL_BANKS'(1) << pool_req_word[l*6 +: BANK_BITS];
-        request_write[l] <= pool_req_write[l];
-        request_addr[l] <= {pool_req_page[l*4 +: 4], pool_req_word[l*6+BANK_BITS +: 4]};
-        request_wdata[l] <= pool_req_wdata[l*WORD_BITS +: WORD_BITS];
+      if (pool_wr_valid[l] && port_ready[l]) begin
+        request_wdata[l] <= pool_wr_wdata[l*WORD_BITS +: WORD_BITS];
       end
     end
   end
 
   // Bank arbitration
-  logic [LANES-1:0] bank_request [POOL_BANKS];
-  logic [LANES-1:0] above_last [POOL_BANKS];
-  logic [LANES-1:0] masked [POOL_BANKS];
-  logic [LANES-1:0] candidates [POOL_BANKS];
-  logic [LANES-1:0] bank_grant [POOL_BANKS];
+  logic [PORTS-1:0] bank_request [POOL_BANKS];
+  logic [PORTS-1:0] above_last [POOL_BANKS];
+  logic [PORTS-1:0] masked [POOL_BANKS];
+  logic [PORTS-1:0] candidates [POOL_BANKS];
+  logic [PORTS-1:0] bank_grant [POOL_BANKS];
 
   always_comb begin
     for (int b = 0; b < POOL_BANKS; b++) begin
-      for (int l = 0; l < LANES; l++) begin
-        bank_request[b][l] = request_valid[l] && request_bank[l][b];
+      for (int p = 0; p < PORTS; p++) begin
+        bank_request[b][p] = request_valid[p] && request_bank[p][b];
       end
       masked[b] = bank_request[b] & above_last[b];
       candidates[b] = (|masked[b]) ? masked[b] : bank_request[b];
@@ -115,11 +135,15 @@ module harq_pool
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < POOL_BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (bank_grant[b][p]) begin
+          command_write[b] <= p < LANES;
+          command_lane[b] <= LANE_BITS'(p % LANES);
+          command_addr[b] <= request_addr[p];
+        end
+      end
       for (int l = 0; l < LANES; l++) begin
         if (bank_grant[b][l]) begin
-          command_write[b] <= request_write[l];
-          command_lane[b] <= LANE_BITS'(l);
-          command_addr[b] <= request_addr[l];
           command_wdata[b] <= request_wdata[l];
         end
       end
@@ -140,53 +164,56 @@ module harq_pool
     );
   end
 
-  // Access in the SRAM
-  logic [POOL_BANKS-1:0] access_valid;
+  // Reads in the SRAM
   logic [POOL_BANKS-1:0] access_read;
   logic [LANE_BITS-1:0]  access_lane [POOL_BANKS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_valid <= '0;
+      access_read <= '0;
     end else begin
-      access_valid <= command_valid;
+      access_read <= command_valid & ~command_write;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < POOL_BANKS; b++) begin
-      access_read[b] <= !command_write[b];
       access_lane[b] <= command_lane[b];
     end
   end
 
-  // Lane responses. The read data goes from the SRAM straight into the
-  // response register, with a select that comes from flops.
+  // Responses
+  // A write is complete once its bank has granted it, because every later
+  // read of that bank is granted after it. Read data goes from the SRAM
+  // through a select on our flops straight to the lane's response register,
+  // because every cycle on this path delays the first beat of a codeblock
+  // whose head page lies in the pool.
   logic [LANES-1:0] response_hit [POOL_BANKS];
-
-  always_comb begin
-    for (int b = 0; b < POOL_BANKS; b++) begin
-      for (int l = 0; l < LANES; l++) begin
-        response_hit[b][l] = access_valid[b] && access_lane[b] == LANE_BITS'(l);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pool_resp_valid <= '0;
+      pool_wr_done <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        pool_resp_valid[l] <= response_hit[0][l] | response_hit[1][l] | response_hit[2][l] | response_hit[3][l];
-      end
+      pool_wr_done <= request_leave[LANES-1:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    pool_rd_resp_valid = '0;
+    for (int b = 0; b < POOL_BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        response_hit[b][l] = access_read[b] && access_lane[b] == LANE_BITS'(l);
+      end
+      pool_rd_resp_valid = pool_rd_resp_valid | response_hit[b];
+    end
+  end
+
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      pool_rd_resp_rdata[l*WORD_BITS +: WORD_BITS] = '0;
       for (int b = 0; b < POOL_BANKS; b++) begin
-        if (response_hit[b][l] && access_read[b]) begin
-          pool_resp_rdata[l*WORD_BITS +: WORD_BITS] <= bank_rdata[b];
+        if (response_hit[b][l]) begin
+          pool_rd_resp_rdata[l*WORD_BITS +: WORD_BITS] = pool_rd_resp_rdata[l*WORD_BITS +: WORD_BITS] | bank_rdata[b];
         end
       end
     end

@@ -117,6 +117,11 @@ module harq_top
   logic [LANES*4-1:0]             pool_req_page;
   logic [LANES*6-1:0]             pool_req_word;
   logic [LANES*WORD_BITS-1:0]     pool_req_wdata;
+  logic [LANES-1:0]               pool_req_done;
+  logic [LANES-1:0]               pool_rd_valid;
+  logic [LANES-1:0]               pool_rd_ready;
+  logic [LANES*4-1:0]             pool_rd_page;
+  logic [LANES*6-1:0]             pool_rd_word;
   logic [LANES-1:0]               pool_resp_valid;
   logic [LANES*WORD_BITS-1:0]     pool_resp_rdata;
 
@@ -344,6 +349,11 @@ module harq_top
     .pool_req_page       (pool_req_page[0*4 +: 4]),
     .pool_req_word       (pool_req_word[0*6 +: 6]),
     .pool_req_wdata      (pool_req_wdata[0*WORD_BITS +: WORD_BITS]),
+    .pool_req_done       (pool_req_done[0]),
+    .pool_rd_valid       (pool_rd_valid[0]),
+    .pool_rd_ready       (pool_rd_ready[0]),
+    .pool_rd_page        (pool_rd_page[0*4 +: 4]),
+    .pool_rd_word        (pool_rd_word[0*6 +: 6]),
     .pool_resp_valid     (pool_resp_valid[0]),
     .pool_resp_rdata     (pool_resp_rdata[0*WORD_BITS +: WORD_BITS]),
     .scan_en             (scan_en),
@@ -399,6 +409,11 @@ module harq_top
     .pool_req_page       (pool_req_page[1*4 +: 4]),
     .pool_req_word       (pool_req_word[1*6 +: 6]),
     .pool_req_wdata      (pool_req_wdata[1*WORD_BITS +: WORD_BITS]),
+    .pool_req_done       (pool_req_done[1]),
+    .pool_rd_valid       (pool_rd_valid[1]),
+    .pool_rd_ready       (pool_rd_ready[1]),
+    .pool_rd_page        (pool_rd_page[1*4 +: 4]),
+    .pool_rd_word        (pool_rd_word[1*6 +: 6]),
     .pool_resp_valid     (pool_resp_valid[1]),
     .pool_resp_rdata     (pool_resp_rdata[1*WORD_BITS +: WORD_BITS]),
     .scan_en             (scan_en),
@@ -454,6 +469,11 @@ module harq_top
     .pool_req_page       (pool_req_page[2*4 +: 4]),
     .pool_req_word       (pool_req_word[2*6 +: 6]),
     .pool_req_wdata      (pool_req_wdata[2*WORD_BITS +: WORD_BITS]),
+    .pool_req_done       (pool_req_done[2]),
+    .pool_rd_valid       (pool_rd_valid[2]),
+    .pool_rd_ready       (pool_rd_ready[2]),
+    .pool_rd_page        (pool_rd_page[2*4 +: 4]),
+    .pool_rd_word        (pool_rd_word[2*6 +: 6]),
     .pool_resp_valid     (pool_resp_valid[2]),
     .pool_resp_rdata     (pool_resp_rdata[2*WORD_BITS +: WORD_BITS]),
     .scan_en             (scan_en),
@@ -509,6 +529,11 @@ module harq_top
     .pool_req_page       (pool_req_page[3*4 +: 4]),
     .pool_req_word       (pool_req_word[3*6 +: 6]),
     .pool_req_wdata      (pool_req_wdata[3*WORD_BITS +: WORD_BITS]),
+    .pool_req_done       (pool_req_done[3]),
+    .pool_rd_valid       (pool_rd_valid[3]),
+    .pool_rd_ready       (pool_rd_ready[3]),
+    .pool_rd_page        (pool_rd_page[3*4 +: 4]),
+    .pool_rd_word        (pool_rd_word[3*6 +: 6]),
     .pool_resp_valid     (pool_resp_valid[3]),
     .pool_resp_rdata     (pool_resp_rdata[3*WORD_BITS +: WORD_BITS]),
     .scan_en             (scan_en),
@@ -553,17 +578,26 @@ module harq_top
   );
 
   // Overflow pool
+  // Every lane request on pool_req_ is a write, so pool_req_write is not used
+  logic unused_pool_write;
+
+  assign unused_pool_write = ^pool_req_write;
+
   harq_pool u_pool (
-    .clk            (clk),
-    .rst_n          (unit_rst_n),
-    .pool_req_valid (pool_req_valid),
-    .pool_req_ready (pool_req_ready),
-    .pool_req_write (pool_req_write),
-    .pool_req_page  (pool_req_page),
-    .pool_req_word  (pool_req_word),
-    .pool_req_wdata (pool_req_wdata),
-    .pool_resp_valid(pool_resp_valid),
-    .pool_resp_rdata(pool_resp_rdata)
+    .clk               (clk),
+    .rst_n             (unit_rst_n),
+    .pool_wr_valid     (pool_req_valid),
+    .pool_wr_ready     (pool_req_ready),
+    .pool_wr_page      (pool_req_page),
+    .pool_wr_word      (pool_req_word),
+    .pool_wr_wdata     (pool_req_wdata),
+    .pool_wr_done      (pool_req_done),
+    .pool_rd_valid     (pool_rd_valid),
+    .pool_rd_ready     (pool_rd_ready),
+    .pool_rd_page      (pool_rd_page),
+    .pool_rd_word      (pool_rd_word),
+    .pool_rd_resp_valid(pool_resp_valid),
+    .pool_rd_resp_rdata(pool_resp_rdata)
   );
 
   // Output gather and clock crossing
