@@ -250,6 +250,7 @@ ci:
 	$(SIGNOFF) run signoff/harq_lane.toml --only lock,design,bench || status=1; \
 	$(MAKE) LEVEL=harq_top RUN=ci synth || status=1; \
 	$(MAKE) RUN=ci early-top || status=1; \
+	$(MAKE) selftests || status=1; \
 	wait $$lane || status=1; \
 	cat build/harq_lane/ci/ci-place.out; \
 	$(MAKE) RUN=ci early-lane || status=1; \

@@ -286,9 +286,14 @@ module harq_crossbar
     end
   end
 
+  // Each channel's field is written under its own select. An indexed
+  // part-select write here was turned by Yosys into a part-select at a
+  // negative offset, which Verilator reads as offset 0.
   always_ff @(posedge clk) begin
-    if (grant) begin
-      order_lane[grant_channel*2 +: 2] <= grant_lane;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (grant && grant_channel == channel) begin
+        order_lane[channel*2 +: 2] <= grant_lane;
+      end
     end
   end
 
