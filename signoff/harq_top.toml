@@ -1,5 +1,5 @@
 # Eulachon-HARQ top level
-include = "signoff/harq_top.limits.toml"
+include = ["signoff/harq_top.limits.toml", "signoff/harq_top.power.toml"]
 design = "design.json"
 
 # Netlist before scan, and the routed top, of the release run or of the run
