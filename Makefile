@@ -246,8 +246,8 @@ ci:
 	@mkdir -p build/harq_lane/ci; \
 	status=0; \
 	$(MAKE) LEVEL=harq_lane RUN=ci ci-place > build/harq_lane/ci/ci-place.out 2>&1 & lane=$$!; \
-	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench || status=1; \
-	$(SIGNOFF) run signoff/harq_lane.toml --only lock,design,bench || status=1; \
+	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench,coverage,mutants -j 8 || status=1; \
+	$(SIGNOFF) run signoff/harq_lane.toml --only lock,design,bench,coverage,mutants -j 8 || status=1; \
 	$(MAKE) LEVEL=harq_top RUN=ci synth || status=1; \
 	$(MAKE) RUN=ci early-top || status=1; \
 	$(MAKE) selftests || status=1; \
