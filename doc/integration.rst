@@ -127,12 +127,13 @@ outputs.
 Power
 -----
 
-The block runs at 0.63 V (SS) from an M8 and M9 mesh. Its supply pins are
-bumps on M9 at a pitch of about 40 um, 24 for each rail. The 38 SRAMs draw
-about 152 mW (241 mA) at 4 mW each, and the cell power is added from the
-workload activity. The static IR drop limit of 3% (18.9 mV) is spent inside
-the block, 2.0% in the top grid and 1.0% in each lane, so the chip must
-deliver the nominal supply at the bumps.
+The block is fed from an M8 and M9 mesh through a bump array on M9: a 40 um
+square array with 16 um pads, VDD and VSS alternating, 10 x 8 bumps on the
+die of run ``harq_top/r2`` (40 for each rail). The 38 SRAMs draw about
+152 mW at 4 mW each, and the cell power is added from the workload activity.
+The static IR drop limit of 3% is spent inside the block, 2.0% in the top
+grid and 1.0% in each lane, so the chip must deliver the nominal supply at
+the bumps.
 
 Routing
 -------

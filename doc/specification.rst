@@ -748,13 +748,36 @@ drops add. Each SRAM is taken at 4 mW at full load.
      - 241 mA
 
 A lane has M1 and M2 rails and M5 and M6 straps over the SRAMs' M4 pins, with
-its supply pins on M6. The top has an M8 and M9 mesh fed from a bump array on
-M9 at a pitch of about 40 um, which gives 8 x 6 bump sites over the block (24
-per rail), and M7 straps of a macro grid down to the lanes' M6 pins. With
-SRAM power alone each supply bump carries about 10 mA. The cell power of each
-level is added from the activity of the workload run. The top's IR-drop run
-loads every lane over its M6 supply pins with its 32 mW of SRAM power plus
-its measured cell power, and fails when a lane has no load.
+its supply pins on M6. The top adds M7 straps of 0.544 um every 10.8 um for
+each rail, which cross the lanes' M6 pins and take about 13% of the M7
+tracks. Above them is an M8 and M9 mesh: 1.6 um M8 straps every 5.2 um for
+each rail, and 7.0 um M9 straps in VSS and VDD pairs 1.0 um apart, every
+20 um. The kit gives M8 and M9 no resistance and the IR-drop check takes
+0.4 ohm a square for them, so the mesh must be wide. The V6 and V8 arrays use
+cut pitches of 0.078 um and 0.114 um, as the deck requires.
+
+The top is fed from a flip-chip bump array over its M9 mesh: a square array
+at a 40 um pitch centred on the die, with 16 um pads and VDD and VSS
+alternating along every row and column, so the four nearest neighbours of a
+bump belong to the other rail. On the 433 x 322 um die of run
+``harq_top/r2`` that is 10 x 8 bumps, 40 for each rail. Each M9 pair is
+centred on a bump column or halfway between two, so every pad covers a whole
+strap of each rail, and the IR-drop check is fed at three points along that
+strap under the pad. The feed points are generated from the power grid
+database (``make bumps``), and the generator stops if a point misses an M9
+strap of its own rail.
+
+The IR-drop check runs at the typical corner (0.7 V), where the top's 2.0%
+is 14 mV and a lane's 1.0% is 7 mV. Each lane instance is loaded with the
+power of its own whole run, which includes its 32 mW of SRAM power, so the
+top needs the lane's run first. The lane's view writes each M6 supply strap
+in pieces no longer than the top's M7 strap pitch, because the solver draws a
+block's current at the middle of each pin shape. With whole straps it drew
+each strap's current 5 um from the nearest via and read about 10% at the
+lanes, with pieces about 1.3% (VDD) and 1.7% (VSS), on placed netlists at the
+default activity (lanes at 235 mW, the top's own logic at 85 mW). The lane's
+own drop, estimated the same way, was about 2.0% against its 1.0%. These
+figures are estimates until the workload gives the real power.
 
 Memory timing
 -------------
