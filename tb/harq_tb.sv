@@ -135,6 +135,10 @@ module harq_tb;
   int cut_blocks = 0;
   realtime worst_data_latency = 0;
   realtime worst_header_latency = 0;
+  bit pool_head_pause [CHANNELS];
+  int pauses_checked = 0;
+  bit accepted_now [CHANNELS];
+  int pause_edges [CHANNELS];
 
   function automatic void fail(string message);
     /*verilator no_inline_task*/
@@ -159,7 +163,18 @@ module harq_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int c = 0; c < CHANNELS; c++) begin
+      if (pause_edges[c] > 0) begin
+        if (in_ready[c]) begin
+          fail($sformatf("channel %0d: in_ready high %0d edges after the fourth data beat of a combine",
+                         c, 4 - pause_edges[c]));
+        end
+        pause_edges[c]--;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      accepted_now[c] = 0;
       if (in_valid[c] && in_ready[c] && presented[c] != null) begin
+        accepted_now[c] = rst_n;
         if (!rst_n) begin
           note($sformatf("channel %0d beat taken as the core reset hit it, lost", c));
         end else begin
@@ -170,6 +185,17 @@ module harq_tb;
       end
     end
     model.accept_cycle_done();
+
+    // A combine whose old copy starts in a pool page drops in_ready for 3
+    // cycles after its fourth data beat
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (accepted_now[c] && pool_head_pause[c] && model.waiting[c].size() == 0
+          && model.beat_index[c] == GROUP_BEATS && model.current_expect[c] != null
+          && model.current_expect[c].mode == MODE_COMBINE) begin
+        pause_edges[c] = 3;
+        pauses_checked++;
+      end
+    end
     if (flush_inputs) begin
       for (int c = 0; c < CHANNELS; c++) begin
         stimulus[c].delete();
@@ -507,6 +533,38 @@ module harq_tb;
     return block;
   endfunction
 
+  // Groups 0 to last - 1 of -32 are stored raw and hold A/N at 32, so the
+  // last group is coded at k = 5. Its 224 bits are four steps of 32, 32, 32, 0,
+  // one step of 32s and three steps of zeros.
+  function automatic codeblock make_k5_block(int id, int last);
+    /*verilator no_inline_task*/
+    codeblock block;
+    int mags [GROUP_LLRS];
+    int acc;
+    int cnt;
+    block = new(id, 1, last + 1);
+    for (int i = 0; i < last * GROUP_LLRS; i++) begin
+      block.llr.push_back(-32);
+    end
+    for (int i = 0; i < GROUP_LLRS; i++) begin
+      int value;
+      if (i < 16) begin
+        value = (i % 4 == 3) ? 0 : -32;
+      end else begin
+        value = (i < 20) ? -32 : 0;
+      end
+      block.llr.push_back(value);
+      mags[i] = -value;
+    end
+    acc = 32 * GROUP_LLRS * last;
+    cnt = GROUP_LLRS * last;
+    if (code_k(acc, cnt) != K_MAX || coded_group_bits(mags, K_MAX) != MAX_CODED_BITS) begin
+      fail($sformatf("codeblock %0d: last group not coded at k = %0d in %0d bits", id, K_MAX,
+                     MAX_CODED_BITS));
+    end
+    return block;
+  endfunction
+
   // Retransmission of a codeblock: the same LLRs again, or zeros, which
   // return the stored copy unchanged
   function automatic codeblock repeat_block(codeblock block, bit zero);
@@ -814,18 +872,34 @@ module harq_tb;
     end
     check_status("lane head pages");
 
-    // Lane 0 own pages used up, so the next heads are pool pages
-    void'(send(0, 10, 1, groups_for_pages(35), 2));
-    wait_quiet(100);
-    void'(send(0, 11, 1, 2, 0));
-    void'(send(0, 12, 1, 30, 4));
-    wait_quiet(100);
-    void'(send(0, 11, 0, 2, 1));
-    void'(send(0, 12, 0, 30, 0));
-    void'(send(0, 11, 0, 2, 2));
-    void'(send(0, 12, 0, 30, 2));
-    wait_quiet(100);
-    check_status("pool head pages");
+    // Own pages of the lane used up, so the next heads are pool pages. Every
+    // channel takes its turn, because each input stage pauses on its own.
+    for (int c = 0; c < CHANNELS; c++) begin
+      int base;
+      base = 32 * c;
+      void'(send(c, base + 10, 1, groups_for_pages(35), 2));
+      wait_quiet(100);
+      void'(send(c, base + 11, 1, 2, 0));
+      void'(send(c, base + 12, 1, 30, 4));
+      wait_quiet(100);
+      pool_head_pause[c] = 1;
+      void'(send(c, base + 11, 0, 2, 1));
+      void'(send(c, base + 12, 0, 30, 0));
+      void'(send(c, base + 11, 0, 2, 2));
+      void'(send(c, base + 12, 0, 30, 2));
+      wait_quiet(100);
+      pool_head_pause[c] = 0;
+      check_status($sformatf("pool head pages, channel %0d", c));
+      for (int k = 10; k < 13; k++) begin
+        send_release(c, base + k);
+      end
+      wait_quiet(100);
+      check_status($sformatf("pool head pages released, channel %0d", c));
+    end
+    if (pauses_checked != 4 * CHANNELS) begin
+      fail($sformatf("%0d pauses after a pool-headed group 0 checked, %0d due", pauses_checked,
+                     4 * CHANNELS));
+    end
     model.latency_checks = 0;
   endtask
 
@@ -981,6 +1055,50 @@ module harq_tb;
     end
     wait_quiet();
     check_status("released again");
+    overflow_behind_walks();
+  endtask
+
+  // An overflowed copy written back while the walk table is full. On the
+  // next lane a long chain is walked first, and seven short releases fill
+  // the table behind it just before the write-back of the overflowed copy
+  // comes. That walk must wait for room, or the pages of the new copy are
+  // never freed. Each lane in turn overflows.
+  task automatic overflow_behind_walks();
+    /*verilator no_inline_task*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      int short_ids [7];
+      int long_id;
+      long_id = 32 * ((lane + 1) % LANES) + 22;
+      short_ids[0] = long_id + 1;
+      for (int k = 0; k < 3; k++) begin
+        short_ids[1 + k] = 32 * ((lane + 2) % LANES) + 24 + k;
+        short_ids[4 + k] = 32 * ((lane + 3) % LANES) + 24 + k;
+      end
+      void'(send(lane, 32 * lane + 20, 1, groups_for_pages(28), 2));
+      void'(send(long_id / 32, long_id, 1, groups_for_pages(28), 2));
+      foreach (short_ids[i]) begin
+        void'(send(short_ids[i] / 32, short_ids[i], 1, 1, 0));
+      end
+      wait_quiet();
+      check_status($sformatf("lane %0d full, walks ready", lane));
+
+      void'(send(lane, 32 * lane + 21, 1, groups_for_pages(24), 2));
+      while (stimulus[lane].size() > 40) begin
+        @(posedge clk);
+      end
+      send_release(long_id / 32, long_id);
+      foreach (short_ids[i]) begin
+        send_release(short_ids[i] / 32, short_ids[i], 4);
+      end
+      wait_quiet();
+      check_status($sformatf("lane %0d overflow behind walks", lane));
+      send_release(lane, 32 * lane + 20);
+      wait_quiet();
+      check_status($sformatf("lane %0d overflow behind walks, released", lane));
+      if (status_pool_free != POOL_PAGES) begin
+        fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+      end
+    end
   endtask
 
   task automatic run_release();
@@ -1181,6 +1299,23 @@ module harq_tb;
     wait_quiet();
     check_status("sweeps combined");
 
+    // A coded group at k = 5 right behind raw groups of -32. Its steps put a
+    // zero or a 32 behind three 32s, where the fourth codeword starts 24 bits
+    // into the decoder's view. The group lands on each decoder in turn.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 1; g <= 3; g++) begin
+        send_block(c, make_k5_block(32 * c + 10 + g, g));
+      end
+    end
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 1; g <= 3; g++) begin
+        void'(send(c, 32 * c + 10 + g, 0, g + 1, 3));
+      end
+    end
+    wait_quiet();
+    check_status("k = 5 steps read back");
+
     // Transmission count past its limit of 7
     for (int k = 0; k < 9; k++) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1272,6 +1407,68 @@ module harq_tb;
     if (status_pool_free != POOL_PAGES) begin
       fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
     end
+
+    // Every own page stored, with the last one under a quarter full. No
+    // crossing is near and no header is due, so no lane may hold a pool page.
+    for (int c = 0; c < CHANNELS; c++) begin
+      codeblock block;
+      int acc;
+      int cnt;
+      int bits;
+      acc = 0;
+      cnt = 0;
+      block = make_block(32 * c + 10, 1, (LANE_PAGES - 1) * PAGE_BITS / MAX_GROUP_BITS + 4, 2);
+      bits = stream_bits(block.llr, acc, cnt);
+      if (pages_of(bits) != LANE_PAGES || bits % PAGE_BITS > PAGE_BITS / 4) begin
+        fail($sformatf("codeblock %0d takes %0d bits, not a quarter page into page %0d", block.id,
+                       bits, LANE_PAGES));
+      end
+      send_block(c, block);
+    end
+    wait_quiet();
+    check_status("own pages used up, last page short");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d with no codeblock in the pool and none due",
+                     status_pool_free));
+    end
+
+    // One lane reads a small old copy from the pool, a word every few
+    // cycles, while the other three read and write whole pages there. Its
+    // sparse reads meet busy banks, and the last words of the other copies
+    // wait for the pool write ports.
+    for (int round = 0; round < 2 * LANES; round++) begin
+      int reader;
+      int style;
+      reader = round % LANES;
+      style = (round < LANES) ? 3 : 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c == reader) begin
+          void'(send(c, 32 * c + 5, 1, 30, style));
+        end else begin
+          void'(send(c, 32 * c + 5, 1, groups_for_pages(1), 2));
+        end
+      end
+      wait_quiet();
+      check_status($sformatf("sparse reader %0d stored", reader));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c == reader) begin
+          void'(send(c, 32 * c + 5, 0, 30, style));
+        end else begin
+          void'(send(c, 32 * c + 5, 0, groups_for_pages(1), 1));
+        end
+      end
+      wait_quiet();
+      check_status($sformatf("sparse reader %0d combined", reader));
+      for (int c = 0; c < CHANNELS; c++) begin
+        send_release(c, 32 * c + 5);
+      end
+      wait_quiet();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 10);
+    end
+    wait_quiet();
+    check_status("released at the end");
   endtask
 
   task automatic run_config();
