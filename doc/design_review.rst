@@ -228,3 +228,80 @@ for none, and the run that shows it. Model runs are ``make model``.
        three, but only 8 is built. The synthesized count sits just inside
        1.5 times the ceiling of 50,000 that the size check allows.
      - first synthesis and placement runs (``runs/``)
+   * - F4
+     - The lane misses the clock after the tree and global route (-60.1 ps
+       in run ``harq_lane/r2``). Every failing path is in the unpacker: the
+       window's group start into the decoders' word registers, the decoders'
+       own view loop, and the bank read valid into the decoders.
+     - serious
+     - Not fixed yet. It needs RTL work in the unpacker, together with F3.
+     - ``harq_lane/r2`` (``runs/``)
+   * - F5
+     - The pool read port carries read data from the pool SRAM through a
+       select straight to the lane's input register, with no top register
+       between. The lane's input budget assumes a top register on every lane
+       port.
+     - moderate
+     - Not fixed yet. The path is estimated at about 580 ps of the 882 ps
+       that top and lane share. It is timed whole only at the top, against
+       the lane's view, and in the flat timing check.
+     - top timing and flat timing (not run on a routed top yet)
+   * - F6
+     - The scan enable reaches every scan flop of a level unbuffered (6,620
+       pins at the top), because the functional constraints hold it at 0
+       and repair skips constant nets.
+     - moderate
+     - Not fixed yet. Repair of the shift mode's slew, capacitance and
+       fanout belongs in the hold stage, where the shift constraints are
+       read.
+     - electrical check in shift mode
+
+Surviving mutants
+-----------------
+
+The mutants check draws 30 mutants over all modules and 20 in control logic
+on each level (seed 0). The bench catches 28 and 19 on the top and 27 and 18
+on the lane. Each survivor was traced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - Mutant
+     - Reading
+   * - top 25
+     - bank 6 of lane 0 clocked on the falling edge
+     - Not observable. The bank's pins change only on rising edges and its
+       read data only on a read. A lane bank is read only by the unpacker,
+       one word a cycle in stream order, so one bank is never read in two
+       consecutive cycles.
+   * - top 28
+     - a decoder length term ``start_hot[2][23] & length_hot[23][11]``
+       stuck at 1
+     - Not observable. Two codewords ending at bit 23 would need an 11-bit
+       codeword, and codeword lengths are 1 to 9 or 12 bits.
+   * - top 109
+     - ``arrive_next && last_next`` stuck at 0 in a decoder's group test
+     - Not observable. A step needs its view bits present already, so the
+       group's last word cannot arrive while a step still needs it. At most
+       a step would come one cycle later, which no stated bound detects.
+   * - lane 21
+     - a decoder length term at view bit 28 with k = 4 inverted
+     - Not observable. Three codewords at k = 4 cover at most 27 bits.
+   * - lane 107
+     - a constant of a decoder's word load inverted
+     - Not observable. The extra local word is always overwritten before a
+       present-bit test lets it be used.
+   * - lane 0
+     - ``held == 0`` stuck at 0 in the pool read sender's head register
+     - Open, needs a test. It shows only when a new codeblock's first pool
+       read enters an empty stage while an earlier pool read has been
+       blocked for two or more cycles with another address.
+   * - lane 6
+     - bit 6 of the stored N stuck at 1
+     - Open, needs a test. It changes only the choice of k after a combine,
+       so only coded lengths change, which shows only as a page count.
+   * - lane 91
+     - the packer's link registers loaded in every cycle
+     - Open, needs a test. It matters only when a packer link write waits,
+       which no run produces yet.
