@@ -708,8 +708,21 @@ amount, so that lane registers and top registers see the clock at the same
 time. Without this, top registers at about 275 ps and lane registers at about
 375 ps would fail hold on every path from the top into a lane (finding R9 of
 the design review). With a lane insertion delay of 100 ps, for example, the
-top tree targets 175 ps at the lane clock pins. These are estimates until the
-first clock tree run gives the real values.
+top tree targets 175 ps at the lane clock pins.
+
+The first tree runs gave these figures at SS on placement estimates. In the
+lane, 847 buffers in six levels from a BUFx12f root reach the register clock
+pins at 237 to 272 ps (run ``harq_lane/r1``), and the lane's view gives a
+tree path of 164.5 ps from its clock pin, without the pin's driver. At the top
+the tree builder met the lanes' insertion delay by 16 delay buffers ahead of
+the register tree: the lane pins see the clock at 376 to 387 ps and the top
+registers at a median of 611 ps (run ``harq_top/r2``).
+
+The tree builder would give the SRAMs a tree of their own, which clocked them
+well ahead of the flops. The clock tree stage takes their clock pins off
+before the tree and gives each SRAM a BUFx12f of its own beside it, fed from
+the net above the nearest register leaf. The lane's banks then see the clock
+at 293 ps at the latest, within 6 ps of the latest flop.
 
 Port budgets count from the mean clock arrival at the port registers. The
 constraints give the port clocks a latency equal to that arrival, so that the

@@ -11,22 +11,28 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Placed top, run harq_top/rework: four lanes around the spine](runs/harq_top_rework.png)
 
-The design is **not signed off**. It is placed at 909 ps on both levels; clock
-tree, routing, GDS and the whole `signoff` run are the next stage of work.
+The design is **not signed off**. The RTL passes every testbench run, its
+coverage and mutant checks. The flow now runs through clock tree, global and
+detailed routing and GDS; see Status for how far each level got and what is
+open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 909 ps | WNS -32.0 ps after placement, ideal clocks | harq_lane/rework |
-| Top at 909 ps | 909 ps | WNS +105.1 ps after placement, against the placed lane's view | harq_top/rework |
-| Lane size | about 25,000 cells (ceiling 50,000) | 74,998 synthesized, 79,660 placed (missed) | harq_lane/rework |
-| Top own logic | about 17,000 cells (ceiling 34,000) | 34,900 placed, over the estimate | harq_top/rework |
-| SLVT share | at most 25% | 7.7% (lane), 0.3% (top) | harq_lane/rework, harq_top/rework |
-| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit 7d4d40b |
-| Data beat latency | at most 9 core cycles | met with lane pages; missed when old and new copies lie in the pool (up to 34 ns at the ports against 12.3 ns) | testbench run latency, commit 7d4d40b |
-| First combined beat | at most 16 core cycles after its header | 16 on an idle lane; missed after a codeblock read from the pool (20) | testbench run latency, commit 7d4d40b |
-| Hold, IR drop, DRC, LVS, correlation | see the specification | not measured: no routed database yet | |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | WNS -3.8 ps placed (ideal clocks), -34.3 ps after the tree, -60.1 ps after global route | harq_lane/r2 |
+| Core clock, top | 909 ps | WNS +105.1 ps placed; -305 ps after the tree (an input constraint and gating checks, see Status) | harq_top/r2 |
+| Hold, lane | met at FF and SS | +10.0 ps after hold repair (estimated wires), 860 + 34 buffers on harq_lane/r1 | harq_lane/r2 |
+| Lane size | about 25,000 cells (ceiling 50,000) | 74,986 synthesized, 79,501 placed (missed) | harq_lane/r2 |
+| Top own logic | about 17,000 cells (ceiling 34,000) | 33,956 synthesized | harq_top/r2 |
+| SLVT share | at most 25% | 7.8% (lane), 0.3% (top) | harq_lane/r2, harq_top/rework |
+| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload |
+| Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
+| First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
+| Coverage | 90% of lines and branches | met on both levels | `make ci` |
+| Mutants | 26 of 30, 14 of 20 | top 27 and 18, lane 26 and 15 | `make ci` |
+| Static IR drop | lane 1.0%, top 2.0% | estimates only: lane about 2.0%, top about 1.3% (VDD) and 1.7% (VSS) | placed netlists, default activity |
+| DRC, LVS, correlation, flat timing | see the specification | not measured on a routed design yet | |
 
 ## Use
 
@@ -34,15 +40,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, the lane through
-global placement with its constraint and floorplan checks, the top's
-synthesis, and `signoff run --early` on both levels. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the lane through global placement with its constraint and floorplan
+checks, the top's synthesis, `signoff run --early` on both levels, and every
+own check on its bad inputs (`make selftests`). It takes about half an hour
+on this machine, most of it in the mutant draws. Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make LEVEL=harq_lane RUN=name place` | the lane through detailed placement in `build/harq_lane/name` |
-| `make LEVEL=harq_top RUN=name place` | the top, with a lane view from the placed lane |
+| `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... gds` | the GDS streamed from the routed DEF |
+| `make LEVEL=harq_top RUN=name LANE_RUN=lane place` | the top, with a view of that lane (`VIEW_STAGE=6_place`, `7_hold` or `final`) |
+| `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
 | `make LEVEL=... RUN=... picture` | a layout picture for `runs/` |
+| `make scan-shift`, `reset-sim`, `clock-tree`, `layout-figures`, `rc-correlation`, `flat-timing` | the project's own checks on a run |
 | `make model` | the Murphi models of the page protocol and descriptor pipeline (outside CI) |
 
 Stages redo their work only when the content of their inputs changes, so a
@@ -51,9 +62,9 @@ fresh checkout over an old `build/` reuses what still holds.
 ## Required tools
 
 `signoff` (the sign-off command of this machine, which judges every result),
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Tcl with
-tcllib, and rumur for `make model`. The ASAP7 platform is read where it lies
-under `$FLOW_HOME/platforms/asap7`.
+OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout with its Python module, Tcl with tcllib, and rumur for `make model`.
+The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`.
 
 ## Layout
 
@@ -63,27 +74,13 @@ under `$FLOW_HOME/platforms/asap7`.
 | `tb/` | reference model, top testbench and the SRAM models for simulation |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | technology setup generator, one script per stage, per-level configuration |
+| `scripts/` | the project's own checks, GDS stream, bump generator, pictures |
 | `models/` | Murphi models |
 | `signoff/` | sign-off configuration of each level, locked limits and open items (`pending`) |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | test inputs written for this project |
+| `tests/cases/` | test inputs written for this project, bad inputs of the own checks among them |
 
 ## Status
 
-Both levels run through detailed placement at the specification's clock.
-The testbench passes 9 of its 10 runs on the RTL; the latency run fails on
-codeblocks whose copies lie in the overflow pool. Every check that `signoff`
-cannot pass before routing, and every known miss, stands in
-`signoff/pending` with its figure. The design review table
-lists the design's findings, F1 to F3 among them:
-
-- A lane whose old and new copies both lie in the pool shares one pool
-  request a cycle between reads and writes, and misses both latency bounds.
-- The lane is three times its planned size (the unpacker's decoders), which
-  also makes its 8 scan chains about 810 flops long against about 600.
-- Only `LANE_LLRS` = 8 is built.
-
-Mutants and coverage are not in CI yet, because the bench does not pass every
-run. Clock trees, routing, GDS, parasitic correlation, IR drop and the hand-off
-views are not built yet.
+STATUS_PLACEHOLDER
