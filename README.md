@@ -83,4 +83,39 @@ The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`.
 
 ## Status
 
-STATUS_PLACEHOLDER
+RTL, testbench and checks. Every testbench run passes on both levels,
+including the latency run, since each lane got a pool read port of its own
+(review table F1 and F2). Coverage and the mutant draws meet their bars and
+run in CI. Three mutants of the lane still survive without a test, and the
+others that survive change nothing a user can observe; the review table
+traces each one. The lane is three times its planned size (F3), and only
+`LANE_LLRS` = 8 is built.
+
+Flow. Both levels run through placement, clock tree, hold repair in both
+modes at SS and FF, and global route, with spare cells placed before the
+tree. The lane (run `harq_lane/r2`) misses the clock by 60.1 ps after global
+route, every failing path in the unpacker (F4), and was not through detailed
+routing when this was written. The top (run `harq_top/r2`) misses by 305 ps
+after the tree, on a scan input constrained against the wrong clock and on
+clock gating checks in the gather FIFOs, and its global route overflowed.
+Hold repair put 7,019 buffers into the top. No level has a GDS yet, so no
+whole `signoff` run exists; `signoff/pending` lists every check that waits
+for one, with its reason.
+
+Own checks. Scan shift simulation through every chain, a four-state reset
+simulation, flat timing across the hierarchy, SLVT share and utilization,
+clock skew and insertion delay, RC correlation and the GDS stream are
+written, and each is shown to fail on a bad input in CI. On the placed
+databases the scan chains shift correctly (8 lane chains of about 808 flops,
+against the target of about 600) and the RTL leaves no control output
+unknown after either reset. The reset simulation of the synthesized
+netlists shows unknowns that two traced cases prove to be four-state
+pessimism; it is not in CI. Flat timing and RC correlation have not run on a
+routed design.
+
+Power. The top's grid and bump array give about 1.3% (VDD) and 1.7% (VSS) of
+static drop in an estimate on placed netlists, and the lane about 2.0%
+against its 1.0%. The lane's view splits its supply pins so that the IR
+check spreads each lane's current over the top's straps.
+
+RTL freeze is not declared.
