@@ -56,6 +56,14 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 91 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# The last chain holds the ldpc_clk flops, so its ports are timed against
+# that clock. Against clk they were bound only by the crossing limit, which
+# ignores the capture clock's latency.
+set_input_delay {*}$decoder -max 91 [get_ports {scan_in[39]}]
+set_input_delay {*}$decoder -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$decoder -max 91 [get_ports {scan_out[39]}]
+set_output_delay {*}$decoder -min 0 [get_ports {scan_out[39]}]
+
 # Resets
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, so only a bound of one period to the first stage is kept.
