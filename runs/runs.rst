@@ -3,9 +3,10 @@ Runs
 
 Every run so far, in the order it finished. A run is a folder under
 ``build/LEVEL/``, and ``make LEVEL=... RUN=...`` rebuilds it from the checkout
-of its day. None is routed yet, so hold, routing overflow and DRC are not
-measured. Slack is setup slack at SS with ideal clocks and estimated wire
-parasitics. The SRAMs have only a typical view, derated in the constraints,
+of its day. Slack is setup slack at SS on estimated wire parasitics, with
+ideal clocks up to placement and propagated clocks from the tree on. Hold is
+the worst hold slack at SS and FF after repair. No run has finished its
+detailed route yet. The SRAMs have only a typical view, derated in the constraints,
 and the top is timed against the placed lane's abstract, so every figure here
 is an estimate. Area is the standard-cell area at the stage reached, without
 macros.
@@ -173,6 +174,47 @@ macros.
      - not routed
      - 5,075
      - 34,900
+
+   * - harq_lane/r1, from rework
+     - 12-21 13:46
+     - global route (detailed route stopped in its 3rd pass)
+     - -96.5
+     - -53.9
+     - +10.0 (estimated wires)
+     - 0
+     - 6,041 router markers when stopped
+     - 9,903
+     - 82,215
+   * - harq_lane/rtl3
+     - 12-21 14:05
+     - detailed placement, 4 threads
+     - -3.8
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - 79,501
+   * - harq_lane/r2
+     - 12-21 15:08
+     - global route
+     - -60.1
+     - -26.9
+     - +10.0 (estimated wires)
+     - 0
+     - detailed route running
+     - 9,904
+     - 82,094
+   * - harq_top/r2
+     - 12-21 15:22
+     - hold repair after the tree
+     - -305.0
+     - not read
+     - +9.1 (estimated wires)
+     - global route overflowed
+     - not routed
+     - 5,751
+     - 42,235
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
