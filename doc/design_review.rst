@@ -251,9 +251,10 @@ for none, and the run that shows it. Model runs are ``make model``.
        pins at the top), because the functional constraints hold it at 0
        and repair skips constant nets.
      - moderate
-     - Not fixed yet. Repair of the shift mode's slew, capacitance and
-       fanout belongs in the hold stage, where the shift constraints are
-       read.
+     - The hold stage frees both enables while the shift constraints are
+       read and repairs their nets. On the lane after its tree (run
+       ``harq_lane/f6``) that put 513 buffers on the scan enable, with setup
+       and hold unchanged. No routed run has it yet.
      - electrical check in shift mode
 
 Surviving mutants

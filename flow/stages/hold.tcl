@@ -18,10 +18,17 @@ detailed_placement
 
 # Shift mode
 # Scan paths are timed only with scan_en high, so hold on them is repaired in
-# the shift constraints, and the functional ones are read back after.
+# the shift constraints, and the functional ones are read back after. Both
+# constraint sets hold the scan enable constant, and repair leaves a constant
+# net alone, so the enables are freed here to get their buffer trees.
 read_constraints shift
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $cts(hold_margin) -allow_setup_violations
 detailed_placement
 read_constraints
