@@ -3,8 +3,9 @@ Lane detailed route
 
 Detailed routing of the lane was started twice in this pass: on
 ``harq_lane/r1`` (the RTL before the pool read port), stopped by hand in its
-third pass, and on ``harq_lane/r2``, which was still running when this pass
-was recorded. Neither reached a routed database, so the lane has no GDS and
+third pass, and on ``harq_lane/r2``, stopped by hand in its third pass too
+(6,693 markers half way through it), to free the machine for a trial with
+cell padding. Neither reached a routed database, so the lane has no GDS and
 no whole sign-off run yet. Both started from a global route with no overflow.
 
 The router's markers after each pass, with 8 threads (the first pass of
@@ -13,7 +14,7 @@ The router's markers after each pass, with 8 threads (the first pass of
     pass   r1 markers   r2 markers   time per pass
     0          36,965       35,860   about 23 min alone, 45 to 60 min shared
     1           7,035        6,985   about 25 min
-    2           6,041   not finished about 24 min
+    2           6,041   stopped      about 24 min
 
 After the first pass the markers of ``r2`` were mostly on M2::
 

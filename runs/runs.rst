@@ -197,12 +197,12 @@ macros.
      - 79,501
    * - harq_lane/r2
      - 12-21 15:08
-     - global route
+     - global route (detailed route stopped in its 3rd pass)
      - -60.1
      - -26.9
      - +10.0 (estimated wires)
      - 0
-     - detailed route running
+     - 6,985 router markers after the 2nd pass
      - 9,904
      - 82,094
    * - harq_top/r2
