@@ -27,9 +27,16 @@ After the first pass the markers of ``r2`` were mostly on M2::
 
 The router used 24 to 27 GB. At a 14% gain per pass from the second on, the
 route would need many more passes of 25 minutes each, so it has to converge
-faster before the lane is routed again. M2 end-of-line keep-outs between
-abutting cells point at pin access in a dense placement: the lane sits at
-61% after hold repair, and detailed placement packs cells without padding,
-although global placement pads each cell by one site. The next runs will set
-a padding of one site for every legalization after global placement, and
-judge the change on the first pass's markers before going on.
+faster before the lane is routed again.
+
+M2 end-of-line keep-outs between abutting cells pointed at pin access in a
+dense placement: the lane sits at 61% after hold repair, and detailed
+placement packed cells without padding, although global placement pads each
+cell by one site. Run ``harq_lane/pad`` tried that on the global route of
+``r2``: one site of padding on each side for a new legalization, then the
+same global and detailed route. The first pass gave 35,078 markers against
+35,860, with M2 end-of-line keep-outs at 13,557 against 14,220, so padding
+is not the cause. Where the markers lie has not been read yet: the router
+writes its marker report only at its end, so the next trial will stop after
+a few passes (``-droute_end_iter``) and map the markers against the SRAM pin
+channels, the port edge and the cell rows.
