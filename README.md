@@ -30,7 +30,7 @@ open.
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
 | Coverage | 90% of lines and branches | met on both levels | `make ci` |
-| Mutants | 26 of 30, 14 of 20 | top 27 and 18, lane 26 and 15 | `make ci` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 27 and 18 (seed 0) | `make ci` |
 | Static IR drop | lane 1.0%, top 2.0% | estimates only: lane about 2.0%, top about 1.3% (VDD) and 1.7% (VSS) | placed netlists, default activity |
 | DRC, LVS, correlation, flat timing | see the specification | not measured on a routed design yet | |
 
