@@ -200,7 +200,9 @@ for none, and the run that shows it. Model runs are ``make model``.
        than a lane head page instead of three. With the own list empty the
        packer asks for a pool head page when the header leaves the combiner.
        The worst data beat of the latency run now takes 10.62 ns against
-       12.35 ns.
+       12.35 ns. The page model has one pool port a lane and was not changed
+       for the split. It still passes as it stands, which says nothing about
+       the split itself.
      - latency run
    * - F2
      - A combining header that follows a codeblock of case F1 on the same
