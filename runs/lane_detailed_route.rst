@@ -36,7 +36,28 @@ cell by one site. Run ``harq_lane/pad`` tried that on the global route of
 ``r2``: one site of padding on each side for a new legalization, then the
 same global and detailed route. The first pass gave 35,078 markers against
 35,860, with M2 end-of-line keep-outs at 13,557 against 14,220, so padding
-is not the cause. Where the markers lie has not been read yet: the router
-writes its marker report only at its end, so the next trial will stop after
-a few passes (``-droute_end_iter``) and map the markers against the SRAM pin
-channels, the port edge and the cell rows.
+is not the cause.
+
+Run ``harq_lane/mark`` routed the global route of ``r2`` again for two
+passes only (``-droute_end_iter 1``, 12 threads), which gave the same 6,985
+markers and wrote their report. Counted by place, 6,487 lie in the cell rows
+below the SRAMs, 486 in the band along the port edge, 11 in the SRAM pin
+channels and 1 beside the SRAMs. Counted by the nets they name, the three
+unpacker decoders account for 8,291 of the 13,409 net names in the report, the packer for
+826, the unpacker's window for 692 and VSS for 635. Markers per 20 um
+square, north at the top, west on the left::
+
+        0     0     0     2     0     0     0     0     3     0
+        0     0     0     3     0     1     0     0     2     0
+        8    30    19    25     3    20    33    16    51     7
+       71   113   124   107   136   127   152   132   170   133
+      117   141   100    68   360   174   314   554   129   170
+      523   448   211   149   367   283    84   165    72   149
+      117   175   103   126    72   121    72    45    57    31
+
+So the route fails where the decoders' one-hot length and start networks are
+placed, which the global router's coarse cells do not show as overflow. The
+next trial spreads those cells (padding or a lower target density for the
+decoder instances alone) and is judged on the markers of the first two
+passes. The decoders are also behind the lane's timing (F4) and size (F3),
+so an RTL rework of the unpacker would serve all three.

@@ -216,6 +216,27 @@ macros.
      - 5,751
      - 42,235
 
+   * - harq_lane/pad, from r2
+     - 12-21 16:47
+     - first pass of detailed route, one site of padding
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 35,078 router markers after the 1st pass
+     - not read
+     - 82,094
+   * - harq_lane/mark, from r2
+     - 12-21 17:33
+     - two passes of detailed route, 12 threads
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6,985 router markers after the 2nd pass
+     - not read
+     - 82,094
+
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
