@@ -94,6 +94,7 @@ module harq_gather
   logic [LANES-1:0]         held_leave;
   logic [LANES-1:0]         held_load;
   logic [LANES-1:0]         skid_valid;
+  logic [1:0]               skid_channel [LANES];
   logic [LANES-1:0]         push;
   logic [CHANNELS-1:0]      fifo_ready;
 
@@ -134,6 +135,7 @@ module harq_gather
 
     assign beat = {lane_llr[l*OUT_BEAT_BITS +: OUT_BEAT_BITS], lane_channel[l*2 +: 2],
                    lane_first[l], lane_last[l], lane_beats[l*BEATS_BITS +: BEATS_BITS]};
+    assign skid_channel[l] = skid_beat[BEATS_BITS+2 +: 2];
 
     // The second entry samples whenever it is empty, so that its enable does
     // not wait for lane_valid
@@ -165,6 +167,24 @@ module harq_gather
 
   assign order_pop = channel_pop;
 
+  // Channels that a lane register can write in the next cycle. A beat for
+  // channel c in a lane register, its second entry or at its input is the
+  // only way to a write of c, and the FIFO opens its entry clock on this.
+  logic [CHANNELS-1:0] write_expected;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_expected[c] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if ((held_valid[l] && held_channel[l] == 2'(c))
+            || (skid_valid[l] && skid_channel[l] == 2'(c))
+            || (lane_valid[l] && lane_channel[l*2 +: 2] == 2'(c))) begin
+          write_expected[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Clock crossing and output, one per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic                     read_valid;
@@ -177,19 +197,20 @@ module harq_gather
     harq_async_fifo #(
       .WIDTH(ENTRY_BITS)
     ) u_fifo (
-      .write_clk  (clk),
-      .write_rst_n(rst_n),
-      .scan_en    (scan_en),
-      .write_valid(write_valid[c]),
-      .write_ready(fifo_ready[c]),
-      .write_data ({held_beats[order_head[c]], held_first[order_head[c]], held_llr[order_head[c]]}),
-      .read_clk   (ldpc_clk),
-      .read_rst_n (core_rst_ldpc_n),
-      .read_valid (read_valid),
-      .read_data  (read_data),
-      .read_fetch (read_fetch),
-      .read_commit(read_commit),
-      .read_rewind(read_rewind)
+      .write_clk     (clk),
+      .write_rst_n   (rst_n),
+      .scan_en       (scan_en),
+      .write_expected(write_expected[c]),
+      .write_valid   (write_valid[c]),
+      .write_ready   (fifo_ready[c]),
+      .write_data    ({held_beats[order_head[c]], held_first[order_head[c]], held_llr[order_head[c]]}),
+      .read_clk      (ldpc_clk),
+      .read_rst_n    (core_rst_ldpc_n),
+      .read_valid    (read_valid),
+      .read_data     (read_data),
+      .read_fetch    (read_fetch),
+      .read_commit   (read_commit),
+      .read_rewind   (read_rewind)
     );
 
     harq_gather_output u_output (
