@@ -119,7 +119,7 @@ grt: $(RUN_DIR)/8_grt.odb
 route: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/7_cts.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
-	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
+	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(wildcard flow/plan/$(LEVEL)_tree.tcl) $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
 
 $(RUN_DIR)/7_cts.odb: $(RUN_DIR)/7_cts.stamp $(RUN_DIR)/6_place.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_cts.log flow/stages/cts.tcl)
@@ -131,13 +131,13 @@ $(RUN_DIR)/7_hold.odb: $(RUN_DIR)/7_hold.stamp $(RUN_DIR)/7_cts.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_hold.log flow/stages/hold.tcl)
 
 $(RUN_DIR)/8_grt.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/grt.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route stage_margin)
+	$(call stamp,flow/stages/grt.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute stage_margin)
 
 $(RUN_DIR)/8_grt.odb: $(RUN_DIR)/8_grt.stamp $(RUN_DIR)/7_hold.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/8_grt.log flow/stages/grt.tcl)
 
 $(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/route.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route)
+	$(call stamp,flow/stages/route.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)

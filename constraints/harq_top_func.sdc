@@ -51,14 +51,20 @@ set_output_delay {*}$core -min 0 [get_ports status_*]
 # Scan ports
 # They are idle in functional mode, and the lanes' chains cross the die to
 # reach them, so only a tenth of the period is left outside.
-set_input_delay {*}$core -max 91 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 91 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
 # The last chain holds the ldpc_clk flops, so its ports are timed against
 # that clock. Against clk they were bound only by the crossing limit, which
-# ignores the capture clock's latency.
+# ignores the capture clock's latency. A port takes one input or output delay
+# only, because one with a reference pin can't be replaced later.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 91 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 91 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$decoder -max 91 [get_ports {scan_in[39]}]
 set_input_delay {*}$decoder -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$decoder -max 91 [get_ports {scan_out[39]}]

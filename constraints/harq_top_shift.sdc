@@ -32,14 +32,24 @@ set_load 10 [all_outputs]
 # Shift runs at 100 MHz, so 40% of the period is left outside on each side.
 set core [at_mean_arrival clk]
 set decoder [at_mean_arrival ldpc_clk]
-set_input_delay {*}$core -max 4000 [get_ports {in_valid* in_llr* in_tag* scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {in_valid* in_llr* in_tag* scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports {in_ready* status_* scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {in_ready* status_* scan_out*}]
-set_input_delay {*}$decoder -max 4000 [get_ports out_ready*]
-set_input_delay {*}$decoder -min 0 [get_ports out_ready*]
-set_output_delay {*}$decoder -max 4000 [get_ports {out_valid* out_llr*}]
-set_output_delay {*}$decoder -min 0 [get_ports {out_valid* out_llr*}]
+# The last scan chain holds the ldpc_clk flops, so its ports count from that
+# clock, and the others from clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [concat [get_ports {in_valid* in_llr* in_tag*}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {in_ready* status_*}] [get_ports $core_scan_out]]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$decoder -max 4000 [get_ports {out_ready* scan_in[39]}]
+set_input_delay {*}$decoder -min 0 [get_ports {out_ready* scan_in[39]}]
+set_output_delay {*}$decoder -max 4000 [get_ports {out_valid* out_llr* scan_out[39]}]
+set_output_delay {*}$decoder -min 0 [get_ports {out_valid* out_llr* scan_out[39]}]
 
 # Resets
 # In shift mode the reset pins drive the logic straight past the

@@ -90,8 +90,10 @@ proc time_with {method} {
       estimate_parasitics -placement
     }
     global_routing {
-      global tech design
-      set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) 0.25
+      global groute
+      foreach {layer share} $groute(adjustment) {
+        set_global_routing_layer_adjustment $layer $share
+      }
       global_route -allow_congestion
       estimate_parasitics -global_routing
     }

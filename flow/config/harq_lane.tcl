@@ -70,7 +70,20 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 # The tree and routing stages run at a pinned thread count, so that a run
 # repeats exactly.
 set route(threads) 8
-set route(adjustment) 0.25
+
+# Global route
+# Share of each layer's tracks that the global router keeps free for the
+# detailed router. With 0.25 on every layer, run harq_lane/r2 put 57% of M2's
+# tracks to use and only 11% of M5's and 9% of M6's, and the detailed route
+# then stalled on M2 end-of-line and spacing markers at the cells' pins
+# (run record "Lane detailed route"). M2 and M3 carry the pin access, so
+# they keep more free, and M5 and M6 take the longer wires.
+set groute(adjustment) {M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15}
+
+# Detailed route
+# The router stops after this pass, converged or not, so that a run that
+# does not converge still ends with a database whose markers can be read.
+set droute(end_iter) 9
 
 # View for the top
 # Supply pins are written in pieces of at most the top's M7 strap pitch

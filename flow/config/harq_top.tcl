@@ -17,8 +17,12 @@ set scan(max_length) 600
 
 # Floorplan
 # Lanes 2 x 2 around the spine, north lanes R0 and south lanes MX. The spine
-# is 58 um rounded up to whole row pairs, so the north lanes sit on the rows.
-set floorplan(spine_height) 58.32
+# is a whole number of row pairs, so the north lanes sit on the rows.
+# At 58.3 um, with a corridor of 14.4 um under the spine SRAMs, the global
+# route of run harq_top/r2 overflowed over the SRAM block and pushed lane
+# port nets over the lanes, where only M7 is free (run record "Top with the
+# pool read ports"). The spine is 11.9 um taller, all of it corridor.
+set floorplan(spine_height) 70.2
 set floorplan(aspect) 1.4
 set floorplan(lane_channel) 10.0
 set floorplan(cap_width) 15.0
@@ -79,7 +83,14 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 # The tree and routing stages run at a pinned thread count, so that a run
 # repeats exactly.
 set route(threads) 8
-set route(adjustment) 0.25
+
+# Global route
+# Share of each layer's tracks that the global router keeps free
+set groute(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Detailed route
+# The router stops after this pass, converged or not.
+set droute(end_iter) 9
 
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at

@@ -227,6 +227,14 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Level's own tree step
+# A level may adjust its built tree in flow/plan/LEVEL_tree.tcl, which the
+# stage's stamp then hashes too.
+set tree_step flow/plan/${level}_tree.tcl
+if {[file exists $tree_step]} {
+  source $tree_step
+}
+
 # No setup repair here
 # With the tree built, every move of repair_timing recomputed the required
 # times of the whole lane, and the first pass had not ended after 25 minutes.

@@ -11,7 +11,9 @@ set_wire_parasitics
 set_dont_use $tech(place_dont_use)
 
 # Global route
-set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) $route(adjustment)
+foreach {layer share} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
 global_route -congestion_iterations 50 -verbose \

@@ -11,7 +11,9 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # Guides again from the saved database
-set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) $route(adjustment)
+foreach {layer share} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
 global_route -congestion_iterations 50
@@ -22,7 +24,7 @@ filler_placement $tech(fillers)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $run_dir/9_route_drc.rpt -verbose 1
+detailed_route -output_drc $run_dir/9_route_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
