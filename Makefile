@@ -131,13 +131,13 @@ $(RUN_DIR)/7_hold.odb: $(RUN_DIR)/7_hold.stamp $(RUN_DIR)/7_cts.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_hold.log flow/stages/hold.tcl)
 
 $(RUN_DIR)/8_grt.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/grt.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute stage_margin)
+	$(call stamp,flow/stages/grt.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute stage_margin)
 
 $(RUN_DIR)/8_grt.odb: $(RUN_DIR)/8_grt.stamp $(RUN_DIR)/7_hold.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/8_grt.log flow/stages/grt.tcl)
 
 $(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/route.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
+	$(call stamp,flow/stages/route.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)

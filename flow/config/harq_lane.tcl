@@ -79,6 +79,8 @@ set route(threads) 8
 # (run record "Lane detailed route"). M2 and M3 carry the pin access, so
 # they keep more free, and M5 and M6 take the longer wires.
 set groute(adjustment) {M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15}
+set groute(iterations) 50
+set groute(max_overflow) 0
 
 # Detailed route
 # The router stops after this pass, converged or not, so that a run that

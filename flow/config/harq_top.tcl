@@ -87,6 +87,11 @@ set route(threads) 8
 # Global route
 # Share of each layer's tracks that the global router keeps free
 set groute(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Run harq_top/r3 still had 26 overflowed cells after 50 passes of about a
+# minute each, all on one column beside the spine SRAMs, which the detailed
+# router can clear.
+set groute(iterations) 20
+set groute(max_overflow) 200
 
 # Detailed route
 # The router stops after this pass, converged or not.

@@ -1,5 +1,6 @@
 # Global route and timing repair on routed wire estimates
 source flow/stages/corners.tcl
+source flow/stages/groute.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 7_hold
@@ -16,8 +17,7 @@ foreach {layer share} $groute(adjustment) {
 }
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $run_dir/8_grt_congestion.rpt
+global_route_bounded $run_dir/8_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -29,7 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $run_dir/8_grt_congestion_final.rpt
+global_route_end $run_dir/8_grt_congestion_repair.rpt
 
 # Hold in shift mode
 read_constraints shift
@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $cts(hold_margin) -allow_setup_violations
 detailed_placement
-global_route -end_incremental
+global_route_end $run_dir/8_grt_congestion_final.rpt
 read_constraints
 set_propagated_clock [all_clocks]
 

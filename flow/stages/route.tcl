@@ -1,5 +1,6 @@
 # Detailed route, fill and final database
 source flow/stages/corners.tcl
+source flow/stages/groute.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 8_grt
@@ -16,7 +17,7 @@ foreach {layer share} $groute(adjustment) {
 }
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
-global_route -congestion_iterations 50
+global_route_bounded $run_dir/9_route_congestion.rpt
 
 # Fill before routing
 # Filler and decap cells go in first, so the router sees every row full.
