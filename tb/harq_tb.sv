@@ -586,46 +586,89 @@ module harq_tb;
     int acc;
     int cnt;
     int left;
-    block = new(id, 1, 0);
-    acc = 0;
-    cnt = 0;
-    left = pages * PAGE_BITS;
-    while (left > 64) begin
-      int values [GROUP_LLRS];
-      int mags [GROUP_LLRS];
-      int next_acc;
-      int next_cnt;
-      int bits;
-      int ones;
-      ones = 32;
-      do begin
-        for (int i = 0; i < GROUP_LLRS; i++) begin
-          if (left > 400) begin
-            values[i] = small_llr();
-          end else begin
-            values[i] = (i < ones) ? ($urandom_range(1) ? 1 : -1) : 0;
+    int attempt;
+
+    // A draw that cannot get close enough is drawn again
+    attempt = 0;
+    do begin
+      block = new(id, 1, 0);
+      acc = 0;
+      cnt = 0;
+      left = pages * PAGE_BITS;
+      while (left > 64) begin
+        int values [GROUP_LLRS];
+        int mags [GROUP_LLRS];
+        int next_acc;
+        int next_cnt;
+        int bits;
+        int ones;
+        ones = 32;
+        do begin
+          for (int i = 0; i < GROUP_LLRS; i++) begin
+            if (left > 400) begin
+              values[i] = small_llr();
+            end else begin
+              values[i] = (i < ones) ? ($urandom_range(1) ? 1 : -1) : 0;
+            end
+            mags[i] = values[i] < 0 ? -values[i] : values[i];
           end
-          mags[i] = values[i] < 0 ? -values[i] : values[i];
+          next_acc = acc;
+          next_cnt = cnt;
+          bits = group_stored_bits(mags, block.groups, next_acc, next_cnt);
+          ones--;
+        end while (left <= 400 && ones >= 0 && (bits > left || (left - bits > 64 && left - bits < 110)));
+        if (bits > left || (left <= 400 && left - bits > 64 && left - bits < 110)) begin
+          break;
         end
-        next_acc = acc;
-        next_cnt = cnt;
-        bits = group_stored_bits(mags, block.groups, next_acc, next_cnt);
-        ones--;
-      end while (left <= 400 && ones >= 0 && (bits > left || (left - bits > 64 && left - bits < 110)));
-      if (bits > left || (left <= 400 && left - bits > 64 && left - bits < 110)) begin
-        break;
+        acc = next_acc;
+        cnt = next_cnt;
+        left -= bits;
+        block.groups++;
+        foreach (values[i]) begin
+          block.llr.push_back(values[i]);
+        end
       end
-      acc = next_acc;
-      cnt = next_cnt;
-      left -= bits;
-      block.groups++;
-      foreach (values[i]) begin
-        block.llr.push_back(values[i]);
-      end
-    end
+      attempt++;
+    end while (left > 64 && attempt < 8);
     if (left > 64) begin
       fail($sformatf("codeblock %0d ends %0d bits short of %0d pages", id, left, pages));
     end
+    return block;
+  endfunction
+
+  // A first transmission of 25 groups leaves N = 160 in its descriptor. Its
+  // first groups are CASE_K_EDGE, so that a combine of it with zeros codes
+  // groups 1 and 2 at k = 2 close to the bound, where a larger N would give
+  // k = 1 and 80 bits more a group. The other groups are drawn until the
+  // combined copy ends in the last 64 bits of its page.
+  localparam int K_EDGE_GROUPS = 25;
+  localparam int K_EDGE_LEAD = 7;
+
+  function automatic codeblock make_k_edge_block(int id);
+    /*verilator no_inline_task*/
+    codeblock block;
+    int acc;
+    int cnt;
+    int bits;
+    do begin
+      block = new(id, 1, K_EDGE_GROUPS);
+      for (int g = 0; g < K_EDGE_GROUPS; g++) begin
+        for (int i = 0; i < GROUP_LLRS; i++) begin
+          int value;
+          if (g < K_EDGE_LEAD) begin
+            value = CASE_K_EDGE[i];
+          end else begin
+            value = $urandom_range(8);
+            value = $urandom_range(1) ? -value : value;
+          end
+          block.llr.push_back(value);
+        end
+      end
+      acc = 0;
+      cnt = 0;
+      void'(stream_bits(block.llr, acc, cnt));
+      bits = stream_bits(block.llr, acc, cnt);
+    end while (bits > PAGE_BITS || bits <= PAGE_BITS - 64);
     return block;
   endfunction
 
@@ -1330,6 +1373,48 @@ module harq_tb;
     if (status_pool_free != POOL_PAGES) begin
       fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
     end
+    combined_page_count();
+  endtask
+
+  // The descriptor's A and N show only in the length of the combined copy.
+  // Lane 0 keeps 4 of its pages free beside a long copy, a codeblock is
+  // stored there and combined with zeros, and the pages left are filled
+  // exactly. A combined copy a page too long then makes the fill overflow,
+  // and one a page too short leaves a pool page free. The four rounds put
+  // three codeblocks each through the lane, so that the combined codeblock
+  // meets every slot of the lane's short queues.
+  task automatic combined_page_count();
+    /*verilator no_inline_task*/
+    void'(send(0, 20, 1, groups_for_pages(LANE_PAGES + POOL_PAGES - 4), 2));
+    wait_quiet();
+    check_status("four pages left on lane 0");
+    for (int round = 0; round < 4; round++) begin
+      codeblock block;
+      block = make_k_edge_block(21);
+      send_block(0, block);
+      wait_quiet();
+      check_status($sformatf("k bound round %0d stored", round));
+      send_block(0, repeat_block(block, 1));
+      wait_quiet();
+      check_status($sformatf("k bound round %0d combined", round));
+      send_block(0, make_exact_block(22, LANE_PAGES + POOL_PAGES - model.lane_pages(0)));
+      wait_quiet();
+      check_status($sformatf("k bound round %0d, pages filled", round));
+      if (status_pool_free != 0) begin
+        fail($sformatf("status_pool_free %0d with every page of lane 0 and the pool stored",
+                       status_pool_free));
+      end
+      send_release(0, 21);
+      send_release(0, 22);
+      wait_quiet();
+      check_status($sformatf("k bound round %0d released", round));
+    end
+    send_release(0, 20);
+    wait_quiet();
+    check_status("k bound rounds released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
   endtask
 
   task automatic run_pressure();
@@ -1670,6 +1755,11 @@ module harq_tb;
     foreach (mags[i]) mags[i] = CASE_OVER_224[i] < 0 ? -CASE_OVER_224[i] : CASE_OVER_224[i];
     if (coded_group_bits(mags, 0) != CASE_OVER_224_BITS) begin
       fail("model length of the 225-bit group");
+    end
+    foreach (mags[i]) mags[i] = CASE_K_EDGE[i] < 0 ? -CASE_K_EDGE[i] : CASE_K_EDGE[i];
+    if (coded_group_bits(mags, 1) != CASE_K_EDGE_BITS[0]
+        || coded_group_bits(mags, 2) != CASE_K_EDGE_BITS[1]) begin
+      fail("model length of the group at the k = 2 bound");
     end
   endfunction
 

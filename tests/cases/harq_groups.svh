@@ -26,6 +26,14 @@ localparam int CASE_MAX_MAGNITUDE [32] = '{
   31, -32, 31, -32, 31, -32, 31, -32, 31, -32, 31, -32, 31, -32, 31, -32
 };
 
+// Sixteen magnitudes of 10 and sixteen zeros: 144 bits at k = 2 and 224 bits
+// at k = 1, both stored coded
+localparam int CASE_K_EDGE [32] = '{
+  10, -10, 10, -10, 10, -10, 10, -10, 10, -10, 10, -10, 10, -10, 10, -10,
+  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0
+};
+localparam int CASE_K_EDGE_BITS [2] = '{224, 144};
+
 // Worked example of the code: A = 400 and N = 64 give k = 2, and a
 // magnitude of 13 at k = 2 takes 7 bits
 localparam int CASE_EXAMPLE_ACC = 400;
