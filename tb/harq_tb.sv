@@ -1554,6 +1554,36 @@ module harq_tb;
     end
     wait_quiet();
     check_status("released at the end");
+    link_write_behind_read();
+  endtask
+
+  // The unpacker's link reads go ahead of the packer's link writes on the
+  // lane's link port, so a page crossing of the new copy in the cycle after
+  // the unpacker enters a page of the old copy makes the link write wait.
+  // The old copy is raw, and the retransmission cancels its first 504 LLRs,
+  // which shortens the new copy so that its later crossings come within a
+  // cycle or two of the reads. A pause of 0 to 7 cycles early in the data
+  // moves the crossings against the reads. A zero retransmission then reads
+  // each new copy back.
+  task automatic link_write_behind_read();
+    /*verilator no_inline_task*/
+    for (int pause = 0; pause < 8; pause++) begin
+      codeblock stored;
+      codeblock again;
+      stored = make_block(1, 1, 88, 2);
+      send_block(0, stored);
+      wait_quiet(50);
+      again = repeat_block(stored, 1);
+      for (int i = 0; i < 504; i++) begin
+        again.llr[i] = (stored.llr[i] == -32) ? 31 : -stored.llr[i];
+      end
+      send_block(0, again);
+      stimulus[0][stimulus[0].size() - again.beats() + 8].gap = pause;
+      void'(send(0, 1, 0, 88, 3));
+      send_release(0, 1);
+      wait_quiet();
+      check_status($sformatf("link write behind a read, pause %0d", pause));
+    end
   endtask
 
   task automatic run_config();
