@@ -116,6 +116,7 @@ module harq_tb;
   int in_stall_percent = 0;
   int out_stall_percent = 0;
   bit out_hold_low = 0;
+  int out_allowance [CHANNELS] = '{default: -1};
   bit flush_inputs = 0;
   bit checking = 0;
   int failures = 0;
@@ -260,8 +261,12 @@ module harq_tb;
         end
       end
     end
+    // A channel with an allowance takes that many more beats, then holds
     for (int c = 0; c < CHANNELS; c++) begin
-      out_ready[c] <= !out_hold_low && !chance(out_stall_percent);
+      if (out_valid[c] && out_ready[c] && out_allowance[c] > 0) begin
+        out_allowance[c]--;
+      end
+      out_ready[c] <= !out_hold_low && !chance(out_stall_percent) && out_allowance[c] != 0;
     end
   end
 
@@ -1530,6 +1535,43 @@ module harq_tb;
     send_release(2, 65);
     wait_quiet();
     check_status("released");
+
+    // The gather case runs here as well, because the bench may have no
+    // more than twelve runs
+    run_gather();
+  endtask
+
+  // Channel 1 steered to lane 0 right behind a 12-beat codeblock of channel
+  // 0, whose output is held. With 3 beats let out, channel 0's FIFO (8 beats)
+  // fills and its last beat waits in the gather's lane register, with channel
+  // 1's first beat in the second entry behind it. The rest of channel 1's
+  // codeblock waits at the input, so the lane is idle when channel 0 moves
+  // on, and both beats must still reach their FIFOs. Letting 2 or 4 beats out
+  // covers one beat of slack either way.
+  task automatic run_gather();
+    /*verilator no_inline_task*/
+    send_config(1, CFG_STEER, 0);
+    for (int round = 0; round < 3; round++) begin
+      codeblock late;
+      out_allowance[0] = 0;
+      void'(send(0, 12 + round, 1, 3, 1));
+      late = make_block(44 + round, 1, 1, 1);
+      send_block(1, late, 4);
+      stimulus[1][stimulus[1].size() - late.beats() + 1].gap = 400;
+      wait_cycles(100);
+      out_allowance[0] = 2 + round;
+      wait_cycles(100);
+      out_allowance[0] = -1;
+      wait_quiet(50);
+    end
+    check_status("lane register behind a full FIFO");
+    send_config(1, CFG_STEER, 1);
+    for (int round = 0; round < 3; round++) begin
+      send_release(0, 12 + round);
+      send_release(1, 44 + round);
+    end
+    wait_quiet();
+    check_status("gather cases released");
   endtask
 
   task automatic run_errors();
@@ -1714,6 +1756,7 @@ module harq_tb;
       "release": run_release();
       "steering": run_steering();
       "config": run_config();
+      "gather": run_gather();
       "errors": run_errors();
       "random": run_random();
       "code": run_code();
