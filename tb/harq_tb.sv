@@ -1541,34 +1541,43 @@ module harq_tb;
     run_gather();
   endtask
 
-  // Channel 1 steered to lane 0 right behind a 12-beat codeblock of channel
-  // 0, whose output is held. With 3 beats let out, channel 0's FIFO (8 beats)
-  // fills and its last beat waits in the gather's lane register, with channel
-  // 1's first beat in the second entry behind it. The rest of channel 1's
-  // codeblock waits at the input, so the lane is idle when channel 0 moves
-  // on, and both beats must still reach their FIFOs. Letting 2 or 4 beats out
-  // covers one beat of slack either way.
+  // Two channels steered to one lane, the second right behind a 12-beat
+  // codeblock of the first, whose output is held. With 3 beats let out, the
+  // first channel's FIFO (8 beats) fills and its last beat waits in the
+  // gather's lane register, with the second channel's first beat in the
+  // second entry behind it. The rest of that codeblock waits at the input,
+  // so the lane is idle when the first channel moves on, and both beats must
+  // still reach their FIFOs. Every lane takes every channel in both places.
   task automatic run_gather();
     /*verilator no_inline_task*/
-    send_config(1, CFG_STEER, 0);
-    for (int round = 0; round < 3; round++) begin
-      codeblock late;
-      out_allowance[0] = 0;
-      void'(send(0, 12 + round, 1, 3, 1));
-      late = make_block(44 + round, 1, 1, 1);
-      send_block(1, late, 4);
-      stimulus[1][stimulus[1].size() - late.beats() + 1].gap = 400;
-      wait_cycles(100);
-      out_allowance[0] = 2 + round;
-      wait_cycles(100);
-      out_allowance[0] = -1;
-      wait_quiet(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int held = 0; held < CHANNELS; held++) begin
+        int behind;
+        int id;
+        codeblock late;
+        behind = (held + 1) % CHANNELS;
+        id = 64 + 8 * lane + 2 * held;
+        send_config(held, CFG_STEER, lane);
+        send_config(behind, CFG_STEER, lane);
+        out_allowance[held] = 0;
+        void'(send(held, id, 1, 3, 1));
+        late = make_block(id + 1, 1, 1, 1);
+        send_block(behind, late, 4);
+        stimulus[behind][stimulus[behind].size() - late.beats() + 1].gap = 200;
+        wait_cycles(60);
+        out_allowance[held] = 3;
+        wait_cycles(40);
+        out_allowance[held] = -1;
+        wait_quiet(20);
+      end
     end
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_config(c, CFG_STEER, c);
+    end
+    wait_quiet(20);
     check_status("lane register behind a full FIFO");
-    send_config(1, CFG_STEER, 1);
-    for (int round = 0; round < 3; round++) begin
-      send_release(0, 12 + round);
-      send_release(1, 44 + round);
+    for (int id = 64; id < 64 + 8 * LANES; id++) begin
+      send_release(id % CHANNELS, id);
     end
     wait_quiet();
     check_status("gather cases released");
