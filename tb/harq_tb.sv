@@ -116,6 +116,7 @@ module harq_tb;
   int in_stall_percent = 0;
   int out_stall_percent = 0;
   bit out_hold_low = 0;
+  int out_allowance [CHANNELS] = '{default: -1};
   bit flush_inputs = 0;
   bit checking = 0;
   int failures = 0;
@@ -260,8 +261,12 @@ module harq_tb;
         end
       end
     end
+    // A channel with an allowance takes that many more beats, then holds
     for (int c = 0; c < CHANNELS; c++) begin
-      out_ready[c] <= !out_hold_low && !chance(out_stall_percent);
+      if (out_valid[c] && out_ready[c] && out_allowance[c] > 0) begin
+        out_allowance[c]--;
+      end
+      out_ready[c] <= !out_hold_low && !chance(out_stall_percent) && out_allowance[c] != 0;
     end
   end
 
@@ -1645,6 +1650,52 @@ module harq_tb;
     send_release(2, 65);
     wait_quiet();
     check_status("released");
+
+    // The gather case runs here as well, because the bench may have no
+    // more than twelve runs
+    run_gather();
+  endtask
+
+  // Two channels steered to one lane, the second right behind a 12-beat
+  // codeblock of the first, whose output is held. With 3 beats let out, the
+  // first channel's FIFO (8 beats) fills and its last beat waits in the
+  // gather's lane register, with the second channel's first beat in the
+  // second entry behind it. The rest of that codeblock waits at the input,
+  // so the lane is idle when the first channel moves on, and both beats must
+  // still reach their FIFOs. Every lane takes every channel in both places.
+  task automatic run_gather();
+    /*verilator no_inline_task*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int held = 0; held < CHANNELS; held++) begin
+        int behind;
+        int id;
+        codeblock late;
+        behind = (held + 1) % CHANNELS;
+        id = 64 + 8 * lane + 2 * held;
+        send_config(held, CFG_STEER, lane);
+        send_config(behind, CFG_STEER, lane);
+        out_allowance[held] = 0;
+        void'(send(held, id, 1, 3, 1));
+        late = make_block(id + 1, 1, 1, 1);
+        send_block(behind, late, 4);
+        stimulus[behind][stimulus[behind].size() - late.beats() + 1].gap = 200;
+        wait_cycles(60);
+        out_allowance[held] = 3;
+        wait_cycles(40);
+        out_allowance[held] = -1;
+        wait_quiet(20);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_config(c, CFG_STEER, c);
+    end
+    wait_quiet(20);
+    check_status("lane register behind a full FIFO");
+    for (int id = 64; id < 64 + 8 * LANES; id++) begin
+      send_release(id % CHANNELS, id);
+    end
+    wait_quiet();
+    check_status("gather cases released");
   endtask
 
   task automatic run_errors();
@@ -1834,6 +1885,7 @@ module harq_tb;
       "release": run_release();
       "steering": run_steering();
       "config": run_config();
+      "gather": run_gather();
       "errors": run_errors();
       "random": run_random();
       "code": run_code();
