@@ -85,13 +85,17 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 set route(threads) 8
 
 # Global route
-# Share of each layer's tracks that the global router keeps free
-set groute(adjustment) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's tracks that the global router keeps free. The
+# overflow of runs harq_top/r3 and r4 lay in the spine beside the SRAM block
+# and the east lanes' input pins, all on horizontal layers, so M4 and M6
+# keep less free there.
+set groute(adjustment) {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.25}
 # Run harq_top/r3 still had 26 overflowed cells after 50 passes of about a
-# minute each, all on one column beside the spine SRAMs, which the detailed
-# router can clear.
-set groute(iterations) 20
-set groute(max_overflow) 200
+# minute each, and r4 1,921 after 20 passes of two to three minutes. This
+# first pass of the top leaves what 10 passes cannot clear to the detailed
+# router, and its markers stand in the sign-off run.
+set groute(iterations) 10
+set groute(max_overflow) 3000
 
 # Detailed route
 # The router stops after this pass, converged or not.
