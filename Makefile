@@ -206,11 +206,13 @@ $(LANE_DIR)/final.odb:
 	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) route
 endif
 
-# Picture of the placed level for runs/, at most 1000 pixels wide
+# Picture of the level for runs/, at most 1000 pixels wide, from the placed
+# database or the one named by PICTURE_STAGE
+PICTURE_STAGE ?= 6_place
 picture:
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) PICTURE_STAGE=$(PICTURE_STAGE) \
 	  $(OPENROAD) -log $(RUN_DIR)/picture.log scripts/picture.tcl
-	$(PYTHON_EXE) scripts/shrink_png.py $(RUN_DIR)/6_place_full.png runs/$(LEVEL)_$(RUN).png 1000
+	$(PYTHON_EXE) scripts/shrink_png.py $(RUN_DIR)/$(PICTURE_STAGE)_full.png runs/$(LEVEL)_$(RUN)$(if $(filter 6_place,$(PICTURE_STAGE)),,_$(PICTURE_STAGE)).png 1000
 
 # Protocol models, outside CI
 model:
