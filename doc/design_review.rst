@@ -256,8 +256,49 @@ for none, and the run that shows it. Model runs are ``make model``.
      - The hold stage frees both enables while the shift constraints are
        read and repairs their nets. On the lane after its tree (run
        ``harq_lane/f6``) that put 513 buffers on the scan enable, with setup
-       and hold unchanged. No routed run has it yet.
+       and hold unchanged. The routed lane ``harq_lane/r3`` has it, and its
+       electrical check in shift mode shows no scan enable pin over a limit.
      - electrical check in shift mode
+   * - F7
+     - The clock gating check at each gather FIFO entry gate failed by up to
+       110 ps after the top's tree (``harq_top/r2``). The tree builder
+       clocks each entry gate about 180 ps ahead of the registers, because
+       the 69 flops behind it get a subtree of their own, and the enable
+       came through 15 gate levels from another channel's full flag and the
+       lanes' leave logic.
+     - serious
+     - The FIFO's write ready is a flop, computed a cycle ahead for the
+       pointer after the current push, and the entry at the write pointer
+       is clocked in every cycle that may bring a write (``write_expected``
+       from the gather, registered in the FIFO). That entry is free and
+       unseen until the pointer passes it, so the enable needs no
+       ``write_valid`` and comes from flops through 3 gates. A commit frees
+       its entry a cycle later. Latency and throughput runs are unchanged.
+     - gather case of the config run (``+test=gather``), latency run
+   * - F8
+     - In trial stimulus outside the committed bench, the pool overflowed
+       (``status_overflow``) where the reference model predicted that the
+       copies fit. It happened with every lane's own pages in use, one lane
+       combining 1- to 3-group pool copies back to back and the other three
+       combining 1- or 2-page pool copies.
+     - unknown
+     - Not traced yet. It may be a difference in page accounting between the
+       model and the design, or a model that does not count pages held by
+       a copy in flight.
+     - none yet
+   * - F9
+     - The lane's timing view from the routed lane gives clock tree path
+       attributes of 91.6 to 130.5 ps at SS, while the same session puts the
+       lane's registers at 156 to 237 ps (233 ps mean in the lane's own
+       sign-off run). The view's arcs carry the real latency, but the top's
+       tree balances on the attributes, so the lane registers stand about
+       70 to 100 ps behind the top's registers.
+     - serious
+     - Not fixed yet. The view stage should write the attributes from the
+       measured register latency, and the top's tree be built again. Until
+       then lane-to-top paths lose, and top-to-lane paths gain, that much
+       setup slack at the top.
+     - top timing and flat timing
 
 Surviving mutants
 -----------------

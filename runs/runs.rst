@@ -5,8 +5,8 @@ Every run so far, in the order it finished. A run is a folder under
 ``build/LEVEL/``, and ``make LEVEL=... RUN=...`` rebuilds it from the checkout
 of its day. Slack is setup slack at SS on estimated wire parasitics, with
 ideal clocks up to placement and propagated clocks from the tree on. Hold is
-the worst hold slack at SS and FF after repair. No run has finished its
-detailed route yet. The SRAMs have only a typical view, derated in the constraints,
+the worst hold slack at SS and FF after repair. Routed runs give sign-off's
+extracted figures where a whole sign-off run exists. The SRAMs have only a typical view, derated in the constraints,
 and the top is timed against the placed lane's abstract, so every figure here
 is an estimate. Area is the standard-cell area at the stage reached, without
 macros.
@@ -236,6 +236,26 @@ macros.
      - 6,985 router markers after the 2nd pass
      - not read
      - 82,094
+   * - harq_lane/r3, from r2's placement
+     - 12-21 19:44
+     - detailed route and GDS; whole sign-off run
+     - -92.7 (extracted)
+     - -18.5
+     - -3.0 at FF (extracted)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 10,059
+     - 82,608
+   * - harq_top/r3
+     - 12-21 20:01
+     - global route stopped on overflow (after hold repair: setup -122.7, TNS -2.79 ns)
+     - not read
+     - not read
+     - +9.7 (estimated wires)
+     - 26 after 50 passes
+     - not routed
+     - 5,824
+     - 41,579
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

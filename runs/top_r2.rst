@@ -48,8 +48,13 @@ neither was fixed in this run:
 
 Hold repair added 7,019 buffers in functional mode (3,368 endpoints, worst
 -113 ps before repair) and 15 in shift mode, which took the top to 42,235
-cells. Most sit on paths between lane ports and top registers, where the
-top's registers and the lanes' are balanced only to the view's estimate.
+cells. A later count on this tree, with the corrected scan port
+constraints, found no failing hold path between a lane and a top register.
+Of the endpoints that failed before repair, 743 at SS and 1,276 at FF were
+scan inputs of the top's own flops (shift paths between units and between
+gather FIFO entries), and 458 at SS were data inputs, mostly ``in_llr``
+bits into the input stages' payload registers, whose input delay counts
+from the mean register arrival while those registers are clocked late.
 
 Global route overflowed and was still in its extra iterations after 30
 minutes, so the top was not routed in this pass. The scan enable reaches
