@@ -73,7 +73,10 @@ module harq_unpack_decoder
   logic [CURRENT_BITS-1:0]  current;
   logic [CURRENT_BITS-1:0]  step_current;
   logic [2:0]               present;
-  logic [11:0]              wanted;
+  logic [11:0]              load_word;
+  logic [11:0]              word_base;
+  logic                     offer_hit;
+  logic                     arrive_hit;
   logic                     want_offer;
   logic                     want_arrive;
   logic                     arrive_next;
@@ -87,6 +90,7 @@ module harq_unpack_decoder
   logic                     beat_ok;
   logic                     loading;
   logic                     step;
+  logic                     raw_write;
   logic                     raw_step;
   logic                     last_step;
 
@@ -110,18 +114,26 @@ module harq_unpack_decoder
   // cycle, which keeps the queue read off this path.
   assign offset = 7'(base_bit) + 7'(lag);
   assign slide = busy && offset[6];
-  assign wanted = loading ? load_start[STREAM_BITS-1:6] : next_word;
-  assign want_offer = offer_valid && offer_index == wanted && (loading || (busy && more));
-  assign want_arrive = arrive_valid && (loading ? arrive_index == wanted : busy && more && arrive_match);
+
+  // Word requests. The index compares use registers only, so that the read
+  // response and the group dispatch reach just a few gates here.
+  assign load_word = load_start[STREAM_BITS-1:6];
+  assign offer_hit = busy ? more && offer_index == next_word : offer_index == load_word;
+  assign arrive_hit = busy ? more && arrive_match : arrive_index == load_word;
+  assign want_offer = offer_valid && offer_hit && (busy || load_valid);
+  assign want_arrive = arrive_valid && arrive_hit && (busy || load_valid);
   assign want = want_offer || want_arrive;
   assign arrive_next = arrive_valid && arrive_match && busy && more;
-  assign take_data = want_arrive ? arrive_data : offer_data;
-  assign take = want && (loading || count != 3'(LOCAL_WORDS) || slide);
-  assign offer_held = want_offer && !take;
+  assign take_data = arrive_hit ? arrive_data : offer_data;
+  assign take = want && (!busy || count != 3'(LOCAL_WORDS) || slide);
+  assign offer_held = offer_valid && busy && more && offer_index == next_word && count == 3'(LOCAL_WORDS) && !slide;
 
+  // The slot past the last local word holds no data, so the arriving word
+  // can stand in it whether it is valid or not. The bits present say what
+  // the view may use.
   always_comb begin
     for (int j = 0; j < LOCAL_WORDS; j++) begin
-      if (arrive_next && count == 3'(j)) begin
+      if (count == 3'(j)) begin
         local_bits[j*WORD_BITS +: WORD_BITS] = arrive_data;
       end else begin
         local_bits[j*WORD_BITS +: WORD_BITS] = words[j];
@@ -149,45 +161,55 @@ module harq_unpack_decoder
   assign next_ok = group_in || {present, 6'd0} >= 9'(offset) + 9'(CURRENT_BITS);
   assign beat_ok = {present, 6'd0} >= 9'(offset) + 9'(BEAT_BITS);
 
-  // Local words, dropped from the bottom as the base passes them. The word
-  // comparisons for the next cycle are registered, because the arriving word
-  // feeds the view through them.
+  // Word pointers. An idle decoder follows the window's group pointer, so
+  // that a load needs no more than the take. The word comparisons for the
+  // next cycle are registered, because the arriving word feeds the view
+  // through them, and they are made for both outcomes of the take.
   always_comb begin
-    if (loading) begin
-      next_word_d = load_start[STREAM_BITS-1:6] + 12'(take);
-      last_word_d = load_start[STREAM_BITS-1:6] + 12'd4;
+    if (!busy) begin
+      word_base = load_word;
+      last_word_d = load_word + 12'd4;
     end else begin
-      next_word_d = next_word + 12'(take);
+      word_base = next_word;
       last_word_d = last_valid ? last_word_in : last_word;
     end
+    next_word_d = word_base + 12'(take);
   end
 
   always_ff @(posedge clk) begin
-    if (loading) begin
+    if (!busy) begin
       count <= 3'(take);
     end else begin
       count <= count - 3'(slide) + 3'(take);
     end
     next_word <= next_word_d;
     last_word <= last_word_d;
-    arrive_match <= arrive_index + 12'(arrive_valid) == next_word_d;
-    more <= next_word_d <= last_word_d;
-    last_next <= next_word_d == last_word_d;
+    if (take) begin
+      arrive_match <= arrive_index + 12'(arrive_valid) == word_base + 12'd1;
+      more <= word_base + 12'd1 <= last_word_d;
+      last_next <= word_base + 12'd1 == last_word_d;
+    end else begin
+      arrive_match <= arrive_index + 12'(arrive_valid) == word_base;
+      more <= word_base <= last_word_d;
+      last_next <= word_base == last_word_d;
+    end
   end
 
+  // Local words, dropped from the bottom as the base passes them. Every
+  // write goes to the slot past the last local word, so it needs no take.
   always_ff @(posedge clk) begin
     for (int j = 0; j < LOCAL_WORDS; j++) begin
-      if (loading) begin
+      if (!busy) begin
         if (j == 0) begin
           words[j] <= take_data;
         end
       end else if (slide) begin
-        if (take && count == 3'(j + 1)) begin
+        if (count == 3'(j + 1) || j == LOCAL_WORDS - 1) begin
           words[j] <= take_data;
-        end else if (j < LOCAL_WORDS - 1) begin
+        end else begin
           words[j] <= words[(j+1) % LOCAL_WORDS];
         end
-      end else if (take && count == 3'(j)) begin
+      end else if (count == 3'(j)) begin
         words[j] <= take_data;
       end
     end
@@ -264,7 +286,8 @@ module harq_unpack_decoder
   assign loading = load_valid && load_ready;
   assign load_ready = !busy;
   assign step = busy && !raw && view_valid && (half[0] || !full[half[2:1]]);
-  assign raw_step = busy && raw && !full[half[1:0]] && beat_ok;
+  assign raw_write = busy && raw && !full[half[1:0]];
+  assign raw_step = raw_write && beat_ok;
   assign last_step = raw ? raw_step && half[1:0] == 2'd3 : step && half == 3'd7;
 
   always_ff @(posedge clk) begin
@@ -277,15 +300,17 @@ module harq_unpack_decoder
     end
   end
 
+  // An idle decoder takes the group fields in every cycle, so that only the
+  // busy flag waits for the dispatch
   always_ff @(posedge clk) begin
-    if (loading) begin
+    if (!busy) begin
       raw <= load_k == 3'(K_RAW);
       k_code <= load_k;
       for (int k = 0; k <= K_MAX; k++) begin
         k_hot[k] <= load_k == 3'(k);
       end
       half <= '0;
-      base_word <= load_start[STREAM_BITS-1:6];
+      base_word <= load_word;
       base_bit <= load_start[5:0];
       lag <= '0;
       view_valid <= 1'b0;
@@ -367,7 +392,8 @@ module harq_unpack_decoder
     end
   end
 
-  // Beat registers
+  // Beat registers. A raw beat is written until it is complete, which keeps
+  // the read response off the enables of its 56 flops.
   assign decode_beat = decode_half[2:1];
 
   always_ff @(posedge clk) begin
@@ -386,7 +412,7 @@ module harq_unpack_decoder
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < GROUP_BEATS; b++) begin
-      if (raw_step && half[1:0] == 2'(b)) begin
+      if (raw_write && half[1:0] == 2'(b)) begin
         beat[b] <= current[BEAT_BITS-1:0];
       end else if (decode_valid && decode_beat == 2'(b)) begin
         if (decode_half[0]) begin

@@ -62,12 +62,19 @@ module harq_unpack_window
   logic [1:0]               slot;
   logic [STREAM_BITS-1:0]   tail_floor;
 
+  logic [11:0]              word_count_next;
+  logic [STREAM_BITS-1:0]   group_start_next;
+  logic [11:0]              group_word_next;
+  logic                     first_stored;
+  logic                     first_arriving;
+  logic                     second_stored;
+  logic                     second_arriving;
+
   logic [WORD_BITS-1:0]     header_word [2];
   logic [GROUP_HEADER_BITS-1:0] header;
   logic [2:0]               header_k;
   logic [9:0]               header_length;
   logic                     raw;
-  logic [11:0]              header_next_word;
   logic                     header_both;
   logic                     header_first;
   logic                     header_in;
@@ -88,6 +95,8 @@ module harq_unpack_window
     end
   end
 
+  assign word_count_next = start ? '0 : word_count + 12'(word_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= '0;
@@ -96,7 +105,7 @@ module harq_unpack_window
       word_count <= '0;
       offer_index <= '0;
     end else begin
-      word_count <= word_count + 12'(word_valid);
+      word_count <= word_count_next;
       offer_index <= offer_index + 12'(pop);
     end
   end
@@ -114,16 +123,31 @@ module harq_unpack_window
   assign word_free = fetching && pop;
   assign page_done = fetching && pop && offer_index[5:0] == 6'd63;
 
+  // Body start and the places of the two header words, computed a cycle
+  // ahead from the next group pointer and word count. This keeps the
+  // pointer adders and the compares off the path from the read response to
+  // the decoders.
+  assign group_start_next = start ? '0 : pending ? group_end : group_start;
+  assign group_word_next = group_start_next[STREAM_BITS-1:6];
+
+  always_ff @(posedge clk) begin
+    load_start <= group_start_next + STREAM_BITS'(GROUP_HEADER_BITS);
+    first_stored <= word_count_next > group_word_next;
+    first_arriving <= word_count_next == group_word_next;
+    second_stored <= word_count_next > group_word_next + 12'd1;
+    second_arriving <= word_count_next == group_word_next + 12'd1;
+  end
+
   // Header at the group pointer. Only the low bits of the second word can
   // hold part of it.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      logic [11:0] index;
-      index = group_word + 12'(j);
-      if (index == word_count) begin
+      logic [INDEX_BITS-1:0] index;
+      index = group_word[INDEX_BITS-1:0] + INDEX_BITS'(j);
+      if (j == 0 ? first_arriving : second_arriving) begin
         header_word[j] = word_data;
       end else begin
-        header_word[j] = words[index[INDEX_BITS-1:0]];
+        header_word[j] = words[index];
       end
     end
   end
@@ -142,9 +166,8 @@ module harq_unpack_window
   assign header_k = header[2:0];
   assign header_length = header[GROUP_HEADER_BITS-1:3];
   assign raw = header_k == 3'(K_RAW);
-  assign header_next_word = group_word + 12'd1;
-  assign header_both = word_count > header_next_word || (word_valid && word_count == header_next_word);
-  assign header_first = word_count > group_word || (word_valid && word_count == group_word);
+  assign header_both = second_stored || (word_valid && second_arriving);
+  assign header_first = first_stored || (word_valid && first_arriving);
   assign header_in = parsing && !pending && (header_both || (header_first && group_start[5:0] <= 6'(WORD_BITS - GROUP_HEADER_BITS)));
   assign last_group = group_index == group_last;
 
@@ -154,7 +177,6 @@ module harq_unpack_window
   // Dispatch to the slots in turn
   assign dispatch = header_in && load_ready[slot];
   assign load_k = header_k;
-  assign load_start = group_start + STREAM_BITS'(GROUP_HEADER_BITS);
 
   always_comb begin
     load_valid = '0;
@@ -206,11 +228,7 @@ module harq_unpack_window
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      group_start <= '0;
-    end else if (pending) begin
-      group_start <= group_end;
-    end
+    group_start <= group_start_next;
   end
 
   assign last_word = 12'((group_end - STREAM_BITS'(1)) >> 6);
