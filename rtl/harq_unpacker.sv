@@ -76,8 +76,7 @@ module harq_unpacker
   logic [GROUP_BEATS*BEAT_BITS-1:0] slot_data [SLOTS];
   logic [SLOTS*GROUP_BEATS-1:0]  slot_take;
 
-  logic [1:0]                    out_slot;
-  logic [1:0]                    out_beat;
+  logic [SLOTS*GROUP_BEATS-1:0]  out_select;
   logic [BEATS_BITS-1:0]         out_left;
   logic [BEAT_BITS-1:0]          out_data;
   logic                          out_take;
@@ -183,31 +182,33 @@ module harq_unpacker
     );
   end
 
-  // Beats leave in group order, so group g comes from slot g mod 3
-  assign beat_valid = busy && slot_full[out_slot*GROUP_BEATS + 32'(out_beat)];
-  assign out_data = slot_data[out_slot][out_beat*BEAT_BITS +: BEAT_BITS];
+  // Beats leave in group order, so group g comes from slot g mod 3. A
+  // one-hot pointer picks the beat register, which keeps the index decode
+  // off the path into the combiner.
+  assign beat_valid = busy && (slot_full & out_select) != '0;
   assign out_take = beat_valid && beat_ready;
+  assign slot_take = out_take ? out_select : '0;
 
   always_comb begin
+    out_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < GROUP_BEATS; b++) begin
+        out_data = out_data | ({BEAT_BITS{out_select[s*GROUP_BEATS + b]}} & slot_data[s][b*BEAT_BITS +: BEAT_BITS]);
+      end
+    end
     for (int i = 0; i < BEAT_LLRS; i++) begin
       beat_mag[i*MAG_BITS +: MAG_BITS] = out_data[i*RAW_LLR_BITS +: MAG_BITS];
       beat_sign[i] = out_data[i*RAW_LLR_BITS + MAG_BITS];
     end
-    slot_take = '0;
-    slot_take[out_slot*GROUP_BEATS + 32'(out_beat)] = out_take;
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      out_slot <= '0;
-      out_beat <= '0;
+      out_select <= (SLOTS*GROUP_BEATS)'(1);
       out_left <= BEATS_BITS'({start_groups, 2'b00});
     end else if (out_take) begin
-      out_beat <= out_beat + 2'd1;
+      out_select <= {out_select[SLOTS*GROUP_BEATS-2:0], out_select[SLOTS*GROUP_BEATS-1]};
       out_left <= out_left - BEATS_BITS'(1);
-      if (out_beat == 2'd3) begin
-        out_slot <= (out_slot == 2'(SLOTS - 1)) ? 2'd0 : out_slot + 2'd1;
-      end
     end
   end
 
