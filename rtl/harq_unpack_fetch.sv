@@ -83,9 +83,11 @@ module harq_unpack_fetch
   logic [2:0]              free_count;
   logic                    queue_space;
   logic                    free_pop;
+  logic                    word_free_q;
+  logic                    page_done_q;
 
   // Read issue
-  assign room = credit != 5'd0;
+  assign room = credit != 5'd0 || word_free_q;
   assign in_stream = !end_known || {page_index, word_index} <= end_word;
   assign queue_space = queue_count != 3'(QUEUE_PAGES);
   assign issue = page_known && page_index <= sure_page && in_stream && room
@@ -137,14 +139,28 @@ module harq_unpack_fetch
   end
 
   // Words the window can still take. A read takes one until its word leaves
-  // the window, and a finished codeblock gives them all back.
+  // the window, and a finished codeblock gives them all back. Words and pages
+  // that leave the window are registered before they are counted, because
+  // they depend on every decoder. The registered one is added to the room and
+  // to the free test, so that reads and frees go out in the same cycles as
+  // without the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_free_q <= 1'b0;
+      page_done_q <= 1'b0;
+    end else begin
+      word_free_q <= word_free && !done;
+      page_done_q <= page_done && !done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 5'(STORE_WORDS);
     end else if (done) begin
       credit <= 5'(STORE_WORDS);
     end else begin
-      credit <= credit - 5'(accept) + 5'(word_free);
+      credit <= credit - 5'(accept) + 5'(word_free_q);
     end
   end
 
@@ -195,7 +211,7 @@ module harq_unpack_fetch
   end
 
   // Pages of the chain in order, freed from the head
-  assign free_valid = free_count != 3'd0;
+  assign free_valid = free_count != 3'd0 || page_done_q;
   assign free_page = queue[queue_read];
   assign free_pop = free_valid && free_ready;
   assign queue_count_next = queue_count + 3'(page_enter) - 3'(free_pop);
@@ -217,7 +233,7 @@ module harq_unpack_fetch
       if (done) begin
         free_count <= queue_count_next;
       end else begin
-        free_count <= free_count + 3'(page_done) - 3'(free_pop);
+        free_count <= free_count + 3'(page_done_q) - 3'(free_pop);
       end
     end
   end

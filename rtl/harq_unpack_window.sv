@@ -84,6 +84,7 @@ module harq_unpack_window
   logic                     pending;
   logic                     pending_last;
   logic [9:0]               pending_bits;
+  logic [9:0]               pending_span;
   logic [STREAM_BITS-1:0]   group_end;
   logic [STREAM_BITS-1:0]   floor_reach;
   logic                     floor_held;
@@ -223,6 +224,7 @@ module harq_unpack_window
   always_ff @(posedge clk) begin
     if (dispatch) begin
       pending_bits <= group_bits;
+      pending_span <= group_bits - 10'd1;
       pending_last <= last_group;
     end
   end
@@ -231,7 +233,9 @@ module harq_unpack_window
     group_start <= group_start_next;
   end
 
-  assign last_word = 12'((group_end - STREAM_BITS'(1)) >> 6);
+  // The last word comes from an adder of its own rather than from the group
+  // end less one, because it feeds the decoders' word compares
+  assign last_word = 12'((group_start + STREAM_BITS'(pending_span)) >> 6);
 
   // End of the stream, known once the last group end is added up. The
   // fetcher is done when the word holding the last bit is in.
