@@ -30,6 +30,7 @@ module harq_unpack_decoder
   input  logic [STREAM_BITS-1:0]                    load_start,
   input  logic                                      last_valid,
   input  logic [11:0]                               last_word_in,
+  input  logic [2:0]                                last_span,
 
   // Beat registers, LLR i of a beat at bits 7i+6 to 7i (sign on top)
   output logic [GROUP_BEATS-1:0]                    beat_full,
@@ -75,6 +76,8 @@ module harq_unpack_decoder
   logic [2:0]               present;
   logic [11:0]              load_word;
   logic [11:0]              word_base;
+  logic [2:0]               span_base;
+  logic [11:0]              word_bound;
   logic                     offer_hit;
   logic                     arrive_hit;
   logic                     want_offer;
@@ -168,13 +171,18 @@ module harq_unpack_decoder
   always_comb begin
     if (!busy) begin
       word_base = load_word;
-      last_word_d = load_word + 12'd4;
+      word_bound = load_word + 12'd4;
     end else begin
       word_base = next_word;
-      last_word_d = last_valid ? last_word_in : last_word;
+      word_bound = last_word;
     end
     next_word_d = word_base + 12'(take);
+    last_word_d = (busy && last_valid) ? last_word_in : word_bound;
   end
+
+  // Words taken past the body start, for the compare with the last word in
+  // the cycle after dispatch. At most two are taken by then.
+  assign span_base = word_base[2:0] - load_word[2:0];
 
   always_ff @(posedge clk) begin
     if (!busy) begin
@@ -186,12 +194,18 @@ module harq_unpack_decoder
     last_word <= last_word_d;
     if (take) begin
       arrive_match <= arrive_index + 12'(arrive_valid) == word_base + 12'd1;
-      more <= word_base + 12'd1 <= last_word_d;
-      last_next <= word_base + 12'd1 == last_word_d;
     end else begin
       arrive_match <= arrive_index + 12'(arrive_valid) == word_base;
-      more <= word_base <= last_word_d;
-      last_next <= word_base == last_word_d;
+    end
+    if (busy && last_valid) begin
+      more <= span_base + 3'(take) <= last_span;
+      last_next <= span_base + 3'(take) == last_span;
+    end else if (take) begin
+      more <= word_base + 12'd1 <= word_bound;
+      last_next <= word_base + 12'd1 == word_bound;
+    end else begin
+      more <= word_base <= word_bound;
+      last_next <= word_base == word_bound;
     end
   end
 

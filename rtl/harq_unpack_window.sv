@@ -43,7 +43,8 @@ module harq_unpack_window
   output logic [2:0]             load_k,
   output logic [STREAM_BITS-1:0] load_start,
   output logic [SLOTS-1:0]       last_valid,
-  output logic [11:0]            last_word
+  output logic [11:0]            last_word,
+  output logic [2:0]             last_span
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_WORDS);
@@ -85,6 +86,7 @@ module harq_unpack_window
   logic                     pending_last;
   logic [9:0]               pending_bits;
   logic [9:0]               pending_span;
+  logic [2:0]               span_words;
   logic [STREAM_BITS-1:0]   group_end;
   logic [STREAM_BITS-1:0]   floor_reach;
   logic                     floor_held;
@@ -234,8 +236,12 @@ module harq_unpack_window
   end
 
   // The last word comes from an adder of its own rather than from the group
-  // end less one, because it feeds the decoders' word compares
+  // end less one. The decoders compare their word pointers in the cycle
+  // after dispatch with the words from the body start to the last word,
+  // which take only the low bits of the group start.
   assign last_word = 12'((group_start + STREAM_BITS'(pending_span)) >> 6);
+  assign span_words = 3'((9'(group_start[5:0]) + 9'(pending_span)) >> 6);
+  assign last_span = span_words - 3'(group_start[5:0] >= 6'(WORD_BITS - GROUP_HEADER_BITS));
 
   // End of the stream, known once the last group end is added up. The
   // fetcher is done when the word holding the last bit is in.

@@ -72,6 +72,7 @@ module harq_unpacker
   logic [STREAM_BITS-1:0]        load_start;
   logic [SLOTS-1:0]              last_valid;
   logic [11:0]                   last_word;
+  logic [2:0]                    last_span;
   logic [SLOTS*GROUP_BEATS-1:0]  slot_full;
   logic [GROUP_BEATS*BEAT_BITS-1:0] slot_data [SLOTS];
   logic [SLOTS*GROUP_BEATS-1:0]  slot_take;
@@ -156,7 +157,8 @@ module harq_unpacker
     .load_k        (load_k),
     .load_start    (load_start),
     .last_valid    (last_valid),
-    .last_word     (last_word)
+    .last_word     (last_word),
+    .last_span     (last_span)
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -176,6 +178,7 @@ module harq_unpacker
       .load_start    (load_start),
       .last_valid    (last_valid[s]),
       .last_word_in  (last_word),
+      .last_span     (last_span),
       .beat_full     (slot_full[s*GROUP_BEATS +: GROUP_BEATS]),
       .beat_data     (slot_data[s]),
       .beat_take     (slot_take[s*GROUP_BEATS +: GROUP_BEATS])
