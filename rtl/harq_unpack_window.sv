@@ -63,9 +63,10 @@ module harq_unpack_window
   logic [1:0]               slot;
   logic [STREAM_BITS-1:0]   tail_floor;
 
-  logic [11:0]              word_count_next;
+  logic [11:0]              count_next;
   logic [STREAM_BITS-1:0]   group_start_next;
-  logic [11:0]              group_word_next;
+  logic [STREAM_BITS-1:0]   pointer_next;
+  logic [11:0]              pointer_word;
   logic                     first_stored;
   logic                     first_arriving;
   logic                     second_stored;
@@ -98,8 +99,6 @@ module harq_unpack_window
     end
   end
 
-  assign word_count_next = start ? '0 : word_count + 12'(word_valid);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= '0;
@@ -108,7 +107,7 @@ module harq_unpack_window
       word_count <= '0;
       offer_index <= '0;
     end else begin
-      word_count <= word_count_next;
+      word_count <= count_next;
       offer_index <= offer_index + 12'(pop);
     end
   end
@@ -130,15 +129,27 @@ module harq_unpack_window
   // ahead from the next group pointer and word count. This keeps the
   // pointer adders and the compares off the path from the read response to
   // the decoders.
-  assign group_start_next = start ? '0 : pending ? group_end : group_start;
-  assign group_word_next = group_start_next[STREAM_BITS-1:6];
+  // The codeblock start picks the reset values last, because it depends on
+  // the combiner taking the last beat of the codeblock before.
+  assign group_start_next = start ? '0 : pointer_next;
+  assign pointer_next = pending ? group_end : group_start;
+  assign pointer_word = pointer_next[STREAM_BITS-1:6];
+  assign count_next = word_count + 12'(word_valid);
 
   always_ff @(posedge clk) begin
-    load_start <= group_start_next + STREAM_BITS'(GROUP_HEADER_BITS);
-    first_stored <= word_count_next > group_word_next;
-    first_arriving <= word_count_next == group_word_next;
-    second_stored <= word_count_next > group_word_next + 12'd1;
-    second_arriving <= word_count_next == group_word_next + 12'd1;
+    if (start) begin
+      load_start <= STREAM_BITS'(GROUP_HEADER_BITS);
+      first_stored <= 1'b0;
+      first_arriving <= 1'b1;
+      second_stored <= 1'b0;
+      second_arriving <= 1'b0;
+    end else begin
+      load_start <= pointer_next + STREAM_BITS'(GROUP_HEADER_BITS);
+      first_stored <= count_next > pointer_word;
+      first_arriving <= count_next == pointer_word;
+      second_stored <= count_next > pointer_word + 12'd1;
+      second_arriving <= count_next == pointer_word + 12'd1;
+    end
   end
 
   // Header at the group pointer. Only the low bits of the second word can
