@@ -198,8 +198,13 @@ module harq_unpack_decoder
       arrive_match <= arrive_index + 12'(arrive_valid) == word_base;
     end
     if (busy && last_valid) begin
-      more <= span_base + 3'(take) <= last_span;
-      last_next <= span_base + 3'(take) == last_span;
+      if (take) begin
+        more <= span_base + 3'd1 <= last_span;
+        last_next <= span_base + 3'd1 == last_span;
+      end else begin
+        more <= span_base <= last_span;
+        last_next <= span_base == last_span;
+      end
     end else if (take) begin
       more <= word_base + 12'd1 <= word_bound;
       last_next <= word_base + 12'd1 == word_bound;
