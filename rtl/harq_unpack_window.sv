@@ -128,12 +128,11 @@ module harq_unpack_window
   // Body start and the places of the two header words, computed a cycle
   // ahead from the next group pointer and word count. This keeps the
   // pointer adders and the compares off the path from the read response to
-  // the decoders.
-  // The codeblock start picks the reset values last, because it depends on
-  // the combiner taking the last beat of the codeblock before.
-  assign group_start_next = start ? '0 : pointer_next;
+  // the decoders. The codeblock start picks the reset values last, because
+  // it depends on the combiner taking the last beat of the codeblock before.
   assign pointer_next = pending ? group_end : group_start;
   assign pointer_word = pointer_next[STREAM_BITS-1:6];
+  assign group_start_next = start ? '0 : pointer_next;
   assign count_next = word_count + 12'(word_valid);
 
   always_ff @(posedge clk) begin
