@@ -1,5 +1,6 @@
 # Global route and timing repair on routed wire estimates
 source flow/stages/corners.tcl
+source flow/stages/groute.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 7_hold
@@ -11,11 +12,12 @@ set_wire_parasitics
 set_dont_use $tech(place_dont_use)
 
 # Global route
-set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) $route(adjustment)
+foreach {layer share} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $run_dir/8_grt_congestion.rpt
+global_route_bounded $run_dir/8_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -27,7 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $run_dir/8_grt_congestion_final.rpt
+global_route_end $run_dir/8_grt_congestion_repair.rpt
 
 # Hold in shift mode
 read_constraints shift
@@ -36,7 +38,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $cts(hold_margin) -allow_setup_violations
 detailed_placement
-global_route -end_incremental
+global_route_end $run_dir/8_grt_congestion_final.rpt
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -1,5 +1,6 @@
 # Detailed route, fill and final database
 source flow/stages/corners.tcl
+source flow/stages/groute.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 8_grt
@@ -11,10 +12,12 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # Guides again from the saved database
-set_global_routing_layer_adjustment $tech(route_bottom)-$design(signal_top) $route(adjustment)
+foreach {layer share} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
-global_route -congestion_iterations 50
+global_route_bounded $run_dir/9_route_congestion.rpt
 
 # Fill before routing
 # Filler and decap cells go in first, so the router sees every row full.
@@ -22,7 +25,7 @@ filler_placement $tech(fillers)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $run_dir/9_route_drc.rpt -verbose 1
+detailed_route -output_drc $run_dir/9_route_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
