@@ -1363,6 +1363,7 @@ module harq_tb;
     end
     wait_quiet();
     check_status("k = 5 steps read back");
+    copies_ending_at_a_page_end();
 
     // Transmission count past its limit of 7
     for (int k = 0; k < 9; k++) begin
@@ -1379,6 +1380,30 @@ module harq_tb;
       fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
     end
     combined_page_count();
+  endtask
+
+  // Every lane reads back a copy that ends in the last 64 bits of its second
+  // page, behind a short group of zeros and ones. The end of the stream and
+  // the last word of that group lie a word or two before a page that is not
+  // in the chain.
+  task automatic copies_ending_at_a_page_end();
+    /*verilator no_inline_task*/
+    codeblock ends [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      ends[c] = make_exact_block(32 * c + 24, 2);
+      send_block(c, ends[c]);
+    end
+    wait_quiet();
+    check_status("copies ending at a page end stored");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_block(c, repeat_block(ends[c], 1));
+    end
+    wait_quiet();
+    check_status("copies ending at a page end read back");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 24);
+    end
+    wait_quiet();
   endtask
 
   // The descriptor's A and N show only in the length of the combined copy.
