@@ -1364,6 +1364,7 @@ module harq_tb;
     wait_quiet();
     check_status("k = 5 steps read back");
     copies_ending_at_a_page_end();
+    frees_behind_the_last_word();
 
     // Transmission count past its limit of 7
     for (int k = 0; k < 9; k++) begin
@@ -1404,6 +1405,75 @@ module harq_tb;
       send_release(c, 32 * c + 24);
     end
     wait_quiet();
+  endtask
+
+  // Groups of large LLRs take 237 bits each. Behind the first one come a few
+  // short groups of zeros and ones, whose count and number of ones are drawn
+  // until the body of the third last group starts in word 59 and ends in
+  // word 63, the last word of the first page. The stream then ends early in
+  // the second page.
+  localparam int LATE_PAGE_GROUPS = 20;
+
+  function automatic codeblock make_late_page_block(int id);
+    /*verilator no_inline_task*/
+    codeblock block;
+    for (int short_groups = 1; short_groups <= 4; short_groups++) begin
+      for (int ones = 0; ones <= GROUP_LLRS; ones++) begin
+        int mags [GROUP_LLRS];
+        int acc;
+        int cnt;
+        int start;
+        block = make_block(id, 1, LATE_PAGE_GROUPS, 2);
+        for (int i = GROUP_LLRS; i < (short_groups + 1) * GROUP_LLRS; i++) begin
+          block.llr[i] = (i % GROUP_LLRS < ones) ? ($urandom_range(1) ? 1 : -1) : 0;
+        end
+        acc = 0;
+        cnt = 0;
+        start = 0;
+        for (int g = 0; g < LATE_PAGE_GROUPS - 3; g++) begin
+          for (int i = 0; i < GROUP_LLRS; i++) begin
+            mags[i] = block.llr[g * GROUP_LLRS + i] < 0 ? -block.llr[g * GROUP_LLRS + i]
+                                                        : block.llr[g * GROUP_LLRS + i];
+          end
+          start += group_stored_bits(mags, g, acc, cnt);
+        end
+        start += GROUP_HEADER_BITS;
+        if (start / WORD_BITS == 59 && (start + RAW_BODY_BITS - 1) / WORD_BITS == 63) begin
+          return block;
+        end
+      end
+    end
+    fail($sformatf("codeblock %0d: no third last group from word 59 to word 63", id));
+    return block;
+  endfunction
+
+  // The copy above is read back with the retransmission paused at the first
+  // beat of the sixth last group, and a beat either side. At the pause the
+  // decoder of the third last group waits with four of its words in, so the
+  // first page's last word stays queued while the last group is dealt and
+  // the rest of the stream comes in. Both pages are then freed after the end
+  // of the codeblock.
+  task automatic frees_behind_the_last_word();
+    /*verilator no_inline_task*/
+    for (int shift = -1; shift <= 1; shift++) begin
+      codeblock stored [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        stored[c] = make_late_page_block(32 * c + 25);
+        send_block(c, stored[c]);
+      end
+      wait_quiet(20);
+      for (int c = 0; c < CHANNELS; c++) begin
+        codeblock again;
+        int pause_beat;
+        again = repeat_block(stored[c], 1);
+        send_block(c, again);
+        pause_beat = stimulus[c].size() - again.beats() + (LATE_PAGE_GROUPS - 6) * GROUP_BEATS;
+        stimulus[c][pause_beat + shift].gap = 300;
+        send_release(c, 32 * c + 25);
+      end
+      wait_quiet(20);
+    end
+    check_status("frees behind the last word");
   endtask
 
   // The descriptor's A and N show only in the length of the combined copy.
