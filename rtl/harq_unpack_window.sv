@@ -43,7 +43,8 @@ module harq_unpack_window
   output logic [2:0]             load_k,
   output logic [STREAM_BITS-1:0] load_start,
   output logic [SLOTS-1:0]       last_valid,
-  output logic [11:0]            last_word
+  output logic [11:0]            last_word,
+  output logic [2:0]             last_span
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_WORDS);
@@ -62,12 +63,20 @@ module harq_unpack_window
   logic [1:0]               slot;
   logic [STREAM_BITS-1:0]   tail_floor;
 
+  logic [11:0]              count_next;
+  logic [STREAM_BITS-1:0]   group_start_next;
+  logic [STREAM_BITS-1:0]   pointer_next;
+  logic [11:0]              pointer_word;
+  logic                     first_stored;
+  logic                     first_arriving;
+  logic                     second_stored;
+  logic                     second_arriving;
+
   logic [WORD_BITS-1:0]     header_word [2];
   logic [GROUP_HEADER_BITS-1:0] header;
   logic [2:0]               header_k;
   logic [9:0]               header_length;
   logic                     raw;
-  logic [11:0]              header_next_word;
   logic                     header_both;
   logic                     header_first;
   logic                     header_in;
@@ -77,6 +86,8 @@ module harq_unpack_window
   logic                     pending;
   logic                     pending_last;
   logic [9:0]               pending_bits;
+  logic [9:0]               pending_span;
+  logic [2:0]               span_words;
   logic [STREAM_BITS-1:0]   group_end;
   logic [STREAM_BITS-1:0]   floor_reach;
   logic                     floor_held;
@@ -96,7 +107,7 @@ module harq_unpack_window
       word_count <= '0;
       offer_index <= '0;
     end else begin
-      word_count <= word_count + 12'(word_valid);
+      word_count <= count_next;
       offer_index <= offer_index + 12'(pop);
     end
   end
@@ -114,16 +125,42 @@ module harq_unpack_window
   assign word_free = fetching && pop;
   assign page_done = fetching && pop && offer_index[5:0] == 6'd63;
 
+  // Body start and the places of the two header words, computed a cycle
+  // ahead from the next group pointer and word count. This keeps the
+  // pointer adders and the compares off the path from the read response to
+  // the decoders. The codeblock start picks the reset values last, because
+  // it depends on the combiner taking the last beat of the codeblock before.
+  assign pointer_next = pending ? group_end : group_start;
+  assign pointer_word = pointer_next[STREAM_BITS-1:6];
+  assign group_start_next = start ? '0 : pointer_next;
+  assign count_next = word_count + 12'(word_valid);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      load_start <= STREAM_BITS'(GROUP_HEADER_BITS);
+      first_stored <= 1'b0;
+      first_arriving <= 1'b1;
+      second_stored <= 1'b0;
+      second_arriving <= 1'b0;
+    end else begin
+      load_start <= pointer_next + STREAM_BITS'(GROUP_HEADER_BITS);
+      first_stored <= count_next > pointer_word;
+      first_arriving <= count_next == pointer_word;
+      second_stored <= count_next > pointer_word + 12'd1;
+      second_arriving <= count_next == pointer_word + 12'd1;
+    end
+  end
+
   // Header at the group pointer. Only the low bits of the second word can
   // hold part of it.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      logic [11:0] index;
-      index = group_word + 12'(j);
-      if (index == word_count) begin
+      logic [INDEX_BITS-1:0] index;
+      index = group_word[INDEX_BITS-1:0] + INDEX_BITS'(j);
+      if (j == 0 ? first_arriving : second_arriving) begin
         header_word[j] = word_data;
       end else begin
-        header_word[j] = words[index[INDEX_BITS-1:0]];
+        header_word[j] = words[index];
       end
     end
   end
@@ -142,9 +179,8 @@ module harq_unpack_window
   assign header_k = header[2:0];
   assign header_length = header[GROUP_HEADER_BITS-1:3];
   assign raw = header_k == 3'(K_RAW);
-  assign header_next_word = group_word + 12'd1;
-  assign header_both = word_count > header_next_word || (word_valid && word_count == header_next_word);
-  assign header_first = word_count > group_word || (word_valid && word_count == group_word);
+  assign header_both = second_stored || (word_valid && second_arriving);
+  assign header_first = first_stored || (word_valid && first_arriving);
   assign header_in = parsing && !pending && (header_both || (header_first && group_start[5:0] <= 6'(WORD_BITS - GROUP_HEADER_BITS)));
   assign last_group = group_index == group_last;
 
@@ -154,7 +190,6 @@ module harq_unpack_window
   // Dispatch to the slots in turn
   assign dispatch = header_in && load_ready[slot];
   assign load_k = header_k;
-  assign load_start = group_start + STREAM_BITS'(GROUP_HEADER_BITS);
 
   always_comb begin
     load_valid = '0;
@@ -201,19 +236,22 @@ module harq_unpack_window
   always_ff @(posedge clk) begin
     if (dispatch) begin
       pending_bits <= group_bits;
+      pending_span <= group_bits - 10'd1;
       pending_last <= last_group;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      group_start <= '0;
-    end else if (pending) begin
-      group_start <= group_end;
-    end
+    group_start <= group_start_next;
   end
 
-  assign last_word = 12'((group_end - STREAM_BITS'(1)) >> 6);
+  // The last word comes from an adder of its own rather than from the group
+  // end less one. The decoders compare their word pointers in the cycle
+  // after dispatch with the words from the body start to the last word,
+  // which take only the low bits of the group start.
+  assign last_word = 12'((group_start + STREAM_BITS'(pending_span)) >> 6);
+  assign span_words = 3'((9'(group_start[5:0]) + 9'(pending_span)) >> 6);
+  assign last_span = span_words - 3'(group_start[5:0] >= 6'(WORD_BITS - GROUP_HEADER_BITS));
 
   // End of the stream, known once the last group end is added up. The
   // fetcher is done when the word holding the last bit is in.
