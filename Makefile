@@ -354,11 +354,13 @@ check-cases: case-flat-timing case-layout-figures case-clock-tree case-rc-correl
 case-flat-timing:
 	mkdir -p $(CASES)/flat_timing_hold
 	! RUN_DIR=tests/cases/flat_timing_hold/top LANE_DIR=tests/cases/flat_timing_hold/lane \
+	  TOP_NETLIST=tests/cases/flat_timing_hold/top/final.v LANE_NETLIST=tests/cases/flat_timing_hold/lane/final.v \
 	  TOP_SPEF=tests/cases/flat_timing_hold/top.spef LANE_SPEF=tests/cases/flat_timing_hold/lane.spef \
 	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
 	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/hold.out 2>&1
 	grep -q "^FAIL: hold slack" $(CASES)/flat_timing_hold/hold.out
 	! RUN_DIR=tests/cases/flat_timing_hold/top LANE_DIR=tests/cases/flat_timing_hold/lane \
+	  TOP_NETLIST=tests/cases/flat_timing_hold/top/final.v LANE_NETLIST=tests/cases/flat_timing_hold/lane/final.v \
 	  TOP_SPEF=tests/cases/flat_timing_hold/top.spef LANE_SPEF=$(CASES)/flat_timing_hold/missing.spef \
 	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
 	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/missing.out 2>&1

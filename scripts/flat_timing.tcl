@@ -37,6 +37,11 @@ if {$corner ni {SS FF}} {
 }
 set top_spef [setting TOP_SPEF build/signoff/harq_top/parasitics/$corner.spef]
 set lane_spef [setting LANE_SPEF build/signoff/harq_lane/parasitics/$corner.spef]
+# The netlists are by default the ones that sign-off writes beside its SPEF,
+# whose net names the SPEF uses. The flow's own final.v keeps the module
+# hierarchy, and a SPEF of flat names left most lane nets unannotated.
+set top_netlist [setting TOP_NETLIST build/signoff/harq_top/layout/final.v]
+set lane_netlist [setting LANE_NETLIST build/signoff/harq_lane/layout/final.v]
 set sdc [setting SDC constraints/harq_top_func.sdc]
 set report_dir [setting REPORT_DIR $top_dir]
 set lane_module [setting LANE_MODULE harq_lane]
@@ -58,8 +63,8 @@ foreach lib [concat $tech(libs,$corner) $tech(macro_libs)] {
 # Netlists
 # The lane's netlist is read first, so that the top links its lane instances
 # to it. No Liberty view of the lane is loaded.
-read_verilog [need_file $lane_dir/final.v]
-read_verilog [need_file $top_dir/final.v]
+read_verilog [need_file $lane_netlist]
+read_verilog [need_file $top_netlist]
 link_design $top_module
 set lanes {}
 foreach cell [get_cells -filter "ref_name == $lane_module" *] {
@@ -186,7 +191,7 @@ proc clock_pin_of {pin} {
 set boundary [get_pins [lmap lane $lanes { string cat $lane /* }]]
 set channel [open $report_dir/flat_$corner.rpt w]
 puts $channel "Flat timing of $top_module, corner $corner"
-puts $channel "top netlist $top_dir/final.v, lane netlist $lane_dir/final.v"
+puts $channel "top netlist $top_netlist, lane netlist $lane_netlist"
 puts $channel "parasitics $top_spef, $lane_spef at [join $lanes {, }]"
 puts $channel ""
 foreach line $results {
