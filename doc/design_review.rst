@@ -221,23 +221,40 @@ for none, and the run that shows it. Model runs are ``make model``.
        contention.
      - latency run
    * - F3
-     - The lane is far above its planned size: 74,986 synthesized and 79,501
-       placed cells against about 25,000, and 6,471 flops, so 8 scan chains
-       hold about 810 flops each against about 600. The unpacker's three
-       group decoders and its window take about 50,000 of the cells.
+     - The lane is far above its planned size: 74,986 synthesized and 82,608
+       placed cells in the routed lane ``harq_lane/r3`` against about
+       25,000, and 6,471 flops, so 8 scan chains hold 808 and 809 flops
+       against about 600. The unpacker's three group decoders and its window
+       take about 50,000 of the cells.
      - moderate
-     - Not fixed yet. ``LANE_LLRS`` of 6 would need two decoders instead of
-       three, but only 8 is built. The synthesized count sits just inside
-       1.5 times the ceiling of 50,000 that the size check allows.
-     - first synthesis and placement runs (``runs/``)
+     - Not fixed. The unpacker's timing change (F4) took the synthesized
+       lane to 72,603 cells. ``LANE_LLRS`` of 6 would need two decoders
+       instead of three, but only 8 is built. Without buffers and ties the
+       routed lane holds 67,078 cells, inside the 75,000 that the size check
+       allows.
+     - routed lane and its scan shift check (``runs/``)
    * - F4
-     - The lane misses the clock after the tree and global route (-60.1 ps
-       in run ``harq_lane/r2``). Every failing path is in the unpacker: the
-       window's group start into the decoders' word registers, the decoders'
-       own view loop, and the bank read valid into the decoders.
+     - The lane misses the clock: -60.1 ps after global route in
+       ``harq_lane/r2``, and -92.7 ps on 837 endpoints in the extracted
+       sign-off timing of the routed ``harq_lane/r3``. Every failing path is
+       in the unpacker: the window's group start into the decoders' word
+       registers, the decoders' own view loop, and the bank read valid into
+       the decoders.
      - serious
-     - Not fixed yet. It needs RTL work in the unpacker, together with F3.
-     - ``harq_lane/r2`` (``runs/``)
+     - Partly fixed in the RTL after these runs. The window registers the
+       next group's body start and the places of its header words a cycle
+       ahead, the decoders take local words into the slot past the last
+       valid one without waiting for ``take``, raw beat registers load until
+       their beat is complete, the fetcher registers ``word_free`` and
+       ``page_done``, and a 3-bit span compare replaces a 12-bit one. The
+       bank read valid was not registered, because that would cost the
+       cycle that the first beat's 16-cycle bound has no room for. On the
+       synthesized lane without wires the window-to-decoder group moved from
+       -210 to +297 ps and the read valid group from -154 to +100 ps. The
+       decoders' view loop (+57 ps there) is unchanged and is now the lane's
+       worst path. No layout has this RTL yet.
+     - lane sign-off timing (``harq_lane/r3``), zero-wire-load timing of the
+       synthesized lane
    * - F5
      - The pool read port carries read data from the pool SRAM through a
        select straight to the lane's input register, with no top register
@@ -304,8 +321,13 @@ Surviving mutants
 -----------------
 
 The mutants check draws 30 mutants over all modules and 20 in control logic
-on each level (seed 0). The bench catches 28 and 19 on the top and 27 and 18
-on the lane. Each survivor was traced:
+on each level (seed 0). The draw follows the RTL, so the unpacker change of
+F4 brought new mutants into it. On the RTL with that change the bench
+catches 28 and 19 on the top and 28 and 18 on the lane. Earlier draws left
+lane mutants 6 and 91 and top mutants 7 and 11 alive, and the code and
+pressure runs now catch them; top mutant 98, which the gather change of F7
+brought, is caught by the config run's gather case. Each survivor was
+traced:
 
 .. list-table::
    :header-rows: 1
@@ -319,33 +341,40 @@ on the lane. Each survivor was traced:
        read data only on a read. A lane bank is read only by the unpacker,
        one word a cycle in stream order, so one bank is never read in two
        consecutive cycles.
-   * - top 28
-     - a decoder length term ``start_hot[2][23] & length_hot[23][11]``
-       stuck at 1
-     - Not observable. Two codewords ending at bit 23 would need an 11-bit
-       codeword, and codeword lengths are 1 to 9 or 12 bits.
-   * - top 109
-     - ``arrive_next && last_next`` stuck at 0 in a decoder's group test
-     - Not observable. A step needs its view bits present already, so the
-       group's last word cannot arrive while a step still needs it. At most
-       a step would come one cycle later, which no stated bound detects.
-   * - lane 21
+   * - top 4
+     - a decoder's ``length_hot[23][11]`` stuck at 1 in the start chain
+     - Not observable. It feeds only ``start_hot[2][23]``, which needs the
+       first two codewords of a step to total 23 bits. Codewords are at most
+       9 bits, or exactly 12 for an escape, which needs k of 3 or less, so
+       two total at most 18 or 21, or exactly 24.
+   * - top 93
+     - ``busy || load_valid`` stuck at 1 in a decoder's queue word test
+     - Not observable. It changes ``take`` only while the decoder is idle
+       with no load. The registers that ``take`` writes are all written
+       again from the inputs in the load cycle, and ``view`` is rewritten
+       before the first step, because the idle cycle clears ``view_valid``.
+   * - lane 20
      - a decoder length term at view bit 28 with k = 4 inverted
-     - Not observable. Three codewords at k = 4 cover at most 27 bits.
-   * - lane 107
-     - a constant of a decoder's word load inverted
-     - Not observable. The extra local word is always overwritten before a
-       present-bit test lets it be used.
+     - Not observable. It is used only when the fourth codeword of a step
+       starts at bit 28 with k = 4, and three codewords at k = 4 cover 15 to
+       27 bits.
+   * - lane 96
+     - the span compare ``span_base == last_span`` inverted in a decoder
+     - Not observable. It writes ``last_next`` only when no word is taken in
+       the cycle after a dispatch, and the value lives one cycle. In that
+       cycle the view and next-view tests come out the same either way,
+       because either no step can happen or enough words are present. The
+       16 bench runs with hand-made copies of the mutant in every decoder
+       pass, and watchers on the correct design saw the tests differ in 0
+       cycles.
+   * - lane 108
+     - ``take`` stuck at 1 as the condition of the short span compare
+     - Not observable, for the same reason as lane 96.
    * - lane 0
      - ``held == 0`` stuck at 0 in the pool read sender's head register
-     - Open, needs a test. It shows only when a new codeblock's first pool
-       read enters an empty stage while an earlier pool read has been
-       blocked for two or more cycles with another address.
-   * - lane 6
-     - bit 6 of the stored N stuck at 1
-     - Open, needs a test. It changes only the choice of k after a combine,
-       so only coded lengths change, which shows only as a page count.
-   * - lane 91
-     - the packer's link registers loaded in every cycle
-     - Open, needs a test. It matters only when a packer link write waits,
-       which no run produces yet.
+     - Open, no test reaches it. It shows only when a new codeblock's first
+       pool read finds the sender still holding a read of the previous
+       codeblock. 40 rounds of five back-to-back pool-headed combines on one
+       lane, with the other lanes streaming raw copies through the pool,
+       never left that register occupied at any of about 320 unpacker
+       starts.
