@@ -256,6 +256,16 @@ macros.
      - not routed
      - 5,824
      - 41,579
+   * - harq_top/r4
+     - 12-21 22:17
+     - detailed route and GDS; whole sign-off run
+     - -10.6 (extracted)
+     - -0.027
+     - -5.4 at FF (extracted)
+     - 2 after 10 passes, 0 after repair
+     - 0 router markers, 42 deck markers (M9 width)
+     - 5,833
+     - 41,791
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -271,6 +281,9 @@ that the placer's own congestion estimate finds over capacity. At the top that
 estimate counts the lane areas as full and reports 36% of tiles, which says
 nothing about routing, so it is left out.
 
+The figures of the two whole sign-off runs, as ``signoff run --record``
+wrote them, are in ``signoff.csv``.
+
 Records
 -------
 
@@ -283,6 +296,12 @@ Records
    top_placed
    placement_threads
    lane_rework
+   lane_clock_tree
+   lane_r2
+   lane_detailed_route
+   lane_r3
+   top_r2
+   top_r4
 
 Pictures
 --------

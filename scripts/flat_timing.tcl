@@ -38,8 +38,7 @@ if {$corner ni {SS FF}} {
 set top_spef [setting TOP_SPEF build/signoff/harq_top/parasitics/$corner.spef]
 set lane_spef [setting LANE_SPEF build/signoff/harq_lane/parasitics/$corner.spef]
 # The netlists are by default the ones that sign-off writes beside its SPEF,
-# whose net names the SPEF uses. The flow's own final.v keeps the module
-# hierarchy, and a SPEF of flat names left most lane nets unannotated.
+# whose net names the SPEF uses.
 set top_netlist [setting TOP_NETLIST build/signoff/harq_top/layout/final.v]
 set lane_netlist [setting LANE_NETLIST build/signoff/harq_lane/layout/final.v]
 set sdc [setting SDC constraints/harq_top_func.sdc]
@@ -84,20 +83,31 @@ foreach lane $lanes {
 puts "flat: lanes [join $lanes {, }]"
 
 # Parasitics
-# A SPEF may use another hierarchy divider than ours, so take it from the file.
+# Sign-off's SPEF divides hierarchy with | and keeps the flat names of the
+# layout netlist, slashes and all. Read with -path, such a name was split at
+# its slashes and missed its net, which left most lane nets unannotated. Each
+# SPEF is therefore read from a copy with / as its divider and every slash
+# of a name escaped.
+set divided [dict create]
 proc read_parasitics {file args} {
+  global report_dir divided
   need_file $file
-  set divider /
-  set channel [open $file r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
+  if {![dict exists $divided $file]} {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set copy $file
+    if {[regexp -line {^\*DIVIDER\s+\|} $text]} {
+      set text [string map {/ \\/} $text]
+      regsub -line {^\*DIVIDER\s+\|} $text {*DIVIDER /} text
+      set copy $report_dir/divided_[dict size $divided]_[file tail $file]
+      set channel [open $copy w]
+      puts -nonewline $channel $text
+      close $channel
     }
+    dict set divided $file $copy
   }
-  close $channel
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
+  read_spef {*}$args [dict get $divided $file]
 }
 foreach lane $lanes {
   read_parasitics $lane_spef -path $lane

@@ -92,3 +92,9 @@ reason = "Gray pointers of the gather FIFOs, two flops in the other domain"
 scheme = "qualified"
 from = ["*u_fifo.entry"]
 reason = "gather FIFO words, read only behind the synchronized write pointer"
+
+# Tag bits 12 to 0 of every channel are not used by the interface
+[[allow]]
+what = "unread_input"
+names = ["in_tag[0]", "in_tag[1]", "in_tag[2]", "in_tag[3]", "in_tag[4]", "in_tag[5]", "in_tag[6]", "in_tag[7]", "in_tag[8]", "in_tag[9]", "in_tag[10]", "in_tag[11]", "in_tag[12]", "in_tag[16]", "in_tag[17]", "in_tag[18]", "in_tag[19]", "in_tag[20]", "in_tag[21]", "in_tag[22]", "in_tag[23]", "in_tag[24]", "in_tag[25]", "in_tag[26]", "in_tag[27]", "in_tag[28]", "in_tag[32]", "in_tag[33]", "in_tag[34]", "in_tag[35]", "in_tag[36]", "in_tag[37]", "in_tag[38]", "in_tag[39]", "in_tag[40]", "in_tag[41]", "in_tag[42]", "in_tag[43]", "in_tag[44]", "in_tag[48]", "in_tag[49]", "in_tag[50]", "in_tag[51]", "in_tag[52]", "in_tag[53]", "in_tag[54]", "in_tag[55]", "in_tag[56]", "in_tag[57]", "in_tag[58]", "in_tag[59]", "in_tag[60]"]
+reason = "the input channel's tag defines only its kind (bits 15 and 14) and the last-beat flag (bit 13); bits 12 to 0 are not used"

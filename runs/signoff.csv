@@ -1,0 +1,30 @@
+name,figure,value
+harq_lane,bench_cross_llr_per_cycle,30.99
+harq_lane,bench_llr_per_cycle,30.85
+harq_lane,cell_area_um2,10058.5
+harq_lane,core_area_um2,25355.4
+harq_lane,die_area_um2,25707.6
+harq_lane,excepted_endpoints,0
+harq_lane,exceptions,4
+harq_lane,hold_slack_ns,-0.00296
+harq_lane,period_ns,0.909
+harq_lane,power_mw,85.8464
+harq_lane,setup_slack_ns,-0.092712
+harq_lane,synth_cells,74978
+harq_lane,timed_endpoints,27606
+harq_lane,wire_length_um,519147
+harq_top,bench_cross_llr_per_cycle,30.99
+harq_top,bench_llr_per_cycle,30.85
+harq_top,cell_area_um2,5833.01
+harq_top,core_area_um2,143665
+harq_top,die_area_um2,144491
+harq_top,excepted_endpoints,2128
+harq_top,exceptions,18
+harq_top,hold_slack_ns,-0.005397
+harq_top,max_delays_ns,11.742
+harq_top,period_ns,0.909
+harq_top,power_mw,405.903
+harq_top,setup_slack_ns,-0.010591
+harq_top,synth_cells,33938
+harq_top,timed_endpoints,29421
+harq_top,wire_length_um,548562

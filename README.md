@@ -9,30 +9,34 @@ identical lane partitions (`harq_lane`, 8 SRAMs each) do the coding and
 storage; the top (`harq_top`, 6 SRAMs) steers codeblocks, owns the descriptor
 table, the page allocator and the overflow pool, and gathers the outputs.
 
-![Placed top, run harq_top/rework: four lanes around the spine](runs/harq_top_rework.png)
+![Routed lane, run harq_lane/r3: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_r3_final.png)
 
-The design is **not signed off**. The RTL passes every testbench run, its
-coverage and mutant checks. The flow now runs through clock tree, global and
-detailed routing and GDS; see Status for how far each level got and what is
-open.
+The design is **not signed off**. Both levels are routed to GDS and have a
+whole `signoff` run: the lane (run `harq_lane/r3`) ends OPEN, with setup in
+the unpacker, a few slews, one FF hold pin and the RTL register proof
+open; the top (run `harq_top/r4`) ends FAIL only on pending items: 10.6 ps of setup on 4 endpoints, 5.4 ps of FF hold on 100 scan paths, slews, 42 DRC markers of its M9 straps, and the lane's open run. See Status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | WNS -3.8 ps placed (ideal clocks), -34.3 ps after the tree, -60.1 ps after global route | harq_lane/r2 |
-| Core clock, top | 909 ps | WNS +105.1 ps placed; -305 ps after the tree (an input constraint and gating checks, see Status) | harq_top/r2 |
-| Hold, lane | met at FF and SS | +10.0 ps after hold repair (estimated wires), 860 + 34 buffers on harq_lane/r1 | harq_lane/r2 |
-| Lane size | about 25,000 cells (ceiling 50,000) | 74,986 synthesized, 79,501 placed (missed) | harq_lane/r2 |
-| Top own logic | about 17,000 cells (ceiling 34,000) | 33,956 synthesized | harq_top/r2 |
-| SLVT share | at most 25% | 7.8% (lane), 0.3% (top) | harq_lane/r2, harq_top/rework |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | missed: -92.7 ps after routing, extracted, 837 endpoints, all in the unpacker | harq_lane/r3, sign-off |
+| Core clock, top | 909 ps | missed by 10.6 ps after routing, extracted, on 4 endpoints | harq_top/r4, sign-off |
+| Hold at FF and SS, lane | met | missed by 3.0 ps on one SRAM address pin at FF | harq_lane/r3, sign-off |
+| Hold, top | met | missed by 5.4 ps at FF on 100 scan shift paths between gather FIFO entries | harq_top/r4, sign-off |
+| Lane size | about 25,000 cells | 74,978 synthesized (67,078 without buffers and ties, inside the size check's 75,000), 82,608 placed: three times the plan | harq_lane/r3 |
+| Top own logic | about 17,000 cells (ceiling 34,000) | 33,938 synthesized, 41,791 placed with 5,312 hold buffers | harq_top/r4 |
+| SLVT share | at most 25% | 7.7% (lane), 0.9% (top) | harq_lane/r3, harq_top/r4 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.84% (VDD), 0.81% (VSS); top 1.81% (VDD), 1.78% (VSS) | sign-off runs |
+| DRC and LVS | clean | lane: 0 deck markers, 0 shorts, 0 opens; top: 42 markers of the M9 maximum width (its 7 um straps), 0 shorts, 0 opens | sign-off runs |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload |
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
-| Coverage | 90% of lines and branches | met on both levels | `make ci` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 27 and 18 (seed 0) | `make ci` |
-| Static IR drop | lane 1.0%, top 2.0% | estimates only: lane about 2.0%, top about 1.3% (VDD) and 1.7% (VSS) | placed netlists, default activity |
-| DRC, LVS, correlation, flat timing | see the specification | not measured on a routed design yet | |
+| Coverage | 90% of lines and branches | met on both levels (lane 98.7% and 98.1%) | `make ci` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 28 and 18 (seed 0, on the RTL with the unpacker change) | `make ci` |
+| Scan chains | about 600 flops each | 808 and 809 flops in each of the lane's 8 chains (missed) | harq_lane/r3, scan shift |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 29 endpoints beyond 45 ps, mean 15.3 ps | harq_lane/r3 |
+| Flat timing | met across the hierarchy | missed: setup -92.7 ps at SS (the lane's unpacker), -33.3 ps across the lane boundary; hold -22.7 ps at FF across the boundary, 123 endpoints | harq_top/r4 with harq_lane/r3, sign-off's netlists and SPEF |
 
 ## Use
 
@@ -43,21 +47,25 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane through global placement with its constraint and floorplan
 checks, the top's synthesis, `signoff run --early` on both levels, and every
-own check on its bad inputs (`make selftests`). It takes about half an hour
-on this machine, most of it in the mutant draws. Other targets:
+own check on its bad inputs (`make selftests`). It took 18 minutes on this
+machine in a rehearsal from a clean clone, most of it in the mutant draws.
+Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the routed DEF |
-| `make LEVEL=harq_top RUN=name LANE_RUN=lane place` | the top, with a view of that lane (`VIEW_STAGE=6_place`, `7_hold` or `final`) |
+| `make LEVEL=harq_top RUN=name LANE_RUN=lane VIEW_STAGE=final route` | the top with a view of that lane (`VIEW_STAGE=6_place`, `7_hold` or `final`); the runs here were `harq_top/r4` on `harq_lane/r3` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
-| `make LEVEL=... RUN=... picture` | a layout picture for `runs/` |
+| `make LEVEL=... RUN=... picture` | a layout picture for `runs/`, of the placed database or of the one named by `PICTURE_STAGE` (`final`) |
 | `make scan-shift`, `reset-sim`, `clock-tree`, `layout-figures`, `rc-correlation`, `flat-timing` | the project's own checks on a run |
 | `make model` | the Murphi models of the page protocol and descriptor pipeline (outside CI) |
 
 Stages redo their work only when the content of their inputs changes, so a
-fresh checkout over an old `build/` reuses what still holds.
+fresh checkout over an old `build/` reuses what still holds. Whole sign-off
+runs are `signoff run signoff/harq_lane.toml -D run=r3` and
+`signoff run signoff/harq_top.toml -D run=r4 -D lane_run=r3`; the top's
+`levels` check reads the lane's run under `build/signoff/`.
 
 ## Required tools
 
@@ -83,39 +91,77 @@ The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`.
 
 ## Status
 
-RTL, testbench and checks. Every testbench run passes on both levels,
-including the latency run, since each lane got a pool read port of its own
-(review table F1 and F2). Coverage and the mutant draws meet their bars and
-run in CI. Three mutants of the lane still survive without a test, and the
-others that survive change nothing a user can observe; the review table
-traces each one. The lane is three times its planned size (F3), and only
-`LANE_LLRS` = 8 is built.
+Layout. The lane (run `harq_lane/r3`) routed clean in 66 minutes once the
+global router kept more of M2 and M3 free and moved long wires to M5 and
+M6; its whole sign-off run passes placement, grid, routing, DRC, LVS,
+equivalence with the synthesized netlist, gate simulation, crossings,
+clocks, power and IR drop. It misses the clock by 92.7 ps in the unpacker
+(review table F4), one pool output budget by 46 ps, hold by 3.0 ps at one
+SRAM address pin, and the slew limit on 22 pins at SS and 58 at FF. The
+formal comparison with the RTL proves every output, SRAM input, clock and
+reset, but leaves 2,506 registers without a partner, which is not traced.
+The top (run `harq_top/r4`) needed a taller spine (70.2 um, with a 26 um
+corridor under the spine SRAMs) and more horizontal tracks in global route
+before it routed; it then routed clean in 64 minutes. Its whole sign-off run
+passes routing, LVS, equivalence, the RTL proof, gate simulation, crossings,
+power (405.9 mW on the workload run at TT) and IR drop (1.81% against
+2.0%). It misses setup by 10.6 ps on 4 endpoints and FF hold by 5.4 ps on
+100 scan paths, has 159 pins over the slew limit at SS and 3 clock pins over
+the clock slew limit at TT, and 42 DRC markers where its 7.0 um M9 straps
+break the deck's 2.0 um maximum width. Its `levels` check stays open while
+the lane's run is open.
 
-Flow. Both levels run through placement, clock tree, hold repair in both
-modes at SS and FF, and global route, with spare cells placed before the
-tree. The lane (run `harq_lane/r2`) misses the clock by 60.1 ps after global
-route, every failing path in the unpacker (F4), and was not through detailed
-routing when this was written. The top (run `harq_top/r2`) misses by 305 ps
-after the tree, on a scan input constrained against the wrong clock and on
-clock gating checks in the gather FIFOs, and its global route overflowed.
-Hold repair put 7,019 buffers into the top. No level has a GDS yet, so no
-whole `signoff` run exists; `signoff/pending` lists every check that waits
-for one, with its reason.
+The flow has no repair stage after routing yet. A first ECO script
+(slew and hold repair on the routed lane, then the touched nets routed
+again) was tried on `harq_lane/r3`: its repair found the same slack as
+sign-off once the extracted parasitics were read back for each corner, but
+its detailed route took every net as new and showed over a million
+markers half way through its first pass, so it was stopped and is not in
+the flow.
 
-Own checks. Scan shift simulation through every chain, a four-state reset
-simulation, flat timing across the hierarchy, SLVT share and utilization,
-clock skew and insertion delay, RC correlation and the GDS stream are
-written, and each is shown to fail on a bad input in CI. On the placed
-databases the scan chains shift correctly (8 lane chains of about 808 flops,
-against the target of about 600) and the RTL leaves no control output
-unknown after either reset. The reset simulation of the synthesized
-netlists shows unknowns that two traced cases prove to be four-state
-pessimism; it is not in CI. Flat timing and RC correlation have not run on a
-routed design.
+RTL. Two changes came out of these runs. The gather FIFO's entry clock gates
+now take their enables from flops (review table F7), which took the top
+from -122 ps after its tree to +19 ps; it is in the routed top. The
+unpacker's window, decoders and fetcher were changed for timing (F4): the
+group start is registered ahead of the decoders, the bank read valid no
+longer fans out to the decoders' word registers, and a short span compare
+replaces a 12-bit one. On the synthesized lane without wires, every failing
+group of `harq_lane/r3` then has slack (the worst, the decoders' own view
+loop, at +56 ps), and the lane falls to 72,603 cells. No layout has this
+RTL yet, so the routed runs above are of the RTL before it. The decoder's
+view loop itself is unchanged and will be the lane's worst path. RTL freeze
+is not declared, because the unpacker change has not been through a layout
+and the view loop still needs work.
 
-Power. The top's grid and bump array give about 1.3% (VDD) and 1.7% (VSS) of
-static drop in an estimate on placed netlists, and the lane about 2.0%
-against its 1.0%. The lane's view splits its supply pins so that the IR
-check spreads each lane's current over the top's straps.
+Verification. Every testbench run passes on both levels. New stimulus
+catches lane mutants 6 and 91, and the config run now drives a lane's
+second entry behind a full output FIFO, which catches the gather mutant
+that the new gate enables brought. Lane mutant 0 still survives: 40 rounds
+of back-to-back pool-headed combines never left the pool read register
+occupied at a codeblock start. Survivors in the changed unpacker code are
+traced in the review table. Trial stimulus once overflowed the pool where
+the reference model predicted that the copies fit (F8), which is not traced.
 
-RTL freeze is not declared.
+Own checks. On the routed lane the scan chains shift correctly (8 chains of
+808 and 809 flops, against about 600), the clock tree check passes (SS
+registers 204 to 253 ps), and the layout figures pass (61.8% utilization).
+The RC correlation check fails: placement estimates read 15.3 ps better
+than OpenRCX on average, and 29 of the 1,000 worst endpoints differ by more
+than 5% of the period. On the routed top the scan chains shift correctly
+(7 core chains of 884 to 888 flops and the `ldpc_clk` chain of 364), the
+layout figures pass, RC correlation fails the same way (39 endpoints beyond
+5%), and the clock tree check fails: 73 register clock pins lie more than
+45.5 ps from the mean arrival at SS. Flat timing of both routed netlists
+with sign-off's SPEF of each level finds the lane's -92.7 ps at SS, and
+across the lane boundary -33.3 ps of setup at SS and -22.7 ps of hold at FF
+on 123 endpoints, which the top's own run, timed against the lane's view,
+does not show. The lane registers stand up to 149 ps behind the top
+registers that they feed (F9). The first flat run read sign-off's SPEF,
+whose hierarchy divider is `|`, with flat names that keep their slashes,
+and left most lane nets unannotated; the check failed on that and now
+reads a copy with the names escaped.
+
+Views. The lane's timing views, written from the routed lane one corner a
+session, carry clock tree path attributes about 100 ps under the lane's
+register latency (F9), while their arcs carry the real latency. The top's
+tree was balanced on those attributes.
