@@ -47,7 +47,7 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane through global placement with its constraint and floorplan
 checks, the top's synthesis, `signoff run --early` on both levels, and every
-own check on its bad inputs (`make selftests`). It took 18 minutes on this
+own check on its bad inputs (`make selftests`). It took about 20 minutes on this
 machine in a rehearsal from a clean clone, most of it in the mutant draws.
 Other targets:
 
