@@ -120,8 +120,9 @@ markers half way through its first pass, so it was stopped and is not in
 the flow.
 
 RTL. Two changes came out of these runs. The gather FIFO's entry clock gates
-now take their enables from flops (review table F7), which took the top
-from -122 ps after its tree to +19 ps; it is in the routed top. The
+now take their enables from flops (review table F7). After hold repair the
+top read -122.7 ps without it (`harq_top/r3`) and +19.3 ps with it
+(`harq_top/r4`, whose lane views also changed); it is in the routed top. The
 unpacker's window, decoders and fetcher were changed for timing (F4): the
 group start is registered ahead of the decoders, the bank read valid no
 longer fans out to the decoders' word registers, and a short span compare
@@ -130,8 +131,8 @@ group of `harq_lane/r3` then has slack (the worst, the decoders' own view
 loop, at +56 ps), and the lane falls to 72,603 cells. No layout has this
 RTL yet, so the routed runs above are of the RTL before it. The decoder's
 view loop itself is unchanged and will be the lane's worst path. RTL freeze
-is not declared, because the unpacker change has not been through a layout
-and the view loop still needs work.
+is not declared, because the unpacker change has not been through a layout,
+the view loop still needs work, and F8 is not traced.
 
 Verification. Every testbench run passes on both levels. New stimulus
 catches lane mutants 6 and 91, and the config run now drives a lane's
