@@ -305,17 +305,22 @@ for none, and the run that shows it. Model runs are ``make model``.
      - none yet
    * - F9
      - The lane's timing view from the routed lane gives clock tree path
-       attributes of 91.6 to 130.5 ps at SS, while the same session puts the
-       lane's registers at 156 to 237 ps (233 ps mean in the lane's own
-       sign-off run). The view's arcs carry the real latency, but the top's
-       tree balances on the attributes, so the lane registers stand about
-       70 to 100 ps behind the top's registers.
+       attributes of 91.6 to 130.5 ps at SS, while sign-off puts the lane's
+       registers at 233 ps on average. The top's tree balanced on the
+       attributes, so the lane registers stood about 70 to 100 ps behind the
+       top's registers.
      - serious
-     - Not fixed yet. The view stage should write the attributes from the
-       measured register latency, and the top's tree be built again. Until
-       then lane-to-top paths lose, and top-to-lane paths gain, that much
-       setup slack at the top.
-     - top timing and flat timing
+     - Cause found: in this OpenROAD, ``extract_parasitics`` leaves the
+       timer without the extracted values. The view session of
+       ``harq_lane/r3`` read with 83,351 drivers unannotated, so the whole
+       view (its arcs too) carried no wire delay. Written to SPEF and read
+       back, the same extraction gives a latency of 189 to 273 ps and the
+       setup slack that sign-off reads (-92.65 against -92.71 ps). The view,
+       route and ECO stages now read every extraction through a SPEF file
+       and print the count of drivers left unannotated. The top's tree is
+       built again on views written so.
+     - view session of ``harq_lane/r3`` read both ways, top clock tree
+       check and flat timing on the next top run
 
 Surviving mutants
 -----------------

@@ -1,6 +1,7 @@
 # Lane view for the top: abstract LEF and one Liberty corner, from the
 # routed lane (final) or the placed one (6_place)
 source flow/stages/common.tcl
+source flow/stages/parasitics.tcl
 
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
@@ -22,13 +23,16 @@ rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 
 # A lane with its tree gives a view with its clock insertion delay, which
-# the top's tree must match. A routed lane is extracted.
+# the top's tree must match. A routed lane is extracted, through a SPEF
+# file: without it the view of run harq_lane/r3 carried no wire delay, and
+# gave a clock tree path of 92 to 131 ps at SS where the registers sit at
+# 190 to 270 ps (review table F9).
 set_wire_parasitics
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+if {$stage in {final 9_route}} {
+  annotate_extracted $view_dir/harq_lane_$corner.spef
 } else {
   estimate_parasitics -placement
 }
