@@ -764,8 +764,8 @@ A lane has M1 and M2 rails and M5 and M6 straps over the SRAMs' M4 pins, with
 its supply pins on M6. The top adds M7 straps of 0.544 um every 10.8 um for
 each rail, which cross the lanes' M6 pins and take about 13% of the M7
 tracks. Above them is an M8 and M9 mesh: 1.6 um M8 straps every 5.2 um for
-each rail, and 7.0 um M9 straps in VSS and VDD pairs 1.0 um apart, every
-20 um. The kit gives M8 and M9 no resistance and the IR-drop check takes
+each rail, and 1.8 um M9 straps with VDD and VSS alternating every 3.0 um
+(the deck allows M9 at most 2.0 um wide). The kit gives M8 and M9 no resistance and the IR-drop check takes
 0.4 ohm a square for them, so the mesh must be wide. The V6 and V8 arrays use
 cut pitches of 0.078 um and 0.114 um, as the deck requires.
 
@@ -773,10 +773,9 @@ The top is fed from a flip-chip bump array over its M9 mesh: a square array
 at a 40 um pitch centred on the die, with 16 um pads and VDD and VSS
 alternating along every row and column, so the four nearest neighbours of a
 bump belong to the other rail. On the 433 x 322 um die of run
-``harq_top/r2`` that is 10 x 8 bumps, 40 for each rail. Each M9 pair is
-centred on a bump column or halfway between two, so every pad covers a whole
-strap of each rail, and the IR-drop check is fed at three points along that
-strap under the pad. The feed points are generated from the power grid
+``harq_top/r2`` that is 10 x 8 bumps, 40 for each rail. Every pad covers two
+or three whole M9 straps of its own rail, and the IR-drop check is fed along
+each of them under the pad, at points one strap width apart. The feed points are generated from the power grid
 database (``make bumps``), and the generator stops if a point misses an M9
 strap of its own rail.
 

@@ -59,8 +59,8 @@ set x0 [expr {($width - ($columns - 1) * $pitch) / 2.0}]
 set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 
 # Feed points
-# Under each bump we take the nearest M9 strap of its net, which must lie
-# wholly under the pad, and every point must be on that net's M9 metal.
+# Under each bump we take every M9 strap of its net that lies wholly under
+# the pad, and every point must be on that net's M9 metal.
 set points(VDD) {}
 set points(VSS) {}
 set bumps(VDD) 0
@@ -70,32 +70,27 @@ for {set row 0} {$row < $rows} {incr row} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
-    set best ""
+    set under {}
     foreach box $straps($net) {
       lassign $box left bottom right top
       if {$left >= $x - $pad / 2 && $right <= $x + $pad / 2 && $bottom <= $y - $pad / 2 && $top >= $y + $pad / 2} {
-        set distance [expr {abs(($left + $right) / 2.0 - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [expr {($left + $right) / 2.0}] [expr {$right - $left}]]
-        }
+        lappend under [list [expr {($left + $right) / 2.0}] [expr {$right - $left}]]
       }
     }
-    if {$best eq ""} {
+    if {![llength $under]} {
       error [format "bumps: no M9 strap of %s under the bump at %.3f %.3f um" $net $x $y]
     }
-    lassign $best distance strap_x strap_width
-    set reach [expr {($pad - $strap_width) / 2.0}]
-    set steps [expr {max(1, int(ceil(2.0 * $reach / $strap_width)))}]
-    set offsets {}
-    for {set step 0} {$step <= $steps} {incr step} {
-      lappend offsets [expr {-$reach + 2.0 * $reach * $step / $steps}]
-    }
-    foreach offset $offsets {
-      set point_y [expr {$y + $offset}]
-      if {![on_strap $straps($net) $strap_x $point_y]} {
-        error [format "bumps: feed point %.3f %.3f um is on no M9 wire of %s" $strap_x $point_y $net]
+    foreach strap [lsort -unique $under] {
+      lassign $strap strap_x strap_width
+      set reach [expr {($pad - $strap_width) / 2.0}]
+      set steps [expr {max(1, int(ceil(2.0 * $reach / $strap_width)))}]
+      for {set step 0} {$step <= $steps} {incr step} {
+        set point_y [expr {$y - $reach + 2.0 * $reach * $step / $steps}]
+        if {![on_strap $straps($net) $strap_x $point_y]} {
+          error [format "bumps: feed point %.3f %.3f um is on no M9 wire of %s" $strap_x $point_y $net]
+        }
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
-      lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
     }
     incr bumps($net)
   }

@@ -5,6 +5,13 @@ set design(blackboxes) {harq_lane}
 set design(signal_top) $tech(signal_top,harq_top)
 set design(async_inputs) {rst_n ldpc_rst_n}
 
+# Electrical repair keeps this share (percent) below the slew and
+# capacitance limits, because wires after routing are longer than their
+# placement estimate: run harq_lane/r3 ended with 22 pins over the 0.32 ns
+# slew limit at SS and 58 at FF, the worst 5% over.
+set design(slew_margin) 10
+set design(cap_margin) 10
+
 # Synthesis
 set synth(period_ps) 909
 set synth(keep_hierarchy) 1
@@ -40,8 +47,10 @@ set floorplan(lane_view) build/harq_lane/view
 # M8 and M9 mesh over the whole top, M7 straps down to the lanes' M6 pins.
 # The kit has no resistance for M8 and M9, and the IR-drop check takes M7's
 # 0.4 ohm a square for them, so the mesh is wide. M8 keeps the 1.6 um straps
-# that passed the deck (the LEF allows 2.0 um at most). The M9 pairs sit
-# under every bump column and halfway between.
+# that passed the deck (the LEF allows 2.0 um at most). M9 is a mesh of 1.8
+# um straps, VDD and VSS alternating at 3.0 um, so that every 16 um bump pad
+# covers two or three straps of its own net. The single 7.0 um M9 straps of
+# run harq_top/r4 broke the deck's 2.0 um width limit in 42 places.
 set pdn(pin_layers) {M8 M9}
 set pdn(m5_pitch) 5.4
 set pdn(m6_pitch) 5.4
@@ -49,8 +58,9 @@ set pdn(m7_pitch) 10.8
 set pdn(m8_width) 1.6
 set pdn(m8_spacing) 1.0
 set pdn(m8_pitch) 5.2
-set pdn(m9_width) 7.0
-set pdn(m9_spacing) 1.0
+set pdn(m9_width) 1.8
+set pdn(m9_spacing) 1.2
+set pdn(m9_pitch) 6.0
 
 # Bumps
 # Square array centred on the die, VDD and VSS alternating along every row and
@@ -114,3 +124,8 @@ set droute(end_iter) 9
 set stage_margin(place) {105 record}
 set stage_margin(cts) {55 record}
 set stage_margin(grt) {15 record}
+
+# ECO on the routed database
+# Setup is repaired up to this slack (ps) on the extracted wires, which
+# are sign-off's own extraction.
+set eco(setup_margin) 5

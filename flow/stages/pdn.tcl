@@ -36,20 +36,7 @@ if {[info exists pdn(m7_pitch)]} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $pdn(m7_pitch) -offset 1.0
   add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing $pdn(m8_spacing) -pitch $pdn(m8_pitch) -offset 1.0
 
-  # M9 pairs centred on the bump columns
-  # The bump array is centred on the die, as scripts/bumps.tcl places it, and
-  # each pad must cover a whole strap of its own net. pdngen measures the
-  # offset to the middle of the first strap of a pair.
-  set units [$block getDefUnits]
-  set die [$block getDieArea]
-  set die_width [expr {[$die dx] / double($units)}]
-  set core_left [expr {([[$block getCoreArea] xMin] - [$die xMin]) / double($units)}]
-  set columns [expr {int(floor($die_width / $pdn(bump_pitch)))}]
-  set first_column [expr {($die_width - ($columns - 1) * $pdn(bump_pitch)) / 2.0}]
-  set m9_pitch [expr {$pdn(bump_pitch) / 2.0}]
-  set m9_offset [expr {$first_column - $core_left - ($pdn(m9_width) + $pdn(m9_spacing)) / 2.0}]
-  set m9_offset [expr {$m9_offset - $m9_pitch * floor($m9_offset / $m9_pitch)}]
-  add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $pdn(m9_spacing) -pitch $m9_pitch -offset $m9_offset
+  add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $pdn(m9_spacing) -pitch $pdn(m9_pitch) -offset 1.0
 
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
