@@ -47,7 +47,7 @@ define stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: tech synth scan floorplan global-place place cts grt route gds gds-selftest bumps route-trial view picture \
+.PHONY: tech synth scan floorplan global-place place cts grt route eco gds gds-selftest bumps route-trial view picture \
 	model ci-place check-floorplan early early-lane early-top ci clean-run FORCE
 
 # Technology setup
@@ -116,7 +116,8 @@ $(RUN_DIR)/6_place.odb: $(RUN_DIR)/6_place.stamp $(RUN_DIR)/5_global_place.odb
 
 cts: $(RUN_DIR)/7_hold.odb
 grt: $(RUN_DIR)/8_grt.odb
-route: $(RUN_DIR)/final.odb
+route: $(RUN_DIR)/9_route.odb
+eco: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/7_cts.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
 	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(wildcard flow/plan/$(LEVEL)_tree.tcl) $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
@@ -137,10 +138,18 @@ $(RUN_DIR)/8_grt.odb: $(RUN_DIR)/8_grt.stamp $(RUN_DIR)/7_hold.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/8_grt.log flow/stages/grt.tcl)
 
 $(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/route.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
+	$(call stamp,flow/stages/route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
 
-$(RUN_DIR)/final.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
+$(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)
+
+# Repair on the routed database, from its extracted wires, and the final
+# database, DEF and netlist
+$(RUN_DIR)/10_eco.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/eco.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco.log flow/stages/eco.tcl)
 
 # GDS
 # The routed DEF is streamed with the kit's cell layouts. The kit has no
@@ -187,7 +196,7 @@ view: $(VIEW_DIR)/harq_lane.lef
 # The stamp holds the hash of the lane database, so a view follows the lane
 # that it was written from and nothing else.
 $(VIEW_DIR)/view.stamp: FORCE $(LANE_DIR)/$(VIEW_STAGE).odb | $(TECH)
-	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl $(LANE_DIR)/$(VIEW_STAGE).odb,design view,harq_lane)
+	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl flow/stages/parasitics.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl $(LANE_DIR)/$(VIEW_STAGE).odb,design view,harq_lane)
 
 $(VIEW_DIR)/harq_lane.lef: $(VIEW_DIR)/view.stamp
 	for corner in SS TT FF; do \
@@ -203,7 +212,7 @@ $(LANE_DIR)/6_place.odb:
 	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) place
 
 $(LANE_DIR)/final.odb:
-	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) route
+	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) eco
 endif
 
 # Picture of the level for runs/, at most 1000 pixels wide, from the placed

@@ -5,6 +5,13 @@ set design(blackboxes) {}
 set design(signal_top) $tech(signal_top,harq_lane)
 set design(async_inputs) {}
 
+# Electrical repair keeps this share (percent) below the slew and
+# capacitance limits, because wires after routing are longer than their
+# placement estimate: run harq_lane/r3 ended with 22 pins over the 0.32 ns
+# slew limit at SS and 58 at FF, the worst 5% over.
+set design(slew_margin) 10
+set design(cap_margin) 10
+
 # Synthesis
 set synth(period_ps) 909
 set synth(keep_hierarchy) 1
@@ -106,3 +113,8 @@ set view(supply_piece) 5.4
 set stage_margin(place) {85 record}
 set stage_margin(cts) {45 record}
 set stage_margin(grt) {15 record}
+
+# ECO on the routed database
+# Setup is repaired up to this slack (ps) on the extracted wires, which
+# are sign-off's own extraction.
+set eco(setup_margin) 5

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Port buffers, then slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $tech(port_buffer)
-repair_design
+repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
 detailed_placement
 estimate_parasitics -placement
 

@@ -26,7 +26,7 @@ report_worst_slack -min
 # Each pass moves cells, so the routes of the touched nets are redone
 # incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
 detailed_placement
 global_route_end $run_dir/8_grt_congestion_repair.rpt

@@ -25,7 +25,7 @@ read_constraints shift
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
 detailed_placement
 estimate_parasitics -placement
 set_case_analysis 1 [get_ports {scan_en scan_mode}]

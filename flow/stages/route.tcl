@@ -1,6 +1,8 @@
-# Detailed route, fill and final database
+# Detailed route and fill
+# The routed database goes to the ECO stage, which writes the final one.
 source flow/stages/corners.tcl
 source flow/stages/groute.tcl
+source flow/stages/parasitics.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 8_grt
@@ -34,14 +36,12 @@ puts "route: $violations violations after detailed route"
 # is kept so that a LEF with rules would be checked.
 check_antennas -report_file $run_dir/9_route_antenna.rpt
 
-# Final database, DEF and netlist
+# Routed database
 global_connect
-write_db $run_dir/final.odb
-write_def $run_dir/final.def
-write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
+write_db $run_dir/9_route.odb
 
 # Timing on extracted wires, for the run's own record
-extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+annotate_extracted $run_dir/9_route.spef {SS FF}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,0 +1,154 @@
+# ECO on the routed database, and the final database, DEF and netlist
+#
+# Slew, capacitance, setup and hold are repaired on the extracted wires of
+# the routed database. Only new, resized and moved cells are legalised, the
+# wires of every net whose pins changed are taken out, the global router
+# gives those nets new guides, and the detailed router routes them while
+# the other wires stay.
+source flow/stages/corners.tcl
+source flow/stages/groute.tcl
+source flow/stages/parasitics.tcl
+ord::set_thread_count $route(threads)
+
+load_stage_corners 9_route
+# The tree is built, so port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $tech(place_dont_use)
+set block [ord::get_db_block]
+
+proc eco_report {label} {
+  global run_dir
+  puts "eco: timing $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators > $run_dir/10_eco_electrical_$label.rpt
+  set slews 0
+  set channel [open $run_dir/10_eco_electrical_$label.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match *VIOLATED* $line]} {
+      incr slews
+    }
+  }
+  close $channel
+  puts "eco: $slews slew and capacitance violations $label"
+}
+
+annotate_extracted $run_dir/10_eco_before.spef {SS FF}
+eco_report before
+
+# Pins of every signal net as routed: for each pin its cell, master and place
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+remove_fillers
+set pins_before [net_pins]
+set cells_before [cell_places]
+
+# Repair
+# The global router starts from the guides that the routed database keeps,
+# on the same layers and adjustments as the route stage.
+foreach {layer share} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
+  -clock $tech(clock_bottom)-$design(signal_top)
+global_route -start_incremental
+repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 5
+read_constraints shift
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $cts(hold_margin) -allow_setup_violations -max_buffer_percent 5
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Legalise new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins were added, removed, resized or moved
+set pins_after [net_pins]
+set rerouted 0
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set added 0
+dict for {name spot} [cell_places] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, $rerouted nets to route again"
+global_route_end $run_dir/10_eco_congestion.rpt
+
+# Detailed route of the changed nets, antennas and fill
+detailed_route -output_drc $run_dir/10_eco_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed route"
+check_antennas -report_file $run_dir/10_eco_antenna.rpt
+filler_placement $tech(fillers)
+global_connect
+check_placement -verbose
+
+# Final database, DEF and netlist
+write_db $run_dir/final.odb
+write_def $run_dir/final.def
+write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
+
+# Timing on extracted wires, for the run's own record
+annotate_extracted $run_dir/10_eco_after.spef {SS FF}
+eco_report after
+report_worst_paths $run_dir/10_eco_worst.rpt 5000
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+  > $run_dir/10_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $run_dir/10_eco_hold.rpt
+cell_summary "after ECO"
+if {$violations > 0} {
+  puts "eco: $violations router violations left, see 10_eco_drc.rpt"
+}
