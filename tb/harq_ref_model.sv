@@ -236,6 +236,7 @@ package harq_ref_model_pkg;
     int seen;
     bit match_main = 1;
     bit match_alternative = 1;
+    int old_pool_pages;
     bit check_latency;
     bit cut_allowed;
     bit lossable;
@@ -269,6 +270,9 @@ package harq_ref_model_pkg;
     int pending_free_own[LANES];
     int pending_free_pool;
     int transient[LANES];
+
+    // Pool pages of old copies that each lane's combines are still reading
+    int old_pool[LANES];
 
     // Input side of each channel
     input_event waiting[CHANNELS][$];
@@ -310,6 +314,7 @@ package harq_ref_model_pkg;
       for (int l = 0; l < LANES; l++) begin
         pending_free_own[l] = 0;
         transient[l] = 0;
+        old_pool[l] = 0;
       end
       pending_free_pool = 0;
       pool_low_threshold = 4;
@@ -393,6 +398,21 @@ package harq_ref_model_pkg;
       return slack;
     endfunction
 
+    // A combine on another lane keeps each page of its old copy until its
+    // unpacker has read it, while it writes the new copy. We count the old
+    // copy's pool pages until that combine has left the block. The storing
+    // lane's own old copy is covered by its margin.
+    function int other_old_pool(int lane);
+      int total;
+      total = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l != lane) begin
+          total += old_pool[l];
+        end
+      end
+      return total;
+    endfunction
+
     // Whether a copy of `need` pages will be stored on `lane`. A combine reuses
     // the old pages as the unpacker frees them, with up to two pages of lag.
     function int storage_outcome(int lane, int need, int id, bit combine, output int own_part);
@@ -409,12 +429,12 @@ package harq_ref_model_pkg;
       if (own_worst < 0) begin
         own_worst = 0;
       end
-      pool_worst = POOL_PAGES - pool_held(id, 2) - pool_spare_slack(lane);
+      pool_worst = POOL_PAGES - pool_held(id, 2) - pool_spare_slack(lane) - other_old_pool(lane);
       own_clear = LANE_PAGES - own_held(lane, id, 1) - transient[lane];
       if (own_clear < 0) begin
         own_clear = 0;
       end
-      pool_clear = POOL_PAGES - pool_held(id, 1) - pool_spare_slack(lane);
+      pool_clear = POOL_PAGES - pool_held(id, 1) - pool_spare_slack(lane) - other_old_pool(lane);
       own_best = LANE_PAGES - own_held(lane, id, 0);
       pool_best = POOL_PAGES - pool_held(id, 0);
       own_expected = LANE_PAGES - own_held(lane, id, 1);
@@ -449,6 +469,7 @@ package harq_ref_model_pkg;
       for (int l = 0; l < LANES; l++) begin
         pending_free_own[l] = 0;
         transient[l] = 0;
+        old_pool[l] = 0;
       end
       pending_free_pool = 0;
       foreach (in_flight[i]) begin
@@ -577,6 +598,8 @@ package harq_ref_model_pkg;
       end
       if (mode == MODE_COMBINE) begin
         transient[after.home] += 2;
+        old_pool[after.home] += previous.pool_pages;
+        exp.old_pool_pages = previous.pool_pages;
       end
       if (outcome == STORE_FIT) begin
         after.own_pages = own_part;

@@ -384,6 +384,9 @@ module harq_tb;
       if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
         model.transient[item.lane] -= 2;
       end
+      if (model.old_pool[item.lane] >= item.old_pool_pages) begin
+        model.old_pool[item.lane] -= item.old_pool_pages;
+      end
       if (item.partner != null && item.partner.done) begin
         resolve_pair(item);
       end
@@ -1517,6 +1520,52 @@ module harq_tb;
     end
   endtask
 
+  // Every own page is stored, so the copies below all lie in the pool. Lane
+  // 0 combines short copies back to back while the other lanes combine
+  // copies of one or two pages. A combine holds its old pages until its
+  // unpacker has read them and keeps a pool spare for a crossing, so these
+  // fill the pool to the last page that the model can promise. The other
+  // lanes start at three points of lane 0's sequence.
+  task automatic pool_combines_back_to_back();
+    /*verilator no_inline_task*/
+    for (int phase = 0; phase < 2; phase++) begin
+      int short_copies;
+      int other_pages [CHANNELS];
+      short_copies = 3 + 2 * phase;
+      for (int c = 1; c < CHANNELS; c++) begin
+        other_pages[c] = (phase == 0 && c == 2) ? 2 : 1;
+      end
+      for (int k = 0; k < short_copies; k++) begin
+        void'(send(0, 12 + k, 1, 1 + k % 3, 2));
+      end
+      for (int c = 1; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 12, 1, groups_for_pages(other_pages[c]), 2));
+      end
+      wait_quiet();
+      check_status($sformatf("short pool copies stored, phase %0d", phase));
+      for (int round = 0; round < 3; round++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int k = 0; k < short_copies; k++) begin
+            void'(send(0, 12 + k, 0, 1 + k % 3, 1));
+          end
+        end
+        for (int c = 1; c < CHANNELS; c++) begin
+          void'(send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2 + 30 * round));
+        end
+        wait_quiet();
+        check_status($sformatf("short pool copies combined, phase %0d round %0d", phase, round));
+      end
+      for (int k = 0; k < short_copies; k++) begin
+        send_release(0, 12 + k);
+      end
+      for (int c = 1; c < CHANNELS; c++) begin
+        send_release(c, 32 * c + 12);
+      end
+      wait_quiet();
+      check_status($sformatf("short pool copies released, phase %0d", phase));
+    end
+  endtask
+
   task automatic run_pressure();
     /*verilator no_inline_task*/
     codeblock exact;
@@ -1568,6 +1617,7 @@ module harq_tb;
       end
       wait_quiet();
     end
+    pool_combines_back_to_back();
     for (int c = 0; c < CHANNELS; c++) begin
       send_release(c, 32 * c + 2);
     end
