@@ -1707,6 +1707,68 @@ module harq_tb;
     link_write_behind_read();
   endtask
 
+  // Lane 0 combines one-group copies back to back while the other lanes
+  // combine one-page copies, every copy in the pool and every own page
+  // stored. A one-group copy's end is known only once its first word is
+  // back, so reads past its end can still wait at a busy pool bank when the
+  // next codeblock's head read goes out. The other lanes pause at random
+  // beats to move the bank queues. The draws are seeded, because only about
+  // one in a hundred leaves a read waiting at that moment, and any change of
+  // stimulus moves them.
+  localparam int QUEUED_READ_SEEDS [3] = '{107, 28, 168};
+
+  task automatic head_read_behind_queued_read(int seed);
+    /*verilator no_inline_task*/
+    void'($urandom(seed));
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 2, 1, groups_for_pages(LANE_PAGES), 2));
+    end
+    wait_quiet();
+    for (int k = 0; k < 5; k++) begin
+      void'(send(0, 3 + k, 1, 1, 2));
+    end
+    for (int c = 1; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 3, 1, groups_for_pages(1), 2));
+    end
+    wait_quiet();
+    check_status("one-group copies stored");
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 1; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 3, 0, groups_for_pages(1), 1));
+        for (int i = stimulus[c].size() - groups_for_pages(1) * GROUP_BEATS; i < stimulus[c].size(); i++) begin
+          if (chance(30)) begin
+            stimulus[c][i].gap = $urandom_range(3, 1);
+          end
+        end
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 5; k++) begin
+          void'(send(0, 3 + k, 0, 1, 1, (pass == 0 && k == 0) ? 7 * round : 0));
+        end
+      end
+      wait_quiet();
+      check_status($sformatf("one-group copies combined, round %0d", round));
+    end
+    release_all();
+    wait_quiet();
+    check_status("one-group copies released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
+  // The case runs once for each seed, each time from the state after a
+  // reset, as when the seed was chosen
+  task automatic queued_read_cases();
+    foreach (QUEUED_READ_SEEDS[i]) begin
+      if (i > 0) begin
+        core_reset(4);
+        wait_ready();
+      end
+      head_read_behind_queued_read(QUEUED_READ_SEEDS[i]);
+    end
+  endtask
+
   // The unpacker's link reads go ahead of the packer's link writes on the
   // lane's link port, so a page crossing of the new copy in the cycle after
   // the unpacker enters a page of the old copy makes the link write wait.
@@ -2034,7 +2096,10 @@ module harq_tb;
       "errors": run_errors();
       "random": run_random();
       "code": run_code();
-      "pressure": run_pressure();
+      "pressure": begin
+        queued_read_cases();
+        run_pressure();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet(50);
