@@ -384,6 +384,9 @@ module harq_tb;
       if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
         model.transient[item.lane] -= 2;
       end
+      if (model.old_pool[item.lane] >= item.old_pool_pages) begin
+        model.old_pool[item.lane] -= item.old_pool_pages;
+      end
       if (item.partner != null && item.partner.done) begin
         resolve_pair(item);
       end
@@ -1517,6 +1520,52 @@ module harq_tb;
     end
   endtask
 
+  // Every own page is stored, so the copies below all lie in the pool. Lane
+  // 0 combines short copies back to back while the other lanes combine
+  // copies of one or two pages. A combine holds its old pages until its
+  // unpacker has read them and keeps a pool spare for a crossing, so these
+  // fill the pool to the last page that the model can promise. The other
+  // lanes start at three points of lane 0's sequence.
+  task automatic pool_combines_back_to_back();
+    /*verilator no_inline_task*/
+    for (int phase = 0; phase < 2; phase++) begin
+      int short_copies;
+      int other_pages [CHANNELS];
+      short_copies = 3 + 2 * phase;
+      for (int c = 1; c < CHANNELS; c++) begin
+        other_pages[c] = (phase == 0 && c == 2) ? 2 : 1;
+      end
+      for (int k = 0; k < short_copies; k++) begin
+        void'(send(0, 12 + k, 1, 1 + k % 3, 2));
+      end
+      for (int c = 1; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 12, 1, groups_for_pages(other_pages[c]), 2));
+      end
+      wait_quiet();
+      check_status($sformatf("short pool copies stored, phase %0d", phase));
+      for (int round = 0; round < 3; round++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int k = 0; k < short_copies; k++) begin
+            void'(send(0, 12 + k, 0, 1 + k % 3, 1));
+          end
+        end
+        for (int c = 1; c < CHANNELS; c++) begin
+          void'(send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2 + 30 * round));
+        end
+        wait_quiet();
+        check_status($sformatf("short pool copies combined, phase %0d round %0d", phase, round));
+      end
+      for (int k = 0; k < short_copies; k++) begin
+        send_release(0, 12 + k);
+      end
+      for (int c = 1; c < CHANNELS; c++) begin
+        send_release(c, 32 * c + 12);
+      end
+      wait_quiet();
+      check_status($sformatf("short pool copies released, phase %0d", phase));
+    end
+  endtask
+
   task automatic run_pressure();
     /*verilator no_inline_task*/
     codeblock exact;
@@ -1568,6 +1617,7 @@ module harq_tb;
       end
       wait_quiet();
     end
+    pool_combines_back_to_back();
     for (int c = 0; c < CHANNELS; c++) begin
       send_release(c, 32 * c + 2);
     end
@@ -1655,6 +1705,68 @@ module harq_tb;
     wait_quiet();
     check_status("released at the end");
     link_write_behind_read();
+  endtask
+
+  // Lane 0 combines one-group copies back to back while the other lanes
+  // combine one-page copies, every copy in the pool and every own page
+  // stored. A one-group copy's end is known only once its first word is
+  // back, so reads past its end can still wait at a busy pool bank when the
+  // next codeblock's head read goes out. The other lanes pause at random
+  // beats to move the bank queues. The draws are seeded, because only about
+  // one in a hundred leaves a read waiting at that moment, and any change of
+  // stimulus moves them.
+  localparam int QUEUED_READ_SEEDS [3] = '{107, 28, 168};
+
+  task automatic head_read_behind_queued_read(int seed);
+    /*verilator no_inline_task*/
+    void'($urandom(seed));
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 2, 1, groups_for_pages(LANE_PAGES), 2));
+    end
+    wait_quiet();
+    for (int k = 0; k < 5; k++) begin
+      void'(send(0, 3 + k, 1, 1, 2));
+    end
+    for (int c = 1; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 3, 1, groups_for_pages(1), 2));
+    end
+    wait_quiet();
+    check_status("one-group copies stored");
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 1; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 3, 0, groups_for_pages(1), 1));
+        for (int i = stimulus[c].size() - groups_for_pages(1) * GROUP_BEATS; i < stimulus[c].size(); i++) begin
+          if (chance(30)) begin
+            stimulus[c][i].gap = $urandom_range(3, 1);
+          end
+        end
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 5; k++) begin
+          void'(send(0, 3 + k, 0, 1, 1, (pass == 0 && k == 0) ? 7 * round : 0));
+        end
+      end
+      wait_quiet();
+      check_status($sformatf("one-group copies combined, round %0d", round));
+    end
+    release_all();
+    wait_quiet();
+    check_status("one-group copies released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
+  // The case runs once for each seed, each time from the state after a
+  // reset, as when the seed was chosen
+  task automatic queued_read_cases();
+    foreach (QUEUED_READ_SEEDS[i]) begin
+      if (i > 0) begin
+        core_reset(4);
+        wait_ready();
+      end
+      head_read_behind_queued_read(QUEUED_READ_SEEDS[i]);
+    end
   endtask
 
   // The unpacker's link reads go ahead of the packer's link writes on the
@@ -1984,7 +2096,10 @@ module harq_tb;
       "errors": run_errors();
       "random": run_random();
       "code": run_code();
-      "pressure": run_pressure();
+      "pressure": begin
+        queued_read_cases();
+        run_pressure();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet(50);
