@@ -252,7 +252,20 @@ for none, and the run that shows it. Model runs are ``make model``.
        synthesized lane without wires the window-to-decoder group moved from
        -210 to +297 ps and the read valid group from -154 to +100 ps. The
        decoders' view loop (+57 ps there) is unchanged and is now the lane's
-       worst path. No layout has this RTL yet.
+       worst path. In ``harq_lane/r4``, the first layout with this RTL, the
+       lane reads -58.2 ps after global route, in the view loop. The loop
+       is 19 cells after the flop on the synthesized lane: clock to output
+       63 ps, length decode 128 ps, the start chain of four codewords 473
+       ps and the next-view select 145 ps. Fewer codewords a step, or a
+       step over two cycles, misses the decode rate (a group every 12
+       cycles a decoder): trial copies failed the workload (28.07 against
+       30.4 LLRs a cycle) and the latency run. The faster structures tried
+       cost 1,500 to 3,500 cells a decoder and gained at most about 50 ps.
+       The loop is therefore closed in the ECO stage, which gives every
+       cell on a failing path its SLVT twin (same footprint, so no
+       rerouting) up to the 25% SLVT cap. On the routed ``harq_lane/r3``
+       that took the extracted setup slack from -92.7 to -32.5 ps, with
+       14.7% SLVT.
      - lane sign-off timing (``harq_lane/r3``), zero-wire-load timing of the
        synthesized lane
    * - F5
@@ -298,11 +311,19 @@ for none, and the run that shows it. Model runs are ``make model``.
        copies fit. It happened with every lane's own pages in use, one lane
        combining 1- to 3-group pool copies back to back and the other three
        combining 1- or 2-page pool copies.
-     - unknown
-     - Not traced yet. It may be a difference in page accounting between the
-       model and the design, or a model that does not count pages held by
-       a copy in flight.
-     - none yet
+     - moderate (model)
+     - Traced to the reference model. At the overflow all 16 pool pages
+       were held: new copies, the pool spares of three lanes, and the old
+       copies that combines on the other lanes were still reading. The
+       design keeps those old pages until the window has left them, as the
+       specification states, but the model had dropped them when the
+       combine's header was processed. The model now counts them until the
+       combine has left the block. The specification is silent on an
+       overflow decided while a page is about to come back (here the
+       copy's own old page was freed in the same cycle), and the design
+       decides it then.
+     - pressure run, case of short pool copies combined back to back (one
+       free pool page at its fullest)
    * - F9
      - The lane's timing view from the routed lane gives clock tree path
        attributes of 91.6 to 130.5 ps at SS, while sign-off puts the lane's
@@ -321,6 +342,16 @@ for none, and the run that shows it. Model runs are ``make model``.
        built again on views written so.
      - view session of ``harq_lane/r3`` read both ways, top clock tree
        check and flat timing on the next top run
+   * - F10
+     - With channel 0's output held low, headers on channels 1 to 3 bound
+       for idle lanes waited about 27 cycles in a trial of the bench. The
+       crossbar's shared descriptor register grants a new header only once
+       the lane holding the previous one has taken it. The specification
+       states that codeblocks streaming through different lanes do not
+       wait on each other.
+     - unknown
+     - Not traced yet against the specification. No failing test.
+     - none yet
 
 Surviving mutants
 -----------------
@@ -328,8 +359,8 @@ Surviving mutants
 The mutants check draws 30 mutants over all modules and 20 in control logic
 on each level (seed 0). The draw follows the RTL, so the unpacker change of
 F4 brought new mutants into it. On the RTL with that change the bench
-catches 28 and 19 on the top and 28 and 18 on the lane. Earlier draws left
-lane mutants 6 and 91 and top mutants 7 and 11 alive, and the code and
+catches 28 and 19 on the top and 29 and 18 on the lane. Earlier draws left
+lane mutants 0, 6 and 91 and top mutants 7 and 11 alive, and the code and
 pressure runs now catch them; top mutant 98, which the gather change of F7
 brought, is caught by the config run's gather case. Each survivor was
 traced:
@@ -377,9 +408,10 @@ traced:
      - Not observable, for the same reason as lane 96.
    * - lane 0
      - ``held == 0`` stuck at 0 in the pool read sender's head register
-     - Open, no test reaches it. It shows only when a new codeblock's first
-       pool read finds the sender still holding a read of the previous
-       codeblock. 40 rounds of five back-to-back pool-headed combines on one
-       lane, with the other lanes streaming raw copies through the pool,
-       never left that register occupied at any of about 320 unpacker
-       starts.
+     - Caught by the pressure run since its seeded case of one-group pool
+       combines on lane 0 beside one-page combines on the other lanes. It
+       shows only when a codeblock's head read enters an empty stage while
+       a read past the end of a copy is still waiting at a pool bank, which
+       about one seed in a hundred reaches. The three seeds in the bench
+       reach it once each, and a change of stimulus or RTL timing may move
+       them.
