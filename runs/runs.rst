@@ -266,6 +266,16 @@ macros.
      - 0 router markers, 42 deck markers (M9 width)
      - 5,833
      - 41,791
+   * - harq_lane/r4
+     - 12-22 02:32
+     - detailed route, ECO and GDS; whole sign-off run
+     - -22.8 (extracted, after the ECO)
+     - -0.13
+     - +8.9 at FF (extracted)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 9,545
+     - 78,085
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -281,8 +291,8 @@ that the placer's own congestion estimate finds over capacity. At the top that
 estimate counts the lane areas as full and reports 36% of tiles, which says
 nothing about routing, so it is left out.
 
-The figures of the two whole sign-off runs, as ``signoff run --record``
-wrote them, are in ``signoff.csv``.
+The figures of the whole sign-off runs, as ``signoff run --record`` wrote
+them, are in ``signoff.csv``.
 
 Records
 -------
@@ -302,6 +312,7 @@ Records
    lane_r3
    top_r2
    top_r4
+   lane_r4
 
 Pictures
 --------

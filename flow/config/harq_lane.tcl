@@ -116,5 +116,6 @@ set stage_margin(grt) {15 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which
-# are sign-off's own extraction.
-set eco(setup_margin) 5
+# are sign-off's own extraction. The block is routed again after the
+# repair, which may move a path by several picoseconds either way.
+set eco(setup_margin) 15

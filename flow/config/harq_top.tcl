@@ -31,7 +31,11 @@ set scan(max_length) 600
 # pool read ports"). The spine is 11.9 um taller, all of it corridor.
 set floorplan(spine_height) 70.2
 set floorplan(aspect) 1.4
-set floorplan(lane_channel) 10.0
+# With the lane of run harq_lane/r4 (193.86 um wide), a 10.0 um channel
+# between the lanes left a strip of M2 rails above a pool SRAM that pdngen
+# could not join to any M5 strap (PDN-0179), and so did 9.9 um. At 9.72 um
+# the M5 straps in the channel reach every rail.
+set floorplan(lane_channel) 9.72
 set floorplan(cap_width) 15.0
 set floorplan(corridor) 14.0
 set floorplan(macro_gap) 2.0
@@ -127,5 +131,6 @@ set stage_margin(grt) {15 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which
-# are sign-off's own extraction.
-set eco(setup_margin) 5
+# are sign-off's own extraction. The block is routed again after the
+# repair, which may move a path by several picoseconds either way.
+set eco(setup_margin) 15

@@ -2,9 +2,8 @@
 #
 # Slew, capacitance, setup and hold are repaired on the extracted wires of
 # the routed database. Only new, resized and moved cells are legalised, the
-# wires of every net whose pins changed are taken out, the global router
-# gives those nets new guides, and the detailed router routes them while
-# the other wires stay.
+# global router gives the changed nets new guides, and the detailed router
+# routes the block again on its guides.
 source flow/stages/corners.tcl
 source flow/stages/groute.tcl
 source flow/stages/parasitics.tcl
@@ -40,7 +39,14 @@ proc eco_report {label} {
 annotate_extracted $run_dir/10_eco_before.spef {SS FF}
 eco_report before
 
-# Pins of every signal net as routed: for each pin its cell, master and place
+# A cell's footprint: its master without the threshold voltage flavour, which
+# changes neither the layout of its pins nor its wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Pins of every signal net as routed: for each pin its cell, footprint and place
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -50,7 +56,7 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      lappend list [list [$inst getName] [footprint [$inst getMaster]] [$inst getLocation] \
         [$inst getOrient] [[$iterm getMTerm] getName]]
     }
     dict set pins [$net getName] [lsort $list]
@@ -61,7 +67,7 @@ proc net_pins {} {
 proc cell_places {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
@@ -80,6 +86,47 @@ set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
 global_route -start_incremental
 repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
+
+# Slow paths to SLVT
+# The lane's decoder loop is as deep as the step needs, and repair before
+# routing left it short. Every LVT or RVT cell on a path under the margin
+# takes its SLVT twin, round by round, up to the SLVT cap. A twin has the
+# same footprint and pins, so its wires stay.
+proc swap_to_slvt {margin} {
+  global tech
+  set counts [cell_summary "before SLVT swap"]
+  set allowed [expr {int($tech(slvt_cap) * [dict get $counts total]) - [dict get $counts SLVT]}]
+  set swapped 0
+  for {set round 1} {$round <= 20 && $allowed > 0} {incr round} {
+    set cells [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $end points] {
+        set cell [get_cells -of_objects [get_property $point pin]]
+        if {[regsub {_ASAP7_75t_[LR]$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
+          dict set cells [get_full_name $cell] [list $cell $twin]
+        }
+      }
+    }
+    if {![dict size $cells]} {
+      break
+    }
+    dict for {name entry} $cells {
+      if {$allowed <= 0} {
+        break
+      }
+      lassign $entry cell twin
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr allowed -1
+      incr swapped
+    }
+    puts [format "eco: SLVT round %d, %d cells on paths under %.1f ps, worst slack %.1f ps" \
+      $round [dict size $cells] $margin [worst_slack -max]]
+  }
+  puts "eco: $swapped cells swapped to SLVT"
+  cell_summary "after SLVT swap"
+}
+swap_to_slvt $eco(setup_margin)
+
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 5
 read_constraints shift
@@ -93,7 +140,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -104,19 +151,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins were added, removed, resized or moved
+# Nets whose pins were added, removed, resized or moved
 set pins_after [net_pins]
-set rerouted 0
+set changed 0
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    incr changed
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
 set added 0
 dict for {name spot} [cell_places] {
@@ -124,17 +165,27 @@ dict for {name spot} [cell_places] {
     incr added
   }
 }
-puts "eco: $added cells added, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, $rerouted nets to route again"
+puts "eco: $added cells added, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, $changed nets changed"
 global_route_end $run_dir/10_eco_congestion.rpt
 
-# Detailed route of the changed nets, antennas and fill
+# Detailed route again on the guides
+# With only the changed nets' wires taken out, the detailed router's first
+# pass on harq_lane/r4 counted about 2 million markers and then crashed on a
+# constant net. So every signal net loses its wires and is routed again on
+# its guides, which the global router kept and renewed for the changed nets.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+filler_placement $tech(fillers)
+global_connect
+check_placement -verbose
 detailed_route -output_drc $run_dir/10_eco_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed route"
 check_antennas -report_file $run_dir/10_eco_antenna.rpt
-filler_placement $tech(fillers)
 global_connect
-check_placement -verbose
 
 # Final database, DEF and netlist
 write_db $run_dir/final.odb
