@@ -276,6 +276,16 @@ macros.
      - 0 router markers, 0 deck markers
      - 9,545
      - 78,085
+   * - harq_top/r5, on harq_lane/r4
+     - 12-22 04:51
+     - detailed route, ECO and GDS; whole sign-off run
+     - +9.4 (extracted, after the ECO)
+     - 0
+     - -5.4 at FF (extracted)
+     - 4 after 10 passes, 0 after repair
+     - 0 router markers, 0 deck markers
+     - 6,127
+     - 45,778
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -313,6 +323,7 @@ Records
    top_r2
    top_r4
    lane_r4
+   top_r5
 
 Pictures
 --------
@@ -330,4 +341,8 @@ sides of the SRAMs, most densely at the east end where the gather and its
 FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
 the outputs on the east edge, and ``clk`` enters at the south channel.
 
-Both are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
+``harq_lane_r4_final.png`` and ``harq_top_r5_final.png`` are the final
+databases of ``harq_lane/r4`` and ``harq_top/r5`` after their ECO, drawn with
+``PICTURE_STAGE=final``.
+
+All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
