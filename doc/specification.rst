@@ -716,7 +716,12 @@ pins at 237 to 272 ps (run ``harq_lane/r1``), and the lane's view gives a
 tree path of 164.5 ps from its clock pin, without the pin's driver. At the top
 the tree builder met the lanes' insertion delay by 16 delay buffers ahead of
 the register tree: the lane pins see the clock at 376 to 387 ps and the top
-registers at a median of 611 ps (run ``harq_top/r2``).
+registers at a median of 611 ps (run ``harq_top/r2``). On the routed
+levels with sign-off's extraction, the lane's view from ``harq_lane/r4``
+gives a tree path of 160.7 to 215.7 ps, its registers sit at 204.9 to
+248.2 ps with the pin's driver, and the top of ``harq_top/r5`` reaches the
+lane clock pins at 342.6 to 394.9 ps and its own registers at 540.3 to
+652.0 ps (mean 575.4 ps).
 
 The tree builder would give the SRAMs a tree of their own, which clocked them
 well ahead of the flops. The clock tree stage takes their clock pins off
