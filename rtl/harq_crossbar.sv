@@ -3,9 +3,9 @@
 // channels, and then only that channel's data beats until the last one. When
 // no header waits, a header whose mode is being decided goes straight to its
 // lane, a cycle ahead of the channel's header register. The descriptor fields
-// of a header go to every lane from one shared register, so a new header is
-// granted only once the lane holding the previous one has taken it. Each
-// grant is pushed into the gather's order queue of the channel.
+// of a header go to its lane from that lane's own register, so a lane that
+// holds its header does not stall grants to the others. Each grant is pushed
+// into the gather's order queue of the channel.
 module harq_crossbar
   import harq_pkg::*;
 #(
@@ -41,9 +41,9 @@ module harq_crossbar
   output logic [LANES-1:0]                 lane_last,
   output logic [LANES*2-1:0]               lane_channel,
   output logic [LANES*IN_BEAT_BITS-1:0]    lane_llr,
-  output logic                             lane_combine,
-  output logic [ID_BITS-1:0]               lane_id,
-  output logic [DESC_BITS-1:0]             lane_word,
+  output logic [LANES-1:0]                 lane_combine,
+  output logic [LANES*ID_BITS-1:0]         lane_id,
+  output logic [LANES*DESC_BITS-1:0]       lane_word,
 
   // Order queues of the gather
   output logic [CHANNELS-1:0]              order_valid,
@@ -84,11 +84,9 @@ module harq_crossbar
   logic [LANES-1:0] locked;
   logic [LANES-1:0] lane_free;
   logic [1:0]       owner [LANES];
-  logic             header_pending;
 
   assign room = ~skid_valid;
   assign lane_free = ~locked & room;
-  assign header_pending = |(lane_valid & lane_header) | |(skid_valid & skid_header);
 
   // Header grant, one a cycle, round robin over the channels
   logic [CHANNELS-1:0] request;
@@ -143,7 +141,7 @@ module harq_crossbar
   // Grant
   logic [1:0] grant_channel;
 
-  assign grant = (found | bypass) & !header_pending;
+  assign grant = found | bypass;
   assign grant_channel = found ? pick : decision_channel;
   assign grant_lane = found ? header_lane[pick*2 +: 2] : decision_lane;
 
@@ -151,30 +149,37 @@ module harq_crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-    end else if (found & !header_pending) begin
+    end else if (found) begin
       last_grant <= pick;
     end
   end
 
-  // Shared header fields
-  logic header_clk;
+  // Header fields
+  // A lane's register is loaded again only at its next grant, which needs
+  // the lane free and its second entry empty. By then the lane has taken the
+  // header that the register holds.
+  logic                 grant_combine;
+  logic [ID_BITS-1:0]   grant_id;
+  logic [DESC_BITS-1:0] grant_word;
 
-  harq_clock_gate u_header_gate (
-    .clk        (clk),
-    .enable     (grant),
-    .test_enable(scan_en),
-    .gated_clk  (header_clk)
-  );
+  assign grant_combine = found ? header_combine[pick] : decision_combine;
+  assign grant_id = found ? header_id[pick*ID_BITS +: ID_BITS] : decision_id;
+  assign grant_word = found ? header_word[pick*DESC_BITS +: DESC_BITS] : decision_word;
 
-  always_ff @(posedge header_clk) begin
-    if (found) begin
-      lane_combine <= header_combine[pick];
-      lane_id <= header_id[pick*ID_BITS +: ID_BITS];
-      lane_word <= header_word[pick*DESC_BITS +: DESC_BITS];
-    end else begin
-      lane_combine <= decision_combine;
-      lane_id <= decision_id;
-      lane_word <= decision_word;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fields
+    logic fields_clk;
+
+    harq_clock_gate u_fields_gate (
+      .clk        (clk),
+      .enable     (grant & grant_lane == 2'(lane)),
+      .test_enable(scan_en),
+      .gated_clk  (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      lane_combine[lane] <= grant_combine;
+      lane_id[lane*ID_BITS +: ID_BITS] <= grant_id;
+      lane_word[lane*DESC_BITS +: DESC_BITS] <= grant_word;
     end
   end
 

@@ -1,9 +1,11 @@
-// Two-entry output stage whose downstream ready only goes into a flop.
+// Two-entry output stage whose downstream ready only goes into flops.
 // The stage learns of a transfer a cycle late, from the registered ready and
 // the valid it showed. The head entry stays in one register and the next one
-// in the other, so the port takes the next entry through a single select on
-// the registered ready. An entry pushed into an empty stage goes into both
-// registers, which makes that select safe when nothing was shown.
+// in the other, and the port word is a third register loaded with the entry
+// that the registered ready will pick, so that the port sees a flop output
+// and not a select that fans out to every bit. An entry pushed into an empty
+// stage goes into both registers, which makes that pick safe when nothing
+// was shown.
 module harq_lane_sender #(
   parameter int WIDTH = 8
 ) (
@@ -19,6 +21,9 @@ module harq_lane_sender #(
 
   logic [WIDTH-1:0] head_q;
   logic [WIDTH-1:0] next_q;
+  logic [WIDTH-1:0] head_d;
+  logic [WIDTH-1:0] next_d;
+  logic [WIDTH-1:0] shown_data_q;
   logic [1:0]       count;
   logic             shown_q;
   logic             ready_q;
@@ -31,7 +36,7 @@ module harq_lane_sender #(
   assign held = count - 2'(taken);
 
   assign out_valid = count == 2'd2 || (count == 2'd1 && !taken);
-  assign out_data = ready_q ? next_q : head_q;
+  assign out_data = shown_data_q;
   assign in_ready = count != 2'd2 || taken;
   assign push = in_valid && in_ready;
 
@@ -51,15 +56,27 @@ module harq_lane_sender #(
 
   // Both registers sample the input whenever they are free, so that their
   // load enables do not wait for in_valid
-  always_ff @(posedge clk) begin
+  always_comb begin
+    head_d = head_q;
     if (held == 2'd0) begin
-      head_q <= in_data;
+      head_d = in_data;
     end else if (taken) begin
-      head_q <= next_q;
+      head_d = next_q;
     end
-    if (in_ready) begin
-      next_q <= in_data;
-    end
+  end
+
+  assign next_d = in_ready ? in_data : next_q;
+
+  always_ff @(posedge clk) begin
+    head_q <= head_d;
+    next_q <= next_d;
+  end
+
+  // Port word
+  // It holds what a select on the registered ready would show, one cycle
+  // early: out_ready is the ready that ready_q takes at the same edge.
+  always_ff @(posedge clk) begin
+    shown_data_q <= out_ready ? next_d : head_d;
   end
 
 endmodule

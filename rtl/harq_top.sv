@@ -79,9 +79,9 @@ module harq_top
   logic [LANES-1:0]               lane_in_last;
   logic [LANES*2-1:0]             lane_in_channel;
   logic [LANES*IN_BEAT_BITS-1:0]  lane_in_llr;
-  logic                           lane_rd_combine;
-  logic [ID_BITS-1:0]             lane_rd_id;
-  logic [DESC_BITS-1:0]           lane_rd_word;
+  logic [LANES-1:0]               lane_rd_combine;
+  logic [LANES*ID_BITS-1:0]       lane_rd_id;
+  logic [LANES*DESC_BITS-1:0]     lane_rd_word;
   logic [LANES-1:0]               lane_wb_valid;
   logic [LANES-1:0]               lane_wb_ready;
   logic [LANES*ID_BITS-1:0]       lane_wb_id;
@@ -311,9 +311,9 @@ module harq_top
     .in_last             (lane_in_last[0]),
     .in_channel          (lane_in_channel[0*2 +: 2]),
     .in_llr              (lane_in_llr[0*IN_BEAT_BITS +: IN_BEAT_BITS]),
-    .desc_rd_combine     (lane_rd_combine),
-    .desc_rd_id          (lane_rd_id),
-    .desc_rd_word        (lane_rd_word),
+    .desc_rd_combine     (lane_rd_combine[0]),
+    .desc_rd_id          (lane_rd_id[0*ID_BITS +: ID_BITS]),
+    .desc_rd_word        (lane_rd_word[0*DESC_BITS +: DESC_BITS]),
     .desc_wb_valid       (lane_wb_valid[0]),
     .desc_wb_ready       (lane_wb_ready[0]),
     .desc_wb_id          (lane_wb_id[0*ID_BITS +: ID_BITS]),
@@ -371,9 +371,9 @@ module harq_top
     .in_last             (lane_in_last[1]),
     .in_channel          (lane_in_channel[1*2 +: 2]),
     .in_llr              (lane_in_llr[1*IN_BEAT_BITS +: IN_BEAT_BITS]),
-    .desc_rd_combine     (lane_rd_combine),
-    .desc_rd_id          (lane_rd_id),
-    .desc_rd_word        (lane_rd_word),
+    .desc_rd_combine     (lane_rd_combine[1]),
+    .desc_rd_id          (lane_rd_id[1*ID_BITS +: ID_BITS]),
+    .desc_rd_word        (lane_rd_word[1*DESC_BITS +: DESC_BITS]),
     .desc_wb_valid       (lane_wb_valid[1]),
     .desc_wb_ready       (lane_wb_ready[1]),
     .desc_wb_id          (lane_wb_id[1*ID_BITS +: ID_BITS]),
@@ -431,9 +431,9 @@ module harq_top
     .in_last             (lane_in_last[2]),
     .in_channel          (lane_in_channel[2*2 +: 2]),
     .in_llr              (lane_in_llr[2*IN_BEAT_BITS +: IN_BEAT_BITS]),
-    .desc_rd_combine     (lane_rd_combine),
-    .desc_rd_id          (lane_rd_id),
-    .desc_rd_word        (lane_rd_word),
+    .desc_rd_combine     (lane_rd_combine[2]),
+    .desc_rd_id          (lane_rd_id[2*ID_BITS +: ID_BITS]),
+    .desc_rd_word        (lane_rd_word[2*DESC_BITS +: DESC_BITS]),
     .desc_wb_valid       (lane_wb_valid[2]),
     .desc_wb_ready       (lane_wb_ready[2]),
     .desc_wb_id          (lane_wb_id[2*ID_BITS +: ID_BITS]),
@@ -491,9 +491,9 @@ module harq_top
     .in_last             (lane_in_last[3]),
     .in_channel          (lane_in_channel[3*2 +: 2]),
     .in_llr              (lane_in_llr[3*IN_BEAT_BITS +: IN_BEAT_BITS]),
-    .desc_rd_combine     (lane_rd_combine),
-    .desc_rd_id          (lane_rd_id),
-    .desc_rd_word        (lane_rd_word),
+    .desc_rd_combine     (lane_rd_combine[3]),
+    .desc_rd_id          (lane_rd_id[3*ID_BITS +: ID_BITS]),
+    .desc_rd_word        (lane_rd_word[3*DESC_BITS +: DESC_BITS]),
     .desc_wb_valid       (lane_wb_valid[3]),
     .desc_wb_ready       (lane_wb_ready[3]),
     .desc_wb_id          (lane_wb_id[3*ID_BITS +: ID_BITS]),
