@@ -5,12 +5,13 @@ RUN ?= base
 LANE_RUN ?= base
 RUN_DIR := build/$(LEVEL)/$(RUN)
 LANE_DIR := build/harq_lane/$(LANE_RUN)
-VIEW_DIR := build/harq_lane/view
+VIEW_DIR := $(LANE_DIR)/view
 # The top is built on the routed lane; 6_place gives an early view
 VIEW_STAGE ?= final
 
 export LEVEL
 export RUN_DIR
+export VIEW_DIR
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -374,6 +375,12 @@ case-flat-timing:
 	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
 	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/missing.out 2>&1
 	grep -q "^FAIL: cannot read" $(CASES)/flat_timing_hold/missing.out
+	! RUN_DIR=tests/cases/flat_timing_hold/top LANE_DIR=tests/cases/flat_timing_hold/lane \
+	  TOP_NETLIST=tests/cases/flat_timing_hold/top/final.v LANE_NETLIST=tests/cases/flat_timing_hold/lane/final.v \
+	  TOP_SPEF=tests/cases/flat_timing_hold/top.spef LANE_SPEF=tests/cases/flat_timing_units/lane.spef \
+	  SDC=tests/cases/flat_timing_hold/func.sdc CORNER=FF REPORT_DIR=$(CASES)/flat_timing_hold \
+	  $(STA) scripts/flat_timing.tcl > $(CASES)/flat_timing_hold/units.out 2>&1
+	grep -q "^FAIL: the SPEF files were not joined: FAIL: \*C_UNIT differs" $(CASES)/flat_timing_hold/units.out
 
 case-layout-figures:
 	CASE_DEF=tests/cases/layout_figures_slvt/harq_lane.def RUN_DIR=$(CASES)/layout_figures_slvt \

@@ -349,9 +349,36 @@ for none, and the run that shows it. Model runs are ``make model``.
        the lane holding the previous one has taken it. The specification
        states that codeblocks streaming through different lanes do not
        wait on each other.
-     - unknown
-     - Not traced yet against the specification. No failing test.
-     - none yet
+     - moderate
+     - Fixed in the RTL. Each lane now has its own descriptor register in
+       the crossbar, loaded at that lane's grant, and the grant no longer
+       waits for a header held elsewhere. A lane is granted again only when
+       it is free and its second entry is empty, and by then it has taken
+       the header that its register holds. The bench runs pass unchanged
+       (30.84 LLRs a cycle in the workload run).
+     - no test holds one output and measures the other lanes yet
+   * - F11
+     - Flat timing of ``harq_top/r5`` with ``harq_lane/r4`` failed hold by
+       62.7 ps at SS across the lane boundary, where the top's own run on
+       the lane views missed by 5.4 ps at FF on one SRAM pin.
+     - serious
+     - Two causes. The flat check read each level's SPEF on its own, and
+       sta then keeps one half of every net that crosses a lane's edge: the
+       top's 60 ps of leaf wire to each lane's clock pin was lost, and the
+       lane's registers stood 80 ps too early. The check now joins the two
+       SPEF files into one first (hold then +13.0 ps and setup -24.8 ps at
+       SS). And a lane view's output arc holds only the longest path, so
+       the top's hold against the view is optimistic by the spread between
+       the shortest and longest path to each output: 120 ps on the
+       descriptor write-back outputs, whose port word was a select on the
+       registered ready. Every lane output now comes from a register (the
+       sender change of the same round). The top also left each lane's
+       clock pin on a long leaf wire with up to 240 ps of slew, where the
+       view assumes a sharp edge, and reached the lane registers 85 ps
+       ahead of its own. The top's tree step now gives each lane pin a
+       buffer of its own and delays it to the top registers' mean arrival.
+     - flat timing check on every top run, with its bad inputs
+       (``make case-flat-timing``)
 
 Surviving mutants
 -----------------

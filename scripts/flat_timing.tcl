@@ -83,36 +83,21 @@ foreach lane $lanes {
 puts "flat: lanes [join $lanes {, }]"
 
 # Parasitics
-# Sign-off's SPEF divides hierarchy with | and keeps the flat names of the
-# layout netlist, slashes and all. Read with -path, such a name was split at
-# its slashes and missed its net, which left most lane nets unannotated. Each
-# SPEF is therefore read from a copy with / as its divider and every slash
-# of a name escaped.
-set divided [dict create]
-proc read_parasitics {file args} {
-  global report_dir divided
-  need_file $file
-  if {![dict exists $divided $file]} {
-    set channel [open $file r]
-    set text [read $channel]
-    close $channel
-    set copy $file
-    if {[regexp -line {^\*DIVIDER\s+\|} $text]} {
-      set text [string map {/ \\/} $text]
-      regsub -line {^\*DIVIDER\s+\|} $text {*DIVIDER /} text
-      set copy $report_dir/divided_[dict size $divided]_[file tail $file]
-      set channel [open $copy w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-    dict set divided $file $copy
-  }
-  read_spef {*}$args [dict get $divided $file]
+# sta keeps only one half of a net that crosses the lane edge when each
+# level's SPEF is read on its own, which took 60 ps of top wire off a lane's
+# clock pin in harq_top/r5. The two are joined into one flat SPEF first.
+set python [setting PYTHON_EXE python3]
+set stitched $report_dir/flat_${corner}.spef
+need_file $top_spef
+need_file $lane_spef
+if {[catch {exec $python [file dirname [info script]]/stitch_spef.py --top $top_spef --lane $lane_spef \
+    --instances [join $lanes ,] --out $stitched} message]} {
+  fail "the SPEF files were not joined: $message"
+  exit 1
 }
-foreach lane $lanes {
-  read_parasitics $lane_spef -path $lane
-}
-read_parasitics $top_spef
+puts $message
+read_spef $stitched
+file delete $stitched
 puts "flat: netlists and parasitics read after [expr {[clock seconds] - $started}] s"
 
 # Constraints, clocks propagated
@@ -155,10 +140,8 @@ foreach line [split $wholly "\n"] {
 if {$bare} {
   fail "$bare loaded nets have no parasitics, listed in $report_dir/flat_${corner}_annotation.rpt"
 }
-# sta does not join the two halves of a net that crosses the lane edge, so
-# the lane-side piece of each such net (port to port buffer) is left out.
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts "flat: $partial drivers partially annotated, most of them on nets across the lane edge"
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+  fail "$partial drivers have parasitics on only part of their net, listed in $report_dir/flat_${corner}_annotation.rpt"
 }
 
 # Whole-design slack

@@ -57,9 +57,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # flow reads. They are simulated as their RTL.
 [[macro]]
 name = "harq_lane"
-lef = "build/harq_lane/view/harq_lane.lef"
+lef = "build/harq_lane/$lane_run/view/harq_lane.lef"
 gds = "build/harq_lane/$lane_run/final.gds"
-lib = { slow = "build/harq_lane/view/harq_lane_SS.lib", typical = "build/harq_lane/view/harq_lane_TT.lib", fast = "build/harq_lane/view/harq_lane_FF.lib" }
+lib = { slow = "build/harq_lane/$lane_run/view/harq_lane_SS.lib", typical = "build/harq_lane/$lane_run/view/harq_lane_TT.lib", fast = "build/harq_lane/$lane_run/view/harq_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

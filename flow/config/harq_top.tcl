@@ -45,7 +45,8 @@ set floorplan(core_margin) 0.54
 set floorplan(pin_layer_h) M4
 set floorplan(pin_layer_v) M5
 set floorplan(pin_spacing_tracks) 2
-set floorplan(lane_view) build/harq_lane/view
+# Views of the lane run that the top is built on, which make names
+set floorplan(lane_view) $::env(VIEW_DIR)
 
 # Power grid
 # M8 and M9 mesh over the whole top, M7 straps down to the lanes' M6 pins.
@@ -92,6 +93,8 @@ set spares(cells) {
 # a block reads 4 to 6 ps worse in flat timing than alone.
 set cts(hold_margin) 10
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set cts(lane_buffer) BUFx12f_ASAP7_75t_L
+set cts(lane_delay_limit) 12
 
 # Routing
 # The tree and routing stages run at a pinned thread count, so that a run
