@@ -351,12 +351,16 @@ for none, and the run that shows it. Model runs are ``make model``.
        wait on each other.
      - moderate
      - Fixed in the RTL. Each lane now has its own descriptor register in
-       the crossbar, loaded at that lane's grant, and the grant no longer
-       waits for a header held elsewhere. A lane is granted again only when
-       it is free and its second entry is empty, and by then it has taken
-       the header that its register holds. The bench runs pass unchanged
-       (30.84 LLRs a cycle in the workload run).
-     - no test holds one output and measures the other lanes yet
+       the crossbar, which samples the granted fields while the lane is
+       free and holds once it is granted, and the grant no longer waits for
+       a header held elsewhere. A lane is free again only with its second
+       entry empty, and by then it has taken the header that its register
+       holds. A first try loaded the registers on the grant itself, which
+       put the descriptor SRAM's read data on four clock gate enables
+       (-321.9 ps after the tree in ``harq_top/r6``'s first pass).
+     - independence case at the end of the steering run: output 0 held
+       while channels 1 to 3 send, each first beat within 22.3 ns of its
+       header; it fails on the shared register (24.5 ns in round 3)
    * - F11
      - Flat timing of ``harq_top/r5`` with ``harq_lane/r4`` failed hold by
        62.7 ps at SS across the lane boundary, where the top's own run on

@@ -155,9 +155,10 @@ module harq_crossbar
   end
 
   // Header fields
-  // A lane's register is loaded again only at its next grant, which needs
-  // the lane free and its second entry empty. By then the lane has taken the
-  // header that the register holds.
+  // A lane's register samples the granted fields in every cycle that the
+  // lane is free, so that the late grant is not its enable. Once granted,
+  // the lane is locked and the register holds. The lane is free again only
+  // with its second entry empty, and by then it has taken the header.
   logic                 grant_combine;
   logic [ID_BITS-1:0]   grant_id;
   logic [DESC_BITS-1:0] grant_word;
@@ -171,7 +172,7 @@ module harq_crossbar
 
     harq_clock_gate u_fields_gate (
       .clk        (clk),
-      .enable     (grant & grant_lane == 2'(lane)),
+      .enable     (lane_free[lane]),
       .test_enable(scan_en),
       .gated_clk  (fields_clk)
     );

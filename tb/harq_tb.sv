@@ -117,6 +117,7 @@ module harq_tb;
   int out_stall_percent = 0;
   bit out_hold_low = 0;
   int out_allowance [CHANNELS] = '{default: -1};
+  int header_allowance = 0;
   bit flush_inputs = 0;
   bit checking = 0;
   int failures = 0;
@@ -270,6 +271,11 @@ module harq_tb;
     end
   end
 
+  function automatic realtime header_bound_ns();
+    return (HEADER_BOUND_CYCLES + header_allowance) * clk_period_ns
+         + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS;
+  endfunction
+
   function automatic bit beat_matches(expectation item, out_beat_t beat);
     int index;
     index = item.seen;
@@ -365,11 +371,9 @@ module harq_tb;
                          item.id, index, appeared - item.accept_time[index],
                          DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
         end
-        if (index == 0 && appeared - item.header_time
-            > HEADER_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS + 0.001) begin
+        if (index == 0 && appeared - item.header_time > header_bound_ns() + 0.001) begin
           fail($sformatf("channel %0d id %0d first beat: %.3f ns from its header, bound %.3f ns", c,
-                         item.id, appeared - item.header_time,
-                         HEADER_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
+                         item.id, appeared - item.header_time, header_bound_ns()));
         end
       end
     end
@@ -1315,6 +1319,133 @@ module harq_tb;
     void'(send(1, 0, 0, GROUPS, 1, 40));
     wait_quiet();
     check_status("retransmission behind a pool-paged codeblock");
+
+    // The independence case runs here as well, because the bench may have
+    // no more than twelve runs
+    run_independence();
+  endtask
+
+  // Output 0 is held until lane 0 and everything in front of it is full
+  // and channel 0 takes no more beats. Channels 1 to 3 then send first
+  // transmissions, which their reset steering puts on lanes 1 to 3, and
+  // these must come out while output 0 is still held. Channel 0 sends
+  // one-group codeblocks behind a first one of 1 to 5 groups, so that over
+  // the five rounds its stall falls on every beat of a five-beat codeblock,
+  // its header included.
+  //
+  // A first beat may come 16 cycles after its header, plus the crossing,
+  // plus 4 cycles of queueing at the descriptor port. That port serves one
+  // access a cycle, write-backs ahead of header reads, so a header can wait
+  // for the reads of the three other input stages and for the one write-back
+  // that lane 0 can hold. No clears come, since every id is released first.
+  // The crossbar adds nothing, because lanes 1 to 3 serve only their own
+  // channels. Data beats keep their bound of 9.
+  localparam int INDEPENDENCE_ALLOWANCE = 4;
+  localparam int INDEPENDENCE_WINDOW = 120;
+  localparam int HELD_STREAM_BLOCKS = 9;
+
+  task automatic run_independence();
+    /*verilator no_inline_task*/
+    release_all();
+    wait_quiet();
+    check_status("storage empty");
+    for (int round = 0; round < 5; round++) begin
+      int left;
+      int still;
+      int waited;
+      int held_beats;
+      realtime start;
+
+      // Output 0 held, lane 0 filled
+      out_allowance[0] = 0;
+      held_beats = beats_out[0];
+      void'(send(0, 0, 1, round + 1, 1));
+      for (int k = 1; k <= HELD_STREAM_BLOCKS; k++) begin
+        void'(send(0, k, 1, 1, 1));
+      end
+      left = -1;
+      still = 0;
+      waited = 0;
+      while (still < 40) begin
+        int now_left;
+        @(posedge clk);
+        now_left = stimulus[0].size() + (presented[0] != null);
+        still = (now_left == left) ? still + 1 : 0;
+        left = now_left;
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("round %0d: channel 0 kept taking beats with output 0 held", round));
+          return;
+        end
+      end
+      if (left == 0) begin
+        fail($sformatf("round %0d: channel 0 took its whole stream, so lane 0 never backed up",
+                       round));
+        return;
+      end
+      note($sformatf("round %0d: channel 0 stopped with %0d beats left to send", round, left));
+
+      // Other lanes, with output 0 still held
+      model.latency_checks = 1;
+      header_allowance = INDEPENDENCE_ALLOWANCE;
+      for (int c = 1; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c, 1, 2, 1));
+        void'(send(c, 32 * c + 1, 1, 1, 1));
+      end
+      start = $realtime;
+      worst_data_latency = 0;
+      worst_header_latency = 0;
+      for (int t = 0; t < INDEPENDENCE_WINDOW; t++) begin
+        bit busy;
+        @(posedge clk);
+        busy = 0;
+        for (int c = 1; c < CHANNELS; c++) begin
+          busy |= stimulus[c].size() > 0 || presented[c] != null || model.expected[c].size() > 0;
+
+          // A first beat that never comes is failed here, one that comes late in check_beat
+          foreach (model.expected[c][i]) begin
+            if (model.expected[c][i].seen == 0
+                && $realtime - model.expected[c][i].header_time
+                   > header_bound_ns() + LDPC_PERIOD_NS + clk_period_ns) begin
+              fail($sformatf("channel %0d id %0d: no beat out %.3f ns after its header (bound %.3f ns) with output 0 held",
+                             c, model.expected[c][i].id,
+                             $realtime - model.expected[c][i].header_time, header_bound_ns()));
+              return;
+            end
+          end
+        end
+        if (!busy) begin
+          break;
+        end
+      end
+      for (int c = 1; c < CHANNELS; c++) begin
+        if (stimulus[c].size() > 0 || presented[c] != null || model.expected[c].size() > 0) begin
+          fail($sformatf("round %0d: %0d cycles after the other channels started, with output 0 held:%s",
+                         round, INDEPENDENCE_WINDOW, pending_summary()));
+          return;
+        end
+      end
+      note($sformatf("round %0d: channels 1 to 3 done in %.3f ns with output 0 held, worst first beat %.3f ns, worst data beat %.3f ns",
+                     round, $realtime - start, worst_header_latency, worst_data_latency));
+      if (beats_out[0] != held_beats) begin
+        fail($sformatf("round %0d: %0d beats left output 0 while it was held", round,
+                       beats_out[0] - held_beats));
+      end
+
+      // Release and drain
+      // Channel 0 waited on its own output, so its latency goes unchecked
+      foreach (model.expected[0][i]) begin
+        model.expected[0][i].check_latency = 0;
+      end
+      model.latency_checks = 0;
+      header_allowance = 0;
+      out_allowance[0] = -1;
+      wait_quiet();
+      check_status($sformatf("round %0d drained", round));
+      release_all();
+      wait_quiet();
+      check_status($sformatf("round %0d released", round));
+    end
   endtask
 
   task automatic run_code();
@@ -2091,6 +2222,7 @@ module harq_tb;
       "overflow": run_overflow();
       "release": run_release();
       "steering": run_steering();
+      "independence": run_independence();
       "config": run_config();
       "gather": run_gather();
       "errors": run_errors();
