@@ -95,7 +95,7 @@ module harq_packer
   logic                          p1_header_valid;
   logic [GROUP_HEADER_BITS-1:0]  p1_header;
   logic [BEAT_LLRS*CW-1:0]       p1_codeword;
-  logic [6:0]                    p1_offset [BEAT_LLRS];
+  logic [BEAT_LLRS-1:0][6:0]     p1_offset;
   logic [6:0]                    p1_length;
   logic [6:0]                    offset [BEAT_LLRS];
   logic [6:0]                    total;

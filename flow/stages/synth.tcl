@@ -36,12 +36,14 @@ foreach module $design(blackboxes) {
 
 # Coarse synthesis with every module kept
 # Flat synthesis merges equal registers across units, and timing was better
-# with the module boundaries kept.
-synth -run :fine -top $design(top)
+# with the module boundaries kept. No register is merged into a memory's
+# read port: that left copies of the lane's queue pointers without names
+# (u_banks._9184_ in harq_lane/r4), which the register proof cannot match.
+synth -run :fine -top $design(top) -nordff
 if {$synth(keep_hierarchy)} {
   keep_hierarchy
 }
-synth -run coarse:fine -top $design(top)
+synth -run coarse:fine -top $design(top) -nordff
 synth -run fine: -top $design(top) -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
