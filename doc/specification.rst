@@ -723,11 +723,24 @@ gives a tree path of 160.7 to 215.7 ps, its registers sit at 204.9 to
 lane clock pins at 342.6 to 394.9 ps and its own registers at 540.3 to
 652.0 ps (mean 575.4 ps).
 
+The builder left each lane clock pin at the end of a long leaf wire, with up
+to 240 ps of slew on placement estimates, while the lane's view gives its
+insertion delay for a sharp edge, and it reached the lane registers 50 to
+90 ps ahead of the top's registers. Routed and timed flat, the lanes stood
+85 ps ahead at SS (run record of flat timing on ``harq_top/r5``). The top's
+tree step therefore gives each lane clock pin a BUFx12f of its own beside
+the pin, and adds delay buffers ahead of it until the pin's arrival plus
+the view's mean insertion delay (188.2 ps at SS for ``harq_lane/r4``) meets
+the mean arrival of the top's registers at SS.
+
 The tree builder would give the SRAMs a tree of their own, which clocked them
 well ahead of the flops. The clock tree stage takes their clock pins off
 before the tree and gives each SRAM a BUFx12f of its own beside it, fed from
-the net above the nearest register leaf. The lane's banks then see the clock
-at 293 ps at the latest, within 6 ps of the latest flop.
+the net above the nearest leaf with standard-cell registers. A lane pin's
+leaf is not taken: it runs ahead by the lane's insertion delay, and the
+descriptor SRAM hung on one in a first pass of ``harq_top/r6`` was clocked
+320 ps ahead of its address registers. The lane's banks see the clock at
+293 ps at the latest, within 6 ps of the latest flop.
 
 Port budgets count from the mean clock arrival at the port registers. The
 constraints give the port clocks a latency equal to that arrival, so that the

@@ -112,9 +112,12 @@ proc leaf_nets {} {
     if {$net eq "NULL"} {
       continue
     }
+    # A leaf of a lane's clock pin is early by the lane's insertion delay,
+    # so only leaves with standard-cell registers count
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isSequential]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [$master getType] eq "CORE"} {
         incr sinks
       }
     }
