@@ -324,6 +324,7 @@ Records
    top_r4
    lane_r4
    top_r5
+   flat_r5
 
 Pictures
 --------

@@ -113,6 +113,19 @@ def is_own(node, net, conns):
     return any(conn[1] == node for conn in conns)
 
 
+def write_net(out, net, total, conns, caps, resistors):
+    out.write(f"*D_NET {net} {total:.6g}\n*CONN\n")
+    for conn in conns:
+        out.write(" ".join(conn) + "\n")
+    out.write("*CAP\n")
+    for number, (node, value) in enumerate(caps, 1):
+        out.write(f"{number} {node} {value}\n")
+    out.write("*RES\n")
+    for number, (one, two, value) in enumerate(resistors, 1):
+        out.write(f"{number} {one} {two} {value}\n")
+    out.write("*END\n\n")
+
+
 def escape(name):
     return name.replace("/", "\\/")
 
@@ -235,16 +248,7 @@ def main():
             for piece_caps, piece_resistors in pieces:
                 all_caps += piece_caps
                 all_resistors += piece_resistors
-            out.write(f"*D_NET {net} {total:.6g}\n*CONN\n")
-            for conn in kept:
-                out.write(" ".join(conn) + "\n")
-            out.write("*CAP\n")
-            for number, (node, value) in enumerate(all_caps, 1):
-                out.write(f"{number} {node} {value}\n")
-            out.write("*RES\n")
-            for number, (one, two, value) in enumerate(all_resistors, 1):
-                out.write(f"{number} {one} {two} {value}\n")
-            out.write("*END\n\n")
+            write_net(out, net, total, kept, all_caps, all_resistors)
 
         # Lane nets inside each instance
         for instance in instances:
@@ -259,17 +263,10 @@ def main():
                         return f"{renamed}:{10 ** 9}"
                     return lane_token(node, instance)
 
-                out.write(f"*D_NET {renamed} {total:.6g}\n*CONN\n")
-                for conn in conns:
-                    if conn[0] == "*I":
-                        out.write(" ".join(["*I", lane_token(conn[1], instance)] + conn[2:]) + "\n")
-                out.write("*CAP\n")
-                for number, (node, value) in enumerate(caps, 1):
-                    out.write(f"{number} {rename(node)} {value}\n")
-                out.write("*RES\n")
-                for number, (one, two, value) in enumerate(resistors, 1):
-                    out.write(f"{number} {rename(one)} {rename(two)} {value}\n")
-                out.write("*END\n\n")
+                write_net(out, renamed, total,
+                          [["*I", lane_token(conn[1], instance)] + conn[2:] for conn in conns if conn[0] == "*I"],
+                          [(rename(node), value) for node, value in caps],
+                          [(rename(one), rename(two), value) for one, two, value in resistors])
 
     if not stitched:
         fail(f"no net of {args.top} reaches a pin of {', '.join(instances)}")
