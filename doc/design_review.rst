@@ -393,8 +393,11 @@ F4 brought new mutants into it. On the RTL with that change the bench
 catches 28 and 19 on the top and 29 and 18 on the lane. Earlier draws left
 lane mutants 0, 6 and 91 and top mutants 7 and 11 alive, and the code and
 pressure runs now catch them; top mutant 98, which the gather change of F7
-brought, is caught by the config run's gather case. Each survivor was
-traced:
+brought, is caught by the config run's gather case. The RTL of the last
+round (sender, crossbar, packer offsets) moved the draw again: on it the
+bench caught 27 and 19 on the top and 29 and 18 on the lane, and the new top
+mutant 11 below got a case of its own afterwards, which the draw has not been
+run with yet. Each survivor was traced:
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +405,17 @@ traced:
    * - Level and number
      - Mutant
      - Reading
+   * - top 11 (draw of the last round)
+     - ``pending_span[7]`` stuck at 1 in lane 2's unpacker window
+     - Observable, and caught by the code run's copies of zeros since they
+       were added. A group of at most 128 bits then gets a last word two
+       words late, and as the last group so does the end of the stream. When
+       the stream ends in word 63 of a page the next page is never read, so
+       the last group's decoder stalls unless its last 48-bit view fits in
+       the page. A copy of 86 zero groups (237 + 85 x 45 = 4,062 bits, 34
+       short of the page) stops lane 2 at beat 342 of 344. The page-end case
+       draws copies that end 1 to 64 bits short and shows the mutant only
+       below about 44; lane 2's draw ended 49 short.
    * - top 25
      - bank 6 of lane 0 clocked on the falling edge
      - Not observable. The bank's pins change only on rising edges and its

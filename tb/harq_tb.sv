@@ -1517,6 +1517,21 @@ module harq_tb;
     combined_page_count();
   endtask
 
+  // Stored length of a copy of zeros
+  localparam int ZERO_PAGE_GROUPS = 86;
+
+  function automatic int zero_copy_bits(int groups);
+    int zeros [$];
+    int acc;
+    int cnt;
+    for (int i = 0; i < groups * GROUP_LLRS; i++) begin
+      zeros.push_back(0);
+    end
+    acc = 0;
+    cnt = 0;
+    return stream_bits(zeros, acc, cnt);
+  endfunction
+
   // Every lane reads back a copy that ends in the last 64 bits of its second
   // page, behind a short group of zeros and ones. The end of the stream and
   // the last word of that group lie a word or two before a page that is not
@@ -1537,6 +1552,29 @@ module harq_tb;
     check_status("copies ending at a page end read back");
     for (int c = 0; c < CHANNELS; c++) begin
       send_release(c, 32 * c + 24);
+    end
+    wait_quiet();
+
+    // Zeros are stored as a raw group 0 and then groups of 45 bits at k = 0,
+    // and 86 groups end 34 bits short of the page. The last steps of the last
+    // group then look past the page, and its decoder must finish on the
+    // group's last word alone, because no later word is ever read.
+    if (zero_copy_bits(ZERO_PAGE_GROUPS) != PAGE_BITS - 34) begin
+      fail($sformatf("a copy of %0d zero groups is %0d bits", ZERO_PAGE_GROUPS,
+                     zero_copy_bits(ZERO_PAGE_GROUPS)));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 26, 1, ZERO_PAGE_GROUPS, 3));
+    end
+    wait_quiet();
+    check_status("zero copies ending in the last word stored");
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 26, 0, ZERO_PAGE_GROUPS, 3));
+    end
+    wait_quiet();
+    check_status("zero copies ending in the last word read back");
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_release(c, 32 * c + 26);
     end
     wait_quiet();
   endtask
