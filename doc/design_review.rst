@@ -395,9 +395,10 @@ lane mutants 0, 6 and 91 and top mutants 7 and 11 alive, and the code and
 pressure runs now catch them; top mutant 98, which the gather change of F7
 brought, is caught by the config run's gather case. The RTL of the last
 round (sender, crossbar, packer offsets) moved the draw again: on it the
-bench caught 27 and 19 on the top and 29 and 18 on the lane, and the new top
-mutant 11 below got a case of its own afterwards, which the draw has not been
-run with yet. Each survivor was traced:
+bench caught 27 and 19 on the top and 29 and 18 on the lane. The new top
+mutant 11 below then got a case of its own, and the draw run again on the
+bench with that case catches 28 and 19 on the top (lane unchanged). Each
+survivor was traced:
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +406,7 @@ run with yet. Each survivor was traced:
    * - Level and number
      - Mutant
      - Reading
-   * - top 11 (draw of the last round)
+   * - top 11 (caught since the zero-group case)
      - ``pending_span[7]`` stuck at 1 in lane 2's unpacker window
      - Observable, and caught by the code run's copies of zeros since they
        were added. A group of at most 128 bits then gets a last word two

@@ -137,3 +137,5 @@ set stage_margin(grt) {15 record}
 # are sign-off's own extraction. The block is routed again after the
 # repair, which may move a path by several picoseconds either way.
 set eco(setup_margin) 15
+# After that route, paths under this slack (ps) take SLVT once more
+set eco(final_margin) 5

@@ -187,14 +187,23 @@ puts "eco: $violations violations after detailed route"
 check_antennas -report_file $run_dir/10_eco_antenna.rpt
 global_connect
 
+# SLVT on the new wires
+# Routing the block again moved paths by up to 30 ps after the repair
+# (harq_lane/r4 and r5). A twin keeps its footprint and pins, so the paths
+# still short on the new wires take SLVT without another route.
+annotate_extracted $run_dir/10_eco_after.spef {SS FF}
+eco_report routed
+if {[worst_slack -max] < $eco(final_margin)} {
+  swap_to_slvt $eco(final_margin)
+}
+eco_report after
+
 # Final database, DEF and netlist
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
 write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
 
-# Timing on extracted wires, for the run's own record
-annotate_extracted $run_dir/10_eco_after.spef {SS FF}
-eco_report after
+# Reports for the run's own record
 report_worst_paths $run_dir/10_eco_worst.rpt 5000
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
   > $run_dir/10_eco_paths.rpt
