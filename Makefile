@@ -72,6 +72,13 @@ place: $(RUN_DIR)/6_place.odb
 $(RUN_DIR)/1_synth.stamp: FORCE | $(TECH)
 	$(call stamp,$(RTL) flow/stages/synth.tcl flow/abc_speed.script,design synth)
 
+# The top is floorplanned around the lane's view, which must be set before
+# the rules that name it
+ifeq ($(LEVEL),harq_top)
+FLOORPLAN_VIEW := $(VIEW_DIR)/harq_lane.lef
+TIMING_VIEWS := $(VIEW_DIR)/harq_lane_SS.lib $(VIEW_DIR)/harq_lane_FF.lib
+endif
+
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp $(TECH)
 	$(call timed,$(YOSYS) -l $(RUN_DIR)/1_synth.log -c flow/stages/synth.tcl)
 
@@ -80,12 +87,6 @@ $(RUN_DIR)/2_scan.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
 
 $(RUN_DIR)/2_scan.odb: $(RUN_DIR)/2_scan.stamp $(RUN_DIR)/1_synth.v
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/2_scan.log flow/stages/scan.tcl)
-
-# The top is floorplanned around the placed lane's view
-ifeq ($(LEVEL),harq_top)
-FLOORPLAN_VIEW := $(VIEW_DIR)/harq_lane.lef
-TIMING_VIEWS := $(VIEW_DIR)/harq_lane_SS.lib $(VIEW_DIR)/harq_lane_FF.lib
-endif
 
 # The top follows the lane's views by content: the abstract from the stage
 # that first reads it (scan), and the Liberty files from the tree on. A view written again
