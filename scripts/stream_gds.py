@@ -94,6 +94,11 @@ def count_vias(text):
             start = rest.index("DO")
             copies = int(rest[start + 1]) * int(rest[start + 3])
         vias[name] += copies
+        # Stacked vias follow each other at one point (VIA23 VIA12)
+        for later in tokens[name_index + 1:]:
+            if not re.match(r"[A-Za-z_]", later) or later in keywords or later in ("DO", "N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                break
+            vias[later] += 1
 
 
 with open(options.def_file) as source:
