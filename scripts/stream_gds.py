@@ -134,6 +134,30 @@ if not layout.has_cell(design):
     sys.exit(1)
 top = layout.cell(design)
 
+# Short path ends
+# KLayout joins a wire whose first or last segment is shorter than half its
+# width into one path, and gives the joined end the short segment's
+# extension. That cuts off the extension of the longer segment before it
+# (harq_lane/r6: 7 wires on M2, which sign-off's LVS found missing). A
+# square of the wire's width on that vertex gives the extension back.
+restored = 0
+for index in layout.layer_indexes():
+    squares = []
+    for shape in top.shapes(index).each():
+        if not shape.is_path():
+            continue
+        points = list(shape.path.each_point())
+        half = shape.path.width // 2
+        if len(points) < 3:
+            continue
+        for end, inner in ((points[0], points[1]), (points[-1], points[-2])):
+            if end.distance(inner) < half:
+                squares.append(db.Box(inner.x - half, inner.y - half, inner.x + half, inner.y + half))
+    for square in squares:
+        top.shapes(index).insert(square)
+    restored += len(squares)
+print(f"stream: {restored} short path ends given their wire's extension back")
+
 for name in masters:
     if layout.has_cell(name):
         layout.cell(name).clear()
