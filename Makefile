@@ -148,10 +148,13 @@ $(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 # Repair on the routed database, from its extracted wires, and the final
 # database, DEF and netlist
 $(RUN_DIR)/10_eco.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
+	$(call stamp,flow/stages/eco.tcl flow/stages/eco_slvt.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
 
-$(RUN_DIR)/final.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
+$(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco.log flow/stages/eco.tcl)
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/10_eco.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)
 
 # GDS
 # The routed DEF is streamed with the kit's cell layouts. The kit has no
