@@ -365,12 +365,15 @@ layout-figures:
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	$(OPENROAD) -log $(LAYOUT_CHECK_DIR)/layout_figures.log scripts/layout_figures.tcl
 
-# Skew and insertion delay of LEVEL at SS and FF
+# Skew and insertion delay of LEVEL at SS and FF, on sign-off's SPEF of
+# the level, or on placement estimates with CLOCK_PARASITICS=placement
+CLOCK_PARASITICS ?= signoff
 clock-tree:
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	@status=0; \
 	for corner in SS FF; do \
 	  CORNER=$$corner REPORT_DIR=$(LAYOUT_CHECK_DIR) \
+	  SPEF=$(if $(filter placement,$(CLOCK_PARASITICS)),,build/signoff/$(LEVEL)/parasitics/$$corner.spef) \
 	    $(OPENROAD) -log $(LAYOUT_CHECK_DIR)/clock_tree_$$corner.log scripts/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status

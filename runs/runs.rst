@@ -286,7 +286,37 @@ macros.
      - 0 router markers, 0 deck markers
      - 6,127
      - 45,778
-
+   * - harq_lane/r5
+     - 12-22, time not kept
+     - detailed route, ECO, GDS and views; database lost with its machine
+     - -17.85 (extracted, after the ECO)
+     - not kept
+     - +8.93 (extracted)
+     - 0
+     - 0 router markers; no sign-off run
+     - not kept
+     - not kept
+   * - harq_top/r6, on harq_lane/r4
+     - 12-22, time not kept
+     - detailed route; ECO stopped with its session
+     - -135.37 (extracted, route stage)
+     - not kept
+     - -26.88 (extracted)
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - harq_lane/r6
+     - 12-22 17:08
+     - detailed route, ECO (run twice) and GDS; whole sign-off run
+     - +11.7 (extracted, after the ECO)
+     - 0
+     - +8.5 (extracted)
+     - 0
+     - @LANE_DRC_CELL@
+     - 9,692
+     - 78,908
+@TOP_ROW@
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
@@ -325,6 +355,8 @@ Records
    lane_r4
    top_r5
    flat_r5
+   lane_r6
+   top_r7
 
 Pictures
 --------
@@ -342,8 +374,9 @@ sides of the SRAMs, most densely at the east end where the gather and its
 FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
 the outputs on the east edge, and ``clk`` enters at the south channel.
 
-``harq_lane_r4_final.png`` and ``harq_top_r5_final.png`` are the final
-databases of ``harq_lane/r4`` and ``harq_top/r5`` after their ECO, drawn with
-``PICTURE_STAGE=final``.
+``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,
+``harq_lane_r6_final.png`` and ``harq_top_r7_final.png`` are the final
+databases of ``harq_lane/r4``, ``harq_top/r5``, ``harq_lane/r6`` and
+``harq_top/r7`` after their ECO, drawn with ``PICTURE_STAGE=final``.
 
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
