@@ -383,6 +383,31 @@ for none, and the run that shows it. Model runs are ``make model``.
        buffer of its own and delays it to the top registers' mean arrival.
      - flat timing check on every top run, with its bad inputs
        (``make case-flat-timing``)
+   * - F12
+     - The first whole sign-off run of ``harq_lane/r6`` counted 34,698
+       markers in its routing check and 21,740 ``V1.M2.EN.2`` enclosures in
+       the deck, where the ECO's detailed route had ended with none.
+     - serious
+     - Fixed in the flow. OpenRCX rewrites the wires that it extracts, and
+       the ECO stage had written its database after its last extraction.
+       The router's own check reads 0 markers on the route stage's database
+       (written before extraction) and 4,815 on that final database. The
+       ECO stage now writes its routed database first and makes its last
+       SLVT swaps on it in a stage of their own. The same ECO run again
+       reads 0 markers.
+     - sign-off's routing and DRC checks on ``harq_lane/r6``
+   * - F13
+     - In ``harq_top/r7`` one channel's header register launches 298 ps
+       after the crossbar register that captures it, and setup misses by
+       258.5 ps after detailed route on 294 endpoints. Hold repair spent
+       6,563 buffers after the tree.
+     - serious
+     - Open. The tree builder put eleven delay buffers of its own ahead of
+       the leaf that feeds the input stage's header clock gate, while the
+       crossbar's field clock gates hang on an early branch: its balance of
+       gated against free branches is coarse. The top needs its own tree
+       for the gated branches, which the flow does not have yet.
+     - clock tree check and sign-off slack of the next top run
 
 Surviving mutants
 -----------------
