@@ -126,6 +126,42 @@ KLayout had warned about. Both forms are legal DEF, so the stream keeps
 both changes, although the DEF of the saved routed database has neither
 (``stream: 0 short path ends given their wire's extension back``).
 
+Sign-off
+--------
+
+``signoff run signoff/harq_lane.toml -D run=r6`` on the second ECO ends::
+
+    SIGNOFF PASS harq_lane: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup at SS
+     - +11.7 ps, a decoder's ``lag`` into its ``view``
+   * - hold
+     - +8.5 ps (worst over the corners)
+   * - slew and capacitance
+     - 0 pins over at any corner (worst slew 0.289 ns against 0.32)
+   * - IR drop
+     - 0.78% on VDD and 0.78% on VSS, against 1.0%
+   * - DRC
+     - 0 markers in the judged rules; the deck ran on 56 of the die's 280
+       windows, as sign-off draws them, and 22,147 markers lie in 15 rules
+       that stock blocks break too
+   * - LVS
+     - 0 shorts, 0 of 78,900 nets open (metal traced to the cells' pins;
+       the kit has no LVS deck)
+   * - RTL proof
+     - passed: the register names that ``-nordff`` and the packed offsets
+       keep now match (``r4``: 1,509 registers unmatched)
+
+The run before it, on the same database, failed only because the open row
+of the RTL proof had nothing left under it. The figures are in
+``signoff.csv``.
+
 Own checks
 ----------
 
@@ -138,6 +174,9 @@ Own checks
      - passed: 12.0% SLVT, 61.0% utilization at the end, 55.8% at the start
    * - scan shift
      - passed: 8 chains, 6,748 scan flops, each shifts after exactly its length
+   * - clock tree
+     - passed: register clock pins 216.9 to 245.0 ps at SS (mean 229.2 ps),
+       SRAM clock pins 232.3 to 244.3 ps, on sign-off's SPEF
    * - RC correlation
      - failed: 18 of the 1,000 worst endpoints beyond 5% of the period; mean
        11.9 ps, deviation 13.2 ps, worst 54.5 ps at the write-back's

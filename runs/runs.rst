@@ -313,10 +313,20 @@ macros.
      - 0
      - +8.5 (extracted)
      - 0
-     - @LANE_DRC_CELL@
+     - 0 router markers, 0 deck markers; SIGNOFF PASS
      - 9,692
      - 78,908
-@TOP_ROW@
+   * - harq_top/r7, on harq_lane/r6
+     - 12-22 18:53
+     - detailed route, ECO and GDS; whole sign-off run
+     - -80.5 (extracted, after the ECO)
+     - -2.46
+     - -2.9 at FF (extracted)
+     - 6 after the first pass, 0 after repair
+     - 5 router markers, 0 deck markers
+     - 6,432
+     - 48,963
+
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
