@@ -276,15 +276,14 @@ clean-run:
 	rm -rf $(RUN_DIR)
 
 # Whole sign-off from a clean checkout: the lane to GDS, the top built on
-# the routed lane's views (9_route) and judged with those of its final
-# database, both sign-off runs, and the own checks on the layouts. Every
-# step runs, and the target fails at the end if any step failed.
+# the views of the lane's final database, both sign-off runs, and the own
+# checks on the layouts. Every step runs, and the target fails at the end if
+# any step failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) gds || exit 1; \
-	$(MAKE) LEVEL=harq_top RUN=$(RUN) LANE_RUN=$(LANE_RUN) VIEW_STAGE=9_route gds || exit 1; \
-	$(MAKE) LEVEL=harq_top LANE_RUN=$(LANE_RUN) VIEW_STAGE=final view || exit 1; \
+	$(MAKE) LEVEL=harq_top RUN=$(RUN) LANE_RUN=$(LANE_RUN) VIEW_STAGE=final gds || exit 1; \
 	$(SIGNOFF) run signoff/harq_lane.toml -D run=$(LANE_RUN) || status=1; \
 	$(SIGNOFF) run signoff/harq_top.toml -D run=$(RUN) -D lane_run=$(LANE_RUN) || status=1; \
 	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) scan-shift layout-figures clock-tree rc-correlation || status=1; \

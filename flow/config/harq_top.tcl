@@ -95,6 +95,29 @@ set cts(hold_margin) 10
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 set cts(lane_buffer) BUFx12f_ASAP7_75t_L
 set cts(lane_delay_limit) 12
+# The lanes' clock pins stay off the tree builder, which then balances only
+# the clock gates' branches against the free registers. On the placement of
+# harq_top/r7 that put the free registers at 488 to 526 ps at SS and the
+# gated branches' means at 439 to 494 ps, where r7's tree spread its
+# registers over 483 to 737 ps once extracted.
+set cts(detach_masters) harq_lane
+# Sign-off's extraction gave the clock faster than the placement estimate
+# on which the tree step balances: the top registers at 561.7 ps against
+# 636.4 ps estimated, the lane pins at 404.4 ps against about 442 ps
+# (harq_top/r7). The lane's insertion delay comes from its extracted view,
+# so the tree step scales the estimated arrivals by this ratio before it
+# adds that delay.
+set cts(extraction_scale) 0.89
+# A clock gate's branch counts as balanced within this distance of the mean
+# of the free registers, in ps at SS; beyond it the tree step moves the gate
+# up the tree.
+set cts(gate_tolerance) 30
+# Estimated delay of a lane's tap buffer, its feed wire and the pin's own
+# buffer, for the first choice of the tree net that feeds it, in ps at SS
+set cts(lane_buffer_delay) 90
+# Largest slew at a clock sink that the tree step leaves, in ps at SS on
+# placement estimates; sign-off allows 60 ps at TT on routed wires
+set cts(sink_slew) 40
 
 # Routing
 # The tree and routing stages run at a pinned thread count, so that a run
@@ -115,8 +138,10 @@ set groute(iterations) 10
 set groute(max_overflow) 3000
 
 # Detailed route
-# The router stops after this pass, converged or not.
-set droute(end_iter) 9
+# The router stops after this pass, converged or not. The ECO's route of
+# harq_top/r7 stopped at pass 9 with 5 spacing markers at the pool SRAMs'
+# north edge; passes on so few markers take seconds.
+set droute(end_iter) 14
 
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at
@@ -139,3 +164,10 @@ set stage_margin(grt) {15 record}
 set eco(setup_margin) 15
 # After that route, paths under this slack (ps) take SLVT once more
 set eco(final_margin) 5
+# Slew and capacitance margins of the ECO's repair: the block is routed
+# again after it, and harq_top/r7 left 18 pins over the slew limit on the
+# new wires with the 10% of placement
+set eco(slew_margin) 20
+set eco(cap_margin) 20
+# The last SLVT swaps leave cells on hold-critical paths alone
+set eco(hold_guard) 1

@@ -94,10 +94,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hardened blocks off the tree builder
+# A level may list block masters in cts(detach_masters). The builder puts a
+# block's clock pin on a macro tree and balances the register tree and every
+# gated branch against the insertion delay of the block's view with chains of
+# delay buffers: in harq_top/r7 fourteen of them ahead of every register, and
+# 300 ps of skew between gated branches (review table F13). Such pins come off
+# here and go back on their net after the tree, for the level's own tree step
+# to balance.
+set detached {}
+if {[info exists cts(detach_masters)]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cts(detach_masters) [[$inst getMaster] getName]] >= 0} {
+      set iterm [$inst findITerm clk]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
 # Tree
 # Wires are estimated on M5 (set_wire_parasitics), where the tree is routed.
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
   -sink_clustering_enable -repair_clock_nets
+foreach entry $detached {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 
 # Leaves of the register tree, by root port, not behind a clock gate
 proc leaf_nets {} {

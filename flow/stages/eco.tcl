@@ -85,26 +85,51 @@ foreach {layer share} $groute(adjustment) {
 set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
 global_route -start_incremental
-repair_design -slew_margin $design(slew_margin) -cap_margin $design(cap_margin)
+# A level may repair with wider margins here than before routing, since the
+# block is routed again afterwards: harq_top/r7 left 18 pins over the slew
+# limit at SS on the new wires, up to 0.366 ns against 0.32 ns.
+set slew_margin [expr {[info exists eco(slew_margin)] ? $eco(slew_margin) : $design(slew_margin)}]
+set cap_margin [expr {[info exists eco(cap_margin)] ? $eco(cap_margin) : $design(cap_margin)}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Slow paths to SLVT
 # The lane's decoder loop is as deep as the step needs, and repair before
 # routing left it short. Every LVT or RVT cell on a path under the margin
 # takes its SLVT twin, round by round, up to the SLVT cap. A twin has the
-# same footprint and pins, so its wires stay.
-proc swap_to_slvt {margin} {
-  global tech
+# same footprint and pins, so its wires stay. After the last route, with no
+# hold repair to follow, a level with eco(hold_guard) keeps every cell whose
+# output also carries a path with less than twice the hold margin, because a
+# faster cell there can break hold.
+proc swap_to_slvt {margin {hold_guard 0}} {
+  global tech cts
   set counts [cell_summary "before SLVT swap"]
   set allowed [expr {int($tech(slvt_cap) * [dict get $counts total]) - [dict get $counts SLVT]}]
   set swapped 0
   for {set round 1} {$round <= 20 && $allowed > 0} {incr round} {
-    set cells [dict create]
+    set candidates [dict create]
     foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
       foreach point [get_property $end points] {
         set cell [get_cells -of_objects [get_property $point pin]]
         if {[regsub {_ASAP7_75t_[LR]$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
-          dict set cells [get_full_name $cell] [list $cell $twin]
+          dict set candidates [get_full_name $cell] [list $cell $twin]
         }
+      }
+    }
+    # Hold slack is read only once the paths are expanded, since a new
+    # query of the timer frees the paths that find_timing_paths returned.
+    set cells [dict create]
+    dict for {name entry} $candidates {
+      set hold_tight 0
+      if {$hold_guard} {
+        foreach output [get_pins -of_objects [lindex $entry 0] -filter "direction==output"] {
+          set slack [get_property $output slack_min]
+          if {$slack ne "" && $slack < 2 * $cts(hold_margin)} {
+            set hold_tight 1
+          }
+        }
+      }
+      if {!$hold_tight} {
+        dict set cells $name $entry
       }
     }
     if {![dict size $cells]} {
@@ -203,7 +228,7 @@ annotate_extracted $run_dir/10_eco_after.spef {SS FF}
 eco_report routed
 set ::slvt_swaps {}
 if {[worst_slack -max] < $eco(final_margin)} {
-  swap_to_slvt $eco(final_margin)
+  swap_to_slvt $eco(final_margin) [expr {[info exists eco(hold_guard)] && $eco(hold_guard)}]
 }
 eco_report after
 set channel [open $run_dir/10_eco_slvt.txt w]
