@@ -290,6 +290,7 @@ signoff:
 	$(MAKE) LEVEL=harq_top RUN=$(RUN) LANE_RUN=$(LANE_RUN) scan-shift layout-figures clock-tree rc-correlation || status=1; \
 	$(MAKE) RUN=$(RUN) LANE_RUN=$(LANE_RUN) flat-timing || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) RUN=$(RUN) LANE_RUN=$(LANE_RUN) reset-sim-netlist || status=1; \
 	exit $$status
 
 # Own checks
@@ -305,7 +306,7 @@ SCAN_DB = $(firstword $(wildcard $(RUN_DIR)/final.odb) $(RUN_DIR)/6_place.odb)
 LANE_SCAN_DB = $(firstword $(wildcard $(LANE_DIR)/final.odb) $(LANE_DIR)/6_place.odb)
 SCAN_LANE ?= stub
 
-.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-netlist reset-sim-selftest
+.PHONY: scan-shift scan-shift-selftest reset-sim reset-sim-netlist reset-sim-selftest reset-sim-netlist-selftest
 
 scan-shift:
 	mkdir -p $(SCAN_DIR)
@@ -326,7 +327,9 @@ scan-shift-selftest:
 	grep -F -f tests/cases/scan_enable_tied_low/expected $(CHECK_DIR)/scan_shift/scan_enable_tied_low.txt
 
 # Four-state reset simulation of the top, on the RTL and on the synthesized
-# netlists of the top run and the lane run
+# netlists of the top run and the lane run. The netlists are judged by runs
+# from all-0, all-1 and random flop values at power-up, about 12 minutes on
+# two cores, and the plain four-state run is reported beside them.
 reset-sim:
 	$(PYTHON_EXE) scripts/reset_sim/reset_sim.py --work $(CHECK_DIR)/reset_sim/rtl
 
@@ -337,6 +340,12 @@ reset-sim-selftest:
 	mkdir -p $(CHECK_DIR)/reset_sim
 	! $(PYTHON_EXE) scripts/reset_sim/reset_sim.py --patch tests/cases/reset_status_no_reset/harq_status.patch --work $(CHECK_DIR)/reset_sim/status_no_reset > $(CHECK_DIR)/reset_sim/status_no_reset.txt
 	grep -F -f tests/cases/reset_status_no_reset/expected $(CHECK_DIR)/reset_sim/status_no_reset.txt
+
+# About 12 minutes on two cores, so it stays out of CI
+reset-sim-netlist-selftest:
+	mkdir -p $(CHECK_DIR)/reset_sim
+	! $(PYTHON_EXE) scripts/reset_sim/reset_sim.py --netlist build/harq_top/$(RUN)/1_synth.v --lane-netlist $(LANE_DIR)/1_synth.v --netlist-edit tests/cases/reset_netlist_status_hold/harq_top.sed --work $(CHECK_DIR)/reset_sim/netlist_status_hold > $(CHECK_DIR)/reset_sim/netlist_status_hold.txt
+	grep -F -f tests/cases/reset_netlist_status_hold/expected $(CHECK_DIR)/reset_sim/netlist_status_hold.txt
 
 # Project checks on the layout: flat timing, SLVT share and utilization,
 # clock tree, RC correlation. Every check fails when it can't run. They have

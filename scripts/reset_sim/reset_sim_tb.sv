@@ -180,6 +180,73 @@ module reset_sim_tb;
     end
   end
 
+  // Output traces for the netlist runs over power-up states
+  // Each clock writes a line per cycle once its window is open, sampled at
+  // the falling edge so that no flop is changing. A field after "@" is
+  // compared only while the valid named there is high.
+  string trace_name;
+  int trace = 0;
+
+`define TRACE_LANE_NAMES(lane) \
+  $fwrite(trace, " %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s %s", \
+          `"lane.in_ready`", `"lane.out_valid`", `"lane.out_first@lane.out_valid`", \
+          `"lane.out_last@lane.out_valid`", `"lane.out_channel@lane.out_valid`", `"lane.out_beats@lane.out_valid`", \
+          `"lane.desc_wb_valid`", `"lane.desc_wb_id@lane.desc_wb_valid`", `"lane.page_req_valid`", \
+          `"lane.page_req_pool@lane.page_req_valid`", `"lane.page_free_valid`", `"lane.page_free_page@lane.page_free_valid`", \
+          `"lane.page_link_valid`", `"lane.page_link_write@lane.page_link_valid`", `"lane.page_link_page@lane.page_link_valid`", \
+          `"lane.pool_req_valid`", `"lane.pool_req_write@lane.pool_req_valid`", `"lane.pool_req_page@lane.pool_req_valid`", \
+          `"lane.pool_req_word@lane.pool_req_valid`");
+
+`define TRACE_LANE(lane) \
+  $fwrite(trace, " %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b", \
+          dut.lane.in_ready, dut.lane.out_valid, dut.lane.out_first, dut.lane.out_last, dut.lane.out_channel, \
+          dut.lane.out_beats, dut.lane.desc_wb_valid, dut.lane.desc_wb_id, dut.lane.page_req_valid, \
+          dut.lane.page_req_pool, dut.lane.page_free_valid, dut.lane.page_free_page, dut.lane.page_link_valid, \
+          dut.lane.page_link_write, dut.lane.page_link_page, dut.lane.pool_req_valid, dut.lane.pool_req_write, \
+          dut.lane.pool_req_page, dut.lane.pool_req_word);
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace = $fopen(trace_name, "w");
+      if (trace == 0) begin
+        $display("FAIL: cannot write the trace %s", trace_name);
+        $finish;
+      end
+      $fwrite(trace, "# clk in_ready status_pool_free status_pool_low status_overflow status_error status_error_count");
+      `TRACE_LANE_NAMES(u_lane0)
+      `TRACE_LANE_NAMES(u_lane1)
+      `TRACE_LANE_NAMES(u_lane2)
+      `TRACE_LANE_NAMES(u_lane3)
+      $fwrite(trace, "\n# ldpc_clk out_valid\n");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (trace != 0 && core_checked) begin
+      $fwrite(trace, "clk %0d %b %b %b %b %b %b", core_cycle, in_ready, status_pool_free, status_pool_low,
+              status_overflow, status_error, status_error_count);
+      `TRACE_LANE(u_lane0)
+      `TRACE_LANE(u_lane1)
+      `TRACE_LANE(u_lane2)
+      `TRACE_LANE(u_lane3)
+      $fwrite(trace, "\n");
+    end
+  end
+
+  always @(negedge ldpc_clk) begin
+    if (trace != 0 && ldpc_checked) begin
+      $fwrite(trace, "ldpc_clk %0d %b\n", ldpc_cycle, out_valid);
+    end
+  end
+
+`ifdef POWER_UP
+  initial begin
+    #0.1;
+    $display("reset: power-up %s, seed %0d, %0d flops loaded, %0d of them at 1", power_up::mode, power_up::seed,
+             power_up::flops, power_up::ones);
+  end
+`endif
+
   // Input traffic
   // Each channel sends codeblocks of CODEBLOCK_GROUPS groups, eight first
   // transmissions and then their eight retransmissions. A beat holds
@@ -339,6 +406,9 @@ module reset_sim_tb;
     end
     $display("reset: %0d clk and %0d ldpc_clk cycles checked, %0d beats out, %0d misses", core_checks, ldpc_checks,
              beats_out, failures);
+    if (trace != 0) begin
+      $fclose(trace);
+    end
     if (failures == 0 && beats_out > 0) begin
       $display("RESET SIM PASS");
     end else begin
