@@ -402,12 +402,35 @@ for none, and the run that shows it. Model runs are ``make model``.
        258.5 ps after detailed route on 294 endpoints. Hold repair spent
        6,563 buffers after the tree.
      - serious
-     - Open. The tree builder put eleven delay buffers of its own ahead of
-       the leaf that feeds the input stage's header clock gate, while the
-       crossbar's field clock gates hang on an early branch: its balance of
-       gated against free branches is coarse. The top needs its own tree
-       for the gated branches, which the flow does not have yet.
-     - clock tree check and sign-off slack of the next top run
+     - Fixed in the flow. With the lanes' clock pins on it, the tree
+       builder balanced a macro tree of the lanes and every gated branch
+       against the lanes' insertion delay with chains of its own delay
+       buffers, fourteen ahead of every register and eleven ahead of the
+       header gate's leaf. The top now keeps the lanes off the builder,
+       which then balances only the gated branches against the free
+       registers, and its tree step feeds each lane from a tap on the
+       register tree and sizes or splits leaf drivers with too much slew.
+       On the same placement, ``harq_top/r8`` put the free registers at
+       407.8 to 468.2 ps at SS once routed and extracted, the gated
+       branches' means at 412.3 to 524.1 ps, and needed 4,164 hold buffers
+       after the tree. Sign-off of ``r8`` meets setup (+19.5 ps) and hold
+       (+0.2 ps). The clock tree check still fails: the descriptor table's
+       gated registers come up to 88.5 ps after the mean once routed.
+     - clock tree check and sign-off slack of ``harq_top/r8``
+   * - F14
+     - The route stage of ``harq_top/r8`` printed -86.05 ps of setup on
+       input ports, where a session that reads the same extracted wires
+       before the constraints gives -52.82 ps on a register path.
+     - minor
+     - Open. The SDC puts each port budget on the register whose clock
+       arrives nearest the registers' mean, and it picks that register
+       when it is read. The route and ECO stages and the RC correlation
+       check read it before the extracted wires, so the ECO's first repair
+       and the correlation saw input budgets about 100 ps off. Sign-off
+       reads the wires first and is not affected. The fix is to read the
+       constraints again after each SPEF; it is not in the flow yet, so
+       that ``harq_top/r8`` stays the result of the committed scripts.
+     - route stage's slack against sign-off's on the next run
 
 Surviving mutants
 -----------------

@@ -326,6 +326,16 @@ macros.
      - 5 router markers, 0 deck markers
      - 6,432
      - 48,963
+   * - harq_top/r8, on harq_lane/r6
+     - 12-23 00:58
+     - tree, detailed route, ECO and GDS; whole sign-off run
+     - +19.5 (extracted, after the ECO)
+     - 0
+     - +0.2 at FF (extracted)
+     - 2 after the first pass, 0 after repair
+     - 0 router markers, 0 deck markers; SIGNOFF OPEN (4 slews)
+     - 6,035
+     - 43,552
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -367,6 +377,7 @@ Records
    flat_r5
    lane_r6
    top_r7
+   top_r8
 
 Pictures
 --------
@@ -385,8 +396,9 @@ FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
 the outputs on the east edge, and ``clk`` enters at the south channel.
 
 ``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,
-``harq_lane_r6_final.png`` and ``harq_top_r7_final.png`` are the final
-databases of ``harq_lane/r4``, ``harq_top/r5``, ``harq_lane/r6`` and
-``harq_top/r7`` after their ECO, drawn with ``PICTURE_STAGE=final``.
+``harq_lane_r6_final.png``, ``harq_top_r7_final.png`` and
+``harq_top_r8_final.png`` are the final databases of ``harq_lane/r4``,
+``harq_top/r5``, ``harq_lane/r6``, ``harq_top/r7`` and ``harq_top/r8``
+after their ECO, drawn with ``PICTURE_STAGE=final``.
 
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.

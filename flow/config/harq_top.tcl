@@ -171,3 +171,6 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 # The last SLVT swaps leave cells on hold-critical paths alone
 set eco(hold_guard) 1
+# No repeaters on the nets that the ECO's new wires leave over the slew
+# limit (eco(repeater)): on harq_top/r8 the repair route of three such nets
+# stopped with DRT-1231 after two passes.

@@ -1,5 +1,4 @@
-# SLVT swaps of the ECO on its routed database, and the final database,
-# DEF and netlist
+# SLVT swaps of the ECO on its routed database
 source flow/stages/common.tcl
 
 read_views
@@ -26,8 +25,6 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "eco: $swapped cells swapped to SLVT on the routed database"
-cell_summary "final"
+cell_summary "after the SLVT swaps"
 
-write_db $run_dir/final.odb
-write_def $run_dir/final.def
-write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
+write_db $run_dir/10_slvt.odb

@@ -1,0 +1,149 @@
+# Last slew and capacitance misses of the ECO, mended on the routed database
+#
+# The ECO repairs slews before it routes the block again, and the new wires
+# can leave a few nets over the limit (harq_top/r8: two pool register nets
+# of 40 fF at 0.392 ns against 0.32 ns at SS). Each such net gets a repeater
+# halfway between its driver and its loads, and only the changed nets are
+# routed again. The misses are read from the ECO's report on its last
+# extraction, because OpenRCX rewrites the wires that it extracts (review
+# table F12) and this session must route on the wires as written.
+source flow/stages/corners.tcl
+source flow/stages/groute.tcl
+ord::set_thread_count $route(threads)
+
+load_stage_corners 10_slvt
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Misses of the ECO's last report
+# Lines read "pin limit value slack (VIOLATED)"; a pin is a load or a driver
+# of the net that misses.
+set report $run_dir/10_eco_electrical_after.rpt
+if {![file exists $report]} {
+  error "eco_fix: no report $report"
+}
+set nets [dict create]
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+    error "eco_fix: cannot read '$line'"
+  }
+  # The report gives the timer's names, the database keeps the escapes
+  set slash [string last / $pin]
+  set instance [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_fix: no instance $instance"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco_fix: no pin $pin"
+  }
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+}
+close $channel
+puts "eco_fix: [dict size $nets] nets over the slew or capacitance limit"
+
+# A level without eco(repeater) keeps its misses. On harq_top/r8 the
+# router's repair of the changed nets counted 270 markers after its first
+# pass and 211 after its second, then stopped with DRT-1231 (a pin without
+# an access point) on nets that were not changed.
+if {[dict size $nets] > 0 && ![info exists eco(repeater)]} {
+  puts "eco_fix: no repeater set for $level, the misses stay"
+}
+if {[dict size $nets] > 0 && [info exists eco(repeater)]} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Repeaters
+  set repeater [$db findMaster $eco(repeater)]
+  set changed {}
+  set number 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      error "eco_fix: net $name has no driver or no load"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+    set buffer [odb::dbInst_create $block $repeater eco_repeater_$number]
+    set output [odb::dbNet_create $block eco_repeater_net_$number]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $net $output
+    puts "eco_fix: $name, [llength $loads] loads, repeater at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    incr number
+  }
+  global_connect
+
+  # Legalise the repeaters alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_repeater_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route the changed nets again
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route_end $run_dir/10_fix_congestion.rpt
+  filler_placement $tech(fillers)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $run_dir/10_fix_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
+  set violations [detailed_route_num_drvs]
+  puts "eco_fix: $violations violations after detailed route"
+  check_antennas -report_file $run_dir/10_fix_antenna.rpt
+  global_connect
+  if {$violations > 0} {
+    puts "eco_fix: $violations router violations left, see 10_fix_drc.rpt"
+  }
+}
+cell_summary "final"
+
+write_db $run_dir/final.odb
+write_def $run_dir/final.def
+write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v

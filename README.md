@@ -11,14 +11,14 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Routed lane, run harq_lane/r6: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_r6_final.png)
 
-![Routed top, run harq_top/r7: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r7_final.png)
+![Routed top, run harq_top/r8: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r8_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit `6adc275`
 (see RTL freeze). Both levels of that RTL are routed to GDS through an ECO
 stage and have a whole `signoff` run. The lane (run `harq_lane/r6`) is signed off
-(SIGNOFF PASS). The top (run `harq_top/r7`, on the
-lanes of `harq_lane/r6`) ends SIGNOFF FAIL: setup misses by 80.5 ps on one group of 81 endpoints inside the top (the tree builder's gated branches, review table F13), hold by 2.9 ps on one SRAM pin, and slews, clock slews and 5 router spacings stay open. Flat timing across the lane
-boundary fails: -80.5 ps at SS on the same top path, -28.6 ps on paths from the lanes into the top, and -2.9 ps of hold at FF. See Status, and `signoff/pending` for every open item
+(SIGNOFF PASS). The top (run `harq_top/r8`, on the
+lanes of `harq_lane/r6`, with a clock tree of its own for the gated branches) meets setup (+19.5 ps at SS) and hold (+0.2 ps at FF), clocks, routing, DRC, LVS, IR drop and the RTL proof in its sign-off run, which ends SIGNOFF OPEN on 4 pins over the slew limit at SS (0.3925 ns against 0.32 ns) on nets that the ECO's last route made long. Flat timing across the lane
+boundary fails at SS by 59.3 ps on 39 endpoints, and the clock tree check finds 364 register clock pins more than 45.5 ps from the mean. See Status, and `signoff/pending` for every open item
 with its figure.
 
 ## Targets and results
@@ -26,25 +26,25 @@ with its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +11.7 ps, extracted | harq_lane/r6, sign-off |
-| Core clock, top | 909 ps | missed by 80.5 ps on 81 endpoints (TNS -2.46 ns), extracted; every other path +9.2 ps or more | harq_top/r7, sign-off |
+| Core clock, top | 909 ps | met: +19.5 ps, extracted | harq_top/r8, sign-off |
 | Hold at FF and SS, lane | met | met: +8.5 ps | harq_lane/r6, sign-off |
-| Hold, top | met | missed by 2.9 ps at FF on one pool SRAM write data pin | harq_top/r7, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner; top: 18 pins over the slew limit at SS (worst 0.366 ns), and 13 clock pins at 102.1 ps against 60 ps at TT | sign-off runs |
+| Hold, top | met | met: +0.2 ps at FF | harq_top/r8, sign-off |
+| Slew, capacitance | within the limits | lane: met at every corner; top: 4 pins over the slew limit at SS (worst 0.3925 ns) and 2 at TT (0.3233 ns); clock slew 57.2 ps at TT against 60 ps | sign-off runs |
 | Lane size | about 25,000 cells | 73,400 synthesized, 78,908 placed and routed: three times the plan | harq_lane/r6 |
-| Top own logic | about 17,000 cells (ceiling 34,000) | 31,281 without buffers and ties (34,548 synthesized), 48,963 placed and routed | harq_top/r7 |
-| SLVT share | at most 25% | 12.0% (lane), 5.0% (top) | harq_lane/r6, harq_top/r7 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.78% (VDD and VSS); top 1.84% (VDD), 1.31% (VSS) | sign-off runs |
-| DRC and LVS | clean | lane: 0 judged deck markers (56 of 280 windows, as sign-off samples them), 0 shorts, 0 opens; top: 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens; 5 router spacings at the pool SRAMs | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs |
+| Top own logic | about 17,000 cells (ceiling 34,000) | 31,281 without buffers and ties (34,548 synthesized), 43,552 placed and routed | harq_top/r8 |
+| SLVT share | at most 25% | 12.0% (lane), 4.1% (top) | harq_lane/r6, harq_top/r8 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.78% (VDD and VSS); top 1.80% (VDD), 1.30% (VSS) | sign-off runs |
+| DRC and LVS | clean | lane: 0 judged deck markers (56 of 280 windows, as sign-off samples them), 0 shorts, 0 opens; top: 0 router markers, 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/r6, harq_top/r8) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.84 | testbench run workload |
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
-| Scan chains | about 600 flops each | lane: 8 chains, 6,748 flops (about 844 a chain, missed); top: 7 core chains of 914 to 919 flops (missed) and the `ldpc_clk` chain of 364 | harq_lane/r6, harq_top/r7, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 216.9 to 245.0 ps at SS; top: missed, registers 483.3 to 737.2 ps at SS, 750 pins beyond 45.5 ps of the mean | clock tree check |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 18 endpoints beyond 45 ps, mean 11.9 ps (missed); top: 168 endpoints beyond 45 ps, mean 15.2 ps (missed) | harq_lane/r6, harq_top/r7 |
-| Flat timing | met across the hierarchy | missed: setup -80.5 ps at SS on 105 endpoints (-28.6 ps across the lane boundary, lane registers 76 ps after the top's on average), hold -2.9 ps at FF on one SRAM pin (+5.5 ps across the boundary) | harq_top/r7 with harq_lane/r6, sign-off's netlists and SPEF |
+| Scan chains | about 600 flops each | lane: 8 chains, 6,748 flops (about 844 a chain, missed); top: 7 core chains of 914 to 919 flops (missed) and the `ldpc_clk` chain of 364 | harq_lane/r6, harq_top/r8, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 216.9 to 245.0 ps at SS; top: missed, registers 378.9 to 487.3 ps at SS, 364 pins beyond 45.5 ps of the mean (`r7`: 483.3 to 737.2 ps, 750 pins) | clock tree check |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 18 endpoints beyond 45 ps, mean 11.9 ps (missed); top: 393 endpoints beyond 45 ps, mean 31.2 ps (missed, review table F14) | harq_lane/r6, harq_top/r8 |
+| Flat timing | met across the hierarchy | missed: setup -59.3 ps at SS on 39 endpoints into the lanes (TNS -0.69 ns); hold met, +0.2 ps at FF and +8.6 ps at SS | harq_top/r8 with harq_lane/r6, sign-off's netlists and SPEF |
 
 ## Use
 
@@ -56,24 +56,24 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane through global placement with its constraint and floorplan
 checks, the top's synthesis, `signoff run --early` on both levels, and every
 own check on its bad inputs (`make selftests`). It took 979 s on this
-machine in a rehearsal from a clean clone, most of it in the mutant draws.
+machine in a rehearsal from a clean clone, and 1,316 s with a top run
+beside it, most of it in the mutant draws.
 
 The whole sign-off is
 
     make signoff RUN=top_run LANE_RUN=lane_run
 
-which builds the lane to GDS, the top on the views of the routed lane
-(`VIEW_STAGE=9_route`) to GDS, writes the lane's views again from its
-final database, runs `signoff` on both levels, and then the own checks on
-the layouts. It takes about six hours on this machine at
+which builds the lane to GDS, the top on the views of the lane's final
+database to GDS, runs `signoff` on both levels, and then the own checks on
+the layouts and the netlist reset simulation. It takes about six hours on this machine at
 `FLOW_THREADS=8`, so it runs outside CI. Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the block routed again (`10_eco.odb`), and SLVT on the paths that the new wires leave short (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the block routed again (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
-| `make LEVEL=harq_top RUN=name LANE_RUN=lane VIEW_STAGE=9_route eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`); `harq_top/r7` was built on the views of `harq_lane/r6`'s `9_route` and signed off with those of its `final` |
+| `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
 | `make LEVEL=... RUN=... picture` | a layout picture for `runs/`, of the placed database or of the one named by `PICTURE_STAGE` (`final`) |
 | `make scan-shift`, `reset-sim`, `clock-tree`, `layout-figures`, `rc-correlation`, `flat-timing` | the project's own checks on a run |
@@ -85,7 +85,7 @@ count (`FLOW_THREADS`, 4 by default) is not an input: a run repeats to the
 picosecond at a fixed count, and `harq_lane/r6` at 8 threads repeated
 `harq_lane/r5` stage by stage. Whole sign-off runs alone are
 `signoff run signoff/harq_lane.toml -D run=r6` and
-`signoff run signoff/harq_top.toml -D run=r7 -D lane_run=r6`; the top's
+`signoff run signoff/harq_top.toml -D run=r8 -D lane_run=r6`; the top's
 `levels` check reads the lane's run under `build/signoff/`.
 
 ## Required tools
@@ -143,38 +143,55 @@ the ECO's final database rewritten by extraction (review table F12), and
 the GDS stream short of stacked vias and of 7 wire ends; all three are
 fixed in the flow (run record "Lane on the frozen RTL").
 
-Top. Run `harq_top/r7` is the top of the frozen RTL on the lanes of
-`harq_lane/r6`. Its tree misses badly: the tree builder clocks one
-channel's header register 298 ps after the crossbar register that captures
-it (review table F13), so setup read -258.5 ps after detailed route and
-hold repair spent 6,563 buffers after the tree. The ECO's SLVT swaps and repair brought it to -80.5 ps on those 81 endpoints, with every other path at +9.2 ps or more, and sign-off ends SIGNOFF FAIL on them, on hold at FF (-2.9 ps at one pool SRAM pin), on 18 slews at SS, on 13 pool clock pins at 102.1 ps of clock slew at TT, and on 5 M3 spacings that the ECO's route left at the north edge of the pool SRAMs. The RTL proof, LVS, DRC, IR drop (1.84%) and the `levels` check on the signed-off lane pass. The lane
-boundary itself is balanced by the tree step: the lanes' registers stand
-at 629.8 to 640.9 ps against the top registers' mean of 636.4 ps after the
-tree. A tree of the top's own for its gated branches is the next work.
+Top. Run `harq_top/r8` is the top of the frozen RTL on the lanes of
+`harq_lane/r6`, from `harq_top/r7`'s placement, with a clock tree of its
+own (run record "Top with a tree of its own"). In `r7` the tree builder
+took the lanes' clock pins as macro sinks and put fourteen delay buffers
+ahead of every register, with the gated branches up to 298 ps apart
+(review table F13), and its sign-off missed setup by 80.5 ps. In `r8` the
+lanes stay off the builder, which balances only the 48 clock gates'
+branches, and the top's tree step feeds each lane from a tap on the
+register tree and sizes or splits leaves with too much slew. Setup went
+from -156.1 ps to -22.4 ps at global route and from -258.5 ps to -52.8 ps
+after detailed route; the ECO closed it at +19.5 ps with 1,368 SLVT swaps
+and 647 hold buffers, and hold repair after the tree took 4,164 buffers
+instead of 6,563. Sign-off passes setup, hold, clocks (clock slew
+included), routing, DRC, LVS, IR drop and the RTL proof, and ends
+SIGNOFF OPEN on 4 pins over the slew limit at SS on three nets that the
+ECO's last route made long (0.3925 ns against 0.32 ns). Repeaters on
+those nets, routed alone, were tried: the router stopped with DRT-1231
+after two passes, so they are not in the flow's settings. Flat timing
+finds lane registers earlier than the top's late gated branches and the
+top's reset register driving 273 ps of wire inside a lane, -59.3 ps at SS,
+which sign-off on the lane's view does not see.
 
-Flow. Besides F12, this round brought an SLVT step after the ECO's route,
-a stream that counts stacked vias and gives short wire ends their
-extension back, `make signoff`, and a Makefile fix that lets a clean top
-build write the lane's view before it reads it. The top's tree is still
-the tree builder's, and the flow has no repair of leaf clock nets.
+Flow. This round brought the top's tree step, wider slew margins in the
+ECO's repair, a hold guard on the ECO's last SLVT swaps, a last stage for
+the ECO's leftover slew misses (off at both levels), and `make signoff` on
+the views of the lane's final database. `flow/stages/cts.tcl` and
+`eco.tcl` changed after `harq_lane/r6`, with the lane's settings leaving
+its steps as they were, so a `make` of that lane in this checkout runs it
+again from its tree. The stages still read the constraints before the
+extracted wires (review table F14).
 
 Verification. Every testbench run passes on both levels (16 on the top, 15
 on the lane; 30.84 LLRs per cycle in the workload). The mutant draw of
 seed 0 catches 28 of 30 and 19 of 20 on the top and 29 and 18 on the lane,
 and every survivor is traced in the review table. The four-state reset
-simulation of the RTL passes. On the synthesized netlists it shows control
-outputs unknown from the first header on; three sources were traced, each
-four-state pessimism of registers without reset or of reconverging gates,
-and with them forced to 0 and to 1 at power-up the bench's checks passed
-with identical traces. Only lane 0 was traced gate by gate, so the netlist
-run stays open and out of CI.
+simulation of the RTL passes. The synthesized netlists (`harq_top/r7`,
+whose netlist `r8` shares, with `harq_lane/r6`) are run from five power-up
+states (all 0, all 1, three random seeds): no control output is unknown
+after either reset and the 83 control outputs trace the same in every
+run. The plain four-state run of those netlists still fails from gate
+pessimism (40,133 unknown samples from core cycle 181), and the netlist
+check takes 12 minutes, so it runs in `make signoff` and not in CI.
 
 Own checks. On the lane: scan shift passes (8 chains, 6,748 scan flops),
 the layout figures pass (61.0% utilization, 12.0% SLVT), the clock tree
 check passes (registers 216.9 to 245.0 ps at SS, mean 229.2 ps), and the
 RC correlation fails (18 of the 1,000 worst endpoints beyond 5% of the
 period, the write-back's `out_data` registers, where the placement
-estimate is 54 ps optimistic). On the top: scan shift passes (40 chains, 6,792 scan flops, the lanes' chains standing in as one flop each), the layout figures pass (78.5% utilization, 5.0% SLVT), and the clock tree check (registers 483.3 to 737.2 ps at SS), RC correlation (168 endpoints beyond 5%) and flat timing (run record "Top on the frozen RTL and lane r6") fail. In flat timing the lanes' registers stand 76 ps after the top's on average at SS: the tree step balanced them to the top's mean on placement estimates (636.4 ps), and on extracted wires that mean is 561.7 ps.
+estimate is 54 ps optimistic). On the top (`harq_top/r8`, with the SPEF of its sign-off run): scan shift passes (40 chains, 6,792 scan flops, the lanes' chains standing in as one flop each), the layout figures pass (78.2% utilization, 4.1% SLVT), flat timing passes at FF (hold +0.2 ps) and fails at SS (-59.3 ps on 39 endpoints into the lanes), the clock tree check fails (registers 378.9 to 487.3 ps at SS, mean 398.9 ps, 364 pins beyond 45.5 ps, against 483.3 to 737.2 ps and 750 pins in `r7`), and RC correlation fails (393 endpoints beyond 5%, most of them input port paths, review table F14).
 
 Open items, each with its figure, are in `signoff/pending`. Scan chains are
 longer than the plan's 600 flops on both levels, because each level has
