@@ -26,6 +26,7 @@ $(shell mkdir -p build)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 TECH := build/tech/tech.tcl
+LAYER_RC_FIT := $(wildcard flow/tech/layer_rc_fit.tcl)
 SDC_FUNC := constraints/$(LEVEL)_func.sdc /opt/signoff/sdc.tcl
 SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
 
@@ -56,7 +57,7 @@ tech: $(TECH)
 
 build/tech/tech.stamp: FORCE
 	@mkdir -p $(@D); new=$@.$$$$; \
-	{ sha256sum flow/tech/make_tech.tcl signoff/*.limits.toml && echo "kit $(FLOW_HOME)"; } > $$new || { rm -f $$new; exit 1; }; \
+	{ sha256sum flow/tech/make_tech.tcl $(LAYER_RC_FIT) signoff/*.limits.toml && echo "kit $(FLOW_HOME)"; } > $$new || { rm -f $$new; exit 1; }; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 
 $(TECH): build/tech/tech.stamp
@@ -83,7 +84,7 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp $(TECH)
 	$(call timed,$(YOSYS) -l $(RUN_DIR)/1_synth.log -c flow/stages/synth.tcl)
 
 $(RUN_DIR)/2_scan.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
-	$(call stamp,flow/stages/scan.tcl flow/stages/common.tcl $(FLOORPLAN_VIEW),design scan)
+	$(call stamp,flow/stages/scan.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(FLOORPLAN_VIEW),design scan)
 
 $(RUN_DIR)/2_scan.odb: $(RUN_DIR)/2_scan.stamp $(RUN_DIR)/1_synth.v
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/2_scan.log flow/stages/scan.tcl)
@@ -93,25 +94,25 @@ $(RUN_DIR)/2_scan.odb: $(RUN_DIR)/2_scan.stamp $(RUN_DIR)/1_synth.v
 # from a later stage of the same lane leaves the earlier stages alone.
 
 $(RUN_DIR)/3_floorplan.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/floorplan.tcl flow/plan/$(LEVEL).tcl flow/stages/common.tcl,design floorplan)
+	$(call stamp,flow/stages/floorplan.tcl flow/plan/$(LEVEL).tcl flow/stages/common.tcl $(LAYER_RC_FIT),design floorplan)
 
 $(RUN_DIR)/3_floorplan.odb: $(RUN_DIR)/3_floorplan.stamp $(RUN_DIR)/2_scan.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/3_floorplan.log flow/stages/floorplan.tcl)
 
 $(RUN_DIR)/4_pdn.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/pdn.tcl flow/stages/common.tcl,design floorplan pdn)
+	$(call stamp,flow/stages/pdn.tcl flow/stages/common.tcl $(LAYER_RC_FIT),design floorplan pdn)
 
 $(RUN_DIR)/4_pdn.odb: $(RUN_DIR)/4_pdn.stamp $(RUN_DIR)/3_floorplan.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/4_pdn.log flow/stages/pdn.tcl)
 
 $(RUN_DIR)/5_global_place.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/global_place.tcl flow/stages/stitch.tcl flow/stages/common.tcl $(SDC_FUNC),design scan place)
+	$(call stamp,flow/stages/global_place.tcl flow/stages/stitch.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design scan place)
 
 $(RUN_DIR)/5_global_place.odb: $(RUN_DIR)/5_global_place.stamp $(RUN_DIR)/4_pdn.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/5_global_place.log flow/stages/global_place.tcl)
 
 $(RUN_DIR)/6_place.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/detail_place.tcl flow/stages/common.tcl $(SDC_FUNC),design place stage_margin)
+	$(call stamp,flow/stages/detail_place.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design place stage_margin)
 
 $(RUN_DIR)/6_place.odb: $(RUN_DIR)/6_place.stamp $(RUN_DIR)/5_global_place.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/6_place.log flow/stages/detail_place.tcl)
@@ -122,25 +123,25 @@ route: $(RUN_DIR)/9_route.odb
 eco: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/7_cts.stamp: FORCE | $(TECH) $(FLOORPLAN_VIEW)
-	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(wildcard flow/plan/$(LEVEL)_tree.tcl) $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
+	$(call stamp,flow/stages/cts.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(wildcard flow/plan/$(LEVEL)_tree.tcl) $(if $(filter harq_top,$(LEVEL)),flow/tech/clock_arrival_fit.tcl) $(SDC_FUNC) $(SDC_SHIFT) $(TIMING_VIEWS),design spares cts route stage_margin)
 
 $(RUN_DIR)/7_cts.odb: $(RUN_DIR)/7_cts.stamp $(RUN_DIR)/6_place.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_cts.log flow/stages/cts.tcl)
 
 $(RUN_DIR)/7_hold.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/hold.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route stage_margin)
+	$(call stamp,flow/stages/hold.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route stage_margin)
 
 $(RUN_DIR)/7_hold.odb: $(RUN_DIR)/7_hold.stamp $(RUN_DIR)/7_cts.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/7_hold.log flow/stages/hold.tcl)
 
 $(RUN_DIR)/8_grt.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/grt.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute stage_margin)
+	$(call stamp,flow/stages/grt.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route groute stage_margin)
 
 $(RUN_DIR)/8_grt.odb: $(RUN_DIR)/8_grt.stamp $(RUN_DIR)/7_hold.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/8_grt.log flow/stages/grt.tcl)
 
 $(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute)
+	$(call stamp,flow/stages/route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute)
 
 $(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)
@@ -148,7 +149,7 @@ $(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 # Repair on the routed database, from its extracted wires, and the final
 # database, DEF and netlist
 $(RUN_DIR)/10_eco.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
+	$(call stamp,flow/stages/eco.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
 
 $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco.log flow/stages/eco.tcl)
@@ -156,7 +157,7 @@ $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
 # The ECO's last SLVT swaps, then repeaters on the nets that its new wires
 # left over the slew or capacitance limit, with those nets routed again
 $(RUN_DIR)/final.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(SDC_FUNC),design route groute droute eco)
+	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco)
 
 $(RUN_DIR)/10_slvt.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_eco.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)
@@ -209,7 +210,7 @@ view: $(VIEW_DIR)/harq_lane.lef
 # The stamp holds the hash of the lane database, so a view follows the lane
 # that it was written from and nothing else.
 $(VIEW_DIR)/view.stamp: FORCE $(LANE_DIR)/$(VIEW_STAGE).odb | $(TECH)
-	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl flow/stages/parasitics.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl $(LANE_DIR)/$(VIEW_STAGE).odb,design view,harq_lane)
+	$(call stamp,flow/stages/view.tcl flow/stages/common.tcl $(LAYER_RC_FIT) flow/stages/parasitics.tcl constraints/harq_lane_func.sdc /opt/signoff/sdc.tcl $(LANE_DIR)/$(VIEW_STAGE).odb,design view,harq_lane)
 
 $(VIEW_DIR)/harq_lane.lef: $(VIEW_DIR)/view.stamp
 	for corner in SS TT FF; do \
@@ -362,8 +363,8 @@ STA := sta -no_init -no_splash -threads 4 -exit
 LAYOUT_CHECK_DIR := build/checks/$(LEVEL)/$(RUN)
 CASES := build/checks/cases
 
-.PHONY: flat-timing layout-figures clock-tree rc-correlation check-cases \
-	case-flat-timing case-layout-figures case-clock-tree case-rc-correlation
+.PHONY: flat-timing layout-figures clock-tree rc-correlation fit-layer-rc check-cases \
+	case-flat-timing case-layout-figures case-clock-tree case-rc-correlation case-fit-layer-rc
 
 # Flat timing of the top with the lanes as netlists, one corner a session.
 # RUN names the top's run and LANE_RUN the lane's; the SPEF is sign-off's.
@@ -399,8 +400,19 @@ rc-correlation:
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	REPORT_DIR=$(LAYOUT_CHECK_DIR) $(OPENROAD) -log $(LAYOUT_CHECK_DIR)/rc_correlation.log scripts/rc_correlation.tcl
 
+# Unit wire RC fitted to OpenRCX on the routed lane (LANE_RUN) and top (RUN).
+# The top's session writes the fit of both levels into the technology setup.
+FIT_DIR := build/checks/layer_rc_fit
+fit-layer-rc:
+	mkdir -p $(FIT_DIR)
+	LEVEL=harq_lane RUN_DIR=$(LANE_DIR) REPORT_DIR=$(FIT_DIR) \
+	  $(OPENROAD) -log $(FIT_DIR)/harq_lane.log scripts/fit_layer_rc.tcl
+	LEVEL=harq_top RUN_DIR=build/harq_top/$(RUN) REPORT_DIR=$(FIT_DIR) FIT_DATA=$(FIT_DIR)/harq_lane \
+	  FIT_FILE=flow/tech/layer_rc_fit.tcl CLOCK_FIT_FILE=flow/tech/clock_arrival_fit.tcl \
+	  $(OPENROAD) -log $(FIT_DIR)/harq_top.log scripts/fit_layer_rc.tcl
+
 # Bad inputs: each target passes only when its check fails, for the reason given
-check-cases: case-flat-timing case-layout-figures case-clock-tree case-rc-correlation
+check-cases: case-flat-timing case-layout-figures case-clock-tree case-rc-correlation case-fit-layer-rc
 
 case-flat-timing:
 	mkdir -p $(CASES)/flat_timing_hold
@@ -459,6 +471,20 @@ case-rc-correlation:
 	! LEVEL=harq_lane RUN_DIR=$(CASES)/rc_correlation_unrouted SDC=tests/cases/clock_tree_unbuffered/func.sdc \
 	  $(OPENROAD) -log $(CASES)/rc_correlation_unrouted/check.log scripts/rc_correlation.tcl > /dev/null
 	grep -q "^FAIL: .* has no routed net to extract" $(CASES)/rc_correlation_unrouted/check.log
+
+case-fit-layer-rc:
+	CASE_DEF=tests/cases/clock_tree_unbuffered/harq_lane.def RUN_DIR=$(CASES)/fit_layer_rc_unrouted \
+	  STAGES=final $(OPENROAD) scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/fit_layer_rc_unrouted SDC=tests/cases/clock_tree_unbuffered/func.sdc \
+	  REPORT_DIR=$(CASES)/fit_layer_rc_unrouted \
+	  $(OPENROAD) -log $(CASES)/fit_layer_rc_unrouted/check.log scripts/fit_layer_rc.tcl > /dev/null
+	grep -q "^FAIL: .* has no routed net" $(CASES)/fit_layer_rc_unrouted/check.log
+	CASE_DEF=tests/cases/rc_correlation_bad_rc/harq_lane.def RUN_DIR=$(CASES)/fit_layer_rc_layers \
+	  STAGES=final ROUTE=1 $(OPENROAD) -threads 2 scripts/case_database.tcl > /dev/null
+	! LEVEL=harq_lane RUN_DIR=$(CASES)/fit_layer_rc_layers SDC=tests/cases/rc_correlation_bad_rc/func.sdc \
+	  REPORT_DIR=$(CASES)/fit_layer_rc_layers \
+	  $(OPENROAD) -log $(CASES)/fit_layer_rc_layers/check.log scripts/fit_layer_rc.tcl > /dev/null
+	grep -q "^FAIL: no routed wire on M5 M6" $(CASES)/fit_layer_rc_layers/check.log
 
 # Every own check on its bad inputs, for CI
 .PHONY: selftests

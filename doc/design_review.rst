@@ -113,11 +113,13 @@ for none, and the run that shows it. Model runs are ``make model``.
      - k is 0 when no value passes.
      - random run (all-zero group)
    * - R14
-     - With ``LANE_LLRS`` of 6 a beat spans two cycles of the datapath and
-       waits a cycle at the top, which leaves the data bound without margin.
+     - With a lane datapath of 6 LLRs a cycle, which the plan then allowed,
+       a beat spans two cycles of the datapath and waits a cycle at the top,
+       which leaves the data bound without margin.
      - moderate
-     - The top paces each channel at ``LANE_LLRS``/8 beats a cycle, and the
-       latency is counted for each legal value built.
+     - The plan had the top pace each channel at 6/8 beats a cycle at that
+       width. The RTL was built for 8 LLRs a lane per cycle only (F3), so
+       the case no longer arises, and the latency is counted for 8.
      - latency run
    * - S1
      - A retransmission reads a codeblock before its last words reach the
@@ -154,10 +156,16 @@ for none, and the run that shows it. Model runs are ``make model``.
    * - S5
      - The top IR-drop run had no stated load for the four lanes.
      - moderate
-     - Not built yet. The top IR-drop run must load each lane with its 32 mW
-       of SRAM power plus its measured cell power over its M6 supply pins,
-       and fail when a lane has no load. It belongs to the power grid stage.
-     - IR drop (top)
+     - The IR-drop check of the top's sign-off run loads each lane instance
+       with the power of the lane's own sign-off run: 86.4 mW a lane on the
+       workload (``harq_lane/r6``, its eight SRAMs at 7.1 mW each included),
+       beside 7.1 mW for each of the top's six SRAMs. The lane's Liberty
+       view carries no power, so this load comes from the lane's run and
+       not from the view. On ``harq_top/r8`` the drop is 1.80% on VDD and
+       1.30% on VSS against 2.0%. A case with an unloaded lane was not run,
+       because the check belongs to the sign-off command, which the project
+       does not test.
+     - IR drop of the top's sign-off run (``harq_top/r8``)
    * - M1
      - The unpacker frees an old page after reading its last word while the
        link read of that page is still queued. The free puts the page on a
@@ -228,10 +236,13 @@ for none, and the run that shows it. Model runs are ``make model``.
        take about 50,000 of the cells.
      - moderate
      - Not fixed. The unpacker's timing change (F4) took the synthesized
-       lane to 72,603 cells. ``LANE_LLRS`` of 6 would need two decoders
-       instead of three, but only 8 is built. Without buffers and ties the
+       lane to 72,603 cells. A datapath of 6 LLRs a lane per cycle would
+       need two decoders instead of three, but it would cost the block a
+       quarter of its 35.2 G LLR/s, so the RTL is built for 8 only and its
+       unused width parameter was taken out. Without buffers and ties the
        routed lane holds 67,078 cells, inside the 75,000 that the size check
-       allows.
+       allows. The scan chain limit was raised to 1,000 flops at RTL freeze,
+       since the port lists fix 8 chains a level.
      - routed lane and its scan shift check (``runs/``)
    * - F4
      - The lane misses the clock: -60.1 ps after global route in

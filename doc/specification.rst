@@ -33,12 +33,20 @@ Clocks and sizes
    * - Resets
      - ``rst_n`` (core) and ``ldpc_rst_n`` (decoder side), active low,
        asserted asynchronously, released through synchronizers
-   * - ``LANE_LLRS`` (package ``harq_pkg``)
+   * - LLRs a lane per cycle
      - 8
    * - Codeblock ids
      - 0 to 127
    * - Groups per codeblock
      - 1 to 1023 (32 LLRs each, 4 beats each)
+
+The RTL is built for 8 LLRs a lane per cycle and for no other width. A width
+of 6 to 8 was allowed once trial synthesis gave the area, and the lane came
+out at 73,400 cells besides its 8 SRAMs (run ``harq_lane/r6``), about three
+times its estimate. We kept 8 anyway, because at 8 the block keeps its
+35.2 G LLR/s. A lane of 6 would need two group decoders instead of three
+(finding F3 of the design review), which saves one decoder of 12,130 cells
+(``harq_lane/r6``), but the block would fall to 26.4 G LLR/s.
 
 LLR formats
 -----------
@@ -517,10 +525,8 @@ from the unpacker while one waits, so the read data keeps request order.
 Latency recount
 ---------------
 
-The counts below are for ``LANE_LLRS`` = 8, without contention, with the
-header or beat accepted at edge E. They were measured in simulation of the
-whole top. Values of 6 and 7 are legal, but only 8 is built so far, and their
-counts will be added with that build.
+The counts below are without contention, with the header or beat accepted
+at edge E. They were measured in simulation of the whole top.
 
 .. list-table::
    :header-rows: 1
@@ -651,45 +657,79 @@ Floorplan
      - 16.72 x 21.6
      - 361
 
-A lane holds about 25,000 cells at about 0.13 um2 each (3,250 um2) and eight
-bank SRAMs (5,618 um2). At the starting utilization of 56% that needs
-(3,250 + 5,618) / 0.56 = 15,840 um2, so the lane outline is 160 x 100 um
-(16,000 um2, 1.6:1, 55.4%). Utilization counts standard cells and macros over
-the core area, before scan, clock tree and repair. The banks stand in facing
-pairs, pins toward each other across a pin channel, on the long edge away from
-the spine. A single row of eight takes 133.8 um of the 160 um edge and leaves
-channels under 6 um for the 278 pins of a facing pair, so the first lane
-floorplan is also placed and globally routed with two rows of two pairs
-(about 86 x 94 um with a channel between the rows). The outline follows from
-those two runs. The unpacker is placed toward the inputs, the packer toward
-the outputs, and the combiner and encoder along the port edge.
+The lane die is 194.724 x 130.68 um (25,447 um2, 1.49:1, run
+``harq_lane/r6``) and the top die 430.272 x 332.64 um (143,126 um2, 1.29:1,
+run ``harq_top/r8``), as the routed databases give them. The first plan
+sized the lane from a cell estimate. At RTL freeze the sizes were corrected
+to the synthesized design, and the die area of each level must now stay
+within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
 
-The lane as built is about three times the estimate, so the flow derives the
-outline from the synthesized area at 56% and 1.5:1 instead of the figures
-above. Run ``harq_lane/rework`` (74,998 synthesized cells) gives a core of
-194.8 x 130.1 um. At that width a single row of eight banks leaves 10 um pin
-channels between facing pairs, and the comparison of finding R8 chose it:
-after global placement the single row had -338 ps and 5 overflows against
--371 ps and none for two rows, with 12% less wire. The top grows with the
-lane, to a core of 446.4 x 330.5 um (1.35:1) in run ``harq_top/top2``.
+.. list-table::
+   :header-rows: 1
 
-All 501 lane pins are on the long edge that faces the spine. Inputs are at the
-west end, outputs at the east end, and the page and pool ports in the middle.
-At 160 um that is one pin every 0.32 um, or almost seven M4 tracks per pin. North lanes are placed R0 and south lanes MX, so their port edges
-face the spine from both sides.
+   * - Level
+     - Plan
+     - Corrected at RTL freeze
+     - Built
+   * - ``harq_lane``
+     - about 25,000 cells, 160 x 100 um (1.6:1)
+     - about 73,000 cells, about 195 x 130 um (1.5:1)
+     - 73,400 cells synthesized (``harq_lane/r6``), 194.724 x 130.68 um
+       (``harq_lane/r6``)
+   * - ``harq_top``, own logic
+     - about 17,000 cells, 355 x 258 um (1.38:1)
+     - about 31,000 cells, about 448 x 320 um
+     - 34,548 cells synthesized, 31,281 of them without buffers and ties
+       (``harq_top/r7``, whose netlist ``r8`` shares), 430.272 x 332.64 um
+       (``harq_top/r8``)
 
-The top is 355 x 258 um (1.38:1). Across, it is a west cap of 10 um, two lanes
-of 160 um with a 10 um channel between them, and an east cap of 15 um. Down,
-it is a lane (100 um), the spine (58 um) and a lane. The spine holds the four
-pool banks, the link table and the descriptor table, 3,521 um2 of macros in a
-row about 92 um long, against one side of the spine. The other 16 um of the
-spine is a corridor with every layer free.
+Utilization counts standard cells and macros over the core area, before
+scan, clock tree and repair. The flow derives the lane outline from the
+synthesized netlist at 56% and 1.5:1. In ``harq_lane/r6`` the cells take
+8,379.5 um2 and the eight bank SRAMs 5,617.9 um2, so the core needs
+(8,379.5 + 5,617.9) / 0.56 = 24,995 um2. Rounded up to whole pairs of sites
+and rows that is a core of 193.644 x 129.6 um (55.8%), and a margin of
+0.54 um on every side gives the die. The plan's 25,000 cells at about
+0.13 um2 each gave (3,250 + 5,618) / 0.56 = 15,840 um2 and a lane of
+160 x 100 um.
 
-About 670 signals cross the spine east to west. Over the SRAMs only M6 of the
-horizontal layers is free, which gives 42 / 0.064 = 656 tracks. The 16 um
-corridor adds 16 / 0.048 = 333 tracks on M4 and 16 / 0.064 = 250 on M6, so the
-crossing signals take about 54% of 1,239 tracks, with M2 in the corridor left
-for short connections.
+The banks stand in facing pairs, pins toward each other across a 10 um pin
+channel, in one row along the north edge, away from the spine. On the
+plan's 160 um edge a row of eight took 133.8 um and left channels under
+6 um for the 278 pins of a facing pair, so the first lane floorplans were
+placed and globally routed both with one row and with two rows of two
+pairs (finding R8 of the design review). On the larger lane of run
+``harq_lane/rework`` (74,998 synthesized cells, core 194.8 x 130.1 um) the
+single row leaves 10 um channels, and the comparison chose it: after global
+placement the single row had -338 ps and 5 overflows against -371 ps and
+none for two rows, with 12% less wire. The unpacker is placed toward the
+inputs, the packer toward the outputs, and the combiner and encoder along
+the port edge.
+
+All 501 lane signal pins are on M5 along the long edge that faces the spine.
+Inputs are at the west end, outputs at the east end, and the page and pool
+ports in the middle. At 194.7 um that is one pin every 0.39 um, or about
+eight M5 tracks per pin. North lanes are placed R0 and south lanes MX, so
+their port edges face the spine from both sides.
+
+Across, the top is a west cap of 15 um, two lanes of 194.724 um with a
+9.72 um channel between them, and an east cap of 15 um. Down, it is a lane
+(130.68 um), the spine (70.2 um) and a lane. A margin of 0.54 um surrounds
+the core, as in the lane. The spine holds the four pool banks, the link
+table and the descriptor table, 3,521 um2 of macros in a row about 92 um
+long, against its north side. Below them a corridor of 26.22 um keeps every
+layer free (``harq_top/r8``). The plan had a spine of 58 um with a 16 um
+corridor. The global route of ``harq_top/r2`` overflowed over the SRAM
+block with a corridor of 14.4 um, so the spine grew by 11.9 um, all of it
+corridor. The channel is 9.72 um because at 10.0 um and 9.9 um a strip of
+M2 rails above a pool SRAM could not be joined to any M5 strap.
+
+About 670 signals cross the spine east to west. Over the SRAMs only M6 of
+the horizontal layers is free, which gives 42 / 0.064 = 656 tracks. The
+26.22 um corridor adds 26.22 / 0.048 = 546 tracks on M4 and
+26.22 / 0.064 = 409 on M6, so the crossing signals take about 42% of 1,611
+tracks, with M2 in the corridor left for short connections. The plan's
+16 um corridor gave 54% of 1,239 tracks.
 
 The west cap holds the input port registers and tag decode, and the east cap
 the read side of the gather FIFOs and the output registers, which is the whole
@@ -834,11 +874,18 @@ cycles, during which ``in_ready`` is low.
 Muxed-D SDFH flops (QN only, so every chain inverts) replace the flops after
 synthesis. Each lane has 8 chains on its own scan ports, which the top wires
 straight to ``scan_in`` and ``scan_out`` bits 8l to 8l + 7. The top's own
-flops form chains 32 to 39, and the ``ldpc_clk`` flops have chains of their
-own, because no chain mixes the two clocks. No chain is longer than about 600
-flops. In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at
-10 ns, the clock gates are held enabled through their test input, and the
-reset synchronizers pass the reset pins straight through.
+flops form chains 32 to 39, and the ``ldpc_clk`` flops have a chain of their
+own, because no chain mixes the two clocks. A chain holds at most 1,000
+flops, and the chains of one clock are balanced within a few flops. The plan
+allowed about 600, but the lane came out at about three times its first cell
+estimate and the top's own logic at almost twice its estimate, while the port
+lists fix the number of chains at 8 a level. The lane has 8 chains of 840 to
+844 flops (run ``harq_lane/r6``). The top has 7 ``clk`` chains of 914 to 919
+flops and one ``ldpc_clk`` chain of 364 (run ``harq_top/r8``).
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns,
+the clock gates are held enabled through their test input, and the reset
+synchronizers pass the reset pins straight through.
 
 Spare cells
 -----------
@@ -908,9 +955,8 @@ the descriptor model lets a codeblock end one cycle after it starts. The page
 model without the bound on headers and releases has 12,896,328 states. It
 passed its invariants in 272 s, without a deadlock check because its inputs
 never stop, and it is not part of ``make model`` because that is too close to
-the five-minute limit. Neither model covers the gearbox for ``LANE_LLRS``
-below 8, the output order, the clock crossing, the resets or the error
-counters.
+the five-minute limit. Neither model covers the output order, the clock
+crossing, the resets or the error counters.
 
 The models found or forced these decisions:
 

@@ -1,8 +1,5 @@
 package harq_pkg;
 
-  // Datapath width
-  localparam int LANE_LLRS = 8;
-
   // Block sizes
   localparam int CHANNELS = 4;
   localparam int LANES = 4;

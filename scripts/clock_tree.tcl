@@ -240,6 +240,7 @@ foreach pin [concat {*}[dict values $macro_pins] {*}[dict values $block_pins]] {
   dict set macro_names [get_full_name $pin] 1
 }
 set arrival_rows {}
+set outside_rows {}
 foreach name $clocks {
   set registers {}
   foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
@@ -271,7 +272,39 @@ foreach name $clocks {
     fail [format "clock %s: %d clock pins lie more than %.1f ps from the mean arrival %.1f ps, worst %.1f ps at %s" \
       $name [llength $outside] $limit $mean {*}[lindex $outside 0]]
   }
+
+  # Pins off the mean by the cell that drives their clock net, and the clock
+  # gate above it if there is one
+  set branches [dict create]
+  foreach entry $outside {
+    set pin [get_pins [lindex $entry 1]]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set cell [expr {$driver eq "" ? "-" : [get_full_name [get_cells -of_objects $driver]]}]
+    set gate -
+    set upstream $driver
+    for {set depth 0} {$depth < 12 && $upstream ne ""} {incr depth} {
+      set inst [get_cells -of_objects $upstream]
+      if {[string match ICG* [get_property $inst ref_name]]} {
+        set gate [get_full_name $inst]
+        break
+      }
+      set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+      if {$input eq ""} {
+        break
+      }
+      set upstream [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] 0]
+    }
+    set key [list $gate $cell]
+    dict lappend branches $key [expr {[lindex $entry 0]}]
+  }
+  dict for {key offs} $branches {
+    lappend outside_rows [format "%-10s %-60s %-40s %6d %9.1f" $name {*}$key [llength $offs] [tcl::mathfunc::max {*}$offs]]
+  }
 }
+set channel [open $report_dir/clock_tree_${corner}_outside.rpt w]
+puts $channel [format "%-10s %-60s %-40s %6s %9s" clock "clock gate" "leaf driver" pins "worst off"]
+puts $channel [join $outside_rows \n]
+close $channel
 
 # Tables
 set lines {}

@@ -18,8 +18,8 @@ source flow/stages/common.tcl
 
 # Layer RC under trial
 # LAYER_RC may name a file that sets other unit R and C per layer (tech(r,M2)
-# and so on), so that a fit can be tried before it goes into the technology
-# setup.
+# and so on) or a fit like flow/tech/layer_rc_fit.tcl, so that it can be tried
+# before it goes into the technology setup.
 set layer_rc [setting LAYER_RC ""]
 if {$layer_rc ne ""} {
   if {![file readable $layer_rc]} {
@@ -83,8 +83,11 @@ if {$tree} {
 }
 set_wire_parasitics
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read, so it is read again on each side's own wires
+# (review table F14).
 proc time_with {method} {
-  global rules report_dir level
+  global rules report_dir level sdc tree
   switch $method {
     placement {
       estimate_parasitics -placement
@@ -102,6 +105,10 @@ proc time_with {method} {
       write_spef $report_dir/rc_$level.spef
       read_spef $report_dir/rc_$level.spef
     }
+  }
+  read_sdc $sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
   }
 }
 

@@ -23,3 +23,8 @@ top_layer = "M6"               # partition signals on M1 to M6
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0 }   # each SRAM at full load
+
+# Outline at RTL freeze: the synthesized lane at 56% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 25500

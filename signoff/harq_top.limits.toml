@@ -67,3 +67,8 @@ macro_mw = { fakeram_256x64 = 4.0, fakeram7_256x32 = 4.0, fakeram7_128x64 = 4.0 
 [[goal]]
 figure = "bench_llr_per_cycle"
 min = 30.4
+
+# Outline at RTL freeze: four lanes, the spine and channels of at most 10 um, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 143200

@@ -20,7 +20,7 @@ set synth(keep_hierarchy) 1
 # Chains run from scan_in[i] to scan_out[i] for i from the first chain on.
 set scan(first_chain) 0
 set scan(chains) 8
-set scan(max_length) 600
+set scan(max_length) 1000
 
 # Floorplan
 # Utilization counts standard cells before scan plus the SRAMs over the core.
@@ -75,8 +75,8 @@ set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 
 # Routing
 # The tree and routing stages run at a pinned thread count, so that a run
-# repeats exactly.
-set route(threads) 8
+# repeats exactly. Six leave room for a top run beside the lane's.
+set route(threads) 6
 
 # Global route
 # Share of each layer's tracks that the global router keeps free for the

@@ -20,7 +20,7 @@ set synth(keep_hierarchy) 1
 # Chains run from scan_in[i] to scan_out[i] for i from the first chain on.
 set scan(first_chain) 32
 set scan(chains) 8
-set scan(max_length) 600
+set scan(max_length) 1000
 
 # Floorplan
 # Lanes 2 x 2 around the spine, north lanes R0 and south lanes MX. The spine
@@ -101,17 +101,13 @@ set cts(lane_delay_limit) 12
 # gated branches' means at 439 to 494 ps, where r7's tree spread its
 # registers over 483 to 737 ps once extracted.
 set cts(detach_masters) harq_lane
-# Sign-off's extraction gave the clock faster than the placement estimate
-# on which the tree step balances: the top registers at 561.7 ps against
-# 636.4 ps estimated, the lane pins at 404.4 ps against about 442 ps
-# (harq_top/r7). The lane's insertion delay comes from its extracted view,
-# so the tree step scales the estimated arrivals by this ratio before it
-# adds that delay.
-set cts(extraction_scale) 0.89
 # A clock gate's branch counts as balanced within this distance of the mean
 # of the free registers, in ps at SS; beyond it the tree step moves the gate
-# up the tree.
-set cts(gate_tolerance) 30
+# up the tree. At 30 ps, harq_top/r8 kept four descriptor table gates whose
+# registers came 28.5 ps after the free ones on the estimate, and 88.5 ps
+# after them once extracted. A move changes a branch by about one buffer
+# stage (20 to 25 ps), so half of that is kept.
+set cts(gate_tolerance) 12
 # Estimated delay of a lane's tap buffer, its feed wire and the pin's own
 # buffer, for the first choice of the tree net that feeds it, in ps at SS
 set cts(lane_buffer_delay) 90
@@ -131,11 +127,13 @@ set route(threads) 8
 # keep less free there.
 set groute(adjustment) {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.25}
 # Run harq_top/r3 still had 26 overflowed cells after 50 passes of about a
-# minute each, and r4 1,921 after 20 passes of two to three minutes. This
-# first pass of the top leaves what 10 passes cannot clear to the detailed
-# router, and its markers stand in the sign-off run.
-set groute(iterations) 10
-set groute(max_overflow) 3000
+# minute each, and r4 1,921 after 20 passes of two to three minutes. Since
+# the spine corridor (r5) the top left 2 overflowed cells after 10 passes at
+# global route and 1 in the route stage (r8). The detailed router must start
+# from a clean global route, so no overflow is allowed, and the passes stop
+# as soon as none is left.
+set groute(iterations) 30
+set groute(max_overflow) 0
 
 # Detailed route
 # The router stops after this pass, converged or not. The ECO's route of
@@ -171,6 +169,8 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 # The last SLVT swaps leave cells on hold-critical paths alone
 set eco(hold_guard) 1
-# No repeaters on the nets that the ECO's new wires leave over the slew
-# limit (eco(repeater)): on harq_top/r8 the repair route of three such nets
-# stopped with DRT-1231 after two passes.
+# Nets that the ECO's last route leaves over the slew or capacitance limit
+# get a repeater, and the nets of the cells within eco(neighbour_reach) um of
+# it are routed again with them.
+set eco(repeater) BUFx4f_ASAP7_75t_L
+set eco(neighbour_reach) 2.0

@@ -9,8 +9,14 @@
 #     beside the pin, and delay buffers or a higher tap until the lane's
 #     registers (pin plus the view's insertion delay) meet the top's.
 # Arrivals are placement estimates at SS. The lanes are balanced on arrivals
-# scaled by cts(extraction_scale), because the view's insertion delay is an
-# extracted figure.
+# scaled to extraction, because the view's insertion delay is an extracted
+# figure. With the unit RC fitted, the estimate still put harq_top/r8's
+# registers 10% and its lane pins 24% later than OpenRCX, so the scales come
+# from the same fit (make fit-layer-rc), one for the tree and one for the
+# long feeds to the lane pins.
+source flow/tech/clock_arrival_fit.tcl
+set clock_scale $tech(fit,clock_scale,harq_top)
+set pin_scale $tech(fit,lane_pin_scale,harq_top)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -276,8 +282,8 @@ proc pin_arrival {name} {
 
 # Lane registers as sign-off's extraction is expected to place them
 proc lane_registers {lane} {
-  global cts lane_insertion
-  return [expr {$cts(extraction_scale) * [pin_arrival $lane/clk] + $lane_insertion}]
+  global pin_scale lane_insertion
+  return [expr {$pin_scale * [pin_arrival $lane/clk] + $lane_insertion}]
 }
 
 # A buffer beside the lane's pin, on the side of the spine
@@ -301,8 +307,7 @@ proc place_beside {inst iterm side} {
 # the register leaf nearest the pin, that comes last before the pin's target
 # less cts(lane_buffer_delay). A lane still late moves its tap up the tree
 # one net at a time; one early gets delay buffers ahead of its pin's buffer.
-set pin_target [expr {([top_register_mean] * $cts(extraction_scale) - $lane_insertion) \
-  / $cts(extraction_scale)}]
+set pin_target [expr {([top_register_mean] * $clock_scale - $lane_insertion) / $pin_scale}]
 set leaves [leaf_nets]
 
 # Tree nets from the leaf nearest the pin up to the root buffer's output
@@ -387,13 +392,13 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # Late lanes: taps up the tree
-set top_mean [expr {$cts(extraction_scale) * [top_register_mean]}]
+set top_mean [expr {$clock_scale * [top_register_mean]}]
 puts [format "tree: top registers at %.1f ps scaled, lane insertion %.1f ps in the view, pin target %.1f ps" \
   $top_mean $lane_insertion $pin_target]
 set moved {}
 foreach entry $lane_pins {
   lassign $entry lane buffer side tap chain index
-  set step [expr {$cts(extraction_scale) * ([pin_arrival [$buffer getName]/Y] - [pin_arrival [$buffer getName]/A])}]
+  set step [expr {$clock_scale * ([pin_arrival [$buffer getName]/Y] - [pin_arrival [$buffer getName]/A])}]
   while {[lane_registers $lane] - $top_mean > $step / 2 && $index < [llength $chain] - 1} {
     incr index
     hook_tap $tap [lindex $chain $index 0]
@@ -411,12 +416,12 @@ estimate_parasitics -placement
 # Early lanes: delay ahead of each pin's buffer
 # One buffer at a time, since the first one ahead of a long feed wire takes
 # twice the delay of the others. They are legalized together at the end.
-set top_mean [expr {$cts(extraction_scale) * [top_register_mean]}]
+set top_mean [expr {$clock_scale * [top_register_mean]}]
 foreach entry $lane_pins {
   lassign $entry lane buffer side
   set start [lane_registers $lane]
   set input [$buffer findITerm A]
-  set step [expr {$cts(extraction_scale) * ([pin_arrival [$buffer getName]/Y] - [pin_arrival [$buffer getName]/A])}]
+  set step [expr {$clock_scale * ([pin_arrival [$buffer getName]/Y] - [pin_arrival [$buffer getName]/A])}]
   set count 0
   while {$count < $cts(lane_delay_limit) && $top_mean - [lane_registers $lane] > $step / 2} {
     set delay [odb::dbInst_create $block $clock_master delaybuf_${lane}_$count]
@@ -432,7 +437,7 @@ foreach entry $lane_pins {
     $delay setPlacementStatus PLACED
     set input [$delay findITerm A]
     estimate_parasitics -placement
-    set step [expr {$cts(extraction_scale) * ([pin_arrival [$delay getName]/Y] - [pin_arrival [$delay getName]/A])}]
+    set step [expr {$clock_scale * ([pin_arrival [$delay getName]/Y] - [pin_arrival [$delay getName]/A])}]
     incr count
   }
   puts [format "tree: %s registers at %.1f ps scaled, %d delay buffers" $lane $start $count]
@@ -443,7 +448,7 @@ estimate_parasitics -placement
 foreach entry $lane_pins {
   set lane [lindex $entry 0]
   puts [format "tree: %s registers now at %.1f ps scaled, top registers at %.1f ps" $lane \
-    [lane_registers $lane] [expr {$cts(extraction_scale) * [top_register_mean]}]]
+    [lane_registers $lane] [expr {$clock_scale * [top_register_mean]}]]
 }
 
 # 3. Clock slew at the sinks

@@ -43,16 +43,26 @@ proc save_stage {name} {
 }
 
 # Wire parasitics before routing
+# Where the technology setup carries the fit to OpenRCX from
+# flow/tech/layer_rc_fit.tcl, its unit R and C per layer and the level's own
+# wire RC replace the kit's values.
 proc set_wire_parasitics {} {
-  global tech design
+  global tech design level
   for {set number 1} {$number <= 9} {incr number} {
-    set_layer_rc -layer M$number -resistance $tech(r,M$number) -capacitance $tech(c,M$number)
+    set layer M$number
+    set key [expr {[info exists tech(fit,r,$layer)] ? "fit," : ""}]
+    set_layer_rc -layer $layer -resistance $tech(${key}r,$layer) -capacitance $tech(${key}c,$layer)
   }
   for {set number 1} {$number <= 8} {incr number} {
     set_layer_rc -via V$number -resistance $tech(r,V$number)
   }
-  set_wire_rc -signal -layers "M2 M3"
-  set_wire_rc -clock -layer M5
+  if {[info exists tech(fit,signal_rc,$level)]} {
+    set_wire_rc -signal {*}$tech(fit,signal_rc,$level)
+    set_wire_rc -clock {*}$tech(fit,clock_rc,$level)
+  } else {
+    set_wire_rc -signal -layers "M2 M3"
+    set_wire_rc -clock -layer M5
+  }
   set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
     -clock $tech(clock_bottom)-$design(signal_top)
 }
@@ -133,6 +143,73 @@ proc hold_slvt_cap {} {
   puts "place: $excess SLVT cells returned to LVT"
   estimate_parasitics -placement
   cell_summary "after SLVT cap"
+}
+
+# Slow paths to SLVT
+# repair_timing stops short on the lane's decoder loop: at placement it left
+# harq_lane/r6 at +7.7 ps against its margin of 85 ps with 7.2% SLVT, all of
+# the worst path still LVT, and the ECO then swapped 3,861 cells. So every
+# LVT or RVT cell on a path under the margin takes its SLVT twin, round by
+# round, up to the SLVT cap. A twin has the same footprint and pins, so its
+# wires stay. With hold_guard, a cell whose output also carries a path with
+# less than twice the hold margin is kept, because a faster cell there can
+# break hold. A swapped cell's nets lose their estimated wires, so with
+# estimate (placement or global_routing) the wires are estimated again after
+# each round: without that, harq_lane/r7 left the swaps at +85.2 ps and read
+# +39.1 ps once estimated again.
+proc swap_to_slvt {margin {hold_guard 0} {estimate ""}} {
+  global tech cts
+  set counts [cell_summary "before SLVT swap"]
+  set allowed [expr {int($tech(slvt_cap) * [dict get $counts total]) - [dict get $counts SLVT]}]
+  set swapped 0
+  for {set round 1} {$round <= 20 && $allowed > 0} {incr round} {
+    set candidates [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $end points] {
+        set cell [get_cells -of_objects [get_property $point pin]]
+        if {[regsub {_ASAP7_75t_[LR]$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
+          dict set candidates [get_full_name $cell] [list $cell $twin]
+        }
+      }
+    }
+    # Hold slack is read only once the paths are expanded, since a new
+    # query of the timer frees the paths that find_timing_paths returned.
+    set cells [dict create]
+    dict for {name entry} $candidates {
+      set hold_tight 0
+      if {$hold_guard} {
+        foreach output [get_pins -of_objects [lindex $entry 0] -filter "direction==output"] {
+          set slack [get_property $output slack_min]
+          if {$slack ne "" && $slack < 2 * $cts(hold_margin)} {
+            set hold_tight 1
+          }
+        }
+      }
+      if {!$hold_tight} {
+        dict set cells $name $entry
+      }
+    }
+    if {![dict size $cells]} {
+      break
+    }
+    dict for {name entry} $cells {
+      if {$allowed <= 0} {
+        break
+      }
+      lassign $entry cell twin
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      lappend ::slvt_swaps [[sta::sta_to_db_inst $cell] getName] $twin
+      incr allowed -1
+      incr swapped
+    }
+    if {$estimate ne ""} {
+      estimate_parasitics -$estimate
+    }
+    puts [format "slvt: round %d, %d cells on paths under %.1f ps, worst slack %.1f ps" \
+      $round [dict size $cells] $margin [worst_slack -max]]
+  }
+  puts "slvt: $swapped cells swapped to SLVT"
+  cell_summary "after SLVT swap"
 }
 
 proc cell_summary {label} {

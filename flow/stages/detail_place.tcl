@@ -17,6 +17,8 @@ estimate_parasitics -placement
 # Setup repair, up to the stage margin
 # The flow may use SLVT here, and is held to the cap just below.
 repair_timing -setup -setup_margin [lindex $stage_margin(place) 0] -repair_tns 100
+estimate_parasitics -placement
+swap_to_slvt [lindex $stage_margin(place) 0] 0 placement
 detailed_placement
 
 # SLVT cap

@@ -37,6 +37,7 @@ proc eco_report {label} {
 }
 
 annotate_extracted $run_dir/10_eco_before.spef {SS FF}
+constrain_extracted
 eco_report before
 
 # A cell's footprint: its master without the threshold voltage flavour, which
@@ -93,64 +94,6 @@ set cap_margin [expr {[info exists eco(cap_margin)] ? $eco(cap_margin) : $design
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Slow paths to SLVT
-# The lane's decoder loop is as deep as the step needs, and repair before
-# routing left it short. Every LVT or RVT cell on a path under the margin
-# takes its SLVT twin, round by round, up to the SLVT cap. A twin has the
-# same footprint and pins, so its wires stay. After the last route, with no
-# hold repair to follow, a level with eco(hold_guard) keeps every cell whose
-# output also carries a path with less than twice the hold margin, because a
-# faster cell there can break hold.
-proc swap_to_slvt {margin {hold_guard 0}} {
-  global tech cts
-  set counts [cell_summary "before SLVT swap"]
-  set allowed [expr {int($tech(slvt_cap) * [dict get $counts total]) - [dict get $counts SLVT]}]
-  set swapped 0
-  for {set round 1} {$round <= 20 && $allowed > 0} {incr round} {
-    set candidates [dict create]
-    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-      foreach point [get_property $end points] {
-        set cell [get_cells -of_objects [get_property $point pin]]
-        if {[regsub {_ASAP7_75t_[LR]$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
-          dict set candidates [get_full_name $cell] [list $cell $twin]
-        }
-      }
-    }
-    # Hold slack is read only once the paths are expanded, since a new
-    # query of the timer frees the paths that find_timing_paths returned.
-    set cells [dict create]
-    dict for {name entry} $candidates {
-      set hold_tight 0
-      if {$hold_guard} {
-        foreach output [get_pins -of_objects [lindex $entry 0] -filter "direction==output"] {
-          set slack [get_property $output slack_min]
-          if {$slack ne "" && $slack < 2 * $cts(hold_margin)} {
-            set hold_tight 1
-          }
-        }
-      }
-      if {!$hold_tight} {
-        dict set cells $name $entry
-      }
-    }
-    if {![dict size $cells]} {
-      break
-    }
-    dict for {name entry} $cells {
-      if {$allowed <= 0} {
-        break
-      }
-      lassign $entry cell twin
-      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-      lappend ::slvt_swaps [[sta::sta_to_db_inst $cell] getName] $twin
-      incr allowed -1
-      incr swapped
-    }
-    puts [format "eco: SLVT round %d, %d cells on paths under %.1f ps, worst slack %.1f ps" \
-      $round [dict size $cells] $margin [worst_slack -max]]
-  }
-  puts "eco: $swapped cells swapped to SLVT"
-  cell_summary "after SLVT swap"
-}
 swap_to_slvt $eco(setup_margin)
 
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
@@ -225,6 +168,7 @@ write_db $run_dir/10_eco.odb
 # still short on the new wires take SLVT without another route. The swaps
 # are listed here and made on the database above by the next stage.
 annotate_extracted $run_dir/10_eco_after.spef {SS FF}
+constrain_extracted
 eco_report routed
 set ::slvt_swaps {}
 if {[worst_slack -max] < $eco(final_margin)} {

@@ -42,6 +42,13 @@ global_route_end $run_dir/8_grt_congestion_final.rpt
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Slow paths to SLVT
+# Nothing repairs setup between placement and the ECO, and on harq_lane/r6
+# the tree and global route took 64 ps off placement's slack. Twins keep
+# their footprints, so the routes stay.
+estimate_parasitics -global_routing
+swap_to_slvt [lindex $stage_margin(grt) 0] 1 global_routing
+
 # SLVT cap
 estimate_parasitics -global_routing
 hold_slvt_cap

@@ -30,3 +30,13 @@ proc annotate_extracted {spef {corners {}}} {
   puts "parasitics: $spef read, $unannotated drivers unannotated"
   return $unannotated
 }
+
+# Port budgets count from the registers' mean arrival, which the SDC reads
+# when it is loaded. Read before the SPEF, it picks the reference register on
+# estimated wires: harq_top/r8's route stage printed -86.05 ps where sign-off,
+# which reads the SPEF first, gave -52.8 ps (review table F14). So a routed
+# stage reads its constraints again once the extracted wires are in.
+proc constrain_extracted {{mode func}} {
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}

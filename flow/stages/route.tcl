@@ -42,6 +42,7 @@ write_db $run_dir/9_route.odb
 
 # Timing on extracted wires, for the run's own record
 annotate_extracted $run_dir/9_route.spef {SS FF}
+constrain_extracted
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -11,7 +11,10 @@ load_stage $stage $corner
 
 # Constraints without port drivers
 # The timing model would count the clock port's driving cell into every arc,
-# so the drivers are left out of this session.
+# so the drivers are left out of this session. They are read once, before
+# the SPEF: read again after it, with the port budgets' reference register
+# chosen on extracted wires, every clock-to-output arc of harq_lane/r6 at SS
+# came out 27 to 29 ps later, which is not explained yet (review table F14).
 set built [expr {$stage ne "6_place"}]
 if {$built} {
   set ::clock_tree_built 1
@@ -87,3 +90,47 @@ if {$corner eq "SS"} {
 # One corner per session, because with several loaded every view takes the
 # slow corner's clock-to-output.
 write_timing_model -library_name harq_lane_$corner -cell_name harq_lane $view_dir/harq_lane_$corner.lib
+
+# Slew limit of the inputs
+# The timing model gives the lane's inputs no slew limit, so the top left a
+# 52 fF wire into lane 1's page_free_ready with 512 ps at the pin at SS
+# (harq_top/r8), and flat timing read the path 112 ps worse than the view.
+# Every input is buffered at its port, so each pin takes the limit of the
+# port buffer's input in this corner.
+proc liberty_limit {files cell pin} {
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "cell ($cell)" $text]
+    if {$start < 0} {
+      continue
+    }
+    set start [string first "pin ($pin)" $text $start]
+    if {$start >= 0 && [regexp -start $start {max_transition : ([0-9.]+);} $text -> limit]} {
+      return $limit
+    }
+  }
+  error "view: no max_transition for $cell/$pin"
+}
+set limit [liberty_limit $tech(libs,$corner) $tech(port_buffer) A]
+set file $view_dir/harq_lane_$corner.lib
+set channel [open $file]
+set text [read $channel]
+close $channel
+set count 0
+set output {}
+foreach line [split $text \n] {
+  lappend output $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend output "${indent}max_transition : $limit;"
+    incr count
+  }
+}
+if {!$count} {
+  error "view: no input pin in $file"
+}
+set channel [open $file w]
+puts -nonewline $channel [join $output \n]
+close $channel
+puts "view: slew limit $limit ps on $count inputs"

@@ -286,6 +286,14 @@ dict for {layer value} $layer_r {
 dict for {via value} $via_r {
   puts $channel "set tech(r,$via) $value"
 }
+
+# Unit R and C for the pre-route estimate, fitted to OpenRCX on our own
+# routed databases, where a fit has been made
+set fit $root/flow/tech/layer_rc_fit.tcl
+if {[file exists $fit]} {
+  puts $channel ""
+  puts -nonewline $channel [read_text $fit]
+}
 close $channel
 
 # Summary for the log
