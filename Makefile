@@ -488,4 +488,59 @@ case-fit-layer-rc:
 
 # Every own check on its bad inputs, for CI
 .PHONY: selftests
-selftests: scan-shift-selftest reset-sim-selftest gds-selftest check-cases
+selftests: scan-shift-selftest reset-sim-selftest gds-selftest check-cases handoff-selftest
+
+# Hand-off views
+# Both levels of a release, or one level with handoff-level, from the final
+# databases into build/handoff/LEVEL_RUN/. Like the own checks they have no
+# prerequisites, so that a hand-off never starts a rebuild: a missing
+# database or GDS stops it, and so do lane views that are older than their
+# stamp, written from another database, or not the ones that the top was
+# built on.
+HANDOFF_DIR = build/handoff/$(LEVEL)_$(RUN)
+HANDOFF_THREADS ?= 2
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-level handoff-selftest
+
+handoff:
+	$(MAKE) LEVEL=harq_lane RUN=$(LANE_RUN) handoff-level
+	$(MAKE) LEVEL=harq_top RUN=$(RUN) LANE_RUN=$(LANE_RUN) handoff-level
+
+handoff-level:
+	@test -f $(RUN_DIR)/final.odb || { echo "FAIL: no $(RUN_DIR)/final.odb (make LEVEL=$(LEVEL) RUN=$(RUN) eco)"; exit 1; }
+	@test -f $(RUN_DIR)/final.gds || { echo "FAIL: no $(RUN_DIR)/final.gds (make LEVEL=$(LEVEL) RUN=$(RUN) gds)"; exit 1; }
+	@test $(RUN_DIR)/final.gds -nt $(RUN_DIR)/final.odb || { echo "FAIL: $(RUN_DIR)/final.gds is older than final.odb"; exit 1; }
+ifeq ($(LEVEL),harq_lane)
+	sh scripts/handoff_view.sh $(RUN_DIR)/view $(RUN_DIR)/final.odb
+else
+	sh scripts/handoff_view.sh $(VIEW_DIR) $(LANE_DIR)/final.odb $(RUN_DIR)
+endif
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(RUN_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+ifeq ($(LEVEL),harq_lane)
+	cp $(addprefix $(RUN_DIR)/view/,harq_lane.lef harq_lane_SS.lib harq_lane_TT.lib harq_lane_FF.lib) $(HANDOFF_DIR)
+endif
+	$(HANDOFF_ENV) HANDOFF_STEP=layout $(OPENROAD) -log $(HANDOFF_DIR)/logs/layout.log scripts/handoff.tcl
+ifeq ($(LEVEL),harq_top)
+	for corner in SS TT FF; do \
+	  $(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/model_$$corner.log scripts/handoff.tcl || exit 1; \
+	done
+endif
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/sdc_$$mode.log scripts/handoff.tcl || exit 1; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode sta -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/logs/sdc_$$mode.check 2>&1 || { cat $(HANDOFF_DIR)/logs/sdc_$$mode.check; exit 1; }; \
+	  ! sed -n '/^handoff: reading/,$$p' $(HANDOFF_DIR)/logs/sdc_$$mode.check | grep -E '^(Warning|Error)' || exit 1; \
+	done
+	sh scripts/handoff_manifest.sh $(HANDOFF_DIR) $(LEVEL) $(RUN_DIR) $(if $(filter harq_top,$(LEVEL)),$(VIEW_DIR))
+	@cat $(HANDOFF_DIR)/manifest.txt
+
+# Lane views whose stamp lists an input that has changed since
+handoff-selftest:
+	mkdir -p $(CHECK_DIR)/handoff
+	! sh scripts/handoff_view.sh tests/cases/handoff_stale_view tests/cases/handoff_stale_view/database.txt > $(CHECK_DIR)/handoff/stale_view.txt
+	grep -F -f tests/cases/handoff_stale_view/expected $(CHECK_DIR)/handoff/stale_view.txt

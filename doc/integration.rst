@@ -1,7 +1,7 @@
 Eulachon-HARQ integration notes
 ===============================
 
-Eulachon-HARQ is a hard block of 355 x 258 um that sits between the rate
+Eulachon-HARQ is a hard block of 430.272 x 332.64 um (run ``harq_top/r8``) that sits between the rate
 dematcher and the LDPC decoder. It takes codeblocks on four input channels in
 the core clock domain and returns them on four output channels in the decoder
 clock domain. The ports and their behaviour are given in the interface
@@ -117,7 +117,7 @@ Scan
 
 The block has 40 scan chains. Chains 8l to 8l + 7 run through lane l, and
 chains 32 to 39 through the top's own flops. Each chain holds at most about
-600 muxed-D flops with inverting outputs, so a pattern comes out inverted
+1,000 muxed-D flops with inverting outputs, so a pattern comes out inverted
 once per flop. No chain mixes the two clocks. In mode ``func`` both
 ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both are 1, both
 clocks run at 10 ns, the clock gates are held enabled and the reset pins reach

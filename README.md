@@ -88,6 +88,39 @@ picosecond at a fixed count, and `harq_lane/r6` at 8 threads repeated
 `signoff run signoff/harq_top.toml -D run=r8 -D lane_run=r6`; the top's
 `levels` check reads the lane's run under `build/signoff/`.
 
+## Hand-off
+
+The views for chip integration are written from the final databases by
+
+    make handoff RUN=top_run LANE_RUN=lane_run
+
+or for one level by `make LEVEL=... RUN=... [LANE_RUN=...] handoff-level`.
+Like the own checks, these targets have no prerequisites and never start a
+rebuild. They stop when a final database or GDS is missing, when the lane's
+views are older than their stamp or were written from another database or
+flow, and when the lane's abstract and SS and FF views are not the ones
+recorded in the top run's stamps. Each level goes to
+`build/handoff/LEVEL_RUN/`, with the session logs in `logs/`, in about 6
+minutes a level at `HANDOFF_THREADS=2`.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | the run's `final.gds` |
+| `LEVEL.lef` | abstract, for the lane the view that the top was built on and for the top one written from the final database |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing model of each corner, for the lane the views that the top was built on and for the top one written in a session of its own on the extracted wires, from constraints without port drivers |
+| `LEVEL.v`, `LEVEL_power.v` | routed netlist without and with supply pins, without fillers, decaps and taps |
+| `LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | OpenRCX extraction with the kit's rules |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode as read on the extracted design with propagated clocks, each port budget on its reference register, so they need no `/opt/signoff/sdc.tcl`; each is read back in `sta` |
+| `manifest.txt` | size, SHA-256 and source of each file, the database's hash and the flow commit |
+
+ASAP7 has a single extraction rules file with one model, so the three SPEF
+files hold the same extraction, as in sign-off. The reference registers of
+the SDC are chosen with all three corners loaded, so one file serves every
+corner. Run `harq_top/r8` can't be handed off on the present views of
+`harq_lane/r6`, because the present flow wrote those Liberty views again
+with slew limits on the lane inputs, and they differ from the ones recorded
+by r8's tree stage.
+
 ## Required tools
 
 `signoff` (the sign-off command of this machine, which judges every result),
