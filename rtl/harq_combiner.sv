@@ -159,13 +159,25 @@ module harq_combiner
       beats_q <= {in_groups, 2'b00};
       first_q <= 1'b1;
       group_zero_q <= 1'b1;
-      beat_q <= 2'd0;
     end else if (take) begin
       first_q <= 1'b0;
-      beat_q <= beat_q + 2'd1;
       if (beat_q == 2'd3) begin
         group_zero_q <= 1'b0;
       end
+    end
+  end
+
+  // Beat within the group
+  // It is reset although every header loads it, because the encoder's group
+  // end decodes it into a valid: left unknown until the first header, the
+  // four-state netlist simulation kept it unknown through that load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_q <= 2'd0;
+    end else if (take && in_header) begin
+      beat_q <= 2'd0;
+    end else if (take) begin
+      beat_q <= beat_q + 2'd1;
     end
   end
 

@@ -174,3 +174,4 @@ set eco(hold_guard) 1
 # it are routed again with them.
 set eco(repeater) BUFx4f_ASAP7_75t_L
 set eco(neighbour_reach) 2.0
+set eco(neighbour_pins) 4

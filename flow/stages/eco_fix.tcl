@@ -205,10 +205,13 @@ if {[dict size $nets] > 0 && [info exists eco(repeater)]} {
   check_placement -verbose
 
   # Neighbours' nets
-  # A new cell changes the access points of the pins beside it, and the
-  # router then finds pins of untouched nets without access (DRT-1231), as
-  # the repair route of harq_top/r8 did after two passes. Every signal net
-  # of a cell within eco(neighbour_reach) um of a repeater is routed again.
+  # A new cell changes the access points of the pins beside it, so the
+  # signal nets of the cells within eco(neighbour_reach) um of a repeater are
+  # routed again. Clock nets and nets of more than eco(neighbour_pins) pins
+  # keep their wires: with every neighbour's net taken, the repair route of
+  # harq_top/r8 rerouted a scan enable net of 8 pins and stopped on one of
+  # them, 140 um from the nearest repeater, without an access point
+  # (DRT-1231), with the fillers refilled or put back alike.
   set reach [expr {int($eco(neighbour_reach) * [$block getDbUnitsPerMicron])}]
   set neighbours 0
   foreach buffer [$block getInsts] {
@@ -227,7 +230,8 @@ if {[dict size $nets] > 0 && [info exists eco(repeater)]} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] <= $eco(neighbour_pins)
+            && $net ni $changed} {
           lappend changed $net
           incr neighbours
         }
