@@ -163,7 +163,8 @@ $(RUN_DIR)/10_slvt.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_eco.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_slvt.odb
-	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_fix.log flow/stages/eco_fix.tcl)
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_fix.log flow/stages/eco_fix.tcl \
+	  || ECO_FIX_REPEATERS=0 $(OPENROAD) -log $(RUN_DIR)/10_fix_plain.log flow/stages/eco_fix.tcl)
 
 # GDS
 # The routed DEF is streamed with the kit's cell layouts. The kit has no

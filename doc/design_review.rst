@@ -433,15 +433,60 @@ for none, and the run that shows it. Model runs are ``make model``.
        input ports, where a session that reads the same extracted wires
        before the constraints gives -52.82 ps on a register path.
      - minor
-     - Open. The SDC puts each port budget on the register whose clock
-       arrives nearest the registers' mean, and it picks that register
-       when it is read. The route and ECO stages and the RC correlation
-       check read it before the extracted wires, so the ECO's first repair
-       and the correlation saw input budgets about 100 ps off. Sign-off
-       reads the wires first and is not affected. The fix is to read the
-       constraints again after each SPEF; it is not in the flow yet, so
-       that ``harq_top/r8`` stays the result of the committed scripts.
-     - route stage's slack against sign-off's on the next run
+     - Fixed in the flow. The SDC puts each port budget on the register
+       whose clock arrives nearest the registers' mean, and it picks that
+       register when it is read. The route and ECO stages now read the
+       constraints again once the SPEF is in, and the RC correlation check
+       reads them on each side's own wires. With that and the fitted wire
+       RC, the correlation of ``harq_top/r8`` falls from 393 to 49
+       endpoints beyond 5% of the period. The lane's view still reads them
+       once, before its SPEF: read again after it, every clock-to-output
+       arc of ``harq_lane/r6`` at SS came out 27 to 29 ps later, with the
+       same arrivals at the output ports, which is not explained. The
+       arcs as written agree with flat timing of ``harq_top/r8``: the
+       latest arrival at the first top load of four lane outputs is 1.4
+       to 2.2 ps later flat than on the view, with the lane's clock pin
+       3 ps earlier.
+     - RC correlation of ``harq_top/r8``; flat timing against the view
+   * - F17
+     - The lane's timing model has one arc an output. On ``harq_top/r8``
+       at SS, the earliest arrival at the first top load of four lane
+       outputs is 12 to 76 ps earlier in flat timing than on the view.
+     - moderate
+     - Open. Hold from a lane output into the top is judged on the view
+       with the latest path's delay, so sign-off of the top reads it
+       optimistic. Flat timing times both netlists and is the check for
+       those paths: it passes hold on ``harq_top/r8`` (+0.2 ps at FF,
+       +8.6 ps at SS). A view with early arcs of its own was not tried.
+     - flat timing hold of every top run
+   * - F15
+     - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the
+       top's reset register into lane 1's ``page_free_ready``, which
+       sign-off of the top, on the lane's view, passes by 53.4 ps.
+     - serious
+     - Fixed in the flow. A BUFx3 at the top drives 52 fF and about
+       8.5 kohm of top wire to the lane pin, which reaches it with 512 ps
+       of slew at SS. The lane's timing model gives its inputs no slew
+       limit and a setup constraint that does not depend on the slew, so
+       neither the top's repair nor sign-off saw the pin, while flat
+       timing runs the slow edge through the lane's port buffers. The
+       lane's input is buffered at its port already; the view now gives
+       every input the port buffer's limit of 320 ps.
+     - sign-off electrical check of the next top run, flat timing
+   * - F16
+     - Hold repair after the tree inserts 4,164 buffers in
+       ``harq_top/r8`` and 5,351 in ``r9``, 1,800 to 1,900 of them first
+       in their chain inside the gather.
+     - moderate
+     - Fixed in the flow. 2,429 of the 3,150 endpoints that repair mends
+       in ``r9`` are scan hops between flops of different clock branches,
+       which the location-only stitching made: a bare clock-to-output
+       against the derated skew of two gates' unshared tree. None of the
+       1,179 hops inside one branch fails. Chains now take one branch's
+       flops after another; on ``r9``'s placement that needed 1,443
+       hold buffers instead of 5,351 (run record "Scan chains stitched by
+       clock branch").
+     - hold buffers of the next placement at each level
 
 Surviving mutants
 -----------------

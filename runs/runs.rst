@@ -378,6 +378,8 @@ Records
    lane_r6
    top_r7
    top_r8
+   top_r8_repeaters
+   top_stitch_by_branch
 
 Pictures
 --------

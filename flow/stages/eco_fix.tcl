@@ -55,7 +55,13 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco_fix: [dict size $nets] nets over the slew or capacitance limit"
 
-# A level without eco(repeater) keeps its misses
+# A level without eco(repeater) keeps its misses, and so does a second
+# session with ECO_FIX_REPEATERS=0, which make starts when the repair route
+# of the first one fails
+if {[info exists ::env(ECO_FIX_REPEATERS)] && !$::env(ECO_FIX_REPEATERS)} {
+  unset -nocomplain eco(repeater)
+  puts "eco_fix: the repair route failed in the first session, the misses stay"
+}
 if {[dict size $nets] > 0 && ![info exists eco(repeater)]} {
   puts "eco_fix: no repeater set for $level, the misses stay"
 }

@@ -1,11 +1,31 @@
 # Scan chains, stitched by location after global placement
 #
 # Each clock domain gets its share of the chains. A domain's flops are cut
-# into vertical strips of equal count, one strip a chain, and each chain runs
-# north up the strip's west half and back south down its east half, so that
-# both ends sit near the south edge. SDFH has only QN, so every stage inverts.
+# into vertical strips of equal count, one strip a chain. Inside a strip the
+# chain takes the flops of one clock branch (the cell that drives their
+# clock net, a clock gate or the root) after another, from south to north by
+# their mean, each branch in a snake up and down. SDFH has only QN, so every
+# stage inverts.
+#
+# A hop between two branches is a hold path with the skew of two clock gates
+# and the derate of their unshared tree on a bare clock-to-output: on
+# harq_top/r9, stitched by location alone, 2,429 of the 3,150 endpoints that
+# hold repair mended after the tree were such hops, 1,658 of them between
+# FIFO entries of the gather behind different gates, and none of the 1,179
+# hops inside one branch needed a buffer.
 
 set block [ord::get_db_block]
+
+# The cell that drives a flop's clock net, or the port
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
 
 # Flops by domain
 set domains [dict create]
@@ -39,10 +59,26 @@ dict for {clock flops} $domains {
   set per_chain [expr {int(ceil([llength $by_x] / double($count)))}]
   for {set strip 0} {$strip < $count} {incr strip} {
     set members [lrange $by_x [expr {$strip * $per_chain}] [expr {($strip + 1) * $per_chain - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set north [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lrange $members 0 [expr {$half - 1}]]]
-    set south [lsort -decreasing -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lrange $members $half end]]
-    set order [concat $north $south]
+    set branches [dict create]
+    foreach flop $members {
+      dict lappend branches [clock_branch $flop] $flop
+    }
+    set ranked {}
+    dict for {branch flops} $branches {
+      set sum 0
+      foreach flop $flops {
+        incr sum [lindex [$flop getLocation] 1]
+      }
+      lappend ranked [list [expr {$sum / double([llength $flops])}] $branch]
+    }
+    set order {}
+    set upward 1
+    foreach entry [lsort -real -index 0 $ranked] {
+      set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
+        [dict get $branches [lindex $entry 1]]]
+      set order [concat $order [expr {$upward ? $flops : [lreverse $flops]}]]
+      set upward [expr {!$upward}]
+    }
 
     # A chain must not end on a synchronizer's first stage, so the last flop
     # that is not one moves to the end.

@@ -159,7 +159,7 @@ first full pass, and the changes since:
 | `b883b64` | Those registers sample the granted fields while their lane is free | loaded on the grant, they put the descriptor SRAM's read data on four clock gate enables (-321.9 ps after the tree in a first pass of `harq_top/r6`) |
 | `6adc275` | The packer's offset registers are a packed array, and synthesis keeps registers out of memory read ports (`-nordff`) | the register proof of `harq_lane/r4` left 1,509 registers unmatched; it passes on `harq_lane/r6` |
 | `5f6131c` | The package's `LANE_LLRS` parameter is removed; nothing read it, and the RTL is built for 8 LLRs a lane per cycle only | dead code under the freeze; synthesis of the changed RTL gives netlists identical to those of `harq_lane/r6` and `harq_top/r7` (which `r8` shares) |
-| this commit | The combiner's beat counter (`beat_q`) is reset | the four-state netlist simulation of `harq_top/r8` went unknown at core cycle 181 from it: the encoder decodes it into a group's valid, and the netlist loads it at each header as `QN & !QN`, which stays unknown; the lane and top benches pass with it |
+| `29a3930` | The combiner's beat counter (`beat_q`) is reset | the four-state netlist simulation of `harq_top/r8` went unknown at core cycle 181 from it: the encoder decodes it into a group's valid, and the netlist loads it at each header as `QN & !QN`, which stays unknown; the lane and top benches pass with it |
 
 ## Status
 
