@@ -791,6 +791,53 @@ integration notes.
 ``ldpc_clk`` enters on the east edge and drives only the east cap. Its tree is
 local and short.
 
+Stage margins
+-------------
+
+Each stage before the ECO must leave enough setup slack for the stages after
+it, so that the ECO on the routed database has only a few picoseconds to
+recover. The margins are derived from the slack that each stage lost on the
+runs with the fitted wire estimates (``harq_lane/r7`` and ``harq_top/r9``),
+all at SS, estimated up to global route and extracted after detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane, ``harq_lane/r7``
+     - Top, ``harq_top/r9``
+   * - placement, ideal clocks
+     - +84.1 ps
+     - +105.0 ps
+   * - clock tree built
+     - +50.3 ps (-33.8)
+     - +10.2 ps (-94.9)
+   * - hold repair
+     - +30.9 ps (-19.4)
+     - -4.6 ps (-14.8)
+   * - global route, before its repair
+     - +13.8 ps (-17.1)
+     - -38.1 ps (-33.5)
+   * - global route, after its repair and SLVT swaps
+     - +19.0 ps
+     - +16.0 ps
+   * - detailed route, extracted
+     - +1.8 ps (-17.2)
+     - -25.0 ps (-41.0)
+
+A stage's margin is the sum of the losses after it, rounded up to 5 ps. The
+lane needs 20 ps after global route (17.2 ps lost to detailed route), 40 ps
+after the tree and hold repair (and 17.1 ps to global route) and 95 ps after
+placement (and 53.2 ps to the tree and hold repair). The top needs 45 ps
+after global route and 80 ps after the tree and hold repair. Its tree costs
+it 95 ps, almost all on the input ports, whose budgets count from the mean
+register arrival while the input stages' header registers sit behind clock
+gates that arrive early, and on the paths that take hold buffers after the
+tree. Placement cannot buy that back, since the loss comes from the tree's
+skew and not from the paths' logic, so the top keeps 105 ps at placement and
+recovers at global route, where the SLVT swaps see the built tree. The
+margins in each level's settings are these figures.
+
 Power
 -----
 

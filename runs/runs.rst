@@ -337,6 +337,37 @@ macros.
      - 6,035
      - 43,552
 
+   * - harq_top/r8fix, r8fix2, r8fix3 (repeaters on r8's ECO)
+     - 12-23 05:03
+     - repair route of 3 nets with repeaters; r8fix and r8fix2 stopped with DRT-1231, r8fix3 stopped by hand in its second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,519, 1,519 and 493 router markers after the first pass
+     - not kept
+     - not kept
+   * - harq_top/stitchtest (r9's placement, chains stitched by clock branch)
+     - 12-23 05:02
+     - tree and hold repair
+     - -14.9
+     - not kept
+     - +9.25
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - harq_lane/rs, harq_top/rs (the beat counter reset)
+     - 12-23 06:28
+     - synthesis, for the netlist reset simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane

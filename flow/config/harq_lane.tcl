@@ -101,18 +101,14 @@ set view(supply_piece) 5.4
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at
 # the stage's end. A miss fails the stage, or with "record" is written to the
-# run's margins.txt and the flow goes on.
-# Placement is timed with ideal clocks and estimated wires. We expect the tree
-# to cost about 40 ps (25 to 30 ps of skew between launch and capture leaves
-# over a core of about 200 x 130 um, and hold buffers on paths that are also
-# critical for setup), and routing about 30 ps over the placement estimate
-# (detours, vias and upper layers on long nets). Global route still differs
-# from extraction, for which we keep 15 ps, a third of the 5% correlation
-# limit. That gives 15 ps after global route, 45 ps after the tree and 85 ps
-# after placement.
-set stage_margin(place) {85 record}
-set stage_margin(cts) {45 record}
-set stage_margin(grt) {15 record}
+# run's margins.txt and the flow goes on. Each is the sum of the losses after
+# its stage on harq_lane/r7, with the fitted wire estimates: 17.2 ps from
+# global route to detailed route, 17.1 ps from the tree and hold repair to
+# global route, 53.2 ps from placement to the tree and hold repair
+# (specification, Stage margins).
+set stage_margin(place) {95 record}
+set stage_margin(cts) {40 record}
+set stage_margin(grt) {20 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which

@@ -144,16 +144,15 @@ set droute(end_iter) 14
 # Stage margins
 # Setup slack that each stage must leave for the stages after it, checked at
 # the stage's end. A miss fails the stage, or with "record" is written to the
-# run's margins.txt and the flow goes on.
-# The top's tree spans about 450 x 330 um and reaches the lane pins early by
-# the lanes' own insertion delay, so we expect it to cost about 50 ps. Routing
-# costs about 40 ps over the placement estimate, mostly on the long spine and
-# corridor nets. With 15 ps kept for the difference between global route and
-# extraction, that gives 15 ps after global route, 55 ps after the tree and
-# 105 ps after placement.
+# run's margins.txt and the flow goes on. On harq_top/r9, with the fitted
+# wire estimates, detailed route took 41.0 ps off global route and global
+# route 33.5 ps off the tree and hold repair. The tree took 95 ps off
+# placement, on input ports and hold-buffered paths, which placement cannot
+# buy back, so placement keeps 105 ps and global route's SLVT swaps recover
+# it (specification, Stage margins).
 set stage_margin(place) {105 record}
-set stage_margin(cts) {55 record}
-set stage_margin(grt) {15 record}
+set stage_margin(cts) {80 record}
+set stage_margin(grt) {45 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which
@@ -170,8 +169,10 @@ set eco(cap_margin) 20
 # The last SLVT swaps leave cells on hold-critical paths alone
 set eco(hold_guard) 1
 # Nets that the ECO's last route leaves over the slew or capacitance limit
-# get a repeater, and the nets of the cells within eco(neighbour_reach) um of
-# it are routed again with them.
+# get a repeater and hold endpoints under zero an eco(hold_cell). The small
+# nets of the cells within eco(neighbour_reach) um of each new cell are
+# routed again with them.
 set eco(repeater) BUFx4f_ASAP7_75t_L
+set eco(hold_cell) BUFx2_ASAP7_75t_R
 set eco(neighbour_reach) 2.0
 set eco(neighbour_pins) 4

@@ -1,10 +1,12 @@
-# Last slew and capacitance misses of the ECO, mended on the routed database
+# Last slew, capacitance and hold misses of the ECO, mended on the routed
+# database
 #
-# The ECO repairs slews before it routes the block again, and the new wires
-# can leave a few nets over the limit (harq_top/r8: two pool register nets
-# of 40 fF at 0.392 ns against 0.32 ns at SS). Each such net gets a repeater
-# halfway between its driver and its loads, and only the changed nets are
-# routed again. The misses are read from the ECO's report on its last
+# The ECO repairs slews and hold before it routes the block again, and the
+# new wires can leave a few nets over the limit (harq_top/r8: two pool
+# register nets of 40 fF at 0.392 ns against 0.32 ns at SS) or a few hold
+# misses. Each such net gets a repeater halfway between its driver and its
+# loads, each hold endpoint a delay cell in front of it, and only the
+# changed nets are routed again. The misses are read from the ECO's report on its last
 # extraction, because OpenRCX rewrites the wires that it extracts (review
 # table F12) and this session must route on the wires as written.
 source flow/stages/corners.tcl
@@ -18,6 +20,25 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# A pin by the timer's name; the database keeps the escapes
+proc db_iterm {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set instance [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_fix: no instance $instance"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco_fix: no pin $pin"
+  }
+  return $iterm
+}
 
 # Misses of the ECO's last report
 # Lines read "pin limit value slack (VIOLATED)"; a pin is a load or a driver
@@ -35,25 +56,37 @@ foreach line [split [read $channel] \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
     error "eco_fix: cannot read '$line'"
   }
-  # The report gives the timer's names, the database keeps the escapes
-  set slash [string last / $pin]
-  set instance [string range $pin 0 [expr {$slash - 1}]]
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco_fix: no instance $instance"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "eco_fix: no pin $pin"
-  }
-  set net [$iterm getNet]
+  set net [[db_iterm $pin] getNet]
   dict set nets [$net getName] $net
 }
 close $channel
 puts "eco_fix: [dict size $nets] nets over the slew or capacitance limit"
+
+# Hold misses of the last route
+# The ECO's hold repair comes before it routes the block again, with the
+# clock nets, so the new wires can leave a few hold misses (harq_top/r9:
+# -14.6 ps at FF on a scan hop). With eco(hold_cell), each endpoint under
+# zero on the ECO's last extraction gets that cell in front of it.
+set hold_pins {}
+if {[info exists eco(hold_cell)] && !([info exists ::env(ECO_FIX_REPEATERS)] && !$::env(ECO_FIX_REPEATERS))} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $run_dir/10_eco_after.spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $end endpoint]]
+    if {[string first / $pin] < 0} {
+      error "eco_fix: hold miss at port $pin"
+    }
+    lappend hold_pins $pin [get_property $end slack]
+  }
+  foreach {pin slack} $hold_pins {
+    puts [format "eco_fix: hold %.1f ps at %s" $slack $pin]
+  }
+  set hold_pins [lmap {pin slack} $hold_pins {db_iterm $pin}]
+  puts "eco_fix: [llength $hold_pins] hold endpoints under zero"
+}
 
 # A level without eco(repeater) keeps its misses, and so does a second
 # session with ECO_FIX_REPEATERS=0, which make starts when the repair route
@@ -149,7 +182,7 @@ proc restore_fillers {saved boxes} {
   return [list $restored $added]
 }
 
-if {[dict size $nets] > 0 && [info exists eco(repeater)]} {
+if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repeater)]} {
   set fillers [save_fillers]
   global_route -start_incremental
 
@@ -192,6 +225,23 @@ if {[dict size $nets] > 0 && [info exists eco(repeater)]} {
     $buffer setPlacementStatus PLACED
     lappend changed $net $output
     puts "eco_fix: $name, [llength $loads] loads, repeater at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    incr number
+  }
+  foreach iterm $hold_pins {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [$db findMaster $eco(hold_cell)] eco_repeater_hold_$number]
+    set output [odb::dbNet_create $block eco_repeater_net_$number]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$net ni $changed} {
+      lappend changed $net
+    }
+    lappend changed $output
     incr number
   }
   global_connect

@@ -1,0 +1,82 @@
+Top on fitted wire estimates: run harq_top/r9
+=============================================
+
+``harq_top/r9`` is the top of commit ``5f6131c`` on the lanes of
+``harq_lane/r6``, from synthesis to GDS at 8 threads. Against ``r8`` it
+brings the fitted wire RC, the constraints read again after each SPEF
+(review table F14), SLVT swaps at global route, a slew limit on the lane
+view's inputs (review table F15), a tree step that balances on the fit's
+clock arrival ratios (0.907 for the registers, 0.809 for the lane pins) in
+place of the hand-set 0.89 with a gate tolerance of 12 ps instead of 30,
+no global-route overflow allowed, and repeaters in the last stage. Its
+lanes' views were written again by the view stage of this commit (the
+input slew limit), from the same database of ``harq_lane/r6``.
+
+The tree
+--------
+
+With 12 ps of tolerance the tree step moved 30 of the 48 clock gates up
+the tree over eight rounds without settling: the worst branch stood 29.7 ps
+from the free registers before and 32.3 ps after. A gate moved up gains a
+buffer stage but takes a longer wire from a net further away, so the gather
+FIFO's entries of channel 2 went from 477 to 506 ps and back in successive
+rounds. The lanes were tapped from one net and balanced to within
++14.4 ps (lane 0) and -17.8 ps (lane 3, one delay buffer) of the top's
+registers on the scaled estimate.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - ``r8``
+     - ``r9``
+   * - placement
+     - 145 s
+     - +105.1 ps (``r7``'s)
+     - +105.0 ps
+   * - tree
+     - 147 s
+     - not kept
+     - +10.2 ps
+   * - hold repair
+     - 195 s
+     - +1.9 ps, 4,164 and 214 hold buffers
+     - -4.6 ps, 5,351 and 176 hold buffers
+   * - global route and repair
+     - 582 s
+     - -22.4 ps, 2 overflow
+     - -38.1 ps before repair; 1,053 hold buffers, 152 SLVT swaps, +16.0 ps,
+       0 overflow after 30 passes at most
+   * - detailed route, extracted
+     - 4,776 s
+     - -52.8 ps, TNS -0.67 ns
+     - -25.0 ps, TNS -0.05 ns, hold -14.3 ps, 0 markers
+   * - ECO
+     - 4,245 s
+     - 224 slews before, 1,368 SLVT swaps, 642 hold buffers, +19.5 ps,
+       4 slews after
+     - 15 slews before, 14 SLVT swaps, 486 hold buffers, 5 more swaps
+       after the route, +6.3 ps, hold -14.6 ps, 0 slews after, 0 markers
+   * - final
+     - 29 s
+     - 43,552 cells, 4.1% SLVT
+     - 44,104 cells, 1.4% SLVT
+
+The fitted estimate took the slews before the ECO from 224 to 15 and the
+SLVT swaps from 1,368 to 19. The route stage reads its own extraction as
+sign-off does, so its figure (-25.0 ps) is the one the ECO starts from.
+
+The hold repair after the tree took more buffers than in ``r8``. Timed
+again (run record "Scan chains stitched by clock branch"), 2,429 of the
+3,150 endpoints it mended are scan hops between flops of different clock
+branches, which the chains' order made; the flow now stitches by branch.
+
+The ECO's last route left two hold misses at FF, both scan hops into the
+pool's command registers (-14.6 ps from a crossbar lane word, whose clock
+arrives 67.6 ps before the capturing register's, and -1.2 ps). The ECO
+repairs hold before it routes the block again with the clock nets, so the
+route moved them.

@@ -9,16 +9,23 @@ identical lane partitions (`harq_lane`, 8 SRAMs each) do the coding and
 storage; the top (`harq_top`, 6 SRAMs) steers codeblocks, owns the descriptor
 table, the page allocator and the overflow pool, and gathers the outputs.
 
-![Routed lane, run harq_lane/r6: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_r6_final.png)
+![Routed lane, run harq_lane/r7: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_r7_final.png)
 
-![Routed top, run harq_top/r8: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r8_final.png)
+![Routed top, run harq_top/r9: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r9_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit `6adc275`
-(see RTL freeze). Both levels of that RTL are routed to GDS through an ECO
-stage and have a whole `signoff` run. The lane (run `harq_lane/r6`) is signed off
-(SIGNOFF PASS). The top (run `harq_top/r8`, on the
-lanes of `harq_lane/r6`, with a clock tree of its own for the gated branches) meets setup (+19.5 ps at SS) and hold (+0.2 ps at FF), clocks, routing, DRC, LVS, IR drop and the RTL proof in its sign-off run, which ends SIGNOFF OPEN on 4 pins over the slew limit at SS (0.3925 ns against 0.32 ns) on nets that the ECO's last route made long. Flat timing across the lane
-boundary fails at SS by 59.3 ps on 39 endpoints, and the clock tree check finds 364 register clock pins more than 45.5 ps from the mean. See Status, and `signoff/pending` for every open item
+The design is **not signed off**. The RTL froze at commit `6adc275`; two
+changes have come since (see RTL freeze), the last of them, the combiner's
+beat counter reset at `29a3930`, after every routed run of this round was
+synthesized. The lane of `harq_lane/r6` was signed off (SIGNOFF PASS) on
+the RTL before it. The lane of this round (`harq_lane/r7`, on the fitted
+wire estimates) passes every sign-off check but the RTL proof, which finds
+exactly the two beat counter registers changed. The top of this round
+(`harq_top/r9`, on the lanes of `harq_lane/r6`) meets setup (+6.3 ps at
+SS) and the slew limits and misses hold by 14.6 ps at FF on two scan hops
+and the clock slew limit on one gated leaf of the crossbar (113.8 ps at
+TT against 60 ps). Flat timing across the lane boundary misses by 20.8 ps
+at SS, and the clock tree check finds the top's registers up to 97.4 ps
+from their mean. See Status, and `signoff/pending` for every open item
 with its figure.
 
 ## Targets and results
