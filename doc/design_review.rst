@@ -162,10 +162,16 @@ for none, and the run that shows it. Model runs are ``make model``.
        beside 7.1 mW for each of the top's six SRAMs. The lane's Liberty
        view carries no power, so this load comes from the lane's run and
        not from the view. On ``harq_top/r8`` the drop is 1.80% on VDD and
-       1.30% on VSS against 2.0%. A case with an unloaded lane was not run,
-       because the check belongs to the sign-off command, which the project
-       does not test.
-     - IR drop of the top's sign-off run (``harq_top/r8``)
+       1.30% on VSS against 2.0%. The sign-off run of ``harq_top/r9``,
+       built on the lanes of ``harq_lane/r6`` after ``harq_lane/r7``'s
+       sign-off had taken that lane's place, found no lane run for the
+       lanes' GDS: it loaded the lanes with nothing (42.5 mW of macro power,
+       the six SRAMs alone, and 1.74% of drop) and its levels check failed
+       for it, so a top whose lanes have no load does not sign off. No case
+       was set up on purpose for it, because the check belongs to the
+       sign-off command.
+     - IR drop and levels check of the top's sign-off runs (``harq_top/r8``
+       and ``r9``)
    * - M1
      - The unpacker frees an old page after reading its last word while the
        link read of that page is still queued. The free puts the page on a
@@ -426,8 +432,13 @@ for none, and the run that shows it. Model runs are ``make model``.
        branches' means at 412.3 to 524.1 ps, and needed 4,164 hold buffers
        after the tree. Sign-off of ``r8`` meets setup (+19.5 ps) and hold
        (+0.2 ps). The clock tree check still fails: the descriptor table's
-       gated registers come up to 88.5 ps after the mean once routed.
-     - clock tree check and sign-off slack of ``harq_top/r8``
+       gated registers come up to 88.5 ps after the mean once routed. In
+       ``harq_top/r9`` the tree step balanced on the fit's clock arrival
+       ratios with a gate tolerance of 12 ps; its gate moves did not settle
+       in eight rounds, because a gate moved up gains a buffer stage and
+       takes a longer wire, and the registers came out at 374.2 to
+       520.0 ps, 97.4 ps off their mean at worst.
+     - clock tree check and sign-off slack of ``harq_top/r8`` and ``r9``
    * - F14
      - The route stage of ``harq_top/r8`` printed -86.05 ps of setup on
        input ports, where a session that reads the same extracted wires
@@ -459,6 +470,17 @@ for none, and the run that shows it. Model runs are ``make model``.
        those paths: it passes hold on ``harq_top/r8`` (+0.2 ps at FF,
        +8.6 ps at SS). A view with early arcs of its own was not tried.
      - flat timing hold of every top run
+   * - F18
+     - Sign-off of ``harq_top/r9`` finds 113.8 ps of clock slew at TT,
+       against 60 ps, on 29 register clock pins of one gated leaf of the
+       crossbar.
+     - moderate
+     - Open. The tree step sizes or splits a leaf whose sinks see more
+       than 40 ps at SS on the placement estimate; this leaf, under the
+       field gate of lane 1, was under it and came out at nearly three
+       times that once the ECO had routed the block again, clock nets
+       included. ``harq_top/r8`` passed at 57.2 ps.
+     - clock slew of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the
        top's reset register into lane 1's ``page_free_ready``, which

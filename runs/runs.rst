@@ -368,6 +368,37 @@ macros.
      - not kept
      - not kept
 
+   * - harq_lane/r7
+     - 12-23 06:36
+     - detailed route, ECO and GDS; whole sign-off run
+     - +13.8 (extracted, after the ECO)
+     - 0
+     - +6.0 at FF (extracted)
+     - 0
+     - 0 router markers, 0 deck markers; SIGNOFF FAIL (RTL proof: the beat counter changed after its synthesis)
+     - 9,777
+     - 79,838
+   * - harq_top/r9, on harq_lane/r6
+     - 12-23 06:45
+     - synthesis to GDS; whole sign-off run
+     - +6.3 (extracted, after the ECO)
+     - 0
+     - -14.6 at FF (extracted, 2 scan hops)
+     - 0 after the first pass
+     - 0 router markers, 0 deck markers; SIGNOFF FAIL (hold, clock slew, levels)
+     - 6,078
+     - 44,104
+   * - harq_top/r9hold (hold cells on r9's ECO)
+     - 12-23 07:32
+     - repair route of 2 hold cells; stopped with DRT-1231 in its third pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 614 and 257 router markers after the first two passes
+     - not kept
+     - not kept
+
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane
@@ -410,6 +441,8 @@ Records
    top_r7
    top_r8
    top_r8_repeaters
+   lane_r7
+   top_r9
    top_stitch_by_branch
 
 Pictures

@@ -80,3 +80,79 @@ pool's command registers (-14.6 ps from a crossbar lane word, whose clock
 arrives 67.6 ps before the capturing register's, and -1.2 ps). The ECO
 repairs hold before it routes the block again with the clock nets, so the
 route moved them.
+
+The final stage now gives such endpoints a delay cell (BUFx2 in RVT) and
+routes the changed nets again. Tried on a copy of ``r9``'s database
+(folder ``harq_top/r9hold``), with the 149 small nets of the neighbouring
+cells, its repair route counted 614 markers after its first pass and 257
+after its second and then stopped::
+
+    [ERROR DRT-1231] Pin u_gather/g_channel\[3\].u_fifo/entry\[346\]$_DFF_P_/SE does not have access point
+
+This is the third scan enable pin of a gather FIFO entry to stop a repair
+route, and its net was not routed again: a pin that keeps its wire is
+refused an access point once the router works on the block again. The
+remedy that the tool notes suggest, taking the flagged nets' wires out too
+and routing again, costs one more route of about 20 minutes for each pin
+it finds and was not tried in this session. When the repair route fails,
+make now runs the stage again without repeaters, which writes the ECO's
+database unchanged with its misses.
+
+Sign-off
+--------
+
+``signoff run signoff/harq_top.toml -D run=r9 -D lane_run=r6 --record``
+ends SIGNOFF FAIL with 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``r8``
+     - ``r9``
+   * - setup at SS
+     - +19.5 ps
+     - +6.3 ps
+   * - hold at FF
+     - +0.2 ps
+     - -14.6 ps on 2 scan hops (failed)
+   * - slew and capacitance
+     - 4 pins over (open)
+     - none over; the pending row left from ``r8`` failed the check
+   * - clock slew at TT
+     - 57.2 ps
+     - 113.8 ps on 29 pins of a crossbar leaf (failed, review table F18)
+   * - levels
+     - passed
+     - failed: no lane run for ``harq_lane/r6``'s GDS, whose sign-off
+       folder ``harq_lane/r7`` had taken
+   * - IR drop
+     - 1.80%
+     - 1.74%, without the lanes' load (see levels)
+   * - DRC, LVS, RTL proof, routing
+     - passed
+     - passed (0 judged deck markers on 300 of 1,496 windows)
+
+Own checks on sign-off's SPEF, the lane's from its view extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``r8``
+     - ``r9``
+   * - flat timing, setup at SS
+     - -59.3 ps, 39 endpoints
+     - -20.8 ps, 9 endpoints, from late pool registers into lanes 1 and 2
+   * - flat timing, hold at FF
+     - +0.2 ps
+     - -14.6 ps on the two scan hops above, +4.6 ps across the boundary
+   * - clock tree at SS
+     - 378.9 to 487.3 ps, 364 pins beyond 45.5 ps
+     - 374.2 to 520.0 ps, worst 97.4 ps off the mean
+   * - RC correlation
+     - 393 endpoints beyond
+     - 48 endpoints beyond (mean -0.8 ps, deviation 23.0 ps)
+   * - layout figures, scan shift
+     - passed
+     - passed (78.3% utilization, 1.4% SLVT; 40 chains)

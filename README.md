@@ -32,26 +32,28 @@ with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +11.7 ps, extracted | harq_lane/r6, sign-off |
-| Core clock, top | 909 ps | met: +19.5 ps, extracted | harq_top/r8, sign-off |
-| Hold at FF and SS, lane | met | met: +8.5 ps | harq_lane/r6, sign-off |
-| Hold, top | met | met: +0.2 ps at FF | harq_top/r8, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner; top: 4 pins over the slew limit at SS (worst 0.3925 ns) and 2 at TT (0.3233 ns); clock slew 57.2 ps at TT against 60 ps | sign-off runs |
-| Lane size | about 25,000 cells | 73,400 synthesized, 78,908 placed and routed: three times the plan | harq_lane/r6 |
-| Top own logic | about 17,000 cells (ceiling 34,000) | 31,281 without buffers and ties (34,548 synthesized), 43,552 placed and routed | harq_top/r8 |
-| SLVT share | at most 25% | 12.0% (lane), 4.1% (top) | harq_lane/r6, harq_top/r8 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.78% (VDD and VSS); top 1.80% (VDD), 1.30% (VSS) | sign-off runs |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +13.8 ps, extracted (`r6`: +11.7 ps) | harq_lane/r7, sign-off |
+| Core clock, top | 909 ps | met: +6.3 ps, extracted (`r8`: +19.5 ps) | harq_top/r9, sign-off |
+| Hold at FF and SS, lane | met | met: +6.0 ps at FF, +20.9 ps at SS | harq_lane/r7, sign-off |
+| Hold, top | met | missed: -14.6 ps at FF on 2 scan hops after the ECO's last route (`r8`: +0.2 ps) | harq_top/r9, sign-off |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 17.7 ps; top: met (`r8`: 4 pins over), clock slew missed, 113.8 ps at TT against 60 ps on 29 pins of one crossbar leaf (`r8`: 57.2 ps) | harq_lane/r7, harq_top/r9, sign-off |
+| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,400 synthesized, 79,838 placed and routed | harq_lane/r7 |
+| Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 44,104 placed and routed | harq_top/r9 |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.724 x 130.68 um (25,446.5 um2), top 430.272 x 332.64 um (143,125.7 um2): met | harq_lane/r7, harq_top/r9, sign-off goals |
+| SLVT share | at most 25% | 16.5% (lane), 1.4% (top) | harq_lane/r7, harq_top/r9 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.81%; top 1.80% (VDD), 1.30% (VSS) with the lanes loaded (`r8`); `r9` read 1.74% without the lanes' load (levels check failed) | harq_lane/r7, harq_top/r8 and r9, sign-off |
 | DRC and LVS | clean | lane: 0 judged deck markers (56 of 280 windows, as sign-off samples them), 0 shorts, 0 opens; top: 0 router markers, 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/r6, harq_top/r8) |
+| RTL proof | netlist equal to the RTL | lane: 2 of 6,789 registers differ, the beat counter reset after the run's synthesis; top: passed | sign-off runs (harq_lane/r7, harq_top/r9) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.84 | testbench run workload |
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
-| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains of 840 to 844 flops (6,748 flops); top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/r6, harq_top/r8, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 216.9 to 245.0 ps at SS; top: missed, registers 378.9 to 487.3 ps at SS, 364 pins beyond 45.5 ps of the mean (`r7`: 483.3 to 737.2 ps, 750 pins) | clock tree check |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 18 endpoints beyond 45 ps, mean 11.9 ps (missed); top: 393 endpoints beyond 45 ps, mean 31.2 ps (missed, review table F14) | harq_lane/r6, harq_top/r8 |
-| Flat timing | met across the hierarchy | missed: setup -59.3 ps at SS on 39 endpoints into the lanes (TNS -0.69 ns); hold met, +0.2 ps at FF and +8.6 ps at SS | harq_top/r8 with harq_lane/r6, sign-off's netlists and SPEF |
+| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains of 840 to 844 flops (6,748 flops); top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/r7, harq_top/r9, floorplan check, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 221.6 to 259.2 ps at SS; top: missed, registers 374.2 to 520.0 ps at SS, worst 97.4 ps off the mean of 422.6 ps (`r8`: 378.9 to 487.3 ps) | clock tree check, harq_lane/r7, harq_top/r9 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 6 endpoints beyond 45.45 ps, mean 6.8 ps (missed; `r6` with the fit: 0); top: 48 beyond, mean -0.8 ps (missed; `r8` before the fit: 393) | harq_lane/r7, harq_top/r9 |
+| Flat timing | met across the hierarchy | missed: setup -20.8 ps at SS on 9 endpoints into the lanes (TNS -53.4 ps; `r8`: -59.3 ps on 39); hold -14.6 ps at FF on the top's two scan hops, +4.6 ps across the boundary | harq_top/r9 with harq_lane/r6 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +84.1 against 95 ps, tree +30.9 against 40 ps, global route +19.0 against 20 ps; top: tree -4.6 against 80 ps, global route +16.0 against 45 ps (missed; margins derived from these runs, no run has used them yet) | harq_lane/r7, harq_top/r9 |
 
 ## Use
 
@@ -78,12 +80,13 @@ the layouts and the netlist reset simulation. It takes about six hours on this m
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the block routed again (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the block routed again (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells on the last misses, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
 | `make LEVEL=... RUN=... picture` | a layout picture for `runs/`, of the placed database or of the one named by `PICTURE_STAGE` (`final`) |
 | `make scan-shift`, `reset-sim`, `clock-tree`, `layout-figures`, `rc-correlation`, `flat-timing` | the project's own checks on a run |
+| `make fit-layer-rc RUN=top LANE_RUN=lane` | the pre-route wire RC and the tree step's clock arrival ratios fitted to OpenRCX on routed runs (writes `flow/tech/layer_rc_fit.tcl` and `flow/tech/clock_arrival_fit.tcl`, committed with the runs that made them: `harq_lane/r6` and `harq_top/r8`) |
 | `make model` | the Murphi models of the page protocol and descriptor pipeline (outside CI) |
 
 Stages redo their work only when the content of their inputs changes, so a
@@ -170,7 +173,38 @@ first full pass, and the changes since:
 
 ## Status
 
-Lane. Run `harq_lane/r6` is the lane of the frozen RTL, built again after
+This round (runs `harq_lane/r7` and `harq_top/r9`, commit `5f6131c`).
+The pre-route wire RC is fitted to OpenRCX on the routed lane and top
+(`make fit-layer-rc`, generated `flow/tech/layer_rc_fit.tcl`), the routed
+stages read the constraints again after each SPEF (review table F14), and
+placement and global route give the cells of slow paths their SLVT twins up
+to the stage margin. The lane left detailed route at +1.8 ps instead of
+-68.5 ps (`r6`), and its ECO needed 78 SLVT swaps instead of 3,861. Its
+sign-off run passes setup (+13.8 ps), hold (+6.0 ps at FF), the electrical
+and clock limits, IR drop (0.81%), DRC, LVS and the benches, and fails only
+the RTL proof, on the two beat counter registers that `29a3930` reset after
+its synthesis. The lane's own checks pass (clock tree 221.6 to 259.2 ps at
+SS, layout figures, scan shift) except RC correlation, with 6 of the 1,000
+worst endpoints beyond 5% of the period (18 in `r6` before the fit). The
+top left detailed route at -25.0 ps instead of -52.8 ps (`r8`), its ECO
+found 15 slews instead of 224 and swapped 19 cells instead of 1,368, and no
+slew is left after it. It misses hold on two scan hops into the pool's
+command registers after the ECO's last route (-14.6 ps at FF), and its
+tree, whose gate moves did not settle at the tighter tolerance, puts the
+top's registers at 374.2 to 520.0 ps at SS once extracted and a crossbar
+leaf at 113.8 ps of slew at TT. Flat timing with `harq_lane/r6` misses by
+20.8 ps at SS on 9 endpoints (59.3 ps and 39 in `r8`); the page-request
+path of review table F15 now passes. Records: "Lane on fitted wire
+estimates", "Top on fitted wire estimates", "Repeaters on harq_top/r8's
+last slew misses", "Scan chains stitched by clock branch".
+
+Since those runs the flow stitches scan chains by clock branch (review
+table F16: 1,443 hold buffers after the tree on `r9`'s placement instead of
+5,351), takes the stage margins derived from them (specification, Stage
+margins), mends the last route's hold misses in the final stage, and the
+RTL resets the combiner's beat counter.
+
+Previous round, lane. Run `harq_lane/r6` is the lane of the frozen RTL, built again after
 the machine that ran `harq_lane/r5` was replaced; it repeated `r5` to the
 picosecond through detailed route (-68.46 ps at SS, extracted). The ECO
 gave 3,861 cells on failing paths their SLVT twin, repaired hold with 227
@@ -185,7 +219,7 @@ the ECO's final database rewritten by extraction (review table F12), and
 the GDS stream short of stacked vias and of 7 wire ends; all three are
 fixed in the flow (run record "Lane on the frozen RTL").
 
-Top. Run `harq_top/r8` is the top of the frozen RTL on the lanes of
+Previous round, top. Run `harq_top/r8` is the top of the frozen RTL on the lanes of
 `harq_lane/r6`, from `harq_top/r7`'s placement, with a clock tree of its
 own (run record "Top with a tree of its own"). In `r7` the tree builder
 took the lanes' clock pins as macro sinks and put fourteen delay buffers
@@ -207,32 +241,37 @@ finds lane registers earlier than the top's late gated branches and the
 top's reset register driving 273 ps of wire inside a lane, -59.3 ps at SS,
 which sign-off on the lane's view does not see.
 
-Flow. This round brought the top's tree step, wider slew margins in the
-ECO's repair, a hold guard on the ECO's last SLVT swaps, a last stage for
-the ECO's leftover slew misses (off at both levels), and `make signoff` on
-the views of the lane's final database. `flow/stages/cts.tcl` and
-`eco.tcl` changed after `harq_lane/r6`, with the lane's settings leaving
-its steps as they were, so a `make` of that lane in this checkout runs it
-again from its tree. The stages still read the constraints before the
-extracted wires (review table F14).
+Previous round, flow. That round brought the top's tree step, wider slew
+margins in the ECO's repair, a hold guard on the ECO's last SLVT swaps, a
+last stage for the ECO's leftover misses, and `make signoff` on the views
+of the lane's final database.
 
 Verification. Every testbench run passes on both levels (16 on the top, 15
 on the lane; 30.84 LLRs per cycle in the workload). The mutant draw of
 seed 0 catches 28 of 30 and 19 of 20 on the top and 29 and 18 on the lane,
 and every survivor is traced in the review table. The four-state reset
-simulation of the RTL passes. The synthesized netlists (`harq_top/r7`,
-whose netlist `r8` shares, with `harq_lane/r6`) are run from five power-up
+simulation of the RTL passes. The synthesized netlists of the current RTL
+(scratch runs `harq_lane/rs` and `harq_top/rs`) are run from five power-up
 states (all 0, all 1, three random seeds): no control output is unknown
-after either reset and the 83 control outputs trace the same in every
-run. The plain four-state run of those netlists still fails from gate
-pessimism (40,133 unknown samples from core cycle 181), and the netlist
-check takes 12 minutes, so it runs in `make signoff` and not in CI.
+after either reset and the 83 control outputs trace the same in every run.
+The plain four-state run of those netlists still fails from gate
+pessimism (38,851 unknown samples from core cycle 188, the encoder's group
+length sums loaded as `QN & !QN`; 40,133 from cycle 181 before the beat
+counter's reset), and the netlist check takes 12 minutes, so it runs in
+`make signoff` and not in CI.
 
-Own checks. On the lane: scan shift passes (8 chains, 6,748 scan flops),
-the layout figures pass (61.0% utilization, 12.0% SLVT), the clock tree
-check passes (registers 216.9 to 245.0 ps at SS, mean 229.2 ps), and the
-RC correlation fails (18 of the 1,000 worst endpoints beyond 5% of the
-period, the write-back's `out_data` registers, where the placement
-estimate is 54 ps optimistic). On the top (`harq_top/r8`, with the SPEF of its sign-off run): scan shift passes (40 chains, 6,792 scan flops, the lanes' chains standing in as one flop each), the layout figures pass (78.2% utilization, 4.1% SLVT), flat timing passes at FF (hold +0.2 ps) and fails at SS (-59.3 ps on 39 endpoints into the lanes), the clock tree check fails (registers 378.9 to 487.3 ps at SS, mean 398.9 ps, 364 pins beyond 45.5 ps, against 483.3 to 737.2 ps and 750 pins in `r7`), and RC correlation fails (393 endpoints beyond 5%, most of them input port paths, review table F14).
+Own checks. On the lane (`harq_lane/r7`, with the SPEF of its sign-off
+run): scan shift passes (8 chains), the layout figures pass (55.8%
+starting utilization, 61.3% final, 16.5% SLVT), the clock tree check
+passes (registers 221.6 to 259.2 ps at SS, mean 232.8 ps), and RC
+correlation fails (6 of the 1,000 worst endpoints beyond 5% of the period,
+mean 6.8 ps). On the top (`harq_top/r9`, with the SPEF of its sign-off
+run and the lane's from its view extraction): scan shift passes (40
+chains, the lanes' chains standing in as one flop each), the layout
+figures pass (78.3% utilization, 1.4% SLVT), flat timing fails at SS
+(-20.8 ps on 9 endpoints from the pool into lanes 1 and 2) and at FF
+(-14.6 ps on the two scan hops that sign-off finds), the clock tree check
+fails (374.2 to 520.0 ps at SS, worst 97.4 ps off the mean), and RC
+correlation fails (48 endpoints beyond 5%, 393 in `r8`).
 
 Open items, each with its figure, are in `signoff/pending`.
