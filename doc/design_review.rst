@@ -475,11 +475,17 @@ for none, and the run that shows it. Model runs are ``make model``.
        against 60 ps, on 29 register clock pins of one gated leaf of the
        crossbar.
      - moderate
-     - Open. The tree step sizes or splits a leaf whose sinks see more
-       than 40 ps at SS on the placement estimate; this leaf, under the
-       field gate of lane 1, was under it and came out at nearly three
-       times that once the ECO had routed the block again, clock nets
-       included. ``harq_top/r8`` passed at 57.2 ps.
+     - Open. The leaf buffer stands 30 um west of its nine registers, and
+       its net is routed on 93.7 um of M2 and M3 and 1.6 um of M4 for a
+       span of about 33 um. The ECO takes the wires of every net but the
+       supplies, clock nets included, and routes the block again, and this
+       net came back with that detour. The same reroute moves clock
+       arrivals after the ECO's hold repair, which is the likely cause of
+       the two hold misses that it left. Keeping the clock nets' wires in
+       the ECO is the fix to try; it was not made in this session, because
+       pins that keep their wires while the block is routed again were
+       refused access points in the repair routes (DRT-1231).
+       ``harq_top/r8`` passed at 57.2 ps.
      - clock slew of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the
