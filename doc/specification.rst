@@ -930,6 +930,15 @@ lists fix the number of chains at 8 a level. The lane has 8 chains of 840 to
 844 flops (run ``harq_lane/r6``). The top has 7 ``clk`` chains of 914 to 919
 flops and one ``ldpc_clk`` chain of 364 (run ``harq_top/r8``).
 
+Inside each chain the flops of one clock branch (the flops that one clock
+gate, or the root, drives) follow each other, and the branches follow
+their mean position from south to north. A hop between flops of two
+branches is a hold path with nothing but a clock-to-output against the
+skew of two gates, and stitched by position alone the top's chains made
+2,429 such hops that hold repair had to mend after the tree (run
+``harq_top/r9``); stitched by branch, the same placement needed 1,443 hold
+buffers instead of 5,351.
+
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns,
 the clock gates are held enabled through their test input, and the reset
 synchronizers pass the reset pins straight through.
