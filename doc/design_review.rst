@@ -482,9 +482,12 @@ for none, and the run that shows it. Model runs are ``make model``.
        net came back with that detour. The same reroute moves clock
        arrivals after the ECO's hold repair, which is the likely cause of
        the two hold misses that it left. Keeping the clock nets' wires in
-       the ECO is the fix to try; it was not made in this session, because
-       pins that keep their wires while the block is routed again were
-       refused access points in the repair routes (DRT-1231).
+       the ECO was tried on ``r9``'s routed database (folder
+       ``harq_top/r9ck``, the ECO's script with clock nets left out of its
+       wire removal): the router's first pass counted 112,678 markers and
+       stopped with DRT-0206 (checkConnectivity), so the flow still routes
+       the clock nets again. Routing them first, with their non-default
+       rule, ahead of the signal nets was not tried.
        ``harq_top/r8`` passed at 57.2 ps.
      - clock slew of the next top run
    * - F15

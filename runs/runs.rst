@@ -399,6 +399,17 @@ macros.
      - not kept
      - not kept
 
+   * - harq_top/r9ck (r9's ECO keeping the clock nets' wires)
+     - 12-23 08:30
+     - ECO repair and its detailed route; stopped with DRT-0206 after the first pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 112,678 router markers after the first pass
+     - not kept
+     - not kept
+
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
 run on a clean checkout of the committed RTL, and ``harq_lane/rework`` is the lane

@@ -156,3 +156,15 @@ Own checks on sign-off's SPEF, the lane's from its view extraction:
    * - layout figures, scan shift
      - passed
      - passed (78.3% utilization, 1.4% SLVT; 40 chains)
+
+The clock slew and the two hold misses both follow from the ECO's route
+of the whole block, clock nets included: the crossbar leaf came back on
+93.7 um of M2 and M3 for a span of about 33 um. The ECO's script with the
+clock nets left out of its wire removal was run on ``r9``'s routed
+database (folder ``harq_top/r9ck``): its repair matched ``r9``'s (545 cells
+added, 1,118 nets changed), and its route counted 112,678 markers after
+the first pass and stopped::
+
+    [ERROR DRT-0206] checkConnectivity error.
+
+so the flow still routes the clock nets again.
