@@ -149,7 +149,7 @@ $(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 # Repair on the routed database, from its extracted wires, and the final
 # database, DEF and netlist
 $(RUN_DIR)/10_eco.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
+	$(call stamp,flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
 
 $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco.log flow/stages/eco.tcl)
@@ -157,7 +157,7 @@ $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
 # The ECO's last SLVT swaps, then repeaters on the nets that its new wires
 # left over the slew or capacitance limit, with those nets routed again
 $(RUN_DIR)/final.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco)
+	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco)
 
 $(RUN_DIR)/10_slvt.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_eco.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)

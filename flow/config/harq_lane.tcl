@@ -112,8 +112,15 @@ set stage_margin(grt) {20 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which
-# are sign-off's own extraction. The block is routed again after the
+# are sign-off's own extraction. The changed nets are routed again after the
 # repair, which may move a path by several picoseconds either way.
 set eco(setup_margin) 15
 # After that route, paths under this slack (ps) take SLVT once more
 set eco(final_margin) 5
+# The small nets of the cells in the same row within eco(neighbour_reach) um
+# of a new or moved cell are routed again with the nets that the ECO changed
+set eco(neighbour_reach) 2.0
+set eco(neighbour_pins) 4
+# A pin that the ECO's route finds without an access point (DRT-1231) has
+# its net routed again, at most this many times in one route
+set eco(access_retries) 6

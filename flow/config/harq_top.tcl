@@ -156,12 +156,12 @@ set stage_margin(grt) {45 record}
 
 # ECO on the routed database
 # Setup is repaired up to this slack (ps) on the extracted wires, which
-# are sign-off's own extraction. The block is routed again after the
+# are sign-off's own extraction. The changed nets are routed again after the
 # repair, which may move a path by several picoseconds either way.
 set eco(setup_margin) 15
 # After that route, paths under this slack (ps) take SLVT once more
 set eco(final_margin) 5
-# Slew and capacitance margins of the ECO's repair: the block is routed
+# Slew and capacitance margins of the ECO's repair: the changed nets are routed
 # again after it, and harq_top/r7 left 18 pins over the slew limit on the
 # new wires with the 10% of placement
 set eco(slew_margin) 20
@@ -170,9 +170,12 @@ set eco(cap_margin) 20
 set eco(hold_guard) 1
 # Nets that the ECO's last route leaves over the slew or capacitance limit
 # get a repeater and hold endpoints under zero an eco(hold_cell). The small
-# nets of the cells within eco(neighbour_reach) um of each new cell are
-# routed again with them.
+# nets of the cells in the same row within eco(neighbour_reach) um of each
+# new cell are routed again with them.
 set eco(repeater) BUFx4f_ASAP7_75t_L
 set eco(hold_cell) BUFx2_ASAP7_75t_R
 set eco(neighbour_reach) 2.0
 set eco(neighbour_pins) 4
+# A pin that the ECO's route finds without an access point (DRT-1231) has
+# its net routed again, at most this many times in one route
+set eco(access_retries) 6

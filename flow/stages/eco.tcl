@@ -3,10 +3,11 @@
 # Slew, capacitance, setup and hold are repaired on the extracted wires of
 # the routed database. Only new, resized and moved cells are legalised, the
 # global router gives the changed nets new guides, and the detailed router
-# routes the block again on its guides.
+# routes the nets that changed.
 source flow/stages/corners.tcl
 source flow/stages/groute.tcl
 source flow/stages/parasitics.tcl
+source flow/stages/eco_route.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 9_route
@@ -36,7 +37,13 @@ proc eco_report {label} {
   puts "eco: $slews slew and capacitance violations $label"
 }
 
-annotate_extracted $run_dir/10_eco_before.spef {SS FF}
+# Extracted wires of the route stage
+# OpenRCX rewrites the wires that it extracts (review table F12), so this
+# session reads the route stage's extraction of the same wires and keeps
+# them for the nets that the repair leaves alone.
+foreach corner {SS FF} {
+  read_spef -corner $corner $run_dir/9_route.spef
+}
 constrain_extracted
 eco_report before
 
@@ -68,12 +75,13 @@ proc net_pins {} {
 proc cell_places {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] \
+      [inst_box $inst]]
   }
   return $cells
 }
 
-remove_fillers
+set fillers [save_fillers]
 set pins_before [net_pins]
 set cells_before [cell_places]
 
@@ -87,7 +95,7 @@ set_routing_layers -signal $tech(route_bottom)-$design(signal_top) \
   -clock $tech(clock_bottom)-$design(signal_top)
 global_route -start_incremental
 # A level may repair with wider margins here than before routing, since the
-# block is routed again afterwards: harq_top/r7 left 18 pins over the slew
+# changed nets are routed again afterwards: harq_top/r7 left 18 pins over the slew
 # limit at SS on the new wires, up to 0.366 ns against 0.32 ns.
 set slew_margin [expr {[info exists eco(slew_margin)] ? $eco(slew_margin) : $design(slew_margin)}]
 set cap_margin [expr {[info exists eco(cap_margin)] ? $eco(cap_margin) : $design(cap_margin)}]
@@ -122,35 +130,54 @@ check_placement -verbose
 
 # Nets whose pins were added, removed, resized or moved
 set pins_after [net_pins]
-set changed 0
+set changed {}
 dict for {name pins} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    incr changed
+    lappend changed [$block findNet $name]
   }
 }
+
+# Cells that are new or moved, and the places that moved or removed cells left
+set cells_after [cell_places]
+set boxes {}
+set emptied {}
 set added 0
-dict for {name spot} [cell_places] {
+dict for {name spot} $cells_after {
   if {![dict exists $cells_before $name]} {
+    lappend boxes [lindex $spot 3]
     incr added
+  } elseif {[lrange [dict get $cells_before $name] 0 2] ne [lrange $spot 0 2]} {
+    lappend boxes [lindex $spot 3]
+    lappend emptied [lindex [dict get $cells_before $name] 3]
   }
 }
-puts "eco: $added cells added, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, $changed nets changed"
+dict for {name spot} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend emptied [lindex $spot 3]
+  }
+}
+set neighbours 0
+foreach net [neighbour_nets $boxes] {
+  if {$net ni $changed} {
+    lappend changed $net
+    incr neighbours
+  }
+}
+puts "eco: $added cells added, [expr {[dict size $cells_before] + $added - [dict size $cells_after]}] removed,\
+  [llength $boxes] new or moved, [llength $changed] nets changed of which $neighbours beside new or moved cells"
 global_route_end $run_dir/10_eco_congestion.rpt
 
-# Detailed route again on the guides
-# With only the changed nets' wires taken out, the detailed router's first
-# pass on harq_lane/r4 counted about 2 million markers and then crashed on a
-# constant net. So every signal net loses its wires and is routed again on
-# its guides, which the global router kept and renewed for the changed nets.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Route the changed nets again
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-filler_placement $tech(fillers)
+lassign [restore_fillers $fillers $boxes $emptied] restored filled
+puts "eco: [llength $fillers] fillers taken out, $restored put back, $filled small ones in the gaps"
 global_connect
 check_placement -verbose
-detailed_route -output_drc $run_dir/10_eco_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
+route_eco $run_dir/10_eco_drc.rpt $run_dir/10_eco_route.txt
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed route"
 check_antennas -report_file $run_dir/10_eco_antenna.rpt

@@ -11,6 +11,7 @@
 # table F12) and this session must route on the wires as written.
 source flow/stages/corners.tcl
 source flow/stages/groute.tcl
+source flow/stages/eco_route.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 10_slvt
@@ -98,90 +99,6 @@ if {[info exists ::env(ECO_FIX_REPEATERS)] && !$::env(ECO_FIX_REPEATERS)} {
 if {[dict size $nets] > 0 && ![info exists eco(repeater)]} {
   puts "eco_fix: no repeater set for $level, the misses stay"
 }
-# Fillers
-# Filled again as a whole, the die got other filler and decap cells beside
-# untouched cells, whose pin access then changed, and the repair route of
-# harq_top/r8 stopped on a scan enable pin 140 um from the nearest repeater
-# (DRT-1231). So every filler goes back where it was, except where a
-# repeater now stands, and only the gaps left are filled anew.
-proc save_fillers {} {
-  global tech
-  set saved {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $tech(fillers)} {
-      lappend saved [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
-      odb::dbInst_destroy $inst
-    }
-  }
-  return $saved
-}
-
-# A filler beside a repeater gives way to it, and what is left of its place
-# is filled with the smallest fillers, since filler_placement would fill the
-# whole die again over the fillers put back.
-proc restore_fillers {saved boxes} {
-  global tech
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set small [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
-    [lmap name [lrange $tech(fillers) 0 1] {$db findMaster $name}]]
-  set restored 0
-  set added 0
-  foreach entry $saved {
-    lassign $entry name master x y orient
-    set x2 [expr {$x + [$master getWidth]}]
-    set y2 [expr {$y + [$master getHeight]}]
-    set spans [list [list $x $x2]]
-    foreach box $boxes {
-      lassign $box bx1 by1 bx2 by2
-      if {$y2 <= $by1 || $y >= $by2} {
-        continue
-      }
-      set left {}
-      foreach span $spans {
-        lassign $span from to
-        if {$to <= $bx1 || $from >= $bx2} {
-          lappend left $span
-          continue
-        }
-        if {$from < $bx1} {
-          lappend left [list $from $bx1]
-        }
-        if {$to > $bx2} {
-          lappend left [list $bx2 $to]
-        }
-      }
-      set spans $left
-    }
-    if {$spans eq [list [list $x $x2]]} {
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr restored
-      continue
-    }
-    foreach span $spans {
-      lassign $span from to
-      foreach filler $small {
-        while {$to - $from >= [$filler getWidth]} {
-          set inst [odb::dbInst_create $block $filler eco_fill_$added]
-          $inst setOrient $orient
-          $inst setLocation $from $y
-          $inst setPlacementStatus PLACED
-          set from [expr {$from + [$filler getWidth]}]
-          incr added
-        }
-      }
-      if {$from != $to} {
-        error "eco_fix: a gap of [expr {$to - $from}] database units is left at $from $y"
-      }
-    }
-  }
-  return [list $restored $added]
-}
-
 if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repeater)]} {
   set fillers [save_fillers]
   global_route -start_incremental
@@ -260,61 +177,32 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
   }
   check_placement -verbose
 
-  # Neighbours' nets
-  # A new cell changes the access points of the pins beside it, so the
-  # signal nets of the cells within eco(neighbour_reach) um of a repeater are
-  # routed again. Clock nets and nets of more than eco(neighbour_pins) pins
-  # keep their wires: with every neighbour's net taken, the repair route of
-  # harq_top/r8 rerouted a scan enable net of 8 pins and stopped on one of
-  # them, 140 um from the nearest repeater, without an access point
-  # (DRT-1231), with the fillers refilled or put back alike.
-  set reach [expr {int($eco(neighbour_reach) * [$block getDbUnitsPerMicron])}]
-  set neighbours 0
-  foreach buffer [$block getInsts] {
-    if {![string match eco_repeater_* [$buffer getName]]} {
-      continue
+  # Route the changed nets again, with the small nets beside the repeaters
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_repeater_* [$inst getName]]} {
+      lappend boxes [inst_box $inst]
     }
-    set box [$buffer getBBox]
-    set x1 [expr {[$box xMin] - $reach}]
-    set y1 [expr {[$box yMin] - $reach}]
-    set x2 [expr {[$box xMax] + $reach}]
-    set y2 [expr {[$box yMax] + $reach}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] <= $eco(neighbour_pins)
-            && $net ni $changed} {
-          lappend changed $net
-          incr neighbours
-        }
-      }
+  }
+  set neighbours 0
+  foreach net [neighbour_nets $boxes] {
+    if {$net ni $changed} {
+      lappend changed $net
+      incr neighbours
     }
   }
   puts "eco_fix: $neighbours nets of neighbouring cells routed again"
-
-  # Route the changed nets again
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route_end $run_dir/10_fix_congestion.rpt
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[string match eco_repeater_* [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lassign [restore_fillers $fillers $boxes] restored added
+  lassign [restore_fillers $fillers $boxes {}] restored added
   puts "eco_fix: [llength $fillers] fillers taken out, $restored put back, $added small ones in the gaps"
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $run_dir/10_fix_drc.rpt -verbose 1 -droute_end_iter $droute(end_iter)
+  route_eco $run_dir/10_fix_drc.rpt $run_dir/10_fix_route.txt
   set violations [detailed_route_num_drvs]
   puts "eco_fix: $violations violations after detailed route"
   check_antennas -report_file $run_dir/10_fix_antenna.rpt

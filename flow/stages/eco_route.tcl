@@ -1,0 +1,249 @@
+# Routing of an ECO on a routed database
+#
+# Only the nets that an ECO changes lose their wires. Every other net, the
+# clock nets among them, keeps the wires of the route stage, and every
+# filler stays where it was unless a new or moved cell now stands on it, so
+# that the pins beside untouched cells keep their access.
+
+# Fillers
+proc save_fillers {} {
+  global tech
+  set saved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $tech(fillers)} {
+      set box [$inst getBBox]
+      lappend saved [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $saved
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+# Items by the 10 um bins that their boxes touch, for area searches
+set ::eco_bin 10000
+proc bin_keys {box} {
+  lassign $box x1 y1 x2 y2
+  set keys {}
+  for {set x [expr {$x1 / $::eco_bin}]} {$x <= $x2 / $::eco_bin} {incr x} {
+    for {set y [expr {$y1 / $::eco_bin}]} {$y <= $y2 / $::eco_bin} {incr y} {
+      lappend keys $x,$y
+    }
+  }
+  return $keys
+}
+
+proc bin_items {items} {
+  set bins [dict create]
+  foreach {item box} $items {
+    foreach key [bin_keys $box] {
+      dict lappend bins $key [list $item $box]
+    }
+  }
+  return $bins
+}
+
+proc bin_search {bins box} {
+  set found {}
+  foreach key [bin_keys $box] {
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    foreach entry [dict get $bins $key] {
+      lassign $entry item other
+      if {[boxes_overlap $box $other]} {
+        lappend found $item
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Cell boxes by row, keyed by the row's lower edge
+proc row_spans {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set height 0
+  set base ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$base eq "" || [$box yMin] < $base} {
+      set base [$box yMin]
+    }
+  }
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {([$box yMin] - $base) / $height}]
+    set last [expr {([$box yMax] - $base - 1) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend spans [expr {$base + $index * $height}] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [list $rows $height $spans]
+}
+
+# Every filler goes back unless a cell of the ECO stands on it. The places
+# that the ECO emptied (a moved or removed cell, a filler that gave way) are
+# then filled with the smallest fillers where no cell stands.
+proc restore_fillers {saved boxes emptied} {
+  global tech
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set restored 0
+  set index 0
+  set items {}
+  foreach box $boxes {
+    lappend items [incr index] $box
+  }
+  set bins [bin_items $items]
+  foreach entry $saved {
+    lassign $entry name master x y orient box
+    if {[llength [bin_search $bins $box]]} {
+      lappend emptied $box
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+
+  set small [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+    [lmap name [lrange $tech(fillers) 0 1] {$db findMaster $name}]]
+  lassign [row_spans] rows height spans
+  set added 0
+  foreach box $emptied {
+    lassign $box x1 y1 x2 y2
+    dict for {row_y row} $rows {
+      if {$row_y >= $y2 || $row_y + $height <= $y1} {
+        continue
+      }
+      lassign $row row_x1 row_x2 orient
+      set from [expr {max($x1, $row_x1)}]
+      set to [expr {min($x2, $row_x2)}]
+      set taken [lsort -integer -index 0 [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]]
+      set free {}
+      foreach span $taken {
+        lassign $span start end
+        if {$end <= $from || $start >= $to} {
+          continue
+        }
+        if {$start > $from} {
+          lappend free [list $from $start]
+        }
+        set from [expr {max($from, $end)}]
+      }
+      if {$from < $to} {
+        lappend free [list $from $to]
+      }
+      foreach span $free {
+        lassign $span from to
+        foreach filler $small {
+          while {$to - $from >= [$filler getWidth]} {
+            set inst [odb::dbInst_create $block $filler eco_fill_[incr ::eco_fill_count]]
+            $inst setOrient $orient
+            $inst setLocation $from $row_y
+            $inst setPlacementStatus PLACED
+            dict lappend spans $row_y [list $from [expr {$from + [$filler getWidth]}]]
+            set from [expr {$from + [$filler getWidth]}]
+            incr added
+          }
+        }
+        if {$from != $to} {
+          error "eco: a gap of [expr {$to - $from}] database units is left at $from $row_y"
+        }
+      }
+    }
+  }
+  return [list $restored $added]
+}
+set ::eco_fill_count 0
+
+# Signal nets of the cells in the same row within eco(neighbour_reach) um of
+# a new or moved cell, of at most eco(neighbour_pins) pins
+# A new cell changes the access points of the pins beside it. Clock nets
+# and larger nets keep their wires: with every neighbour's net taken, the
+# repair route of harq_top/r8 rerouted a scan enable net of 8 pins and
+# stopped on one of them, 140 um from the nearest repeater (DRT-1231).
+proc neighbour_nets {boxes} {
+  global eco
+  set block [ord::get_db_block]
+  set reach [expr {int($eco(neighbour_reach) * [$block getDbUnitsPerMicron])}]
+  set items {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      lappend items $inst [inst_box $inst]
+    }
+  }
+  set bins [bin_items $items]
+  set nets {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [list [expr {$x1 - $reach}] [expr {$y1 + 1}] [expr {$x2 + $reach}] [expr {$y2 - 1}]]
+    foreach inst [bin_search $bins $area] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] <= $eco(neighbour_pins)} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Detailed route of the nets without wires
+# The router can refuse a pin of a net that kept its wires an access point
+# (DRT-1231) once cells beside it changed. That net loses its wires too and
+# the route starts again, at most eco(access_retries) times.
+proc route_eco {report log} {
+  global droute eco
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    file delete $log
+    set command [list detailed_route -output_drc $report -verbose 1 -droute_end_iter $droute(end_iter)]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {$message ne "DRT-1231" || $attempt >= $eco(access_retries)
+        || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: detailed route stopped ($message)"
+    }
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: no access point at $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
