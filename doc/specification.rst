@@ -825,10 +825,11 @@ all at SS, estimated up to global route and extracted after detailed route.
      - +1.8 ps (-17.2)
      - -25.0 ps (-41.0)
 
-A stage's margin is the sum of the losses after it, rounded up to 5 ps. The
-lane needs 20 ps after global route (17.2 ps lost to detailed route), 40 ps
-after the tree and hold repair (and 17.1 ps to global route) and 95 ps after
-placement (and 53.2 ps to the tree and hold repair). The top needs 45 ps
+A stage's margin is the next stage's margin plus the loss in between,
+rounded up to 5 ps, and the last one before the ECO covers detailed route.
+The lane needs 20 ps after global route (17.2 ps lost to detailed route),
+40 ps after the tree and hold repair (20 ps and 17.1 ps to global route)
+and 95 ps after placement (40 ps and 53.2 ps to the tree and hold repair). The top needs 45 ps
 after global route and 80 ps after the tree and hold repair. Its tree costs
 it 95 ps, almost all on the input ports, whose budgets count from the mean
 register arrival while the input stages' header registers sit behind clock

@@ -170,29 +170,47 @@ proc free_register_mean {} {
 }
 
 # 1. Clock gates
-# The level of each gate starts at its leaf (0). Each round moves a gate one
-# level up while its registers come later than the tolerance, or one level
-# down while they come earlier, to a level not yet tried; once both ways are
-# tried it settles on the level with the smallest offset. The wires are
-# estimated again after each round, since a gate loads its new net.
+# The level of each gate starts at its leaf (0). Each round measures every
+# gate's branch, then moves a gate one level up while its registers come
+# later than the tolerance, or one level down while they come earlier, to a
+# level not yet tried; once both ways are tried it settles on the level with
+# the smallest offset. The wires are estimated again after each round, since
+# a gate loads its new net.
+proc move_gate {inst chain level} {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $chain $level]
+}
+
 set free_mean [free_register_mean]
 puts [format "tree: free registers at %.1f ps, %d clock gates" $free_mean [llength $gates]]
 array set gate_level {}
 array set gate_offset {}
+foreach gate $gates {
+  set gate_level([[lindex $gate 0] getName]) 0
+}
+set best_worst ""
 for {set round 0} {$round < 8} {incr round} {
-  set moves 0
   set worst 0.0
   foreach gate $gates {
     lassign $gate inst chain pins
     set name [$inst getName]
-    if {![info exists gate_level($name)]} {
-      set gate_level($name) 0
-    }
-    set level $gate_level($name)
     set registers [registers_below [[$inst findITerm GCLK] getNet]]
     set offset [expr {[mean_arrival $registers] - $free_mean}]
-    set gate_offset($name,$level) $offset
+    set gate_offset($name,$gate_level($name)) $offset
     set worst [expr {max($worst, abs($offset))}]
+  }
+  if {$best_worst eq "" || $worst < $best_worst} {
+    set best_worst $worst
+    set best_levels [array get gate_level]
+  }
+
+  set moves 0
+  foreach gate $gates {
+    lassign $gate inst chain pins
+    set name [$inst getName]
+    set level $gate_level($name)
+    set offset $gate_offset($name,$level)
     if {$offset > $cts(gate_tolerance) && $level < [llength $chain] - 1 \
         && ![info exists gate_offset($name,[expr {$level + 1}])]} {
       incr level
@@ -210,9 +228,7 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
     }
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $chain $level]
+    move_gate $inst $chain $level
     set gate_level($name) $level
     incr moves
   }
@@ -223,12 +239,36 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set free_mean [free_register_mean]
 }
+
+# Gates share the nets that they move to, so a round can leave the branches
+# further off than an earlier one: on the placement of harq_top/t1 the
+# worst offset went from 26.8 ps in the second round to 52.0 ps in
+# the eighth. The levels of the round with the smallest worst offset are
+# kept.
+set restored 0
+foreach {name level} $best_levels {
+  if {$gate_level($name) != $level} {
+    foreach gate $gates {
+      if {[[lindex $gate 0] getName] eq $name} {
+        move_gate [lindex $gate 0] [lindex $gate 1] $level
+      }
+    }
+    set gate_level($name) $level
+    incr restored
+  }
+}
+puts [format "tree: levels of the round with %.1f ps kept, %d gates moved back" $best_worst $restored]
+estimate_parasitics -placement
+set free_mean [free_register_mean]
+set worst 0.0
 foreach gate $gates {
   lassign $gate inst chain pins
   set registers [registers_below [[$inst findITerm GCLK] getNet]]
-  puts [format "tree: %s up %d, registers %.1f ps" [$inst getName] $gate_level([$inst getName]) \
-    [mean_arrival $registers]]
+  set mean [mean_arrival $registers]
+  set worst [expr {max($worst, abs($mean - $free_mean))}]
+  puts [format "tree: %s up %d, registers %.1f ps" [$inst getName] $gate_level([$inst getName]) $mean]
 }
+puts [format "tree: free registers at %.1f ps, worst gate offset %.1f ps" $free_mean $worst]
 # A leaf buffer whose only load was a clock gate now drives nothing
 # and comes out.
 foreach net [lsort -unique [lmap gate $gates {lindex $gate 1 0}]] {
