@@ -475,20 +475,22 @@ for none, and the run that shows it. Model runs are ``make model``.
        against 60 ps, on 29 register clock pins of one gated leaf of the
        crossbar.
      - moderate
-     - Open. The leaf buffer stands 30 um west of its nine registers, and
-       its net is routed on 93.7 um of M2 and M3 and 1.6 um of M4 for a
-       span of about 33 um. The ECO takes the wires of every net but the
-       supplies, clock nets included, and routes the block again, and this
-       net came back with that detour. The same reroute moves clock
-       arrivals after the ECO's hold repair, which is the likely cause of
-       the two hold misses that it left. Keeping the clock nets' wires in
-       the ECO was tried on ``r9``'s routed database (folder
-       ``harq_top/r9ck``, the ECO's script with clock nets left out of its
-       wire removal): the router's first pass counted 112,678 markers and
-       stopped with DRT-0206 (checkConnectivity), so the flow still routes
-       the clock nets again. Routing them first, with their non-default
-       rule, ahead of the signal nets was not tried.
-       ``harq_top/r8`` passed at 57.2 ps.
+     - Fixed in the flow, closing run pending. The leaf buffer stands
+       30 um west of its nine registers, and its net came back from the
+       ECO's route of the whole block on 93.7 um of M2 and M3 for a span
+       of about 33 um. The same reroute moved clock arrivals after the
+       ECO's hold repair. Keeping the clock nets' wires was tried on
+       ``r9``'s routed database (folder ``harq_top/r9ck``) and stopped with
+       DRT-0206 after 112,678 markers, because that ECO had extracted the
+       database that it then routed, and OpenRCX rewrites the wires that
+       it extracts (F12). The ECO now reads the route stage's SPEF of the
+       same wires, keeps the wires of every net that the repair leaves
+       alone, clock nets included, puts every filler back where no new
+       cell stands, and routes only the changed nets and the small nets
+       beside new cells. On ``harq_lane/base`` its route counted 1,205
+       markers after the first pass and none at the end, for 1,731
+       changed nets, and the stage took 2,909 s (``r7``: 3,892 s). No top
+       run has used it yet. ``harq_top/r8`` passed at 57.2 ps.
      - clock slew of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the

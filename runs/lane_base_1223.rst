@@ -1,0 +1,83 @@
+Lane from a clean checkout: run harq_lane/base of 12-23
+=======================================================
+
+``harq_lane/base`` of 12-23 is the lane built by ``make`` from an empty
+``build/`` in a clean clone, at the default settings (4 placement threads,
+6 routing threads). Synthesis to global route ran at commit ``545024a``, the
+ECO and everything after it at ``a16e967``; the stages in between have the
+same inputs at both commits, which their stamps show, so ``make`` at
+``4671e94`` rebuilds the same database. It carries the combiner's beat
+counter reset, which ``harq_lane/r7`` did not, and it is the first run of
+the ECO that routes only the nets it changes.
+
+The ECO
+-------
+
+Until this run the ECO extracted the routed database that it was about to
+repair, took the wires of every signal net, clock nets included, and routed
+the block again. It could not keep any wires: OpenRCX rewrites the wires
+that it extracts (review table F12), and ``harq_top/r9ck``, which kept the
+clock nets, stopped with DRT-0206 after 112,678 markers. The full route
+moved clock arrivals after the hold repair and once routed a crossbar leaf
+on a detour (review table F18).
+
+The ECO now reads the route stage's own SPEF, written from the same wires
+after the database was saved, and never extracts before it routes. Every
+net whose pins the repair leaves alone keeps its wires, every filler goes
+back unless a new or moved cell stands on it, and the places that moved
+cells left are filled with the smallest fillers. The changed nets and the
+small nets of the cells beside new cells in the same row are routed. A pin
+that the router refuses an access point (DRT-1231) gets its net routed
+again, up to six times; this run met none::
+
+    eco: 142 cells added, 0 removed, 142 new or moved, 1731 nets changed of which 1448 beside new or moved cells
+    eco: 91388 fillers taken out, 91199 put back, 568 small ones in the gaps
+    [INFO DRT-0199]   Number of violations = 1205.
+    eco: 0 violations after detailed route
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - ``r7``
+     - ``base`` of 12-23
+   * - placement
+     - 2,129 s with global placement
+     - +84.1 ps, 17.0% SLVT
+     - +59.0 ps, 20.4% SLVT (margin 95 ps, missed)
+   * - tree and hold repair
+     - 103 s and 556 s
+     - +30.9 ps, 1,069 hold buffers
+     - +26.5 ps, 1,200 hold buffers (margin 40 ps, missed)
+   * - global route and repair
+     - 547 s
+     - +19.0 ps
+     - +17.4 ps, 0 overflow (margin 20 ps, missed)
+   * - detailed route, extracted
+     - 7,034 s
+     - +1.77 ps, hold -3.94 ps
+     - +11.03 ps, hold +2.59 ps, 0 markers
+   * - ECO
+     - 2,909 s and 58 s
+     - 68 SLVT swaps, 170 hold buffers, full route, +13.78 ps,
+       hold +5.97 ps
+     - 1 SLVT swap, 142 hold buffers, 1,731 nets routed, +15.42 ps,
+       hold +9.92 ps, 0 markers, 0 slews; no repeater or delay cell
+       after it
+   * - final
+     - 79,838 cells, 16.5% SLVT
+     - 79,916 cells, 19.7% SLVT
+   * - GDS
+     - 191 s
+     -
+     -
+
+The detailed route took 7,034 s against 4,352 s in ``r7``, with trial top
+runs sharing the machine. The placement margin is missed by 36.0 ps, as in
+the scratch run ``harq_lane/r8`` of the same flow: the worst path after
+placement runs from the input port ``pool_req_ready``, whose budget the
+SLVT swaps can't shorten.

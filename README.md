@@ -80,7 +80,7 @@ the layouts and the netlist reset simulation. It takes about six hours on this m
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the block routed again (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells on the last misses, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells on the last misses, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
