@@ -220,8 +220,8 @@ Each target builds the ones before it, into ``build/LEVEL/RUN/``.
 #. ``cts`` adds the spares, builds the tree and repairs hold (``7_hold.odb``).
 #. ``grt`` routes globally and repairs (``8_grt.odb``), and ``route`` routes in
    detail and extracts (``9_route.odb``).
-#. ``eco`` repairs on the extracted wires and routes again (``final.odb``), and
-   ``gds`` streams the final DEF (``final.gds``).
+#. ``eco`` repairs on the extracted wires and routes the changed nets
+   (``final.odb``), and ``gds`` streams the final DEF (``final.gds``).
 #. ``make view LANE_RUN=lane_run`` writes the lane's view for the top, which
    the top's make also does when it is missing.
 #. ``make signoff`` builds both levels to GDS, signs off both and runs the own
@@ -430,7 +430,7 @@ back to the value in parentheses.
 |                                    |              |         |                   | (RVT)             | hold miss                                          |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``eco(neighbour_reach)``,          | ECO, final   | um,     | 2.0, 4, 6         | 2.0, 4, 6         | nets of at most this many pins within this reach   |
-| ``neighbour_pins``,                |              | pins,   |                   |                   | of a new or moved cell are routed again, and a     |
+| ``neighbour_pins``,                |              | pins,   |                   |                   | of a new or moved cell in its row are routed, and a|
 | ``access_retries``                 |              | routes  |                   |                   | route that finds a pin without access restarts at  |
 |                                    |              |         |                   |                   | most this often                                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+

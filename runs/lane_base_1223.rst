@@ -62,22 +62,45 @@ Stages
      - +1.77 ps, hold -3.94 ps
      - +11.03 ps, hold +2.59 ps, 0 markers
    * - ECO
-     - 2,909 s and 58 s
+     - 2,909 s, then 16 s and 42 s
      - 68 SLVT swaps, 170 hold buffers, full route, +13.78 ps,
        hold +5.97 ps
      - 1 SLVT swap, 142 hold buffers, 1,731 nets routed, +15.42 ps,
        hold +9.92 ps, 0 markers, 0 slews; no repeater or delay cell
        after it
    * - final
+     - with the ECO
      - 79,838 cells, 16.5% SLVT
      - 79,916 cells, 19.7% SLVT
    * - GDS
      - 191 s
-     -
-     -
+     - streamed
+     - streamed, 174,774 instances
 
 The detailed route took 7,034 s against 4,352 s in ``r7``, with trial top
 runs sharing the machine. The placement margin is missed by 36.0 ps, as in
 the scratch run ``harq_lane/r8`` of the same flow: the worst path after
 placement runs from the input port ``pool_req_ready``, whose budget the
 SLVT swaps can't shorten.
+
+Sign-off
+--------
+
+``signoff run signoff/harq_lane.toml -D run=base`` passes 27 checks: setup
++14.5 ps at SS, hold +9.9 ps at FF and +22.8 ps at SS in both modes, no
+slew or capacitance over, clock slew 23.5 ps, IR drop 0.85%, DRC (0
+violations) and LVS, the RTL proof, benches, coverage (98.8% of lines,
+98.2% of branches) and mutants. It ends SIGNOFF FAIL on the record check
+alone::
+
+    fail wire_length_um: 5.2327e+05, recorded as 5.0238e+05 (within 1e+04)
+
+``runs/signoff.csv`` holds ``harq_lane/r7``'s figures. A first run had been
+stopped after its RTL check failed on the pending row of ``r7``'s RTL miss,
+which this run does not have. A run with ``--record`` was started after it.
+
+Own checks, on the SPEF of the sign-off run: scan shift passes (8 chains,
+6,748 flops), the layout figures pass (55.8% starting utilization, 61.3%
+final), the clock tree passes (registers 222.6 to 251.8 ps at SS, 18.0 ps
+off the mean of 233.8 ps at worst), and RC correlation fails with 19 of the
+1,000 worst endpoints beyond 45.45 ps (mean 5.9 ps, deviation 15.7 ps).

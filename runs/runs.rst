@@ -409,6 +409,56 @@ macros.
      - 112,678 router markers after the first pass
      - not kept
      - not kept
+   * - harq_lane/r8 (the flow of ``69342d6``)
+     - not finished
+     - detailed route, first pass (27,390 markers); the machine was replaced and nothing was kept
+     - +17.4 at global route
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not kept
+     - not kept
+   * - harq_top/r9hm (r9's ECO with a hold margin of 30 ps)
+     - not finished
+     - ECO repair (6,624 hold endpoints, 2,538 buffers); the machine was replaced during its route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not kept
+     - not kept
+   * - harq_top/t1, on the placed lane's view
+     - 12-23 10:25
+     - tree; hold repair stopped with RSZ-0060 after 8,675 buffers, since a placed lane's view has no clock tree
+     - +105.1 at placement
+     - not timed
+     - not met
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - harq_top/t2 and t3, t1's placement
+     - 12-23 12:30
+     - tree step alone: gate rounds ending on their last state (t2, 65.7 ps worst offset) and on their best (t3, 35.7 ps)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - harq_lane/base of 12-23, clean checkout
+     - 12-23 12:41
+     - synthesis to GDS; whole sign-off run
+     - +15.4 (extracted, after the ECO)
+     - 0
+     - +9.9 (extracted)
+     - 0
+     - 0 router markers
+     - 9,773
+     - 79,916
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -455,6 +505,7 @@ Records
    lane_r7
    top_r9
    top_stitch_by_branch
+   lane_base_1223
 
 Pictures
 --------
@@ -472,7 +523,8 @@ sides of the SRAMs, most densely at the east end where the gather and its
 FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
 the outputs on the east edge, and ``clk`` enters at the south channel.
 
-``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,
+``harq_lane_base_final.png`` is the final database of ``harq_lane/base`` of
+12-23, and ``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,
 ``harq_lane_r6_final.png``, ``harq_top_r7_final.png`` and
 ``harq_top_r8_final.png`` are the final databases of ``harq_lane/r4``,
 ``harq_top/r5``, ``harq_lane/r6``, ``harq_top/r7`` and ``harq_top/r8``

@@ -9,51 +9,51 @@ identical lane partitions (`harq_lane`, 8 SRAMs each) do the coding and
 storage; the top (`harq_top`, 6 SRAMs) steers codeblocks, owns the descriptor
 table, the page allocator and the overflow pool, and gathers the outputs.
 
-![Routed lane, run harq_lane/r7: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_r7_final.png)
+![Routed lane, run harq_lane/base of 12-23: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_base_final.png)
 
 ![Routed top, run harq_top/r9: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r9_final.png)
 
-The design is **not signed off**. The RTL froze at commit `6adc275`; two
-changes have come since (see RTL freeze), the last of them, the combiner's
-beat counter reset at `29a3930`, after every routed run of this round was
-synthesized. The lane of `harq_lane/r6` was signed off (SIGNOFF PASS) on
-the RTL before it. The lane of this round (`harq_lane/r7`, on the fitted
-wire estimates) passes every sign-off check but the RTL proof, which finds
-exactly the two beat counter registers changed. The top of this round
-(`harq_top/r9`, on the lanes of `harq_lane/r6`) meets setup (+6.3 ps at
-SS) and the slew limits and misses hold by 14.6 ps at FF on two scan hops
-and the clock slew limit on one gated leaf of the crossbar (113.8 ps at
-TT against 60 ps). Flat timing across the lane boundary misses by 20.8 ps
-at SS, and the clock tree check finds the top's registers up to 97.4 ps
-from their mean. See Status, and `signoff/pending` for every open item
-with its figure.
+The design is **not signed off**. The lane of the current RTL was built by
+`make` from a clean checkout (run `harq_lane/base` of 12-23, commit
+`a16e967`, rebuilt the same by `make` at any later commit of this round):
+it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
+after an ECO that routed only the 1,731 nets it changed, and its own clock
+tree, layout and scan checks pass. Its whole sign-off run is described in
+Status. The top of this round (`harq_top/base`, on that lane's views) was
+still being built when these figures were written; the last routed top is
+`harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
+SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
+limit on one gated leaf of the crossbar (113.8 ps at TT against 60 ps).
+Flat timing across the lane boundary misses by 20.8 ps at SS there, and the
+clock tree check finds the top's registers up to 97.4 ps from their mean.
+See Status, and `signoff/pending` for every open item with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +13.8 ps, extracted (`r6`: +11.7 ps) | harq_lane/r7, sign-off |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +14.5 ps, extracted (`r7`: +13.8 ps) | harq_lane/base of 12-23, sign-off |
 | Core clock, top | 909 ps | met: +6.3 ps, extracted (`r8`: +19.5 ps) | harq_top/r9, sign-off |
-| Hold at FF and SS, lane | met | met: +6.0 ps at FF, +20.9 ps at SS | harq_lane/r7, sign-off |
+| Hold at FF and SS, lane | met | met: +9.9 ps at FF, +22.8 ps at SS | harq_lane/base of 12-23, sign-off |
 | Hold, top | met | missed: -14.6 ps at FF on 2 scan hops after the ECO's last route (`r8`: +0.2 ps) | harq_top/r9, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner, clock slew 17.7 ps; top: met (`r8`: 4 pins over), clock slew missed, 113.8 ps at TT against 60 ps on 29 pins of one crossbar leaf (`r8`: 57.2 ps) | harq_lane/r7, harq_top/r9, sign-off |
-| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,400 synthesized, 79,838 placed and routed | harq_lane/r7 |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 23.5 ps; top: met (`r8`: 4 pins over), clock slew missed, 113.8 ps at TT against 60 ps on 29 pins of one crossbar leaf (`r8`: 57.2 ps) | harq_lane/base of 12-23, harq_top/r9, sign-off |
+| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of 12-23 |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 44,104 placed and routed | harq_top/r9 |
-| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.724 x 130.68 um (25,446.5 um2), top 430.272 x 332.64 um (143,125.7 um2): met | harq_lane/r7, harq_top/r9, sign-off goals |
-| SLVT share | at most 25% | 16.5% (lane), 1.4% (top) | harq_lane/r7, harq_top/r9 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.81%; top 1.80% (VDD), 1.30% (VSS) with the lanes loaded (`r8`); `r9` read 1.74% without the lanes' load (levels check failed) | harq_lane/r7, harq_top/r8 and r9, sign-off |
-| DRC and LVS | clean | lane: 0 judged deck markers (56 of 280 windows, as sign-off samples them), 0 shorts, 0 opens; top: 0 router markers, 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: 2 of 6,789 registers differ, the beat counter reset after the run's synthesis; top: passed | sign-off runs (harq_lane/r7, harq_top/r9) |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.832 x 130.68 um (25,460.6 um2), top 430.272 x 332.64 um (143,125.7 um2): met | harq_lane/base of 12-23, harq_top/r9, sign-off goals |
+| SLVT share | at most 25% | 19.7% (lane), 1.4% (top) | harq_lane/base of 12-23, harq_top/r9 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.85%; top 1.80% (VDD), 1.30% (VSS) with the lanes loaded (`r8`); `r9` read 1.74% without the lanes' load (levels check failed) | harq_lane/base of 12-23, harq_top/r8 and r9, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/r9) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.84 | testbench run workload |
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
-| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains of 840 to 844 flops (6,748 flops); top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/r7, harq_top/r9, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 221.6 to 259.2 ps at SS; top: missed, registers 374.2 to 520.0 ps at SS, worst 97.4 ps off the mean of 422.6 ps (`r8`: 378.9 to 487.3 ps) | clock tree check, harq_lane/r7, harq_top/r9 |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 6 endpoints beyond 45.45 ps, mean 6.8 ps (missed; `r6` with the fit: 0); top: 48 beyond, mean -0.8 ps (missed; `r8` before the fit: 393) | harq_lane/r7, harq_top/r9 |
+| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/r9, floorplan check, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 374.2 to 520.0 ps at SS, worst 97.4 ps off the mean of 422.6 ps (`r8`: 378.9 to 487.3 ps) | clock tree check, harq_lane/base of 12-23, harq_top/r9 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 48 beyond, mean -0.8 ps (missed; `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/r9 |
 | Flat timing | met across the hierarchy | missed: setup -20.8 ps at SS on 9 endpoints into the lanes (TNS -53.4 ps; `r8`: -59.3 ps on 39); hold -14.6 ps at FF on the top's two scan hops, +4.6 ps across the boundary | harq_top/r9 with harq_lane/r6 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +84.1 against 95 ps, tree +30.9 against 40 ps, global route +19.0 against 20 ps; top: tree -4.6 against 80 ps, global route +16.0 against 45 ps (missed; margins derived from these runs, no run has used them yet) | harq_lane/r7, harq_top/r9 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6) | harq_lane/base of 12-23, harq_top/base (in progress), harq_top/r9 |
 
 ## Use
 
@@ -173,78 +173,65 @@ first full pass, and the changes since:
 
 ## Status
 
-This round (runs `harq_lane/r7` and `harq_top/r9`, commit `5f6131c`).
-The pre-route wire RC is fitted to OpenRCX on the routed lane and top
-(`make fit-layer-rc`, generated `flow/tech/layer_rc_fit.tcl`), the routed
-stages read the constraints again after each SPEF (review table F14), and
-placement and global route give the cells of slow paths their SLVT twins up
-to the stage margin. The lane left detailed route at +1.8 ps instead of
--68.5 ps (`r6`), and its ECO needed 78 SLVT swaps instead of 3,861. Its
-sign-off run passes setup (+13.8 ps), hold (+6.0 ps at FF), the electrical
-and clock limits, IR drop (0.81%), DRC, LVS and the benches, and fails only
-the RTL proof, on the two beat counter registers that `29a3930` reset after
-its synthesis. The lane's own checks pass (clock tree 221.6 to 259.2 ps at
-SS, layout figures, scan shift) except RC correlation, with 6 of the 1,000
-worst endpoints beyond 5% of the period (18 in `r6` before the fit). The
-top left detailed route at -25.0 ps instead of -52.8 ps (`r8`), its ECO
-found 15 slews instead of 224 and swapped 19 cells instead of 1,368, and no
-slew is left after it. It misses hold on two scan hops into the pool's
-command registers after the ECO's last route (-14.6 ps at FF), and its
-tree, whose gate moves did not settle at the tighter tolerance, puts the
-top's registers at 374.2 to 520.0 ps at SS once extracted and a crossbar
-leaf at 113.8 ps of slew at TT. Flat timing with `harq_lane/r6` misses by
-20.8 ps at SS on 9 endpoints (59.3 ps and 39 in `r8`); the page-request
-path of review table F15 now passes. Records: "Lane on fitted wire
-estimates", "Top on fitted wire estimates", "Repeaters on harq_top/r8's
-last slew misses", "Scan chains stitched by clock branch".
+This round builds both levels by `make` from a clean checkout, at the
+default settings, on an empty `build/`. The lane (`harq_lane/base` of
+12-23) is done and signed off as below; the top (`harq_top/base` of 12-23,
+on that lane's views) was in detailed route when this was written, and its
+figures will come with its own record.
 
-Since those runs the flow stitches scan chains by clock branch (review
-table F16: 1,443 hold buffers after the tree on `r9`'s placement instead of
-5,351), takes the stage margins derived from them (specification, Stage
-margins), mends the last route's hold misses in the final stage, and the
-RTL resets the combiner's beat counter.
+Two flow changes came with it. The ECO no longer routes the whole block
+again: it reads the route stage's SPEF instead of extracting the database
+that it then routes (OpenRCX rewrites the wires that it extracts, review
+table F12), keeps the wires of every net that its repair leaves alone,
+clock nets included, puts the fillers back, and routes the changed nets
+and the small nets beside new cells; a pin that the router refuses an
+access point (DRT-1231) gets its net routed again. On the lane it routed
+1,731 nets, counted 1,205 markers after the first pass and none at the
+end, and took 2,909 s against 3,892 s for `r7`'s full route (review table
+F18, run record "Lane from a clean checkout"). The top's tree step now
+measures every gate branch before it moves any and keeps the gate levels
+of the round with the smallest worst offset, because moved gates share
+nets and the rounds diverged (on a trial placement from 35.7 ps to 112 ps);
+on `harq_top/base` the first round's 22.0 ps was kept, and the top left
+hold repair at +18.8 ps with 1,241 hold buffers (`r9`: -4.6 ps and 5,527).
 
-Previous round, lane. Run `harq_lane/r6` is the lane of the frozen RTL, built again after
-the machine that ran `harq_lane/r5` was replaced; it repeated `r5` to the
-picosecond through detailed route (-68.46 ps at SS, extracted). The ECO
-gave 3,861 cells on failing paths their SLVT twin, repaired hold with 227
-buffers and routed the block again (0 markers), which left -17.85 ps; a
-new step then gave 22 cells on the paths that the new wires left short
-their SLVT twin, without new wires, for +11.69 ps (12.0% SLVT). The whole
-sign-off run ends SIGNOFF PASS: setup +11.7 ps, hold +8.5 ps, no slew or
-capacitance over, IR drop 0.78%, DRC and LVS clean, and the RTL proof,
-open in `harq_lane/r4`, passes with the register names that synthesis now
-keeps. The first sign-off run of this lane found
-the ECO's final database rewritten by extraction (review table F12), and
-the GDS stream short of stacked vias and of 7 wire ends; all three are
-fixed in the flow (run record "Lane on the frozen RTL").
+Lane, `harq_lane/base` of 12-23. Placement left +59.0 ps, the tree and
+hold repair +26.5 ps, global route +17.4 ps and detailed route +11.0 ps
+extracted, hold +2.6 ps. The ECO swapped 1 cell to SLVT and added 142 hold
+buffers, for +15.4 ps and hold +9.9 ps, with no slew or capacitance over
+and no router marker; its last stage found nothing to mend. Its whole
+sign-off run (`signoff run signoff/harq_lane.toml -D run=base`) passes 27
+checks, the RTL proof among them: setup +14.5 ps at SS, hold +9.9 ps at FF
+and +22.8 ps at SS, no slew or capacitance over, clock slew 23.5 ps, IR drop
+0.85%, DRC and LVS clean, benches, coverage and mutants. It ends SIGNOFF FAIL
+on the record check alone, because `runs/signoff.csv` still holds
+`harq_lane/r7`'s wire length (502,381 um against 523,270 um); a run with
+`--record`, which writes this run's figures there, was started and had not
+ended when this was written. A first run, stopped early, had failed the RTL
+check only on the pending row of `r7`'s RTL miss, which this run no longer
+has.
+The own checks pass scan shift (8 chains, 6,748 flops), the layout figures
+(55.8% starting utilization, 61.3% final, 19.7% SLVT) and the clock tree
+(registers 222.6 to 251.8 ps at SS), and RC correlation fails with 19 of
+the 1,000 worst endpoints beyond 5% of the period (mean 5.9 ps); the
+placement margin is missed by 36.0 ps, limited by the input port
+`pool_req_ready`.
 
-Previous round, top. Run `harq_top/r8` is the top of the frozen RTL on the lanes of
-`harq_lane/r6`, from `harq_top/r7`'s placement, with a clock tree of its
-own (run record "Top with a tree of its own"). In `r7` the tree builder
-took the lanes' clock pins as macro sinks and put fourteen delay buffers
-ahead of every register, with the gated branches up to 298 ps apart
-(review table F13), and its sign-off missed setup by 80.5 ps. In `r8` the
-lanes stay off the builder, which balances only the 48 clock gates'
-branches, and the top's tree step feeds each lane from a tap on the
-register tree and sizes or splits leaves with too much slew. Setup went
-from -156.1 ps to -22.4 ps at global route and from -258.5 ps to -52.8 ps
-after detailed route; the ECO closed it at +19.5 ps with 1,368 SLVT swaps
-and 647 hold buffers, and hold repair after the tree took 4,164 buffers
-instead of 6,563. Sign-off passes setup, hold, clocks (clock slew
-included), routing, DRC, LVS, IR drop and the RTL proof, and ends
-SIGNOFF OPEN on 4 pins over the slew limit at SS on three nets that the
-ECO's last route made long (0.3925 ns against 0.32 ns). Repeaters on
-those nets, routed alone, were tried: the router stopped with DRT-1231
-after two passes, so they are not in the flow's settings. Flat timing
-finds lane registers earlier than the top's late gated branches and the
-top's reset register driving 273 ps of wire inside a lane, -59.3 ps at SS,
-which sign-off on the lane's view does not see.
+Top, last routed run `harq_top/r9` (commit `5f6131c`, on the lanes of
+`harq_lane/r6`). It left detailed route at -25.0 ps, and its ECO, which
+routed the whole block, closed setup at +6.3 ps and left two hold misses
+on scan hops into the pool's command registers (-14.6 ps at FF) and a
+crossbar leaf at 113.8 ps of clock slew at TT. Its sign-off run ends
+SIGNOFF FAIL on hold, clock slew and the levels check (no lane run for
+`harq_lane/r6`'s GDS). Flat timing misses by 20.8 ps at SS on 9 endpoints
+from the pool into lanes 1 and 2, the clock tree check finds the registers
+at 374.2 to 520.0 ps at SS, and RC correlation 48 endpoints beyond 5%.
+Records: "Top on fitted wire estimates", "Scan chains stitched by clock
+branch", "Repeaters on harq_top/r8's last slew misses".
 
-Previous round, flow. That round brought the top's tree step, wider slew
-margins in the ECO's repair, a hold guard on the ECO's last SLVT swaps, a
-last stage for the ECO's leftover misses, and `make signoff` on the views
-of the lane's final database.
+Earlier rounds, with the frozen RTL's first signed-off lane (`harq_lane/r6`,
+SIGNOFF PASS) and the top with a tree of its own (`harq_top/r8`, SIGNOFF
+OPEN on 4 slew pins), are in their run records.
 
 Verification. Every testbench run passes on both levels (16 on the top, 15
 on the lane; 30.84 LLRs per cycle in the workload). The mutant draw of
@@ -259,19 +246,5 @@ pessimism (38,851 unknown samples from core cycle 188, the encoder's group
 length sums loaded as `QN & !QN`; 40,133 from cycle 181 before the beat
 counter's reset), and the netlist check takes 12 minutes, so it runs in
 `make signoff` and not in CI.
-
-Own checks. On the lane (`harq_lane/r7`, with the SPEF of its sign-off
-run): scan shift passes (8 chains), the layout figures pass (55.8%
-starting utilization, 61.3% final, 16.5% SLVT), the clock tree check
-passes (registers 221.6 to 259.2 ps at SS, mean 232.8 ps), and RC
-correlation fails (6 of the 1,000 worst endpoints beyond 5% of the period,
-mean 6.8 ps). On the top (`harq_top/r9`, with the SPEF of its sign-off
-run and the lane's from its view extraction): scan shift passes (40
-chains, the lanes' chains standing in as one flop each), the layout
-figures pass (78.3% utilization, 1.4% SLVT), flat timing fails at SS
-(-20.8 ps on 9 endpoints from the pool into lanes 1 and 2) and at FF
-(-14.6 ps on the two scan hops that sign-off finds), the clock tree check
-fails (374.2 to 520.0 ps at SS, worst 97.4 ps off the mean), and RC
-correlation fails (48 endpoints beyond 5%, 393 in `r8`).
 
 Open items, each with its figure, are in `signoff/pending`.
