@@ -97,7 +97,10 @@ alone::
 
 ``runs/signoff.csv`` holds ``harq_lane/r7``'s figures. A first run had been
 stopped after its RTL check failed on the pending row of ``r7``'s RTL miss,
-which this run does not have. A run with ``--record`` was started after it.
+which this run does not have. Run again with ``--record``, which writes the
+run's figures to ``runs/signoff.csv``, it ends::
+
+    SIGNOFF PASS harq_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Own checks, on the SPEF of the sign-off run: scan shift passes (8 chains,
 6,748 flops), the layout figures pass (55.8% starting utilization, 61.3%

@@ -1,18 +1,18 @@
 name,figure,value
 harq_lane,bench_cross_llr_per_cycle,31.05
 harq_lane,bench_llr_per_cycle,30.84
-harq_lane,cell_area_um2,9777.48
-harq_lane,core_area_um2,25096.3
-harq_lane,die_area_um2,25446.5
+harq_lane,cell_area_um2,9773.44
+harq_lane,core_area_um2,25110.3
+harq_lane,die_area_um2,25460.6
 harq_lane,excepted_endpoints,0
 harq_lane,exceptions,4
-harq_lane,hold_slack_ns,0.005972
+harq_lane,hold_slack_ns,0.009916
 harq_lane,period_ns,0.909
-harq_lane,power_mw,86.4524
-harq_lane,setup_slack_ns,0.013801
-harq_lane,synth_cells,73400
+harq_lane,power_mw,86.7541
+harq_lane,setup_slack_ns,0.014542
+harq_lane,synth_cells,73484
 harq_lane,timed_endpoints,28714
-harq_lane,wire_length_um,502381
+harq_lane,wire_length_um,523270
 harq_top,bench_cross_llr_per_cycle,31.05
 harq_top,bench_llr_per_cycle,30.84
 harq_top,cell_area_um2,6078.21

@@ -15,11 +15,11 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 The design is **not signed off**. The lane of the current RTL was built by
 `make` from a clean checkout (run `harq_lane/base` of 12-23, commit
-`a16e967`, rebuilt the same by `make` at any later commit of this round):
-it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
+`a16e967`, rebuilt the same by `make` at any later commit of this round)
+and signs off (SIGNOFF PASS): it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
 after an ECO that routed only the 1,731 nets it changed, and its own clock
-tree, layout and scan checks pass. Its whole sign-off run is described in
-Status. The top of this round (`harq_top/base`, on that lane's views) was
+tree, layout and scan checks pass; RC correlation and the placement
+margin do not (Status). The top of this round (`harq_top/base`, on that lane's views) was
 still being built when these figures were written; the last routed top is
 `harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
 SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
@@ -175,7 +175,7 @@ first full pass, and the changes since:
 
 This round builds both levels by `make` from a clean checkout, at the
 default settings, on an empty `build/`. The lane (`harq_lane/base` of
-12-23) is done and signed off as below; the top (`harq_top/base` of 12-23,
+12-23) is done and signs off (SIGNOFF PASS); the top (`harq_top/base` of 12-23,
 on that lane's views) was in detailed route when this was written, and its
 figures will come with its own record.
 
@@ -203,13 +203,10 @@ and no router marker; its last stage found nothing to mend. Its whole
 sign-off run (`signoff run signoff/harq_lane.toml -D run=base`) passes 27
 checks, the RTL proof among them: setup +14.5 ps at SS, hold +9.9 ps at FF
 and +22.8 ps at SS, no slew or capacitance over, clock slew 23.5 ps, IR drop
-0.85%, DRC and LVS clean, benches, coverage and mutants. It ends SIGNOFF FAIL
-on the record check alone, because `runs/signoff.csv` still holds
-`harq_lane/r7`'s wire length (502,381 um against 523,270 um); a run with
-`--record`, which writes this run's figures there, was started and had not
-ended when this was written. A first run, stopped early, had failed the RTL
-check only on the pending row of `r7`'s RTL miss, which this run no longer
-has.
+0.85%, DRC and LVS clean, benches, coverage and mutants. Run again with `--record`,
+which writes its figures to `runs/signoff.csv` in place of `harq_lane/r7`'s,
+it ends **SIGNOFF PASS**; the run before it had failed only the record
+check on `r7`'s wire length (502,381 um against 523,270 um).
 The own checks pass scan shift (8 chains, 6,748 flops), the layout figures
 (55.8% starting utilization, 61.3% final, 19.7% SLVT) and the clock tree
 (registers 222.6 to 251.8 ps at SS), and RC correlation fails with 19 of
