@@ -437,8 +437,14 @@ for none, and the run that shows it. Model runs are ``make model``.
        ratios with a gate tolerance of 12 ps; its gate moves did not settle
        in eight rounds, because a gate moved up gains a buffer stage and
        takes a longer wire, and the registers came out at 374.2 to
-       520.0 ps, 97.4 ps off their mean at worst.
-     - clock tree check and sign-off slack of ``harq_top/r8`` and ``r9``
+       520.0 ps, 97.4 ps off their mean at worst. The tree step now
+       measures every gate branch before it moves any and keeps the levels
+       of the round with the smallest worst offset; on ``harq_top/base``
+       of 12-23 the first round's 22.0 ps on the estimate was kept with no
+       gate moved, and hold repair took 1,241 buffers. That run's clock
+       tree check on extracted wires has not run yet.
+     - clock tree check and sign-off slack of ``harq_top/r8`` and ``r9``;
+       ``harq_top/base`` of 12-23 pending
    * - F14
      - The route stage of ``harq_top/r8`` printed -86.05 ps of setup on
        input ports, where a session that reads the same extracted wires
@@ -489,8 +495,14 @@ for none, and the run that shows it. Model runs are ``make model``.
        cell stands, and routes only the changed nets and the small nets
        beside new cells. On ``harq_lane/base`` its route counted 1,205
        markers after the first pass and none at the end, for 1,731
-       changed nets, and the stage took 2,909 s (``r7``: 3,892 s). No top
-       run has used it yet. ``harq_top/r8`` passed at 57.2 ps.
+       changed nets, and the stage took 2,909 s (``r7``: 3,892 s). The
+       first top run with it, ``harq_top/base`` of 12-23, had 3,537 nets to
+       route (486 new cells) and counted 8,989 markers after the first
+       pass and 667 after the second; the third pass stopped with DRT-1231
+       at the D pin of a gather FIFO register behind a new hold buffer, and
+       the route started over with that net's wire taken out, so each such
+       stop costs the passes before it. The cause of the missing access
+       point was not found. ``harq_top/r8`` passed at 57.2 ps.
      - clock slew of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the

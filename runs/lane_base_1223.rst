@@ -107,3 +107,25 @@ Own checks, on the SPEF of the sign-off run: scan shift passes (8 chains,
 final), the clock tree passes (registers 222.6 to 251.8 ps at SS, 18.0 ps
 off the mean of 233.8 ps at worst), and RC correlation fails with 19 of the
 1,000 worst endpoints beyond 45.45 ps (mean 5.9 ps, deviation 15.7 ps).
+
+Release bars
+------------
+
+On 12-23, in the same clone at ``ab3b601`` (flow content as above), with
+the locked limits in reach of the lock check::
+
+    signoff run signoff/harq_lane.toml -D run=base --release -j 4 --out build/signoff/harq_lane_release
+
+It applies the release bars, under which an open item fails, and ends
+after 3,259 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 3062 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of the run with ``--record`` (setup +14.5 ps, hold
++9.9 ps, 523,270 um of wire, 86.8 mW). The lane's open items in
+``signoff/pending`` (placement margin, RC correlation) are the project's
+own checks, which sign-off does not judge.

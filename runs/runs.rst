@@ -459,6 +459,26 @@ macros.
      - 0 router markers
      - 9,773
      - 79,916
+   * - harq_lane/base of 12-23, release bars
+     - 12-23 17:42
+     - whole sign-off run with ``--release`` on the same databases
+     - +14.5 (sign-off, SS)
+     - 0
+     - +9.9 at FF (sign-off)
+     - 0
+     - 0 deck violations; SIGNOFF PASS (29 checks)
+     - 9,773
+     - 79,916
+   * - harq_top/base of 12-23, on harq_lane/base of 12-23
+     - not finished
+     - detailed route (9,479 s, 0 markers); the ECO's route was in its second start after a DRT-1231 retry when the session closed
+     - -11.25 (extracted, before the ECO)
+     - -0.011
+     - -32.2 (extracted, before the ECO)
+     - 0
+     - 0 router markers after the detailed route
+     - 5,701 at global route
+     - 38,736 at global route
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -506,6 +526,7 @@ Records
    top_r9
    top_stitch_by_branch
    lane_base_1223
+   top_base_1223
 
 Pictures
 --------
@@ -522,6 +543,13 @@ north side, west of the centre. The top's own cells fill the spine on both
 sides of the SRAMs, most densely at the east end where the gather and its
 FIFOs sit. The end caps are almost empty, the inputs are on the west edge and
 the outputs on the east edge, and ``clk`` enters at the south channel.
+
+``harq_top_base_9_route.png`` is the routed top of ``harq_top/base`` of
+12-23 before its ECO (``PICTURE_STAGE=9_route``): the four lanes 2 x 2
+around the spine, the spine's SRAMs in a row in the middle with the
+top's logic on both sides, densest at the west end (input stages and
+descriptor table) and the east end (gather and its FIFOs), and ``clk``
+entering from the south channel.
 
 ``harq_lane_base_final.png`` is the final database of ``harq_lane/base`` of
 12-23, and ``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,

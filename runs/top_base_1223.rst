@@ -1,0 +1,130 @@
+Top from a clean checkout: run harq_top/base of 12-23
+=====================================================
+
+``harq_top/base`` of 12-23 is the top built by ``make`` in the clean clone
+of the lane's run "Lane from a clean checkout", on the views of that
+lane's final database (``harq_lane/base`` of 12-23, ``VIEW_STAGE=final``),
+at the default settings (4 placement threads, 8 routing threads).
+Synthesis ran with the lane, placement and the tree step at ``4671e94``,
+and ``make`` at ``ab3b601`` found every stage up to global route current
+and went on from the detailed route; no flow file changed in between. It
+is the first top of the current RTL (the combiner's beat counter reset),
+the first on a lane whose ECO kept its wires, and the first top with the
+tree step that measures every gate branch before it moves any.
+
+The tree
+--------
+
+The tree step measured the 48 clock gates against the free registers at
+474.6 ps and found the worst branch 22.0 ps off in its first round, so it
+moved none and kept those levels::
+
+    tree: free registers at 474.6 ps, 48 clock gates
+    tree: gate round 0, worst offset 22.0 ps, 0 gates moved
+    tree: levels of the round with 22.0 ps kept, 0 gates moved back
+
+The gated branches stand between 452.6 ps (the crossbar's lane 3 fields)
+and 483.2 ps (the header gate of input channel 0) on the estimate. Hold
+repair after the tree took 1,241 buffers (``r9``: 5,527, ``r8``: 4,378).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - ``r9``
+     - ``base`` of 12-23
+   * - synthesis
+     - 81 s
+     - 34,548 cells
+     - 34,558 cells
+   * - placement
+     - 775 s and 730 s
+     - +105.0 ps
+     - +105.2 ps, 0.7% SLVT (margin 105 ps, met)
+   * - tree and hold repair
+     - 339 s and 326 s
+     - -4.6 ps, 5,527 hold buffers
+     - +18.8 ps, hold +9.0 ps, 1,241 hold buffers, 1.4% SLVT (margin
+       80 ps, missed by 61.2 ps)
+   * - global route and repair
+     - 1,105 s
+     - +16.0 ps after 152 SLVT swaps
+     - -66.9 ps and hold -46.5 ps before repair; 448 hold buffers,
+       1,022 SLVT swaps, +45.9 ps, 4.0% SLVT, 0 overflow (margin 45 ps,
+       met)
+   * - detailed route, extracted
+     - 9,479 s
+     - -25.0 ps, hold -14.3 ps, 0 markers
+     - -11.25 ps, hold -32.22 ps, 0 markers, 146 slew and capacitance
+       misses
+   * - ECO
+     - not finished
+     - 14 SLVT swaps, 486 hold buffers, full route, +6.3 ps, hold -14.6 ps
+     - 204 buffers and 42 resized cells on slew, 282 hold buffers, no SLVT
+       swap, 3,537 nets to route; the route started over after DRT-1231
+       in its third pass and had not ended when the session closed
+
+The detailed route took 9,479 s on 8 threads, twice ``r9``'s 4,776 s; the
+first session's route of this run was stopped with its session in the
+third pass, and this one started again from the global-route database.
+It ended with no marker after nine passes (18,009 after the first).
+
+Slew after the route
+--------------------
+
+The routed top had 146 slew and capacitance misses before the ECO
+(``r9``: 15), the worst 479.4 ps against 320 ps at the D pins of the
+crossbar's lane words 93 and 221, then the descriptor table's read
+decoders (423.6 ps) and lane 1's ``in_llr`` inputs (412.8 ps). The
+repair before the route left these nets within the limit on the
+estimate, so the route's wires on them are longer than the estimate
+allows for; the ECO's repair took them back with 204 buffers and 42
+resized cells (195 misses on its own reading). This is the open question
+of the closure issue's section on the top's electrical rules: the margin
+that the repair before the last route leaves.
+
+ECO
+---
+
+The ECO read the route stage's SPEF and found setup at -11.25 ps, hold at
+-32.2 ps and 146 slew and capacitance misses. Its repair, on those wires
+with estimates for the new nets only::
+
+    [INFO RSZ-0034] Found 195 slew violations.
+    [INFO RSZ-0039] Resized 42 instances.
+    [INFO RSZ-0038] Inserted 204 buffers in 168 nets.
+    slvt: 0 cells swapped to SLVT
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 327 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -32.217 | -343.403 | u_crossbar/lane_word[254]$_DFF_P_/SI
+    final |       0 |     280 |            0 |    +0.0% |  10.050 |   0.000 | u_gather/held_beats[30]$_DFFE_PP_/SI
+    eco: 486 cells added, 0 removed, 528 new or moved, 3537 nets changed of which 2454 beside new or moved cells
+    eco: 121342 fillers taken out, 120654 put back, 2729 small ones in the gaps
+
+After the slew repair the SLVT step found no path under its threshold and
+``repair_timing`` no setup miss, so no swap was made. The new nets were
+timed without parasitics (EST-0027, wire load models), so that reading is
+optimistic where they lie; the extraction after the route decides.
+The route of the 3,537 nets, with every other net's wires kept, counted
+8,989 markers after its first pass (the lane: 1,205 for 1,731 nets) and
+667 after its second, each pass about 30 minutes on 8 threads. In the
+third pass it stopped::
+
+    [ERROR DRT-1231] Pin u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D does not have access point
+    eco: no access point at u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D, net net5280 routed again
+
+``net5280`` is a net of the ECO, from a new hold buffer to that register,
+so the retry's step (the flagged net's wire taken out) changed nothing
+that the first call had kept; the router's work of the first two passes
+was lost with the error, and the second call started from the first pass
+again. The cause of the missing access point was not found. The session
+closed during the second call.
+
+Sign-off
+--------
+
+No sign-off run and no own check of this run exists yet.

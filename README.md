@@ -19,8 +19,11 @@ The design is **not signed off**. The lane of the current RTL was built by
 and signs off (SIGNOFF PASS): it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
 after an ECO that routed only the 1,731 nets it changed, and its own clock
 tree, layout and scan checks pass; RC correlation and the placement
-margin do not (Status). The top of this round (`harq_top/base`, on that lane's views) was
-still being built when these figures were written; the last routed top is
+margin do not (Status). The same databases pass sign-off's release bars
+too (`signoff run --release`, SIGNOFF PASS, 29 checks). The top of this
+round (`harq_top/base`, on that lane's views) is routed with no router
+marker (-11.25 ps and hold -32.2 ps extracted before its ECO), and its ECO
+was still routing when these figures were written; the last top with an ECO and a sign-off run is
 `harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
 SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
 limit on one gated leaf of the crossbar (113.8 ps at TT against 60 ps).
@@ -53,7 +56,7 @@ See Status, and `signoff/pending` for every open item with its figure.
 | Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 374.2 to 520.0 ps at SS, worst 97.4 ps off the mean of 422.6 ps (`r8`: 378.9 to 487.3 ps) | clock tree check, harq_lane/base of 12-23, harq_top/r9 |
 | RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 48 beyond, mean -0.8 ps (missed; `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/r9 |
 | Flat timing | met across the hierarchy | missed: setup -20.8 ps at SS on 9 endpoints into the lanes (TNS -53.4 ps; `r8`: -59.3 ps on 39); hold -14.6 ps at FF on the top's two scan hops, +4.6 ps across the boundary | harq_top/r9 with harq_lane/r6 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6) | harq_lane/base of 12-23, harq_top/base (in progress), harq_top/r9 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) | harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO) |
 
 ## Use
 
@@ -175,9 +178,11 @@ first full pass, and the changes since:
 
 This round builds both levels by `make` from a clean checkout, at the
 default settings, on an empty `build/`. The lane (`harq_lane/base` of
-12-23) is done and signs off (SIGNOFF PASS); the top (`harq_top/base` of 12-23,
-on that lane's views) was in detailed route when this was written, and its
-figures will come with its own record.
+12-23) is done and signs off (SIGNOFF PASS), under the release bars as
+well; the top (`harq_top/base` of 12-23, on that lane's views) is routed,
+and its ECO had not ended when this was written (run record "Top from a
+clean checkout"). No sign-off run of it exists yet, and no release has
+been made.
 
 Two flow changes came with it. The ECO no longer routes the whole block
 again: it reads the route stage's SPEF instead of extracting the database
@@ -214,7 +219,23 @@ the 1,000 worst endpoints beyond 5% of the period (mean 5.9 ps); the
 placement margin is missed by 36.0 ps, limited by the input port
 `pool_req_ready`.
 
-Top, last routed run `harq_top/r9` (commit `5f6131c`, on the lanes of
+Top, `harq_top/base` of 12-23. Placement left +105.2 ps (margin met),
+the tree step kept its first round (worst gate branch 22.0 ps off the
+free registers on the estimate, no gate moved) and hold repair left
++18.8 ps with 1,241 hold buffers (`r9`: 5,527), against a margin of 80 ps.
+Global route and its repair (448 hold buffers, 1,022 SLVT swaps, 4.0%
+SLVT) left +45.9 ps with no overflow. Detailed route took 9,479 s and
+ended with no marker at -11.25 ps (TNS -0.011 ns) and hold -32.2 ps on
+its extraction, with 146 slew and capacitance misses (`r9`: 15; the worst
+479.4 ps at the crossbar's lane word registers). The ECO repaired them
+with 204 buffers and 42 resized cells and added 282 hold buffers, 486
+cells in all and 3,537 nets to route. Its route met DRT-1231 in the third
+pass at a gather FIFO register whose input had a new hold buffer, routed
+that net again and started the route over, which is where it stood at
+the end of the session. The figures of the rows below for the top are
+`r9`'s until `base` has its sign-off run.
+
+Top, last routed run with a sign-off run, `harq_top/r9` (commit `5f6131c`, on the lanes of
 `harq_lane/r6`). It left detailed route at -25.0 ps, and its ECO, which
 routed the whole block, closed setup at +6.3 ps and left two hold misses
 on scan hops into the pool's command registers (-14.6 ps at FF) and a
