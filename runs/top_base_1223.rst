@@ -83,7 +83,12 @@ decoders (423.6 ps) and lane 1's ``in_llr`` inputs (412.8 ps). The
 repair before the route left these nets within the limit on the
 estimate, so the route's wires on them are longer than the estimate
 allows for; the ECO's repair took them back with 204 buffers and 42
-resized cells (195 misses on its own reading). This is the open question
+resized cells (195 misses on its own reading). Read from the routed
+database, the drivers of the 25 worst pins that have plain instance names
+are buffers of the placement stage's repair (``place*``, BUFx3 and BUFx5
+at fanouts of 2 to 5) on 22 of them, an AO221 gate on one and a scan
+register of the pool on the other three; none is a hold buffer. The
+crossbar's lane word pins were not traced. This is the open question
 of the closure issue's section on the top's electrical rules: the margin
 that the repair before the last route leaves.
 
