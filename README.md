@@ -77,8 +77,12 @@ The whole sign-off is
 
 which builds the lane to GDS, the top on the views of the lane's final
 database to GDS, runs `signoff` on both levels, and then the own checks on
-the layouts and the netlist reset simulation. It takes about six hours on this machine at
-`FLOW_THREADS=8`, so it runs outside CI. Other targets:
+the layouts and the netlist reset simulation. It takes longer than one
+working session on this machine, so it runs outside CI: in the runs of
+12-23 the lane took about 3.8 hours to its GDS (7,034 s of it in detailed
+route), the top's detailed route alone 9,479 s, and the lane's sign-off
+run 3,259 s at `-j 4`; the top's ECO and sign-off of that round have no
+figure yet. Other targets:
 
 | Target | What it builds |
 |---|---|
