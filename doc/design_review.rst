@@ -499,10 +499,13 @@ for none, and the run that shows it. Model runs are ``make model``.
        first top run with it, ``harq_top/base`` of 12-23, had 3,537 nets to
        route (486 new cells) and counted 8,989 markers after the first
        pass and 667 after the second; the third pass stopped with DRT-1231
-       at the D pin of a gather FIFO register behind a new hold buffer, and
-       the route started over with that net's wire taken out, so each such
-       stop costs the passes before it. The cause of the missing access
-       point was not found. ``harq_top/r8`` passed at 57.2 ps.
+       at the D pin of a gather FIFO register on a placement buffer's net,
+       and the route started over with that net's wire taken out, so each
+       such stop costs the passes before it. The cause of the missing
+       access point was not found; a wider retry (the small nets around
+       the refused pin, a stop on a pin refused twice) stands on the
+       branch ``eco-access-retry``, not run in a route. ``harq_top/r8``
+       passed at 57.2 ps.
      - clock slew of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the

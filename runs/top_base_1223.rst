@@ -122,12 +122,25 @@ third pass it stopped::
     [ERROR DRT-1231] Pin u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D does not have access point
     eco: no access point at u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D, net net5280 routed again
 
-``net5280`` is a net of the ECO, from a new hold buffer to that register,
-so the retry's step (the flagged net's wire taken out) changed nothing
-that the first call had kept; the router's work of the first two passes
-was lost with the error, and the second call started from the first pass
-again. The cause of the missing access point was not found. The session
+``net5280`` is the net of a placement repair buffer (``place5280``,
+BUFx2 in SLVT) to the D pins of eight entries of that FIFO, routed by the
+route stage. The retry took its wires out, and the router's work of the
+first two passes was lost with the error, so the second call started from
+the first pass again. The cause of the missing access point was not
+found; read on the routed database, the refused register has a scan enable
+net of 14 pins and its neighbours' small nets around it. The session
 closed during the second call.
+
+Since a call at a fixed thread count repeats itself, a retry that takes
+out only one net's wires may meet the same pin again. A retry that also
+takes out the wires of the small nets (at most ``eco(neighbour_pins)``
+pins) of the refused pin's cell, of the other cells on its net and of the
+cells beside them, and stops the stage when the same pin is refused
+twice, was written and tried with a stand-in for the router call on
+``9_route.odb`` (62 nets for this pin; the second refusal stopped it). It
+stands on the branch ``eco-access-retry`` and not in ``main``: a change of
+the ECO's script makes ``make`` redo the lane's ECO too, and whether the
+one-net retry gets past this pin was still open when the session closed.
 
 Sign-off
 --------

@@ -234,9 +234,11 @@ its extraction, with 146 slew and capacitance misses (`r9`: 15; the worst
 479.4 ps at the crossbar's lane word registers). The ECO repaired them
 with 204 buffers and 42 resized cells and added 282 hold buffers, 486
 cells in all and 3,537 nets to route. Its route met DRT-1231 in the third
-pass at a gather FIFO register whose input had a new hold buffer, routed
-that net again and started the route over, which is where it stood at
-the end of the session. The figures of the rows below for the top are
+pass at the D pin of a gather FIFO register (the net of a placement
+buffer), routed that net again and started the route over, which is where
+it stood at the end of the session. A wider retry (the small nets around
+such a pin, and a stop on a pin refused twice) stands on the branch
+`eco-access-retry`, not run in a route. The figures of the rows below for the top are
 `r9`'s until `base` has its sign-off run.
 
 Top, last routed run with a sign-off run, `harq_top/r9` (commit `5f6131c`, on the lanes of
