@@ -68,8 +68,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the lane through global placement with its constraint and floorplan
 checks, the top's synthesis, `signoff run --early` on both levels, and every
 own check on its bad inputs (`make selftests`). It took 979 s on this
-machine in a rehearsal from a clean clone, and 1,316 s with a top run
-beside it, most of it in the mutant draws.
+machine in a rehearsal from a clean clone, and 1,316 s and 1,717 s
+(commit `7878ef6`, 12-23) with a top route beside it, most of it in the
+mutant draws.
 
 The whole sign-off is
 
