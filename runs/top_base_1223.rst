@@ -128,8 +128,11 @@ route stage. The retry took its wires out, and the router's work of the
 first two passes was lost with the error, so the second call started from
 the first pass again. The cause of the missing access point was not
 found; read on the routed database, the refused register has a scan enable
-net of 14 pins and its neighbours' small nets around it. The session
-closed during the second call.
+net of 14 pins and its neighbours' small nets around it. The second call
+counted 9,506 markers after its first pass and 1,178 after its second,
+and went past the place of the first call's stop (70% of the third pass)
+to 80% with 1,016 markers and no DRT-1231; the session closed there, at
+22:25 on 12-23, before the call ended.
 
 Since a call at a fixed thread count repeats itself, a retry that takes
 out only one net's wires may meet the same pin again. A retry that also
@@ -139,8 +142,8 @@ cells beside them, and stops the stage when the same pin is refused
 twice, was written and tried with a stand-in for the router call on
 ``9_route.odb`` (62 nets for this pin; the second refusal stopped it). It
 stands on the branch ``eco-access-retry`` and not in ``main``: a change of
-the ECO's script makes ``make`` redo the lane's ECO too, and whether the
-one-net retry gets past this pin was still open when the session closed.
+the ECO's script makes ``make`` redo the lane's ECO too, and the one-net
+retry got past this pin in the second call.
 
 Sign-off
 --------

@@ -236,8 +236,9 @@ its extraction, with 146 slew and capacitance misses (`r9`: 15; the worst
 with 204 buffers and 42 resized cells and added 282 hold buffers, 486
 cells in all and 3,537 nets to route. Its route met DRT-1231 in the third
 pass at the D pin of a gather FIFO register (the net of a placement
-buffer), routed that net again and started the route over, which is where
-it stood at the end of the session. A wider retry (the small nets around
+buffer), routed that net again and started the route over; the second
+call went past that place without the error and was in its third pass
+when the session closed. A wider retry (the small nets around
 such a pin, and a stop on a pin refused twice) stands on the branch
 `eco-access-retry`, not run in a route. The figures of the rows below for the top are
 `r9`'s until `base` has its sign-off run.
