@@ -211,13 +211,34 @@ proc neighbour_nets {boxes} {
   return [lsort -unique $nets]
 }
 
+# Nets to route again around a pin that the router refused an access point
+# The refused pin's net, and the small nets of the cells beside the pin's
+# cell and beside every cell on that net (neighbour_nets). In harq_top/base
+# of 12-23 the retry that took the refused net alone (a placement buffer's
+# net to eight FIFO entries) restarted the route, which then refused
+# nothing more but lost about 70 minutes of passes; taking the pins' close
+# surroundings in the same retry gives the router room at all of them.
+proc access_nets {inst net} {
+  set boxes [list [inst_box $inst]]
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[[$other getMaster] isCore]} {
+      lappend boxes [inst_box $other]
+    }
+  }
+  lsort -unique [concat [list $net] [neighbour_nets $boxes]]
+}
+
 # Detailed route of the nets without wires
 # The router can refuse a pin of a net that kept its wires an access point
-# (DRT-1231) once cells beside it changed. That net loses its wires too and
-# the route starts again, at most eco(access_retries) times.
+# (DRT-1231) once cells beside it changed. That net and the nets around its
+# pins (access_nets) lose their wires and the route starts again, at most
+# eco(access_retries) times. A pin refused a second time stops the stage,
+# since a wider retry would not give it another access.
 proc route_eco {report log} {
   global droute eco
   set block [ord::get_db_block]
+  set refused {}
   for {set attempt 0} {1} {incr attempt} {
     file delete $log
     set command [list detailed_route -output_drc $report -verbose 1 -droute_end_iter $droute(end_iter)]
@@ -231,6 +252,10 @@ proc route_eco {report log} {
         || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error "eco: detailed route stopped ($message)"
     }
+    if {$pin in $refused} {
+      error "eco: pin $pin refused an access point twice"
+    }
+    lappend refused $pin
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $name]
@@ -241,9 +266,12 @@ proc route_eco {report log} {
       error "eco: no instance for pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: no access point at $pin, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set nets [access_nets $inst $net]
+    puts "eco: no access point at $pin, net [$net getName] and [expr {[llength $nets] - 1}] nets around its pins routed again"
+    foreach other $nets {
+      if {[$other getWire] ne "NULL"} {
+        odb::dbWire_destroy [$other getWire]
+      }
     }
   }
 }
