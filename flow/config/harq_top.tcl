@@ -117,8 +117,10 @@ set cts(sink_slew) 40
 
 # Routing
 # The tree and routing stages run at a pinned thread count, so that a run
-# repeats exactly.
-set route(threads) 8
+# repeats exactly. The top's detailed route took 9,479 s on 8 threads in
+# harq_top/base of 12-23, and the top runs after the lane is routed, when
+# the lane's sign-off run needs 2 to 4 cores: the top takes 12 of the 15.
+set route(threads) 12
 
 # Global route
 # Share of each layer's tracks that the global router keeps free. The
