@@ -503,8 +503,8 @@ for none, and the run that shows it. Model runs are ``make model``.
        and the route started over with that net's wire taken out, so each
        such stop costs the passes before it. The cause of the missing
        access point was not found; a wider retry (the small nets around
-       the refused pin, a stop on a pin refused twice) stands on the
-       branch ``eco-access-retry``, not run in a route. ``harq_top/r8``
+       the refused pin, a stop on a pin refused twice) is in the flow from
+       commit ``2582712``, not yet met in a route. ``harq_top/r8``
        passed at 57.2 ps.
      - clock slew of the next top run
    * - F15

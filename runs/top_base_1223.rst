@@ -140,10 +140,10 @@ takes out the wires of the small nets (at most ``eco(neighbour_pins)``
 pins) of the refused pin's cell, of the other cells on its net and of the
 cells beside them, and stops the stage when the same pin is refused
 twice, was written and tried with a stand-in for the router call on
-``9_route.odb`` (62 nets for this pin; the second refusal stopped it). It
-stands on the branch ``eco-access-retry`` and not in ``main``: a change of
-the ECO's script makes ``make`` redo the lane's ECO too, and the one-net
-retry got past this pin in the second call.
+``9_route.odb`` (62 nets for this pin; the second refusal stopped it). The
+branch it was written on did not outlive that session's machine; the same
+retry was written again into ``main`` at ``2582712`` (12-23, 23:15),
+before the next clean-checkout build, and no route has met it yet.
 
 Sign-off
 --------

@@ -239,8 +239,8 @@ pass at the D pin of a gather FIFO register (the net of a placement
 buffer), routed that net again and started the route over; the second
 call went past that place without the error and was in its third pass
 when the session closed. A wider retry (the small nets around
-such a pin, and a stop on a pin refused twice) stands on the branch
-`eco-access-retry`, not run in a route. The figures of the rows below for the top are
+such a pin, and a stop on a pin refused twice) is in the flow from
+commit `2582712`, not yet met in a route. The figures of the rows below for the top are
 `r9`'s until `base` has its sign-off run.
 
 Top, last routed run with a sign-off run, `harq_top/r9` (commit `5f6131c`, on the lanes of
