@@ -129,3 +129,57 @@ with the figures of the run with ``--record`` (setup +14.5 ps, hold
 +9.9 ps, 523,270 um of wire, 86.8 mW). The lane's open items in
 ``signoff/pending`` (placement margin, RC correlation) are the project's
 own checks, which sign-off does not judge.
+
+Again on a new machine
+----------------------
+
+The machine of these runs was replaced before the next session, and its
+``build/`` with it. On 12-23 from 23:08 the lane was built again by ``make
+LEVEL=harq_lane RUN=base gds`` from an empty ``build/`` in a clean clone
+at ``2582712``, whose only flow change against ``a16e967`` is the ECO's
+wider DRT-1231 retry (which this route did not meet). Every stage repeated
+the figures above to the picosecond at the same thread counts::
+
+    place: worst setup slack 59.0 ps, margin 95 ps, missed by 36.0 ps
+    cts: worst setup slack 26.5 ps, margin 40 ps, missed by 13.5 ps
+    grt: worst setup slack 17.4 ps, margin 20 ps, missed by 2.6 ps
+    worst slack max 11.03        (detailed route, extracted)
+    worst slack min 2.59
+    slvt: 1 cells swapped to SLVT
+    eco: 142 cells added, 0 removed, 142 new or moved, 1731 nets changed of which 1448 beside new or moved cells
+    worst slack max 15.42        (after the ECO)
+    worst slack min 9.92
+
+Times: synthesis 288 s, scan 20 s, floorplan 14 s, grid 85 s, global
+placement 1,263 s, placement 1,041 s, tree 120 s, hold repair 553 s,
+global route 635 s, detailed route 7,776 s, ECO 3,427 s, last SLVT step
+13 s, final 43 s, GDS 202 s: 4.1 hours from an empty ``build/`` to the
+GDS (finished 12-24 03:26), with the top's synthesis, a CI rehearsal and
+the netlist reset simulation beside it.
+
+The own checks on this build, on the SPEF of its sign-off run, give the
+same figures as before: scan shift passes (8 chains, 6,748 flops), the
+layout figures pass (55.8% starting utilization, 61.3% final), the clock
+tree passes (registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of
+233.8 ps; 130.9 to 152.5 ps at FF), and RC correlation fails with the same
+19 endpoints beyond 45.45 ps (worst 66.8 ps at ``u_writeback/out_data[66]``).
+
+Its release run, in the clean clone at ``0948f0c`` (the lane's flow
+files as at ``2582712``)::
+
+    signoff run signoff/harq_lane.toml -D run=base --release -j 4 --out build/signoff/harq_lane
+
+ended after 3,199 s with the record check comparing every figure with
+``runs/signoff.csv`` as written on 12-23::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_llr_per_cycle=30.84 bench_cross_llr_per_cycle=31.05 synth_cells=73484 die_area_um2=25461 core_area_um2=25110 cell_area_um2=9773.4 wire_length_um=5.2327e+05 power_mw=86.754 period_ns=0.909 setup_slack_ns=0.014542 hold_slack_ns=0.009916 timed_endpoints=28714 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first call with ``--release --record`` was refused at once (``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run
+of your own``), so the record was not written again; it did not need to
+be, since every figure repeated. The netlist reset simulation of the same
+clone (``make RUN=base LANE_RUN=base reset-sim-netlist``, on this lane's
+and the top's synthesized netlists) passed its five power-up runs in
+1,155 s, and the RTL reset simulation passed in 55 s.

@@ -471,7 +471,7 @@ macros.
      - 79,916
    * - harq_top/base of 12-23, on harq_lane/base of 12-23
      - not finished
-     - detailed route (9,479 s, 0 markers); the ECO's route was in its second start after a DRT-1231 retry when the session closed
+     - detailed route (9,479 s, 0 markers); the ECO's route was in its second start after a DRT-1231 retry when the session closed, and the databases went with the machine
      - -11.25 (extracted, before the ECO)
      - -0.011
      - -32.2 (extracted, before the ECO)
@@ -479,6 +479,36 @@ macros.
      - 0 router markers after the detailed route
      - 5,701 at global route
      - 38,736 at global route
+   * - harq_lane/base of 12-24, clean checkout on a new machine
+     - 12-24 03:26
+     - synthesis to GDS (4.1 hours), every stage's figure as on 12-23
+     - +15.4 (extracted, after the ECO)
+     - 0
+     - +9.9 (extracted)
+     - 0
+     - 0 router markers
+     - 9,773
+     - 79,916
+   * - harq_lane/base of 12-24, release bars
+     - 12-24 04:26
+     - whole sign-off run with ``--release`` (3,199 s), record check against the figures of 12-23
+     - +14.5 (sign-off, SS)
+     - 0
+     - +9.9 at FF (sign-off)
+     - 0
+     - 0 deck violations; SIGNOFF PASS (29 checks)
+     - 9,773
+     - 79,916
+   * - harq_top/base of 12-24, on harq_lane/base of 12-24
+     - not finished
+     - global route as on 12-23 (+45.9 ps, 0 overflow); detailed route on 12 threads from 04:26
+     - +45.9 (global route)
+     - 0
+     - not read at global route
+     - 0
+     - not routed
+     - not read
+     - not read
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

@@ -145,6 +145,36 @@ branch it was written on did not outlive that session's machine; the same
 retry was written again into ``main`` at ``2582712`` (12-23, 23:15),
 before the next clean-checkout build, and no route has met it yet.
 
+Again on a new machine
+----------------------
+
+The machine of this run was replaced while its ECO was routing, and the
+run's databases went with it. The top was built again by ``make
+LEVEL=harq_top RUN=base LANE_RUN=base VIEW_STAGE=final gds`` in the clean
+clone of the lane's second build (run record "Lane from a clean
+checkout", section "Again on a new machine"), at ``0948f0c``: synthesis
+on 12-23 at 23:08 beside the lane, and every later stage from 12-24 03:26,
+when the lane's GDS was written. That commit runs the tree, repair and
+routing stages on 12 threads instead of 8 and has the wider DRT-1231
+retry in the ECO; placement ran on 8 threads (``FLOW_THREADS=8``), which
+gives the same result as 4. The stages up to global route repeated the
+figures of 12-23 to the picosecond, in shorter times on a machine shared
+only with the lane's sign-off run::
+
+    margin: place: worst setup slack 105.2 ps, margin 105 ps, met
+    margin: cts: worst setup slack 18.8 ps, margin 80 ps, missed by 61.2 ps, recorded
+    [INFO RSZ-0032] Inserted 1195 hold buffers.      (after the tree)
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    [INFO RSZ-0032] Inserted 446 hold buffers.       (global route)
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    slvt: 1022 cells swapped to SLVT
+    groute: 0 overflow left after the incremental route
+    margin: grt: worst setup slack 45.9 ps, margin 45 ps, met
+
+Times: synthesis 70 s, scan 12 s, floorplan 10 s, grid 211 s, global
+placement 665 s, placement 654 s, tree 157 s, hold repair 219 s, global
+route 884 s. The detailed route started at 04:26 on 12 threads.
+
 Sign-off
 --------
 

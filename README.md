@@ -15,15 +15,18 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 The design is **not signed off**. The lane of the current RTL was built by
 `make` from a clean checkout (run `harq_lane/base` of 12-23, commit
-`a16e967`, rebuilt the same by `make` at any later commit of this round)
-and signs off (SIGNOFF PASS): it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
+`a16e967`, rebuilt the same by `make` at any later commit of this round,
+and built again on a new machine as `harq_lane/base` of 12-24 at `2582712`
+with every figure repeated to the picosecond) and signs off (SIGNOFF PASS): it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
 after an ECO that routed only the 1,731 nets it changed, and its own clock
 tree, layout and scan checks pass; RC correlation and the placement
 margin do not (Status). The same databases pass sign-off's release bars
-too (`signoff run --release`, SIGNOFF PASS, 29 checks). The top of this
-round (`harq_top/base`, on that lane's views) is routed with no router
-marker (-11.25 ps and hold -32.2 ps extracted before its ECO), and its ECO
-was still routing when these figures were written; the last top with an ECO and a sign-off run is
+too (`signoff run --release`, SIGNOFF PASS, 29 checks, on 12-23 and again
+on 12-24). The top of this round (`harq_top/base`, on that lane's views)
+was routed with no router marker on 12-23 (-11.25 ps and hold -32.2 ps
+extracted before its ECO), but its machine was replaced while the ECO was
+routing; built again on 12-24, it repeated every figure up to global route
+and was in detailed route when these figures were written. The last top with an ECO and a sign-off run is
 `harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
 SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
 limit on one gated leaf of the crossbar (113.8 ps at TT against 60 ps).
@@ -69,8 +72,9 @@ levels, the lane through global placement with its constraint and floorplan
 checks, the top's synthesis, `signoff run --early` on both levels, and every
 own check on its bad inputs (`make selftests`). It took 979 s on this
 machine in a rehearsal from a clean clone, and 1,316 s and 1,717 s
-(commit `7878ef6`, 12-23) with a top route beside it, most of it in the
-mutant draws.
+(commit `7878ef6`, 12-23) with a top route beside it, and 1,882 s (commit
+`2582712`, 12-23, on the new machine, with the lane's build beside it),
+most of it in the mutant draws.
 
 The whole sign-off is
 
@@ -82,8 +86,10 @@ the layouts and the netlist reset simulation. It takes longer than one
 working session on this machine, so it runs outside CI: in the runs of
 12-23 the lane took about 3.8 hours to its GDS (7,034 s of it in detailed
 route), the top's detailed route alone 9,479 s, and the lane's sign-off
-run 3,259 s at `-j 4`; the top's ECO and sign-off of that round have no
-figure yet. Other targets:
+run 3,259 s at `-j 4`; on 12-24, on a new machine, the lane took 4.1
+hours (7,776 s in detailed route), its release sign-off run 3,199 s, and
+the top from the lane's GDS to the end of global route 48 minutes. The
+top's ECO and sign-off of this round have no figure yet. Other targets:
 
 | Target | What it builds |
 |---|---|
@@ -184,10 +190,14 @@ first full pass, and the changes since:
 This round builds both levels by `make` from a clean checkout, at the
 default settings, on an empty `build/`. The lane (`harq_lane/base` of
 12-23) is done and signs off (SIGNOFF PASS), under the release bars as
-well; the top (`harq_top/base` of 12-23, on that lane's views) is routed,
-and its ECO had not ended when this was written (run record "Top from a
-clean checkout"). No sign-off run of it exists yet, and no release has
-been made.
+well; the top (`harq_top/base` of 12-23, on that lane's views) was routed,
+and its ECO had not ended when its machine was replaced (run record "Top
+from a clean checkout"). On the new machine both were built again from an
+empty `build/` (12-24): the lane to its GDS in 4.1 hours with every
+stage's figure as before, signed off again under the release bars (3,199
+s), and the top up to global route with the same figures, then into
+detailed route on 12 threads. No sign-off run of the top of this round
+exists yet, and no release has been made.
 
 Two flow changes came with it. The ECO no longer routes the whole block
 again: it reads the route stage's SPEF instead of extracting the database
