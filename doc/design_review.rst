@@ -481,7 +481,7 @@ for none, and the run that shows it. Model runs are ``make model``.
        against 60 ps, on 29 register clock pins of one gated leaf of the
        crossbar.
      - moderate
-     - Fixed in the flow, closing run pending. The leaf buffer stands
+     - Open. The leaf buffer stands
        30 um west of its nine registers, and its net came back from the
        ECO's route of the whole block on 93.7 um of M2 and M3 for a span
        of about 33 um. The same reroute moved clock arrivals after the
@@ -504,9 +504,16 @@ for none, and the run that shows it. Model runs are ``make model``.
        such stop costs the passes before it. The cause of the missing
        access point was not found; a wider retry (the small nets around
        the refused pin, a stop on a pin refused twice) is in the flow from
-       commit ``2582712``, not yet met in a route. ``harq_top/r8``
-       passed at 57.2 ps.
-     - clock slew of the next top run
+       commit ``2582712``. Built again on 12-24 on 12 threads, the same
+       top was refused the same pin in the same pass; the retry took 64
+       nets' wires out and the second call refused no pin, but it stopped
+       at 510 router markers, unchanged over its last ten passes, which
+       took no time (240 on clock nets that the router had torn up). The
+       final stage's route, in a new session on the same wires, cleared
+       them all. So the retry's second call belongs in a new session;
+       not changed yet, and no top with this ECO has a sign-off run.
+       ``harq_top/r8`` passed at 57.2 ps.
+     - clock slew and router markers of the next top run
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the
        top's reset register into lane 1's ``page_free_ready``, which

@@ -312,7 +312,13 @@ On ``harq_top/r9`` the tree cost the top 95 ps on input ports and hold-buffered
 paths. Placement can't buy that back, so the recovery is left to the SLVT swaps
 of global route, which see the built tree. Each margin is checked at the end of
 its stage, and ``record`` writes a miss to the run's ``margins.txt`` instead of
-failing. No run has used these margins yet.
+failing. The runs ``harq_lane/base`` and ``harq_top/base`` (12-23, built
+again on 12-24) were the first with these margins: the lane left placement
+at +59.0 ps (95 ps, missed), the tree at +26.5 ps (40 ps, missed) and
+global route at +17.4 ps (20 ps, missed), and its ECO needed one SLVT swap;
+the top left placement at +105.2 ps (met), the tree at +18.8 ps (80 ps,
+missed) and global route at +45.9 ps (met). Run records "Lane from a clean
+checkout" and "Top from a clean checkout" have the figures.
 
 Per-level settings
 ~~~~~~~~~~~~~~~~~~

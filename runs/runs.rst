@@ -500,15 +500,15 @@ macros.
      - 9,773
      - 79,916
    * - harq_top/base of 12-24, on harq_lane/base of 12-24
-     - not finished
-     - global route as on 12-23 (+45.9 ps, 0 overflow); detailed route on 12 threads from 04:26
-     - +45.9 (global route)
-     - 0
-     - not read at global route
-     - 0
-     - not routed
+     - 12-24 11:40 (GDS)
+     - every figure of 12-23 through detailed route (7,119 s on 12 threads, 0 markers); the ECO's route refused the same pin (DRT-1231), its second call stopped at 510 markers, and the final stage's route in a new session cleared them; no sign-off run
+     - +7.77 (ECO's extraction, after 10 SLVT swaps)
      - not read
-     - not read
+     - -27.67 (ECO's extraction)
+     - 0
+     - 0 router markers after the final stage (510 after the ECO's route)
+     - 5,701 at global route
+     - 38,736 at global route
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

@@ -173,7 +173,98 @@ only with the lane's sign-off run::
 
 Times: synthesis 70 s, scan 12 s, floorplan 10 s, grid 211 s, global
 placement 665 s, placement 654 s, tree 157 s, hold repair 219 s, global
-route 884 s. The detailed route started at 04:26 on 12 threads.
+route 884 s. The detailed route started at 04:26 on 12 threads and ended
+at 06:17 after 7,119 s (9,479 s on 8 threads on 12-23), with the same
+passes and figures as on 12-23::
+
+    [INFO DRT-0199]   Number of violations = 18009.    (first pass)
+    [INFO DRT-0199]   Number of violations = 2813.
+    [INFO DRT-0199]   Number of violations = 2006.
+    [INFO DRT-0199]   Number of violations = 64.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 violations after detailed route
+    worst slack max -11.25
+    worst slack min -32.22
+
+The records of that session had been landed before the route ended;
+the ECO that ``make`` started after it was stopped when the session
+ended, and the next session (12-24, from 06:57) started the ECO again
+on the saved ``9_route.odb`` in the same clone at ``0b2f19a`` (flow content as at
+``0948f0c``).
+
+ECO of 12-24
+------------
+
+The ECO started again at 06:59 on the saved ``9_route.odb`` and repeated
+the repair of 12-23 line for line (195 slew misses, 42 resized cells, 204
+buffers, no SLVT swap, 282 hold buffers, 3,537 nets to route). Its route,
+now on 12 threads, counted 8,989 markers after the first pass and 667
+after the second, and the router refused the same pin in the third pass
+as on 8 threads, so the refusal does not depend on the thread count::
+
+    [ERROR DRT-1231] Pin u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D does not have access point
+    eco: no access point at u_gather/g_channel\[0\].u_fifo/entry\[317\]$_DFF_P_/D, net net5280 and 63 nets around its pins routed again
+
+The wider retry of ``2582712`` took the wires of those 64 nets out and
+started the route again. The second call refused no pin, so the retry
+did what it was written for, but it did not converge: 9,557 markers after
+its first pass, then 1,175, 961, 517, 511, and 510 in each of the ten
+passes after that, the last nine of them taking no time at all (the
+router found no worker it could change). It ended after 1 h 39 min with
+510 markers (``10_eco_drc.rpt``)::
+
+    eco: 510 violations after detailed route
+    worst slack max -13.91                 (extracted, before the SLVT step)
+    worst slack min -27.67
+    eco: 16 slew and capacitance violations routed
+    slvt: 10 cells swapped to SLVT
+    worst slack max 7.77
+    worst slack min -27.67
+
+By type: 274 metal spacing, 94 shorts, 97 end-of-line keep-out, 16
+end-of-line spacing and 29 cut spacing; 347 of them on M2 and M1. They
+lie in the top's logic between the lanes (y from 150 to 200 um), most
+under the gather FIFOs (x 350 to 420 um), the pool and the descriptor
+table. 240 of the 510 involve a clock net, 184 a supply rail. Read from
+the two databases with OpenROAD's Python interface (a one-off reading of
+``9_route.odb`` and ``10_slvt.odb``, not a committed check): the cells
+under the markers stand where the route stage left them, mostly the clock
+tree's BUFx12f buffers of the FIFO entries' and descriptor entries' gated
+clocks; every clock net in a marker carries a non-default rule of the
+tree step (``CTS_NDR_*``); and 96 of the 114 clock nets in markers have
+wires of another length than after the route stage. The ECO's scripts
+take no clock net's wires out (the neighbour nets are signal nets only),
+so the router itself tore these clock nets up while it mended markers of
+new signal wires beside them. That the second call's last nine passes
+took no time points at the router's state after the first call's error
+in the same session rather than at the wires: the final stage's route,
+in a new session on the same wires, cleared them (below).
+
+The hold miss left after the ECO's route, -27.67 ps, is at the pool's
+bank 2 SRAM write data pin (``u_pool/g_bank[2].u_bank/u_macro/wd_in[3]``).
+The final stage (``eco_fix.tcl``) placed six cells, four repeaters on the
+four nets over the slew and capacitance limits and a delay cell in front
+of each of the two hold endpoints under zero (-27.7 ps and -5.5 ps at the
+write data pins of the pool's bank 2 and bank 3 SRAMs), and routed again
+in a new session, which started from the 510 markers and ended with
+none (5,125 s for the stage)::
+
+    [INFO DRT-0199]   Number of violations = 428.
+    [INFO DRT-0199]   Number of violations = 143.
+    [INFO DRT-0199]   Number of violations = 116.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_fix: 0 violations after detailed route
+    final: 39228 cells, 5740.1 um2, LVT 34562, RVT 3045, SLVT 1621 (4.1%)
+
+The GDS was streamed at 11:40 (514 s). So the wider retry needs its second
+call in a new session: a retry inside the session that met DRT-1231
+inherits a router that no longer mends its markers. That change is not
+made yet. The final database has no timing figure of its own yet: a
+sign-off run and the own checks were started on it too late in the
+session to end before it closed.
 
 Sign-off
 --------

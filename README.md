@@ -25,8 +25,10 @@ too (`signoff run --release`, SIGNOFF PASS, 29 checks, on 12-23 and again
 on 12-24). The top of this round (`harq_top/base`, on that lane's views)
 was routed with no router marker on 12-23 (-11.25 ps and hold -32.2 ps
 extracted before its ECO), but its machine was replaced while the ECO was
-routing; built again on 12-24, it repeated every figure up to global route
-and was in detailed route when these figures were written. The last top with an ECO and a sign-off run is
+routing; built again on 12-24, it repeated every figure through detailed
+route, and to its GDS with no router marker, but has no sign-off run
+yet (Status). The last top
+with an ECO and a sign-off run is
 `harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
 SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
 limit on one gated leaf of the crossbar (113.8 ps at TT against 60 ps).
@@ -88,8 +90,9 @@ working session on this machine, so it runs outside CI: in the runs of
 route), the top's detailed route alone 9,479 s, and the lane's sign-off
 run 3,259 s at `-j 4`; on 12-24, on a new machine, the lane took 4.1
 hours (7,776 s in detailed route), its release sign-off run 3,199 s, and
-the top from the lane's GDS to the end of global route 48 minutes. The
-top's ECO and sign-off of this round have no figure yet. Other targets:
+the top from the lane's GDS to the end of global route 48 minutes, its
+detailed route 7,119 s on 12 threads and its ECO 11,360 s up to the
+SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s. Other targets:
 
 | Target | What it builds |
 |---|---|
@@ -195,9 +198,10 @@ and its ECO had not ended when its machine was replaced (run record "Top
 from a clean checkout"). On the new machine both were built again from an
 empty `build/` (12-24): the lane to its GDS in 4.1 hours with every
 stage's figure as before, signed off again under the release bars (3,199
-s), and the top up to global route with the same figures, then into
-detailed route on 12 threads. No sign-off run of the top of this round
-exists yet, and no release has been made.
+s), and the top through detailed route with the same figures (7,119 s on
+12 threads, 0 markers), its ECO and final stage (0 markers, after 510
+left by the ECO's route) and its GDS. No sign-off run of the top of this
+round exists yet, and no release has been made.
 
 Two flow changes came with it. The ECO no longer routes the whole block
 again: it reads the route stage's SPEF instead of extracting the database
@@ -246,12 +250,21 @@ its extraction, with 146 slew and capacitance misses (`r9`: 15; the worst
 with 204 buffers and 42 resized cells and added 282 hold buffers, 486
 cells in all and 3,537 nets to route. Its route met DRT-1231 in the third
 pass at the D pin of a gather FIFO register (the net of a placement
-buffer), routed that net again and started the route over; the second
-call went past that place without the error and was in its third pass
-when the session closed. A wider retry (the small nets around
-such a pin, and a stop on a pin refused twice) is in the flow from
-commit `2582712`, not yet met in a route. The figures of the rows below for the top are
-`r9`'s until `base` has its sign-off run.
+buffer), routed that net again and started the route over; the machine
+was replaced before it ended. Built again on 12-24, the top repeated
+every figure to the ECO's repair, and the ECO's route, now on 12 threads,
+was refused the same pin in the same pass. The wider retry of commit
+`2582712` (the refused net and the 63 small nets around its pins) worked
+as written, since the second call refused no pin, but that call did not
+converge: it stopped at 510 router markers (274 metal spacing, 94 shorts,
+most on M2 in the top's logic between the lanes, 240 on clock nets that
+the router had torn up), unchanged over its last ten passes, which took
+no time. The final stage's route, in a new session on the same wires,
+cleared all 510 and ended with no marker, and the GDS was written (run
+record "Top from a clean checkout", section "ECO of 12-24"). Setup after
+the ECO's SLVT step was +7.77 ps and hold -27.67 ps on its extraction;
+the final database has no sign-off run yet, so the figures of the rows
+below for the top are `r9`'s.
 
 Top, last routed run with a sign-off run, `harq_top/r9` (commit `5f6131c`, on the lanes of
 `harq_lane/r6`). It left detailed route at -25.0 ps, and its ECO, which
