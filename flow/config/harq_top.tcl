@@ -176,6 +176,11 @@ set eco(hold_guard) 1
 # new cell are routed again with them.
 set eco(repeater) BUFx4f_ASAP7_75t_L
 set eco(hold_cell) BUFx2_ASAP7_75t_R
+# A hold endpoint takes delay cells in a chain until it is timed at this
+# slack (ps) or better, with at most eco_fix(hold_cells) cells: the new cells'
+# wires and sign-off's extraction of the rerouted nets are not known yet
+set eco_fix(hold_target) 10
+set eco_fix(hold_cells) 4
 set eco(neighbour_reach) 2.0
 set eco(neighbour_pins) 4
 # A pin that the ECO's route finds without an access point (DRT-1231) has

@@ -67,8 +67,11 @@ puts "eco_fix: [dict size $nets] nets over the slew or capacitance limit"
 # The ECO's hold repair comes before it routes the block again, with the
 # clock nets, so the new wires can leave a few hold misses (harq_top/r9:
 # -14.6 ps at FF on a scan hop). With eco(hold_cell), each endpoint under
-# zero on the ECO's last extraction gets that cell in front of it.
+# zero on the ECO's last extraction gets that cell in front of it, and more
+# of them in a chain until the endpoint is timed at eco_fix(hold_target) or
+# better (below, Delay cells).
 set hold_pins {}
+set hold_names {}
 if {[info exists eco(hold_cell)] && !([info exists ::env(ECO_FIX_REPEATERS)] && !$::env(ECO_FIX_REPEATERS))} {
   foreach corner {SS FF} {
     read_spef -corner $corner $run_dir/10_eco_after.spef
@@ -85,6 +88,7 @@ if {[info exists eco(hold_cell)] && !([info exists ::env(ECO_FIX_REPEATERS)] && 
   foreach {pin slack} $hold_pins {
     puts [format "eco_fix: hold %.1f ps at %s" $slack $pin]
   }
+  set hold_names [lmap {pin slack} $hold_pins {set pin}]
   set hold_pins [lmap {pin slack} $hold_pins {db_iterm $pin}]
   puts "eco_fix: [llength $hold_pins] hold endpoints under zero"
 }
@@ -99,7 +103,30 @@ if {[info exists ::env(ECO_FIX_REPEATERS)] && !$::env(ECO_FIX_REPEATERS)} {
 if {[dict size $nets] > 0 && ![info exists eco(repeater)]} {
   puts "eco_fix: no repeater set for $level, the misses stay"
 }
+# Router markers that the ECO's route left
+# A detailed route that met DRT-1231 and called the router again in the
+# same session can stop with markers that it no longer works on: in
+# harq_top/base of 12-24 the second call ended at 510 markers, its last
+# nine passes taking no time, and a route in a new session on the same
+# wires took them to 0. This session routes again whenever the ECO's report
+# lists a marker, with or without misses to mend.
+set report $run_dir/10_eco_drc.rpt
+if {![file exists $report]} {
+  error "eco_fix: no report $report"
+}
+set eco_markers 0
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr eco_markers
+  }
+}
+close $channel
+puts "eco_fix: $eco_markers router markers left by the ECO's route"
+set routed 0
+
 if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repeater)]} {
+  set routed 1
   set fillers [save_fillers]
   global_route -start_incremental
 
@@ -144,22 +171,69 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
     puts "eco_fix: $name, [llength $loads] loads, repeater at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
     incr number
   }
-  foreach iterm $hold_pins {
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [$db findMaster $eco(hold_cell)] eco_repeater_hold_$number]
-    set output [odb::dbNet_create $block eco_repeater_net_$number]
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    if {$net ni $changed} {
-      lappend changed $net
+  # Delay cells
+  # One cell in front of a hold endpoint gains less than its own delay,
+  # because the driver before it then sees only the cell's input instead of
+  # the endpoint's: in harq_top/base of 12-24 a BUFx2 of 27.3 ps in front of
+  # the pool's bank 2 SRAM data pin took its hold slack at FF from -27.67 ps
+  # to -13.0 ps in sign-off. So the endpoints are timed again after each
+  # round, and those still under eco_fix(hold_target) take one more cell, at
+  # most eco_fix(hold_cells) in all. The old net keeps its extracted wire up to
+  # the cells, which stand at the endpoint, and the cells' own nets are
+  # timed without wire, which gives them less delay than they will have.
+  # An endpoint whose setup slack falls under eco(setup_margin) takes no
+  # further cell.
+  set hold_count [dict create]
+  for {set round 1} {$round <= $eco_fix(hold_cells)} {incr round} {
+    set short {}
+    foreach name $hold_names iterm $hold_pins {
+      if {$round > 1} {
+        set path [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+        set late [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $path] || ![llength $late]} {
+          error "eco_fix: no timing path to $name"
+        }
+        set slack [get_property $path slack]
+        set setup [get_property $late slack]
+        puts [format "eco_fix: round %d, hold %.1f ps, setup %.1f ps at %s after %d cells" \
+          $round $slack $setup $name [dict get $hold_count $name]]
+        if {$slack >= $eco_fix(hold_target)} {
+          continue
+        }
+        if {$setup < $eco(setup_margin)} {
+          puts "eco_fix: $name keeps its hold miss, its setup slack is under $eco(setup_margin) ps"
+          continue
+        }
+      }
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set buffer [odb::dbInst_create $block [$db findMaster $eco(hold_cell)] eco_repeater_hold_$number]
+      set output [odb::dbNet_create $block eco_repeater_net_$number]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {$net ni $changed} {
+        lappend changed $net
+      }
+      lappend changed $output
+      dict incr hold_count $name
+      lappend short $name
+      incr number
     }
-    lappend changed $output
-    incr number
+    if {![llength $short]} {
+      break
+    }
+  }
+  foreach name $hold_names {
+    set path [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    set slack [get_property $path slack]
+    puts [format "eco_fix: %s, %d delay cells, hold %.1f ps before the route" $name [dict get $hold_count $name] $slack]
+    if {$slack < $eco_fix(hold_target)} {
+      puts "eco_fix: $name stays under the hold target of $eco_fix(hold_target) ps"
+    }
   }
   global_connect
 
@@ -210,6 +284,13 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
   if {$violations > 0} {
     puts "eco_fix: $violations router violations left, see 10_fix_drc.rpt"
   }
+}
+if {!$routed && $eco_markers > 0} {
+  route_eco $run_dir/10_fix_drc.rpt $run_dir/10_fix_route.txt
+  set violations [detailed_route_num_drvs]
+  puts "eco_fix: $violations violations after detailed route of the ECO's markers"
+  check_antennas -report_file $run_dir/10_fix_antenna.rpt
+  global_connect
 }
 cell_summary "final"
 
