@@ -188,13 +188,18 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
     set short {}
     foreach name $hold_names iterm $hold_pins {
       if {$round > 1} {
+        # A search frees the paths of the one before, so each slack is
+        # read before the next search
         set path [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
-        set late [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $path] || ![llength $late]} {
-          error "eco_fix: no timing path to $name"
+        if {![llength $path]} {
+          error "eco_fix: no hold path to $name"
         }
         set slack [get_property $path slack]
-        set setup [get_property $late slack]
+        set path [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $path]} {
+          error "eco_fix: no setup path to $name"
+        }
+        set setup [get_property $path slack]
         puts [format "eco_fix: round %d, hold %.1f ps, setup %.1f ps at %s after %d cells" \
           $round $slack $setup $name [dict get $hold_count $name]]
         if {$slack >= $eco_fix(hold_target)} {
@@ -229,6 +234,9 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
   }
   foreach name $hold_names {
     set path [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path]} {
+      error "eco_fix: no hold path to $name"
+    }
     set slack [get_property $path slack]
     puts [format "eco_fix: %s, %d delay cells, hold %.1f ps before the route" $name [dict get $hold_count $name] $slack]
     if {$slack < $eco_fix(hold_target)} {
