@@ -435,6 +435,10 @@ back to the value in parentheses.
 | ``eco(repeater)``, ``hold_cell``   | final        | cell    | unset             | BUFx4f, BUFx2     | repeater on a net over a limit, delay cell on a    |
 |                                    |              |         |                   | (RVT)             | hold miss                                          |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
+| ``eco_fix(hold_target)``,          | final        | ps,     | unset             | 10, 4             | a hold endpoint takes delay cells in a chain,      |
+| ``hold_cells``                     |              | cells   |                   |                   | timed again after each, until it reaches this      |
+|                                    |              |         |                   |                   | slack or has this many cells                       |
++------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``eco(neighbour_reach)``,          | ECO, final   | um,     | 2.0, 4, 6         | 2.0, 4, 6         | nets of at most this many pins within this reach   |
 | ``neighbour_pins``,                |              | pins,   |                   |                   | of a new or moved cell in its row are routed, and a|
 | ``access_retries``                 |              | routes  |                   |                   | route that finds a pin without access restarts at  |

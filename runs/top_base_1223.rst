@@ -266,7 +266,121 @@ made yet. The final database has no timing figure of its own yet: a
 sign-off run and the own checks were started on it too late in the
 session to end before it closed.
 
-Sign-off
---------
+Sign-off of the first final stage (12-24)
+-----------------------------------------
 
-No sign-off run and no own check of this run exists yet.
+``signoff run signoff/harq_top.toml -D run=base -D lane_run=base -j 8``
+ran from 15:08 in the clean clone, on the final database and GDS of 11:40
+and on the lane's release sign-off run of 12-24 under ``build/signoff``,
+in 3,767 s (the DRC deck took the longest)::
+
+    SIGNOFF FAIL harq_top (not signed off): 26 passed; failed: levels, record; open: slack, clocks
+
+- Timing: setup +28.9 ps at SS (``g_channel[0].u_input_stage/header_lane[0]``
+  to ``u_crossbar/lane_word[231]``), +159.9 ps at TT, +202.6 ps at FF;
+  hold +26.8 ps at SS, +9.2 ps at TT, and -13.0 ps at FF on 1 of 14,818
+  endpoints, the pool's bank 2 SRAM data pin
+  ``u_pool/g_bank[2].u_bank/u_macro/wd_in[3]``, in both modes (open under
+  ``harq_top:slack``).
+- Clocks: port skew within 36.8 ps at FF against 45.45 ps; clock slew at
+  TT 128.69 ps against 60 ps at ``u_crossbar/lane_word[110]/CLK``, 62 of
+  6,810 clock pins over (open under ``harq_top:clocks``; below).
+- IR drop 1.84% on VDD and 1.31% on VSS against 2%, with the lanes loaded;
+  power 409.6 mW on the workload at TT, lanes included.
+- DRC deck (258 rules), GDS against the database, routing (0 opens, 0
+  shorts, 0 rule violations), LVS by tracing, the RTL proof, gate-level
+  simulation, benches, coverage and mutants pass.
+- ``levels`` now finds the lane's run and passes it, so the pending row
+  ``harq_top:levels`` had nothing under it and failed for that; the row is
+  taken out.
+- ``record`` failed on ``r9``'s figures in ``runs/signoff.csv``: cell area
+  5,740.6 um2 against 6,078.2, power 409.65 mW against 62.42 (``r9`` had
+  the lanes without load), setup 0.0289 ns against 0.0063, wire length
+  588,130 um against 547,305.
+
+Own checks on the same database: scan shift passes (40 chains: the 32
+lane chains each as one flop, six core chains of 919 flops and one of
+914, and the ``ldpc_clk`` chain of 364); the layout figures pass (39,228
+cells, SLVT 4.1%, 78.0% utilization, 77.2% at the start); RC correlation
+fails with 29 of the 1,000 worst endpoints beyond 45.5 ps (mean 5.4 ps,
+deviation 18.8 ps, from -86.7 to 59.0 ps; the status outputs, where the
+estimate is pessimistic, and the crossbar's lane words). Clock tree and
+flat timing were left for the final database below.
+
+The hold miss. The final stage had put one delay cell (BUFx2 in RVT) in
+front of the pin at -27.67 ps on the ECO's extraction. Sign-off times the
+cell at 27.3 ps, but the slack rose by 14.7 ps only: the inverter before
+it now drives the cell's input and no longer the wire to the SRAM, so it
+is faster, and the worst edge changed from a falling to a rising one at
+the pin. The stage had added one cell whatever the miss.
+
+The clock slew. Timed again at TT on sign-off's TT SPEF (a one-off probe,
+not a committed check), 64 register and gate clock pins are over 60 ps:
+the crossbar's field gate ``g_fields[1]`` (an ICG) at 152.2 ps, fed by the
+leaf ``clkbuf_leaf_2_clk`` (BUFx8) over 191.1 um of wire for a span of
+144.3 um, and gate ``g_fields[3]`` at 128.2 ps over 144.3 um; five
+level-3 nets of ``g_fields[1]``'s subtree (7 to 14 pins, 82.3 to 128.7
+ps), routed on about three times their span (91.4 um for 32.6 x 7.0 um);
+one of ``g_fields[3]`` (99.2 ps), a split net (97.8 ps) and two register
+leaves (62 ps). Every one of these nets has the same wire length in
+``9_route.odb`` as in the final database, so neither the ECO nor the final
+stage made them: the tree step put the two field gates far from the leaf
+that feeds them, and the route stage gave the gated subtrees' clock
+wires, which carry the tree's non-default rule, long detours. The cure
+is in the tree step (the gates' place and the subtrees' clustering), and a
+top built again from the tree takes about 7 hours; it was not tried in
+this session.
+
+Final stage again, with delay cells timed in a chain (12-24)
+------------------------------------------------------------
+
+Two changes to the final stage (``eco_fix.tcl``), commits ``79baeae`` and
+``cb72d28``:
+
+- A hold endpoint now takes delay cells in a chain, and after each round
+  the endpoints are timed again in the same session; an endpoint still
+  under ``eco_fix(hold_target)`` (10 ps) takes one more cell, at most
+  ``eco_fix(hold_cells)`` (4) in all, and one whose setup slack falls
+  under ``eco(setup_margin)`` takes none. The old net keeps its extracted
+  wire up to the cells, which stand at the endpoint, and the cells' own
+  nets are timed without wire, which gives them less delay than they will
+  have once routed.
+- The stage routes whenever the ECO's router report lists a marker, with
+  or without misses to mend, so that markers left by a route that met
+  DRT-1231 are always taken up by a route in a new session.
+
+The new settings are in an array of their own, so only the final stage's
+stamp changed and ``make`` redid the last SLVT step (the same 10 swaps)
+and the final stage on the same ``10_eco.odb``. The lane's final stage at
+``cb72d28``, run on a copy of ``harq_lane/base``'s ``10_eco.odb``, wrote
+a ``final.odb``, DEF and netlist byte for byte the same as the lane's of
+12-24 (it has no hold cell set and its ECO left no marker), so the lane
+databases stand for that commit too.
+
+The first try stopped with signal 11 when the endpoints were timed the
+second time, and ``make``'s fallback session (``ECO_FIX_REPEATERS=0``)
+started; it was stopped by hand. Probes on a copy of ``10_slvt.odb``
+found the cause: the stage searched the hold path and then the setup path
+of an endpoint and read the hold path's slack after the second search,
+which frees the paths of the first. Each slack is now read before the
+next search. Up to its route, the stage then gave::
+
+    eco_fix: round 2, hold -17.4 ps, setup 655.7 ps at u_pool/g_bank[2].u_bank/u_macro/wd_in[3] after 1 cells
+    eco_fix: round 2, hold 3.0 ps, setup 609.4 ps at u_pool/g_bank[3].u_bank/u_macro/wd_in[26] after 1 cells
+    eco_fix: round 3, hold -6.6 ps, setup 630.8 ps at u_pool/g_bank[2].u_bank/u_macro/wd_in[3] after 2 cells
+    eco_fix: round 3, hold 14.1 ps, setup 581.7 ps at u_pool/g_bank[3].u_bank/u_macro/wd_in[26] after 2 cells
+    eco_fix: round 4, hold 4.1 ps, setup 606.6 ps at u_pool/g_bank[2].u_bank/u_macro/wd_in[3] after 3 cells
+    eco_fix: u_pool/g_bank[2].u_bank/u_macro/wd_in[3], 4 delay cells, hold 14.7 ps before the route
+    eco_fix: u_pool/g_bank[3].u_bank/u_macro/wd_in[26], 2 delay cells, hold 14.1 ps before the route
+
+The first cell's -17.4 ps on these estimates against sign-off's -13.0 ps
+on the routed one-cell database shows the estimate erring on the safe
+side by about 4 ps. Each further cell gained about 10.7 ps at FF, less
+than half the first cell's 27.3 ps of delay, since the worst edge at the
+pin is then the rising one.
+
+The stage placed four repeaters and six delay cells, routed them with 32
+neighbouring nets and the ECO's 510 markers in a new session (400, 143,
+116 and 0 markers after its four passes), and wrote the final database
+in 5,645 s: 39,232 cells, 5,740.4 um2, LVT 34,562, RVT 3,049, SLVT 1,621
+(4.1%). The GDS followed in 650 s (18:15).
