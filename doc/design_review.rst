@@ -419,7 +419,7 @@ for none, and the run that shows it. Model runs are ``make model``.
        258.5 ps after detailed route on 294 endpoints. Hold repair spent
        6,563 buffers after the tree.
      - serious
-     - Fixed in the flow. With the lanes' clock pins on it, the tree
+     - Partly fixed in the flow. With the lanes' clock pins on it, the tree
        builder balanced a macro tree of the lanes and every gated branch
        against the lanes' insertion delay with chains of its own delay
        buffers, fourteen ahead of every register and eleven ahead of the
@@ -441,10 +441,13 @@ for none, and the run that shows it. Model runs are ``make model``.
        measures every gate branch before it moves any and keeps the levels
        of the round with the smallest worst offset; on ``harq_top/base``
        of 12-23 the first round's 22.0 ps on the estimate was kept with no
-       gate moved, and hold repair took 1,241 buffers. That run's clock
-       tree check on extracted wires has not run yet.
-     - clock tree check and sign-off slack of ``harq_top/r8`` and ``r9``;
-       ``harq_top/base`` of 12-23 pending
+       gate moved, and hold repair took 1,241 buffers. The same top built
+       again on 12-24 puts its registers at 405.8 to 488.6 ps at SS once
+       routed and extracted, 56.6 ps off their mean of 432.0 ps at worst
+       against 45.5 ps, and sign-off meets setup (+28.9 ps) and hold
+       (+0.1 ps at FF). Open for the clock tree check's last 11 ps.
+     - clock tree check and sign-off slack of ``harq_top/r8``, ``r9`` and
+       ``harq_top/base`` of 12-24
    * - F14
      - The route stage of ``harq_top/r8`` printed -86.05 ps of setup on
        input ports, where a session that reads the same extracted wires
@@ -510,10 +513,23 @@ for none, and the run that shows it. Model runs are ``make model``.
        at 510 router markers, unchanged over its last ten passes, which
        took no time (240 on clock nets that the router had torn up). The
        final stage's route, in a new session on the same wires, cleared
-       them all. So the retry's second call belongs in a new session;
-       not changed yet, and no top with this ECO has a sign-off run.
+       them all. The final stage now routes in its new session whenever
+       the ECO's route left a marker, with or without misses to mend
+       (commit ``79baeae``); the retry's second call itself still runs in
+       the session that met the error. Sign-off of that top
+       (``harq_top/base`` of 12-24, final stage of ``cb72d28``) finds no
+       router marker and 128.69 ps of clock slew at TT on 62 of 6,810
+       clock pins: the crossbar's field gates ``g_fields[1]`` and
+       ``g_fields[3]`` stand 144 and 101 um from the BUFx8 leaves that
+       feed them (152.2 and 128.2 ps at their clock pins), and the
+       level-3 nets of their subtrees run on about three times their span
+       (91.4 um for 32.6 x 7.0 um). These nets have the same wires in the
+       route stage's database as in the final one, so the ECO no longer
+       adds to the slew; its cause is the tree step's placement of the
+       gates and its clustering of their subtrees, which was not changed
+       (a top built again from the tree takes about 7 hours).
        ``harq_top/r8`` passed at 57.2 ps.
-     - clock slew and router markers of the next top run
+     - sign-off clock check of ``harq_top/base`` of 12-24 (open)
    * - F15
      - Flat timing of ``harq_top/r8`` misses setup by 59.3 ps from the
        top's reset register into lane 1's ``page_free_ready``, which

@@ -1,9 +1,9 @@
 Eulachon-HARQ integration notes
 ===============================
 
-Eulachon-HARQ is one hard block (``harq_top``, 430.272 x 332.64 um in run
-``harq_top/r9``) between the rate dematcher and the LDPC decoder. Four copies
-of the lane partition (``harq_lane``, 194.724 x 130.68 um in ``harq_lane/r7``)
+Eulachon-HARQ is one hard block (``harq_top``, 430.488 x 332.64 um in run
+``harq_top/base`` of 12-24) between the rate dematcher and the LDPC decoder. Four copies
+of the lane partition (``harq_lane``, 194.832 x 130.68 um in ``harq_lane/base``)
 are placed in it as hard macros, two on each side of a spine that holds the
 descriptor table, the link table and the four pool banks. A lane has its eight
 bank SRAMs along the edge away from the spine and its 501 signal pins on M5

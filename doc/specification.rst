@@ -657,9 +657,11 @@ Floorplan
      - 16.72 x 21.6
      - 361
 
-The lane die is 194.724 x 130.68 um (25,447 um2, 1.49:1, run
-``harq_lane/r6``) and the top die 430.272 x 332.64 um (143,126 um2, 1.29:1,
-run ``harq_top/r8``), as the routed databases give them. The first plan
+The lane die is 194.832 x 130.68 um (25,460.6 um2, 1.49:1, run
+``harq_lane/base`` of 12-24) and the top die 430.488 x 332.64 um (143,197.5
+um2, 1.29:1, run ``harq_top/base`` of 12-24, the release), as the routed
+databases give them (``harq_lane/r6``: 194.724 x 130.68 um; ``harq_top/r8``:
+430.272 x 332.64 um). The first plan
 sized the lane from a cell estimate. At RTL freeze the sizes were corrected
 to the synthesized design, and the die area of each level must now stay
 within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
@@ -674,14 +676,14 @@ within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
    * - ``harq_lane``
      - about 25,000 cells, 160 x 100 um (1.6:1)
      - about 73,000 cells, about 195 x 130 um (1.5:1)
-     - 73,400 cells synthesized (``harq_lane/r6``), 194.724 x 130.68 um
-       (``harq_lane/r6``)
+     - 73,484 cells synthesized, 194.832 x 130.68 um (``harq_lane/base``
+       of 12-24; ``harq_lane/r6``: 73,400 cells, 194.724 x 130.68 um)
    * - ``harq_top``, own logic
      - about 17,000 cells, 355 x 258 um (1.38:1)
      - about 31,000 cells, about 448 x 320 um
      - 34,548 cells synthesized, 31,281 of them without buffers and ties
-       (``harq_top/r7``, whose netlist ``r8`` shares), 430.272 x 332.64 um
-       (``harq_top/r8``)
+       (``harq_top/r7``; ``harq_top/base`` of 12-24 also synthesizes to
+       34,548), 430.488 x 332.64 um (``harq_top/base`` of 12-24)
 
 Utilization counts standard cells and macros over the core area, before
 scan, clock tree and repair. The flow derives the lane outline from the

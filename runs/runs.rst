@@ -509,6 +509,26 @@ macros.
      - 0 router markers after the final stage (510 after the ECO's route)
      - 5,701 at global route
      - 38,736 at global route
+   * - harq_top/base of 12-24, first sign-off run
+     - 12-24 16:11
+     - whole sign-off run (3,767 s at ``-j 8``) on the final database of 11:40: SIGNOFF FAIL on hold, on two pending rows with nothing under them and on the record of ``r9``; open clock slew at TT
+     - +28.9 (sign-off, SS)
+     - 0
+     - -13.0 at FF (sign-off)
+     - 0
+     - 0 deck violations, 0 router markers
+     - 5,740.6
+     - 39,228
+   * - harq_top/base of 12-24, final stage of cb72d28
+     - 12-24 18:15 (GDS)
+     - the final stage again on the same ECO database, with delay cells chained and timed after each (5,645 s), and the GDS; sign-off 2,603 s at ``-j 12``: hold met, clock slew at TT open
+     - +28.9 (sign-off, SS)
+     - 0
+     - +0.1 at FF, +26.8 at SS (sign-off)
+     - 0
+     - 0 deck violations, 0 router markers
+     - 5,740.9
+     - 39,232
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -557,6 +577,7 @@ Records
    top_stitch_by_branch
    lane_base_1223
    top_base_1223
+   release_1_0
 
 Pictures
 --------
@@ -581,7 +602,11 @@ top's logic on both sides, densest at the west end (input stages and
 descriptor table) and the east end (gather and its FIFOs), and ``clk``
 entering from the south channel.
 
-``harq_lane_base_final.png`` is the final database of ``harq_lane/base`` of
+``harq_top_base_final.png`` is the final database of ``harq_top/base`` of
+12-24 after the final stage of ``cb72d28``: the four lanes 2 x 2 around
+the spine, the spine's SRAMs in the middle with the top's logic on both
+sides, and the routed spine between the lanes. ``harq_lane_base_final.png``
+is the final database of ``harq_lane/base`` of
 12-23, and ``harq_lane_r4_final.png``, ``harq_top_r5_final.png``,
 ``harq_lane_r6_final.png``, ``harq_top_r7_final.png`` and
 ``harq_top_r8_final.png`` are the final databases of ``harq_lane/r4``,

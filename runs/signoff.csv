@@ -15,16 +15,16 @@ harq_lane,timed_endpoints,28714
 harq_lane,wire_length_um,523270
 harq_top,bench_cross_llr_per_cycle,31.05
 harq_top,bench_llr_per_cycle,30.84
-harq_top,cell_area_um2,6078.21
-harq_top,core_area_um2,142303
-harq_top,die_area_um2,143126
+harq_top,cell_area_um2,5740.9
+harq_top,core_area_um2,142375
+harq_top,die_area_um2,143198
 harq_top,excepted_endpoints,2128
 harq_top,exceptions,18
-harq_top,hold_slack_ns,-0.014621
+harq_top,hold_slack_ns,0.000117
 harq_top,max_delays_ns,11.742
 harq_top,period_ns,0.909
-harq_top,power_mw,62.4202
-harq_top,setup_slack_ns,0.006296
+harq_top,power_mw,409.649
+harq_top,setup_slack_ns,0.028941
 harq_top,synth_cells,34548
 harq_top,timed_endpoints,30283
-harq_top,wire_length_um,547305
+harq_top,wire_length_um,588133

@@ -384,3 +384,64 @@ neighbouring nets and the ECO's 510 markers in a new session (400, 143,
 116 and 0 markers after its four passes), and wrote the final database
 in 5,645 s: 39,232 cells, 5,740.4 um2, LVT 34,562, RVT 3,049, SLVT 1,621
 (4.1%). The GDS followed in 650 s (18:15).
+
+Sign-off of the second final stage (12-24)
+------------------------------------------
+
+``signoff run ... -j 12`` from 18:19 at ``cb72d28``, in 2,603 s::
+
+    SIGNOFF FAIL harq_top (not signed off): 26 passed; failed: slack, levels, record; open: clocks
+
+``slack`` and ``levels`` failed only because their pending rows had
+nothing under them any more, and ``record`` on ``r9``'s figures; the rows
+were taken out (commit ``d2c4e16``) and a run with ``--record`` followed
+(next section).
+
+- Setup +28.9 ps at SS (as before), +159.9 ps at TT, +202.6 ps at FF.
+- Hold met in both modes: +26.8 ps at SS, +16.2 ps at TT, +0.1 ps at FF.
+  The pool's bank 2 and bank 3 data pins that the stage mended are off
+  the worst list; the worst at FF is now the address pin of the bank 1
+  SRAM (``u_pool/g_bank[1].u_bank/u_macro/addr_in[4]``), which the ECO's
+  extraction had not put under zero and which nothing mended. A margin
+  of 0.1 ps is met but leaves nothing for a different extraction.
+- Clock slew at TT unchanged, 128.69 ps on 62 of 6,810 pins (open).
+- Port skew within 36.8 ps at FF; slew and capacitance within the limits
+  at every corner (worst data slew 0.282 ns at SS against 0.32 ns).
+- IR drop 1.84% on VDD and 1.31% on VSS; power 409.65 mW; DRC, LVS by
+  tracing, routing, the RTL proof and every bench pass.
+
+Own checks on this database:
+
+- Scan shift passes (40 chains) and the layout figures pass (SLVT 4.1%,
+  78.0% utilization).
+- RC correlation fails: 29 of the 1,000 worst endpoints beyond 45.5 ps
+  (mean 5.0 ps, deviation 18.7 ps, from -85.6 to 59.0 ps).
+- Clock tree fails: register clock pins at 405.8 to 488.6 ps at SS around
+  432.0 ps, 477 of 6,442 more than 45.5 ps off, the worst 56.6 ps (a free
+  register leaf of the pool), then the input stages' header gate
+  branches (up to 53.9 ps) and channel 3's gather FIFO entry gates (up to
+  51.2 ps); at FF 7 pins beyond, 50.3 ps at worst (``r9``: 374.2 to 520.0
+  ps at SS, 97.4 ps off).
+- Flat timing with ``harq_lane/base`` fails setup by 6.4 ps at SS on 10
+  endpoints (TNS -45.1 ps): the pool's ``request_valid[1]`` register,
+  clocked at 475.4 ps, into lane 2's pool read data registers, clocked at
+  392.5 ps, through three of the lane's hold buffers at its input (89.5 ps
+  for the first, on the wire from the top). Hold passes, +22.8 ps at SS
+  and +28.2 ps at FF across the boundary (skew -5.8 to 84.4 ps). ``r9``
+  missed setup by 20.8 ps on 9 endpoints.
+
+Sign-off with the figures recorded (12-24)
+------------------------------------------
+
+At ``d2c4e16`` (the pending rows ``harq_top:slack`` and ``harq_top:levels``
+taken out), ``signoff run signoff/harq_top.toml -D run=base -D
+lane_run=base -j 12 --record`` from 19:09 on the same databases::
+
+    SIGNOFF OPEN harq_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's figures to ``runs/signoff.csv`` in place of ``r9``'s:
+cell area 5,740.9 um2, die 143,198 um2, wire length 588,133 um, power
+409.649 mW, setup +0.028941 ns, hold +0.000117 ns. The hand-off views of
+the top were written by ``make LEVEL=harq_top RUN=base LANE_RUN=base
+handoff-level`` in the same clone. This run is the top of release 1.0
+(run record "Release 1.0").

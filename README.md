@@ -11,29 +11,36 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Routed lane, run harq_lane/base of 12-23: eight bank SRAMs along the north edge, logic below, ports on the south edge](runs/harq_lane_base_final.png)
 
-![Routed top, run harq_top/r9: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_r9_final.png)
+![Routed top, run harq_top/base of 12-24: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_base_final.png)
 
-The design is **not signed off**. The lane of the current RTL was built by
-`make` from a clean checkout (run `harq_lane/base` of 12-23, commit
-`a16e967`, rebuilt the same by `make` at any later commit of this round,
-and built again on a new machine as `harq_lane/base` of 12-24 at `2582712`
-with every figure repeated to the picosecond) and signs off (SIGNOFF PASS): it meets setup (+15.4 ps at SS) and hold (+9.9 ps) on its extracted wires
-after an ECO that routed only the 1,731 nets it changed, and its own clock
-tree, layout and scan checks pass; RC correlation and the placement
-margin do not (Status). The same databases pass sign-off's release bars
-too (`signoff run --release`, SIGNOFF PASS, 29 checks, on 12-23 and again
-on 12-24). The top of this round (`harq_top/base`, on that lane's views)
-was routed with no router marker on 12-23 (-11.25 ps and hold -32.2 ps
-extracted before its ECO), but its machine was replaced while the ECO was
-routing; built again on 12-24, it repeated every figure through detailed
-route, and to its GDS with no router marker, but has no sign-off run
-yet (Status). The last top
-with an ECO and a sign-off run is
-`harq_top/r9`, on the lanes of `harq_lane/r6`, which meets setup (+6.3 ps at
-SS) and misses hold by 14.6 ps at FF on two scan hops and the clock slew
-limit on one gated leaf of the crossbar (113.8 ps at TT against 60 ps).
-Flat timing across the lane boundary misses by 20.8 ps at SS there, and the
-clock tree check finds the top's registers up to 97.4 ps from their mean.
+The design is **not signed off as a whole**: the lane signs off, and the
+top ends SIGNOFF OPEN on one listed item, the clock slew of the
+crossbar's gated clocks at TT. Both levels of this round were built by
+`make` from a clean checkout on an empty `build/` on 12-24 (runs
+`harq_lane/base` and `harq_top/base`); the top's last stage was built
+again at commit `cb72d28` on the same ECO database, and the lane's last
+stage at that commit gives the same database byte for byte.
+
+- Lane, `harq_lane/base`: **SIGNOFF PASS**, and under the release bars
+  (`signoff run --release`, 29 checks). Setup +14.5 ps at SS and hold
+  +9.9 ps at FF on its extracted wires; its own clock tree, layout and
+  scan checks pass; RC correlation (19 endpoints beyond 5% of the period)
+  and the stage margins do not.
+- Top, `harq_top/base` on the lane's views: setup +28.9 ps at SS, hold
+  +0.1 ps at FF and +26.8 ps at SS, no slew or capacitance over, IR drop
+  1.84%, DRC and LVS by tracing clean, RTL proof passed; open: clock
+  slew at TT, 128.69 ps against 60 ps on 62 of 6,810 clock pins (two
+  crossbar field gates far from the leaf that feeds them, and their
+  subtrees' long wires from the route stage). Its own checks miss the
+  clock tree balance (registers up to 56.6 ps from their mean at SS
+  against 45.5 ps), RC correlation (29 endpoints beyond) and flat timing
+  across the lane boundary (-6.4 ps at SS on 10 endpoints into lane 2).
+
+Release 1.0 is the tag `v1.0`: these databases, their sign-off runs, own
+checks and hand-off views, with the figures above (run record "Release
+1.0"). It is released with the top's listed misses open: the top is
+not signed off.
+
 See Status, and `signoff/pending` for every open item with its figure.
 
 ## Targets and results
@@ -41,27 +48,27 @@ See Status, and `signoff/pending` for every open item with its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +14.5 ps, extracted (`r7`: +13.8 ps) | harq_lane/base of 12-23, sign-off |
-| Core clock, top | 909 ps | met: +6.3 ps, extracted (`r8`: +19.5 ps) | harq_top/r9, sign-off |
+| Core clock, top | 909 ps | met: +28.9 ps at SS, extracted (`r9`: +6.3 ps) | harq_top/base of 12-24, sign-off |
 | Hold at FF and SS, lane | met | met: +9.9 ps at FF, +22.8 ps at SS | harq_lane/base of 12-23, sign-off |
-| Hold, top | met | missed: -14.6 ps at FF on 2 scan hops after the ECO's last route (`r8`: +0.2 ps) | harq_top/r9, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner, clock slew 23.5 ps; top: met (`r8`: 4 pins over), clock slew missed, 113.8 ps at TT against 60 ps on 29 pins of one crossbar leaf (`r8`: 57.2 ps) | harq_lane/base of 12-23, harq_top/r9, sign-off |
+| Hold, top | met | met: +0.1 ps at FF (an SRAM address pin of the pool that no stage mended), +16.2 ps at TT, +26.8 ps at SS; the first final stage of the same run left -13.0 ps at FF (`r9`: -14.6 ps) | harq_top/base of 12-24, sign-off |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 23.5 ps; top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
 | Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of 12-23 |
-| Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 44,104 placed and routed | harq_top/r9 |
-| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.832 x 130.68 um (25,460.6 um2), top 430.272 x 332.64 um (143,125.7 um2): met | harq_lane/base of 12-23, harq_top/r9, sign-off goals |
-| SLVT share | at most 25% | 19.7% (lane), 1.4% (top) | harq_lane/base of 12-23, harq_top/r9 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.85%; top 1.80% (VDD), 1.30% (VSS) with the lanes loaded (`r8`); `r9` read 1.74% without the lanes' load (levels check failed) | harq_lane/base of 12-23, harq_top/r8 and r9, sign-off |
-| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 judged deck markers (300 of 1,496 windows), 0 shorts, 0 opens | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/r9) |
+| Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 39,232 placed and routed (`r9`: 44,104) | harq_top/r9 (synthesis, the same netlist since), harq_top/base of 12-24 |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.832 x 130.68 um (25,460.6 um2), top 430.488 x 332.64 um (143,197.5 um2): met | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off goals |
+| SLVT share | at most 25% | 19.7% (lane), 4.1% (top) | harq_lane/base of 12-23, harq_top/base of 12-24 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.85%; top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/base of 12-24) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.84 | testbench run workload |
 | Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
 | First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
-| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/r9, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 374.2 to 520.0 ps at SS, worst 97.4 ps off the mean of 422.6 ps (`r8`: 378.9 to 487.3 ps) | clock tree check, harq_lane/base of 12-23, harq_top/r9 |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 48 beyond, mean -0.8 ps (missed; `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/r9 |
-| Flat timing | met across the hierarchy | missed: setup -20.8 ps at SS on 9 endpoints into the lanes (TNS -53.4 ps; `r8`: -59.3 ps on 39); hold -14.6 ps at FF on the top's two scan hops, +4.6 ps across the boundary | harq_top/r9 with harq_lane/r6 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) | harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO) |
+| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of 12-23, harq_top/base of 12-24 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/base of 12-24 |
+| Flat timing | met across the hierarchy | missed: setup -6.4 ps at SS on 10 endpoints from the pool into lane 2 (TNS -45.1 ps; `r9`: -20.8 ps on 9, `r8`: -59.3 ps on 39); hold met, +22.8 ps at SS, +28.2 ps at FF across the boundary | harq_top/base of 12-24 with harq_lane/base of 12-24 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) | harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO); both repeated to the picosecond on 12-24 |
 
 ## Use
 
@@ -92,12 +99,12 @@ run 3,259 s at `-j 4`; on 12-24, on a new machine, the lane took 4.1
 hours (7,776 s in detailed route), its release sign-off run 3,199 s, and
 the top from the lane's GDS to the end of global route 48 minutes, its
 detailed route 7,119 s on 12 threads and its ECO 11,360 s up to the
-SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s. Other targets:
+SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s (5,645 s with the chained delay cells of `cb72d28`); the top's whole sign-off run took 3,767 s at `-j 8` and 2,603 s at `-j 12`. Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells on the last misses, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
@@ -200,8 +207,13 @@ empty `build/` (12-24): the lane to its GDS in 4.1 hours with every
 stage's figure as before, signed off again under the release bars (3,199
 s), and the top through detailed route with the same figures (7,119 s on
 12 threads, 0 markers), its ECO and final stage (0 markers, after 510
-left by the ECO's route) and its GDS. No sign-off run of the top of this
-round exists yet, and no release has been made.
+left by the ECO's route) and its GDS. The top's first sign-off run found
+hold -13.0 ps at FF on one SRAM data pin that the final stage had given a
+single delay cell; the final stage now chains delay cells and times each
+endpoint again after each one (commit `cb72d28`), and built again on the
+same ECO database it met hold. The top ends SIGNOFF OPEN on the clock
+slew at TT alone (run record "Top from a clean checkout", sections from
+"Sign-off of the first final stage" on).
 
 Two flow changes came with it. The ECO no longer routes the whole block
 again: it reads the route stage's SPEF instead of extracting the database
@@ -263,10 +275,22 @@ no time. The final stage's route, in a new session on the same wires,
 cleared all 510 and ended with no marker, and the GDS was written (run
 record "Top from a clean checkout", section "ECO of 12-24"). Setup after
 the ECO's SLVT step was +7.77 ps and hold -27.67 ps on its extraction;
-the final database has no sign-off run yet, so the figures of the rows
-below for the top are `r9`'s.
+the final stage put four repeaters and, with the chained delay cells of
+`cb72d28`, six delay cells in (four at the pool's bank 2 SRAM data pin,
+two at bank 3's), and routed them with the 510 markers in a new session
+to none (5,645 s). Sign-off: setup +28.9 ps at SS, hold +0.1 ps at FF,
++16.2 ps at TT and +26.8 ps at SS, no slew or capacitance over, IR drop
+1.84% (VDD) and 1.31% (VSS) with the lanes loaded, 409.65 mW on the
+workload at TT, DRC, LVS by tracing, routing, the RTL proof, benches,
+coverage and mutants pass; the clock slew at TT stays open (128.69 ps
+on 62 pins; the two crossbar field gates stand 144 and 101 um from the
+leaf that feeds them, and their subtrees' wires, unchanged since the
+route stage, run about three times their span). Own checks: scan shift
+and layout figures pass; the clock tree (56.6 ps off the mean at
+worst), RC correlation (29 beyond) and flat timing (-6.4 ps at SS into
+lane 2) fail, each a listed miss.
 
-Top, last routed run with a sign-off run, `harq_top/r9` (commit `5f6131c`, on the lanes of
+Top of the round before, `harq_top/r9` (commit `5f6131c`, on the lanes of
 `harq_lane/r6`). It left detailed route at -25.0 ps, and its ECO, which
 routed the whole block, closed setup at +6.3 ps and left two hold misses
 on scan hops into the pool's command registers (-14.6 ps at FF) and a
