@@ -23,6 +23,7 @@ module harq_gather_output
   output logic [OUT_BEAT_BITS-1:0] out_llr
 );
 
+  logic                  offer;
   logic                  out_held;
   logic [BEATS_BITS-1:0] remaining;
   logic                  padding;
@@ -31,36 +32,41 @@ module harq_gather_output
   logic                  take;
   logic                  drop;
 
+  // The register's beat is hidden from the port as soon as the synchronized
+  // reset falls, because the flops take the reset only at the next edge and
+  // the decoder would take the beat there. The rewind then puts it back.
+  assign out_valid = offer && rst_n;
+
   // out_held marks a beat in the output register that is still counted in
   // the FIFO, so a decoder-side reset can put it back
-  assign slot_free = !out_valid || out_ready;
+  assign slot_free = !offer || out_ready;
   assign pad = padding && remaining != '0;
   assign take = rst_n && core_rst_n && !pad && fifo_valid && slot_free
              && (fifo_first || remaining != '0);
-  assign drop = rst_n && core_rst_n && !pad && fifo_valid && !out_valid
+  assign drop = rst_n && core_rst_n && !pad && fifo_valid && !offer
              && !fifo_first && remaining == '0;
 
   assign fifo_fetch = take || drop;
-  assign fifo_commit = rst_n && core_rst_n && ((out_valid && out_ready && out_held) || drop);
+  assign fifo_commit = rst_n && core_rst_n && ((offer && out_ready && out_held) || drop);
   assign fifo_rewind = !rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      offer <= 1'b0;
       out_held <= 1'b0;
       remaining <= '0;
       padding <= 1'b0;
     end else begin
       if (take) begin
-        out_valid <= 1'b1;
+        offer <= 1'b1;
         out_held <= 1'b1;
         remaining <= fifo_first ? fifo_beats - 1'b1 : remaining - 1'b1;
       end else if (pad && slot_free) begin
-        out_valid <= 1'b1;
+        offer <= 1'b1;
         out_held <= 1'b0;
         remaining <= remaining - 1'b1;
-      end else if (out_valid && out_ready) begin
-        out_valid <= 1'b0;
+      end else if (offer && out_ready) begin
+        offer <= 1'b0;
         out_held <= 1'b0;
       end
 
