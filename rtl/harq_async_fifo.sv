@@ -40,6 +40,8 @@ module harq_async_fifo #(
   logic [PTR_BITS-1:0] commit_gray;
   logic [PTR_BITS-1:0] commit_gray_sync;
   logic                write_resync;
+  logic                read_live;
+  logic                read_live_sync;
   logic                write_resync_next;
   logic                write_push;
   logic                write_armed;
@@ -51,8 +53,11 @@ module harq_async_fifo #(
   // After a reset of one side the other side's synchronized pointer can
   // still hold its old value for a few cycles. We treat the FIFO as full
   // (write side) or empty (read side) until that pointer reads the reset
-  // value, so a short reset cannot move stale entries.
-  assign write_resync_next = write_resync && commit_gray_sync != write_gray;
+  // value, so a short reset cannot move stale entries. A stale commit
+  // pointer can equal the reset value, and with read_clk stopped the read
+  // side takes its reset only when the clock runs again, so the write side
+  // also waits for read_live, which the read side's reset clears at once.
+  assign write_resync_next = write_resync && !(read_live_sync && commit_gray_sync == write_gray);
 
   // write_ready is registered and computed for the pointer after this
   // cycle's push, so a push needs room for two words, and a commit frees its
@@ -82,6 +87,14 @@ module harq_async_fifo #(
     .clk     (write_clk),
     .async_in(commit_gray),
     .sync_out(commit_gray_sync)
+  );
+
+  harq_sync #(
+    .WIDTH(1)
+  ) u_live_sync (
+    .clk     (write_clk),
+    .async_in(read_live),
+    .sync_out(read_live_sync)
   );
 
   // Entries
@@ -122,6 +135,16 @@ module harq_async_fifo #(
     .async_in(write_gray),
     .sync_out(write_gray_sync)
   );
+
+  // Low from the assertion of the read side's reset to the first read_clk
+  // edge after its release, by which edge every read pointer is reset
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_live <= 1'b0;
+    end else begin
+      read_live <= 1'b1;
+    end
+  end
 
   assign read_valid = !read_resync && write_gray_sync != to_gray(fetch_ptr);
   assign read_data = entry[fetch_ptr[PTR_BITS-2:0]];
