@@ -25,6 +25,13 @@ PYTHON_EXE ?= python3
 $(shell mkdir -p build)
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# The lane is synthesized from its own files, so that a change of the top's
+# RTL leaves the lane's run alone. A module missing here stops synthesis.
+LANE_RTL := $(addprefix rtl/,harq_pkg.sv harq_lane.sv harq_lane_skid.sv harq_lane_sender.sv \
+	harq_combiner.sv harq_encoder.sv harq_packer.sv harq_unpacker.sv harq_unpack_fetch.sv \
+	harq_unpack_window.sv harq_unpack_decoder.sv harq_bank_interface.sv harq_sram_256x64.sv)
+SYNTH_RTL := $(if $(filter harq_lane,$(LEVEL)),$(LANE_RTL),$(RTL))
+export SYNTH_RTL
 TECH := build/tech/tech.tcl
 LAYER_RC_FIT := $(wildcard flow/tech/layer_rc_fit.tcl)
 SDC_FUNC := constraints/$(LEVEL)_func.sdc /opt/signoff/sdc.tcl
@@ -71,7 +78,7 @@ global-place: $(RUN_DIR)/5_global_place.odb
 place: $(RUN_DIR)/6_place.odb
 
 $(RUN_DIR)/1_synth.stamp: FORCE | $(TECH)
-	$(call stamp,$(RTL) flow/stages/synth.tcl flow/abc_speed.script,design synth)
+	$(call stamp,$(SYNTH_RTL) flow/stages/synth.tcl flow/abc_speed.script,design synth)
 
 # The top is floorplanned around the lane's view, which must be set before
 # the rules that name it

@@ -14,9 +14,10 @@ foreach lib $all_libs {
 }
 
 # RTL
-# The package comes first, then every module. Slang elaborates only what the
-# top instantiates, and a hardened lane stays a black box at the top.
-set sources [concat rtl/harq_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/harq_pkg.sv]]]
+# The package comes first, then the level's modules (SYNTH_RTL from make).
+# Slang elaborates only what the top instantiates, and a hardened lane stays
+# a black box at the top.
+set sources [concat rtl/harq_pkg.sv [lsort [lsearch -all -inline -not $::env(SYNTH_RTL) rtl/harq_pkg.sv]]]
 set slang_args [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $design(top)]
 foreach module $design(blackboxes) {
   lappend slang_args --blackboxed-module $module
