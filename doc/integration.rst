@@ -101,7 +101,7 @@ one register stage, so all leave reset on the same edge. It is also
 synchronized into ``ldpc_clk`` to reset the output FIFO pointers, so it reaches
 the output side only while ``ldpc_clk`` runs.
 
-After ``rst_n`` rises, ``in_ready`` stays low for about 150 cycles while the
+After ``rst_n`` rises, ``in_ready`` stays low for at most 150 cycles while the
 descriptor table and free lists are rebuilt. Stored codeblocks are lost, and a
 codeblock cut short at ``out_`` is padded with zero LLRs to its full length.
 ``ldpc_rst_n`` resets only the output side. While it is low ``out_valid`` is

@@ -5,7 +5,9 @@ The block takes codeblocks on four input channels from the rate dematcher and
 returns the combined LLRs on four output channels to the LDPC decoder. Output
 channel ``c`` carries the codeblocks that entered on input channel ``c``, in
 their order of arrival. Input channels and the status run on ``clk``, the
-output channels on ``ldpc_clk``.
+output channels on ``ldpc_clk``. The two clocks may run at any ratio, and
+``ldpc_clk`` may stop while the core runs. Throughput and latency in
+nanoseconds are given for the periods in Ports.
 
 Ports
 -----
@@ -139,6 +141,9 @@ codeblocks a channel can also carry configuration beats.
    * - 47 to 18
      - not used
 
+Payload and tag bits that no field or configuration argument names are
+ignored, and so is tag bit 13 outside a codeblock.
+
 The rate dematcher pads the last group with zero LLRs, so every group holds 32
 LLRs. The output of a codeblock has as many beats as its input.
 
@@ -161,7 +166,9 @@ from bit 8 up.
    * - 2, pool low
      - bits 12 to 8: threshold, 0 to 16
      - ``status_pool_low`` is 1 while ``status_pool_free`` is below it (reset
-       value 4)
+       value 4). One threshold serves the block. Pool-low beats of one channel
+       take effect in their order, those of different channels in a free
+       order.
    * - 3, release
      - bits 14 to 8: codeblock id
      - the decoder has passed the codeblock: its descriptor is invalidated and
@@ -184,37 +191,44 @@ Otherwise the retransmission is sent out unchanged, counted as an error and
 stored as a first transmission. A header for a codeblock id whose earlier
 header or release is still being processed waits until it is done.
 
-When neither the lane nor the pool has a free page for a codeblock, the block
-still sends every output beat, stops storing that codeblock, raises
-``status_overflow`` and leaves the codeblock invalid. A later retransmission of
-it is sent uncombined and counted as an error.
+When neither the lane nor the pool has a free page for a codeblock (a lane's
+two spare pages count as its free pages), the block still sends every output
+beat, stops storing that codeblock, raises ``status_overflow`` and leaves the
+codeblock invalid. A later retransmission of it is sent uncombined and counted
+as an error.
 
 Order
 -----
 
 Within one channel codeblocks leave in their order of arrival. Between
-channels the order is free. Two channels that present headers of the same
-codeblock id in one cycle are served one after the other, in a free order, and
-the second waits until the first codeblock has been written back. A release and
-a header of the same id are served in the same way.
+channels the order is free. Headers and releases of one codeblock id are
+served in the order in which the ports took them, on any channels, and each
+waits until the one before it is done. Two taken in the same cycle are served
+one after the other in a free order.
 
 Reset
 -----
 
-``rst_n`` resets the core. While it is low and for about 150 cycles after it
+``rst_n`` resets the core. While it is low and for at most 150 cycles after it
 rises (the descriptor valid bits are cleared and the free lists rebuilt),
-``in_ready`` is low. Stored codeblocks are lost. The core reset also resets the
+``in_ready`` is low. During the core reset and the init after it the status
+outputs are not valid. They are valid, with ``status_pool_free`` at 16, once
+``in_ready`` rises. Stored codeblocks are lost. The core reset also resets the
 output FIFO pointers. A codeblock that was cut short at ``out_`` is padded with
 zero LLRs to its full length, so that the decoder keeps its framing, and the
 codeblocks still inside the block are lost. A codeblock whose first beat is
 already offered at ``out_`` (``out_valid`` high) when ``rst_n`` is asserted
-counts as started, and is padded too.
+counts as started, and is padded too. The beat offered at ``out_`` when
+``rst_n`` is asserted keeps its value until it is taken, and the rest of its
+codeblock is zero.
 
 ``ldpc_rst_n`` resets only the decoder-side output state. While it is low
 ``out_valid`` is low. Afterwards the rest of a codeblock already started at
-``out_`` is dropped and output resumes at the next first beat of a codeblock,
-so what comes out does not depend on how full the FIFO was. Storage carries on
-during a decoder-side reset, and the lanes wait on a full FIFO as usual.
+``out_`` is dropped (here a codeblock has started once its first beat has been
+taken, and one whose first beat was only offered comes out whole afterwards)
+and output resumes at the next first beat of a codeblock, so what comes out
+does not depend on how full the FIFO was. Storage carries on during a
+decoder-side reset, and the lanes wait on a full FIFO as usual.
 
 Latency and throughput
 ----------------------

@@ -433,13 +433,13 @@ Top units
 ---------
 
 Each input channel has an input stage. It registers the beat, decodes the
-tag, keeps the channel's configuration registers (steering lane, pool-low
-threshold) and handles headers and releases. At a header or release it checks
-the busy bit of the codeblock id, reads the descriptor and chooses the mode
-from the table in "Codeblock modes". The descriptor table has a single port,
-shared by the four input stages, the lane write-backs and the valid-bit
-clears. Clears take the port first, then write-backs, then header and release
-reads. A header therefore holds its channel until its read is granted.
+tag, keeps the channel's steering lane and handles headers and releases. At a
+header or release it checks the busy bit of the codeblock id, reads the
+descriptor and chooses the mode from the table in "Codeblock modes". The
+descriptor table has a single port, shared by the four input stages, the lane
+write-backs and the valid-bit clears. Clears take the port first, then
+write-backs, then header and release reads. A header therefore holds its
+channel until its read is granted.
 
 The crossbar connects the four channels to the four lanes, one codeblock at a
 time. A first transmission goes to the channel's steering lane and a
