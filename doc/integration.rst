@@ -108,8 +108,8 @@ codeblock cut short at ``out_`` is padded with zero LLRs to its full length.
 low. Afterwards the rest of a codeblock already started at ``out_`` is dropped,
 and output resumes at the next first beat. Storage goes on meanwhile. The
 testbench asserts each reset alone in mid-traffic (``rst_n`` for 4 and 20
-cycles, ``ldpc_rst_n`` for 6) and expects ``in_ready`` or ``out_valid`` low
-after four clock edges.
+cycles, ``ldpc_rst_n`` for 6), at times spread over the clock period, and
+expects ``in_ready`` or ``out_valid`` low from the first clock edge.
 
 Scan
 ~~~~
