@@ -665,6 +665,8 @@ databases give them (``harq_lane/r6``: 194.724 x 130.68 um; ``harq_top/r8``:
 sized the lane from a cell estimate. At RTL freeze the sizes were corrected
 to the synthesized design, and the die area of each level must now stay
 within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
+An outline of "about" 1.5:1 (lane) or 1.4:1 (top) must come within 5% of
+that ratio, and the lane at 1.49:1 is well within it.
 
 .. list-table::
    :header-rows: 1
