@@ -433,13 +433,13 @@ Top units
 ---------
 
 Each input channel has an input stage. It registers the beat, decodes the
-tag, keeps the channel's configuration registers (steering lane, pool-low
-threshold) and handles headers and releases. At a header or release it checks
-the busy bit of the codeblock id, reads the descriptor and chooses the mode
-from the table in "Codeblock modes". The descriptor table has a single port,
-shared by the four input stages, the lane write-backs and the valid-bit
-clears. Clears take the port first, then write-backs, then header and release
-reads. A header therefore holds its channel until its read is granted.
+tag, keeps the channel's steering lane and handles headers and releases. At a
+header or release it checks the busy bit of the codeblock id, reads the
+descriptor and chooses the mode from the table in "Codeblock modes". The
+descriptor table has a single port, shared by the four input stages, the lane
+write-backs and the valid-bit clears. Clears take the port first, then
+write-backs, then header and release reads. A header therefore holds its
+channel until its read is granted.
 
 The crossbar connects the four channels to the four lanes, one codeblock at a
 time. A first transmission goes to the channel's steering lane and a
@@ -665,6 +665,8 @@ databases give them (``harq_lane/r6``: 194.724 x 130.68 um; ``harq_top/r8``:
 sized the lane from a cell estimate. At RTL freeze the sizes were corrected
 to the synthesized design, and the die area of each level must now stay
 within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
+An outline of "about" 1.5:1 (lane) or 1.4:1 (top) must come within 5% of
+that ratio, and the lane at 1.49:1 is well within it.
 
 .. list-table::
    :header-rows: 1
