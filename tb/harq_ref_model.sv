@@ -245,18 +245,24 @@ package harq_ref_model_pkg;
     bit done;
   endclass
 
-  // Accepted input beat, waiting for its turn in the model
+  // Accepted input beat, waiting for its turn in the model. A header or
+  // release carries its codeblock id in operation_id, else -1.
   class input_event;
     in_beat_t llr;
     tag_t tag;
     realtime time_accepted;
     codeblock block;
+    longint accept_cycle;
+    int operation_id = -1;
   endclass
 
   class harq_model;
     descriptor desc[CODEBLOCKS];
-    int busy_channel[CODEBLOCKS];
     bit in_flight[CODEBLOCKS];
+
+    // Headers and releases of each id not yet served, in port order
+    input_event operations[CODEBLOCKS][$];
+    longint accept_cycle;
 
     // Configuration and status
     int steer[CHANNELS];
@@ -265,6 +271,7 @@ package harq_ref_model_pkg;
     bit overflow_flag;
     int overflow_events;
     int unsure_events;
+    int unordered_events;
 
     // Pages held beyond the stored chains until the next quiet point
     int pending_free_own[LANES];
@@ -274,8 +281,9 @@ package harq_ref_model_pkg;
     // Pool pages of old copies that each lane's combines are still reading
     int old_pool[LANES];
 
-    // Input side of each channel
+    // Input side of each channel, with the framing as the port sees it
     input_event waiting[CHANNELS][$];
+    int port_remaining[CHANNELS];
     bit in_codeblock[CHANNELS];
     int beat_index[CHANNELS];
     codeblock current_block[CHANNELS];
@@ -301,12 +309,13 @@ package harq_ref_model_pkg;
         desc[i].values.delete();
         desc[i].own_pages = 0;
         desc[i].pool_pages = 0;
-        busy_channel[i] = -1;
         in_flight[i] = 0;
+        operations[i].delete();
       end
       for (int c = 0; c < CHANNELS; c++) begin
         steer[c] = c;
         waiting[c].delete();
+        port_remaining[c] = 0;
         in_codeblock[c] = 0;
         current_block[c] = null;
         current_expect[c] = null;
@@ -613,7 +622,6 @@ package harq_ref_model_pkg;
       end
       desc[block.id] = after;
       in_flight[block.id] = 1;
-      busy_channel[block.id] = channel;
       if (verbose) begin
         $display("%t model: ch%0d id %0d %s groups %0d lane %0d bits %0d pages %0d%s", $realtime,
                  channel, block.id, (mode == MODE_COMBINE) ? "combine" : "first", block.groups,
@@ -665,30 +673,20 @@ package harq_ref_model_pkg;
       endcase
     endfunction
 
-    // Header or release of an id that another channel still holds
+    // A header or release waits for every one of its id taken before it
     function bit blocked(int channel, input_event event_in);
-      int kind;
-      int id;
-      kind = int'(event_in.tag[TAG_KIND_LSB +: 2]);
-      if (in_codeblock[channel]) begin
+      if (event_in.operation_id < 0) begin
         return 0;
       end
-      if (kind == int'(KIND_HEADER)) begin
-        id = int'(event_in.llr[HDR_ID_LSB +: ID_BITS]);
-        if (int'(event_in.llr[HDR_GROUPS_LSB +: GROUPS_BITS]) == 0) begin
-          return 0;
-        end
-      end else if (kind == int'(KIND_CONFIG) && event_in.llr[CFG_OP_LSB +: 4] == CFG_RELEASE) begin
-        id = int'(event_in.llr[CFG_ARG_LSB +: ID_BITS]);
-      end else begin
-        return 0;
-      end
-      return busy_channel[id] != -1 && busy_channel[id] != channel;
+      return operations[event_in.operation_id][0] != event_in;
     endfunction
 
     function void step(int channel, input_event event_in);
       int kind;
       kind = int'(event_in.tag[TAG_KIND_LSB +: 2]);
+      if (event_in.operation_id >= 0) begin
+        void'(operations[event_in.operation_id].pop_front());
+      end
       if (in_codeblock[channel]) begin
         int index;
         codeblock block;
@@ -708,7 +706,6 @@ package harq_ref_model_pkg;
         beat_index[channel] = index + 1;
         if (index + 1 == block.beats()) begin
           in_codeblock[channel] = 0;
-          busy_channel[block.id] = -1;
         end
         return;
       end
@@ -740,43 +737,70 @@ package harq_ref_model_pkg;
       end while (moved);
     endfunction
 
-    // Beat accepted at an input port
+    // Beat accepted at an input port. Headers and releases join their id's
+    // queue here, in port order.
     function void accept(int channel, in_beat_t llr, tag_t tag, realtime when, codeblock block);
       input_event event_in;
+      int kind;
       event_in = new();
       event_in.llr = llr;
       event_in.tag = tag;
       event_in.time_accepted = when;
       event_in.block = block;
+      event_in.accept_cycle = accept_cycle;
+      kind = int'(tag[TAG_KIND_LSB +: 2]);
+      if (port_remaining[channel] > 0) begin
+        port_remaining[channel]--;
+      end else if (kind == int'(KIND_HEADER) && llr[HDR_GROUPS_LSB +: GROUPS_BITS] != '0) begin
+        port_remaining[channel] = GROUP_BEATS * int'(llr[HDR_GROUPS_LSB +: GROUPS_BITS]);
+        event_in.operation_id = int'(llr[HDR_ID_LSB +: ID_BITS]);
+      end else if (kind == int'(KIND_CONFIG) && llr[CFG_OP_LSB +: 4] == CFG_RELEASE) begin
+        event_in.operation_id = int'(llr[CFG_ARG_LSB +: ID_BITS]);
+      end
+      if (event_in.operation_id >= 0) begin
+        operations[event_in.operation_id].push_back(event_in);
+      end
       waiting[channel].push_back(event_in);
     endfunction
 
-    // Same-cycle headers of one id on two channels get both orders
+    // Two headers of one id taken in one cycle get both orders. They must be
+    // the only operations of that id not yet served, and the first items of
+    // their channels; other same-cycle operations of one id are not modelled.
     function void accept_cycle_done();
+      input_event taken [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        taken[c] = null;
+        if (waiting[c].size() > 0 && waiting[c][$].accept_cycle == accept_cycle
+            && waiting[c][$].operation_id >= 0) begin
+          taken[c] = waiting[c][$];
+        end
+      end
       for (int c = 0; c < CHANNELS; c++) begin
         for (int other = c + 1; other < CHANNELS; other++) begin
-          if (waiting[c].size() == 1 && waiting[other].size() == 1 && !in_codeblock[c]
-              && !in_codeblock[other]
-              && waiting[c][0].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
-              && waiting[other][0].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
-              && waiting[c][0].block != null && waiting[other][0].block != null
-              && waiting[c][0].block.id == waiting[other][0].block.id
-              && busy_channel[waiting[c][0].block.id] == -1) begin
-            descriptor previous;
-            input_event first;
-            input_event second;
-            first = waiting[c][0];
-            second = waiting[other][0];
-            previous = desc[first.block.id].copy();
-            step(c, waiting[c].pop_front());
-            busy_channel[first.block.id] = -1;
-            step(other, waiting[other].pop_front());
-            add_other_order(current_expect[c], first.block, previous, current_expect[other],
-                            second.block);
-            busy_channel[first.block.id] = other;
+          if (taken[c] != null && taken[other] != null
+              && taken[c].operation_id == taken[other].operation_id) begin
+            int id;
+            id = taken[c].operation_id;
+            if (waiting[c].size() == 1 && waiting[other].size() == 1
+                && operations[id].size() == 2
+                && taken[c].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
+                && taken[other].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
+                && taken[c].block != null && taken[other].block != null) begin
+              descriptor previous;
+              previous = desc[id].copy();
+              step(c, waiting[c].pop_front());
+              step(other, waiting[other].pop_front());
+              add_other_order(current_expect[c], taken[c].block, previous, current_expect[other],
+                              taken[other].block);
+            end else begin
+              unordered_events++;
+              $display("%t BENCH FAIL model: operations of id %0d taken in one cycle on channels %0d and %0d have no modelled order",
+                       $realtime, id, c, other);
+            end
           end
         end
       end
+      accept_cycle++;
       advance();
     endfunction
 
