@@ -14,12 +14,17 @@ module harq_tb;
 
   `include "tests/cases/harq_groups.svh"
 
-  localparam real LDPC_PERIOD_NS = 0.833;
   localparam int DATA_BOUND_CYCLES = 9;
   localparam int HEADER_BOUND_CYCLES = 16;
-  localparam int CROSSING_BOUND_PERIODS = 5;
+  localparam int CROSSING_PERIODS = 5;
   localparam int RESET_GRACE_EDGES = 4;
   localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
+
+  // Latency is timed with ldpc_clk at this period. The crossing from a FIFO
+  // write to out_valid then ends within the clk period after the write, so
+  // the write is the last clk edge before the beat is loaded at out_.
+  localparam int LATENCY_LDPC_PS = 100;
+  localparam int LDPC_PERIOD_PS = 833;
 
   // Chain walks run one after another in the allocator, so a quiet point
   // waits this long for every page that was freed since the last one
@@ -32,8 +37,11 @@ module harq_tb;
   // Clocks and resets
 
   real clk_period_ns = 0.909;
+  int clk_period_ps;
   int clk_high_ps;
   int clk_low_ps;
+  int ldpc_high_ps = LDPC_PERIOD_PS - LDPC_PERIOD_PS / 2;
+  int ldpc_low_ps = LDPC_PERIOD_PS / 2;
   logic clk = 0;
   logic ldpc_clk = 0;
   logic rst_n = 0;
@@ -41,8 +49,9 @@ module harq_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
-    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
+    clk_period_ps = int'(clk_period_ns * 1000.0);
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
     forever begin
       #(clk_high_ps * 1ps);
       clk = 0;
@@ -56,11 +65,29 @@ module harq_tb;
     #(0.3ns);
     forever begin
       ldpc_clk = 1;
-      #(417ps);
+      #(ldpc_high_ps * 1ps);
       ldpc_clk = 0;
-      #(416ps);
+      #(ldpc_low_ps * 1ps);
     end
   end
+
+  function automatic void set_ldpc_period(int period_ps);
+    ldpc_high_ps = period_ps - period_ps / 2;
+    ldpc_low_ps = period_ps / 2;
+  endfunction
+
+  function automatic int ldpc_period_ps();
+    return ldpc_high_ps + ldpc_low_ps;
+  endfunction
+
+  // Rising edge n of clk lies at n clk periods
+  function automatic longint clk_edge_at(realtime when);
+    return longint'(when * 1000.0) / clk_period_ps;
+  endfunction
+
+  function automatic longint clk_edge_before(realtime when);
+    return (longint'(when * 1000.0) - 1) / clk_period_ps;
+  endfunction
 
   // Design
 
@@ -132,11 +159,14 @@ module harq_tb;
   int blocks_out [CHANNELS];
   realtime first_beat_time [CHANNELS][$];
   realtime beat_times [$];
+  realtime load_time [CHANNELS];
   int whole_drops = 0;
   int padded_beats = 0;
   int cut_blocks = 0;
-  realtime worst_data_latency = 0;
-  realtime worst_header_latency = 0;
+  int worst_data_cycles = 0;
+  int worst_first_cycles = 0;
+  int worst_crossing_edges = 0;
+  int latency_beats = 0;
   bit pool_head_pause [CHANNELS];
   int pauses_checked = 0;
   bit accepted_now [CHANNELS];
@@ -260,6 +290,11 @@ module harq_tb;
         if (out_valid[c] && out_ready[c]) begin
           check_beat(c, out_llr[c*OUT_BEAT_BITS +: OUT_BEAT_BITS]);
         end
+
+        // The output register loads at an edge where it is empty or taken
+        if (!out_valid[c] || out_ready[c]) begin
+          load_time[c] = $realtime;
+        end
       end
     end
     // A channel with an allowance takes that many more beats, then holds
@@ -270,11 +305,6 @@ module harq_tb;
       out_ready[c] <= !out_hold_low && !chance(out_stall_percent) && out_allowance[c] != 0;
     end
   end
-
-  function automatic realtime header_bound_ns();
-    return (HEADER_BOUND_CYCLES + header_allowance) * clk_period_ns
-         + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS;
-  endfunction
 
   function automatic bit beat_matches(expectation item, out_beat_t beat);
     int index;
@@ -315,7 +345,6 @@ module harq_tb;
     bit main_ok;
     bit other_ok;
     realtime now;
-    realtime appeared;
     now = $realtime;
     if (resync[c]) begin
       resynchronize(c, beat);
@@ -356,25 +385,8 @@ module harq_tb;
                        item.data[index]));
       end
 
-      // Both bounds count from acceptance to the ldpc edge where the beat appeared
-      appeared = now - LDPC_PERIOD_NS;
-      if (appeared - item.accept_time[index] > worst_data_latency) begin
-        worst_data_latency = appeared - item.accept_time[index];
-      end
-      if (index == 0 && appeared - item.header_time > worst_header_latency) begin
-        worst_header_latency = appeared - item.header_time;
-      end
       if (item.check_latency) begin
-        if (appeared - item.accept_time[index]
-            > DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS + 0.001) begin
-          fail($sformatf("channel %0d id %0d beat %0d: %.3f ns from acceptance, bound %.3f ns", c,
-                         item.id, index, appeared - item.accept_time[index],
-                         DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
-        end
-        if (index == 0 && appeared - item.header_time > header_bound_ns() + 0.001) begin
-          fail($sformatf("channel %0d id %0d first beat: %.3f ns from its header, bound %.3f ns", c,
-                         item.id, appeared - item.header_time, header_bound_ns()));
-        end
+        check_latency(c, item, index);
       end
     end
     beat_times.push_back(now);
@@ -395,6 +407,59 @@ module harq_tb;
         resolve_pair(item);
       end
     end
+  endfunction
+
+  // Both bounds in core cycles, from the clk edge that took the beat or the
+  // header to the clk edge that wrote the beat into its FIFO
+  function automatic void check_latency(int c, expectation item, int index);
+    /*verilator no_inline_task*/
+    longint write_edge;
+    int data_cycles;
+    int crossing_ps;
+    int crossing_edges;
+    if (ldpc_period_ps() != LATENCY_LDPC_PS) begin
+      fail($sformatf("latency checked with ldpc_clk at %0d ps, not %0d ps", ldpc_period_ps(),
+                     LATENCY_LDPC_PS));
+      return;
+    end
+    write_edge = clk_edge_before(load_time[c]);
+    data_cycles = int'(write_edge - clk_edge_at(item.accept_time[index]));
+    crossing_ps = int'(longint'(load_time[c] * 1000.0) - write_edge * clk_period_ps);
+    crossing_edges = (crossing_ps + LATENCY_LDPC_PS - 1) / LATENCY_LDPC_PS;
+    latency_beats++;
+    if (data_cycles > worst_data_cycles) begin
+      worst_data_cycles = data_cycles;
+    end
+    if (crossing_edges > worst_crossing_edges) begin
+      worst_crossing_edges = crossing_edges;
+    end
+    if (data_cycles > DATA_BOUND_CYCLES) begin
+      fail($sformatf("channel %0d id %0d beat %0d of %0d: FIFO write %0d core cycles after the beat was taken, bound %0d",
+                     c, item.id, index, item.beats, data_cycles, DATA_BOUND_CYCLES));
+    end
+    if (crossing_ps > CROSSING_PERIODS * LATENCY_LDPC_PS) begin
+      fail($sformatf("channel %0d id %0d beat %0d: out_valid %0d ps after the FIFO write, bound %0d ldpc_clk periods",
+                     c, item.id, index, crossing_ps, CROSSING_PERIODS));
+    end
+    if (index == 0) begin
+      int first_cycles;
+      first_cycles = int'(write_edge - clk_edge_at(item.header_time));
+      if (first_cycles > worst_first_cycles) begin
+        worst_first_cycles = first_cycles;
+      end
+      if (first_cycles > HEADER_BOUND_CYCLES + header_allowance) begin
+        fail($sformatf("channel %0d id %0d (%s, %0d beats): first beat written %0d core cycles after its header, bound %0d",
+                       c, item.id, item.mode == MODE_COMBINE ? "combine" : "first", item.beats,
+                       first_cycles, HEADER_BOUND_CYCLES + header_allowance));
+      end
+    end
+  endfunction
+
+  function automatic void latency_summary(string where);
+    /*verilator no_inline_task*/
+    note($sformatf("%s: data %0d of %0d core cycles, first beat %0d of %0d, crossing %0d ldpc_clk edges, %0d beats timed",
+                   where, worst_data_cycles, DATA_BOUND_CYCLES, worst_first_cycles,
+                   HEADER_BOUND_CYCLES + header_allowance, worst_crossing_edges, latency_beats));
   endfunction
 
   // Two same-cycle headers of one id: both channels must show the same order
@@ -900,8 +965,6 @@ module harq_tb;
     check_status("workload");
 
     measured_window(2, BLOCKS - 2, llr_per_cycle);
-    note($sformatf("worst data latency %.3f ns, worst header latency %.3f ns", worst_data_latency,
-                   worst_header_latency));
     $display("FIGURE llr_per_cycle %.2f", llr_per_cycle);
     if (llr_per_cycle < WORKLOAD_LLR_PER_CYCLE) begin
       fail($sformatf("%.2f LLRs per cycle, at least %.1f due", llr_per_cycle, WORKLOAD_LLR_PER_CYCLE));
@@ -910,6 +973,7 @@ module harq_tb;
 
   task automatic run_latency();
     /*verilator no_inline_task*/
+    set_ldpc_period(LATENCY_LDPC_PS);
     model.latency_checks = 1;
 
     // Each channel alone, short codeblocks, lane head pages
@@ -955,7 +1019,61 @@ module harq_tb;
       fail($sformatf("%0d pauses after a pool-headed group 0 checked, %0d due", pauses_checked,
                      4 * CHANNELS));
     end
+    latency_summary("short codeblocks");
+    back_to_back_latency();
+    latency_summary("latency");
     model.latency_checks = 0;
+  endtask
+
+  // Channel 0 alone stores codeblocks of 1 + (7j mod 70) groups as ids j = 0
+  // to 23 and then combines them back to back, so that every length follows
+  // a different one. The stored contents cycle through the drawing styles.
+  // The series fills the own pages of lane 0 and goes on into the pool. The
+  // longer codeblocks are combined with zeros, which keeps each new copy the
+  // size of the old one, so that it still fits. Every fourth codeblock is
+  // then combined once more on its own.
+  localparam int SERIES_BLOCKS = 24;
+
+  function automatic int series_groups(int j);
+    return 1 + (7 * j) % 70;
+  endfunction
+
+  task automatic back_to_back_latency();
+    /*verilator no_inline_task*/
+    release_all();
+    wait_quiet(100);
+    for (int j = 0; j < SERIES_BLOCKS; j++) begin
+      void'(send(0, j, 1, series_groups(j), j % 5));
+    end
+    wait_quiet(100);
+    check_status("series stored");
+    for (int j = 0; j < SERIES_BLOCKS; j++) begin
+      void'(send(0, j, 0, series_groups(j), series_groups(j) > 15 ? 3 : (j + 2) % 5));
+    end
+    wait_quiet(100);
+    check_status("series combined back to back");
+    for (int j = 0; j < SERIES_BLOCKS; j += 4) begin
+      void'(send(0, j, 0, series_groups(j), 3));
+      wait_quiet(20);
+    end
+    check_status("series combined one at a time");
+    release_all();
+    wait_quiet(100);
+
+    // A 4-group combine right behind a 3-group one, in each style
+    for (int style = 0; style < 5; style++) begin
+      void'(send(0, 30 + 2 * style, 1, 3, style));
+      void'(send(0, 31 + 2 * style, 1, 4, (style + 1) % 5));
+    end
+    wait_quiet(100);
+    for (int style = 0; style < 5; style++) begin
+      void'(send(0, 30 + 2 * style, 0, 3, style));
+      void'(send(0, 31 + 2 * style, 0, 4, style));
+    end
+    wait_quiet(100);
+    check_status("4-group combines behind 3-group ones");
+    release_all();
+    wait_quiet(100);
   endtask
 
   task automatic run_core_reset();
@@ -1333,8 +1451,8 @@ module harq_tb;
   // the five rounds its stall falls on every beat of a five-beat codeblock,
   // its header included.
   //
-  // A first beat may come 16 cycles after its header, plus the crossing,
-  // plus 4 cycles of queueing at the descriptor port. That port serves one
+  // A first beat may be written 16 cycles after its header plus 4 cycles of
+  // queueing at the descriptor port. That port serves one
   // access a cycle, write-backs ahead of header reads, so a header can wait
   // for the reads of the three other input stages and for the one write-back
   // that lane 0 can hold. No clears come, since every id is released first.
@@ -1349,6 +1467,7 @@ module harq_tb;
     release_all();
     wait_quiet();
     check_status("storage empty");
+    set_ldpc_period(LATENCY_LDPC_PS);
     for (int round = 0; round < 5; round++) begin
       int left;
       int still;
@@ -1393,8 +1512,6 @@ module harq_tb;
         void'(send(c, 32 * c + 1, 1, 1, 1));
       end
       start = $realtime;
-      worst_data_latency = 0;
-      worst_header_latency = 0;
       for (int t = 0; t < INDEPENDENCE_WINDOW; t++) begin
         bit busy;
         @(posedge clk);
@@ -1405,11 +1522,12 @@ module harq_tb;
           // A first beat that never comes is failed here, one that comes late in check_beat
           foreach (model.expected[c][i]) begin
             if (model.expected[c][i].seen == 0
-                && $realtime - model.expected[c][i].header_time
-                   > header_bound_ns() + LDPC_PERIOD_NS + clk_period_ns) begin
-              fail($sformatf("channel %0d id %0d: no beat out %.3f ns after its header (bound %.3f ns) with output 0 held",
+                && clk_edge_at($realtime) - clk_edge_at(model.expected[c][i].header_time)
+                   > HEADER_BOUND_CYCLES + header_allowance + 1) begin
+              fail($sformatf("channel %0d id %0d: no beat out %0d core cycles after its header (bound %0d) with output 0 held",
                              c, model.expected[c][i].id,
-                             $realtime - model.expected[c][i].header_time, header_bound_ns()));
+                             clk_edge_at($realtime) - clk_edge_at(model.expected[c][i].header_time),
+                             HEADER_BOUND_CYCLES + header_allowance));
               return;
             end
           end
@@ -1425,8 +1543,9 @@ module harq_tb;
           return;
         end
       end
-      note($sformatf("round %0d: channels 1 to 3 done in %.3f ns with output 0 held, worst first beat %.3f ns, worst data beat %.3f ns",
-                     round, $realtime - start, worst_header_latency, worst_data_latency));
+      note($sformatf("round %0d: channels 1 to 3 done in %.3f ns with output 0 held", round,
+                     $realtime - start));
+      latency_summary($sformatf("round %0d, output 0 held", round));
       if (beats_out[0] != held_beats) begin
         fail($sformatf("round %0d: %0d beats left output 0 while it was held", round,
                        beats_out[0] - held_beats));
@@ -1446,6 +1565,7 @@ module harq_tb;
       wait_quiet();
       check_status($sformatf("round %0d released", round));
     end
+    set_ldpc_period(LDPC_PERIOD_PS);
   endtask
 
   task automatic run_code();
@@ -2276,9 +2396,8 @@ module harq_tb;
     if (model.unsure_events != 0) begin
       fail($sformatf("%0d storage outcomes left open by the test", model.unsure_events));
     end
-    note($sformatf("%0d cycles, beats out %0d %0d %0d %0d, worst latency data %.3f ns header %.3f ns",
-                   cycle, beats_out[0], beats_out[1], beats_out[2], beats_out[3], worst_data_latency,
-                   worst_header_latency));
+    note($sformatf("%0d cycles, beats out %0d %0d %0d %0d", cycle, beats_out[0], beats_out[1],
+                   beats_out[2], beats_out[3]));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
