@@ -17,7 +17,6 @@ module harq_tb;
   localparam int DATA_BOUND_CYCLES = 9;
   localparam int HEADER_BOUND_CYCLES = 16;
   localparam int CROSSING_PERIODS = 5;
-  localparam int RESET_GRACE_EDGES = 4;
   localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
 
   // Latency is timed with ldpc_clk at this period. The crossing from a FIFO
@@ -42,6 +41,7 @@ module harq_tb;
   int clk_low_ps;
   int ldpc_high_ps = LDPC_PERIOD_PS - LDPC_PERIOD_PS / 2;
   int ldpc_low_ps = LDPC_PERIOD_PS / 2;
+  bit ldpc_stopped = 0;
   logic clk = 0;
   logic ldpc_clk = 0;
   logic rst_n = 0;
@@ -60,7 +60,8 @@ module harq_tb;
     end
   end
 
-  // The decoder clock starts out of phase and drifts against clk
+  // The decoder clock starts out of phase and drifts against clk. It stops
+  // low while ldpc_stopped is set.
   initial begin
     #(0.3ns);
     forever begin
@@ -68,6 +69,7 @@ module harq_tb;
       #(ldpc_high_ps * 1ps);
       ldpc_clk = 0;
       #(ldpc_low_ps * 1ps);
+      wait (!ldpc_stopped);
     end
   end
 
@@ -152,15 +154,13 @@ module harq_tb;
   string test_name;
   longint cycle = 0;
   longint last_progress = 0;
-  int reset_low_edges = 0;
-  int ldpc_reset_low_edges = 0;
-  bit resync [CHANNELS];
+  bit reset_edge_seen = 1;
+  logic [CHANNELS-1:0] valid_at_reset_edge;
   int beats_out [CHANNELS];
   int blocks_out [CHANNELS];
   realtime first_beat_time [CHANNELS][$];
   realtime beat_times [$];
   realtime load_time [CHANNELS];
-  int whole_drops = 0;
   int padded_beats = 0;
   int cut_blocks = 0;
   int worst_data_cycles = 0;
@@ -257,9 +257,14 @@ module harq_tb;
   // Port rules on the core side
 
   always @(posedge clk) begin
-    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
-    if (!rst_n && reset_low_edges >= RESET_GRACE_EDGES && in_ready != '0) begin
-      fail($sformatf("in_ready %b during the core reset", in_ready));
+    if (checking && !rst_n) begin
+      if (in_ready != '0) begin
+        fail($sformatf("in_ready %b at a clk edge during the core reset", in_ready));
+      end
+      if (!reset_edge_seen) begin
+        valid_at_reset_edge = in_valid;
+        reset_edge_seen = 1;
+      end
     end
     if (checking && rst_n) begin
       if ($isunknown({in_ready, status_pool_free, status_pool_low, status_overflow, status_error,
@@ -275,13 +280,12 @@ module harq_tb;
   // Output monitors
 
   always @(posedge ldpc_clk) begin
-    ldpc_reset_low_edges <= ldpc_rst_n ? 0 : ldpc_reset_low_edges + 1;
     if (checking) begin
       if ($isunknown(out_valid)) begin
         fail("unknown value on out_valid");
       end
-      if (!ldpc_rst_n && ldpc_reset_low_edges >= RESET_GRACE_EDGES && out_valid != '0) begin
-        fail($sformatf("out_valid %b during the decoder-side reset", out_valid));
+      if (!ldpc_rst_n && out_valid != '0) begin
+        fail($sformatf("out_valid %b at an ldpc_clk edge during the decoder-side reset", out_valid));
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (out_valid[c] && model.expected[c].size() > 0) begin
@@ -313,27 +317,15 @@ module harq_tb;
         || (item.has_alternative && item.match_alternative && beat == item.alternative[index]);
   endfunction
 
-  // After a decoder-side reset the next beat is the first beat of a codeblock
-  function automatic void resynchronize(int c, out_beat_t beat);
+  // After a decoder-side reset the rest of a codeblock whose first beat was
+  // taken is dropped. One whose first beat was only offered comes out whole.
+  function automatic void resynchronize(int c);
     /*verilator no_inline_task*/
-    expectation item;
-    resync[c] = 0;
     if (model.expected[c].size() > 0 && model.expected[c][0].seen > 0) begin
       note($sformatf("channel %0d: rest of id %0d dropped after beat %0d of %0d", c,
                      model.expected[c][0].id, model.expected[c][0].seen, model.expected[c][0].beats));
       void'(model.expected[c].pop_front());
       blocks_out[c]++;
-      return;
-    end
-    if (model.expected[c].size() > 1) begin
-      item = model.expected[c][0];
-      if (!(item.accept_time.size() > 0 && beat_matches(item, beat))
-          && model.expected[c][1].accept_time.size() > 0 && beat_matches(model.expected[c][1], beat)) begin
-        note($sformatf("channel %0d: id %0d, presented when the reset came, dropped whole", c, item.id));
-        void'(model.expected[c].pop_front());
-        blocks_out[c]++;
-        whole_drops++;
-      end
     end
   endfunction
 
@@ -346,9 +338,6 @@ module harq_tb;
     bit other_ok;
     realtime now;
     now = $realtime;
-    if (resync[c]) begin
-      resynchronize(c, beat);
-    end
     if (model.expected[c].size() == 0) begin
       fail($sformatf("channel %0d: beat %h with no codeblock due", c, beat));
       return;
@@ -912,30 +901,47 @@ module harq_tb;
     note($sformatf("ready after reset at cycle %0d", cycle));
   endtask
 
-  // Core reset in mid-traffic: stimulus is cut, and the next header waits at the port
-  task automatic core_reset(int low_cycles);
+  // Point `step` of `points` spread over a clock period, 1 ps from either edge
+  function automatic int spread_ps(int step, int period_ps, int points);
+    return 1 + (period_ps - 2) * (step % points) / (points - 1);
+  endfunction
+
+  // Core reset in mid-traffic, asserted `offset_ps` after a clk edge:
+  // stimulus is cut, and the next header waits at the port. With ldpc_clk
+  // stopped nothing can leave in the meantime, so codeblocks lost inside
+  // the block are dropped at once.
+  task automatic core_reset(int low_cycles, int offset_ps);
     @(posedge clk);
-    #(0.1ns);
+    #(offset_ps * 1ps);
     rst_n = 0;
+    reset_edge_seen = 0;
     model.core_reset();
     flush_inputs = 1;
     repeat (low_cycles) @(posedge clk);
     #(0.1ns);
     rst_n = 1;
-    repeat (8) @(posedge ldpc_clk);
+    if (!ldpc_stopped) begin
+      repeat (8) @(posedge ldpc_clk);
+    end
     model.drop_lost();
   endtask
 
-  task automatic ldpc_reset(int low_cycles);
-    @(posedge ldpc_clk);
-    #(0.1ns);
+  // Decoder-side reset from now on. No beat is taken while it is low, and at
+  // its end the rest of a codeblock started at out_ is dropped.
+  task automatic assert_ldpc_reset(int low_cycles);
     ldpc_rst_n = 0;
     repeat (low_cycles) @(posedge ldpc_clk);
     #(0.1ns);
     ldpc_rst_n = 1;
     for (int c = 0; c < CHANNELS; c++) begin
-      resync[c] = 1;
+      resynchronize(c);
     end
+  endtask
+
+  task automatic ldpc_reset(int low_cycles, int offset_ps);
+    @(posedge ldpc_clk);
+    #(offset_ps * 1ps);
+    assert_ldpc_reset(low_cycles);
   endtask
 
   // Runs
@@ -1090,7 +1096,7 @@ module harq_tb;
       void'(send(c, 32 * c + 1, 0, 16, 1));
     end
     wait_cycles(90);
-    core_reset(20);
+    core_reset(20, spread_ps(1, clk_period_ps, 4));
 
     // Held at the port through reset and init, taken in the first cycle in_ready allows
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1108,7 +1114,7 @@ module harq_tb;
     end
     out_hold_low = 1;
     wait_cycles(60);
-    core_reset(20);
+    core_reset(20, spread_ps(2, clk_period_ps, 4));
     out_hold_low = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       void'(send(c, 32 * c + 6, 0, 32, 0));
@@ -1127,7 +1133,7 @@ module harq_tb;
       void'(send(c, 32 * c + 7, 0, 24, 1));
     end
     wait_cycles(40);
-    core_reset(4);
+    core_reset(4, spread_ps(3, clk_period_ps, 4));
     for (int c = 0; c < CHANNELS; c++) begin
       void'(send(c, 32 * c + 7, 1, 12, 2));
       void'(send(c, 32 * c + 7, 0, 12, 1));
@@ -1139,6 +1145,58 @@ module harq_tb;
     if (cut_blocks == 0) begin
       fail("no codeblock was cut short at out_, so padding went unchecked");
     end
+    reset_with_beats_waiting();
+    core_reset_with_ldpc_stopped();
+  endtask
+
+  // The core reset is asserted at five points of the clk period while every
+  // channel has a data beat waiting at its port, and no beat may be taken
+  // from the first edge on
+  task automatic reset_with_beats_waiting();
+    for (int step = 0; step < 5; step++) begin
+      bit streaming;
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 8, 1, 8, 0));
+      end
+      do begin
+        @(posedge clk);
+        streaming = (in_valid & in_ready) == '1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          streaming &= model.port_remaining[c] > 0 && model.port_remaining[c] < 8 * GROUP_BEATS;
+        end
+      end while (!streaming);
+      core_reset(3, spread_ps(step, clk_period_ps, 5));
+      if (valid_at_reset_edge != '1) begin
+        fail($sformatf("in_valid %b at the first edge of the core reset, beats due on every channel",
+                       valid_at_reset_edge));
+      end
+      wait_ready();
+      wait_quiet(20);
+    end
+    check_status("core resets with beats waiting");
+  endtask
+
+  // A core reset while ldpc_clk is stopped. Each FIFO has passed 16 beats
+  // since both its sides were reset, so its commit pointer wraps to the
+  // reset value. The codeblocks sent after the reset must come out once
+  // ldpc_clk runs again.
+  task automatic core_reset_with_ldpc_stopped();
+    core_reset(3, spread_ps(0, clk_period_ps, 4));
+    wait_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 12, 1, 4, 0));
+    end
+    wait_quiet(20);
+    ldpc_stopped = 1;
+    core_reset(3, spread_ps(2, clk_period_ps, 4));
+    wait_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 13, 1, 1, 0));
+    end
+    wait_cycles(300);
+    ldpc_stopped = 0;
+    wait_quiet();
+    check_status("core reset with ldpc_clk stopped");
   endtask
 
   task automatic run_ldpc_reset();
@@ -1148,7 +1206,7 @@ module harq_tb;
       void'(send(c, 32 * c + 2, 1, 16, 0));
     end
     wait_cycles(120);
-    ldpc_reset(6);
+    ldpc_reset(6, spread_ps(1, ldpc_period_ps(), 4));
     wait_quiet();
     check_status("decoder-side reset, FIFOs nearly empty");
 
@@ -1160,7 +1218,7 @@ module harq_tb;
     end
     out_hold_low = 1;
     wait_cycles(80);
-    ldpc_reset(6);
+    ldpc_reset(6, spread_ps(2, ldpc_period_ps(), 4));
     out_hold_low = 0;
     wait_quiet();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1169,6 +1227,33 @@ module harq_tb;
     end
     wait_quiet();
     check_status("decoder-side reset, FIFOs full");
+    reset_at_offered_beat();
+  endtask
+
+  // The decoder-side reset is asserted right after a beat is first offered
+  // on channel 0, at six points of the ldpc_clk period. That beat must not
+  // be taken. When it is the first beat of a codeblock, the codeblock comes
+  // out whole afterwards, and otherwise the rest of it is dropped.
+  task automatic reset_at_offered_beat();
+    for (int step = 0; step < 6; step++) begin
+      int id;
+      int wanted;
+      id = 8 + step;
+      wanted = (step % 2 == 0) ? 0 : 13;
+      void'(send(0, id, 1, 8, 0));
+      forever begin
+        @(posedge ldpc_clk);
+        #(1ps);
+        if (out_valid[0] && model.expected[0].size() > 0 && model.expected[0][0].id == id
+            && model.expected[0][0].seen == wanted) begin
+          break;
+        end
+      end
+      #((spread_ps(step, ldpc_period_ps(), 6) - 1) * 1ps);
+      assert_ldpc_reset(3);
+      wait_quiet(20);
+    end
+    check_status("decoder-side resets at an offered beat");
   endtask
 
   task automatic run_overflow();
@@ -2051,7 +2136,7 @@ module harq_tb;
   task automatic queued_read_cases();
     foreach (QUEUED_READ_SEEDS[i]) begin
       if (i > 0) begin
-        core_reset(4);
+        core_reset(4, spread_ps(i, clk_period_ps, 4));
         wait_ready();
       end
       head_read_behind_queued_read(QUEUED_READ_SEEDS[i]);
