@@ -1409,6 +1409,59 @@ module harq_tb;
     wait_quiet();
     check_status("all released");
     capacity_probe();
+    order_of_one_id();
+  endtask
+
+  // Headers and releases of one id are served in the order that the ports
+  // took them, on any channels, while earlier ones wait at the busy bit. The
+  // retransmissions that show the order come after every earlier operation
+  // is done, whatever order the block chose.
+  task automatic order_of_one_id();
+    /*verilator no_inline_task*/
+    release_all();
+    wait_quiet();
+
+    // Release of an idle id behind a release of a busy one, before new data of its own id
+    void'(send(3, 20, 1, 40, 0));
+    send_release(0, 20, 20);
+    send_release(0, 21);
+    send_config(0, CFG_STEER, 0);
+    void'(send(1, 21, 1, 2, 0, 51));
+    wait_quiet();
+    void'(send(2, 21, 0, 2, 1));
+    wait_quiet();
+    check_status("release behind a release of a busy id");
+
+    // Release of an idle id behind a header that waits for a busy one
+    void'(send(3, 60, 1, 40, 0));
+    send_release(0, 61, 20);
+    void'(send(0, 60, 0, 40, 1));
+    void'(send(1, 61, 1, 2, 0, 51));
+    wait_quiet();
+    void'(send(2, 61, 0, 2, 1));
+    wait_quiet();
+    check_status("release behind a waiting header");
+
+    // A retransmission and then new data of one id, both waiting for it
+    void'(send(0, 40, 1, 2, 0));
+    void'(send(3, 40, 0, 2, 1, 4));
+    void'(send(1, 40, 1, 3, 0, 5));
+    wait_quiet();
+    void'(send(2, 40, 0, 3, 1));
+    wait_quiet();
+    check_status("retransmission and new data waiting for one id");
+
+    // A retransmission and then a release of one id, both waiting for it
+    void'(send(1, 42, 1, 2, 0));
+    void'(send(3, 42, 0, 2, 1, 4));
+    send_release(0, 42, 6);
+    wait_quiet();
+    void'(send(2, 42, 0, 2, 1));
+    wait_quiet();
+    check_status("retransmission and release waiting for one id");
+    release_all();
+    wait_quiet();
+    check_status("order cases released");
   endtask
 
   function automatic void release_all();
@@ -2480,6 +2533,10 @@ module harq_tb;
     wait_quiet(50);
     if (model.unsure_events != 0) begin
       fail($sformatf("%0d storage outcomes left open by the test", model.unsure_events));
+    end
+    if (model.unordered_events != 0) begin
+      fail($sformatf("%0d same-cycle operations of one id with no modelled order",
+                     model.unordered_events));
     end
     note($sformatf("%0d cycles, beats out %0d %0d %0d %0d", cycle, beats_out[0], beats_out[1],
                    beats_out[2], beats_out[3]));
