@@ -14,12 +14,16 @@ module harq_tb;
 
   `include "tests/cases/harq_groups.svh"
 
-  localparam real LDPC_PERIOD_NS = 0.833;
   localparam int DATA_BOUND_CYCLES = 9;
   localparam int HEADER_BOUND_CYCLES = 16;
-  localparam int CROSSING_BOUND_PERIODS = 5;
-  localparam int RESET_GRACE_EDGES = 4;
+  localparam int CROSSING_PERIODS = 5;
   localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
+
+  // Latency is timed with ldpc_clk at this period. The crossing from a FIFO
+  // write to out_valid then ends within the clk period after the write, so
+  // the write is the last clk edge before the beat is loaded at out_.
+  localparam int LATENCY_LDPC_PS = 100;
+  localparam int LDPC_PERIOD_PS = 833;
 
   // Chain walks run one after another in the allocator, so a quiet point
   // waits this long for every page that was freed since the last one
@@ -32,8 +36,12 @@ module harq_tb;
   // Clocks and resets
 
   real clk_period_ns = 0.909;
+  int clk_period_ps;
   int clk_high_ps;
   int clk_low_ps;
+  int ldpc_high_ps = LDPC_PERIOD_PS - LDPC_PERIOD_PS / 2;
+  int ldpc_low_ps = LDPC_PERIOD_PS / 2;
+  bit ldpc_stopped = 0;
   logic clk = 0;
   logic ldpc_clk = 0;
   logic rst_n = 0;
@@ -41,8 +49,9 @@ module harq_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
-    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
+    clk_period_ps = int'(clk_period_ns * 1000.0);
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
     forever begin
       #(clk_high_ps * 1ps);
       clk = 0;
@@ -51,16 +60,36 @@ module harq_tb;
     end
   end
 
-  // The decoder clock starts out of phase and drifts against clk
+  // The decoder clock starts out of phase and drifts against clk. It stops
+  // low while ldpc_stopped is set.
   initial begin
     #(0.3ns);
     forever begin
       ldpc_clk = 1;
-      #(417ps);
+      #(ldpc_high_ps * 1ps);
       ldpc_clk = 0;
-      #(416ps);
+      #(ldpc_low_ps * 1ps);
+      wait (!ldpc_stopped);
     end
   end
+
+  function automatic void set_ldpc_period(int period_ps);
+    ldpc_high_ps = period_ps - period_ps / 2;
+    ldpc_low_ps = period_ps / 2;
+  endfunction
+
+  function automatic int ldpc_period_ps();
+    return ldpc_high_ps + ldpc_low_ps;
+  endfunction
+
+  // Rising edge n of clk lies at n clk periods
+  function automatic longint clk_edge_at(realtime when);
+    return longint'(when * 1000.0) / clk_period_ps;
+  endfunction
+
+  function automatic longint clk_edge_before(realtime when);
+    return (longint'(when * 1000.0) - 1) / clk_period_ps;
+  endfunction
 
   // Design
 
@@ -125,18 +154,19 @@ module harq_tb;
   string test_name;
   longint cycle = 0;
   longint last_progress = 0;
-  int reset_low_edges = 0;
-  int ldpc_reset_low_edges = 0;
-  bit resync [CHANNELS];
+  bit reset_edge_seen = 1;
+  logic [CHANNELS-1:0] valid_at_reset_edge;
   int beats_out [CHANNELS];
   int blocks_out [CHANNELS];
   realtime first_beat_time [CHANNELS][$];
   realtime beat_times [$];
-  int whole_drops = 0;
+  realtime load_time [CHANNELS];
   int padded_beats = 0;
   int cut_blocks = 0;
-  realtime worst_data_latency = 0;
-  realtime worst_header_latency = 0;
+  int worst_data_cycles = 0;
+  int worst_first_cycles = 0;
+  int worst_crossing_edges = 0;
+  int latency_beats = 0;
   bit pool_head_pause [CHANNELS];
   int pauses_checked = 0;
   bit accepted_now [CHANNELS];
@@ -227,9 +257,14 @@ module harq_tb;
   // Port rules on the core side
 
   always @(posedge clk) begin
-    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
-    if (!rst_n && reset_low_edges >= RESET_GRACE_EDGES && in_ready != '0) begin
-      fail($sformatf("in_ready %b during the core reset", in_ready));
+    if (checking && !rst_n) begin
+      if (in_ready != '0) begin
+        fail($sformatf("in_ready %b at a clk edge during the core reset", in_ready));
+      end
+      if (!reset_edge_seen) begin
+        valid_at_reset_edge = in_valid;
+        reset_edge_seen = 1;
+      end
     end
     if (checking && rst_n) begin
       if ($isunknown({in_ready, status_pool_free, status_pool_low, status_overflow, status_error,
@@ -245,13 +280,12 @@ module harq_tb;
   // Output monitors
 
   always @(posedge ldpc_clk) begin
-    ldpc_reset_low_edges <= ldpc_rst_n ? 0 : ldpc_reset_low_edges + 1;
     if (checking) begin
       if ($isunknown(out_valid)) begin
         fail("unknown value on out_valid");
       end
-      if (!ldpc_rst_n && ldpc_reset_low_edges >= RESET_GRACE_EDGES && out_valid != '0) begin
-        fail($sformatf("out_valid %b during the decoder-side reset", out_valid));
+      if (!ldpc_rst_n && out_valid != '0) begin
+        fail($sformatf("out_valid %b at an ldpc_clk edge during the decoder-side reset", out_valid));
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (out_valid[c] && model.expected[c].size() > 0) begin
@@ -259,6 +293,11 @@ module harq_tb;
         end
         if (out_valid[c] && out_ready[c]) begin
           check_beat(c, out_llr[c*OUT_BEAT_BITS +: OUT_BEAT_BITS]);
+        end
+
+        // The output register loads at an edge where it is empty or taken
+        if (!out_valid[c] || out_ready[c]) begin
+          load_time[c] = $realtime;
         end
       end
     end
@@ -271,11 +310,6 @@ module harq_tb;
     end
   end
 
-  function automatic realtime header_bound_ns();
-    return (HEADER_BOUND_CYCLES + header_allowance) * clk_period_ns
-         + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS;
-  endfunction
-
   function automatic bit beat_matches(expectation item, out_beat_t beat);
     int index;
     index = item.seen;
@@ -283,27 +317,15 @@ module harq_tb;
         || (item.has_alternative && item.match_alternative && beat == item.alternative[index]);
   endfunction
 
-  // After a decoder-side reset the next beat is the first beat of a codeblock
-  function automatic void resynchronize(int c, out_beat_t beat);
+  // After a decoder-side reset the rest of a codeblock whose first beat was
+  // taken is dropped. One whose first beat was only offered comes out whole.
+  function automatic void resynchronize(int c);
     /*verilator no_inline_task*/
-    expectation item;
-    resync[c] = 0;
     if (model.expected[c].size() > 0 && model.expected[c][0].seen > 0) begin
       note($sformatf("channel %0d: rest of id %0d dropped after beat %0d of %0d", c,
                      model.expected[c][0].id, model.expected[c][0].seen, model.expected[c][0].beats));
       void'(model.expected[c].pop_front());
       blocks_out[c]++;
-      return;
-    end
-    if (model.expected[c].size() > 1) begin
-      item = model.expected[c][0];
-      if (!(item.accept_time.size() > 0 && beat_matches(item, beat))
-          && model.expected[c][1].accept_time.size() > 0 && beat_matches(model.expected[c][1], beat)) begin
-        note($sformatf("channel %0d: id %0d, presented when the reset came, dropped whole", c, item.id));
-        void'(model.expected[c].pop_front());
-        blocks_out[c]++;
-        whole_drops++;
-      end
     end
   endfunction
 
@@ -315,11 +337,7 @@ module harq_tb;
     bit main_ok;
     bit other_ok;
     realtime now;
-    realtime appeared;
     now = $realtime;
-    if (resync[c]) begin
-      resynchronize(c, beat);
-    end
     if (model.expected[c].size() == 0) begin
       fail($sformatf("channel %0d: beat %h with no codeblock due", c, beat));
       return;
@@ -356,25 +374,8 @@ module harq_tb;
                        item.data[index]));
       end
 
-      // Both bounds count from acceptance to the ldpc edge where the beat appeared
-      appeared = now - LDPC_PERIOD_NS;
-      if (appeared - item.accept_time[index] > worst_data_latency) begin
-        worst_data_latency = appeared - item.accept_time[index];
-      end
-      if (index == 0 && appeared - item.header_time > worst_header_latency) begin
-        worst_header_latency = appeared - item.header_time;
-      end
       if (item.check_latency) begin
-        if (appeared - item.accept_time[index]
-            > DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS + 0.001) begin
-          fail($sformatf("channel %0d id %0d beat %0d: %.3f ns from acceptance, bound %.3f ns", c,
-                         item.id, index, appeared - item.accept_time[index],
-                         DATA_BOUND_CYCLES * clk_period_ns + CROSSING_BOUND_PERIODS * LDPC_PERIOD_NS));
-        end
-        if (index == 0 && appeared - item.header_time > header_bound_ns() + 0.001) begin
-          fail($sformatf("channel %0d id %0d first beat: %.3f ns from its header, bound %.3f ns", c,
-                         item.id, appeared - item.header_time, header_bound_ns()));
-        end
+        check_latency(c, item, index);
       end
     end
     beat_times.push_back(now);
@@ -395,6 +396,59 @@ module harq_tb;
         resolve_pair(item);
       end
     end
+  endfunction
+
+  // Both bounds in core cycles, from the clk edge that took the beat or the
+  // header to the clk edge that wrote the beat into its FIFO
+  function automatic void check_latency(int c, expectation item, int index);
+    /*verilator no_inline_task*/
+    longint write_edge;
+    int data_cycles;
+    int crossing_ps;
+    int crossing_edges;
+    if (ldpc_period_ps() != LATENCY_LDPC_PS) begin
+      fail($sformatf("latency checked with ldpc_clk at %0d ps, not %0d ps", ldpc_period_ps(),
+                     LATENCY_LDPC_PS));
+      return;
+    end
+    write_edge = clk_edge_before(load_time[c]);
+    data_cycles = int'(write_edge - clk_edge_at(item.accept_time[index]));
+    crossing_ps = int'(longint'(load_time[c] * 1000.0) - write_edge * clk_period_ps);
+    crossing_edges = (crossing_ps + LATENCY_LDPC_PS - 1) / LATENCY_LDPC_PS;
+    latency_beats++;
+    if (data_cycles > worst_data_cycles) begin
+      worst_data_cycles = data_cycles;
+    end
+    if (crossing_edges > worst_crossing_edges) begin
+      worst_crossing_edges = crossing_edges;
+    end
+    if (data_cycles > DATA_BOUND_CYCLES) begin
+      fail($sformatf("channel %0d id %0d beat %0d of %0d: FIFO write %0d core cycles after the beat was taken, bound %0d",
+                     c, item.id, index, item.beats, data_cycles, DATA_BOUND_CYCLES));
+    end
+    if (crossing_ps > CROSSING_PERIODS * LATENCY_LDPC_PS) begin
+      fail($sformatf("channel %0d id %0d beat %0d: out_valid %0d ps after the FIFO write, bound %0d ldpc_clk periods",
+                     c, item.id, index, crossing_ps, CROSSING_PERIODS));
+    end
+    if (index == 0) begin
+      int first_cycles;
+      first_cycles = int'(write_edge - clk_edge_at(item.header_time));
+      if (first_cycles > worst_first_cycles) begin
+        worst_first_cycles = first_cycles;
+      end
+      if (first_cycles > HEADER_BOUND_CYCLES + header_allowance) begin
+        fail($sformatf("channel %0d id %0d (%s, %0d beats): first beat written %0d core cycles after its header, bound %0d",
+                       c, item.id, item.mode == MODE_COMBINE ? "combine" : "first", item.beats,
+                       first_cycles, HEADER_BOUND_CYCLES + header_allowance));
+      end
+    end
+  endfunction
+
+  function automatic void latency_summary(string where);
+    /*verilator no_inline_task*/
+    note($sformatf("%s: data %0d of %0d core cycles, first beat %0d of %0d, crossing %0d ldpc_clk edges, %0d beats timed",
+                   where, worst_data_cycles, DATA_BOUND_CYCLES, worst_first_cycles,
+                   HEADER_BOUND_CYCLES + header_allowance, worst_crossing_edges, latency_beats));
   endfunction
 
   // Two same-cycle headers of one id: both channels must show the same order
@@ -847,30 +901,47 @@ module harq_tb;
     note($sformatf("ready after reset at cycle %0d", cycle));
   endtask
 
-  // Core reset in mid-traffic: stimulus is cut, and the next header waits at the port
-  task automatic core_reset(int low_cycles);
+  // Point `step` of `points` spread over a clock period, 1 ps from either edge
+  function automatic int spread_ps(int step, int period_ps, int points);
+    return 1 + (period_ps - 2) * (step % points) / (points - 1);
+  endfunction
+
+  // Core reset in mid-traffic, asserted `offset_ps` after a clk edge:
+  // stimulus is cut, and the next header waits at the port. With ldpc_clk
+  // stopped nothing can leave in the meantime, so codeblocks lost inside
+  // the block are dropped at once.
+  task automatic core_reset(int low_cycles, int offset_ps);
     @(posedge clk);
-    #(0.1ns);
+    #(offset_ps * 1ps);
     rst_n = 0;
+    reset_edge_seen = 0;
     model.core_reset();
     flush_inputs = 1;
     repeat (low_cycles) @(posedge clk);
     #(0.1ns);
     rst_n = 1;
-    repeat (8) @(posedge ldpc_clk);
+    if (!ldpc_stopped) begin
+      repeat (8) @(posedge ldpc_clk);
+    end
     model.drop_lost();
   endtask
 
-  task automatic ldpc_reset(int low_cycles);
-    @(posedge ldpc_clk);
-    #(0.1ns);
+  // Decoder-side reset from now on. No beat is taken while it is low, and at
+  // its end the rest of a codeblock started at out_ is dropped.
+  task automatic assert_ldpc_reset(int low_cycles);
     ldpc_rst_n = 0;
     repeat (low_cycles) @(posedge ldpc_clk);
     #(0.1ns);
     ldpc_rst_n = 1;
     for (int c = 0; c < CHANNELS; c++) begin
-      resync[c] = 1;
+      resynchronize(c);
     end
+  endtask
+
+  task automatic ldpc_reset(int low_cycles, int offset_ps);
+    @(posedge ldpc_clk);
+    #(offset_ps * 1ps);
+    assert_ldpc_reset(low_cycles);
   endtask
 
   // Runs
@@ -900,8 +971,6 @@ module harq_tb;
     check_status("workload");
 
     measured_window(2, BLOCKS - 2, llr_per_cycle);
-    note($sformatf("worst data latency %.3f ns, worst header latency %.3f ns", worst_data_latency,
-                   worst_header_latency));
     $display("FIGURE llr_per_cycle %.2f", llr_per_cycle);
     if (llr_per_cycle < WORKLOAD_LLR_PER_CYCLE) begin
       fail($sformatf("%.2f LLRs per cycle, at least %.1f due", llr_per_cycle, WORKLOAD_LLR_PER_CYCLE));
@@ -910,6 +979,7 @@ module harq_tb;
 
   task automatic run_latency();
     /*verilator no_inline_task*/
+    set_ldpc_period(LATENCY_LDPC_PS);
     model.latency_checks = 1;
 
     // Each channel alone, short codeblocks, lane head pages
@@ -955,7 +1025,61 @@ module harq_tb;
       fail($sformatf("%0d pauses after a pool-headed group 0 checked, %0d due", pauses_checked,
                      4 * CHANNELS));
     end
+    latency_summary("short codeblocks");
+    back_to_back_latency();
+    latency_summary("latency");
     model.latency_checks = 0;
+  endtask
+
+  // Channel 0 alone stores codeblocks of 1 + (7j mod 70) groups as ids j = 0
+  // to 23 and then combines them back to back, so that every length follows
+  // a different one. The stored contents cycle through the drawing styles.
+  // The series fills the own pages of lane 0 and goes on into the pool. The
+  // longer codeblocks are combined with zeros, which keeps each new copy the
+  // size of the old one, so that it still fits. Every fourth codeblock is
+  // then combined once more on its own.
+  localparam int SERIES_BLOCKS = 24;
+
+  function automatic int series_groups(int j);
+    return 1 + (7 * j) % 70;
+  endfunction
+
+  task automatic back_to_back_latency();
+    /*verilator no_inline_task*/
+    release_all();
+    wait_quiet(100);
+    for (int j = 0; j < SERIES_BLOCKS; j++) begin
+      void'(send(0, j, 1, series_groups(j), j % 5));
+    end
+    wait_quiet(100);
+    check_status("series stored");
+    for (int j = 0; j < SERIES_BLOCKS; j++) begin
+      void'(send(0, j, 0, series_groups(j), series_groups(j) > 15 ? 3 : (j + 2) % 5));
+    end
+    wait_quiet(100);
+    check_status("series combined back to back");
+    for (int j = 0; j < SERIES_BLOCKS; j += 4) begin
+      void'(send(0, j, 0, series_groups(j), 3));
+      wait_quiet(20);
+    end
+    check_status("series combined one at a time");
+    release_all();
+    wait_quiet(100);
+
+    // A 4-group combine right behind a 3-group one, in each style
+    for (int style = 0; style < 5; style++) begin
+      void'(send(0, 30 + 2 * style, 1, 3, style));
+      void'(send(0, 31 + 2 * style, 1, 4, (style + 1) % 5));
+    end
+    wait_quiet(100);
+    for (int style = 0; style < 5; style++) begin
+      void'(send(0, 30 + 2 * style, 0, 3, style));
+      void'(send(0, 31 + 2 * style, 0, 4, style));
+    end
+    wait_quiet(100);
+    check_status("4-group combines behind 3-group ones");
+    release_all();
+    wait_quiet(100);
   endtask
 
   task automatic run_core_reset();
@@ -972,7 +1096,7 @@ module harq_tb;
       void'(send(c, 32 * c + 1, 0, 16, 1));
     end
     wait_cycles(90);
-    core_reset(20);
+    core_reset(20, spread_ps(1, clk_period_ps, 4));
 
     // Held at the port through reset and init, taken in the first cycle in_ready allows
     for (int c = 0; c < CHANNELS; c++) begin
@@ -990,7 +1114,7 @@ module harq_tb;
     end
     out_hold_low = 1;
     wait_cycles(60);
-    core_reset(20);
+    core_reset(20, spread_ps(2, clk_period_ps, 4));
     out_hold_low = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       void'(send(c, 32 * c + 6, 0, 32, 0));
@@ -1009,7 +1133,7 @@ module harq_tb;
       void'(send(c, 32 * c + 7, 0, 24, 1));
     end
     wait_cycles(40);
-    core_reset(4);
+    core_reset(4, spread_ps(3, clk_period_ps, 4));
     for (int c = 0; c < CHANNELS; c++) begin
       void'(send(c, 32 * c + 7, 1, 12, 2));
       void'(send(c, 32 * c + 7, 0, 12, 1));
@@ -1021,6 +1145,58 @@ module harq_tb;
     if (cut_blocks == 0) begin
       fail("no codeblock was cut short at out_, so padding went unchecked");
     end
+    reset_with_beats_waiting();
+    core_reset_with_ldpc_stopped();
+  endtask
+
+  // The core reset is asserted at five points of the clk period while every
+  // channel has a data beat waiting at its port, and no beat may be taken
+  // from the first edge on
+  task automatic reset_with_beats_waiting();
+    for (int step = 0; step < 5; step++) begin
+      bit streaming;
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(send(c, 32 * c + 8, 1, 8, 0));
+      end
+      do begin
+        @(posedge clk);
+        streaming = (in_valid & in_ready) == '1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          streaming &= model.port_remaining[c] > 0 && model.port_remaining[c] < 8 * GROUP_BEATS;
+        end
+      end while (!streaming);
+      core_reset(3, spread_ps(step, clk_period_ps, 5));
+      if (valid_at_reset_edge != '1) begin
+        fail($sformatf("in_valid %b at the first edge of the core reset, beats due on every channel",
+                       valid_at_reset_edge));
+      end
+      wait_ready();
+      wait_quiet(20);
+    end
+    check_status("core resets with beats waiting");
+  endtask
+
+  // A core reset while ldpc_clk is stopped. Each FIFO has passed 16 beats
+  // since both its sides were reset, so its commit pointer wraps to the
+  // reset value. The codeblocks sent after the reset must come out once
+  // ldpc_clk runs again.
+  task automatic core_reset_with_ldpc_stopped();
+    core_reset(3, spread_ps(0, clk_period_ps, 4));
+    wait_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 12, 1, 4, 0));
+    end
+    wait_quiet(20);
+    ldpc_stopped = 1;
+    core_reset(3, spread_ps(2, clk_period_ps, 4));
+    wait_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(send(c, 32 * c + 13, 1, 1, 0));
+    end
+    wait_cycles(300);
+    ldpc_stopped = 0;
+    wait_quiet();
+    check_status("core reset with ldpc_clk stopped");
   endtask
 
   task automatic run_ldpc_reset();
@@ -1030,7 +1206,7 @@ module harq_tb;
       void'(send(c, 32 * c + 2, 1, 16, 0));
     end
     wait_cycles(120);
-    ldpc_reset(6);
+    ldpc_reset(6, spread_ps(1, ldpc_period_ps(), 4));
     wait_quiet();
     check_status("decoder-side reset, FIFOs nearly empty");
 
@@ -1042,7 +1218,7 @@ module harq_tb;
     end
     out_hold_low = 1;
     wait_cycles(80);
-    ldpc_reset(6);
+    ldpc_reset(6, spread_ps(2, ldpc_period_ps(), 4));
     out_hold_low = 0;
     wait_quiet();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1051,6 +1227,33 @@ module harq_tb;
     end
     wait_quiet();
     check_status("decoder-side reset, FIFOs full");
+    reset_at_offered_beat();
+  endtask
+
+  // The decoder-side reset is asserted right after a beat is first offered
+  // on channel 0, at six points of the ldpc_clk period. That beat must not
+  // be taken. When it is the first beat of a codeblock, the codeblock comes
+  // out whole afterwards, and otherwise the rest of it is dropped.
+  task automatic reset_at_offered_beat();
+    for (int step = 0; step < 6; step++) begin
+      int id;
+      int wanted;
+      id = 8 + step;
+      wanted = (step % 2 == 0) ? 0 : 13;
+      void'(send(0, id, 1, 8, 0));
+      forever begin
+        @(posedge ldpc_clk);
+        #(1ps);
+        if (out_valid[0] && model.expected[0].size() > 0 && model.expected[0][0].id == id
+            && model.expected[0][0].seen == wanted) begin
+          break;
+        end
+      end
+      #((spread_ps(step, ldpc_period_ps(), 6) - 1) * 1ps);
+      assert_ldpc_reset(3);
+      wait_quiet(20);
+    end
+    check_status("decoder-side resets at an offered beat");
   endtask
 
   task automatic run_overflow();
@@ -1206,6 +1409,59 @@ module harq_tb;
     wait_quiet();
     check_status("all released");
     capacity_probe();
+    order_of_one_id();
+  endtask
+
+  // Headers and releases of one id are served in the order that the ports
+  // took them, on any channels, while earlier ones wait at the busy bit. The
+  // retransmissions that show the order come after every earlier operation
+  // is done, whatever order the block chose.
+  task automatic order_of_one_id();
+    /*verilator no_inline_task*/
+    release_all();
+    wait_quiet();
+
+    // Release of an idle id behind a release of a busy one, before new data of its own id
+    void'(send(3, 20, 1, 40, 0));
+    send_release(0, 20, 20);
+    send_release(0, 21);
+    send_config(0, CFG_STEER, 0);
+    void'(send(1, 21, 1, 2, 0, 51));
+    wait_quiet();
+    void'(send(2, 21, 0, 2, 1));
+    wait_quiet();
+    check_status("release behind a release of a busy id");
+
+    // Release of an idle id behind a header that waits for a busy one
+    void'(send(3, 60, 1, 40, 0));
+    send_release(0, 61, 20);
+    void'(send(0, 60, 0, 40, 1));
+    void'(send(1, 61, 1, 2, 0, 51));
+    wait_quiet();
+    void'(send(2, 61, 0, 2, 1));
+    wait_quiet();
+    check_status("release behind a waiting header");
+
+    // A retransmission and then new data of one id, both waiting for it
+    void'(send(0, 40, 1, 2, 0));
+    void'(send(3, 40, 0, 2, 1, 4));
+    void'(send(1, 40, 1, 3, 0, 5));
+    wait_quiet();
+    void'(send(2, 40, 0, 3, 1));
+    wait_quiet();
+    check_status("retransmission and new data waiting for one id");
+
+    // A retransmission and then a release of one id, both waiting for it
+    void'(send(1, 42, 1, 2, 0));
+    void'(send(3, 42, 0, 2, 1, 4));
+    send_release(0, 42, 6);
+    wait_quiet();
+    void'(send(2, 42, 0, 2, 1));
+    wait_quiet();
+    check_status("retransmission and release waiting for one id");
+    release_all();
+    wait_quiet();
+    check_status("order cases released");
   endtask
 
   function automatic void release_all();
@@ -1333,8 +1589,8 @@ module harq_tb;
   // the five rounds its stall falls on every beat of a five-beat codeblock,
   // its header included.
   //
-  // A first beat may come 16 cycles after its header, plus the crossing,
-  // plus 4 cycles of queueing at the descriptor port. That port serves one
+  // A first beat may be written 16 cycles after its header plus 4 cycles of
+  // queueing at the descriptor port. That port serves one
   // access a cycle, write-backs ahead of header reads, so a header can wait
   // for the reads of the three other input stages and for the one write-back
   // that lane 0 can hold. No clears come, since every id is released first.
@@ -1349,6 +1605,7 @@ module harq_tb;
     release_all();
     wait_quiet();
     check_status("storage empty");
+    set_ldpc_period(LATENCY_LDPC_PS);
     for (int round = 0; round < 5; round++) begin
       int left;
       int still;
@@ -1393,8 +1650,6 @@ module harq_tb;
         void'(send(c, 32 * c + 1, 1, 1, 1));
       end
       start = $realtime;
-      worst_data_latency = 0;
-      worst_header_latency = 0;
       for (int t = 0; t < INDEPENDENCE_WINDOW; t++) begin
         bit busy;
         @(posedge clk);
@@ -1405,11 +1660,12 @@ module harq_tb;
           // A first beat that never comes is failed here, one that comes late in check_beat
           foreach (model.expected[c][i]) begin
             if (model.expected[c][i].seen == 0
-                && $realtime - model.expected[c][i].header_time
-                   > header_bound_ns() + LDPC_PERIOD_NS + clk_period_ns) begin
-              fail($sformatf("channel %0d id %0d: no beat out %.3f ns after its header (bound %.3f ns) with output 0 held",
+                && clk_edge_at($realtime) - clk_edge_at(model.expected[c][i].header_time)
+                   > HEADER_BOUND_CYCLES + header_allowance + 1) begin
+              fail($sformatf("channel %0d id %0d: no beat out %0d core cycles after its header (bound %0d) with output 0 held",
                              c, model.expected[c][i].id,
-                             $realtime - model.expected[c][i].header_time, header_bound_ns()));
+                             clk_edge_at($realtime) - clk_edge_at(model.expected[c][i].header_time),
+                             HEADER_BOUND_CYCLES + header_allowance));
               return;
             end
           end
@@ -1425,8 +1681,9 @@ module harq_tb;
           return;
         end
       end
-      note($sformatf("round %0d: channels 1 to 3 done in %.3f ns with output 0 held, worst first beat %.3f ns, worst data beat %.3f ns",
-                     round, $realtime - start, worst_header_latency, worst_data_latency));
+      note($sformatf("round %0d: channels 1 to 3 done in %.3f ns with output 0 held", round,
+                     $realtime - start));
+      latency_summary($sformatf("round %0d, output 0 held", round));
       if (beats_out[0] != held_beats) begin
         fail($sformatf("round %0d: %0d beats left output 0 while it was held", round,
                        beats_out[0] - held_beats));
@@ -1446,6 +1703,7 @@ module harq_tb;
       wait_quiet();
       check_status($sformatf("round %0d released", round));
     end
+    set_ldpc_period(LDPC_PERIOD_PS);
   endtask
 
   task automatic run_code();
@@ -1931,7 +2189,7 @@ module harq_tb;
   task automatic queued_read_cases();
     foreach (QUEUED_READ_SEEDS[i]) begin
       if (i > 0) begin
-        core_reset(4);
+        core_reset(4, spread_ps(i, clk_period_ps, 4));
         wait_ready();
       end
       head_read_behind_queued_read(QUEUED_READ_SEEDS[i]);
@@ -2276,9 +2534,12 @@ module harq_tb;
     if (model.unsure_events != 0) begin
       fail($sformatf("%0d storage outcomes left open by the test", model.unsure_events));
     end
-    note($sformatf("%0d cycles, beats out %0d %0d %0d %0d, worst latency data %.3f ns header %.3f ns",
-                   cycle, beats_out[0], beats_out[1], beats_out[2], beats_out[3], worst_data_latency,
-                   worst_header_latency));
+    if (model.unordered_events != 0) begin
+      fail($sformatf("%0d same-cycle operations of one id with no modelled order",
+                     model.unordered_events));
+    end
+    note($sformatf("%0d cycles, beats out %0d %0d %0d %0d", cycle, beats_out[0], beats_out[1],
+                   beats_out[2], beats_out[3]));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
