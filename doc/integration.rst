@@ -107,9 +107,11 @@ codeblock cut short at ``out_`` is padded with zero LLRs to its full length.
 ``ldpc_rst_n`` resets only the output side. While it is low ``out_valid`` is
 low. Afterwards the rest of a codeblock already started at ``out_`` is dropped,
 and output resumes at the next first beat. Storage goes on meanwhile. The
-testbench asserts each reset alone in mid-traffic (``rst_n`` for 4 and 20
-cycles, ``ldpc_rst_n`` for 6), at times spread over the clock period, and
-expects ``in_ready`` or ``out_valid`` low from the first clock edge.
+testbench asserts each reset alone in mid-traffic (``rst_n`` for 3, 4 and 20
+cycles, once with ``ldpc_clk`` stopped, and ``ldpc_rst_n`` for 3 and 6), at
+times spread over the clock period and with beats waiting at the ports, and
+expects ``in_ready`` or ``out_valid`` low from the first clock edge after the
+reset is asserted.
 
 Scan
 ~~~~

@@ -100,8 +100,8 @@ if {$utilization > 0.75} {
 if {$level eq "harq_lane" && $utilization < 0.50} {
   fail utilization [format "utilization %.1f%% is under 50%%, so the outline is oversized" [expr {100 * $utilization}]]
 }
-if {abs($aspect - $floorplan(aspect)) > 0.25} {
-  fail aspect [format "aspect %.2f:1 is far from the specification's %.1f:1" $aspect $floorplan(aspect)]
+if {abs($aspect / $floorplan(aspect) - 1.0) > 0.05} {
+  fail aspect [format "aspect %.3f:1 is more than 5%% from the specification's %.1f:1" $aspect $floorplan(aspect)]
 }
 
 # Macros

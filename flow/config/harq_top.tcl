@@ -28,15 +28,17 @@ set scan(max_length) 1000
 # At 58.3 um, with a corridor of 14.4 um under the spine SRAMs, the global
 # route of run harq_top/r2 overflowed over the SRAM block and pushed lane
 # port nets over the lanes, where only M7 is free (run record "Top with the
-# pool read ports"). The spine is 11.9 um taller, all of it corridor.
-set floorplan(spine_height) 70.2
+# pool read ports"). A spine of 70.2 um made the top 1.29:1, and 62.64 um,
+# with a corridor of about 18.6 um, lets the die area goal give 1.35:1.
+set floorplan(spine_height) 62.64
 set floorplan(aspect) 1.4
+set floorplan(die_area) 143100
 # With the lane of run harq_lane/r4 (193.86 um wide), a 10.0 um channel
 # between the lanes left a strip of M2 rails above a pool SRAM that pdngen
 # could not join to any M5 strap (PDN-0179), and so did 9.9 um. At 9.72 um
 # the M5 straps in the channel reach every rail.
 set floorplan(lane_channel) 9.72
-set floorplan(cap_width) 15.0
+set floorplan(min_cap_width) 15.0
 set floorplan(corridor) 14.0
 set floorplan(macro_gap) 2.0
 set floorplan(pool_channel) 10.0

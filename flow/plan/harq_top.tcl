@@ -26,11 +26,17 @@ set halo $floorplan(macro_halo)
 set margin $floorplan(core_margin)
 
 # Outline
-set width [expr {2 * $floorplan(cap_width) + 2 * $lane_width + $floorplan(lane_channel)}]
+# The lanes and the spine set the height, and the die area goal the width,
+# so the caps take what the goal leaves beside the lanes.
 set height [expr {2 * $lane_height + $floorplan(spine_height)}]
-set width [expr {ceil($width / 0.108) * 0.108}]
 set height [expr {ceil($height / 0.54) * 0.54}]
-puts [format "plan: core %.3f x %.3f um (%.2f:1)" $width $height [expr {$width / $height}]]
+set width [expr {$floorplan(die_area) / ($height + 2 * $margin) - 2 * $margin}]
+set width [expr {floor($width / 0.108) * 0.108}]
+set cap_width [expr {($width - 2 * $lane_width - $floorplan(lane_channel)) / 2.0}]
+puts [format "plan: core %.3f x %.3f um (%.3f:1), caps %.2f um" $width $height [expr {$width / $height}] $cap_width]
+if {$cap_width < $floorplan(min_cap_width)} {
+  error [format "plan: caps of %.2f um, under %.1f um" $cap_width $floorplan(min_cap_width)]
+}
 
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
@@ -42,7 +48,7 @@ proc snap {value origin step} {
 }
 
 # Lanes
-set west_x [snap [expr {$margin + $floorplan(cap_width)}] $margin 0.054]
+set west_x [snap [expr {$margin + $cap_width}] $margin 0.054]
 set east_x [snap [expr {$west_x + $lane_width + $floorplan(lane_channel)}] $margin 0.054]
 set south_y $margin
 set spine_y0 [expr {$margin + $lane_height}]
