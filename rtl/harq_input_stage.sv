@@ -351,14 +351,19 @@ module harq_input_stage
     end
   end
 
-  // Ready for the next beat. The port reset runs a stage ahead of rst_n, so
-  // in_ready is already low in the first cycle that the stage is in reset.
+  // Ready for the next beat. The port reset falls as soon as the core reset
+  // is asserted, while the flop would show its old value at the next edge, so
+  // the port is gated with it as well. No beat is then taken at that edge.
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      in_ready <= running & !hold_next & !pause_next & (count_next != 2'd2);
+      ready <= running & !hold_next & !pause_next & (count_next != 2'd2);
     end
   end
+
+  assign in_ready = ready & port_rst_n;
 
 endmodule
