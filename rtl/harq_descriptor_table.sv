@@ -3,7 +3,8 @@
 // the channels' reads, in that order of priority. A read gives the mode of a
 // header two cycles after it was granted and starts the walk of an old chain
 // when one is dropped. An id stays busy while its write-back is owed or one of
-// its walks is in the walk table, and a busy id is not read.
+// its walks is in the walk table, and a busy id is not read. Nor is an id
+// while a header or release of it that a port took earlier still waits.
 module harq_descriptor_table
   import harq_pkg::*;
 (
@@ -19,8 +20,13 @@ module harq_descriptor_table
   input  logic [CHANNELS*ID_BITS-1:0]     req_id,
   input  logic [CHANNELS*GROUPS_BITS-1:0] req_groups,
   input  logic [CHANNELS*2-1:0]           req_steer,
+  input  logic [CHANNELS*CHANNELS*3-1:0]  req_older,
   output logic [CHANNELS-1:0]             req_grant,
+  output logic [CHANNELS-1:0]             req_drop,
   output logic                            grant_release,
+
+  // Ids of the headers and releases waiting at the input stages
+  input  logic [CHANNELS*3*ID_BITS-1:0]   slot_id,
 
   // Mode decisions, one channel a cycle
   output logic [CHANNELS-1:0]             decision_load,
@@ -205,12 +211,14 @@ module harq_descriptor_table
     end
   end
 
-  // A channel learns of its grant a cycle later, from the access stage, and
-  // is not picked again meanwhile
+  // A channel learns of its grant, or that its read was dropped, a cycle
+  // later from the access stage. It is not picked in the cycle of its grant.
   logic [CHANNELS-1:0] read_request;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read_request
     assign req_grant[channel] = access_valid & access_read & access_channel == 2'(channel);
+    assign req_drop[channel] = access_operation & access_read & access_drop
+                             & access_channel == 2'(channel);
     assign read_request[channel] = req_valid[channel] & !req_grant[channel];
   end
 
@@ -246,10 +254,24 @@ module harq_descriptor_table
                      | (access_valid & access_read & access_id == picked_read_id)
                      | (action_walk & action_id == picked_read_id);
 
+  // The picked operation noted, when its port took it, the slots that held
+  // older headers and releases. One of them with the same id goes first.
+  logic [CHANNELS*3-1:0] picked_older;
+  logic [CHANNELS*3-1:0] slot_match;
+  logic                  picked_later;
+
+  assign picked_older = req_older[read_pick*CHANNELS*3 +: CHANNELS*3];
+
+  for (genvar slot = 0; slot < CHANNELS*3; slot++) begin : g_slot_match
+    assign slot_match[slot] = slot_id[slot*ID_BITS +: ID_BITS] == picked_read_id;
+  end
+
+  assign picked_later = |(picked_older & slot_match);
+
   assign grant_clear = init_done & action_clear;
   assign grant_wb = init_done & !action_clear & wb_found;
   assign read_offer = init_done & !action_clear & !wb_found & read_found;
-  assign grant_read = read_offer & !picked_busy & walk_credit;
+  assign grant_read = read_offer & !picked_busy & !picked_later & walk_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_leave
     assign held_leave[lane] = grant_wb & wb_pick == 2'(lane);

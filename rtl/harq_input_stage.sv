@@ -30,8 +30,22 @@ module harq_input_stage
   output logic [ID_BITS-1:0]         req_id,
   output logic [GROUPS_BITS-1:0]     req_groups,
   output logic [1:0]                 req_steer,
+  output logic [CHANNELS*3-1:0]      req_older,
   input  logic                       req_grant,
+  input  logic                       req_drop,
   input  logic                       grant_release,
+
+  // Waiting headers and releases: slots 0 and 1 are the buffer entries, slot
+  // 2 the release register
+  output logic [2:0]                 slot_held,
+  output logic [3*ID_BITS-1:0]       slot_id,
+  output logic                       slot_shift,
+  output logic                       slot_move,
+  output logic                       slot_done,
+  input  logic [CHANNELS*3-1:0]      every_slot_held,
+  input  logic [CHANNELS-1:0]        every_slot_shift,
+  input  logic [CHANNELS-1:0]        every_slot_move,
+  input  logic [CHANNELS-1:0]        every_slot_done,
 
   // Mode decision from the descriptor table, with the grant
   input  logic                       decision_load,
@@ -203,21 +217,37 @@ module harq_input_stage
 
   // A release leaves the buffer for its own register, so that the header
   // behind it can be read first. A header of the same id still waits for it.
+  // The two take turns after a dropped read, because either of them may wait
+  // for an older operation of its id on another channel while the other
+  // could go.
   logic               release_pending;
   logic [ID_BITS-1:0] release_id;
   logic [ID_BITS-1:0] head_id;
   logic               release_take;
   logic               header_request;
+  logic               release_turn;
+  logic               present_release;
 
   assign head_id = entry_payload[0][HDR_ID_LSB +: ID_BITS];
   assign release_take = head_release & !release_pending;
   assign header_request = head_header & !(release_pending & release_id == head_id);
+  assign present_release = release_pending & (release_turn | !header_request);
 
   assign req_valid = header_request | release_pending;
-  assign req_release = !header_request;
+  assign req_release = present_release;
   assign req_new = entry_payload[0][HDR_NDI_BIT];
-  assign req_id = header_request ? head_id : release_id;
+  assign req_id = present_release ? release_id : head_id;
   assign req_groups = entry_payload[0][HDR_GROUPS_LSB +: GROUPS_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_turn <= 1'b0;
+    end else if (req_grant) begin
+      release_turn <= 1'b0;
+    end else if (req_drop) begin
+      release_turn <= !grant_release;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,6 +277,79 @@ module harq_input_stage
       pop = 1'b1;
     end
   end
+
+  // Order per codeblock id. A header or release is served only after every
+  // one of its id that a port took at an earlier edge, on any channel, since
+  // an older release served late would invalidate a newer copy. When the port
+  // takes one, it notes the slots of the other channels that hold a waiting
+  // header or release, and the table drops its read while a noted slot has
+  // its id. A note follows its operation through the buffer and is cleared
+  // when that operation is served, so a refilled slot is never waited for.
+  logic [1:0]            entry_op;
+  logic [CHANNELS*3-1:0] older [3];
+  logic [CHANNELS*3-1:0] older_taken;
+  logic [CHANNELS*3-1:0] older_kept [3];
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_slot_entry
+    assign entry_op[entry] = entry_kind[entry] == KIND_HEADER
+                           | (entry_kind[entry] == KIND_CONFIG
+                              & entry_payload[entry][CFG_OP_LSB +: 4] == CFG_RELEASE);
+    assign slot_id[entry*ID_BITS +: ID_BITS] = entry_kind[entry] == KIND_HEADER
+                                             ? entry_payload[entry][HDR_ID_LSB +: ID_BITS]
+                                             : entry_payload[entry][CFG_ARG_LSB +: ID_BITS];
+  end
+
+  assign slot_held[0] = head_valid & entry_op[0];
+  assign slot_held[1] = (count == 2'd2) & entry_op[1];
+  assign slot_held[2] = release_pending;
+  assign slot_id[2*ID_BITS +: ID_BITS] = release_id;
+  assign slot_shift = pop;
+  assign slot_move = release_take;
+  assign slot_done = req_grant & grant_release;
+
+  function automatic logic [CHANNELS*3-1:0] follow(
+    input logic [CHANNELS*3-1:0] slots,
+    input logic [CHANNELS-1:0]   shift,
+    input logic [CHANNELS-1:0]   move,
+    input logic [CHANNELS-1:0]   done
+  );
+    logic [CHANNELS*3-1:0] moved;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      moved[channel*3] = shift[channel] ? slots[channel*3+1] : slots[channel*3];
+      moved[channel*3+1] = !shift[channel] & slots[channel*3+1];
+      moved[channel*3+2] = move[channel] ? slots[channel*3] : slots[channel*3+2] & !done[channel];
+    end
+    moved[CHANNEL*3 +: 3] = '0;
+    return moved;
+  endfunction
+
+  assign older_taken = follow(every_slot_held, every_slot_shift, every_slot_move, every_slot_done);
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_older_kept
+    assign older_kept[slot] = follow(older[slot], every_slot_shift, every_slot_move, every_slot_done);
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & (count_next == 2'd1)) begin
+      older[0] <= older_taken;
+    end else if (pop & (count == 2'd2)) begin
+      older[0] <= older_kept[1];
+    end else begin
+      older[0] <= older_kept[0];
+    end
+    if (accept & (count_next == 2'd2)) begin
+      older[1] <= older_taken;
+    end else begin
+      older[1] <= older_kept[1];
+    end
+    if (release_take) begin
+      older[2] <= older_kept[0];
+    end else begin
+      older[2] <= older_kept[2];
+    end
+  end
+
+  assign req_older = present_release ? older[2] : older[0];
 
   // Configuration
   logic [1:0] steer;

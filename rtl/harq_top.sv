@@ -145,8 +145,15 @@ module harq_top
   logic [CHANNELS*ID_BITS-1:0]         req_id;
   logic [CHANNELS*GROUPS_BITS-1:0]     req_groups;
   logic [CHANNELS*2-1:0]               req_steer;
+  logic [CHANNELS*CHANNELS*3-1:0]      req_older;
   logic [CHANNELS-1:0]                 req_grant;
+  logic [CHANNELS-1:0]                 req_drop;
   logic                                grant_release;
+  logic [CHANNELS*3-1:0]               slot_held;
+  logic [CHANNELS*3*ID_BITS-1:0]       slot_id;
+  logic [CHANNELS-1:0]                 slot_shift;
+  logic [CHANNELS-1:0]                 slot_move;
+  logic [CHANNELS-1:0]                 slot_done;
   logic [CHANNELS-1:0]                 decision_load;
   logic                                decision_combine;
   logic [1:0]                          decision_lane;
@@ -189,8 +196,19 @@ module harq_top
       .req_id            (req_id[channel*ID_BITS +: ID_BITS]),
       .req_groups        (req_groups[channel*GROUPS_BITS +: GROUPS_BITS]),
       .req_steer         (req_steer[channel*2 +: 2]),
+      .req_older         (req_older[channel*CHANNELS*3 +: CHANNELS*3]),
       .req_grant         (req_grant[channel]),
+      .req_drop          (req_drop[channel]),
       .grant_release     (grant_release),
+      .slot_held         (slot_held[channel*3 +: 3]),
+      .slot_id           (slot_id[channel*3*ID_BITS +: 3*ID_BITS]),
+      .slot_shift        (slot_shift[channel]),
+      .slot_move         (slot_move[channel]),
+      .slot_done         (slot_done[channel]),
+      .every_slot_held   (slot_held),
+      .every_slot_shift  (slot_shift),
+      .every_slot_move   (slot_move),
+      .every_slot_done   (slot_done),
       .decision_load     (decision_load[channel]),
       .decision_combine  (decision_combine),
       .decision_lane     (decision_lane),
@@ -236,8 +254,11 @@ module harq_top
     .req_id            (req_id),
     .req_groups        (req_groups),
     .req_steer         (req_steer),
+    .req_older         (req_older),
     .req_grant         (req_grant),
+    .req_drop          (req_drop),
     .grant_release     (grant_release),
+    .slot_id           (slot_id),
     .decision_load     (decision_load),
     .decision_combine  (decision_combine),
     .decision_lane     (decision_lane),
