@@ -20,13 +20,10 @@ module harq_descriptor_table
   input  logic [CHANNELS*ID_BITS-1:0]     req_id,
   input  logic [CHANNELS*GROUPS_BITS-1:0] req_groups,
   input  logic [CHANNELS*2-1:0]           req_steer,
-  input  logic [CHANNELS*CHANNELS*3-1:0]  req_older,
+  input  logic [CHANNELS-1:0]             req_later,
   output logic [CHANNELS-1:0]             req_grant,
   output logic [CHANNELS-1:0]             req_drop,
   output logic                            grant_release,
-
-  // Ids of the headers and releases waiting at the input stages
-  input  logic [CHANNELS*3*ID_BITS-1:0]   slot_id,
 
   // Mode decisions, one channel a cycle
   output logic [CHANNELS-1:0]             decision_load,
@@ -254,24 +251,10 @@ module harq_descriptor_table
                      | (access_valid & access_read & access_id == picked_read_id)
                      | (action_walk & action_id == picked_read_id);
 
-  // The picked operation noted, when its port took it, the slots that held
-  // older headers and releases. One of them with the same id goes first.
-  logic [CHANNELS*3-1:0] picked_older;
-  logic [CHANNELS*3-1:0] slot_match;
-  logic                  picked_later;
-
-  assign picked_older = req_older[read_pick*CHANNELS*3 +: CHANNELS*3];
-
-  for (genvar slot = 0; slot < CHANNELS*3; slot++) begin : g_slot_match
-    assign slot_match[slot] = slot_id[slot*ID_BITS +: ID_BITS] == picked_read_id;
-  end
-
-  assign picked_later = |(picked_older & slot_match);
-
   assign grant_clear = init_done & action_clear;
   assign grant_wb = init_done & !action_clear & wb_found;
   assign read_offer = init_done & !action_clear & !wb_found & read_found;
-  assign grant_read = read_offer & !picked_busy & !picked_later & walk_credit;
+  assign grant_read = read_offer & !picked_busy & !req_later[read_pick] & walk_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_leave
     assign held_leave[lane] = grant_wb & wb_pick == 2'(lane);

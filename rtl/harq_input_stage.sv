@@ -30,7 +30,7 @@ module harq_input_stage
   output logic [ID_BITS-1:0]         req_id,
   output logic [GROUPS_BITS-1:0]     req_groups,
   output logic [1:0]                 req_steer,
-  output logic [CHANNELS*3-1:0]      req_older,
+  output logic                       req_later,
   input  logic                       req_grant,
   input  logic                       req_drop,
   input  logic                       grant_release,
@@ -43,6 +43,7 @@ module harq_input_stage
   output logic                       slot_move,
   output logic                       slot_done,
   input  logic [CHANNELS*3-1:0]      every_slot_held,
+  input  logic [CHANNELS*3*ID_BITS-1:0] every_slot_id,
   input  logic [CHANNELS-1:0]        every_slot_shift,
   input  logic [CHANNELS-1:0]        every_slot_move,
   input  logic [CHANNELS-1:0]        every_slot_done,
@@ -280,15 +281,20 @@ module harq_input_stage
 
   // Order per codeblock id. A header or release is served only after every
   // one of its id that a port took at an earlier edge, on any channel, since
-  // an older release served late would invalidate a newer copy. When the port
-  // takes one, it notes the slots of the other channels that hold a waiting
-  // header or release, and the table drops its read while a noted slot has
-  // its id. A note follows its operation through the buffer and is cleared
+  // an older release served late would invalidate a newer copy. Each waiting
+  // one keeps a note of the slots of the other channels that held an older
+  // header or release of its id, and the table drops its read while a note
+  // is left. A note follows its operation through the buffer and is cleared
   // when that operation is served, so a refilled slot is never waited for.
   logic [1:0]            entry_op;
   logic [CHANNELS*3-1:0] older [3];
+  logic [CHANNELS*3-1:0] older_seen [3];
   logic [CHANNELS*3-1:0] older_taken;
   logic [CHANNELS*3-1:0] older_kept [3];
+  logic                  fresh;
+  logic                  fresh_entry;
+  logic [ID_BITS-1:0]    fresh_id;
+  logic [CHANNELS*3-1:0] same_id;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_slot_entry
     assign entry_op[entry] = entry_kind[entry] == KIND_HEADER
@@ -323,10 +329,37 @@ module harq_input_stage
     return moved;
   endfunction
 
+  // The port notes every waiting header and release, and the ids are compared
+  // in the next cycle from the buffer, which keeps the comparators off the
+  // port paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fresh_entry <= count_next == 2'd2;
+    end
+  end
+
+  assign fresh_id = slot_id[fresh_entry*ID_BITS +: ID_BITS];
+
+  for (genvar slot = 0; slot < CHANNELS*3; slot++) begin : g_same_id
+    assign same_id[slot] = every_slot_id[slot*ID_BITS +: ID_BITS] == fresh_id;
+  end
+
+  assign older_seen[0] = (fresh & !fresh_entry) ? older[0] & same_id : older[0];
+  assign older_seen[1] = (fresh & fresh_entry) ? older[1] & same_id : older[1];
+  assign older_seen[2] = older[2];
+
   assign older_taken = follow(every_slot_held, every_slot_shift, every_slot_move, every_slot_done);
 
   for (genvar slot = 0; slot < 3; slot++) begin : g_older_kept
-    assign older_kept[slot] = follow(older[slot], every_slot_shift, every_slot_move, every_slot_done);
+    assign older_kept[slot] = follow(older_seen[slot], every_slot_shift, every_slot_move, every_slot_done);
   end
 
   always_ff @(posedge clk) begin
@@ -349,7 +382,7 @@ module harq_input_stage
     end
   end
 
-  assign req_older = present_release ? older[2] : older[0];
+  assign req_later = present_release ? |older[2] : |older_seen[0];
 
   // Configuration
   logic [1:0] steer;

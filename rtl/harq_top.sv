@@ -145,7 +145,7 @@ module harq_top
   logic [CHANNELS*ID_BITS-1:0]         req_id;
   logic [CHANNELS*GROUPS_BITS-1:0]     req_groups;
   logic [CHANNELS*2-1:0]               req_steer;
-  logic [CHANNELS*CHANNELS*3-1:0]      req_older;
+  logic [CHANNELS-1:0]                 req_later;
   logic [CHANNELS-1:0]                 req_grant;
   logic [CHANNELS-1:0]                 req_drop;
   logic                                grant_release;
@@ -196,7 +196,7 @@ module harq_top
       .req_id            (req_id[channel*ID_BITS +: ID_BITS]),
       .req_groups        (req_groups[channel*GROUPS_BITS +: GROUPS_BITS]),
       .req_steer         (req_steer[channel*2 +: 2]),
-      .req_older         (req_older[channel*CHANNELS*3 +: CHANNELS*3]),
+      .req_later         (req_later[channel]),
       .req_grant         (req_grant[channel]),
       .req_drop          (req_drop[channel]),
       .grant_release     (grant_release),
@@ -206,6 +206,7 @@ module harq_top
       .slot_move         (slot_move[channel]),
       .slot_done         (slot_done[channel]),
       .every_slot_held   (slot_held),
+      .every_slot_id     (slot_id),
       .every_slot_shift  (slot_shift),
       .every_slot_move   (slot_move),
       .every_slot_done   (slot_done),
@@ -254,11 +255,10 @@ module harq_top
     .req_id            (req_id),
     .req_groups        (req_groups),
     .req_steer         (req_steer),
-    .req_older         (req_older),
+    .req_later         (req_later),
     .req_grant         (req_grant),
     .req_drop          (req_drop),
     .grant_release     (grant_release),
-    .slot_id           (slot_id),
     .decision_load     (decision_load),
     .decision_combine  (decision_combine),
     .decision_lane     (decision_lane),
