@@ -239,13 +239,47 @@ with it. Its transmission count restarts at 1.
 Interlock
 ---------
 
-A busy bit per codeblock id is set when a header or a release of that id is
-accepted, and a header or release of a busy id waits at its input stage. The
-bit is cleared only when every operation that the header or release started is
-done: the lane's descriptor write-back, the walk of the old chain, and the walk
-of the new copy after an overflow. The lane writes the descriptor back only
-after every word and link of the codeblock is in its SRAM, or granted by its
-bank for a pool word, so a retransmission that follows reads the whole copy.
+Headers and releases of one codeblock id are served in the order in which the
+input ports accepted them, on any channels, and each waits until the one
+before it is done. Two accepted at the same edge are served one after the
+other in a free order. An operation is served when the descriptor table grants
+its read. A read that may not be granted yet is dropped at the table, and the
+channel asks again.
+
+The busy bit of an id keeps each operation waiting until the one before it is
+done. It is set when the read of a header or release is granted, and cleared
+only when every operation that the header or release started is done: the
+lane's descriptor write-back, the walk of the old chain, and the walk of the
+new copy after an overflow. The lane writes the descriptor back only after
+every word and link of the codeblock is in its SRAM, or granted by its bank for
+a pool word, so a retransmission that follows reads the whole copy.
+
+Order notes keep the order of acceptance across channels, since the table
+takes waiting reads in round-robin order. A header or release waits in one of
+three slots of its input stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Holds
+   * - 0
+     - the head of the two-entry input buffer
+   * - 1
+     - the second buffer entry, behind a data beat or another operation
+   * - 2
+     - the release register
+
+When a port accepts a header or release, the operation notes every slot of
+the other three channels that holds a waiting header or release, and in the
+next cycle it keeps the notes of those with its own id. The notes move with
+their operations when a buffer advances or a release enters its register, and
+a note is cleared when its operation is granted. A read whose operation still
+has a note is dropped. For example, channel 0 accepts "release 20" and
+"release 21" while id 20 is busy with a 40-group codeblock on channel 3.
+"Release 21" waits in slot 0 behind "release 20", and a header of id 21 that
+channel 1 accepts later notes it and waits for it, so that the new copy
+stored by that header is not invalidated by the older release.
 
 Lane interfaces
 ---------------
@@ -435,11 +469,15 @@ Top units
 Each input channel has an input stage. It registers the beat, decodes the
 tag, keeps the channel's configuration registers (steering lane, pool-low
 threshold) and handles headers and releases. At a header or release it checks
-the busy bit of the codeblock id, reads the descriptor and chooses the mode
-from the table in "Codeblock modes". The descriptor table has a single port,
-shared by the four input stages, the lane write-backs and the valid-bit
-clears. Clears take the port first, then write-backs, then header and release
-reads. A header therefore holds its channel until its read is granted.
+the busy bit of the codeblock id and its order notes, reads the descriptor and
+chooses the mode from the table in "Codeblock modes". The descriptor table has
+a single port, shared by the four input stages, the lane write-backs and the
+valid-bit clears. Clears take the port first, then write-backs, then header and
+release reads. A header therefore holds its channel until its read is granted.
+A release leaves the buffer for the channel's release register, so that the
+header behind it can be read first, unless that header has the same id. A
+channel offers one read at a time, the header first, and after a dropped read
+it offers the other one.
 
 The crossbar connects the four channels to the four lanes, one codeblock at a
 time. A first transmission goes to the channel's steering lane and a
