@@ -3,7 +3,8 @@
 // the channels' reads, in that order of priority. A read gives the mode of a
 // header two cycles after it was granted and starts the walk of an old chain
 // when one is dropped. An id stays busy while its write-back is owed or one of
-// its walks is in the walk table, and a busy id is not read.
+// its walks is in the walk table, and a busy id is not read. Nor is an id
+// while a header or release of it that a port took earlier still waits.
 module harq_descriptor_table
   import harq_pkg::*;
 (
@@ -19,7 +20,9 @@ module harq_descriptor_table
   input  logic [CHANNELS*ID_BITS-1:0]     req_id,
   input  logic [CHANNELS*GROUPS_BITS-1:0] req_groups,
   input  logic [CHANNELS*2-1:0]           req_steer,
+  input  logic [CHANNELS-1:0]             req_later,
   output logic [CHANNELS-1:0]             req_grant,
+  output logic [CHANNELS-1:0]             req_drop,
   output logic                            grant_release,
 
   // Mode decisions, one channel a cycle
@@ -205,12 +208,14 @@ module harq_descriptor_table
     end
   end
 
-  // A channel learns of its grant a cycle later, from the access stage, and
-  // is not picked again meanwhile
+  // A channel learns of its grant, or that its read was dropped, a cycle
+  // later from the access stage. It is not picked in the cycle of its grant.
   logic [CHANNELS-1:0] read_request;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read_request
     assign req_grant[channel] = access_valid & access_read & access_channel == 2'(channel);
+    assign req_drop[channel] = access_operation & access_read & access_drop
+                             & access_channel == 2'(channel);
     assign read_request[channel] = req_valid[channel] & !req_grant[channel];
   end
 
@@ -249,7 +254,7 @@ module harq_descriptor_table
   assign grant_clear = init_done & action_clear;
   assign grant_wb = init_done & !action_clear & wb_found;
   assign read_offer = init_done & !action_clear & !wb_found & read_found;
-  assign grant_read = read_offer & !picked_busy & walk_credit;
+  assign grant_read = read_offer & !picked_busy & !req_later[read_pick] & walk_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wb_leave
     assign held_leave[lane] = grant_wb & wb_pick == 2'(lane);
