@@ -40,7 +40,6 @@ module harq_async_fifo #(
   logic [PTR_BITS-1:0] commit_gray;
   logic [PTR_BITS-1:0] commit_gray_sync;
   logic                write_resync;
-  logic                read_live;
   logic                read_live_sync;
   logic                write_resync_next;
   logic                write_push;
@@ -55,8 +54,10 @@ module harq_async_fifo #(
   // (write side) or empty (read side) until that pointer reads the reset
   // value, so a short reset cannot move stale entries. A stale commit
   // pointer can equal the reset value, and with read_clk stopped the read
-  // side takes its reset only when the clock runs again, so the write side
-  // also waits for read_live, which the read side's reset clears at once.
+  // side takes its reset only when the clock runs again. The write side
+  // therefore also waits for the read side's reset to rise. That reset comes
+  // from a synchronizer that asserts at once and releases two read_clk edges
+  // later, and by then every read pointer has been reset.
   assign write_resync_next = write_resync && !(read_live_sync && commit_gray_sync == write_gray);
 
   // write_ready is registered and computed for the pointer after this
@@ -93,7 +94,7 @@ module harq_async_fifo #(
     .WIDTH(1)
   ) u_live_sync (
     .clk     (write_clk),
-    .async_in(read_live),
+    .async_in(read_rst_n),
     .sync_out(read_live_sync)
   );
 
@@ -135,16 +136,6 @@ module harq_async_fifo #(
     .async_in(write_gray),
     .sync_out(write_gray_sync)
   );
-
-  // Low from the assertion of the read side's reset to the first read_clk
-  // edge after its release, by which edge every read pointer is reset
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_live <= 1'b0;
-    end else begin
-      read_live <= 1'b1;
-    end
-  end
 
   assign read_valid = !read_resync && write_gray_sync != to_gray(fetch_ptr);
   assign read_data = entry[fetch_ptr[PTR_BITS-2:0]];

@@ -85,8 +85,14 @@ reason = "scan_mode bypasses the reset synchronizers, and both resets are held h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo.write_gray", "*u_fifo.commit_gray", "*u_fifo.read_live"]
-reason = "Gray pointers of the gather FIFOs and the read side's reset flag, two flops in the other domain"
+from = ["*u_fifo.write_gray", "*u_fifo.commit_gray"]
+reason = "Gray pointers of the gather FIFOs, two flops in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_core_ldpc_reset_sync.stages*"]
+modes = ["func"]
+reason = "the core reset as synchronized into ldpc_clk, taken back into clk by two flops in each gather FIFO, so that its write side waits until the read side has been reset"
 
 [[crossing]]
 scheme = "qualified"
