@@ -376,14 +376,14 @@ module harq_packer
   logic ask_own;
   logic ask_pool;
   logic pool_wanted;
-  logic head_due_q;
+  logic [2:0] heads_due;
 
   assign give_back = spare_valid && spare_pool && own_usable && !take;
   assign free_valid = give_back;
   assign free_page = spare_page;
   assign spare_push = grant_valid_q && !grant_none_q;
   assign spare_pop = take || (give_back && free_ready);
-  assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || (head_due_q && !active_q));
+  assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || heads_due != 3'd0);
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
   assign ask_pool = !request_busy && !spare_valid && !own_usable && pool_usable && pool_wanted;
   assign page_req_valid = ask_own || ask_pool;
@@ -395,16 +395,16 @@ module harq_packer
     end
   end
 
-  // The next codeblock's head page is wanted from the time its header leaves
-  // the combiner, because its first piece comes through the encoder's group
-  // buffer several cycles later and would otherwise wait for the grant
+  // A head page is wanted from the time the codeblock's header leaves the
+  // combiner, also while the codeblock before is still being packed, because
+  // its first piece comes through the encoder's group buffer several cycles
+  // later and would otherwise wait for the grant. Headers are counted, since
+  // a short codeblock's header can leave before the one ahead has started.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_due_q <= 1'b0;
-    end else if (info_valid) begin
-      head_due_q <= 1'b1;
-    end else if (consume && p2_start) begin
-      head_due_q <= 1'b0;
+      heads_due <= '0;
+    end else begin
+      heads_due <= heads_due + 3'(info_valid) - 3'(consume && p2_start);
     end
   end
 
