@@ -62,18 +62,17 @@ module harq_input_stage
 
   // Edges from the crossbar's take of a combining header to the rise of
   // in_ready. The lane has its first stored beat 7 cycles after it takes the
-  // header, 8 when the head page lies in the pool. A coded group 1 comes up
-  // to 3 cycles later than the stream would need it, so the wait is 3 edges
-  // longer than the first beat alone needs with a lane head page. That puts
-  // the first FIFO write at the 16-cycle bound.
-  localparam int WAIT_LANE_PAGE = 7;
-  localparam int WAIT_POOL_PAGE = 7;
+  // header, 8 when the head page lies in the pool, and the first data beat
+  // reaches the combiner just then.
+  localparam int WAIT_LANE_PAGE = 4;
+  localparam int WAIT_POOL_PAGE = 5;
 
-  // With a pool head page the wait leaves group 1 one cycle less, and the
-  // bound allows no longer wait. We drop in_ready for a few cycles after the
-  // fourth data beat instead, so that group 1 neither holds its own beats
-  // past the data bound nor, in a short codeblock, delays the next header.
-  localparam int PAUSE_POOL_PAGE = 3;
+  // A coded group 1 is decoded at half a beat a cycle and starts only when
+  // group 0 is nearly in, so its last beat is ready 5 cycles after the
+  // stream would need it. We drop in_ready for that long after the fourth
+  // data beat of a combining codeblock of two or more groups, so that no beat
+  // of group 1 waits inside the block.
+  localparam int PAUSE_GROUP_ONE = 5;
 
   // Beats dropped at the port keep the reserved kind in the buffer and leave
   // its head at once. Queuing them keeps the LLR bits out of the buffer's
@@ -323,12 +322,12 @@ module harq_input_stage
   // Pause after group 0
   logic       pause_armed;
   logic [1:0] pause_beats;
-  logic [1:0] pause_count;
+  logic [2:0] pause_count;
   logic       pause_start;
   logic       pause_next;
 
   assign pause_start = accept & in_codeblock & pause_armed & (pause_beats == 2'd3);
-  assign pause_next = pause_start | (pause_count > 2'd1);
+  assign pause_next = pause_start | (pause_count > 3'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,7 +335,7 @@ module harq_input_stage
       pause_beats <= '0;
       pause_count <= '0;
     end else begin
-      if (header_granted & decision_combine & decision_pool_head) begin
+      if (header_granted & decision_combine & (req_groups != GROUPS_BITS'(1))) begin
         pause_armed <= 1'b1;
         pause_beats <= '0;
       end else if (accept & in_codeblock & pause_armed) begin
@@ -344,9 +343,9 @@ module harq_input_stage
         pause_beats <= pause_beats + 2'd1;
       end
       if (pause_start) begin
-        pause_count <= 2'(PAUSE_POOL_PAGE);
+        pause_count <= 3'(PAUSE_GROUP_ONE);
       end else if (pause_count != '0) begin
-        pause_count <= pause_count - 2'd1;
+        pause_count <= pause_count - 3'd1;
       end
     end
   end
