@@ -369,7 +369,9 @@ module harq_packer
   end
 
   // Spares: own pages are fetched ahead, a pool page only half a page before
-  // it is needed, and a pool spare goes back as soon as own pages are there
+  // it is needed. A pool spare always heads the spares, and it goes back once
+  // an own spare has come in behind it, so that a crossing never finds the
+  // lane without a page while the own page is on its way.
   logic give_back;
   logic spare_push;
   logic spare_pop;
@@ -378,7 +380,7 @@ module harq_packer
   logic pool_wanted;
   logic [2:0] heads_due;
 
-  assign give_back = spare_valid && spare_pool && own_usable && !take;
+  assign give_back = spare_count == 2'd2 && spare_pool && !take;
   assign free_valid = give_back;
   assign free_page = spare_page;
   assign spare_push = grant_valid_q && !grant_none_q;
