@@ -22,6 +22,7 @@ module harq_combiner
   input  logic [ID_BITS-1:0]          in_id,
   input  logic [PAGE_ID_BITS-1:0]     in_head,
   input  logic [GROUPS_BITS-1:0]      in_groups,
+  input  logic [STREAM_BITS-1:0]      in_length,
   input  logic [ACC_BITS-1:0]         in_acc,
   input  logic [CNT_BITS-1:0]         in_cnt,
   input  logic [TX_BITS-1:0]          in_tx,
@@ -31,6 +32,7 @@ module harq_combiner
   input  logic                        start_ready,
   output logic [PAGE_ID_BITS-1:0]     start_head,
   output logic [GROUPS_BITS-1:0]      start_groups,
+  output logic [STREAM_BITS-1:0]      start_length,
   input  logic                        beat_valid,
   output logic                        beat_ready,
   input  logic [BEAT_LLRS-1:0]        beat_sign,
@@ -79,6 +81,7 @@ module harq_combiner
   assign start_valid = in_valid && in_header && in_combine && !started_q;
   assign start_head = in_head;
   assign start_groups = in_groups;
+  assign start_length = in_length;
 
   assign header_ok = !in_combine || started_q || start_ready;
   assign data_ok = !combine_q || beat_valid;

@@ -95,7 +95,7 @@ module harq_lane
   // Lane input register
   // The descriptor fields and the LLRs are registered side by side, so that
   // in_header selects between them only behind the register.
-  localparam int DESC_FIELD_BITS = 1 + ID_BITS + PAGE_ID_BITS + GROUPS_BITS + ACC_BITS + CNT_BITS + TX_BITS;
+  localparam int DESC_FIELD_BITS = 1 + ID_BITS + PAGE_ID_BITS + STREAM_BITS + GROUPS_BITS + ACC_BITS + CNT_BITS + TX_BITS;
   localparam int INPUT_BITS = 4 + IN_BEAT_BITS + DESC_FIELD_BITS;
 
   logic [INPUT_BITS-1:0]      input_data;
@@ -108,6 +108,7 @@ module harq_lane
   logic                       input_combine;
   logic [ID_BITS-1:0]         input_id;
   logic [PAGE_ID_BITS-1:0]    input_head;
+  logic [STREAM_BITS-1:0]     input_length;
   logic [GROUPS_BITS-1:0]     input_groups;
   logic [ACC_BITS-1:0]        input_acc;
   logic [CNT_BITS-1:0]        input_cnt;
@@ -127,6 +128,7 @@ module harq_lane
                 desc_rd_combine,
                 desc_rd_id,
                 desc_rd_word[DESC_HEAD_LSB +: PAGE_ID_BITS],
+                desc_rd_word[DESC_STREAM_LSB +: STREAM_BITS],
                 desc_rd_word[DESC_GROUPS_LSB +: GROUPS_BITS],
                 desc_rd_word[DESC_ACC_LSB +: ACC_BITS],
                 desc_rd_word[DESC_CNT_LSB +: CNT_BITS],
@@ -143,6 +145,7 @@ module harq_lane
           input_combine,
           input_id,
           input_head,
+          input_length,
           input_groups,
           input_acc,
           input_cnt,
@@ -153,6 +156,7 @@ module harq_lane
   logic                          start_ready;
   logic [PAGE_ID_BITS-1:0]       start_head;
   logic [GROUPS_BITS-1:0]        start_groups;
+  logic [STREAM_BITS-1:0]        start_length;
   logic                          beat_valid;
   logic                          beat_ready;
   logic [BEAT_LLRS-1:0]          beat_sign;
@@ -186,6 +190,7 @@ module harq_lane
     .in_id          (input_id),
     .in_head        (input_head),
     .in_groups      (input_groups),
+    .in_length      (input_length),
     .in_acc         (input_acc),
     .in_cnt         (input_cnt),
     .in_tx          (input_tx),
@@ -193,6 +198,7 @@ module harq_lane
     .start_ready    (start_ready),
     .start_head     (start_head),
     .start_groups   (start_groups),
+    .start_length   (start_length),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_sign      (beat_sign),
@@ -418,6 +424,7 @@ module harq_lane
     .start_ready    (start_ready),
     .start_head     (start_head),
     .start_groups   (start_groups),
+    .start_length   (start_length),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_sign      (beat_sign),
@@ -508,7 +515,7 @@ module harq_lane
   // Scan chains are stitched after placement
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, scan_mode, scan_in, comb_valid, desc_rd_word[DESC_HEAD_LSB-1:0], desc_rd_word[DESC_GROUPS_LSB-1:DESC_STREAM_LSB]};
+  assign unused_inputs = ^{scan_en, scan_mode, scan_in, comb_valid, desc_rd_word[DESC_HEAD_LSB-1:0]};
   assign scan_out = '0;
 
 endmodule

@@ -1,9 +1,10 @@
 // Old page chain walk, word reads, link reads and page frees
 //
 // Words are read in stream order, one a cycle, as long as the window queue
-// and the reads in flight leave room for their data. A page is entered only
-// once the stream is known to reach into it, because the link of the last page
-// of a chain points to no page of this codeblock. Pages are freed in chain
+// and the reads in flight leave room for their data. No page past the last
+// one of the stream, known from the stored length at the start, is entered,
+// because the link of the last page of a chain points to no page of this
+// codeblock. Pages are freed in chain
 // order as their last word leaves the queue. Once the last word of the stream
 // is in, the reads still in flight are dropped on return, so the next
 // codeblock can start at once.
@@ -18,6 +19,7 @@ module harq_unpack_fetch
   // Codeblock start
   input  logic                     start,
   input  logic [PAGE_ID_BITS-1:0]  start_head,
+  input  logic [STREAM_BITS-1:0]   start_length,
 
   // Word reads
   output logic                     rd_valid,
@@ -43,7 +45,6 @@ module harq_unpack_fetch
   output logic                     word_valid,
   output logic [WORD_BITS-1:0]     word_data,
   input  logic                     word_free,
-  input  logic [5:0]               sure_page,
   input  logic                     end_known,
   input  logic [11:0]              end_word,
   input  logic                     page_done,
@@ -56,6 +57,7 @@ module harq_unpack_fetch
   logic [PAGE_ID_BITS-1:0] page;
   logic                    page_known;
   logic [5:0]              page_index;
+  logic [5:0]              last_page;
   logic [5:0]              word_index;
   logic [PAGE_ID_BITS-1:0] next_page;
   logic                    next_known;
@@ -90,7 +92,7 @@ module harq_unpack_fetch
   assign room = credit != 5'd0 || word_free_q;
   assign in_stream = !end_known || {page_index, word_index} <= end_word;
   assign queue_space = queue_count != 3'(QUEUE_PAGES);
-  assign issue = page_known && page_index <= sure_page && in_stream && room
+  assign issue = page_known && page_index <= last_page && in_stream && room
                  && (word_index != 6'd0 || queue_space);
 
   // The head page read goes out in the start cycle to save a cycle of latency
@@ -115,6 +117,7 @@ module harq_unpack_fetch
       page <= start_head;
       page_known <= 1'b1;
       page_index <= '0;
+      last_page <= 6'((start_length - STREAM_BITS'(1)) >> 12);
       word_index <= 6'(accept);
       next_known <= 1'b0;
     end else begin

@@ -23,8 +23,7 @@ module harq_unpack_window
   input  logic [WORD_BITS-1:0]   word_data,
   output logic                   word_free,
 
-  // Reach of the stream as far as parsed
-  output logic [5:0]             sure_page,
+  // End of the stream as far as parsed
   output logic                   end_known,
   output logic [11:0]            end_word,
   output logic                   page_done,
@@ -48,7 +47,6 @@ module harq_unpack_window
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_WORDS);
-  localparam int MIN_GROUP_BITS = GROUP_HEADER_BITS + GROUP_LLRS;
 
   logic [WORD_BITS-1:0]     words [QUEUE_WORDS];
   logic [11:0]              word_count;
@@ -61,7 +59,6 @@ module harq_unpack_window
   logic [GROUPS_BITS-1:0]   group_index;
   logic [GROUPS_BITS-1:0]   group_last;
   logic [1:0]               slot;
-  logic [STREAM_BITS-1:0]   tail_floor;
 
   logic [11:0]              count_next;
   logic [STREAM_BITS-1:0]   group_start_next;
@@ -89,8 +86,6 @@ module harq_unpack_window
   logic [9:0]               pending_span;
   logic [2:0]               span_words;
   logic [STREAM_BITS-1:0]   group_end;
-  logic [STREAM_BITS-1:0]   floor_reach;
-  logic                     floor_held;
 
   // Queue, written in stream order and read from the oldest word
   always_ff @(posedge clk) begin
@@ -274,36 +269,6 @@ module harq_unpack_window
       fetching <= 1'b1;
     end else if (done) begin
       fetching <= 1'b0;
-    end
-  end
-
-  // Every group left takes at least a header and 32 one-bit codewords, so the
-  // stream is known to reach this far before the headers get there. Pages
-  // are entered early on this bound and bubbles at page crossings are
-  // avoided. The sum is registered, and it is not used when it was taken
-  // while a group end was being added up, because the pointer lags the count
-  // of groups left in that cycle.
-  always_ff @(posedge clk) begin
-    floor_reach <= group_start + tail_floor;
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      tail_floor <= STREAM_BITS'(start_groups) * STREAM_BITS'(MIN_GROUP_BITS);
-    end else if (dispatch) begin
-      tail_floor <= tail_floor - STREAM_BITS'(MIN_GROUP_BITS);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      sure_page <= '0;
-      floor_held <= 1'b1;
-    end else begin
-      floor_held <= pending;
-      if (!floor_held) begin
-        sure_page <= 6'((floor_reach - STREAM_BITS'(1)) >> 12);
-      end
     end
   end
 

@@ -17,6 +17,7 @@ module harq_unpacker
   output logic                       start_ready,
   input  logic [PAGE_ID_BITS-1:0]    start_head,
   input  logic [GROUPS_BITS-1:0]     start_groups,
+  input  logic [STREAM_BITS-1:0]     start_length,
 
   // Stored beats to the combiner
   output logic                       beat_valid,
@@ -55,7 +56,6 @@ module harq_unpacker
   logic                          word_valid;
   logic [WORD_BITS-1:0]          word_data;
   logic                          word_free;
-  logic [5:0]                    sure_page;
   logic                          end_known;
   logic [11:0]                   end_word;
   logic                          page_done;
@@ -107,6 +107,7 @@ module harq_unpacker
     .rst_n          (rst_n),
     .start          (start),
     .start_head     (start_head),
+    .start_length   (start_length),
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
     .rd_page        (rd_page),
@@ -124,7 +125,6 @@ module harq_unpacker
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_free      (word_free),
-    .sure_page      (sure_page),
     .end_known      (end_known),
     .end_word       (end_word),
     .page_done      (page_done),
@@ -142,7 +142,6 @@ module harq_unpacker
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_free     (word_free),
-    .sure_page     (sure_page),
     .end_known     (end_known),
     .end_word      (end_word),
     .page_done     (page_done),
