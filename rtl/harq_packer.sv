@@ -238,7 +238,7 @@ module harq_packer
   // between overflow and going on without a page.
   assign need_now = (words != 2'd0 && index == 6'd0) || (words == 2'd2 && index == 6'd63);
   assign need_soon = flush_q ? (fill_q != 6'd0 && index == 6'd0) : (index == 6'd0 || index == 6'd63);
-  assign page_ready = spare_valid && (pages_q == 6'd0 ? !(spare_pool && own_usable) : !link_valid);
+  assign page_ready = spare_valid && (pages_q == 6'd0 ? !(spare_pool && (own_usable || spare_count == 2'd2)) : !link_valid);
   assign page_stall = need_soon && !page_ready && !overflow_q && !proceed_q;
   assign start_stall = !flush_q && p2_start && end_pending[gen_q];
   assign step = busy_step && !page_stall && !start_stall && word_room;
