@@ -221,8 +221,11 @@ Latency and throughput
 
 Without contention, a data beat is written into its output FIFO at most 9
 ``clk`` cycles after it is accepted, and the first combined beat of a codeblock
-at most 16 cycles after its header is accepted. The clock crossing adds at most
-5 ``ldpc_clk`` periods with ``out_ready`` high. With all four channels busy
+at most 16 cycles after its header is accepted. Without contention means that
+no other channel is active and ``out_ready`` is high. A channel's own earlier
+codeblocks are no contention, but a retransmission that waits at the busy bit
+for the write-back of its own id is. The clock crossing adds at most 5
+``ldpc_clk`` periods with ``out_ready`` high. With all four channels busy
 with back-to-back 2,048-LLR codeblocks, half of them retransmissions, each on
 a channel steered to its home lane, the block passes at least 30.4 LLRs per
 core cycle.

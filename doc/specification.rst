@@ -386,10 +386,11 @@ Latency
 
 A beat accepted at the input port at edge E (``in_valid`` and ``in_ready``
 sampled high) is written into its output FIFO at edge ``E + n``. Without
-contention a data beat has ``n <= 9``, and the first data beat of a codeblock
-is written at most 16 edges after the edge that accepted its header. The
-clock crossing adds at most 5 ``ldpc_clk`` periods from the FIFO write to
-``out_valid`` with ``out_ready`` held high.
+contention, as the interface description defines it, a data beat has
+``n <= 9``, and the first data beat of a codeblock is written at most 16 edges
+after the edge that accepted its header. The clock crossing adds at most 5
+``ldpc_clk`` periods from the FIFO write to ``out_valid`` with ``out_ready``
+held high.
 
 .. list-table::
    :header-rows: 1
@@ -411,12 +412,17 @@ clock crossing adds at most 5 ``ldpc_clk`` periods from the FIFO write to
    * - output FIFO write
      - E + 6
 
-After a combining header the input stage holds ``in_ready`` low for 7 edges
-after the crossbar takes the header (``WAIT_LANE_PAGE`` and ``WAIT_POOL_PAGE``
-in ``harq_input_stage``), so that the first data beat also meets its bound.
-The first data beat is then accepted at E + 10. When the stored copy starts
-in a pool page, ``in_ready`` also drops for 3 cycles after the fourth data
-beat (``PAUSE_POOL_PAGE``), as derived in "Latency recount".
+A data beat never waits inside the block, so every one is written at E + 6.
+The input stage sees to that for a combining codeblock, whose beats need
+their stored beats. After the header it holds ``in_ready`` low until 4 edges
+after the crossbar takes the header (``WAIT_LANE_PAGE`` in
+``harq_input_stage``), or 5 when the stored copy starts in a pool page
+(``WAIT_POOL_PAGE``), so that the first data beat meets the first stored beat
+at the combiner. In a codeblock of two or more groups it also drops
+``in_ready`` for 5 cycles after the fourth data beat (``PAUSE_GROUP_ONE``),
+while the lane decodes group 1. The first data beat is written at E + 13
+after its header, E + 14 with a pool head page, and at E + 9 in a first
+transmission. "Latency recount" derives these counts.
 
 Errors and status
 -----------------
@@ -525,8 +531,9 @@ from the unpacker while one waits, so the read data keeps request order.
 Latency recount
 ---------------
 
-The counts below are without contention, with the header or beat accepted
-at edge E. They were measured in simulation of the whole top.
+The counts below are without contention, with the header or data beat
+accepted at edge E, and were checked in simulation of the whole top. The
+unpacker starts, and its first word read is taken, at E + 4.
 
 .. list-table::
    :header-rows: 1
@@ -547,75 +554,81 @@ at edge E. They were measured in simulation of the whole top.
      - E + 1
      - E + 2
      - E + 2
-   * - lane input register, unpacker started
+   * - lane input register
      - E + 2
      - E + 3
      - E + 3
-   * - first stored beat at the combiner
-     -
-     - E + 10
-     - E + 11
    * - first data beat accepted at the port
      -
-     - E + 10
-     - E + 10
-   * - combiner register
+     - E + 7
+     - E + 8
+   * - combiner register, with the first stored beat
      - E + 3
-     - E + 13
-     - E + 13
+     - E + 10
+     - E + 11
    * - lane output register, gather register
      - E + 4, E + 5
-     - E + 14, E + 15
-     - E + 14, E + 15
+     - E + 11, E + 12
+     - E + 12, E + 13
    * - output FIFO write
      - E + 6
-     - E + 16
-     - E + 16
+     - E + 13
+     - E + 14
    * - bound
      - 9
      - 16
      - 16
 
-A stored read costs 7 edges from the unpacker's start to the combiner with a
+A stored read costs 6 edges from the unpacker's start to the combiner with a
 lane head page: the read request register and the pin flops of the bank
 interface, the SRAM, the response register, and the raw extraction of group
-0. A pool head page costs one edge more. Its read goes from the unpacker
-straight into the register of the lane's pool read port, then through the
-pool's request and command registers and the SRAM into the lane's response
-register. The data beats would allow the first one at E + 7 with a lane head
-page, but a coded group 1 reaches the combiner up to 3 cycles later than the
-stream needs it, because each group decoder finds four codewords a cycle and
-writes a beat every second cycle until the later groups have been decoded
-ahead. The hold puts the first data beat at E + 10 in both cases, which is
-the latest that meets the header bound.
+0 into a beat register. Word 0 is in at E + 8 and the raw beats follow one a
+cycle as the words come in. A pool head page costs one edge more. Its read
+goes from the unpacker straight into the register of the lane's pool read
+port, then through the pool's request and command registers and the SRAM
+into the lane's response register.
 
-With a pool head page the hold leaves group 1 only 2 of those 3 cycles. The
-input stage therefore drops ``in_ready`` for 3 cycles after the fourth data
-beat of such a codeblock. Without this pause, in the latency run, beats of
-group 1 missed the data bound by one cycle, and a 2-group codeblock ended 3
-cycles late, which delayed the start of the next header by as much.
+Group 1 always starts at bit 237, in word 3, so its decoder is loaded at
+E + 11 and takes its first step at E + 13. A coded group fills a beat
+register every second step, so group 1's beats are ready at E + 16, 18, 20
+and 22. Without a pause its beats would reach the combiner at E + 14 to
+E + 17, up to 5 cycles early, and the data beats behind them would wait. The
+pause of 5 cycles after the fourth data beat puts data beat 4 + b at the
+combiner at E + 19 + b, which is no earlier than its stored beat for every
+b. With a pool head page both sides move by one edge. Groups 2 and 3 go to
+the other two decoders. At their longest (237 bits a group, coded) their
+headers lie in words 7 and 11, and their last beats are ready exactly when
+the stream needs them. Every later group gains on the stream, because the
+three decoders together decode more than 8 LLRs a cycle.
 
-Both header paths therefore meet the bound of 16 with no margin. A header
-behind another codeblock on the same lane starts the unpacker in the cycle
-after the last data beat of that codeblock is combined, which is on time as
-long as the stored beats keep up with the stream. They keep up also when the
-old and the new copy both lie in the pool, because reads and writes have
-separate pool ports (finding F1 of the design review).
+A header right behind another codeblock on the same lane reaches the lane
+input register in the cycle after that codeblock's last data beat is
+combined, so its unpacker starts on time. The rest of the lane keeps up in
+the same way:
 
-A retransmission of an id whose previous transmission has just ended waits at
-the busy bit for that transmission's write-back, which reaches the table
-about 20 cycles after its last data beat is accepted. In the latency run the
-third transmission of codeblock 12 follows the second after a 2-group
-codeblock and just meets the count: its descriptor read is granted at E + 2,
-because the lane counts the acknowledgements of the current cycle when it
-decides the write-back. A retransmission that comes sooner after the
-previous transmission of its id waits longer, and the bound of 16 does not
-hold for it. We take this as contention, since the same id cannot be
-retransmitted before the decoder has seen the previous copy.
+- The packer asks for the head page of a codeblock as soon as its header
+  leaves the combiner, also while the codeblock before is still packed, so a
+  lane that works from the pool finds its head page waiting.
+- A pool spare goes back only once an own spare has come in behind it, so a
+  page crossing always finds a spare.
+- The fetcher takes the last page of the old copy from the coded length in
+  the descriptor, so word reads run on across page crossings and the window
+  never runs dry at a crossing.
 
-The latency run measures at most 10.62 ns from acceptance for a data beat
-(bound 12.35 ns) and 17.03 ns from the header for a first beat (bound
-18.71 ns), both with the clock crossing.
+Reads and writes have separate pool ports (finding F1 of the design review),
+but they share the four pool banks. With the old and the new copy both in
+the pool, a read can lose a cycle to the lane's own write in the same bank.
+In the sequences we simulated this delayed a data beat by one cycle at most,
+which the margin covers.
+
+A retransmission of an id whose previous transmission has just ended waits
+at the busy bit for that transmission's write-back, which reaches the table
+about 20 cycles after its last data beat is accepted. That wait is
+contention, and the bounds do not hold for it.
+
+The latency run of the testbench measures at most 7.95 ns from acceptance
+for a data beat and 15.23 ns from the header for a first beat, both at the
+ports with the clock crossing.
 
 Throughput
 ----------
