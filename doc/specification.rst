@@ -446,9 +446,10 @@ held high.
    * - output FIFO write
      - E + 6
 
-A data beat never waits inside the block, so every one is written at E + 6.
-The input stage sees to that for a combining codeblock, whose beats need
-their stored beats. After the header it holds ``in_ready`` low until 4 edges
+A data beat does not wait inside the block, so it is written at E + 6,
+or a cycle later when a pool bank is busy with its lane's own write. The
+input stage sees to that for a combining codeblock, whose beats need their
+stored beats. After the header it holds ``in_ready`` low until 4 edges
 after the crossbar takes the header (``WAIT_LANE_PAGE`` in
 ``harq_input_stage``), or 5 when the stored copy starts in a pool page
 (``WAIT_POOL_PAGE``), so that the first data beat meets the first stored beat
@@ -553,8 +554,8 @@ bit pointer. It keeps two spare pages taken from the lane's own list, so that
 a page crossing never waits for the allocator. When the own list is empty the
 lane asks for a pool page about half a page before the crossing, or for the
 head page as soon as the codeblock's header leaves the combiner, and gives a
-pool spare back as soon as one of its own pages is free again. The head page
-of a codeblock is an own page whenever the own list has one. Words go to the
+pool spare back once an own spare has come in behind it. The head page of a
+codeblock is an own page whenever the lane holds one. Words go to the
 banks or to the pool write port through a write queue. The descriptor is
 written back only when every word and link of the codeblock has been
 acknowledged. A lane holds at most one finished codeblock waiting for that,
@@ -664,9 +665,10 @@ at the busy bit for that transmission's write-back, which reaches the table
 about 20 cycles after its last data beat is accepted. That wait is
 contention, and the bounds do not hold for it.
 
-The latency run of the testbench measures at most 7.95 ns from acceptance
-for a data beat and 15.23 ns from the header for a first beat, both at the
-ports with the clock crossing.
+The latency run of the testbench (19,184 beats, with ``ldpc_clk`` at 100 ps
+so that the FIFO write is the last ``clk`` edge before ``out_valid``) measures
+at most 6 core cycles for a data beat and 14 for a first beat, and a crossing
+of 3 ``ldpc_clk`` edges (run of 12-25 on the merged design).
 
 Throughput
 ----------
@@ -674,13 +676,14 @@ Throughput
 A workload codeblock of 2,048 LLRs has 64 groups, so it takes 256 data beats
 and one header beat. A first transmission occupies its channel for 257 cycles
 plus 2 cycles of ``in_ready`` low after its header. A combining retransmission
-holds ``in_ready`` low for about 9 cycles, so it takes about 266. With half of
-the codeblocks retransmitted, a channel passes 256 beats in about 263 cycles,
-which is 97% of its peak, or 31.1 LLRs per cycle for the four channels. The
-workload run of the testbench measures 30.85, above the target of 30.4 (95%).
-The rest is lost to descriptor reads that wait for the table port and to the
-unpacker's start after a codeblock. A combining codeblock whose stored copy
-starts in a pool page takes 3 cycles more, for the pause after group 0.
+holds ``in_ready`` low for 6 cycles after its header and 5 after group 0, so
+it takes about 268. With half of the codeblocks retransmitted, a channel
+passes 256 beats in about 263.5 cycles, which is 97% of its peak, or 31.1
+LLRs per cycle for the four channels. The workload run of the testbench
+measures 30.85, above the target of 30.4 (95%). The rest is lost to
+descriptor reads that wait for the table port and to the unpacker's start
+after a codeblock. A combining codeblock whose stored copy starts in a pool
+page takes 1 cycle more.
 
 The next header needs no extra time, because the lane is still streaming the
 previous codeblock while that header's descriptor is read. The table port
