@@ -230,6 +230,13 @@ and output resumes at the next first beat of a codeblock, so what comes out
 does not depend on how full the FIFO was. Storage carries on during a
 decoder-side reset, and the lanes wait on a full FIFO as usual.
 
+Each reset pulls its ready or valid output low as soon as it is asserted,
+through the reset synchronizer's asynchronous clear and a gate at the port.
+The layout flow does not time that path, because OpenSTA leaves clear arcs
+untimed, so a clock edge that comes sooner after the assertion than the
+path's delay (about 0.2 ns in the synthesized netlist) can still see the
+output high.
+
 Latency and throughput
 ----------------------
 

@@ -668,7 +668,7 @@ contention, and the bounds do not hold for it.
 The latency run of the testbench (19,184 beats, with ``ldpc_clk`` at 100 ps
 so that the FIFO write is the last ``clk`` edge before ``out_valid``) measures
 at most 6 core cycles for a data beat and 14 for a first beat, and a crossing
-of 3 ``ldpc_clk`` edges (run of 12-25 on the merged design).
+of 3 ``ldpc_clk`` edges (bench run ``test=latency`` at commit ``152e66e``).
 
 Throughput
 ----------
