@@ -13,37 +13,44 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Routed top, run harq_top/base of 12-24: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_base_final.png)
 
-The design is **not signed off as a whole**: the lane signs off, and the
-top ends SIGNOFF OPEN on one listed item, the clock slew of the
-crossbar's gated clocks at TT. Both levels of this round were built by
-`make` from a clean checkout on an empty `build/` on 12-24 (runs
-`harq_lane/base` and `harq_top/base`); the top's last stage was built
-again at commit `cb72d28` on the same ECO database, and the lane's last
-stage at that commit gives the same database byte for byte.
+The design is **not signed off**. Its present RTL mends five faults that
+were found at the ports after release 1.0 (a beat taken at the first edge
+of either reset, headers and releases of one id served out of the order
+taken, output channels dead after a core reset with `ldpc_clk` stopped,
+and data and first beats later than their bounds in back-to-back
+codeblocks), and the top's plan now gives about 1.4:1. That RTL passes
+every testbench run and has **not been laid out yet**: the new layout
+(runs `harq_lane/base` and `harq_top/base` of 12-25) was started from it,
+and no sign-off run of it exists. The layout figures below are those of
+release 1.0, built from the RTL before these mends.
 
-- Lane, `harq_lane/base`: **SIGNOFF PASS**, and under the release bars
-  (`signoff run --release`, 29 checks). Setup +14.5 ps at SS and hold
+Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
+from a clean checkout on 12-24:
+
+- Lane, `harq_lane/base` of 12-24: **SIGNOFF PASS**, and under the release
+  bars (`signoff run --release`, 29 checks). Setup +14.5 ps at SS and hold
   +9.9 ps at FF on its extracted wires; its own clock tree, layout and
   scan checks pass; RC correlation (19 endpoints beyond 5% of the period)
   and the stage margins do not.
-- Top, `harq_top/base` on the lane's views: setup +28.9 ps at SS, hold
-  +0.1 ps at FF and +26.8 ps at SS, no slew or capacitance over, IR drop
-  1.84%, DRC and LVS by tracing clean, RTL proof passed; open: clock
-  slew at TT, 128.69 ps against 60 ps on 62 of 6,810 clock pins (two
-  crossbar field gates far from the leaf that feeds them, and their
-  subtrees' long wires from the route stage). Its own checks miss the
-  clock tree balance (registers up to 56.6 ps from their mean at SS
-  against 45.5 ps), RC correlation (29 endpoints beyond) and flat timing
-  across the lane boundary (-6.4 ps at SS on 10 endpoints into lane 2).
-
-Release 1.0 is the tag `v1.0`: these databases, their sign-off runs, own
-checks and hand-off views, with the figures above (run record "Release
-1.0"). It is released with the top's listed misses open: the top is
-not signed off.
+- Top, `harq_top/base` of 12-24 on the lane's views: SIGNOFF OPEN on one
+  listed item. Setup +28.9 ps at SS, hold +0.1 ps at FF and +26.8 ps at
+  SS, no slew or capacitance over, IR drop 1.84%, DRC and LVS by tracing
+  clean, RTL proof passed; open: clock slew at TT, 128.69 ps against
+  60 ps on 62 of 6,810 clock pins (two crossbar field gates far from the
+  leaf that feeds them, and their subtrees' long wires from the route
+  stage). Its own checks miss the clock tree balance (registers up to
+  56.6 ps from their mean at SS against 45.5 ps), RC correlation (29
+  endpoints beyond) and flat timing across the lane boundary (-6.4 ps at
+  SS on 10 endpoints into lane 2). Its outline, 1.29:1, is not within 5%
+  of the specification's 1.4:1.
 
 See Status, and `signoff/pending` for every open item with its figure.
 
 ## Targets and results
+
+The rows of layout figures give release 1.0, whose RTL is that of commit
+`8fe9c63`, before the mends of 12-25; the present RTL has not been laid
+out. Throughput, latency, coverage and mutants are of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,13 +62,14 @@ See Status, and `signoff/pending` for every open item with its figure.
 | Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of 12-23 |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 39,232 placed and routed (`r9`: 44,104) | harq_top/r9 (synthesis, the same netlist since), harq_top/base of 12-24 |
 | Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.832 x 130.68 um (25,460.6 um2), top 430.488 x 332.64 um (143,197.5 um2): met | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off goals |
+| Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | lane 1.49:1 (met); top 1.29:1, 7.9% off (missed, the spine of 70.2 um set the height). The present plan gives the new lane's floorplan 193.32 x 129.06 um (1.50:1) and the top a 62.64 um spine and the width that 143,100 um2 leaves, 1.36:1 on that lane | harq_lane/base of 12-24, harq_top/base of 12-24; plan: harq_lane/base of 12-25 floorplan |
 | SLVT share | at most 25% | 19.7% (lane), 4.1% (top) | harq_lane/base of 12-23, harq_top/base of 12-24 |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.85%; top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
 | DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
 | RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/base of 12-24) |
-| Throughput, workload | at least 30.4 LLRs per core cycle | 30.84 | testbench run workload |
-| Data beat latency | at most 9 core cycles | met: worst 10.6 ns against 12.3 ns at the ports | testbench run latency |
-| First combined beat | at most 16 core cycles after its header | met: 16 cycles, 17.0 ns against 18.7 ns | testbench run latency |
+| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `152e66e` |
+| Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence) | testbench run latency, commit `152e66e` |
+| First combined beat | at most 16 core cycles after its header | met: 14 of 16 (before: 17 of 16, a 4-group combine behind a 3-group one) | testbench run latency, commit `152e66e` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
 | Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
@@ -183,8 +191,11 @@ The RTL is frozen at commit `6adc275` ("Synthesis keeps registers out of
 memory read ports; packer offsets as a packed array"). A later change of the
 frozen design is an ECO: a script on the routed database, with any RTL or
 bench change as a patch under `eco/` and a sign-off configuration of its
-own. The last RTL changes before the freeze, each called for by a run of the
-first full pass, and the changes since:
+own. The mends of 12-25 are the exception: they change the lane and the
+top in many places, and the top's outline had to change as well, so they
+are laid out by a new run from the changed RTL, not by an ECO. The last
+RTL changes before the freeze, each called for by a run of the first full
+pass, and the changes since:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -194,11 +205,31 @@ first full pass, and the changes since:
 | `6adc275` | The packer's offset registers are a packed array, and synthesis keeps registers out of memory read ports (`-nordff`) | the register proof of `harq_lane/r4` left 1,509 registers unmatched; it passes on `harq_lane/r6` |
 | `5f6131c` | The package's `LANE_LLRS` parameter is removed; nothing read it, and the RTL is built for 8 LLRs a lane per cycle only | dead code under the freeze; synthesis of the changed RTL gives netlists identical to those of `harq_lane/r6` and `harq_top/r7` (which `r8` shares) |
 | `29a3930` | The combiner's beat counter (`beat_q`) is reset | the four-state netlist simulation of `harq_top/r8` went unknown at core cycle 181 from it: the encoder decodes it into a group's valid, and the netlist loads it at each header as `QN & !QN`, which stays unknown; the lane and top benches pass with it |
+| `87a9829` | `in_ready` is gated by the synchronized core reset | at the first `clk` edge after `rst_n` fell, the flop still showed 1 and every channel gave a beat that the reset dropped |
+| `9ff7b98` | `out_valid` is gated by the synchronized decoder-side reset | at the first `ldpc_clk` edge after `ldpc_rst_n` fell the decoder took a beat that the rewind then sent again |
+| `4882565`, `ef0778a` | Each input stage notes, at a header or release, the operations of the same id that wait on other channels, and its read is dropped until they are served | headers and releases of one id were served in any order, so a release could wipe newer data and a retransmission was rejected |
+| `9f92073`, `d631601` | The gather FIFO's write side waits until the read side's reset has risen, through two flops | after a core reset with `ldpc_clk` stopped, a stale commit pointer at a multiple of 16 beats read as the reset value and left every output channel dead |
+| `6bbc41d`, `5241985`, `c7e17dc` | The packer asks for a codeblock's head page as its header leaves the combiner, and gives a pool spare back only once an own spare is behind it | a lane working from the pool waited 5 to 15 cycles at each codeblock start, which held data beats past 9 cycles |
+| `2b5c479` | The input stage's hold after a combining header ends when the first stored beat is due, and a 5-cycle pause follows group 0 of every codeblock of two or more groups | group 1's stored beats came up to 5 cycles after the data beats, which waited inside the block |
+| `77c1dce` | The fetcher takes the old copy's last page from the stream length in the descriptor | word reads stopped at page crossings until the parser reached the next page |
 
 ## Status
 
-This round builds both levels by `make` from a clean checkout, at the
-default settings, on an empty `build/`. The lane (`harq_lane/base` of
+Round of 12-25. Five faults were found by driving the top's ports against
+the interface description and mended in the RTL (table above), each with a
+testbench case that failed before the mend and passes after it: the reset
+checks now hold from the first edge at assertion times spread over the
+period, the latency run times every beat in core cycles at the output
+FIFO, and the release run serves headers and releases of one id across
+channels. The latency mend needed the lane as well as the top. The top's
+plan was changed to reach about 1.4:1 within the die area goal. A new
+layout of the present RTL was started on 12-25 (`harq_lane/base`); it had
+not reached the top when this was written, so the layout rows and the
+sign-off items in `signoff/pending` still give release 1.0.
+
+The round of 12-23 and 12-24 (release 1.0) built both levels by `make`
+from a clean checkout, at the default settings, on an empty `build/`. The
+lane (`harq_lane/base` of
 12-23) is done and signs off (SIGNOFF PASS), under the release bars as
 well; the top (`harq_top/base` of 12-23, on that lane's views) was routed,
 and its ECO had not ended when its machine was replaced (run record "Top
