@@ -68,7 +68,7 @@ out. Throughput, latency, coverage and mutants are of the present RTL.
 | DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
 | RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/base of 12-24) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `152e66e` |
-| Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence) | testbench run latency, commit `152e66e` |
+| Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence). Not in the bench: with the lane and the pool out of pages, a growing combine that waits for its own old pages to be freed stalls the packer, and a scratch run gave data beats of 12 cycles; groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `152e66e` |
 | First combined beat | at most 16 core cycles after its header | met: 14 of 16 (before: 17 of 16, a 4-group combine behind a 3-group one) | testbench run latency, commit `152e66e` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
