@@ -281,6 +281,9 @@ package harq_ref_model_pkg;
     // Pool pages of old copies that each lane's combines are still reading
     int old_pool[LANES];
 
+    // Smallest worst-case margin of a copy promised to fit, since the test set it
+    int fit_margin;
+
     // Input side of each channel, with the framing as the port sees it
     input_event waiting[CHANNELS][$];
     int port_remaining[CHANNELS];
@@ -433,6 +436,8 @@ package harq_ref_model_pkg;
       int own_expected;
       int own_clear;
       int pool_clear;
+      int early_need;
+      int room;
       margin = combine ? 2 : 0;
       own_worst = LANE_PAGES - own_held(lane, id, 2);
       if (own_worst < 0) begin
@@ -453,8 +458,15 @@ package harq_ref_model_pkg;
       own_part = (need < own_expected) ? need : own_expected;
       // Walks started just before free their pages long before the copy has
       // filled its first few pages, so they count only against those
-      if (need + margin <= own_clear + pool_clear
-          && ((need + margin <= EARLY_PAGES) ? need + margin : EARLY_PAGES) <= own_worst + pool_worst) begin
+      early_need = (need + margin <= EARLY_PAGES) ? need + margin : EARLY_PAGES;
+      if (need + margin <= own_clear + pool_clear && early_need <= own_worst + pool_worst) begin
+        room = own_clear + pool_clear - need - margin;
+        if (own_worst + pool_worst - early_need < room) begin
+          room = own_worst + pool_worst - early_need;
+        end
+        if (room < fit_margin) begin
+          fit_margin = room;
+        end
         return STORE_FIT;
       end
       if (need > own_best + pool_best) begin

@@ -132,11 +132,15 @@ module harq_tb;
 
   // Bench state
 
+  // A beat with a watched channel is held until that many codeblocks have
+  // left it, and its gap counts from then on
   class stimulus_beat;
     in_beat_t llr;
     tag_t tag;
     codeblock block;
     int gap;
+    int watched_channel = -1;
+    int watched_blocks;
   endclass
 
   harq_model model;
@@ -192,6 +196,15 @@ module harq_tb;
 
   // Input drivers
 
+  function automatic bit held(int c);
+    stimulus_beat head;
+    if (stimulus[c].size() == 0) begin
+      return 0;
+    end
+    head = stimulus[c][0];
+    return head.watched_channel >= 0 && blocks_out[head.watched_channel] < head.watched_blocks;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -236,7 +249,7 @@ module harq_tb;
       flush_inputs = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      if (presented[c] == null && stimulus[c].size() > 0) begin
+      if (presented[c] == null && stimulus[c].size() > 0 && !held(c)) begin
         if (stimulus[c][0].gap > 0) begin
           stimulus[c][0].gap--;
         end else if (!chance(in_stall_percent)) begin
@@ -1952,7 +1965,10 @@ module harq_tb;
   // copies of one or two pages. A combine holds its old pages until its
   // unpacker has read them and keeps a pool spare for a crossing, so these
   // fill the pool to the last page that the model can promise. The other
-  // lanes start at three points of lane 0's sequence.
+  // lanes start beside lane 0's first, second and third combine of a round.
+  // Their headers wait for lane 0's combines before them to leave out_,
+  // because the model counts an old copy until then and can promise the
+  // last page only with a single combine of lane 0 in flight.
   task automatic pool_combines_back_to_back();
     /*verilator no_inline_task*/
     for (int phase = 0; phase < 2; phase++) begin
@@ -1971,16 +1987,28 @@ module harq_tb;
       wait_quiet();
       check_status($sformatf("short pool copies stored, phase %0d", phase));
       for (int round = 0; round < 3; round++) begin
+        int lane_blocks;
+        lane_blocks = blocks_out[0];
         for (int pass = 0; pass < 2; pass++) begin
           for (int k = 0; k < short_copies; k++) begin
             void'(send(0, 12 + k, 0, 1 + k % 3, 1));
           end
         end
         for (int c = 1; c < CHANNELS; c++) begin
-          void'(send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2 + 30 * round));
+          codeblock block;
+          stimulus_beat header;
+          block = send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2);
+          header = stimulus[c][stimulus[c].size() - block.beats() - 1];
+          header.watched_channel = 0;
+          header.watched_blocks = lane_blocks + round;
         end
+        model.fit_margin = POOL_PAGES;
         wait_quiet();
         check_status($sformatf("short pool copies combined, phase %0d round %0d", phase, round));
+        if (model.fit_margin != 0) begin
+          fail($sformatf("phase %0d round %0d: the pool was left %0d pages short of full", phase,
+                         round, model.fit_margin));
+        end
       end
       for (int k = 0; k < short_copies; k++) begin
         send_release(0, 12 + k);
