@@ -1475,6 +1475,33 @@ module harq_tb;
     release_all();
     wait_quiet();
     check_status("order cases released");
+    release_in_second_entry();
+  endtask
+
+  // Release of an idle id in the second entry of an input buffer, behind a
+  // release that waits for the release register, before new data of its own
+  // id on another channel. Each channel in turn holds the releases, and the
+  // new data comes from the channel before it.
+  task automatic release_in_second_entry();
+    /*verilator no_inline_task*/
+    for (int holder = 0; holder < CHANNELS; holder++) begin
+      int busy_id;
+      int later;
+      busy_id = 48 + 4 * holder;
+      later = (holder + CHANNELS - 1) % CHANNELS;
+      void'(send((holder + 2) % CHANNELS, busy_id, 1, 20, 0));
+      send_release(holder, busy_id, 10);
+      send_release(holder, busy_id + 1);
+      send_release(holder, busy_id + 2);
+      void'(send(later, busy_id + 2, 1, 2, 0, 25));
+      wait_quiet();
+      void'(send((holder + 1) % CHANNELS, busy_id + 2, 0, 2, 1));
+      wait_quiet();
+      check_status($sformatf("release in the second buffer entry of channel %0d", holder));
+    end
+    release_all();
+    wait_quiet();
+    check_status("second entry cases released");
   endtask
 
   function automatic void release_all();
