@@ -19,6 +19,10 @@ module harq_tb;
   localparam int CROSSING_PERIODS = 5;
   localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
 
+  // in_ready is low for this many edges after the fourth data beat of a
+  // combining codeblock of two or more groups
+  localparam int PAUSE_EDGES = 5;
+
   // Latency is timed with ldpc_clk at this period. The crossing from a FIFO
   // write to out_valid then ends within the clk period after the write, so
   // the write is the last clk edge before the beat is loaded at out_.
@@ -171,8 +175,9 @@ module harq_tb;
   int worst_first_cycles = 0;
   int worst_crossing_edges = 0;
   int latency_beats = 0;
-  bit pool_head_pause [CHANNELS];
+  bit pause_checks = 0;
   int pauses_checked = 0;
+  int pauses_due = 0;
   bit accepted_now [CHANNELS];
   int pause_edges [CHANNELS];
 
@@ -211,7 +216,7 @@ module harq_tb;
       if (pause_edges[c] > 0) begin
         if (in_ready[c]) begin
           fail($sformatf("channel %0d: in_ready high %0d edges after the fourth data beat of a combine",
-                         c, 4 - pause_edges[c]));
+                         c, PAUSE_EDGES + 1 - pause_edges[c]));
         end
         pause_edges[c]--;
       end
@@ -231,13 +236,13 @@ module harq_tb;
     end
     model.accept_cycle_done();
 
-    // A combine whose old copy starts in a pool page drops in_ready for 3
-    // cycles after its fourth data beat
+    // Pause after group 0 of a combine
     for (int c = 0; c < CHANNELS; c++) begin
-      if (accepted_now[c] && pool_head_pause[c] && model.waiting[c].size() == 0
+      if (accepted_now[c] && pause_checks && model.waiting[c].size() == 0
           && model.beat_index[c] == GROUP_BEATS && model.current_expect[c] != null
-          && model.current_expect[c].mode == MODE_COMBINE) begin
-        pause_edges[c] = 3;
+          && model.current_expect[c].mode == MODE_COMBINE
+          && model.current_expect[c].beats > GROUP_BEATS) begin
+        pause_edges[c] = PAUSE_EDGES;
         pauses_checked++;
       end
     end
@@ -399,6 +404,9 @@ module harq_tb;
       void'(model.expected[c].pop_front());
       blocks_out[c]++;
       item.done = 1;
+      if (pause_checks && item.mode == MODE_COMBINE && item.beats > GROUP_BEATS) begin
+        pauses_due++;
+      end
       if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
         model.transient[item.lane] -= 2;
       end
@@ -994,6 +1002,7 @@ module harq_tb;
     /*verilator no_inline_task*/
     set_ldpc_period(LATENCY_LDPC_PS);
     model.latency_checks = 1;
+    pause_checks = 1;
 
     // Each channel alone, short codeblocks, lane head pages
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1020,13 +1029,11 @@ module harq_tb;
       void'(send(c, base + 11, 1, 2, 0));
       void'(send(c, base + 12, 1, 30, 4));
       wait_quiet(100);
-      pool_head_pause[c] = 1;
       void'(send(c, base + 11, 0, 2, 1));
       void'(send(c, base + 12, 0, 30, 0));
       void'(send(c, base + 11, 0, 2, 2));
       void'(send(c, base + 12, 0, 30, 2));
       wait_quiet(100);
-      pool_head_pause[c] = 0;
       check_status($sformatf("pool head pages, channel %0d", c));
       for (int k = 10; k < 13; k++) begin
         send_release(c, base + k);
@@ -1034,14 +1041,15 @@ module harq_tb;
       wait_quiet(100);
       check_status($sformatf("pool head pages released, channel %0d", c));
     end
-    if (pauses_checked != 4 * CHANNELS) begin
-      fail($sformatf("%0d pauses after a pool-headed group 0 checked, %0d due", pauses_checked,
-                     4 * CHANNELS));
-    end
     latency_summary("short codeblocks");
     back_to_back_latency();
     latency_summary("latency");
     model.latency_checks = 0;
+    pause_checks = 0;
+    if (pauses_due == 0 || pauses_checked != pauses_due) begin
+      fail($sformatf("%0d pauses after group 0 checked, %0d due", pauses_checked, pauses_due));
+    end
+    note($sformatf("%0d pauses after group 0 checked", pauses_checked));
   endtask
 
   // Channel 0 alone stores codeblocks of 1 + (7j mod 70) groups as ids j = 0
