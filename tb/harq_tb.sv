@@ -19,6 +19,10 @@ module harq_tb;
   localparam int CROSSING_PERIODS = 5;
   localparam real WORKLOAD_LLR_PER_CYCLE = 30.4;
 
+  // in_ready is low for this many edges after the fourth data beat of a
+  // combining codeblock of two or more groups
+  localparam int PAUSE_EDGES = 5;
+
   // Latency is timed with ldpc_clk at this period. The crossing from a FIFO
   // write to out_valid then ends within the clk period after the write, so
   // the write is the last clk edge before the beat is loaded at out_.
@@ -132,11 +136,15 @@ module harq_tb;
 
   // Bench state
 
+  // A beat with a watched channel is held until that many codeblocks have
+  // left it, and its gap counts from then on
   class stimulus_beat;
     in_beat_t llr;
     tag_t tag;
     codeblock block;
     int gap;
+    int watched_channel = -1;
+    int watched_blocks;
   endclass
 
   harq_model model;
@@ -167,8 +175,9 @@ module harq_tb;
   int worst_first_cycles = 0;
   int worst_crossing_edges = 0;
   int latency_beats = 0;
-  bit pool_head_pause [CHANNELS];
+  bit pause_checks = 0;
   int pauses_checked = 0;
+  int pauses_due = 0;
   bit accepted_now [CHANNELS];
   int pause_edges [CHANNELS];
 
@@ -192,13 +201,22 @@ module harq_tb;
 
   // Input drivers
 
+  function automatic bit held(int c);
+    stimulus_beat head;
+    if (stimulus[c].size() == 0) begin
+      return 0;
+    end
+    head = stimulus[c][0];
+    return head.watched_channel >= 0 && blocks_out[head.watched_channel] < head.watched_blocks;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int c = 0; c < CHANNELS; c++) begin
       if (pause_edges[c] > 0) begin
         if (in_ready[c]) begin
           fail($sformatf("channel %0d: in_ready high %0d edges after the fourth data beat of a combine",
-                         c, 4 - pause_edges[c]));
+                         c, PAUSE_EDGES + 1 - pause_edges[c]));
         end
         pause_edges[c]--;
       end
@@ -218,13 +236,13 @@ module harq_tb;
     end
     model.accept_cycle_done();
 
-    // A combine whose old copy starts in a pool page drops in_ready for 3
-    // cycles after its fourth data beat
+    // Pause after group 0 of a combine
     for (int c = 0; c < CHANNELS; c++) begin
-      if (accepted_now[c] && pool_head_pause[c] && model.waiting[c].size() == 0
+      if (accepted_now[c] && pause_checks && model.waiting[c].size() == 0
           && model.beat_index[c] == GROUP_BEATS && model.current_expect[c] != null
-          && model.current_expect[c].mode == MODE_COMBINE) begin
-        pause_edges[c] = 3;
+          && model.current_expect[c].mode == MODE_COMBINE
+          && model.current_expect[c].beats > GROUP_BEATS) begin
+        pause_edges[c] = PAUSE_EDGES;
         pauses_checked++;
       end
     end
@@ -236,7 +254,7 @@ module harq_tb;
       flush_inputs = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      if (presented[c] == null && stimulus[c].size() > 0) begin
+      if (presented[c] == null && stimulus[c].size() > 0 && !held(c)) begin
         if (stimulus[c][0].gap > 0) begin
           stimulus[c][0].gap--;
         end else if (!chance(in_stall_percent)) begin
@@ -386,6 +404,9 @@ module harq_tb;
       void'(model.expected[c].pop_front());
       blocks_out[c]++;
       item.done = 1;
+      if (pause_checks && item.mode == MODE_COMBINE && item.beats > GROUP_BEATS) begin
+        pauses_due++;
+      end
       if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
         model.transient[item.lane] -= 2;
       end
@@ -981,6 +1002,7 @@ module harq_tb;
     /*verilator no_inline_task*/
     set_ldpc_period(LATENCY_LDPC_PS);
     model.latency_checks = 1;
+    pause_checks = 1;
 
     // Each channel alone, short codeblocks, lane head pages
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1007,13 +1029,11 @@ module harq_tb;
       void'(send(c, base + 11, 1, 2, 0));
       void'(send(c, base + 12, 1, 30, 4));
       wait_quiet(100);
-      pool_head_pause[c] = 1;
       void'(send(c, base + 11, 0, 2, 1));
       void'(send(c, base + 12, 0, 30, 0));
       void'(send(c, base + 11, 0, 2, 2));
       void'(send(c, base + 12, 0, 30, 2));
       wait_quiet(100);
-      pool_head_pause[c] = 0;
       check_status($sformatf("pool head pages, channel %0d", c));
       for (int k = 10; k < 13; k++) begin
         send_release(c, base + k);
@@ -1021,14 +1041,15 @@ module harq_tb;
       wait_quiet(100);
       check_status($sformatf("pool head pages released, channel %0d", c));
     end
-    if (pauses_checked != 4 * CHANNELS) begin
-      fail($sformatf("%0d pauses after a pool-headed group 0 checked, %0d due", pauses_checked,
-                     4 * CHANNELS));
-    end
     latency_summary("short codeblocks");
     back_to_back_latency();
     latency_summary("latency");
     model.latency_checks = 0;
+    pause_checks = 0;
+    if (pauses_due == 0 || pauses_checked != pauses_due) begin
+      fail($sformatf("%0d pauses after group 0 checked, %0d due", pauses_checked, pauses_due));
+    end
+    note($sformatf("%0d pauses after group 0 checked", pauses_checked));
   endtask
 
   // Channel 0 alone stores codeblocks of 1 + (7j mod 70) groups as ids j = 0
@@ -1462,6 +1483,33 @@ module harq_tb;
     release_all();
     wait_quiet();
     check_status("order cases released");
+    release_in_second_entry();
+  endtask
+
+  // Release of an idle id in the second entry of an input buffer, behind a
+  // release that waits for the release register, before new data of its own
+  // id on another channel. Each channel in turn holds the releases, and the
+  // new data comes from the channel before it.
+  task automatic release_in_second_entry();
+    /*verilator no_inline_task*/
+    for (int holder = 0; holder < CHANNELS; holder++) begin
+      int busy_id;
+      int later;
+      busy_id = 48 + 4 * holder;
+      later = (holder + CHANNELS - 1) % CHANNELS;
+      void'(send((holder + 2) % CHANNELS, busy_id, 1, 20, 0));
+      send_release(holder, busy_id, 10);
+      send_release(holder, busy_id + 1);
+      send_release(holder, busy_id + 2);
+      void'(send(later, busy_id + 2, 1, 2, 0, 25));
+      wait_quiet();
+      void'(send((holder + 1) % CHANNELS, busy_id + 2, 0, 2, 1));
+      wait_quiet();
+      check_status($sformatf("release in the second buffer entry of channel %0d", holder));
+    end
+    release_all();
+    wait_quiet();
+    check_status("second entry cases released");
   endtask
 
   function automatic void release_all();
@@ -1952,7 +2000,10 @@ module harq_tb;
   // copies of one or two pages. A combine holds its old pages until its
   // unpacker has read them and keeps a pool spare for a crossing, so these
   // fill the pool to the last page that the model can promise. The other
-  // lanes start at three points of lane 0's sequence.
+  // lanes start beside lane 0's first, second and third combine of a round.
+  // Their headers wait for lane 0's combines before them to leave out_,
+  // because the model counts an old copy until then and can promise the
+  // last page only with a single combine of lane 0 in flight.
   task automatic pool_combines_back_to_back();
     /*verilator no_inline_task*/
     for (int phase = 0; phase < 2; phase++) begin
@@ -1971,16 +2022,28 @@ module harq_tb;
       wait_quiet();
       check_status($sformatf("short pool copies stored, phase %0d", phase));
       for (int round = 0; round < 3; round++) begin
+        int lane_blocks;
+        lane_blocks = blocks_out[0];
         for (int pass = 0; pass < 2; pass++) begin
           for (int k = 0; k < short_copies; k++) begin
             void'(send(0, 12 + k, 0, 1 + k % 3, 1));
           end
         end
         for (int c = 1; c < CHANNELS; c++) begin
-          void'(send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2 + 30 * round));
+          codeblock block;
+          stimulus_beat header;
+          block = send(c, 32 * c + 12, 0, groups_for_pages(other_pages[c]), 1, 2);
+          header = stimulus[c][stimulus[c].size() - block.beats() - 1];
+          header.watched_channel = 0;
+          header.watched_blocks = lane_blocks + round;
         end
+        model.fit_margin = POOL_PAGES;
         wait_quiet();
         check_status($sformatf("short pool copies combined, phase %0d round %0d", phase, round));
+        if (model.fit_margin != 0) begin
+          fail($sformatf("phase %0d round %0d: the pool was left %0d pages short of full", phase,
+                         round, model.fit_margin));
+        end
       end
       for (int k = 0; k < short_copies; k++) begin
         send_release(0, 12 + k);
