@@ -572,8 +572,11 @@ brought, is caught by the config run's gather case. The RTL of the last
 round (sender, crossbar, packer offsets) moved the draw again: on it the
 bench caught 27 and 19 on the top and 29 and 18 on the lane. The new top
 mutant 11 below then got a case of its own, and the draw run again on the
-bench with that case catches 28 and 19 on the top (lane unchanged). Each
-survivor was traced:
+bench with that case catches 28 and 19 on the top (lane unchanged). The
+mends of 12-25 moved the draw once more: on that RTL the bench caught 27
+and 19 on the top and 29 and 17 on the lane. Top mutant 0 below got a
+release case of its own, and the draw run again catches 28 and 19 on the
+top. Each survivor was traced:
 
 .. list-table::
    :header-rows: 1
@@ -592,13 +595,22 @@ survivor was traced:
        short of the page) stops lane 2 at beat 342 of 344. The page-end case
        draws copies that end 1 to 64 bits short and shows the mutant only
        below about 44; lane 2's draw ended 49 short.
+   * - top 0 (caught since the second-entry release case)
+     - channel 0's match with an older operation of the same id in channel
+       1's second buffer entry lost, in ``harq_input_stage``
+     - Observable, and caught by the release run's case in which a release
+       of an idle id waits in the second entry of an input buffer, behind a
+       release that the release register holds back, while another channel
+       sends new data of that id. A retransmission then comes out
+       uncombined. No earlier order case put an older operation in the
+       second entry.
    * - top 25
      - bank 6 of lane 0 clocked on the falling edge
      - Not observable. The bank's pins change only on rising edges and its
        read data only on a read. A lane bank is read only by the unpacker,
        one word a cycle in stream order, so one bank is never read in two
        consecutive cycles.
-   * - top 4
+   * - top 5
      - a decoder's ``length_hot[23][11]`` stuck at 1 in the start chain
      - Not observable. It feeds only ``start_hot[2][23]``, which needs the
        first two codewords of a step to total 23 bits. Codewords are at most
@@ -615,7 +627,7 @@ survivor was traced:
      - Not observable. It is used only when the fourth codeword of a step
        starts at bit 28 with k = 4, and three codewords at k = 4 cover 15 to
        27 bits.
-   * - lane 96
+   * - lane 95
      - the span compare ``span_base == last_span`` inverted in a decoder
      - Not observable. It writes ``last_next`` only when no word is taken in
        the cycle after a dispatch, and the value lives one cycle. In that
@@ -626,7 +638,13 @@ survivor was traced:
        cycles.
    * - lane 108
      - ``take`` stuck at 1 as the condition of the short span compare
-     - Not observable, for the same reason as lane 96.
+     - Not observable, for the same reason as lane 95.
+   * - lane 104
+     - the fetcher's ``last_page`` loaded in every cycle but the start cycle
+     - Not observable from the ports. The stored length stays fixed at the
+       lane input from the header through the last data beat, and the fetch
+       ends before the next header reaches the lane. The 12 bench runs with
+       a hand-made copy of the mutant pass.
    * - lane 0
      - ``held == 0`` stuck at 0 in the pool read sender's head register
      - Caught by the pressure run since its seeded case of one-group pool

@@ -70,8 +70,8 @@ out. Throughput, latency, coverage and mutants are of the present RTL.
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `152e66e` |
 | Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence). Not in the bench: with the lane and the pool out of pages, a growing combine that waits for its own old pages to be freed stalls the packer, and a scratch run gave data beats of 12 cycles; groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `152e66e` |
 | First combined beat | at most 16 core cycles after its header | met: 14 of 16 (before: 17 of 16, a 4-group combine behind a 3-group one) | testbench run latency, commit `152e66e` |
-| Coverage | 90% of lines and branches | top 99.3% and 99.0%, lane 98.8% and 98.2% | `make ci` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 18 (seed 0) | `make ci` |
+| Coverage | 90% of lines and branches | top 99.4% and 99.0%, lane 98.8% and 98.2% | `make ci` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0) | `make ci` |
 | Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
 | Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of 12-23, harq_top/base of 12-24 |
 | RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/base of 12-24 |
@@ -337,11 +337,14 @@ Earlier rounds, with the frozen RTL's first signed-off lane (`harq_lane/r6`,
 SIGNOFF PASS) and the top with a tree of its own (`harq_top/r8`, SIGNOFF
 OPEN on 4 slew pins), are in their run records.
 
-Verification. Every testbench run passes on both levels (16 on the top, 15
-on the lane; 30.84 LLRs per cycle in the workload). The mutant draw of
-seed 0 catches 28 of 30 and 19 of 20 on the top and 29 and 18 on the lane,
-and every survivor is traced in the review table. The four-state reset
-simulation of the RTL passes. The synthesized netlists of the current RTL
+Verification. Every testbench run passes on both levels on the RTL of
+12-25 (16 on the top, 15 on the lane; 30.85 LLRs per cycle in the
+workload). The mutant draw of seed 0 catches 28 of 30 and 19 of 20 on the
+top and 29 of 30 and 17 of 20 on the lane, and every survivor is traced in
+the review table. The four-state reset simulation of the RTL passes. The
+netlist runs of the bench and the synthesized netlists' reset simulation
+have not been run on the RTL of 12-25. The synthesized netlists of the
+earlier RTL
 (scratch runs `harq_lane/rs` and `harq_top/rs`) are run from five power-up
 states (all 0, all 1, three random seeds): no control output is unknown
 after either reset and the 83 control outputs trace the same in every run.
