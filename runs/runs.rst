@@ -529,6 +529,26 @@ macros.
      - 0 deck violations, 0 router markers
      - 5,740.9
      - 39,232
+   * - harq_top/fp, on the placed view of harq_lane/base of 12-25
+     - 12-25 14:08
+     - detailed placement of the present plan (1.364:1); hold repair after the tree stopped at the buffer limit on a view without a clock tree
+     - +105.0
+     - 0.00
+     - not repaired
+     - not routed
+     - not routed
+     - 5,283.4
+     - 36,476
+   * - harq_lane/base of 12-25
+     - 12-25 13:36 (global route)
+     - global route of the RTL of 12-25 (placement +66.5 ps, tree and hold repair -0.1 ps); detailed route running at the time of writing
+     - +23.9
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 9,191.3 (placed)
+     - 75,718 (placed)
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -578,6 +598,7 @@ Records
    lane_base_1223
    top_base_1223
    release_1_0
+   round_1225
 
 Pictures
 --------
@@ -612,5 +633,10 @@ is the final database of ``harq_lane/base`` of
 ``harq_top_r8_final.png`` are the final databases of ``harq_lane/r4``,
 ``harq_top/r5``, ``harq_lane/r6``, ``harq_top/r7`` and ``harq_top/r8``
 after their ECO, drawn with ``PICTURE_STAGE=final``.
+
+``harq_top_fp.png`` is the placed trial of the present top plan,
+``harq_top/fp`` of 12-25, on the placed view of ``harq_lane/base`` of 12-25:
+a spine of 62.64 um between the lanes, the spine SRAMs in a row in its
+middle and the top's cells on both sides of them.
 
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
