@@ -720,7 +720,13 @@ sized the lane from a cell estimate. At RTL freeze the sizes were corrected
 to the synthesized design, and the die area of each level must now stay
 within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
 An outline of "about" 1.5:1 (lane) or 1.4:1 (top) must come within 5% of
-that ratio, and the lane at 1.49:1 is well within it.
+that ratio, and the lane at 1.49:1 is well within it. The released top, at
+1.29:1, was not. Its height is the two lanes and the spine, so the plan now
+takes a spine of 62.64 um (a corridor of 18.65 um under the spine SRAMs)
+and the width that a die area of 143,100 um2 leaves. On the lane of the
+present RTL (194.4 x 130.14 um) that gives a top die of 441.612 x 324.0 um
+(143,082 um2) and a core of 1.364:1, with caps of 21.0 um (trial run
+``harq_top/fp`` of 12-25).
 
 .. list-table::
    :header-rows: 1
