@@ -64,8 +64,8 @@ reason = "the pool request port carries writes only, since pool reads have a por
 
 [[allow]]
 what = "unread_input"
-names = ["desc_rd_word[0]", "desc_rd_word[1]", "desc_rd_word[2]", "desc_rd_word[11]", "desc_rd_word[12]", "desc_rd_word[13]", "desc_rd_word[14]", "desc_rd_word[15]", "desc_rd_word[16]", "desc_rd_word[17]", "desc_rd_word[18]", "desc_rd_word[19]", "desc_rd_word[20]", "desc_rd_word[21]", "desc_rd_word[22]", "desc_rd_word[23]", "desc_rd_word[24]", "desc_rd_word[25]", "desc_rd_word[26]", "desc_rd_word[27]", "desc_rd_word[28]"]
-reason = "the descriptor's valid bit, home lane and stream length are read by the top; the lane takes the head page, groups, counts and transmission number"
+names = ["desc_rd_word[0]", "desc_rd_word[1]", "desc_rd_word[2]"]
+reason = "the descriptor's valid bit and home lane are read by the top; the lane takes the head page, stream length, groups, counts and transmission number"
 
 [[allow]]
 what = "unread_input"
