@@ -129,8 +129,76 @@ Lane of 12-25
 
 Release 1.0's lane left +59.0, +26.5 and +17.4 ps at the same stages. The
 tree and hold repair lost 66.6 ps here against 32.5 ps then, and the cause
-was not traced. Detailed route was running when this was written, and the
-top of the present RTL had not been started.
+was not traced. Detailed route took 4,624 s on 6 threads (7,776 s in
+release 1.0) and left +5.1 ps and hold +3.5 ps on its extraction, with no
+marker. Its log was cut at 16 kB: a second make invocation, for the top's
+feed points without ``VIEW_STAGE=6_place``, started the lane's route stage
+again, and was stopped after about two minutes. The route stage writes
+its database and reports only at its end, so they come from the first
+session alone. The ECO (2,953 s) added 119 hold buffers and swapped no
+cell, its route ended with no marker, and the final stage found nothing
+to mend::
+
+    worst slack max 18.96
+    worst slack min 9.27
+    eco_fix: 0 nets over the slew or capacitance limit
+    eco_fix: 0 router markers left by the ECO's route
+    final: 79390 cells, 9713.5 um2, LVT 62382, RVT 2094, SLVT 14914 (18.8%)
+
+The first sign-off run failed ``structure`` alone, on 18 allowances for
+unread descriptor bits (the stream length) that the fetcher now reads. With
+the allowance taken out the whole run passes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (base of 12-23)
+     - base of 12-25
+   * - setup at SS, hold at FF (sign-off)
+     - +14.5 ps, +9.9 ps
+     - +18.8 ps, +9.3 ps
+   * - IR drop, clock slew at TT
+     - 0.85%, 23.5 ps
+     - 0.79%, 17.7 ps
+   * - die
+     - 194.832 x 130.68 um
+     - 194.4 x 130.14 um (25,299 um2)
+   * - cells, SLVT
+     - 79,916, 19.7%
+     - 79,390, 18.8%
+   * - register clock pins at SS
+     - 222.6 to 251.8 ps
+     - 223.3 to 249.5 ps
+   * - RC correlation, endpoints beyond 5%
+     - 19
+     - 5
+
+Scan shift (8 chains, 6,749 flops) and the layout figures pass, and RC
+correlation fails (mean 6.4 ps, deviation 13.8 ps, worst 59.0 ps at bank
+1's address register).
+
+.. image:: harq_lane_base_1225_final.png
+
+Top of 12-25
+------------
+
+``harq_top/base`` of 12-25 was started on the final views of that lane::
+
+    placed: 36494 cells, 5294.9 um2, LVT 35716, RVT 467, SLVT 311 (0.9%)
+    margin: place: worst setup slack 105.3 ps, margin 105 ps, met
+    tree: slew round 1, worst 44.5 ps at SS, 1 drivers over 40.0 ps, 0 changed
+    margin: cts: worst setup slack 21.9 ps, margin 80 ps, missed by 58.1 ps
+
+It was in global route or later at the end of the session, and was not
+routed.
 
 Not run
 -------

@@ -540,15 +540,15 @@ macros.
      - 5,283.4
      - 36,476
    * - harq_lane/base of 12-25
-     - 12-25 13:36 (global route)
-     - global route of the RTL of 12-25 (placement +66.5 ps, tree and hold repair -0.1 ps); detailed route running at the time of writing
-     - +23.9
-     - not read
-     - not read
+     - 12-25 15:47 (GDS)
+     - GDS of the RTL of 12-25 from an empty ``build/``; sign-off SIGNOFF PASS (29 checks)
+     - +18.8 (sign-off, SS)
      - 0
-     - not routed
-     - 9,191.3 (placed)
-     - 75,718 (placed)
+     - +9.3 at FF, +17.8 at SS (sign-off)
+     - 0
+     - 0 deck violations, 0 router markers
+     - 9,713.5
+     - 79,390
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -633,6 +633,11 @@ is the final database of ``harq_lane/base`` of
 ``harq_top_r8_final.png`` are the final databases of ``harq_lane/r4``,
 ``harq_top/r5``, ``harq_lane/r6``, ``harq_top/r7`` and ``harq_top/r8``
 after their ECO, drawn with ``PICTURE_STAGE=final``.
+
+``harq_lane_base_1225_final.png`` is the final database of
+``harq_lane/base`` of 12-25, the lane of the present RTL, drawn with
+``PICTURE_STAGE=final`` and renamed so that release 1.0's lane keeps its
+picture.
 
 ``harq_top_fp.png`` is the placed trial of the present top plan,
 ``harq_top/fp`` of 12-25, on the placed view of ``harq_lane/base`` of 12-25:

@@ -19,10 +19,13 @@ of either reset, headers and releases of one id served out of the order
 taken, output channels dead after a core reset with `ldpc_clk` stopped,
 and data and first beats later than their bounds in back-to-back
 codeblocks), and the top's plan now gives about 1.4:1. That RTL passes
-every testbench run and has **not been laid out yet**: the new layout
-(runs `harq_lane/base` and `harq_top/base` of 12-25) was started from it,
-and no sign-off run of it exists. The layout figures below are those of
-release 1.0, built from the RTL before these mends.
+every testbench run. Its lane, `harq_lane/base` of 12-25, was built from
+an empty `build/` to GDS and signs off (**SIGNOFF PASS**, 29 checks:
+setup +18.8 ps at SS, hold +9.3 ps at FF, IR drop 0.79%, clock slew
+17.7 ps). Its top, `harq_top/base` of 12-25, was started on that lane's
+views and had not been routed at the end of the session, so the top's
+layout figures below are still those of release 1.0, built from the RTL
+before these mends.
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
 from a clean checkout on 12-24:
@@ -48,35 +51,38 @@ See Status, and `signoff/pending` for every open item with its figure.
 
 ## Targets and results
 
-The rows of layout figures give release 1.0, whose RTL is that of commit
-`8fe9c63`, before the mends of 12-25; the present RTL has not been laid
-out. Throughput, latency, coverage and mutants are of the present RTL.
+The top's rows of layout figures give release 1.0, whose RTL is that of
+commit `8fe9c63`, before the mends of 12-25, because the top of the present
+RTL has not been routed. The lane's rows give both: release 1.0's lane
+(`harq_lane/base` of 12-23) and the lane of the present RTL
+(`harq_lane/base` of 12-25). Throughput, latency, coverage and mutants are
+of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +14.5 ps, extracted (`r7`: +13.8 ps) | harq_lane/base of 12-23, sign-off |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +18.8 ps extracted on the present RTL; release 1.0 +14.5 ps (`r7`: +13.8 ps) | harq_lane/base of 12-25 and of 12-23, sign-off |
 | Core clock, top | 909 ps | met: +28.9 ps at SS, extracted (`r9`: +6.3 ps) | harq_top/base of 12-24, sign-off |
-| Hold at FF and SS, lane | met | met: +9.9 ps at FF, +22.8 ps at SS | harq_lane/base of 12-23, sign-off |
+| Hold at FF and SS, lane | met | met: +9.3 ps at FF, +17.8 ps at SS on the present RTL; release 1.0 +9.9 ps and +22.8 ps | harq_lane/base of 12-25 and of 12-23, sign-off |
 | Hold, top | met | met: +0.1 ps at FF (an SRAM address pin of the pool that no stage mended), +16.2 ps at TT, +26.8 ps at SS; the first final stage of the same run left -13.0 ps at FF (`r9`: -14.6 ps) | harq_top/base of 12-24, sign-off |
 | Slew, capacitance | within the limits | lane: met at every corner, clock slew 23.5 ps; top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
 | Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of 12-23 |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 39,232 placed and routed (`r9`: 44,104) | harq_top/r9 (synthesis, the same netlist since), harq_top/base of 12-24 |
-| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.832 x 130.68 um (25,460.6 um2), top 430.488 x 332.64 um (143,197.5 um2): met | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off goals |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.4 x 130.14 um (25,299 um2) on the present RTL, 194.832 x 130.68 um (25,460.6 um2) in release 1.0; top 430.488 x 332.64 um (143,197.5 um2): met | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off goals |
 | Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | lane 1.49:1 (met); top 1.29:1, 7.9% off (missed, the spine of 70.2 um set the height). The present plan gives the new lane's floorplan 193.32 x 129.06 um (1.50:1) and the top a 62.64 um spine and the width that 143,100 um2 leaves, 1.36:1 on that lane | harq_lane/base of 12-24, harq_top/base of 12-24; plan: harq_lane/base of 12-25 floorplan |
-| SLVT share | at most 25% | 19.7% (lane), 4.1% (top) | harq_lane/base of 12-23, harq_top/base of 12-24 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.85%; top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
-| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed; top: passed | sign-off runs (harq_lane/base of 12-23, harq_top/base of 12-24) |
+| SLVT share | at most 25% | lane 18.8% (present RTL; release 1.0 19.7%), top 4.1% | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.79% (present RTL; release 1.0 0.85%); top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-25, and of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed (present RTL and release 1.0); top: passed (release 1.0) | sign-off runs (harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `152e66e` |
 | Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence). Not in the bench: with the lane and the pool out of pages, a growing combine that waits for its own old pages to be freed stalls the packer, and a scratch run gave data beats of 12 cycles; groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `152e66e` |
 | First combined beat | at most 16 core cycles after its header | met: 14 of 16 (before: 17 of 16, a 4-group combine behind a 3-group one) | testbench run latency, commit `152e66e` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.0%, lane 98.8% and 98.2% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0) | `make ci` |
 | Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 222.6 to 251.8 ps at SS, 18.0 ps off the mean of 233.8 ps at worst; top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of 12-23, harq_top/base of 12-24 |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 19 endpoints beyond 45.45 ps, mean 5.9 ps (missed; `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of 12-23, harq_top/base of 12-24 |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 223.3 to 249.5 ps at SS, 16.8 ps off the mean of 232.7 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 5 endpoints beyond 45.45 ps, mean 6.4 ps on the present RTL (missed; release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
 | Flat timing | met across the hierarchy | missed: setup -6.4 ps at SS on 10 endpoints from the pool into lane 2 (TNS -45.1 ps; `r9`: -20.8 ps on 9, `r8`: -59.3 ps on 39); hold met, +22.8 ps at SS, +28.2 ps at FF across the boundary | harq_top/base of 12-24 with harq_lane/base of 12-24 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +59.0 against 95 ps, tree and hold repair +26.5 against 40 ps, global route +17.4 against 20 ps (missed, limited by the input port `pool_req_ready`; `r7`: +84.1, +30.9, +19.0); top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) | harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO); both repeated to the picosecond on 12-24 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +66.5 against 95 ps, tree and hold repair -0.1 against 40 ps (both missed), global route +23.9 against 20 ps (met) on the present RTL (release 1.0: +59.0, +26.5, +17.4; `r7`: +84.1, +30.9, +19.0); the present top: placement +105.3 against 105 ps (met), tree and hold repair +21.9 against 80 ps (missed); release 1.0's top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) in release 1.0 | harq_lane/base and harq_top/base of 12-25; harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO), both repeated to the picosecond on 12-24 |
 
 ## Use
 
@@ -223,10 +229,32 @@ checks now hold from the first edge at assertion times spread over the
 period, the latency run times every beat in core cycles at the output
 FIFO, and the release run serves headers and releases of one id across
 channels. The latency mend needed the lane as well as the top. The top's
-plan was changed to reach about 1.4:1 within the die area goal. A new
-layout of the present RTL was started on 12-25 (`harq_lane/base`); it had
-not reached the top when this was written, so the layout rows and the
-sign-off items in `signoff/pending` still give release 1.0.
+plan was changed to reach about 1.4:1 within the die area goal.
+
+The lane of the present RTL, `harq_lane/base` of 12-25, was built from an
+empty `build/` to GDS in 2.8 hours (detailed route 4,624 s on 6 threads,
+0 markers; ECO 2,953 s, 119 hold buffers, its route ending with no marker, 79,390
+cells). Its sign-off run (`signoff run signoff/harq_lane.toml -D
+run=base -j 6`, 1,731 s) ends **SIGNOFF PASS** with 29 checks: setup
++18.8 ps at SS, hold +9.3 ps at FF and +17.8 ps at SS, IR drop 0.79%,
+clock slew 17.7 ps at TT, 86.6 mW, DRC and LVS clean, RTL proof, benches,
+coverage and mutants. Its own checks pass scan shift (8 chains, 6,749
+flops), the layout figures (55.9% starting utilization, 61.4% final,
+18.8% SLVT) and the clock tree (registers 223.3 to 249.5 ps at SS), and
+RC correlation fails with 5 endpoints beyond 5% of the period (19 in
+release 1.0). The placement and tree margins are missed (+66.5 and -0.1
+ps against 95 and 40 ps), global route's is met. The first sign-off run
+failed structure alone, on 18 allowances for descriptor bits that the lane
+now reads; the allowance was taken out. The route stage's log was cut at
+16 kB when a second make invocation started the same stage by mistake and
+was stopped after about two minutes; the stage's database and reports come
+from the first session alone.
+
+The top of the present RTL, `harq_top/base` of 12-25, was started on that
+lane's views: placement +105.3 ps (margin met), the tree and hold repair
++21.9 ps with 1,034 hold buffers (margin of 80 ps missed). It had not been
+routed at the end of the session, so its layout rows and its sign-off
+items in `signoff/pending` still give release 1.0.
 
 The round of 12-23 and 12-24 (release 1.0) built both levels by `make`
 from a clean checkout, at the default settings, on an empty `build/`. The
