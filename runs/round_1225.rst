@@ -197,8 +197,11 @@ Top of 12-25
     tree: slew round 1, worst 44.5 ps at SS, 1 drivers over 40.0 ps, 0 changed
     margin: cts: worst setup slack 21.9 ps, margin 80 ps, missed by 58.1 ps
 
-It was in global route or later at the end of the session, and was not
-routed.
+Its global route was still running extra iterations against overflow
+(GRT-0101) 25 minutes in, where release 1.0's top finished global route in
+884 s, so the corridor of 18.65 um under the spine SRAMs may be too narrow
+for this plan. The run had not ended when the session ended, and the top
+was not routed.
 
 Not run
 -------

@@ -252,9 +252,12 @@ from the first session alone.
 
 The top of the present RTL, `harq_top/base` of 12-25, was started on that
 lane's views: placement +105.3 ps (margin met), the tree and hold repair
-+21.9 ps with 1,034 hold buffers (margin of 80 ps missed). It had not been
-routed at the end of the session, so its layout rows and its sign-off
-items in `signoff/pending` still give release 1.0.
++21.9 ps with 1,034 hold buffers (margin of 80 ps missed). Its global
+route was still running extra iterations against overflow 25 minutes in
+(release 1.0's took 884 s in all), which points at the narrower spine of
+the new plan; it had not ended when the session ended. The top is not
+routed, so its layout rows and its sign-off items in `signoff/pending`
+still give release 1.0.
 
 The round of 12-23 and 12-24 (release 1.0) built both levels by `make`
 from a clean checkout, at the default settings, on an empty `build/`. The
