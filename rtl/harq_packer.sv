@@ -189,6 +189,7 @@ module harq_packer
   logic                    spare_valid;
   logic [PAGE_ID_BITS-1:0] spare_page;
   logic                    spare_pool;
+  logic                    spare_next_pool;
   logic                    grant_wait_q;
   logic                    request_pool_q;
   logic                    grant_valid_q;
@@ -205,6 +206,7 @@ module harq_packer
   assign spare_valid = spare_count != 2'd0;
   assign spare_page = spare[spare_rp];
   assign spare_pool = spare_page[PAGE_ID_BITS-1];
+  assign spare_next_pool = spare[!spare_rp][PAGE_ID_BITS-1];
   assign own_usable = own_avail_q && own_none_q == 3'd0;
   assign pool_usable = pool_avail_q && pool_none_q == 3'd0;
   assign request_busy = grant_wait_q;
@@ -224,6 +226,10 @@ module harq_packer
   logic                    consume;
   logic                    take;
   logic                    nothing_possible;
+  logic                    bare_q;
+  logic                    bare_now;
+  logic                    drop_now;
+  logic                    dropping;
   logic [1:0]              end_pending;
 
   assign busy_step = p2_valid || flush_q;
@@ -238,18 +244,24 @@ module harq_packer
   // between overflow and going on without a page.
   assign need_now = (words != 2'd0 && index == 6'd0) || (words == 2'd2 && index == 6'd63);
   assign need_soon = flush_q ? (fill_q != 6'd0 && index == 6'd0) : (index == 6'd0 || index == 6'd63);
-  assign page_ready = spare_valid && (pages_q == 6'd0 ? !(spare_pool && (own_usable || spare_count == 2'd2)) : !link_valid);
-  assign page_stall = need_soon && !page_ready && !overflow_q && !proceed_q;
+  assign page_ready = spare_valid && (pages_q == 6'd0 ? !(spare_pool && !bare_q && (own_usable || (spare_count == 2'd2 && !spare_next_pool))) : !link_valid);
+  assign page_stall = need_soon && !page_ready && !overflow_q && !proceed_q && !bare_now;
   assign start_stall = !flush_q && p2_start && end_pending[gen_q];
   assign step = busy_step && !page_stall && !start_stall && word_room;
   assign consume = step && !flush_q;
-  assign take = step && need_now && !overflow_q;
+  assign take = step && need_now && !overflow_q && !bare_now;
   assign p2_ready = !p2_valid || consume;
   assign nothing_possible = !spare_valid && !request_busy && !own_avail_q && !pool_avail_q;
 
+  // Without a spare after bare_q, the emitter does not stop at a need: the
+  // step that needs the page starts the overflow and its words are dropped
+  assign bare_now = bare_q && !spare_valid;
+  assign drop_now = bare_now && need_now && !overflow_q;
+  assign dropping = overflow_q || drop_now;
+
   // Words out
-  assign word0_valid = step && words != 2'd0 && !overflow_q;
-  assign word1_valid = step && words == 2'd2 && !overflow_q;
+  assign word0_valid = step && words != 2'd0 && !dropping;
+  assign word1_valid = step && words == 2'd2 && !dropping;
   assign word0_data = flush_q ? acc_q : joined[WORD_BITS-1:0];
   assign word1_data = joined[2*WORD_BITS-1:WORD_BITS];
   assign word0_page = (index == 6'd0) ? spare_page : cur_page_q;
@@ -286,6 +298,10 @@ module harq_packer
         end else begin
           proceed_q <= 1'b1;
         end
+      end
+
+      if (step && drop_now) begin
+        overflow_q <= 1'b1;
       end
 
       if (take) begin
@@ -368,10 +384,27 @@ module harq_packer
     grant_page_q <= page_grant_page;
   end
 
+  // Once the lane has no spare, no grant on its way and both lists empty, the
+  // next need goes on without a page, even if one comes back meanwhile. The
+  // grant of that page would come too late for the beats that the port has
+  // already taken. A page that has become a spare by the time of the need is
+  // still taken, a pool head page included.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bare_q <= 1'b0;
+    end else if (take) begin
+      bare_q <= 1'b0;
+    end else if (!spare_valid && !request_busy && !own_usable && !pool_usable) begin
+      bare_q <= 1'b1;
+    end
+  end
+
   // Spares: own pages are fetched ahead, a pool page only half a page before
-  // it is needed. A pool spare always heads the spares, and it goes back once
-  // an own spare has come in behind it, so that a crossing never finds the
-  // lane without a page while the own page is on its way.
+  // it is needed. A pool spare goes back once an own spare has come in behind
+  // it, so that a crossing never finds the lane without a page while the own
+  // page is on its way. With a header due behind a codeblock that may still
+  // cross a page, a second pool page is asked for, because the head page is
+  // needed a few cycles after that crossing and a pool grant takes longer.
   logic give_back;
   logic spare_push;
   logic spare_pop;
@@ -379,15 +412,17 @@ module harq_packer
   logic ask_pool;
   logic pool_wanted;
   logic [2:0] heads_due;
+  logic       second_wanted;
 
-  assign give_back = spare_count == 2'd2 && spare_pool && !take;
+  assign second_wanted = spare_count == 2'd1 && active_q && heads_due != 3'd0;
+  assign give_back = spare_count == 2'd2 && spare_pool && !spare_next_pool && !take;
   assign free_valid = give_back;
   assign free_page = spare_page;
   assign spare_push = grant_valid_q && !grant_none_q;
   assign spare_pop = take || (give_back && free_ready);
   assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || heads_due != 3'd0);
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
-  assign ask_pool = !request_busy && !spare_valid && !own_usable && pool_usable && pool_wanted;
+  assign ask_pool = !request_busy && (!spare_valid || second_wanted) && !own_usable && pool_usable && pool_wanted;
   assign page_req_valid = ask_own || ask_pool;
   assign page_req_pool = ask_pool;
 
@@ -494,8 +529,8 @@ module harq_packer
   always_ff @(posedge clk) begin
     if (step && flush_q) begin
       end_head[gen_q] <= (pages_q == 6'd0) ? spare_page : head_page_q;
-      end_stored[gen_q] <= !overflow_q;
-      if (overflow_q) begin
+      end_stored[gen_q] <= !dropping;
+      if (dropping) begin
         end_bits[gen_q] <= {end_pages, 12'd0};
       end else begin
         end_bits[gen_q] <= {word_q, fill_q};
