@@ -405,7 +405,11 @@ module harq_packer
   // page is on its way. With a header due behind a codeblock that may still
   // cross a page, a second pool page is asked for, because the head page is
   // needed a few cycles after that crossing and a pool grant takes longer.
+  // A pool spare in either place goes back as soon as an own page is free.
   logic give_back;
+  logic give_first;
+  logic give_second;
+  logic drop_tail;
   logic spare_push;
   logic spare_pop;
   logic ask_own;
@@ -415,11 +419,14 @@ module harq_packer
   logic       second_wanted;
 
   assign second_wanted = spare_count == 2'd1 && active_q && heads_due != 3'd0;
-  assign give_back = spare_count == 2'd2 && spare_pool && !spare_next_pool && !take;
+  assign give_first = spare_count == 2'd2 && spare_pool && (!spare_next_pool || own_usable) && !take;
+  assign give_second = spare_count == 2'd2 && !spare_pool && spare_next_pool && own_usable && !take;
+  assign give_back = give_first || give_second;
   assign free_valid = give_back;
-  assign free_page = spare_page;
+  assign free_page = give_first ? spare_page : spare[!spare_rp];
   assign spare_push = grant_valid_q && !grant_none_q;
-  assign spare_pop = take || (give_back && free_ready);
+  assign spare_pop = take || (give_first && free_ready);
+  assign drop_tail = give_second && free_ready;
   assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || heads_due != 3'd0);
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
   assign ask_pool = !request_busy && (!spare_valid || second_wanted) && !own_usable && pool_usable && pool_wanted;
@@ -455,13 +462,15 @@ module harq_packer
       own_none_q <= '0;
       pool_none_q <= '0;
     end else begin
-      if (spare_push) begin
+      // No grant comes in while both places are full, so a push and the
+      // drop of the second spare never meet
+      if (spare_push || drop_tail) begin
         spare_wp <= !spare_wp;
       end
       if (spare_pop) begin
         spare_rp <= !spare_rp;
       end
-      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop) - 2'(drop_tail);
 
       if (page_req_valid && page_req_ready) begin
         grant_wait_q <= 1'b1;

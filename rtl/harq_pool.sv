@@ -80,7 +80,14 @@ module harq_pool
   end
 
   // Bank arbitration
+  // Reads go first. A read feeds a combine that is streaming, while a write
+  // can wait in its lane's write queue. Taking turns with the same lane's
+  // writes halved the read rate of a combine whose copies both lie in the
+  // pool, and its data beats waited at the combiner.
+  localparam logic [PORTS-1:0] READ_PORTS = {{LANES{1'b1}}, {LANES{1'b0}}};
+
   logic [PORTS-1:0] bank_request [POOL_BANKS];
+  logic [PORTS-1:0] bank_first [POOL_BANKS];
   logic [PORTS-1:0] above_last [POOL_BANKS];
   logic [PORTS-1:0] masked [POOL_BANKS];
   logic [PORTS-1:0] candidates [POOL_BANKS];
@@ -91,8 +98,9 @@ module harq_pool
       for (int p = 0; p < PORTS; p++) begin
         bank_request[b][p] = request_valid[p] && request_bank[p][b];
       end
-      masked[b] = bank_request[b] & above_last[b];
-      candidates[b] = (|masked[b]) ? masked[b] : bank_request[b];
+      bank_first[b] = (|(bank_request[b] & READ_PORTS)) ? bank_request[b] & READ_PORTS : bank_request[b];
+      masked[b] = bank_first[b] & above_last[b];
+      candidates[b] = (|masked[b]) ? masked[b] : bank_first[b];
       bank_grant[b] = candidates[b] & (~candidates[b] + 1'b1);
     end
 
