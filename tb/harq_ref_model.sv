@@ -198,6 +198,12 @@ package harq_ref_model_pkg;
     int pool_pages;
     int values[$];
 
+    // Open: stored or overflowed, to be learnt (values and pages as if stored).
+    // Reading: a read-back of an open copy whose branch is not known yet.
+    bit open;
+    int open_epoch;
+    bit reading;
+
     function descriptor copy();
       descriptor other;
       other = new();
@@ -211,6 +217,9 @@ package harq_ref_model_pkg;
       other.own_pages = own_pages;
       other.pool_pages = pool_pages;
       other.values = values;
+      other.open = open;
+      other.open_epoch = open_epoch;
+      other.reading = reading;
       return other;
     endfunction
 
@@ -243,6 +252,18 @@ package harq_ref_model_pkg;
     bit presented;
     bit padding;
     bit done;
+
+    // Read-back of an open copy: data holds the combine with the stored
+    // copy, alternative the first transmission after an overflow
+    bit open_read;
+    descriptor stored_branch;
+    descriptor overflow_branch;
+    descriptor held_copy;
+    int open_epoch;
+    bit resolved;
+    int resolved_mode;
+    bit pause_watched;
+    bit pause_broken;
   endclass
 
   // Accepted input beat, waiting for its turn in the model. A header or
@@ -272,6 +293,20 @@ package harq_ref_model_pkg;
     int overflow_events;
     int unsure_events;
     int unordered_events;
+
+    // Storage outcomes that the test lets the model learn. An unsure outcome
+    // is then left open and learnt from a later read-back, status_overflow
+    // or status_error_count; everything after it is checked against it.
+    bit learn_outcomes;
+    int clear_epoch;
+    bit overflow_open;
+    bit overflow_unexplained;
+    int open_events;
+    int learned_stored;
+    int learned_overflowed;
+    int reads_in_flight;
+    expectation error_open[$];
+    expectation resolved_now[$];
 
     // Pages held beyond the stored chains until the next quiet point
     int pending_free_own[LANES];
@@ -312,6 +347,8 @@ package harq_ref_model_pkg;
         desc[i].values.delete();
         desc[i].own_pages = 0;
         desc[i].pool_pages = 0;
+        desc[i].open = 0;
+        desc[i].reading = 0;
         in_flight[i] = 0;
         operations[i].delete();
       end
@@ -332,6 +369,11 @@ package harq_ref_model_pkg;
       pool_low_threshold = 4;
       error_count = 0;
       overflow_flag = 0;
+      overflow_open = 0;
+      overflow_unexplained = 0;
+      reads_in_flight = 0;
+      error_open.delete();
+      resolved_now.delete();
     endfunction
 
     // Expectations behind a core reset can be cut short or lost
@@ -378,7 +420,8 @@ package harq_ref_model_pkg;
       int total;
       total = (view == 2) ? pending_free_own[lane] + transient[lane] : 0;
       foreach (desc[i]) begin
-        if (desc[i].valid && desc[i].home == lane && i != skip_id && (view > 0 || !in_flight[i])) begin
+        if (desc[i].valid && desc[i].home == lane && i != skip_id
+            && (view > 0 || (!in_flight[i] && !desc[i].open))) begin
           total += desc[i].own_pages;
         end
       end
@@ -389,7 +432,7 @@ package harq_ref_model_pkg;
       int total;
       total = (view == 2) ? pending_free_pool : 0;
       foreach (desc[i]) begin
-        if (desc[i].valid && i != skip_id && (view > 0 || !in_flight[i])) begin
+        if (desc[i].valid && i != skip_id && (view > 0 || (!in_flight[i] && !desc[i].open))) begin
           total += desc[i].pool_pages;
         end
       end
@@ -482,7 +525,13 @@ package harq_ref_model_pkg;
         pending_free_own[d.home] += d.own_pages;
         pending_free_pool += d.pool_pages;
       end
+
+      // An open copy dropped unread may be the one that set status_overflow
+      if (d.open && d.open_epoch == clear_epoch) begin
+        overflow_unexplained = 0;
+      end
       d.valid = 0;
+      d.open = 0;
     endfunction
 
     // A quiet point: every write-back and chain walk is done
@@ -578,13 +627,7 @@ package harq_ref_model_pkg;
     function void start_codeblock(int channel, input_event header);
       codeblock block;
       descriptor previous;
-      descriptor after;
       expectation exp;
-      int mode;
-      bit rejected;
-      int need;
-      int own_part;
-      int outcome;
       block = header.block;
       if (block == null || block.id != int'(header.llr[HDR_ID_LSB +: ID_BITS])
           || block.groups != int'(header.llr[HDR_GROUPS_LSB +: GROUPS_BITS])) begin
@@ -597,6 +640,30 @@ package harq_ref_model_pkg;
       exp.beats = block.beats();
       exp.header_time = header.time_accepted;
       exp.check_latency = latency_checks;
+      if (previous.reading && !block.ndi) begin
+        unsure_events++;
+        $display("BENCH FAIL model: retransmission of id %0d before the outcome of its open copy was learnt",
+                 block.id);
+      end
+      if (previous.open && !block.ndi && previous.groups == block.groups) begin
+        read_open_copy(channel, block, previous, exp);
+      end else begin
+        store_codeblock(channel, block, previous, exp);
+      end
+      expected[channel].push_back(exp);
+      current_expect[channel] = exp;
+      current_block[channel] = block;
+      in_codeblock[channel] = 1;
+      beat_index[channel] = 0;
+    endfunction
+
+    function void store_codeblock(int channel, codeblock block, descriptor previous, expectation exp);
+      descriptor after;
+      int mode;
+      bit rejected;
+      int need;
+      int own_part;
+      int outcome;
       run_codeblock(previous, block, channel, after, mode, rejected, exp.data);
       exp.mode = mode;
       exp.lane = after.home;
@@ -612,7 +679,16 @@ package harq_ref_model_pkg;
       // Storage of the new copy
       need = pages_of(after.bits);
       outcome = storage_outcome(after.home, need, block.id, mode == MODE_COMBINE, own_part);
-      if (outcome == STORE_UNSURE) begin
+      if (outcome == STORE_UNSURE && learn_outcomes) begin
+        // Held as stored until learnt, and its partial copy may be walked
+        // back as after an overflow
+        after.open = 1;
+        after.open_epoch = clear_epoch;
+        overflow_open = 1;
+        open_events++;
+        transient[after.home] += need;
+        pending_free_pool += need;
+      end else if (outcome == STORE_UNSURE) begin
         unsure_events++;
         $display("BENCH FAIL model: storage of id %0d (%0d pages on lane %0d) is not determined by the test",
                  block.id, need, after.home);
@@ -622,7 +698,7 @@ package harq_ref_model_pkg;
         old_pool[after.home] += previous.pool_pages;
         exp.old_pool_pages = previous.pool_pages;
       end
-      if (outcome == STORE_FIT) begin
+      if (outcome == STORE_FIT || after.open) begin
         after.own_pages = own_part;
         after.pool_pages = need - own_part;
       end else begin
@@ -637,14 +713,206 @@ package harq_ref_model_pkg;
       if (verbose) begin
         $display("%t model: ch%0d id %0d %s groups %0d lane %0d bits %0d pages %0d%s", $realtime,
                  channel, block.id, (mode == MODE_COMBINE) ? "combine" : "first", block.groups,
-                 after.home, after.bits, need, (outcome == STORE_FIT) ? "" : " overflow");
+                 after.home, after.bits, need,
+                 after.open ? " open" : (outcome == STORE_FIT) ? "" : " overflow");
       end
+    endfunction
 
-      expected[channel].push_back(exp);
-      current_expect[channel] = exp;
-      current_block[channel] = block;
-      in_codeblock[channel] = 1;
-      beat_index[channel] = 0;
+    // Retransmission of an open copy. It combines if the copy was stored, and
+    // otherwise is rejected and stored as a first transmission. Both must fit,
+    // and the larger is held until the output shows which it was.
+    function void read_open_copy(int channel, codeblock block, descriptor previous, expectation exp);
+      descriptor lost;
+      descriptor stored_after;
+      descriptor lost_after;
+      descriptor held;
+      int mode;
+      bit rejected;
+      int stored_need;
+      int lost_need;
+      int stored_own;
+      int lost_own;
+      lost = previous.copy();
+      lost.valid = 0;
+      lost.open = 0;
+      run_codeblock(previous, block, channel, stored_after, mode, rejected, exp.data);
+      run_codeblock(lost, block, channel, lost_after, mode, rejected, exp.alternative);
+      exp.mode = MODE_COMBINE;
+      exp.lane = stored_after.home;
+      exp.has_alternative = 1;
+      exp.open_read = 1;
+      exp.open_epoch = previous.open_epoch;
+      exp.old_pool_pages = previous.pool_pages;
+      stored_need = pages_of(stored_after.bits);
+      lost_need = pages_of(lost_after.bits);
+      if (stored_after.home != lost_after.home
+          || storage_outcome(stored_after.home, stored_need, block.id, 1, stored_own) != STORE_FIT
+          || storage_outcome(lost_after.home, lost_need, block.id, 0, lost_own) != STORE_FIT) begin
+        unsure_events++;
+        $display("BENCH FAIL model: read-back of the open copy of id %0d (%0d or %0d pages) is not determined by the test",
+                 block.id, stored_need, lost_need);
+      end
+      stored_after.own_pages = stored_own;
+      stored_after.pool_pages = stored_need - stored_own;
+      lost_after.own_pages = lost_own;
+      lost_after.pool_pages = lost_need - lost_own;
+      exp.stored_branch = stored_after;
+      exp.overflow_branch = lost_after;
+      held = stored_after.copy();
+      held.own_pages = (stored_own > lost_own) ? stored_own : lost_own;
+      held.pool_pages = (stored_after.pool_pages > lost_after.pool_pages) ? stored_after.pool_pages
+                                                                         : lost_after.pool_pages;
+      held.reading = 1;
+      held.open_epoch = previous.open_epoch;
+      exp.held_copy = held;
+      transient[held.home] += 2;
+      old_pool[held.home] += previous.pool_pages;
+      desc[block.id] = held;
+      in_flight[block.id] = 1;
+      reads_in_flight++;
+      if (verbose) begin
+        $display("%t model: ch%0d id %0d read-back of an open copy, %0d or %0d pages", $realtime,
+                 channel, block.id, stored_need, lost_need);
+      end
+    endfunction
+
+    // A read-back has left out_. Equal outputs (an all-zero stored copy)
+    // leave it to the error count at the next quiet point.
+    function void resolve_read(expectation item);
+      reads_in_flight--;
+      if (item.match_main && item.match_alternative) begin
+        if (item.stored_branch.own_pages != item.overflow_branch.own_pages
+            || item.stored_branch.pool_pages != item.overflow_branch.pool_pages) begin
+          unsure_events++;
+          $display("BENCH FAIL model: read-back of id %0d fits both outcomes, whose pages differ",
+                   item.id);
+        end
+        error_open.push_back(item);
+        return;
+      end
+      settle_read(item, item.match_alternative);
+    endfunction
+
+    function void settle_read(expectation item, bit overflowed);
+      item.resolved = 1;
+      item.resolved_mode = overflowed ? MODE_FIRST : MODE_COMBINE;
+      if (overflowed) begin
+        learned_overflowed++;
+        count_error($sformatf("retransmission of id %0d rejected, its copy had overflowed", item.id));
+        if (item.open_epoch == clear_epoch) begin
+          overflow_flag = 1;
+          overflow_unexplained = 0;
+        end
+      end else begin
+        learned_stored++;
+      end
+      if (desc[item.id] == item.held_copy) begin
+        desc[item.id] = overflowed ? item.overflow_branch : item.stored_branch;
+      end
+      if (verbose) begin
+        $display("%t model: open copy of id %0d learnt as %s", $realtime, item.id,
+                 overflowed ? "overflowed" : "stored");
+      end
+      resolved_now.push_back(item);
+    endfunction
+
+    // status_overflow at a quiet point. Where an open outcome may have set
+    // it, the value is learnt, and 0 means that every open copy since the
+    // last clear was stored.
+    function bit learn_overflow(bit observed);
+      expectation still[$];
+      if (overflow_flag || !overflow_open) begin
+        return observed == overflow_flag;
+      end
+      overflow_open = 0;
+      overflow_flag = observed;
+      overflow_unexplained = observed;
+      if (!observed) begin
+        foreach (desc[i]) begin
+          if (desc[i].open && desc[i].open_epoch == clear_epoch) begin
+            desc[i].open = 0;
+            learned_stored++;
+          end
+        end
+        foreach (error_open[i]) begin
+          if (error_open[i].open_epoch == clear_epoch) begin
+            settle_read(error_open[i], 0);
+          end else begin
+            still.push_back(error_open[i]);
+          end
+        end
+        error_open = still;
+      end
+      return 1;
+    endfunction
+
+    // A status_overflow learnt as 1 must come from an open copy of this
+    // clear's epoch, so once none is left open one of them overflowed
+    function bit overflow_explained();
+      if (!overflow_unexplained) begin
+        return 1;
+      end
+      foreach (desc[i]) begin
+        if ((desc[i].open || desc[i].reading) && desc[i].open_epoch == clear_epoch) begin
+          return 1;
+        end
+      end
+      foreach (error_open[i]) begin
+        if (error_open[i].open_epoch == clear_epoch) begin
+          return 1;
+        end
+      end
+      overflow_unexplained = 0;
+      return 0;
+    endfunction
+
+    // status_error_count at a quiet point, with read-backs whose error is
+    // open. Only all or none of them can be told apart.
+    function bit learn_errors(int observed);
+      int open_count;
+      bit overflowed;
+      open_count = error_open.size();
+      if (open_count == 0) begin
+        return observed == error_count;
+      end
+      if (observed < error_count || observed > error_count + open_count) begin
+        return 0;
+      end
+      if (error_count + open_count > 15 || (observed != error_count && observed != error_count + open_count)) begin
+        unsure_events++;
+        $display("BENCH FAIL model: %0d errors of %0d open read-backs are not determined by the test",
+                 observed - error_count, open_count);
+        error_open.delete();
+        error_count = observed;
+        return 1;
+      end
+      overflowed = observed != error_count;
+      foreach (error_open[i]) begin
+        settle_read(error_open[i], overflowed);
+      end
+      error_open.delete();
+      return 1;
+    endfunction
+
+    function int open_copies();
+      int total;
+      total = 0;
+      foreach (desc[i]) begin
+        total += desc[i].valid && desc[i].open;
+      end
+      return total;
+    endfunction
+
+    // Pool pages of open copies, which are free if they overflowed
+    function int open_pool_pages();
+      int total;
+      total = 0;
+      foreach (desc[i]) begin
+        if (desc[i].valid && desc[i].open) begin
+          total += desc[i].pool_pages;
+        end
+      end
+      return total;
     endfunction
 
     // Two headers of one id in one cycle: the other order is also legal
@@ -678,8 +946,15 @@ package harq_ref_model_pkg;
         CFG_POOL_LOW: pool_low_threshold = argument & 31;
         CFG_RELEASE: free_copy(argument & 127);
         CFG_CLEAR: begin
+          if (reads_in_flight > 0 || error_open.size() > 0 || overflow_unexplained) begin
+            unsure_events++;
+            $display("BENCH FAIL model: clear before the outcome of a read-back was learnt");
+            error_open.delete();
+          end
           error_count = 0;
           overflow_flag = 0;
+          overflow_open = 0;
+          clear_epoch++;
         end
         default: count_error($sformatf("opcode %0d", opcode));
       endcase
@@ -794,7 +1069,7 @@ package harq_ref_model_pkg;
             int id;
             id = taken[c].operation_id;
             if (waiting[c].size() == 1 && waiting[other].size() == 1
-                && operations[id].size() == 2
+                && operations[id].size() == 2 && !desc[id].open && !desc[id].reading
                 && taken[c].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
                 && taken[other].tag[TAG_KIND_LSB +: 2] == KIND_HEADER
                 && taken[c].block != null && taken[other].block != null) begin

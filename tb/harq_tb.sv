@@ -181,6 +181,10 @@ module harq_tb;
   bit accepted_now [CHANNELS];
   int pause_edges [CHANNELS];
 
+  // The pause of a read-back of an open copy counts once the outcome is learnt
+  int open_pause_edges [CHANNELS];
+  expectation open_pause_item [CHANNELS];
+
   function automatic void fail(string message);
     /*verilator no_inline_task*/
     failures++;
@@ -220,6 +224,12 @@ module harq_tb;
         end
         pause_edges[c]--;
       end
+      if (open_pause_edges[c] > 0) begin
+        if (in_ready[c]) begin
+          open_pause_item[c].pause_broken = 1;
+        end
+        open_pause_edges[c]--;
+      end
     end
     for (int c = 0; c < CHANNELS; c++) begin
       accepted_now[c] = 0;
@@ -242,8 +252,14 @@ module harq_tb;
           && model.beat_index[c] == GROUP_BEATS && model.current_expect[c] != null
           && model.current_expect[c].mode == MODE_COMBINE
           && model.current_expect[c].beats > GROUP_BEATS) begin
-        pause_edges[c] = PAUSE_EDGES;
-        pauses_checked++;
+        if (model.current_expect[c].open_read) begin
+          open_pause_item[c] = model.current_expect[c];
+          open_pause_item[c].pause_watched = 1;
+          open_pause_edges[c] = PAUSE_EDGES;
+        end else begin
+          pause_edges[c] = PAUSE_EDGES;
+          pauses_checked++;
+        end
       end
     end
     if (flush_inputs) begin
@@ -404,7 +420,7 @@ module harq_tb;
       void'(model.expected[c].pop_front());
       blocks_out[c]++;
       item.done = 1;
-      if (pause_checks && item.mode == MODE_COMBINE && item.beats > GROUP_BEATS) begin
+      if (pause_checks && item.mode == MODE_COMBINE && item.beats > GROUP_BEATS && !item.open_read) begin
         pauses_due++;
       end
       if (item.mode == MODE_COMBINE && model.transient[item.lane] >= 2) begin
@@ -416,7 +432,31 @@ module harq_tb;
       if (item.partner != null && item.partner.done) begin
         resolve_pair(item);
       end
+      if (item.open_read) begin
+        model.resolve_read(item);
+        learnt_pauses();
+      end
     end
+  endfunction
+
+  // A read-back of an open copy that turned out a combine owes its pause
+  function automatic void learnt_pauses();
+    /*verilator no_inline_task*/
+    foreach (model.resolved_now[i]) begin
+      expectation item;
+      item = model.resolved_now[i];
+      if (pause_checks && item.resolved_mode == MODE_COMBINE && item.beats > GROUP_BEATS) begin
+        pauses_due++;
+        if (item.pause_watched) begin
+          pauses_checked++;
+        end
+        if (item.pause_broken) begin
+          fail($sformatf("channel %0d: in_ready high during the pause after the fourth data beat of id %0d, a combine",
+                         item.channel, item.id));
+        end
+      end
+    end
+    model.resolved_now.delete();
   endfunction
 
   // Both bounds in core cycles, from the clk edge that took the beat or the
@@ -861,25 +901,36 @@ module harq_tb;
     int expected_free;
     int tolerance;
     int difference;
+    int open_errors;
+    int open_pool;
     @(posedge clk);
-    if (status_error_count != ERROR_COUNT_BITS'(model.error_count)) begin
-      fail($sformatf("%s: status_error_count %0d, model %0d", where, status_error_count,
-                     model.error_count));
+    open_errors = model.error_open.size();
+    if (!model.learn_errors(int'(status_error_count))) begin
+      fail($sformatf("%s: status_error_count %0d, model %0d (%0d more open)", where,
+                     status_error_count, model.error_count, open_errors));
     end
     if (status_error != (model.error_count != 0)) begin
       fail($sformatf("%s: status_error %0d with %0d errors counted", where, status_error,
                      model.error_count));
     end
-    if (status_overflow != model.overflow_flag) begin
+    if (!model.overflow_explained()) begin
+      fail($sformatf("%s: status_overflow was 1 with only open copies to set it, and every one was stored",
+                     where));
+    end
+    if (!model.learn_overflow(status_overflow)) begin
       fail($sformatf("%s: status_overflow %0d, model %0d", where, status_overflow,
                      model.overflow_flag));
     end
+    learnt_pauses();
+
+    // Open copies are counted as stored, and free if they overflowed
     expected_free = POOL_PAGES - model.predicted_pool_used();
     tolerance = model.pool_tolerance();
+    open_pool = model.open_pool_pages();
     difference = int'(status_pool_free) - expected_free;
-    if (difference > tolerance || -difference > tolerance) begin
-      fail($sformatf("%s: status_pool_free %0d, model %0d (tolerance %0d)", where, status_pool_free,
-                     expected_free, tolerance));
+    if (difference > tolerance + open_pool || -difference > tolerance) begin
+      fail($sformatf("%s: status_pool_free %0d, model %0d (tolerance %0d, %0d more if open copies overflowed)",
+                     where, status_pool_free, expected_free, tolerance, open_pool));
     end
     if (status_pool_low != (int'(status_pool_free) < model.pool_low_threshold)) begin
       fail($sformatf("%s: status_pool_low %0d with %0d free and threshold %0d", where,
@@ -889,6 +940,10 @@ module harq_tb;
                    where, status_pool_free, expected_free, tolerance, model.lane_pages(0),
                    model.lane_pages(1), model.lane_pages(2), model.lane_pages(3), status_error_count,
                    status_overflow));
+    if (model.open_copies() > 0) begin
+      note($sformatf("%s: %0d copies still open, counted as stored above (%0d of their pages in the pool)",
+                     where, model.open_copies(), open_pool));
+    end
     model.settle();
   endtask
 
@@ -1043,6 +1098,8 @@ module harq_tb;
     end
     latency_summary("short codeblocks");
     back_to_back_latency();
+    latency_summary("series");
+    exhausted_lane_latency();
     latency_summary("latency");
     model.latency_checks = 0;
     pause_checks = 0;
@@ -1101,6 +1158,229 @@ module harq_tb;
     check_status("4-group combines behind 3-group ones");
     release_all();
     wait_quiet(100);
+  endtask
+
+  // Kinds of LLRs: 0 uniform, 1 to 3 Gaussian with a spread of 2, 4 and 8,
+  // 4 zero, 5 at -32 or 31, 6 sparse, 7 from -1 to 1
+  localparam int LLR_KINDS = 8;
+
+  function automatic int kind_llr(int kind);
+    /*verilator no_inline_task*/
+    int sum;
+    int value;
+    case (kind)
+      0: value = int'($urandom_range(63)) - 32;
+      1, 2, 3: begin
+        sum = 0;
+        for (int i = 0; i < 12; i++) begin
+          sum += int'($urandom_range(999));
+        end
+        value = int'((real'(sum) / 1000.0 - 6.0) * real'(1 << kind));
+        value = (value > 31) ? 31 : (value < -32) ? -32 : value;
+      end
+      4: value = 0;
+      5: value = $urandom_range(1) ? -32 : 31;
+      6: value = chance(10) ? int'($urandom_range(63)) - 32 : 0;
+      default: value = int'($urandom_range(2)) - 1;
+    endcase
+    return value;
+  endfunction
+
+  // One kind for the whole codeblock, or a kind drawn for each group
+  function automatic void draw_kinds(int groups, ref int kinds[$]);
+    /*verilator no_inline_task*/
+    int kind;
+    kinds.delete();
+    kind = $urandom_range(LLR_KINDS);
+    for (int g = 0; g < groups; g++) begin
+      kinds.push_back((kind == LLR_KINDS) ? $urandom_range(LLR_KINDS - 1) : kind);
+    end
+  endfunction
+
+  function automatic codeblock make_kind_block(int id, bit ndi, const ref int kinds[$]);
+    /*verilator no_inline_task*/
+    codeblock block;
+    block = new(id, ndi, kinds.size());
+    foreach (kinds[g]) begin
+      for (int i = 0; i < GROUP_LLRS; i++) begin
+        block.llr.push_back(kind_llr(kinds[g]));
+      end
+    end
+    return block;
+  endfunction
+
+  function automatic int first_copy_pages(codeblock block);
+    int acc;
+    int cnt;
+    acc = 0;
+    cnt = 0;
+    return pages_of(stream_bits(block.llr, acc, cnt));
+  endfunction
+
+  function automatic bit all_zero(const ref int values[$]);
+    foreach (values[i]) begin
+      if (values[i] != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Lane 0 is filled with two-page codeblocks of uniform LLRs as ids 100
+  // on, and ids 0 to 11 of 1 + (7j mod 70) groups take the last own pages
+  // and the pool. The ids that fit leave at most 3 pages, and every id after
+  // them needs more than that, so it overflows. The kinds are drawn again
+  // until that holds.
+  localparam int EXHAUST_IDS = 12;
+  localparam int EXHAUST_FILL_ID = 100;
+  localparam int EXHAUST_FILL_GROUPS = 32;
+  localparam int EXHAUST_LEFT = 3;
+
+  codeblock exhaust_fill [$];
+  codeblock exhaust_store [EXHAUST_IDS];
+  int exhaust_kinds [EXHAUST_IDS][$];
+  int exhaust_stored;
+
+  function automatic void plan_exhaustion(int fill_pages);
+    /*verilator no_inline_task*/
+    int free_pages;
+    int attempt;
+    bit planned;
+    exhaust_fill.delete();
+    for (int i = 0; i < fill_pages / 2; i++) begin
+      exhaust_fill.push_back(make_block(EXHAUST_FILL_ID + i, 1, EXHAUST_FILL_GROUPS, 1));
+      if (first_copy_pages(exhaust_fill[i]) != 2) begin
+        fail($sformatf("fill codeblock %0d takes %0d pages, not 2", EXHAUST_FILL_ID + i,
+                       first_copy_pages(exhaust_fill[i])));
+      end
+    end
+    free_pages = LANE_PAGES + POOL_PAGES - 2 * exhaust_fill.size();
+    planned = 0;
+    for (attempt = 0; attempt < 1000 && !planned; attempt++) begin
+      int used;
+      int pages [EXHAUST_IDS];
+      for (int j = 0; j < EXHAUST_IDS; j++) begin
+        draw_kinds(series_groups(j), exhaust_kinds[j]);
+        exhaust_store[j] = make_kind_block(j, 1, exhaust_kinds[j]);
+        pages[j] = first_copy_pages(exhaust_store[j]);
+      end
+      used = 0;
+      exhaust_stored = 0;
+      while (exhaust_stored < EXHAUST_IDS && used + pages[exhaust_stored] <= free_pages) begin
+        used += pages[exhaust_stored];
+        exhaust_stored++;
+      end
+      planned = free_pages - used <= EXHAUST_LEFT;
+      for (int j = exhaust_stored; j < EXHAUST_IDS; j++) begin
+        planned &= pages[j] > free_pages - used;
+      end
+
+      // With 30 pages filled every id fits
+      planned &= fill_pages > 30 || exhaust_stored == EXHAUST_IDS;
+    end
+    if (!planned) begin
+      fail($sformatf("no draw of kinds fills the last %0d pages of lane 0", free_pages));
+    end
+    note($sformatf("%0d pages filled: ids 0 to %0d fit, draw %0d of the kinds", fill_pages,
+                   exhaust_stored - 1, attempt));
+  endfunction
+
+  // Channel 0 alone, with the own list of lane 0 and the pool run out:
+  // retransmissions of ids 0 to 11 back to back with new LLRs of their
+  // kinds, so that most copies grow, or new data of uniform LLRs over them,
+  // so that each old copy is walked back while the new one is written.
+  // Copies that cannot get a page may overflow. Where the model cannot tell
+  // whether one did, it learns that from status_overflow, and otherwise
+  // from a retransmission of zeros that reads every copy back after the
+  // fill is released. A copy of zeros reads back the same either way, so
+  // each of those is read alone and learnt from the error count.
+  task automatic exhausted_round(int fill_pages, bit new_data);
+    /*verilator no_inline_task*/
+    string where;
+    int zero_reads [$];
+    where = $sformatf("%0d pages, growing combines", fill_pages);
+    if (new_data) begin
+      where = $sformatf("%0d pages, new data", fill_pages);
+    end
+
+    // Fill, then ids 0 to 11
+    foreach (exhaust_fill[i]) begin
+      send_block(0, exhaust_fill[i]);
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: lane 0 filled", where));
+    for (int j = 0; j < exhaust_stored; j++) begin
+      send_block(0, exhaust_store[j]);
+    end
+    if (exhaust_stored < EXHAUST_IDS) begin
+      wait_quiet(100);
+      check_status($sformatf("%s: ids 0 to %0d stored", where, exhaust_stored - 1));
+      for (int j = exhaust_stored; j < EXHAUST_IDS; j++) begin
+        send_block(0, exhaust_store[j]);
+      end
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: ids 0 to 11 sent", where));
+    if (POOL_PAGES - model.predicted_pool_used() > EXHAUST_LEFT) begin
+      fail($sformatf("%s: %0d pool pages left, at most %0d planned", where,
+                     POOL_PAGES - model.predicted_pool_used(), EXHAUST_LEFT));
+    end
+    send_config(0, CFG_CLEAR, 0);
+    wait_quiet(20);
+    check_status($sformatf("%s: cleared", where));
+
+    // Back to back
+    for (int j = 0; j < EXHAUST_IDS; j++) begin
+      if (new_data) begin
+        void'(send(0, j, 1, series_groups(j), 1));
+      end else begin
+        send_block(0, make_kind_block(j, 0, exhaust_kinds[j]));
+      end
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: back to back", where));
+
+    // Read-back with room to spare
+    foreach (exhaust_fill[i]) begin
+      send_release(0, exhaust_fill[i].id);
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: fill released", where));
+    for (int j = 0; j < EXHAUST_IDS; j++) begin
+      if (model.desc[j].valid && model.desc[j].open && all_zero(model.desc[j].values)) begin
+        zero_reads.push_back(j);
+      end else if (model.desc[j].valid) begin
+        void'(send(0, j, 0, series_groups(j), 3));
+      end
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: copies read back", where));
+    foreach (zero_reads[i]) begin
+      void'(send(0, zero_reads[i], 0, series_groups(zero_reads[i]), 3));
+      wait_quiet(50);
+      check_status($sformatf("%s: zero copy of id %0d read back", where, zero_reads[i]));
+    end
+    for (int j = 0; j < EXHAUST_IDS; j++) begin
+      send_release(0, j);
+    end
+    wait_quiet(100);
+    check_status($sformatf("%s: released", where));
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("%s: status_pool_free %0d after releasing everything", where, status_pool_free));
+    end
+  endtask
+
+  task automatic exhausted_lane_latency();
+    /*verilator no_inline_task*/
+    model.learn_outcomes = 1;
+    for (int fill_pages = 30; fill_pages <= 38; fill_pages += 4) begin
+      plan_exhaustion(fill_pages);
+      exhausted_round(fill_pages, 0);
+      exhausted_round(fill_pages, 1);
+    end
+    model.learn_outcomes = 0;
+    note($sformatf("exhausted lane: %0d outcomes left open, %0d learnt stored, %0d learnt overflowed",
+                   model.open_events, model.learned_stored, model.learned_overflowed));
   endtask
 
   task automatic run_core_reset();
@@ -2545,7 +2825,11 @@ module harq_tb;
 
   initial begin
     int limit_us;
+    string name;
     limit_us = 60;
+    if ($value$plusargs("test=%s", name) && name == "latency") begin
+      limit_us = 150;
+    end
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog after %0d us:%s", limit_us, pending_summary()));
