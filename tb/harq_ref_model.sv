@@ -915,6 +915,21 @@ package harq_ref_model_pkg;
       return total;
     endfunction
 
+    // Own pages of open copies. A copy stored while the own list was empty
+    // takes its head page and early pages from the pool, and the own pages
+    // of its old copy come free behind it, so these may sit in the pool
+    // until the copy is read back.
+    function int open_own_pages();
+      int total;
+      total = 0;
+      foreach (desc[i]) begin
+        if (desc[i].valid && desc[i].open) begin
+          total += desc[i].own_pages;
+        end
+      end
+      return total;
+    endfunction
+
     // Two headers of one id in one cycle: the other order is also legal
     function void add_other_order(expectation first, codeblock first_block, descriptor first_before,
                                   expectation second, codeblock second_block);

@@ -903,6 +903,7 @@ module harq_tb;
     int difference;
     int open_errors;
     int open_pool;
+    int open_own;
     @(posedge clk);
     open_errors = model.error_open.size();
     if (!model.learn_errors(int'(status_error_count))) begin
@@ -923,14 +924,17 @@ module harq_tb;
     end
     learnt_pauses();
 
-    // Open copies are counted as stored, and free if they overflowed
+    // Open copies not yet read back are counted as the model placed them.
+    // Their pool pages are free if they overflowed, and their own pages can
+    // be in the pool instead.
     expected_free = POOL_PAGES - model.predicted_pool_used();
     tolerance = model.pool_tolerance();
     open_pool = model.open_pool_pages();
+    open_own = model.open_own_pages();
     difference = int'(status_pool_free) - expected_free;
-    if (difference > tolerance + open_pool || -difference > tolerance) begin
-      fail($sformatf("%s: status_pool_free %0d, model %0d (tolerance %0d, %0d more if open copies overflowed)",
-                     where, status_pool_free, expected_free, tolerance, open_pool));
+    if (difference > tolerance + open_pool || -difference > tolerance + open_own) begin
+      fail($sformatf("%s: status_pool_free %0d, model %0d (tolerance %0d, open copies %0d more or %0d fewer)",
+                     where, status_pool_free, expected_free, tolerance, open_pool, open_own));
     end
     if (status_pool_low != (int'(status_pool_free) < model.pool_low_threshold)) begin
       fail($sformatf("%s: status_pool_low %0d with %0d free and threshold %0d", where,
@@ -941,8 +945,8 @@ module harq_tb;
                    model.lane_pages(1), model.lane_pages(2), model.lane_pages(3), status_error_count,
                    status_overflow));
     if (model.open_copies() > 0) begin
-      note($sformatf("%s: %0d copies still open, counted as stored above (%0d of their pages in the pool)",
-                     where, model.open_copies(), open_pool));
+      note($sformatf("%s: %0d copies still open, counted as stored above (%0d of their pages in the pool, %0d own)",
+                     where, model.open_copies(), open_pool, open_own));
     end
     model.settle();
   endtask
