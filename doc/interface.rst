@@ -195,7 +195,10 @@ When neither the lane nor the pool has a free page for a codeblock (a lane's
 two spare pages count as its free pages), the block still sends every output
 beat, stops storing that codeblock, raises ``status_overflow`` and leaves the
 codeblock invalid. A later retransmission of it is sent uncombined and counted
-as an error.
+as an error. A lane that has found no free page does not wait for one: a page
+that comes back to a free list (from a walk, or from the old copy of a
+combine) saves the codeblock only if it reaches the lane before the codeblock
+needs it, which takes about 7 core cycles.
 
 Order
 -----

@@ -446,8 +446,7 @@ held high.
    * - output FIFO write
      - E + 6
 
-A data beat does not wait inside the block, so it is written at E + 6,
-or a cycle later when a pool bank is busy with its lane's own write. The
+A data beat does not wait inside the block, so it is written at E + 6. The
 input stage sees to that for a combining codeblock, whose beats need their
 stored beats. After the header it holds ``in_ready`` low until 4 edges
 after the crossbar takes the header (``WAIT_LANE_PAGE`` in
@@ -504,10 +503,13 @@ descriptor has been cleared in the table. The busy bit of an id clears when
 the write-back and every walk that its header or release started are done.
 
 The overflow pool has a request register for each lane's write port and for
-each lane's read port, and four banks behind round-robin arbiters over those
-eight registers. A write completes 2 cycles after it is accepted and read
-data reaches the lane's register 3 cycles after, when the bank is free, and
-up to 7 cycles later under contention. The read data passes no register of
+each lane's read port, and four banks with an arbiter each over those eight
+registers. A bank serves the waiting reads first, in round-robin order, and
+then the writes, because a read feeds a combine that is streaming while a
+write can wait in its lane's write queue. A write completes 2 cycles after it
+is accepted and read data reaches the lane's register 3 cycles after, when
+the bank is free. A read waits at most for the other lanes' reads of the same
+bank, and a write as long as reads keep its bank busy. The read data passes no register of
 the pool after the SRAM, only a select on the pool's flops, to save a cycle
 on a pool head page. The pool's ready signals come from its own flops, so no
 combinational path runs from one lane to another through the top. The top
@@ -553,9 +555,20 @@ prefix-sum offsets and shifters, and emits header and group at the running
 bit pointer. It keeps two spare pages taken from the lane's own list, so that
 a page crossing never waits for the allocator. When the own list is empty the
 lane asks for a pool page about half a page before the crossing, or for the
-head page as soon as the codeblock's header leaves the combiner, and gives a
-pool spare back once an own spare has come in behind it. The head page of a
-codeblock is an own page whenever the lane holds one. Words go to the
+head page as soon as the codeblock's header leaves the combiner. With a
+header due behind a codeblock that may still cross a page, it holds a second
+pool spare, since the head page is then needed a few cycles after the
+crossing and a pool grant takes about 7 cycles. A pool spare goes back as
+soon as an own page is free, once an own spare has come in behind it or, in
+the second place, at once. The head page of a codeblock is an own page
+whenever the lane holds one.
+
+Once the lane holds no spare, no grant is on its way and both free lists are
+empty, the packer does not wait for a page at its next page need: the step
+that needs the page starts the overflow of that codeblock, unless a page
+that came back meanwhile has become a spare by then. Waiting for such a page
+would hold data beats that the port has already taken past their bound,
+because its grant takes about 7 cycles. Words go to the
 banks or to the pool write port through a write queue. The descriptor is
 written back only when every word and link of the codeblock has been
 acknowledged. A lane holds at most one finished codeblock waiting for that,
@@ -648,17 +661,23 @@ the same way:
 - The packer asks for the head page of a codeblock as soon as its header
   leaves the combiner, also while the codeblock before is still packed, so a
   lane that works from the pool finds its head page waiting.
-- A pool spare goes back only once an own spare has come in behind it, so a
-  page crossing always finds a spare.
+- A pool spare goes back only once an own spare has come in behind it, or
+  from the second place once an own page is free, so a page crossing always
+  finds a spare. With a header due behind a codeblock that may still cross
+  a page, the lane holds a second pool spare, so the head page that follows
+  the crossing by a few cycles is waiting too.
+- With no spare, no grant on its way and both lists empty, the packer goes
+  on to its next page need without waiting and overflows there, unless a
+  page has become a spare by then.
 - The fetcher takes the last page of the old copy from the coded length in
   the descriptor, so word reads run on across page crossings and the window
   never runs dry at a crossing.
 
 Reads and writes have separate pool ports (finding F1 of the design review),
-but they share the four pool banks. With the old and the new copy both in
-the pool, a read can lose a cycle to the lane's own write in the same bank.
-In the sequences we simulated this delayed a data beat by one cycle at most,
-which the margin covers.
+but they share the four pool banks. Each bank serves reads first, so with the
+old and the new copy both in the pool a read never loses its turn to the
+lane's own write. With turns taken between the two, the read rate of such a
+combine halved in stretches, and data beats waited up to 10 cycles.
 
 A retransmission of an id whose previous transmission has just ended waits
 at the busy bit for that transmission's write-back, which reaches the table
