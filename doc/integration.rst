@@ -353,8 +353,8 @@ back to the value in parentheses.
 | ``max_length``                     |              | chains, |                   |                   |                                                    |
 |                                    |              | flops   |                   |                   |                                                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
-| ``floorplan(utilization)``,        | floorplan    | ratio   | 0.56, 1.5         | unset, 1.4        | starting utilization, width over height (only      |
-| ``aspect``                         |              |         |                   |                   | checked at the top)                                |
+| ``floorplan(utilization)``,        | floorplan    | ratio   | 0.56, 1.5, 1.55   | unset, 1.4, unset | starting utilization, the specification's width    |
+| ``aspect``, ``plan_aspect``        |              |         |                   |                   | over height (checked), the lane's drawn ratio      |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``floorplan(macro_layout)``        | floorplan    |         | row               |                   | one row of facing SRAM pairs, or two rows          |
 |                                    |              |         |                   |                   | (MACRO_LAYOUT=pairs)                               |
@@ -367,10 +367,12 @@ back to the value in parentheses.
 |                                    |              |         | 0.38 to 0.62,     |                   | on the south edge                                  |
 |                                    |              |         | 0.64 to 0.98      |                   |                                                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
-| ``floorplan(spine_height)``,       | floorplan    | um      |                   | 70.2, 9.72, 15.0, | spine height, channel between lanes, end cap       |
-| ``lane_channel``, ``cap_width``,   |              |         |                   | 14.0, 2.0, 10.0   | width, least free corridor under the spine SRAMs,  |
-| ``corridor``, ``macro_gap``,       |              |         |                   |                   | gap between them, pin channel of a pool pair       |
-| ``pool_channel``                   |              |         |                   |                   |                                                    |
+| ``floorplan(spine_height)``,       | floorplan    | um      |                   | 70.2, 9.72, 15.0, | spine height, channel between lanes, least end cap |
+| ``lane_channel``,                  |              |         |                   | 14.0, 2.0, 10.0   | width, least free corridor under the spine SRAMs,  |
+| ``min_cap_width``, ``corridor``,   |              |         |                   |                   | gap between them, pin channel of a pool pair       |
+| ``macro_gap``, ``pool_channel``    |              |         |                   |                   |                                                    |
++------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
+| ``floorplan(die_area)``            | floorplan    | um2     |                   | 143,100           | die area that sets the top's width                 |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``floorplan(macro_halo)``,         | floorplan,   | um      | 2.0, 0.54         | 2.0, 0.54         | halo round each macro, margin from core to die     |
 | ``core_margin``                    | power grid   |         |                   |                   |                                                    |

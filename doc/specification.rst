@@ -739,13 +739,16 @@ sized the lane from a cell estimate. At RTL freeze the sizes were corrected
 to the synthesized design, and the die area of each level must now stay
 within a locked goal of 25,500 um2 for the lane and 143,200 um2 for the top.
 An outline of "about" 1.5:1 (lane) or 1.4:1 (top) must come within 5% of
-that ratio, and the lane at 1.49:1 is well within it. The released top, at
-1.29:1, was not. Its height is the two lanes and the spine, so the plan now
-takes a spine of 62.64 um (a corridor of 18.65 um under the spine SRAMs)
-and the width that a die area of 143,100 um2 leaves. On the lane of the
-present RTL (194.4 x 130.14 um) that gives a top die of 441.612 x 324.0 um
-(143,082 um2) and a core of 1.364:1, with caps of 21.0 um (trial run
-``harq_top/fp`` of 12-25).
+that ratio. The released lane, at 1.49:1, was well within it, and the
+released top, at 1.29:1, was not. The top's height is the two lanes and the
+spine, and its width is what a die area of 143,100 um2 leaves. A spine of
+62.64 um (a corridor of 18.65 um under the spine SRAMs) gave 1.36:1, but its
+global route overflowed in that corridor, so the spine stays at 70.2 um and
+the lane is drawn at 1.55:1 instead (``floorplan(plan_aspect)``), 3.3% from
+1.5:1. The lane of ``harq_lane/base`` of 12-26 is then 197.64 x 127.98 um
+(25,294 um2, 55.9% starting utilization), and the top die 437.292 x
+327.24 um (143,100 um2) with a core of 1.337:1, 4.5% from 1.4:1, caps of
+15.61 um and a corridor of 26.23 um (trial run ``harq_top/t1226``).
 
 .. list-table::
    :header-rows: 1
@@ -791,17 +794,17 @@ the port edge.
 
 All 501 lane signal pins are on M5 along the long edge that faces the spine.
 Inputs are at the west end, outputs at the east end, and the page and pool
-ports in the middle. At 194.7 um that is one pin every 0.39 um, or about
+ports in the middle. At 197.6 um that is one pin every 0.39 um, or about
 eight M5 tracks per pin. North lanes are placed R0 and south lanes MX, so
 their port edges face the spine from both sides.
 
-Across, the top is a west cap of 15 um, two lanes of 194.724 um with a
-9.72 um channel between them, and an east cap of 15 um. Down, it is a lane
-(130.68 um), the spine (70.2 um) and a lane. A margin of 0.54 um surrounds
-the core, as in the lane. The spine holds the four pool banks, the link
-table and the descriptor table, 3,521 um2 of macros in a row about 92 um
-long, against its north side. Below them a corridor of 26.22 um keeps every
-layer free (``harq_top/r8``). The plan had a spine of 58 um with a 16 um
+Across, the top is a west cap of 15.61 um, two lanes of 197.64 um with a
+9.72 um channel between them, and an east cap of 15.61 um. Down, it is a
+lane (127.98 um), the spine (70.2 um) and a lane. A margin of 0.54 um
+surrounds the core, as in the lane. The spine holds the four pool banks,
+the link table and the descriptor table, 3,521 um2 of macros in a row about
+92 um long, against its north side. Below them a corridor of 26.23 um keeps
+every layer free (``harq_top/t1226``; 26.22 um in ``harq_top/r8``). The plan had a spine of 58 um with a 16 um
 corridor. The global route of ``harq_top/r2`` overflowed over the SRAM
 block with a corridor of 14.4 um, so the spine grew by 11.9 um, all of it
 corridor. The channel is 9.72 um because at 10.0 um and 9.9 um a strip of

@@ -26,6 +26,12 @@ set scan(max_length) 1000
 # Utilization counts standard cells before scan plus the SRAMs over the core.
 set floorplan(utilization) 0.56
 set floorplan(aspect) 1.5
+# The plan draws the lane at 1.55:1, within 5% of the specification's 1.5:1,
+# so that the top reaches its own ratio with a spine of 70.2 um. With the
+# lane at 1.49:1 the top needed a spine of 62.64 um for 1.36:1, and its
+# global route then overflowed in the corridor under the pool SRAMs (run
+# record "Lanes drawn wider for the top's spine").
+set floorplan(plan_aspect) 1.55
 # The single row of four facing pairs is used. At the same 1.5:1 outline the
 # two rows of two pairs routed without overflow but with 12% more wire and
 # 30 ps less slack after global placement. MACRO_LAYOUT=pairs rebuilds it.

@@ -28,9 +28,12 @@ set scan(max_length) 1000
 # At 58.3 um, with a corridor of 14.4 um under the spine SRAMs, the global
 # route of run harq_top/r2 overflowed over the SRAM block and pushed lane
 # port nets over the lanes, where only M7 is free (run record "Top with the
-# pool read ports"). A spine of 70.2 um made the top 1.29:1, and 62.64 um,
-# with a corridor of about 18.6 um, lets the die area goal give 1.35:1.
-set floorplan(spine_height) 62.64
+# pool read ports"). At 62.64 um, with a corridor of about 18.6 um, the
+# global route of harq_top/base of 12-25 left 8,817 overflowed cells after 3
+# passes, nearly all horizontal under the pool SRAMs (run record "Lanes drawn
+# wider for the top's spine"). The spine is 70.2 um, as in release 1.0, and
+# the lanes are drawn at 1.55:1, so that the die area goal gives about 1.34:1.
+set floorplan(spine_height) 70.2
 set floorplan(aspect) 1.4
 set floorplan(die_area) 143100
 # With the lane of run harq_lane/r4 (193.86 um wide), a 10.0 um channel

@@ -35,7 +35,7 @@ set block_height [expr {$pair_rows * $bank_height + ($pair_rows - 1) * $floorpla
 # Start from the target utilization and aspect. The banks need the width, and
 # the logic needs a band of at least 20 um under them to cross the lane.
 set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set width [expr {sqrt($core_area * $floorplan(aspect))}]
+set width [expr {sqrt($core_area * $floorplan(plan_aspect))}]
 set height [expr {$core_area / $width}]
 if {$width < $block_width + 2 * $halo} {
   set width [expr {$block_width + 2 * $halo}]
