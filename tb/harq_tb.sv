@@ -179,10 +179,10 @@ module harq_tb;
   int pauses_checked = 0;
   int pauses_due = 0;
   bit accepted_now [CHANNELS];
-  int pause_edges [CHANNELS];
+  int pause_edges [CHANNELS] = '{default: 0};
 
   // The pause of a read-back of an open copy counts once the outcome is learnt
-  int open_pause_edges [CHANNELS];
+  int open_pause_edges [CHANNELS] = '{default: 0};
   expectation open_pause_item [CHANNELS];
 
   function automatic void fail(string message);
@@ -215,6 +215,7 @@ module harq_tb;
   endfunction
 
   always @(posedge clk) begin
+    expectation watched;
     cycle <= cycle + 1;
     for (int c = 0; c < CHANNELS; c++) begin
       if (pause_edges[c] > 0) begin
@@ -224,9 +225,14 @@ module harq_tb;
         end
         pause_edges[c]--;
       end
+      // A write through an element of a handle array counts in Verilator as
+      // a write of the array, and an array that is only ever written can be
+      // made a local of this block, empty again at the next edge. The handle
+      // is read into a variable first, so that the array is kept.
       if (open_pause_edges[c] > 0) begin
+        watched = open_pause_item[c];
         if (in_ready[c]) begin
-          open_pause_item[c].pause_broken = 1;
+          watched.pause_broken = 1;
         end
         open_pause_edges[c]--;
       end
