@@ -684,10 +684,14 @@ at the busy bit for that transmission's write-back, which reaches the table
 about 20 cycles after its last data beat is accepted. That wait is
 contention, and the bounds do not hold for it.
 
-The latency run of the testbench (19,184 beats, with ``ldpc_clk`` at 100 ps
+The latency run of the testbench (56,288 beats, with ``ldpc_clk`` at 100 ps
 so that the FIFO write is the last ``clk`` edge before ``out_valid``) measures
 at most 6 core cycles for a data beat and 14 for a first beat, and a crossing
-of 3 ``ldpc_clk`` edges (bench run ``test=latency`` at commit ``152e66e``).
+of 3 ``ldpc_clk`` edges (bench run ``test=latency`` at commit ``b5e70bf``).
+Its beats include growing combines and new data over stored copies, back to
+back on one channel, with lane 0 filled to 30, 34 and 38 own pages and the
+pool run out. The same run with seeds 1 to 60 gave at most 8 cycles for a
+data beat and 14 for a first beat.
 
 Throughput
 ----------
