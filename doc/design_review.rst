@@ -576,7 +576,7 @@ bench with that case catches 28 and 19 on the top (lane unchanged). The
 mends of 12-25 moved the draw once more: on that RTL the bench caught 27
 and 19 on the top and 29 and 17 on the lane. Top mutant 0 below got a
 release case of its own, and the draw run again catches 28 and 19 on the
-top. On the RTL of the mends of 12-26 (packer and pool) the bench catches
+top. On the RTL of the page mends (packer and pool, commits ``efbd480`` and ``88664de``) the bench catches
 28 and 19 on the top and 29 and 17 on the lane, with the same survivors.
 Each survivor was traced:
 

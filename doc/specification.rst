@@ -749,10 +749,10 @@ spine, and its width is what a die area of 143,100 um2 leaves. A spine of
 62.64 um (a corridor of 18.65 um under the spine SRAMs) gave 1.36:1, but its
 global route overflowed in that corridor, so the spine stays at 70.2 um and
 the lane is drawn at 1.55:1 instead (``floorplan(plan_aspect)``), 3.3% from
-1.5:1. The lane of ``harq_lane/base`` of 12-26 is then 197.64 x 127.98 um
+1.5:1. The lane of ``harq_lane/base`` built from commit ``fecaca7`` is then 197.64 x 127.98 um
 (25,294 um2, 55.9% starting utilization), and the top die 437.292 x
 327.24 um (143,100 um2) with a core of 1.337:1, 4.5% from 1.4:1, caps of
-15.61 um and a corridor of 26.23 um (trial run ``harq_top/t1226``).
+15.61 um and a corridor of 26.23 um (trial run ``harq_top/plan70``).
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +808,7 @@ lane (127.98 um), the spine (70.2 um) and a lane. A margin of 0.54 um
 surrounds the core, as in the lane. The spine holds the four pool banks,
 the link table and the descriptor table, 3,521 um2 of macros in a row about
 92 um long, against its north side. Below them a corridor of 26.23 um keeps
-every layer free (``harq_top/t1226``; 26.22 um in ``harq_top/r8``). The plan had a spine of 58 um with a 16 um
+every layer free (``harq_top/plan70``; 26.22 um in ``harq_top/r8``). The plan had a spine of 58 um with a 16 um
 corridor. The global route of ``harq_top/r2`` overflowed over the SRAM
 block with a corridor of 14.4 um, so the spine grew by 11.9 um, all of it
 corridor. The channel is 9.72 um because at 10.0 um and 9.9 um a strip of

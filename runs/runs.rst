@@ -549,6 +549,26 @@ macros.
      - 0 deck violations, 0 router markers
      - 9,713.5
      - 79,390
+   * - harq_top/base of 12-25, on harq_lane/base of 12-25
+     - 12-25 17:30 (stopped)
+     - hold repair after the tree; global route stopped after 30 extra passes and a relaxed clock rule, 8,817 overflowed cells after 3 passes on its database
+     - +21.9
+     - 0.00
+     - +10.0
+     - 8,817 (3 passes)
+     - not routed
+     - 5,842.4
+     - 39,847
+   * - harq_top/plan70, on the placed view of harq_lane/base built from commit fecaca7
+     - 12-25 21:14
+     - global placement of the plan with the 70.2 um spine (1.337:1); 3-pass global route 874 overflow, ``route-trial`` 5,205 after 30 passes before the tree
+     - -65.9
+     - -0.70
+     - not repaired
+     - 874 (3 passes)
+     - not routed
+     - 5,231.8
+     - 35,885
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -599,6 +619,7 @@ Records
    top_base_1223
    release_1_0
    round_1225
+   round_1225_pages
 
 Pictures
 --------
@@ -643,5 +664,11 @@ picture.
 ``harq_top/fp`` of 12-25, on the placed view of ``harq_lane/base`` of 12-25:
 a spine of 62.64 um between the lanes, the spine SRAMs in a row in its
 middle and the top's cells on both sides of them.
+
+``harq_top_plan70_5_global_place.png`` is the trial of the plan with the
+70.2 um spine, ``harq_top/plan70`` of 12-25, at global placement
+(``PICTURE_STAGE=5_global_place``) on the placed view of ``harq_lane/base``
+built from commit ``fecaca7``: the wider lanes, the spine SRAMs against the spine's north side
+and the top's cells on both sides of them and in the corridor below.
 
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
