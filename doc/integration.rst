@@ -1,10 +1,12 @@
 Eulachon-HARQ integration notes
 ===============================
 
-Eulachon-HARQ is one hard block (``harq_top``, 430.488 x 332.64 um in run
-``harq_top/base`` of 12-24) between the rate dematcher and the LDPC decoder. Four copies
-of the lane partition (``harq_lane``, 194.832 x 130.68 um in ``harq_lane/base``)
-are placed in it as hard macros, two on each side of a spine that holds the
+Eulachon-HARQ is one hard block (``harq_top``, 437.292 x 327.24 um in the
+present plan, trial run ``harq_top/plan70``; release 1.0 was 430.488 x
+332.64 um) between the rate dematcher and the LDPC decoder. Four copies of
+the lane partition (``harq_lane``, 197.64 x 127.98 um in ``harq_lane/base``
+built from commit ``fecaca7``; release 1.0's was 194.832 x 130.68 um) are
+placed in it as hard macros, two on each side of a spine that holds the
 descriptor table, the link table and the four pool banks. A lane has its eight
 bank SRAMs along the edge away from the spine and its 501 signal pins on M5
 along the edge that faces it. The ports are specified in the interface

@@ -142,3 +142,51 @@ and the descriptor table's nets in 345 cells each. It was not run on the
 old plan, so it gives no comparison, and it is not a judge of the flow's
 global route, which starts after the tree with the adjustments above. The
 new plan's global route after the tree has not been run.
+
+Lane of the page mends
+----------------------
+
+``harq_lane/base`` was built again from synthesis on, from commit
+``fecaca7`` (the page mends, drawn at 1.55:1): floorplan 197.64 x 127.98 um
+at 55.9%, global placement 1,018 s, detailed route 3,951 s on 6 threads
+with 0 violations, ECO 2,176 s with 121 hold buffers, 79,140 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane of 12-25 (1.49:1)
+     - This lane (1.55:1)
+   * - placement, margin 95 ps
+     - +66.5
+     - +61.0
+   * - tree and hold repair, margin 40 ps
+     - -0.1
+     - +34.3
+   * - global route, margin 20 ps
+     - +23.9
+     - +27.5
+   * - detailed route, extracted
+     - +5.1
+     - -29.2 on 2 endpoints (one unpacker decoder, ``beat_full`` to ``view``)
+   * - sign-off setup at SS, hold at FF
+     - +18.8, +9.3
+     - +20.6, +5.4
+
+Its sign-off run ends::
+
+    SIGNOFF PASS harq_lane: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+with IR drop 0.61%, clock slew 17.4 ps at TT, 86.5 mW and 525,819 um of
+wire. Scan shift, the layout figures and the clock tree check pass; RC
+correlation fails with 5 endpoints beyond 5% of the period, all at
+unpacker decoder registers where the estimate is optimistic::
+
+    rc: 1000 endpoints, placement minus rcx slack: mean 6.4 ps, standard
+      deviation 13.6 ps, from -36.6 to 62.6 ps, 5 beyond 5% of the period
+
+Not run: the sign-off with ``--record``, and the top on this lane beyond
+its tree and hold repair (placement +105.0 ps, tree +6.8 ps against the
+margin of 80 ps); its global route was in extra passes against overflow
+when the session ended.

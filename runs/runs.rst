@@ -569,6 +569,16 @@ macros.
      - not routed
      - 5,231.8
      - 35,885
+   * - harq_lane/base built from commit fecaca7
+     - 12-25 22:13 (GDS)
+     - GDS of the page mends, drawn at 1.55:1; sign-off SIGNOFF PASS (29 checks)
+     - +20.6 (sign-off, SS)
+     - 0
+     - +5.4 at FF, +21.3 at SS (sign-off)
+     - 0
+     - 0 deck violations, 0 router markers
+     - 9,688.9
+     - 79,149
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -664,6 +674,12 @@ picture.
 ``harq_top/fp`` of 12-25, on the placed view of ``harq_lane/base`` of 12-25:
 a spine of 62.64 um between the lanes, the spine SRAMs in a row in its
 middle and the top's cells on both sides of them.
+
+``harq_lane_base_fecaca7_final.png`` is the final database of
+``harq_lane/base`` built from commit ``fecaca7``, drawn at 1.55:1 with
+``PICTURE_STAGE=final`` and renamed like the one before it: the eight bank
+SRAMs in one row along the north edge, the routed logic below and the port
+groups on the south edge.
 
 ``harq_top_plan70_5_global_place.png`` is the trial of the plan with the
 70.2 um spine, ``harq_top/plan70`` of 12-25, at global placement

@@ -13,19 +13,20 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Routed top, run harq_top/base of 12-24: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_base_final.png)
 
-The design is **not signed off**. Its present RTL mends five faults that
+The design is **not signed off**. Its present RTL mends six faults that
 were found at the ports after release 1.0 (a beat taken at the first edge
 of either reset, headers and releases of one id served out of the order
 taken, output channels dead after a core reset with `ldpc_clk` stopped,
-and data and first beats later than their bounds in back-to-back
-codeblocks), and the top's plan now gives about 1.4:1. That RTL passes
-every testbench run. Its lane, `harq_lane/base` of 12-25, was built from
-an empty `build/` to GDS and signs off (**SIGNOFF PASS**, 29 checks:
-setup +18.8 ps at SS, hold +9.3 ps at FF, IR drop 0.79%, clock slew
-17.7 ps). Its top, `harq_top/base` of 12-25, was started on that lane's
-views and had not been routed at the end of the session, so the top's
-layout figures below are still those of release 1.0, built from the RTL
-before these mends.
+data and first beats later than their bounds in back-to-back codeblocks,
+and data beats later than 9 core cycles once a lane's own pages and the
+pool run out). That RTL passes every testbench run. Its lane,
+`harq_lane/base` built from commit `fecaca7`, drawn at 1.55:1 so that the top keeps a spine
+of 70.2 um and about 1.34:1, was built to GDS and signs off (**SIGNOFF
+PASS**, 29 checks: setup +20.6 ps at SS, hold +5.4 ps at FF, IR drop
+0.61%, clock slew 17.4 ps). The top of the present RTL has
+not been laid out: its plan was tried to global placement on that lane's
+placed view (`harq_top/plan70`), so the top's layout figures below are
+still those of release 1.0, built from the RTL before these mends.
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
 from a clean checkout on 12-24:
@@ -55,34 +56,34 @@ The top's rows of layout figures give release 1.0, whose RTL is that of
 commit `8fe9c63`, before the mends of 12-25, because the top of the present
 RTL has not been routed. The lane's rows give both: release 1.0's lane
 (`harq_lane/base` of 12-23) and the lane of the present RTL
-(`harq_lane/base` of 12-25). Throughput, latency, coverage and mutants are
-of the present RTL.
+(`harq_lane/base` built from commit `fecaca7`, named "present RTL" below).
+Throughput, latency, coverage and mutants are of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +18.8 ps extracted on the present RTL; release 1.0 +14.5 ps (`r7`: +13.8 ps) | harq_lane/base of 12-25 and of 12-23, sign-off |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +20.6 ps extracted on the present RTL; release 1.0 +14.5 ps (`r7`: +13.8 ps) | harq_lane/base of `fecaca7` and of 12-23, sign-off |
 | Core clock, top | 909 ps | met: +28.9 ps at SS, extracted (`r9`: +6.3 ps) | harq_top/base of 12-24, sign-off |
-| Hold at FF and SS, lane | met | met: +9.3 ps at FF, +17.8 ps at SS on the present RTL; release 1.0 +9.9 ps and +22.8 ps | harq_lane/base of 12-25 and of 12-23, sign-off |
+| Hold at FF and SS, lane | met | met: +5.4 ps at FF, +21.3 ps at SS on the present RTL; release 1.0 +9.9 ps and +22.8 ps | harq_lane/base of `fecaca7` and of 12-23, sign-off |
 | Hold, top | met | met: +0.1 ps at FF (an SRAM address pin of the pool that no stage mended), +16.2 ps at TT, +26.8 ps at SS; the first final stage of the same run left -13.0 ps at FF (`r9`: -14.6 ps) | harq_top/base of 12-24, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner, clock slew 23.5 ps; top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off |
-| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of 12-23 |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 17.4 ps on the present RTL (release 1.0: 23.5 ps); top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off |
+| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,029 synthesized and 79,149 placed and routed on the present RTL; release 1.0 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of `fecaca7` and of 12-23 |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 39,232 placed and routed (`r9`: 44,104) | harq_top/r9 (synthesis, the same netlist since), harq_top/base of 12-24 |
-| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 194.4 x 130.14 um (25,299 um2) on the present RTL, 194.832 x 130.68 um (25,460.6 um2) in release 1.0; top 430.488 x 332.64 um (143,197.5 um2): met | harq_lane/base of 12-23, harq_top/base of 12-24, sign-off goals |
-| Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | lane 1.49:1 (met); top 1.29:1, 7.9% off (missed, the spine of 70.2 um set the height). The present plan gives the new lane's floorplan 193.32 x 129.06 um (1.50:1) and the top a 62.64 um spine and the width that 143,100 um2 leaves, 1.36:1 on that lane | harq_lane/base of 12-24, harq_top/base of 12-24; plan: harq_lane/base of 12-25 floorplan |
-| SLVT share | at most 25% | lane 18.8% (present RTL; release 1.0 19.7%), top 4.1% | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.79% (present RTL; release 1.0 0.85%); top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24, sign-off |
-| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of 12-25, and of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed (present RTL and release 1.0); top: passed (release 1.0) | sign-off runs (harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24) |
-| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `152e66e` |
-| Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 19,184 beats, isolated and back-to-back codeblocks of 1 to 70 groups (before the mends of 12-25: 11 of 9, and 13 in a longer sequence). Not in the bench: with the lane and the pool out of pages, a growing combine that waits for its own old pages to be freed stalls the packer, and a scratch run gave data beats of 12 cycles; groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `152e66e` |
-| First combined beat | at most 16 core cycles after its header | met: 14 of 16 (before: 17 of 16, a 4-group combine behind a 3-group one) | testbench run latency, commit `152e66e` |
-| Coverage | 90% of lines and branches | top 99.4% and 99.0%, lane 98.8% and 98.2% | `make ci` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0) | `make ci` |
-| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,748 flops, each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 223.3 to 249.5 ps at SS, 16.8 ps off the mean of 232.7 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 5 endpoints beyond 45.45 ps, mean 6.4 ps on the present RTL (missed; release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of 12-25 and of 12-23, harq_top/base of 12-24 |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 197.64 x 127.98 um (25,294 um2) on the present RTL, 194.832 x 130.68 um (25,460.6 um2) in release 1.0; top 430.488 x 332.64 um (143,197.5 um2) in release 1.0, and 437.292 x 327.24 um (143,100 um2) in the present plan: met | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off goals; plan: harq_top/plan70 |
+| Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | present RTL: lane core 1.55:1, 3.3% off (met), drawn so that the top keeps a spine of 70.2 um; top core 1.337:1, 4.5% off (met in the plan; the top of the present RTL is not routed). Release 1.0: lane 1.49:1 (met), top 1.29:1, 7.9% off (missed). A 62.64 um spine that gave 1.36:1 on the narrower lane overflowed in global route | harq_lane/base of `fecaca7`, harq_top/plan70 (floorplan); release 1.0: harq_lane/base and harq_top/base of 12-24 |
+| SLVT share | at most 25% | lane 19.3% (present RTL; release 1.0 19.7%), top 4.1% | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.61% (present RTL; release 1.0 0.85%); top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of `fecaca7`, and of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed (present RTL and release 1.0); top: passed (release 1.0) | sign-off runs (harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24) |
+| Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `b5e70bf` |
+| Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 56,288 beats, isolated and back-to-back codeblocks of 1 to 70 groups, and growing combines and new data over stored copies back to back with lane 0's own list and the pool run out (before the page mends of the packer and the pool: 10 of 9 at the run's first miss, up to 13 with every miss let through; before those of 12-25: 11 of 9). Seeds 1 to 60 of the same run: at most 8. Groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `b5e70bf` |
+| First combined beat | at most 16 core cycles after its header | met: 14 of 16, also over seeds 1 to 60 (before the mends of 12-25: 17 of 16, a 4-group combine behind a 3-group one; before the page mends, seed 2 of the new cases: 17) | testbench run latency, commit `b5e70bf` |
+| Coverage | 90% of lines and branches | top 99.09% and 98.78%, lane 98.30% and 97.75%; the packer's stop with no page to be had in the same cycle and the hold-off after an empty grant are among the branches not reached | `signoff run --only lock,design,bench,coverage,mutants`, commit `b5e70bf` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0); every survivor is traced in the design review's table as unobservable at the ports | `signoff run --only lock,design,bench,coverage,mutants`, commit `b5e70bf` |
+| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,750 flops on the present RTL (release 1.0: 6,748), each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 221.2 to 253.3 ps at SS, 22.2 ps off the mean of 231.1 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 5 endpoints beyond 45.45 ps, mean 6.4 ps on the present RTL (missed; the lane of 12-25 before it: 5, release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
 | Flat timing | met across the hierarchy | missed: setup -6.4 ps at SS on 10 endpoints from the pool into lane 2 (TNS -45.1 ps; `r9`: -20.8 ps on 9, `r8`: -59.3 ps on 39); hold met, +22.8 ps at SS, +28.2 ps at FF across the boundary | harq_top/base of 12-24 with harq_lane/base of 12-24 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +66.5 against 95 ps, tree and hold repair -0.1 against 40 ps (both missed), global route +23.9 against 20 ps (met) on the present RTL (release 1.0: +59.0, +26.5, +17.4; `r7`: +84.1, +30.9, +19.0); the present top: placement +105.3 against 105 ps (met), tree and hold repair +21.9 against 80 ps (missed); release 1.0's top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) in release 1.0 | harq_lane/base and harq_top/base of 12-25; harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO), both repeated to the picosecond on 12-24 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +61.0 against 95 ps, tree and hold repair +34.3 against 40 ps (both missed), global route +27.5 against 20 ps (met) on the present RTL (the lane of 12-25 before it: +66.5, -0.1, +23.9; release 1.0: +59.0, +26.5, +17.4; `r7`: +84.1, +30.9, +19.0); the present top (`harq_top/base`, not routed): placement +105.0 against 105 ps (met), tree and hold repair +6.8 against 80 ps (missed; on the first round's plan +105.3 and +21.9); release 1.0's top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) in release 1.0 | harq_lane/base of `fecaca7`, harq_top/base started on it; harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO), both repeated to the picosecond on 12-24 |
 
 ## Use
 
@@ -220,10 +221,53 @@ pass, and the changes since:
 | `6bbc41d`, `5241985`, `c7e17dc` | The packer asks for a codeblock's head page as its header leaves the combiner, and gives a pool spare back only once an own spare is behind it | a lane working from the pool waited 5 to 15 cycles at each codeblock start, which held data beats past 9 cycles |
 | `2b5c479` | The input stage's hold after a combining header ends when the first stored beat is due, and a 5-cycle pause follows group 0 of every codeblock of two or more groups | group 1's stored beats came up to 5 cycles after the data beats, which waited inside the block |
 | `77c1dce` | The fetcher takes the old copy's last page from the stream length in the descriptor | word reads stopped at page crossings until the parser reached the next page |
+| `efbd480`, `88664de` | Once no page can be had, the packer goes on to its next page need without waiting and overflows there unless a page has become a spare; it holds a second pool spare for a header due behind a crossing and gives a pool spare back from either place once an own page is free; each pool bank serves reads before writes | with the lane's own list and the pool run out, data beats of growing combines and of new data over stored copies waited up to 14 core cycles, and a combine whose copies both lay in the pool read at half rate in stretches |
 
 ## Status
 
-Round of 12-25. Five faults were found by driving the top's ports against
+Second round of 12-25 (run record "Latency with the pages run out, and
+lanes drawn wider for the top's spine"). With lane 0's own list and the pool
+run out, data beats of growing combines and of new data over stored copies
+reached the output FIFO up to 13 core cycles after the port took them. The
+latency run got those cases (lane 0 filled to 30, 34 and 38 pages), which
+failed on the RTL before the mend and pass after it: the packer no longer
+waits for a page once none can be had, holds a second pool spare for a
+header due behind a page crossing, and the pool's banks serve reads before
+writes (table above). The whole latency run gives 6 of 9 core cycles for a
+data beat and 14 of 16 for a first beat over 56,288 beats, and seeds 1 to
+60 of it at most 8 and 14. The global route of the top on the 62.64 um
+spine of the first round overflowed in the corridor under the pool SRAMs
+(8,817 cells after 3 passes), so the spine is 70.2 um again and the lane is
+drawn at 1.55:1, which gives the top 1.337:1 within the die area goal
+(trial `harq_top/plan70`, 874 overflowed cells after 3 passes at global
+placement).
+
+The lane of the present RTL, `harq_lane/base` built from commit
+`fecaca7`, ran every stage again from synthesis in 2.6 hours (global
+placement 1,018 s, detailed route 3,951 s on 6 threads, 0 violations;
+ECO 2,176 s, 121 hold buffers; 79,140 cells, 197.64 x 127.98 um). Its
+sign-off run (`signoff run signoff/harq_lane.toml -D run=base -j 6`,
+1,488 s, beside the top's placement) ends **SIGNOFF PASS** with 29
+checks: setup +20.6 ps at SS, hold +5.4 ps at FF and +21.3 ps at SS, IR
+drop 0.61%, clock slew 17.4 ps at TT, 86.5 mW, wire 525,819 um, DRC and
+LVS clean, RTL proof, benches, coverage and mutants. It was not run with
+`--record`, so `runs/signoff.csv` keeps release 1.0's figures. Its own
+checks pass scan shift (8 chains, 6,750 flops), the layout figures (55.9%
+starting utilization, 61.4% final, 19.3% SLVT) and the clock tree
+(registers 221.2 to 253.3 ps at SS, 22.2 ps off the mean at worst), and
+RC correlation fails with 5 endpoints beyond 5% of the period (mean
+6.4 ps). Placement and the tree miss their margins (+61.0 and +34.3 ps
+against 95 and 40 ps), global route meets its own (+27.5 ps against 20).
+
+The top of the present RTL, `harq_top/base` on that lane's final views,
+was started at the end of the round: placement +105.0 ps (margin met),
+the tree and hold repair +6.8 ps (margin of 80 ps missed), and its global
+route was running extra passes against overflow when
+the session ended. It has not been routed, so its rows above and its
+items in `signoff/pending` give release 1.0. Its clock slew at TT (release
+1.0's open item) was not worked on in this round.
+
+First round of 12-25. Five faults were found by driving the top's ports against
 the interface description and mended in the RTL (table above), each with a
 testbench case that failed before the mend and passes after it: the reset
 checks now hold from the first edge at assertion times spread over the
