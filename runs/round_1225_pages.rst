@@ -186,7 +186,24 @@ unpacker decoder registers where the estimate is optimistic::
     rc: 1000 endpoints, placement minus rcx slack: mean 6.4 ps, standard
       deviation 13.6 ps, from -36.6 to 62.6 ps, 5 beyond 5% of the period
 
-Not run: the sign-off with ``--record``, and the top on this lane beyond
-its tree and hold repair (placement +105.0 ps, tree +6.8 ps against the
-margin of 80 ps); its global route was in extra passes against overflow
-when the session ended.
+Not run: the sign-off with ``--record``.
+
+Top on this lane
+----------------
+
+``harq_top/base`` of the present RTL and plan, on this lane's final views:
+placement +105.0 ps against 105 ps (met), the tree and hold repair +6.8 ps
+against 80 ps (missed). Its global route ran 30 extra passes and stopped
+the run::
+
+    Error: grt.tcl, 20 groute: overflow 30 over 0
+
+All 30 cells are horizontal and one over capacity, in the corridor under
+pool banks 2 and 3 (x 232 to 276 um, y 131 to 155 um), at x = 238.26,
+249.09 and 259.92 um. The VDD straps of the grid stand there in one column
+on M3 (238.59 um), M5 (238.57 um) and M7 (239.51 um), 10.8 um apart, and
+the corridor holds about 310 cells in a 5 by 28 um strip at the first
+column, so the vias of the straps take the horizontal tracks that the
+crossing signals need. Release 1.0's top, on the same spine and grid with
+narrower lanes and fewer top cells (before the order notes of 12-25),
+ended its global route with none.

@@ -579,6 +579,16 @@ macros.
      - 0 deck violations, 0 router markers
      - 9,688.9
      - 79,149
+   * - harq_top/base on harq_lane/base built from commit fecaca7
+     - 12-25 23:00 (stopped)
+     - global route of the present RTL and plan: 30 overflowed cells after 30 extra passes, at the VDD strap columns of the corridor under pool banks 2 and 3
+     - +6.8
+     - 0.00
+     - +10.0
+     - 30
+     - not routed
+     - 5,921.7
+     - 40,764
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

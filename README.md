@@ -262,8 +262,13 @@ against 95 and 40 ps), global route meets its own (+27.5 ps against 20).
 The top of the present RTL, `harq_top/base` on that lane's final views,
 was started at the end of the round: placement +105.0 ps (margin met),
 the tree and hold repair +6.8 ps (margin of 80 ps missed), and its global
-route was running extra passes against overflow when
-the session ended. It has not been routed, so its rows above and its
+route stopped the run with 30 overflowed cells after 30 extra passes (the
+flow allows none). All 30 are horizontal, one over capacity each, in the
+corridor under pool banks 2 and 3, in the gcell columns at x = 238.3,
+249.1 and 259.9 um, where the VDD straps on M3, M5 and M7 stand in one
+column and their vias take horizontal tracks (run record "Latency with the
+pages run out, and lanes drawn wider for the top's spine"). It has not been
+routed, so its rows above and its
 items in `signoff/pending` give release 1.0. Its clock slew at TT (release
 1.0's open item) was not worked on in this round.
 
