@@ -415,8 +415,8 @@ back to the value in parentheses.
 | ``sink_slew``                      |              |         |                   |                   | largest sink slew left                             |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``groute(adjustment)``             | global route | share   | M2 0.55, M3 0.45, | M2 0.25, M3 0.25, | share of each layer's tracks kept free             |
-|                                    |              |         | M4 0.3, M5 0.15,  | M4 0.15, M5 0.25, |                                                    |
-|                                    |              |         | M6 0.15           | M6 0.1, M7 0.25   |                                                    |
+|                                    |              |         | M4 0.3, M5 0.15,  | M4 0.1, M5 0.25,  |                                                    |
+|                                    |              |         | M6 0.15           | M6 0.05, M7 0.25  |                                                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``groute(iterations)``,            | global route | passes, | 50, 0             | 30, 0             | congestion passes at most, overflow allowed        |
 | ``max_overflow``                   |              | cells   |                   |                   |                                                    |

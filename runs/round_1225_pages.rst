@@ -207,3 +207,17 @@ column, so the vias of the straps take the horizontal tracks that the
 crossing signals need. Release 1.0's top, on the same spine and grid with
 narrower lanes and fewer top cells (before the order notes of 12-25),
 ended its global route with none.
+
+A global route of the same database with M4 and M6 keeping 0.1 and 0.05 of
+their tracks free (0.15 and 0.1 before), run outside make on a copy of its
+7_hold database, ended with none left after 26 extra passes::
+
+    groute: 0 overflow left, at most 0
+    margin: grt: worst setup slack -34.9 ps, margin 45 ps, missed by
+      79.9 ps, recorded
+
+The flow takes these shares. The stage's repair and 1,597 SLVT swaps left
+one failing endpoint, the descriptor SRAM's read data into the crossbar's
+lane word (``rd_out[37]`` to ``u_crossbar/lane_word[250]``, -34.9 ps); every
+other endpoint has +45.5 ps or more. Release 1.0's top left +45.9 ps at
+this stage. Detailed route was not run on it.

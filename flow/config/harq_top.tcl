@@ -132,7 +132,14 @@ set route(threads) 12
 # overflow of runs harq_top/r3 and r4 lay in the spine beside the SRAM block
 # and the east lanes' input pins, all on horizontal layers, so M4 and M6
 # keep less free there.
-set groute(adjustment) {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.25}
+# On the present plan (harq_top/base on the lane of commit fecaca7), 30
+# cells stayed one track over after 30 passes, all horizontal at the columns
+# of the corridor where the VDD straps on M3, M5 and M7 stand together and
+# their vias take horizontal tracks. With M4 and M6 keeping 0.1 and 0.05
+# free, the same database routed with none left after 26 passes (run record
+# "Latency with the pages run out, and lanes drawn wider for the top's
+# spine"); detailed route has not been run on it yet.
+set groute(adjustment) {M2 0.25 M3 0.25 M4 0.1 M5 0.25 M6 0.05 M7 0.25}
 # Run harq_top/r3 still had 26 overflowed cells after 50 passes of about a
 # minute each, and r4 1,921 after 20 passes of two to three minutes. Since
 # the spine corridor (r5) the top left 2 overflowed cells after 10 passes at
