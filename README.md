@@ -267,7 +267,11 @@ flow allows none). All 30 are horizontal, one over capacity each, in the
 corridor under pool banks 2 and 3, in the gcell columns at x = 238.3,
 249.1 and 259.9 um, where the VDD straps on M3, M5 and M7 stand in one
 column and their vias take horizontal tracks (run record "Latency with the
-pages run out, and lanes drawn wider for the top's spine"). It has not been
+pages run out, and lanes drawn wider for the top's spine"). With M4 and M6
+keeping less of their tracks free (now the flow's setting), the same
+database routed globally with none left, and the stage's repair then left
+one endpoint at -34.9 ps (the descriptor SRAM's read data into the
+crossbar's lane word) against its margin of 45 ps. It has not been
 routed, so its rows above and its
 items in `signoff/pending` give release 1.0. Its clock slew at TT (release
 1.0's open item) was not worked on in this round.
