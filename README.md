@@ -98,9 +98,11 @@ own check on its bad inputs (`make selftests`). It took 979 s on this
 machine in a rehearsal from a clean clone, and 1,316 s and 1,717 s
 (commit `7878ef6`, 12-23) with a top route beside it, and 1,882 s (commit
 `2582712`, 12-23, on the new machine, with the lane's build beside it),
-1,702 s (commit `16702af`, 12-25, beside the lane's detailed route) and
-2,099 s (commit `53d2dca`, beside the top's global route),
-most of it in the mutant draws.
+1,702 s (commit `16702af`, 12-25, beside the lane's detailed route),
+2,099 s (commit `53d2dca`, beside the top's global route), 1,612 s
+(commit `b5e70bf`, beside the lane's detailed route) and 1,172 s (commit
+`1d0df74`, beside the top's global route) and 1,165 s (commit `3411d2a`,
+beside the top's global route), most of it in the mutant draws.
 
 The whole sign-off is
 
