@@ -589,6 +589,16 @@ macros.
      - not routed
      - 5,921.7
      - 40,764
+   * - harq_top/base, the same run again from global route with M4 and M6 keeping 0.1 and 0.05 free
+     - 12-26 00:00 (global route; detailed route cut by the session's end)
+     - global route with no overflow after 26 extra passes; one endpoint at -34.9 ps (descriptor SRAM read data into the crossbar's lane word) after 1,597 SLVT swaps
+     - -34.9
+     - -0.03
+     - -31.7 at the stage's end, left to the ECO
+     - 0
+     - not routed
+     - 6,081.9
+     - 42,197
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

@@ -273,8 +273,10 @@ pages run out, and lanes drawn wider for the top's spine"). With M4 and M6
 keeping less of their tracks free (now the flow's setting), the same
 database routed globally with none left, and the stage's repair then left
 one endpoint at -34.9 ps (the descriptor SRAM's read data into the
-crossbar's lane word) against its margin of 45 ps. It has not been
-routed, so its rows above and its
+crossbar's lane word) against its margin of 45 ps, and hold at -31.7 ps
+for the ECO. `make` repeated that global route in the run itself (1,507 s,
+the same figures), and its detailed route was cut by the session's end. It
+has not been routed, so its rows above and its
 items in `signoff/pending` give release 1.0. Its clock slew at TT (release
 1.0's open item) was not worked on in this round.
 
