@@ -1625,6 +1625,8 @@ module harq_tb;
     wait_quiet();
     check_status("released again");
     overflow_behind_walks();
+    empty_pool_grant();
+    overflow_at_head_page();
   endtask
 
   // An overflowed copy written back while the walk table is full. On the
@@ -1667,6 +1669,148 @@ module harq_tb;
       if (status_pool_free != POOL_PAGES) begin
         fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
       end
+    end
+  endtask
+
+  // Raw groups whose copy just reaches page `pages`, by one group at most
+  function automatic int groups_into_page(int pages);
+    return (pages - 1) * PAGE_BITS / MAX_GROUP_BITS + 1;
+  endfunction
+
+  // The model must predict each planned overflow, or the case missed its aim
+  task automatic expect_overflows(string where, int start_count, int planned);
+    /*verilator no_inline_task*/
+    check_status(where);
+    if (model.overflow_events - start_count != planned) begin
+      fail($sformatf("%s: model saw %0d overflows, %0d planned", where,
+                     model.overflow_events - start_count, planned));
+    end
+  endtask
+
+  // Lanes 0 and 1 have used their own pages and hold no spare, and one pool
+  // page is left. Both get a two-page codeblock in the same cycle and ask
+  // for the pool page as a head page, so one of the grants comes back empty.
+  // Each copy then overflows, and a retransmission of it is rejected.
+  task automatic empty_pool_grant();
+    /*verilator no_inline_task*/
+    int start_count;
+    release_all();
+    send_config(0, CFG_CLEAR, 0);
+    wait_quiet();
+    check_status("storage empty before the empty pool grant");
+
+    // 32 own and 7 pool pages on lane 0, 32 and 8 on lane 1. Each copy ends
+    // early in its last page, so neither lane asks for a pool spare there.
+    void'(send(0, 50, 1, groups_into_page(LANE_PAGES + 7), 2));
+    void'(send(1, 51, 1, groups_into_page(LANE_PAGES + 8), 2));
+    wait_quiet();
+    check_status("lanes 0 and 1 full, one pool page left");
+    if (status_pool_free != 1) begin
+      fail($sformatf("status_pool_free %0d with lanes 0 and 1 full, 1 planned", status_pool_free));
+    end
+
+    // Two heads, one pool page
+    start_count = model.overflow_events;
+    void'(send(0, 52, 1, groups_for_pages(2), 2));
+    void'(send(1, 53, 1, groups_for_pages(2), 2));
+    wait_quiet();
+    expect_overflows("two heads for one pool page", start_count, 2);
+    if (status_pool_free != 1) begin
+      fail($sformatf("status_pool_free %0d after the two overflows, 1 due", status_pool_free));
+    end
+
+    // Copies not kept
+    send_release(0, 50);
+    send_release(1, 51);
+    wait_quiet();
+    check_status("lanes 0 and 1 released");
+    void'(send(0, 52, 0, groups_for_pages(2), 1));
+    void'(send(1, 53, 0, groups_for_pages(2), 1));
+    wait_quiet();
+    check_status("retransmissions after the empty pool grant");
+    release_all();
+    wait_quiet();
+    check_status("empty pool grant released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
+  endtask
+
+  // Lane 0 takes its last own page for the final word of a codeblock while
+  // lane 1 holds the whole pool, and the next codeblock needs its head page
+  // in the cycle after. That codeblock must overflow without a word stored.
+  // Lane 1 fills the pool from its own pages freed again, so that the model
+  // keeps no pool spare for it. Every page must then be back, which a copy
+  // of all 48 pages on lane 0 shows.
+  task automatic overflow_at_head_page();
+    /*verilator no_inline_task*/
+    codeblock last_word;
+    int start_count;
+    int bits;
+    int acc;
+    int cnt;
+    release_all();
+    send_config(0, CFG_CLEAR, 0);
+    wait_quiet();
+    check_status("storage empty before the head page overflow");
+
+    // 28 own pages of lane 0 in use, the pool held by lane 1
+    void'(send(0, 54, 1, groups_for_pages(LANE_PAGES - 4), 2));
+    void'(send(1, 55, 1, groups_for_pages(LANE_PAGES), 2));
+    void'(send(1, 56, 1, groups_for_pages(POOL_PAGES), 2));
+    wait_quiet();
+    send_release(1, 55);
+    wait_quiet();
+    check_status("lane 0 at 28 pages, pool held by lane 1");
+    if (status_pool_free != 0) begin
+      fail($sformatf("status_pool_free %0d with the pool held by lane 1, 0 planned", status_pool_free));
+    end
+
+    // Last word alone on the last own page, then the next head. A header
+    // behind it on channel 0 reaches the lane three cycles after the last
+    // beat, too late for the cycle after the take, so the next codeblock
+    // comes on channel 1 steered to lane 0. Its header waits at the crossbar
+    // and follows the last beat at once.
+    last_word = make_block(57, 1, groups_into_page(4), 2);
+    acc = 0;
+    cnt = 0;
+    bits = stream_bits(last_word.llr, acc, cnt);
+    if (pages_of(bits) != 4 || bits % PAGE_BITS >= WORD_BITS) begin
+      fail($sformatf("codeblock 57 ends %0d bits into page %0d, not in the first word of page 4",
+                     bits % PAGE_BITS, pages_of(bits)));
+    end
+    start_count = model.overflow_events;
+    send_config(1, CFG_STEER, 0);
+    wait_quiet(20);
+    send_block(0, last_word);
+    void'(send(1, 58, 1, groups_for_pages(5), 2, 20));
+    wait_quiet();
+    send_config(1, CFG_STEER, 1);
+    expect_overflows("head page due as the last own page went", start_count, 1);
+
+    // Copy not kept, and every page back
+    send_release(0, 54);
+    wait_quiet();
+    check_status("28 pages of lane 0 released");
+    void'(send(0, 58, 0, groups_for_pages(5), 1));
+    wait_quiet();
+    check_status("retransmission after the head page overflow");
+    release_all();
+    wait_quiet();
+    send_config(0, CFG_CLEAR, 0);
+    wait_quiet();
+    check_status("head page overflow released");
+    void'(send(0, 59, 1, groups_for_pages(LANE_PAGES + POOL_PAGES), 2));
+    wait_quiet();
+    check_status("48 pages on lane 0");
+    if (status_overflow) begin
+      fail("48 pages on lane 0 did not fit");
+    end
+    send_release(0, 59);
+    wait_quiet();
+    check_status("48 pages released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
     end
   endtask
 
