@@ -656,3 +656,35 @@ Each survivor was traced:
        about one seed in a hundred reaches. The three seeds in the bench
        reach it once each, and a change of stimulus or RTL timing may move
        them.
+
+Unreached branches
+------------------
+
+The coverage runs on commit ``dfaa4b4`` leave three branches of
+``harq_packer`` unreached on both levels. Each was argued from the RTL, and
+no port sequence reaches it:
+
+- The step that goes on without a page when a page is needed, nothing is
+  possible and no word is due (``proceed_q``). To stall there the lane must
+  not yet be marked bare, so in the cycle before a page was taken, a spare
+  was dropped without a take, the own list or the pool became usable, or a
+  grant came back empty. After a take the next step is at word index 1 or
+  2, or at index 0 of a new codeblock, whose first piece (a 13-bit header
+  and 8 raw LLRs, 69 bits) always makes a word due. Spares only drop from
+  two to one. A usable list means the lane asked, so a request is
+  outstanding, and a usable pool without a request happens only at a
+  codeblock start. An empty grant in the middle of a codeblock comes at
+  most 18 cycles after the request, which the lane makes by word index 32
+  at the latest, and 18 cycles carry at most 1,422 bits, short of the 1,920
+  that index 63 needs.
+- The hold-off after an empty grant from a lane's own list, both its set and
+  its use. Only the lane's own requests take from its own list, one at a
+  time, and by the lane's next request the list's available flag already
+  shows the last pop. Until that request is served only returns reach the
+  list, so the grant always carries a page.
+
+The two branches that the overflow run's cases reach (the same-cycle stop
+with a word due, and the hold-off after an empty pool grant) change nothing
+at the ports in those cases: without the first the lane overflows at the
+same step one cycle later, and the pool's available flag is already low
+when the empty grant arrives.

@@ -77,8 +77,8 @@ Throughput, latency, coverage and mutants are of the present RTL.
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `b5e70bf` |
 | Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 56,288 beats, isolated and back-to-back codeblocks of 1 to 70 groups, and growing combines and new data over stored copies back to back with lane 0's own list and the pool run out (before the page mends of the packer and the pool: 10 of 9 at the run's first miss, up to 13 with every miss let through; before those of 12-25: 11 of 9). Seeds 1 to 60 of the same run: at most 8. Groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `b5e70bf` |
 | First combined beat | at most 16 core cycles after its header | met: 14 of 16, also over seeds 1 to 60 (before the mends of 12-25: 17 of 16, a 4-group combine behind a 3-group one; before the page mends, seed 2 of the new cases: 17) | testbench run latency, commit `b5e70bf` |
-| Coverage | 90% of lines and branches | top 99.09% and 98.78%, lane 98.30% and 97.75%; the packer's stop with no page to be had in the same cycle and the hold-off after an empty grant are among the branches not reached | `signoff run --only lock,design,bench,coverage,mutants`, commit `b5e70bf` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0); every survivor is traced in the design review's table as unobservable at the ports | `signoff run --only lock,design,bench,coverage,mutants`, commit `b5e70bf` |
+| Coverage | 90% of lines and branches | top 99.47% and 99.27%, lane 99.00% and 98.65% (before the overflow run's cases of an empty pool grant and a head page due right after the last own page: top 99.09% and 98.78%, lane 98.30% and 97.75%). Three packer branches stay unreached: the step that goes on when no word is due at a page need with nothing possible, and the hold-off after an empty grant from a lane's own list; the design review, Unreached branches, argues why no port sequence reaches them | `signoff run --only lock,design,bench,coverage,mutants`, commit `dfaa4b4` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0); every survivor is traced in the design review's table as unobservable at the ports | `signoff run --only lock,design,bench,coverage,mutants`, commits `b5e70bf` and `dfaa4b4` |
 | Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,750 flops on the present RTL (release 1.0: 6,748), each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
 | Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 221.2 to 253.3 ps at SS, 22.2 ps off the mean of 231.1 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
 | RC correlation | 1,000 worst endpoints within 5% of the period | lane: 5 endpoints beyond 45.45 ps, mean 6.4 ps on the present RTL (missed; the lane of 12-25 before it: 5, release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
