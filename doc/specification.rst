@@ -1066,42 +1066,70 @@ run over five minutes.
    * - Page protocol (``pages.m``)
      - 2 lanes, 2 ids, 2 own pages a lane, 2 pool pages, copies of up to 2
        pages, 5 headers or releases
-     - 3,985,372
-     - 82 s
+     - 12,026,229
+     - 154 s
      - no error
    * - Descriptor pipeline (``descriptor.m``)
      - 2 channels, 2 lanes, 2 ids, 3 headers or releases
-     - 495,448
-     - 27 s
+     - 261,052
+     - 88 s
      - no error
 
+The page model keeps a lane's spares in the packer's two places, in the order
+the pages came in. It has the packer's rules for them: a head page waits for
+an own page while the own list or the other place holds one, a second pool
+page is asked for while a header is due behind the codeblock being packed, a
+pool spare goes back from either place once an own page is free, and once no
+page could be had the next page need takes a spare or starts the overflow.
+
 The page model checks that every page has exactly one holder in every state
-(a free list, a spare, a lane's new copy, the unpacker's old chain, a valid
-descriptor's chain or a walk), that spares are own pages, that a retransmission
-reads only pages whose words were all written before the write-back, that no
-page is written twice or freed twice, and that a link is never read before it
-is written. A message that its receiver does not expect is an error. Any
-state with work left and nothing enabled is a deadlock.
+(a free list, a spare place, a lane's new copy, the unpacker's old chain, a
+valid descriptor's chain or a walk), that spares are own pages of the lane or
+pool pages, that a lane's spares and a grant on its way never need more than
+its two places (so it never holds more than two pool spares), that no page
+need waits once no page could be had, that a retransmission reads only pages
+whose words were all written before the write-back, that no page is written
+twice or freed twice, and that a link is never read before it is written. A
+message that its receiver does not expect is an error. Every rule is guarded
+by the change it makes, so any state with work left and nothing enabled is a
+deadlock, and so is a state with all work done in which a lane keeps a pool
+spare while one of its own pages is free.
 
-The descriptor model checks the table port cycle by cycle: that a descriptor
-does not change between its read and its use, that a clear hits the copy
-that was read, that a write-back never comes before the clear of its own
-header or from an older transmission, that a retransmission starts only
-after every write of the old copy is acknowledged, and that an idle id has no
-work in flight. It checks with a liveness property that all work can always
-finish.
+The descriptor model has the three slots of each input stage with their
+order notes as the input stages keep them: a new operation notes the
+waiting ones of the other channel, the ids are compared a cycle later, the
+notes follow their operations through the buffer and the release register,
+and the table drops a read while its operation has a note left. It checks
+the table port cycle by cycle: that headers and releases of one id are
+served in the order in which the ports took them, that a descriptor does not
+change between its read and its use, that a clear hits the copy that was
+read, that a write-back never comes before the clear of its own header or
+from an older transmission, that a retransmission starts only after every
+write of the old copy is acknowledged, and that an idle id has no work in
+flight. It checks with a liveness property that all work can always finish.
 
-To stay within five minutes the models leave out the following. The page
-model has one input stage whose steering lane can change at every codeblock,
-so two headers in the same cycle are covered only by the descriptor model. It
-lets any free page of a list be granted instead of keeping the list order,
-grants own pages at once, writes the words and link of a page as one request,
-walks a chain in one step, and decides a retransmission's length match
-without lengths. Both models bound the number of headers and releases, and
-the descriptor model lets a codeblock end one cycle after it starts. The page
-model without the bound on headers and releases has 12,896,328 states. It
-passed its invariants in 272 s, without a deadlock check because its inputs
-never stop, and it is not part of ``make model`` because that is too close to
+To stay within five minutes the models leave out the following. The page model
+has one input stage whose steering lane can change at every codeblock, so two
+headers in the same cycle are covered only by the descriptor model. It grants
+the lowest free page of a list instead of keeping the list order, which only
+renames pages because free pages are alike. It grants an own page in the same
+step as the page or a place frees, except once no page could be had, when the
+grant's delay decides whether the next need finds the page. It does not track
+the position in a page, so a lane may ask for a pool page at any time while it
+packs, and it leaves out the hold-off of a list after a refused grant. A
+header is due only behind a codeblock whose data has all come in, and the due
+codeblock starts as the one before ends. The model writes the words and link
+of a page as one request, walks a chain in one step, and decides a
+retransmission's length match without lengths. Both models bound the number of
+headers and releases, and the descriptor model lets a codeblock end one cycle
+after it starts. The descriptor model stands the data beats of a served header
+for one buffer entry that leaves once the header has gone to its lane, keeps
+one header and one release a channel after their grants, and handles a
+retransmission of another length as new data, which the table does alike. It
+picks any requesting channel instead of taking them in round-robin order. The
+page model without the bound on headers and releases has 67,987,134 states. It
+passed its invariants in 900 s, without a deadlock check because its inputs
+never stop, and it is not part of ``make model`` because that is three times
 the five-minute limit. Neither model covers the output order, the clock
 crossing, the resets or the error counters.
 
@@ -1121,13 +1149,29 @@ The models found or forced these decisions:
   table, not when the lane offers it.
 * A lane holds one finished codeblock waiting for its acknowledgements, and
   the end of the next codeblock waits for its write-back.
+* A head page that waits for an own page behind two pool spares needs one of
+  them to go back, because no own page can come in while both places are
+  full. A pool spare therefore goes back from place 0 once an own page is
+  free, and not only once an own spare has come in behind it.
 
 With the fixes of the design review taken out one at a time, the models give
 the failing traces of findings R4, R5, S1, S3 and S4 and of two headers of one
 id served at once, in 6 to 26 steps of the page model and 5 to 11 cycles of
-the descriptor model. Each trace is a case in ``tests/cases``. Two changes
-gave no failure at these sizes. Taking spares from the pool cannot happen in
-the page model, which refills spares only from the own list, so R12 rests on
-the spare property alone. Serving write-backs ahead of clears on the table
-port gave no trace either, because no clear waits long enough. We keep clears
-first anyway, so that a clear waits only for other clears.
+the descriptor model. Each trace is a case in ``tests/cases``. One change gave
+no failure at these sizes: serving write-backs ahead of clears on the table
+port, because no clear waits long enough. We keep clears first anyway, so that
+a clear waits only for other clears. Finding R12 is covered by the check at
+the end of the work: with a pool spare given back only from place 0 behind an
+own spare, the page model stops in 20 steps with a head page waiting behind
+two pool spares. Each of the other two checks of the spare places fails on a
+copy of the model without its rule, a second pool page asked for with both
+places full (7 steps) and a head page that waits for an own page once no page
+could be had (25 steps). The order check of the descriptor model fails in 3 to
+7 cycles with the notes taken out, with a note that does not follow its
+operation from slot 1 to slot 0 or into the release register, and with a
+header that does not wait for a release of its id in its own channel. A note
+that is not cleared when its release is served is left on an empty register,
+which the model stops at in 5 cycles, and a release register that waits for
+its turn even with no header behind it breaks the liveness property. Leaving
+out the comparison of ids makes a read wait longer but serves no operation out
+of order.

@@ -36,13 +36,21 @@ type
     pending: array [index_t] of boolean;
   end;
 
-  -- old copy as the unpacker reads and frees it
+  -- old copy as the unpacker reads and frees it, left 0 for a first
+  -- transmission
   unpacker_t: record
     page: page_t;
     left: len_t;
     read: boolean;
     link: link_state_t;
     next: page_t;
+  end;
+
+  -- header that has left the combiner while the packer still packs the
+  -- codeblock before it (heads_due)
+  due_t: record
+    id: id_t;
+    combine: boolean;
   end;
 
   descriptor_t: record
@@ -87,12 +95,15 @@ var
   link_count: array [lane_t] of 0..LINK_QUEUE;
   link_queue: array [lane_t] of array [0..LINK_QUEUE-1] of page_t;
 
-  -- lanes
+  -- lanes. The spares are the packer's two places in the order the pages
+  -- came in, own and pool pages alike, and place 0 is taken first.
   spare: array [lane_t] of array [0..1] of page_opt_t;
-  pool_spare: array [lane_t] of page_opt_t;
+  bare: array [lane_t] of boolean;
   front_active: array [lane_t] of boolean;
   need: array [lane_t] of boolean;
   front: array [lane_t] of copy_t;
+  due_active: array [lane_t] of boolean;
+  due: array [lane_t] of due_t;
   unpacker: array [lane_t] of unpacker_t;
   drain_active: array [lane_t] of boolean;
   drain: array [lane_t] of copy_t;
@@ -119,15 +130,6 @@ begin
   return exists p: page_t do is_pool(p) & free[p] end;
 end;
 
--- A free list is linked through the link table, so putting a page on it
--- overwrites the page's link. The model clears the link to show that.
-procedure push_free(p: page_t);
-begin
-  assert !free[p] "page freed twice";
-  free[p] := true;
-  link[p] := NONE;
-  written[p] := false;
-end;
 
 procedure add_walk(i: id_t; head: page_t; len: len_t);
 begin
@@ -153,6 +155,91 @@ begin
   link_count[l] := link_count[l] + 1;
 end;
 
+-- Spare places
+
+function spare_count(l: lane_t): 0..2;
+begin
+  if spare[l][0] = NONE then
+    return 0;
+  elsif spare[l][1] = NONE then
+    return 1;
+  else
+    return 2;
+  end;
+end;
+
+function holds_pool_spare(l: lane_t): boolean;
+begin
+  return exists s: 0..1 do spare[l][s] != NONE & is_pool(spare[l][s]) end;
+end;
+
+procedure push_spare(l: lane_t; p: page_t);
+begin
+  if spare[l][0] = NONE then
+    spare[l][0] := p;
+  else
+    assert spare[l][1] = NONE "grant into full spare places";
+    spare[l][1] := p;
+  end;
+end;
+
+procedure pop_spare(l: lane_t);
+begin
+  spare[l][0] := spare[l][1];
+  spare[l][1] := NONE;
+end;
+
+-- Own pages are fetched whenever a place is free (ask_own). The model grants
+-- them in the same step as the page or the place frees, which leaves out
+-- only the grant's delay. Once no page could be had, that delay decides
+-- whether the next need finds the page, so the grant is then a rule of its
+-- own.
+procedure refill(l: lane_t);
+begin
+  if request[l] = NO_REQUEST & !bare[l] then
+    for p: page_t do
+      if free[p] & !is_pool(p) & owner(p) = l & spare[l][1] = NONE then
+        free[p] := false;
+        push_spare(l, p);
+      end;
+    end;
+  end;
+end;
+
+-- No spare, no grant on its way and both lists empty (bare_q). A need that
+-- waits now starts the overflow, and so does the next one unless a page has
+-- become a spare by then. The flag clears only when a page is taken.
+procedure check_bare(l: lane_t);
+begin
+  if !bare[l] & spare[l][0] = NONE & request[l] = NO_REQUEST
+     & !own_avail(l) & !pool_avail() then
+    bare[l] := true;
+    if front_active[l] & need[l] then
+      front[l].overflow := true;
+      need[l] := false;
+    end;
+  end;
+end;
+
+-- A free list is linked through the link table, so putting a page on it
+-- overwrites the page's link. The model clears the link to show that.
+procedure push_free(p: page_t);
+begin
+  assert !free[p] "page freed twice";
+  free[p] := true;
+  link[p] := NONE;
+  written[p] := false;
+  if !is_pool(p) then
+    refill(owner(p));
+  end;
+end;
+
+-- Unpacker of the codeblock in the combiner, which is the due one once a
+-- header is due
+function reading(l: lane_t): boolean;
+begin
+  return (front_active[l] | due_active[l]) & unpacker[l].left > 0;
+end;
 
 -- Ownership count
 
@@ -189,6 +276,11 @@ begin
         return true;
       end;
     end;
+    if due_active[l] then
+      if due[l].combine & due[l].id = i then
+        return true;
+      end;
+    end;
     if drain_active[l] then
       if drain[l].combine & drain[l].id = i then
         return true;
@@ -220,14 +312,11 @@ begin
         counts[spare[l][s]] := counts[spare[l][s]] + 1;
       end;
     end;
-    if pool_spare[l] != NONE then
-      counts[pool_spare[l]] := counts[pool_spare[l]] + 1;
-    end;
     if front_active[l] then
       count_copy(counts, front[l]);
-      if front[l].combine & unpacker[l].left > 0 then
-        count_chain(counts, unpacker[l].page, unpacker[l].left);
-      end;
+    end;
+    if reading(l) then
+      count_chain(counts, unpacker[l].page, unpacker[l].left);
     end;
     if drain_active[l] then
       count_copy(counts, drain[l]);
@@ -275,6 +364,11 @@ begin
         return true;
       end;
     end;
+    if due_active[l] then
+      if due[l].id = i then
+        return true;
+      end;
+    end;
     if drain_active[l] then
       if drain[l].id = i then
         return true;
@@ -284,37 +378,21 @@ begin
   return false;
 end;
 
--- Spares refill as soon as an own page is free, and a pool spare goes
--- back once an own spare is held.
-procedure refill(l: lane_t);
-begin
-  for p: page_t do
-    if free[p] & !is_pool(p) & spare[l][1] = NONE then
-      if owner(p) = l then
-        free[p] := false;
-        if spare[l][0] = NONE then
-          spare[l][0] := p;
-        else
-          spare[l][1] := p;
-        end;
-      end;
-    end;
-  end;
-  if pool_spare[l] != NONE & spare[l][0] != NONE then
-    push_free(pool_spare[l]);
-    pool_spare[l] := NONE;
-  end;
-end;
-
-procedure free_page(p: page_t);
-begin
-  push_free(p);
-  if !is_pool(p) then
-    refill(owner(p));
-  end;
-end;
-
 -- Packer page handling
+
+-- A head page waits for an own page while a pool spare leads and the own
+-- list or the second place has one, except once no page could be had
+-- (page_ready).
+function page_ready(l: lane_t): boolean;
+begin
+  if spare[l][0] = NONE then
+    return false;
+  elsif front[l].len > 0 | !is_pool(spare[l][0]) | bare[l] then
+    return true;
+  else
+    return !own_avail(l) & (spare[l][1] = NONE | is_pool(spare[l][1]));
+  end;
+end;
 
 procedure take_page(l: lane_t; p: page_t);
 var
@@ -329,20 +407,22 @@ begin
   front[l].len := n + 1;
 end;
 
--- The head page waits for an own page while the own list has one.
+-- A need takes the leading spare, starts the overflow when no page could be
+-- had since the last take (drop_now), or else waits.
 procedure next_page(l: lane_t);
 begin
   need[l] := false;
-  if spare[l][0] != NONE then
+  if page_ready(l) then
     take_page(l, spare[l][0]);
-    spare[l][0] := spare[l][1];
-    spare[l][1] := NONE;
-  elsif pool_spare[l] != NONE & (front[l].len > 0 | !own_avail(l)) then
-    take_page(l, pool_spare[l]);
-    pool_spare[l] := NONE;
+    pop_spare(l);
+    bare[l] := false;
+    refill(l);
+  elsif bare[l] & spare[l][0] = NONE then
+    front[l].overflow := true;
   else
     need[l] := true;
   end;
+  check_bare(l);
 end;
 
 -- The words of a page and its link are written together, and the link of
@@ -369,16 +449,13 @@ begin
   undefine start;
   undefine link_queue;
   undefine front;
+  undefine due;
   undefine unpacker;
   undefine drain;
   for i: id_t do
     desc_valid[i] := false;
     busy[i] := false;
     operations[i] := 0;
-  end;
-  for p: page_t do
-    free[p] := false;
-    push_free(p);
   end;
   walk_count := 0;
   events := EVENTS;
@@ -390,13 +467,17 @@ begin
     link_count[l] := 0;
     spare[l][0] := NONE;
     spare[l][1] := NONE;
-    pool_spare[l] := NONE;
+    bare[l] := false;
     front_active[l] := false;
     need[l] := false;
+    due_active[l] := false;
     drain_active[l] := false;
   end;
-  for l: lane_t do
-    refill(l);
+  for p: page_t do
+    free[p] := false;
+  end;
+  for p: page_t do
+    push_free(p);
   end;
 end;
 
@@ -430,6 +511,7 @@ ruleset c: channel_t; i: id_t; new_data: boolean; same_length: boolean; steer: l
       start[c].unpacker.link := LINK_IDLE;
     else
       start[c].lane := steer;
+      start[c].unpacker.left := 0;
       if desc_valid[i] then
         add_walk(i, desc[i].head, desc[i].len);
         operations[i] := 2;
@@ -455,79 +537,131 @@ ruleset c: channel_t; i: id_t do
   end;
 end;
 
--- Crossbar to a free lane
+-- Crossbar to a lane
 
+-- An idle lane starts the codeblock at once. Behind a codeblock whose data
+-- has all come in, the header is due while the packer still packs the one
+-- before, and the unpacker already reads the new one's old copy.
 ruleset c: channel_t; l: lane_t do
   rule "lane takes codeblock"
-    queued[c] & !front_active[l]
+    queued[c] & start[c].lane = l
+    & (!front_active[l] | (!due_active[l] & unpacker[l].left = 0))
   ==>
   begin
-    if start[c].lane = l then
+    if front_active[l] then
+      due[l].id := start[c].copy.id;
+      due[l].combine := start[c].copy.combine;
+      due_active[l] := true;
+    else
       front[l] := start[c].copy;
-      unpacker[l] := start[c].unpacker;
       front_active[l] := true;
-      queued[c] := false;
       next_page(l);
-      undefine start[c];
     end;
+    unpacker[l] := start[c].unpacker;
+    queued[c] := false;
+    undefine start[c];
   end;
 end;
 
 -- Lane page supply
 
 ruleset l: lane_t do
-  -- Half a page ahead of a crossing, or at once when a page is needed
-  rule "ask for pool page"
-    request[l] = NO_REQUEST & !own_avail(l) & pool_avail()
-    & spare[l][0] = NONE & pool_spare[l] = NONE & front_active[l]
+  -- ask_own and its grant while bare_q is set
+  rule "own page granted after no page could be had"
+    bare[l] & request[l] = NO_REQUEST & spare[l][1] = NONE & own_avail(l)
   ==>
+  var
+    done: boolean;
   begin
-    if !front[l].overflow then
-      if need[l] | front[l].len < MAX_LEN then
-        request[l] := POOL_REQUEST;
+    done := false;
+    for p: page_t do
+      if !done & free[p] & !is_pool(p) & owner(p) = l then
+        free[p] := false;
+        push_spare(l, p);
+        done := true;
       end;
     end;
   end;
+
+  -- Half a page ahead of a crossing, for a head page, or for a second place
+  -- while a header is due behind the codeblock being packed (ask_pool,
+  -- pool_wanted, second_wanted). The model does not track the position in
+  -- the page, so the lane may ask at any time while it packs. A codeblock
+  -- that waits for its head page is not packed yet (active_q).
+  rule "ask for pool page"
+    request[l] = NO_REQUEST & !own_avail(l) & pool_avail()
+    & front_active[l] & !front[l].overflow
+    & (spare[l][0] = NONE
+       | (spare[l][1] = NONE & due_active[l] & front[l].len > 0))
+  ==>
+  begin
+    request[l] := POOL_REQUEST;
+  end;
+
+  -- Back from the first place once an own page is behind it or free
+  -- (give_first)
+  rule "pool spare given back from place 0"
+    spare[l][1] != NONE & is_pool(spare[l][0])
+    & (!is_pool(spare[l][1]) | own_avail(l))
+  ==>
+  begin
+    push_free(spare[l][0]);
+    pop_spare(l);
+    refill(l);
+  end;
+
+  -- Back from the second place behind an own spare once an own page is free
+  -- (give_second, drop_tail)
+  rule "pool spare given back from place 1"
+    spare[l][1] != NONE & !is_pool(spare[l][0]) & is_pool(spare[l][1])
+    & own_avail(l)
+  ==>
+  begin
+    push_free(spare[l][1]);
+    spare[l][1] := NONE;
+    refill(l);
+  end;
 end;
 
--- Packer: head page, crossings, overflow and end
+-- Packer: head page, crossings and end
 
 ruleset l: lane_t do
   rule "waiting page arrives"
-    front_active[l] & need[l]
+    front_active[l] & need[l] & page_ready(l)
   ==>
   begin
     next_page(l);
   end;
 
-  rule "overflow"
-    front_active[l] & need[l] & spare[l][0] = NONE & pool_spare[l] = NONE
-    & request[l] = NO_REQUEST & !own_avail(l) & !pool_avail()
-  ==>
-  begin
-    front[l].overflow := true;
-    need[l] := false;
-  end;
-
   rule "page crossing"
-    front_active[l] & !need[l]
+    front_active[l] & !need[l] & !front[l].overflow & front[l].len < MAX_LEN
   ==>
   begin
-    if !front[l].overflow & front[l].len < MAX_LEN then
-      next_page(l);
-    end;
+    next_page(l);
   end;
 
+  -- A due codeblock starts as the one before ends, with its head page.
   rule "codeblock end"
     front_active[l] & !need[l] & !drain_active[l]
+    & (due_active[l] | unpacker[l].left = 0)
   ==>
   begin
-    if !front[l].combine | unpacker[l].left = 0 then
-      if !front[l].overflow then
-        front[l].pending[front[l].len - 1] := true;
-      end;
-      drain[l] := front[l];
-      drain_active[l] := true;
+    if !front[l].overflow then
+      front[l].pending[front[l].len - 1] := true;
+    end;
+    drain[l] := front[l];
+    drain_active[l] := true;
+    if due_active[l] then
+      front[l].id := due[l].id;
+      front[l].combine := due[l].combine;
+      front[l].overflow := false;
+      front[l].len := 0;
+      undefine front[l].pages;
+      undefine front[l].pending;
+      due_active[l] := false;
+      undefine due[l];
+      next_page(l);
+    else
       front_active[l] := false;
       undefine front[l];
       undefine unpacker[l];
@@ -540,41 +674,33 @@ end;
 ruleset l: lane_t do
   -- The link read goes out with the first word read of the page.
   rule "old page read"
-    front_active[l] & link_count[l] < LINK_QUEUE
+    reading(l) & !unpacker[l].read & link_count[l] < LINK_QUEUE
   ==>
   begin
-    if front[l].combine then
-      if unpacker[l].left > 0 & !unpacker[l].read then
-        assert written[unpacker[l].page] "retransmission reads a page before its words are written";
-        unpacker[l].read := true;
-        if unpacker[l].left > 1 then
-          add_link_read(l, unpacker[l].page);
-          unpacker[l].link := LINK_WAIT;
-        end;
-      end;
+    assert written[unpacker[l].page] "retransmission reads a page before its words are written";
+    unpacker[l].read := true;
+    if unpacker[l].left > 1 then
+      add_link_read(l, unpacker[l].page);
+      unpacker[l].link := LINK_WAIT;
     end;
   end;
 
   -- Free only after the link response, because the free overwrites the link.
   rule "old page freed"
-    front_active[l]
+    reading(l) & unpacker[l].read
+    & (unpacker[l].left = 1 | unpacker[l].link = LINK_DONE)
   ==>
   begin
-    if front[l].combine then
-      if unpacker[l].left > 0 & unpacker[l].read
-         & (unpacker[l].left = 1 | unpacker[l].link = LINK_DONE) then
-        free_page(unpacker[l].page);
-        unpacker[l].left := unpacker[l].left - 1;
-        unpacker[l].read := false;
-        unpacker[l].link := LINK_IDLE;
-        if unpacker[l].left > 0 then
-          unpacker[l].page := unpacker[l].next;
-        else
-          undefine unpacker[l].page;
-        end;
-        undefine unpacker[l].next;
-      end;
+    push_free(unpacker[l].page);
+    unpacker[l].left := unpacker[l].left - 1;
+    unpacker[l].read := false;
+    unpacker[l].link := LINK_IDLE;
+    if unpacker[l].left > 0 then
+      unpacker[l].page := unpacker[l].next;
+    else
+      undefine unpacker[l].page;
     end;
+    undefine unpacker[l].next;
   end;
 end;
 
@@ -582,25 +708,17 @@ end;
 
 ruleset l: lane_t; i: index_t do
   rule "front write lands"
-    front_active[l]
+    front_active[l] & i < front[l].len & front[l].pending[i]
   ==>
   begin
-    if i < front[l].len then
-      if front[l].pending[i] then
-        land(front[l], i);
-      end;
-    end;
+    land(front[l], i);
   end;
 
   rule "draining write lands"
-    drain_active[l]
+    drain_active[l] & i < drain[l].len & drain[l].pending[i]
   ==>
   begin
-    if i < drain[l].len then
-      if drain[l].pending[i] then
-        land(drain[l], i);
-      end;
-    end;
+    land(drain[l], i);
   end;
 end;
 
@@ -609,57 +727,58 @@ end;
 ruleset l: lane_t do
   rule "descriptor written back"
     drain_active[l]
+    & forall n: index_t do n >= drain[l].len | !drain[l].pending[n] end
   ==>
   var
-    ready: boolean;
     i: id_t;
   begin
-    ready := true;
-    for n: index_t do
-      if n < drain[l].len then
-        if drain[l].pending[n] then
-          ready := false;
-        end;
-      end;
+    i := drain[l].id;
+    if !busy[i] then
+      error "write-back for an idle codeblock id";
     end;
-    if ready then
-      i := drain[l].id;
-      if !busy[i] then
-        error "write-back for an idle codeblock id";
+    if drain[l].overflow then
+      desc_valid[i] := false;
+      undefine desc[i];
+      if drain[l].len > 0 then
+        add_walk(i, drain[l].pages[0], drain[l].len);
+        operations[i] := operations[i] + 1;
       end;
-      if drain[l].overflow then
-        desc_valid[i] := false;
-        undefine desc[i];
-        if drain[l].len > 0 then
-          add_walk(i, drain[l].pages[0], drain[l].len);
-          operations[i] := operations[i] + 1;
-        end;
-      else
-        desc_valid[i] := true;
-        desc[i].home := l;
-        desc[i].head := drain[l].pages[0];
-        desc[i].len := drain[l].len;
-      end;
-      operation_done(i);
-      drain_active[l] := false;
-      undefine drain[l];
+    else
+      desc_valid[i] := true;
+      desc[i].home := l;
+      desc[i].head := drain[l].pages[0];
+      desc[i].len := drain[l].len;
     end;
+    operation_done(i);
+    drain_active[l] := false;
+    undefine drain[l];
   end;
 end;
 
 -- Top: allocator, link table and walks
 
--- Any free page of the list can be the one granted.
-ruleset l: lane_t; p: page_t do
+-- The lowest free page is granted. Free pages are alike, because a free
+-- page's link and words are never read, so any other choice reaches the
+-- same states with the page ids swapped.
+ruleset l: lane_t do
   rule "pool page granted"
-    request[l] = POOL_REQUEST & free[p]
+    request[l] = POOL_REQUEST & pool_avail()
   ==>
+  var
+    done: boolean;
   begin
-    if is_pool(p) then
-      free[p] := false;
-      assert pool_spare[l] = NONE "second pool spare";
-      pool_spare[l] := p;
-      request[l] := NO_REQUEST;
+    done := false;
+    for p: page_t do
+      if !done & free[p] & is_pool(p) then
+        free[p] := false;
+        push_spare(l, p);
+        done := true;
+      end;
+    end;
+    request[l] := NO_REQUEST;
+    refill(l);
+    for k: lane_t do
+      check_bare(k);
     end;
   end;
 end;
@@ -670,6 +789,8 @@ ruleset l: lane_t do
   ==>
   begin
     request[l] := NO_REQUEST;
+    refill(l);
+    check_bare(l);
   end;
 
   rule "link read served"
@@ -680,10 +801,8 @@ ruleset l: lane_t do
     q: 0..LINK_QUEUE;
   begin
     p := link_queue[l][0];
-    if !front_active[l] then
-      error "link response with no codeblock in the lane";
-    elsif !front[l].combine then
-      error "link response to a first transmission";
+    if !reading(l) then
+      error "link response with no old copy in the lane";
     elsif unpacker[l].link != LINK_WAIT then
       error "link response the unpacker did not ask for";
     else
@@ -713,7 +832,7 @@ begin
   for step: 1..MAX_LEN do
     if step <= walks[0].left then
       next := link[p];
-      free_page(p);
+      push_free(p);
       if step < walks[0].left then
         assert next != NONE "walk reads a link that was never written";
         p := next;
@@ -735,12 +854,12 @@ end;
 invariant "every page has exactly one holder"
   single_holders();
 
-invariant "spares come from the lane's own list"
+invariant "spares are own pages of the lane or pool pages, place 1 only behind place 0"
   forall l: lane_t do
     forall s: 0..1 do
-      spare[l][s] = NONE | (!is_pool(spare[l][s]) & owner(spare[l][s]) = l)
+      spare[l][s] = NONE | is_pool(spare[l][s]) | owner(spare[l][s]) = l
     end
-    & (pool_spare[l] = NONE | is_pool(pool_spare[l]))
+    & (spare[l][1] = NONE | spare[l][0] != NONE)
   end;
 
 invariant "an idle codeblock id has no work in flight"
@@ -748,16 +867,30 @@ invariant "an idle codeblock id has no work in flight"
     busy[i] | (operations[i] = 0 & !holds_id(i))
   end;
 
--- Deadlock: the verifier runs with stuck-state detection, and only a state
--- with all work done and no headers left may stop.
+-- Two places hold every spare, so no more than two pool pages
+invariant "spares and a grant on its way fit the two places"
+  forall l: lane_t do
+    spare_count(l) + (request[l] = POOL_REQUEST ? 1 : 0) <= 2
+  end;
+
+invariant "no need waits once no page could be had"
+  forall l: lane_t do
+    !(front_active[l] & need[l] & bare[l])
+  end;
+
+-- Deadlock: the verifier runs with stuck-state detection and every rule is
+-- guarded by what it changes. Only a state with all work done, no headers
+-- left and no lane keeping a pool spare while an own page of it is free may
+-- stop, so a pool spare that never goes back shows as a deadlock.
 function quiet(): boolean;
 begin
   return walk_count = 0
     & forall i: id_t do !busy[i] end
     & forall c: channel_t do !queued[c] end
     & forall l: lane_t do
-        !front_active[l] & !drain_active[l] & link_count[l] = 0
-        & request[l] = NO_REQUEST
+        !front_active[l] & !due_active[l] & !drain_active[l]
+        & link_count[l] = 0 & request[l] = NO_REQUEST
+        & (!holds_pool_spare(l) | !own_avail(l))
       end;
 end;
 
