@@ -199,6 +199,20 @@ for none, and the run that shows it. Model runs are ``make model``.
        the walk of a chain is much shorter than the time to the first page
        crossing.
      - overflow run
+   * - M4
+     - The mark that no page could be had (``bare_q`` in the packer) is
+       cleared only when a page is taken. A lane that set it and then goes
+       idle keeps it while pool pages come free (for example by the walk of
+       an old pool chain), because an idle lane asks for no pool page. The
+       next codeblock's head page is asked for when its header leaves the
+       combiner, and the copy overflows at its first word unless the grant
+       has come by then, although the pool has pages.
+     - minor
+     - Open, found by the page model. It needs an overflow with the own
+       list and the pool empty, and then only pool pages coming free before
+       the lane's next codeblock. No testbench run reaches it, and the
+       present layout has the RTL as it is.
+     - page model
    * - F1
      - A lane whose old and new copies both lie in pool pages sends reads and
        writes through its one pool port at one request a cycle. The stream

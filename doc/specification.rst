@@ -561,7 +561,9 @@ pool spare, since the head page is then needed a few cycles after the
 crossing and a pool grant takes about 7 cycles. A pool spare goes back as
 soon as an own page is free, once an own spare has come in behind it or, in
 the second place, at once. The head page of a codeblock is an own page
-whenever the lane holds one.
+whenever the lane holds one, except once no page could be had (below): the
+head page is then the spare in the first place, which can be a pool page
+with an own spare behind it.
 
 Once the lane holds no spare, no grant is on its way and both free lists are
 empty, the packer does not wait for a page at its next page need: the step
@@ -571,8 +573,9 @@ would hold data beats that the port has already taken past their bound,
 because its grant takes about 7 cycles. Words go to the
 banks or to the pool write port through a write queue. The descriptor is
 written back only when every word and link of the codeblock has been
-acknowledged. A lane holds at most one finished codeblock waiting for that,
-and the end of the next codeblock waits until it has been written back.
+acknowledged. A codeblock starts only once the one two before it has been
+written back, so a lane holds at most two finished codeblocks waiting for
+their acknowledgements.
 
 The bank interface holds the eight bank wrappers, with an arbiter per bank
 between packer writes and unpacker reads. Unpacker reads of pool pages go
@@ -1147,8 +1150,10 @@ The models found or forced these decisions:
   chain is much shorter than the time to the first page crossing.
 * The busy bit clears at the edge where the write-back is written into the
   table, not when the lane offers it.
-* A lane holds one finished codeblock waiting for its acknowledgements, and
-  the end of the next codeblock waits for its write-back.
+* A lane holds finished codeblocks waiting for their acknowledgements, and
+  a later codeblock waits for their write-back. The page model holds one and
+  makes the end of the next codeblock wait, while the RTL holds two and makes
+  the start of the third wait, which the model does not cover.
 * A head page that waits for an own page behind two pool spares needs one of
   them to go back, because no own page can come in while both places are
   full. A pool spare therefore goes back from place 0 once an own page is
