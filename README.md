@@ -252,8 +252,10 @@ sign-off run (`signoff run signoff/harq_lane.toml -D run=base -j 6`,
 1,488 s, beside the top's placement) ends **SIGNOFF PASS** with 29
 checks: setup +20.6 ps at SS, hold +5.4 ps at FF and +21.3 ps at SS, IR
 drop 0.61%, clock slew 17.4 ps at TT, 86.5 mW, wire 525,819 um, DRC and
-LVS clean, RTL proof, benches, coverage and mutants. It was not run with
-`--record`, so `runs/signoff.csv` keeps release 1.0's figures. Its own
+LVS clean, RTL proof, benches, coverage and mutants. Run again on 12-26
+with `--record` (`-j 2`, 4,200 s beside the top's route, with the bench
+of commit `dfaa4b4`), it ends **SIGNOFF PASS** with the same figures and
+wrote them to `runs/signoff.csv` in place of release 1.0's lane. Its own
 checks pass scan shift (8 chains, 6,750 flops), the layout figures (55.9%
 starting utilization, 61.4% final, 19.3% SLVT) and the clock tree
 (registers 221.2 to 253.3 ps at SS, 22.2 ps off the mean at worst), and
