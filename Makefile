@@ -153,12 +153,19 @@ $(RUN_DIR)/9_route.stamp: FORCE | $(TECH)
 $(RUN_DIR)/9_route.odb: $(RUN_DIR)/9_route.stamp $(RUN_DIR)/8_grt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_route.log flow/stages/route.tcl)
 
+# Clock nets split where their routed wires are too slow
+$(RUN_DIR)/9_clock.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/clock_repair.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco clock_repair)
+
+$(RUN_DIR)/9_clock.odb: $(RUN_DIR)/9_clock.stamp $(RUN_DIR)/9_route.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/9_clock.log flow/stages/clock_repair.tcl)
+
 # Repair on the routed database, from its extracted wires, and the final
 # database, DEF and netlist
 $(RUN_DIR)/10_eco.stamp: FORCE | $(TECH)
 	$(call stamp,flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC) $(SDC_SHIFT),design cts route groute droute eco)
 
-$(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_route.odb
+$(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_clock.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco.log flow/stages/eco.tcl)
 
 # The ECO's last SLVT swaps, then repeaters on the nets that its new wires

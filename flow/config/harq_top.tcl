@@ -198,3 +198,13 @@ set eco(neighbour_pins) 4
 # A pin that the ECO's route finds without an access point (DRT-1231) has
 # its net routed again, at most this many times in one route
 set eco(access_retries) 6
+
+# Clock repair on the routed database
+# Clock nets whose slowest sink is over this slew (ps, SS, extracted) get a
+# buffer for each group of slow sinks within the reach (um); a group more
+# than the span (um) from its driver gets the buffer halfway to it. Sign-off
+# holds clock slew to 60 ps at TT, which this bound at SS keeps under.
+set clock_repair(slew) 50
+set clock_repair(reach) 20
+set clock_repair(span) 40
+set clock_repair(buffer) BUFx12f_ASAP7_75t_L

@@ -275,3 +275,113 @@ proc route_eco {report log} {
     }
   }
 }
+
+# A cell's footprint: its master without the threshold voltage flavour, which
+# changes neither the layout of its pins nor its wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Pins of every signal net as routed: for each pin its cell, footprint and place
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [footprint [$inst getMaster]] [$inst getLocation] \
+        [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] \
+      [inst_box $inst]]
+  }
+  return $cells
+}
+
+# Legalisation and route of an edit made since cell_places and net_pins
+# Reports go to files that start with prefix. Returns the router's
+# violations.
+proc route_changes {cells_before pins_before fillers prefix} {
+  # Legalise new and resized cells only
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins were added, removed, resized or moved
+  set pins_after [net_pins]
+  set changed {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed [$block findNet $name]
+    }
+  }
+
+  # Cells that are new or moved, and the places that moved or removed cells left
+  set cells_after [cell_places]
+  set boxes {}
+  set emptied {}
+  set added 0
+  dict for {name spot} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend boxes [lindex $spot 3]
+      incr added
+    } elseif {[lrange [dict get $cells_before $name] 0 2] ne [lrange $spot 0 2]} {
+      lappend boxes [lindex $spot 3]
+      lappend emptied [lindex [dict get $cells_before $name] 3]
+    }
+  }
+  dict for {name spot} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend emptied [lindex $spot 3]
+    }
+  }
+  set neighbours 0
+  foreach net [neighbour_nets $boxes] {
+    if {$net ni $changed} {
+      lappend changed $net
+      incr neighbours
+    }
+  }
+  puts "[file tail $prefix]: $added cells added, [expr {[dict size $cells_before] + $added - [dict size $cells_after]}] removed,\
+    [llength $boxes] new or moved, [llength $changed] nets changed of which $neighbours beside new or moved cells"
+  global_route_end ${prefix}_congestion.rpt
+
+  # Route the changed nets again
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [restore_fillers $fillers $boxes $emptied] restored filled
+  puts "[file tail $prefix]: [llength $fillers] fillers taken out, $restored put back, $filled small ones in the gaps"
+  global_connect
+  check_placement -verbose
+  route_eco ${prefix}_drc.rpt ${prefix}_route.txt
+  set violations [detailed_route_num_drvs]
+  puts "[file tail $prefix]: $violations violations after detailed route"
+  return $violations
+}
