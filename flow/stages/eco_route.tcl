@@ -283,20 +283,23 @@ proc footprint {master} {
   return $name
 }
 
-# Pins of every signal net as routed: for each pin its cell, footprint and place
+# Pins of a net as routed: for each pin its cell, footprint and place
+proc pins_of {net} {
+  set list {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend list [list [$inst getName] [footprint [$inst getMaster]] [$inst getLocation] \
+      [$inst getOrient] [[$iterm getMTerm] getName]]
+  }
+  return [lsort $list]
+}
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [pins_of $net]
     }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [list [$inst getName] [footprint [$inst getMaster]] [$inst getLocation] \
-        [$inst getOrient] [[$iterm getMTerm] getName]]
-    }
-    dict set pins [$net getName] [lsort $list]
   }
   return $pins
 }
@@ -332,11 +335,16 @@ proc route_changes {cells_before pins_before fillers prefix} {
   check_placement -verbose
 
   # Nets whose pins were added, removed, resized or moved
-  set pins_after [net_pins]
+  # The net is kept as found, because findNet misses some names that getName
+  # gives (harq_top/base of 12-26 stopped on one)
   set changed {}
-  dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      lappend changed [$block findNet $name]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pins_of $net]} {
+      lappend changed $net
     }
   }
 
