@@ -159,7 +159,12 @@ proc restore_fillers {saved boxes emptied} {
         lassign $span from to
         foreach filler $small {
           while {$to - $from >= [$filler getWidth]} {
-            set inst [odb::dbInst_create $block $filler eco_fill_[incr ::eco_fill_count]]
+            # An earlier ECO session left fillers of the same names
+            set name eco_fill_[incr ::eco_fill_count]
+            while {[$block findInst $name] ne "NULL"} {
+              set name eco_fill_[incr ::eco_fill_count]
+            }
+            set inst [odb::dbInst_create $block $filler $name]
             $inst setOrient $orient
             $inst setLocation $from $row_y
             $inst setPlacementStatus PLACED
@@ -335,8 +340,6 @@ proc route_changes {cells_before pins_before fillers prefix} {
   check_placement -verbose
 
   # Nets whose pins were added, removed, resized or moved
-  # The net is kept as found, because findNet misses some names that getName
-  # gives (harq_top/base of 12-26 stopped on one)
   set changed {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
