@@ -599,6 +599,26 @@ macros.
      - not routed
      - 6,081.9
      - 42,197
+   * - harq_top/base, detailed route of the same run
+     - 12-26 02:34
+     - detailed route, 0 router violations; extracted (route stage's OpenRCX)
+     - -121.06
+     - -0.80
+     - -127.34 (the pool's registers clocked 237 ps late at FF)
+     - 0
+     - 0 router markers
+     - 6,081.9
+     - 42,197
+   * - harq_top/base, clock repair on the routed database
+     - 12-26 03:41
+     - 62 clock buffers for the slow sinks of 42 clock nets over 50 ps at SS, 424 nets routed again; extracted
+     - -70.01
+     - not read
+     - -91.59
+     - 0
+     - 0 router markers
+     - 6,098.1
+     - 42,259
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -650,6 +670,7 @@ Records
    release_1_0
    round_1225
    round_1225_pages
+   round_1226_top
 
 Pictures
 --------

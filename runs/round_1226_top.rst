@@ -1,0 +1,121 @@
+The top of the present RTL routed, and its clock nets repaired after the route
+==============================================================================
+
+``harq_top/base`` on ``harq_lane/base`` built from commit ``fecaca7`` had
+reached global route on 12-25 (no overflow, setup -34.9 ps on one endpoint,
+hold -31.7 ps left to the ECO). On 12-26 make resumed it at detailed route
+(``FLOW_THREADS`` unset, the route stage's own 12 threads).
+
+Detailed route
+--------------
+
+The route stage took 7,142 s and ended with no router violation. Extracted,
+its timing was far from the global route's estimate::
+
+    route: 0 violations after detailed route
+    parasitics: build/harq_top/base/9_route.spef read, 827 drivers unannotated
+    worst slack max -121.06
+    worst slack min -127.34
+    tns max -798.54
+
+The worst setup paths ran from the descriptor SRAM's read data into the
+crossbar's lane words (-121.1 ps, 3 endpoints) and from pool bank 0 into lane
+3's pool read data (-98.0 ps, 16 endpoints). On the first, a placement buffer
+(``place5157``, BUFx3) drove 61.8 fF, 315 um of wire of which 139 um on M2
+and M3, with 833 ps of slew at the register. The ECO's slew repair takes such
+nets. The hold miss was the clock's: the pool's ``command_wdata[0][20]`` took
+its clock at 506.8 ps at FF, 237 ps after its launch register, because
+``clknet_5_24_0_clk_regs`` (14 sinks, 255 um, 196 um of it on M5) gave
+434.5 ps of slew and 144.5 ps of wire delay at ``clkbuf_leaf_185_clk_regs``.
+
+Clock nets as routed
+--------------------
+
+A probe on the route stage's extraction listed every clock net's slowest
+sink. 42 clock nets were over 50 ps at SS and 29 over 60 ps, where the tree
+step had counted at most 44.4 ps on estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Sinks
+     - Slowest sink at SS (ps)
+   * - ``clknet_5_24_0_clk_regs``
+     - 14
+     - 454.7
+   * - ``net8683`` (feed of the leaf buffer ahead of the crossbar's field gate 1)
+     - 2
+     - 348.1
+   * - ``clknet_1_1_0_clk``
+     - 5
+     - 235.4
+   * - ``clknet_u_lane1_tap``
+     - 1
+     - 173.3
+   * - crossbar field gate subtrees (``g_fields[1]``, ``g_fields[3]``)
+     - 4 to 14
+     - 60.8 to 159.5
+
+The thin layers are the cause. A level net of the register tree spans 50 um
+with 14 sinks, and its branches to each sink come to some 250 um on M4 and
+M5. The feeds of the field gates and of the lane pins are long single wires
+across the middle of the die, and routed again by the repair below,
+``net8683`` still took 248 um for an 84 um span, 54 um of it on M2 and M3.
+
+Clock repair
+------------
+
+A new stage (``9_clock``, ``flow/stages/clock_repair.tcl``) now runs between
+the route and the ECO. Every clock net whose slowest sink is over 50 ps at
+SS on the route's extraction gets a BUFx12f for each group of its slow sinks
+within 20 um of each other. The buffer goes to the group's centre, or halfway
+to it where the centre is more than 40 um from the driver. Only the new cells
+are legalised, and the changed nets and their neighbours' small nets are
+routed again. The ECO's own legalisation and route, now shared by both
+stages, are unchanged.
+
+On ``harq_top/base`` the stage added 62 buffers and routed 424 nets again in
+3,818 s (the detailed route's stubborn tiles took most of it), with no router
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, route stage's extraction
+     - Route
+     - Clock repair
+   * - Clock nets over 50 ps at SS
+     - 42
+     - 10
+   * - Slowest clock sink at SS
+     - 454.7 ps
+     - 389.4 ps (``net8683``)
+   * - Setup (SS)
+     - -121.06 ps
+     - -70.01 ps
+   * - Hold (worst of SS and FF)
+     - -127.34 ps
+     - -91.59 ps
+
+The stage has one round. The clock nets left over 60 ps at SS are the long
+feeds, where one buffer halfway leaves two long halves: ``net8683``
+(389.4 ps), ``clknet_u_lane1_tap`` (190.6 ps), ``clknet_3_0_0`` of field gate
+1 (96.5 ps), one of the stage's own gather nets (69.6 ps), and the ``clk``
+and ``ldpc_clk`` port nets, whose slew the constraints give at the port
+(107.8 ps and 66.1 ps, not changed by the stage).
+
+The ECO of the first two attempts
+---------------------------------
+
+The ECO started from the clock repair's database. Its repair took setup
+from -70.01 ps to +16.4 ps before its SLVT swaps and added 1,932 hold
+buffers for 601 hold endpoints, 2,124 cells in all and 10,193 nets to
+route again. Twice the session stopped before its detailed route with
+``invalid command name "NULL"``. The clock repair's session had left
+fillers ``eco_fill_1`` to ``eco_fill_291`` in the database, and the ECO's
+session, counting its new small fillers from 1 again, got no instance from
+``dbInst_create`` for the first of them. The first stop was taken for a net
+that ``findNet`` did not find by its name (commit ``97ef2de``), which was
+wrong. A new small filler now takes the next free name (commit
+``0aba5ea``), and the ECO was run a third time.

@@ -23,9 +23,12 @@ pool run out). That RTL passes every testbench run. Its lane,
 `harq_lane/base` built from commit `fecaca7`, drawn at 1.55:1 so that the top keeps a spine
 of 70.2 um and about 1.34:1, was built to GDS and signs off (**SIGNOFF
 PASS**, 29 checks: setup +20.6 ps at SS, hold +5.4 ps at FF, IR drop
-0.61%, clock slew 17.4 ps). The top of the present RTL has
-not been laid out: its plan was tried to global placement on that lane's
-placed view (`harq_top/plan70`), so the top's layout figures below are
+0.61%, clock slew 17.4 ps). The top of the present RTL,
+`harq_top/base` on that lane's views, was routed on 12-26 with no router
+violation, and a new clock repair stage took its routed clock nets from
+454.7 ps of slew at SS to 389.4 ps at worst (42 nets over 50 ps to 10). Its
+ECO was still running at the end of this record, so the top has no
+sign-off run on the present RTL, and the top's layout figures below are
 still those of release 1.0, built from the RTL before these mends.
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
@@ -123,7 +126,7 @@ SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s (
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | repair on the routed database's extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | at the top, a clock buffer for each group of slow sinks of every clock net over 50 ps at SS on the route's extraction, those nets routed again (`9_clock.odb`; the lane passes its routed database on); repair on the extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
@@ -226,6 +229,30 @@ pass, and the changes since:
 | `efbd480`, `88664de` | Once no page can be had, the packer goes on to its next page need without waiting and overflows there unless a page has become a spare; it holds a second pool spare for a header due behind a crossing and gives a pool spare back from either place once an own page is free; each pool bank serves reads before writes | with the lane's own list and the pool run out, data beats of growing combines and of new data over stored copies waited up to 14 core cycles, and a combine whose copies both lay in the pool read at half rate in stretches |
 
 ## Status
+
+Round of 12-26 (run record "The top of the present RTL routed, and its
+clock nets repaired after the route"). The top of the present RTL,
+`harq_top/base`, was routed in 7,142 s with no router violation. Its
+extracted timing was far from the global route's: setup -121.06 ps and
+hold -127.34 ps. The hold miss came from the clock, whose routed level
+nets on M4 and M5 gave up to 454.7 ps of slew at SS where the tree step
+had counted 44.4 ps on estimated wires (42 clock nets over 50 ps). A new
+stage between route and ECO (`9_clock`) gives each such net a clock buffer
+for each group of slow sinks and routes the changed nets again: 62
+buffers, 3,818 s, 10 nets left over 50 ps (the longest feeds, up to
+389.4 ps on `net8683`), setup -70.01 ps and hold -91.59 ps. The ECO
+stopped twice on a filler name that the clock repair's session had left
+in the database (mended in `0aba5ea`) and was running a third time when
+this was written, so the top has no final database, GDS or sign-off run
+yet. The testbench's overflow run got two directed cases (an empty pool
+grant, and a head page due right after the last own page), which reach
+two of the packer's branches that no run reached. The three left are
+argued unreachable in the design review, Unreached branches. The Murphi
+models were brought to the present RTL (second pool spare, pool spares
+given back from either place, no wait once no page could be had, and the
+input stages' order notes); the page model found that the mark of no
+page outlives its codeblock (design review, M4, open). The lane was
+signed off again with `--record`.
 
 Second round of 12-25 (run record "Latency with the pages run out, and
 lanes drawn wider for the top's spine"). With lane 0's own list and the pool
