@@ -119,3 +119,32 @@ session, counting its new small fillers from 1 again, got no instance from
 that ``findNet`` did not find by its name (commit ``97ef2de``), which was
 wrong. A new small filler now takes the next free name (commit
 ``0aba5ea``), and the ECO was run a third time.
+
+The third ECO
+-------------
+
+It ran from 05:07 to 06:34 (5,187 s) by the commands of make's rule, with
+the flow of ``0aba5ea``. The clock repair's database had been built with
+that of ``834918c``, and make would have built it again because its stamp
+counts ``eco_route.tcl``. The repair was that of the stopped attempts, and
+its route of 10,193 nets ended with no router violation after 11 passes.
+On its own extraction, before and after its last SLVT swaps::
+
+    eco: timing routed
+    worst slack max -228.28
+    worst slack min -4.42
+    tns max -3432.48
+    eco: 15 slew and capacitance violations routed
+    slvt: 326 cells swapped to SLVT
+    eco: timing after
+    worst slack max 6.62
+    worst slack min -4.42
+    tns max 0.00
+    eco: 15 slew and capacitance violations after
+
+The final stage then took 11 nets over the slew or capacitance limit and 2
+hold endpoints at the pool's bank 3 SRAM write data (2 delay cells each)
+and was routing them again (1,490 violations after its first pass) when
+this record was written. The top therefore has no final database, GDS or
+sign-off run yet, and the step from -228.28 ps to +6.62 ps through 326
+SLVT swaps was not read path by path.

@@ -619,6 +619,16 @@ macros.
      - 0 router markers
      - 6,098.1
      - 42,259
+   * - harq_top/base, ECO on the clock repair's database
+     - 12-26 06:34
+     - repair (1,932 hold buffers for 601 endpoints, 2,124 cells), 10,193 nets routed again, 326 SLVT swaps on the new wires; final stage not finished
+     - +6.62 (ECO's extraction, after the swaps; -228.28 before them)
+     - 0.00
+     - -4.42
+     - 0
+     - 0 router violations
+     - not read
+     - not read
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

@@ -27,8 +27,9 @@ PASS**, 29 checks: setup +20.6 ps at SS, hold +5.4 ps at FF, IR drop
 `harq_top/base` on that lane's views, was routed on 12-26 with no router
 violation, and a new clock repair stage took its routed clock nets from
 454.7 ps of slew at SS to 389.4 ps at worst (42 nets over 50 ps to 10). Its
-ECO was still running at the end of this record, so the top has no
-sign-off run on the present RTL, and the top's layout figures below are
+ECO ended with setup +6.62 ps and hold -4.42 ps on its own extraction, and
+its final stage was still running at the end of this record, so the top
+has no sign-off run on the present RTL, and the top's layout figures below are
 still those of release 1.0, built from the RTL before these mends.
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
@@ -242,9 +243,12 @@ for each group of slow sinks and routes the changed nets again: 62
 buffers, 3,818 s, 10 nets left over 50 ps (the longest feeds, up to
 389.4 ps on `net8683`), setup -70.01 ps and hold -91.59 ps. The ECO
 stopped twice on a filler name that the clock repair's session had left
-in the database (mended in `0aba5ea`) and was running a third time when
-this was written, so the top has no final database, GDS or sign-off run
-yet. The testbench's overflow run got two directed cases (an empty pool
+in the database (mended in `0aba5ea`). The third attempt routed with no
+router violation and gave setup +6.62 ps and hold -4.42 ps on its own
+extraction after 326 SLVT swaps (-228.28 ps before them). Its final stage
+(repeaters on 11 nets, delay cells on 2 hold endpoints) was still routing
+when this was written, so the top has no final database, GDS or sign-off
+run yet. The testbench's overflow run got two directed cases (an empty pool
 grant, and a head page due right after the last own page), which reach
 two of the packer's branches that no run reached. The three left are
 argued unreachable in the design review, Unreached branches. The Murphi
