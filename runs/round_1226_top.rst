@@ -127,7 +127,8 @@ It ran from 05:07 to 06:34 (5,187 s) by the commands of make's rule, with
 the flow of ``0aba5ea``. The clock repair's database had been built with
 that of ``834918c``, and make would have built it again because its stamp
 counts ``eco_route.tcl``. The repair was that of the stopped attempts, and
-its route of 10,193 nets ended with no router violation after 11 passes.
+its route of 10,193 nets ended with no router violation (44,383 cells,
+6,254.7 um2, 6.2% SLVT).
 On its own extraction, before and after its last SLVT swaps::
 
     eco: timing routed

@@ -627,8 +627,8 @@ macros.
      - -4.42
      - 0
      - 0 router violations
-     - not read
-     - not read
+     - 6,254.7
+     - 44,383
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
