@@ -143,9 +143,46 @@ On its own extraction, before and after its last SLVT swaps::
     tns max 0.00
     eco: 15 slew and capacitance violations after
 
-The final stage then took 11 nets over the slew or capacitance limit and 2
-hold endpoints at the pool's bank 3 SRAM write data (2 delay cells each)
-and was routing them again (1,490 violations after its first pass) when
-this record was written. The top therefore has no final database, GDS or
-sign-off run yet, and the step from -228.28 ps to +6.62 ps through 326
-SLVT swaps was not read path by path.
+The step from -228.28 ps to +6.62 ps through 326 SLVT swaps was not read
+path by path. The final stage then took 11 nets over the slew or
+capacitance limit and 2 hold endpoints at the pool's bank 3 SRAM write data
+(2 delay cells each) and routed them again with no violation (3,542 s,
+44,398 cells, 6,256.3 um2), and the GDS was streamed (311 s).
+
+Timing sign-off, partial
+------------------------
+
+There was no time left in the session for a whole sign-off run.
+``signoff run signoff/harq_top.toml -D run=base -D lane_run=base -j 12
+--only parasitics,slack,clocks,electrical`` (443 s) ended::
+
+    SIGNOFF FAIL harq_top (not signed off): 1 passed; failed: slack, electrical; open: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0's top
+     - This run
+   * - Clock slew at TT (at most 60 ps)
+     - 128.69 ps, 62 pins over
+     - 33.9 ps, 0 of 6,942 pins over
+   * - Port skew of ``clk`` (at most 45.45 ps)
+     - within 36.8 ps
+     - 84.3 ps at SS, 68.4 at TT, 59.0 at FF (``u_crossbar/lane_word[64]``, 5 of 605 port registers over)
+   * - Setup at SS
+     - +28.9 ps
+     - -33.0 ps on 15 of 15,189 endpoints (``u_gather/order_read[1][0]`` to a gather FIFO entry of channel 1)
+   * - Hold, worst corner
+     - +0.1 ps at FF
+     - +1.4 ps
+   * - Data slew (at most 320 ps)
+     - none over
+     - 2 pins over, 406.8 ps at SS (``u_crossbar/lane_word[124]`` and ``[252]``)
+
+The clock repair closed the clock slew item of release 1.0. The crossbar's
+port registers now take their clock up to 84 ps after the mean of the port
+registers, and the setup misses, the two slews and the port skew are left
+for the next round. The pending row of the top's clocks names the port
+skew. DRC, LVS, IR drop, power, the proofs and the benches were not run on
+this layout, and neither were the project's own checks.

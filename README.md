@@ -27,9 +27,9 @@ PASS**, 29 checks: setup +20.6 ps at SS, hold +5.4 ps at FF, IR drop
 `harq_top/base` on that lane's views, was routed on 12-26 with no router
 violation, and a new clock repair stage took its routed clock nets from
 454.7 ps of slew at SS to 389.4 ps at worst (42 nets over 50 ps to 10). Its
-ECO ended with setup +6.62 ps and hold -4.42 ps on its own extraction, and
-its final stage was still running at the end of this record, so the top
-has no sign-off run on the present RTL, and the top's layout figures below are
+layout then passed clock slew in a partial sign-off run but missed setup
+by 33.0 ps, two data slews and the port skew of `clk`, so the top has no
+whole sign-off run on the present RTL, and the top's layout figures below are
 still those of release 1.0, built from the RTL before these mends.
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
@@ -246,9 +246,12 @@ stopped twice on a filler name that the clock repair's session had left
 in the database (mended in `0aba5ea`). The third attempt routed with no
 router violation and gave setup +6.62 ps and hold -4.42 ps on its own
 extraction after 326 SLVT swaps (-228.28 ps before them). Its final stage
-(repeaters on 11 nets, delay cells on 2 hold endpoints) was still routing
-when this was written, so the top has no final database, GDS or sign-off
-run yet. The testbench's overflow run got two directed cases (an empty pool
+and GDS followed with no router violation. A partial sign-off run
+(`--only parasitics,slack,clocks,electrical`) passes clock slew at TT
+(33.9 ps against 60 ps, release 1.0's open item) and fails setup (-33.0 ps
+at SS on 15 endpoints), two data slews (406.8 ps against 320 ps) and the
+port skew of `clk` (84.3 ps against 45.45 ps, the crossbar's lane word
+registers); the rest of sign-off and the own checks were not run on it. The testbench's overflow run got two directed cases (an empty pool
 grant, and a head page due right after the last own page), which reach
 two of the packer's branches that no run reached. The three left are
 argued unreachable in the design review, Unreached branches. The Murphi
