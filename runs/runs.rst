@@ -619,16 +619,6 @@ macros.
      - 0 router markers
      - 6,098.1
      - 42,259
-   * - harq_top/base, final stage and GDS
-     - 12-26 07:34 (final), 07:40 (GDS)
-     - repeaters on 11 nets and 2 delay cells each on 2 hold endpoints, routed again; partial sign-off (parasitics, slack, clocks, electrical) SIGNOFF FAIL
-     - -33.0 (sign-off, SS, 15 endpoints)
-     - not read
-     - +1.4 (sign-off)
-     - 0
-     - 0 router violations
-     - 6,256.3
-     - 44,398
    * - harq_top/base, ECO on the clock repair's database
      - 12-26 06:34
      - repair (1,932 hold buffers for 601 endpoints, 2,124 cells), 10,193 nets routed again, 326 SLVT swaps on the new wires; final stage not finished
@@ -639,6 +629,16 @@ macros.
      - 0 router violations
      - 6,254.7
      - 44,383
+   * - harq_top/base, final stage and GDS
+     - 12-26 07:34 (final), 07:40 (GDS)
+     - repeaters on 11 nets and 2 delay cells each on 2 hold endpoints, routed again; partial sign-off (parasitics, slack, clocks, electrical) SIGNOFF FAIL
+     - -33.0 (sign-off, SS, 15 endpoints)
+     - not read
+     - +1.4 (sign-off)
+     - 0
+     - 0 router violations
+     - 6,256.3
+     - 44,398
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
