@@ -186,3 +186,8 @@ registers, and the setup misses, the two slews and the port skew are left
 for the next round. The pending row of the top's clocks names the port
 skew. DRC, LVS, IR drop, power, the proofs and the benches were not run on
 this layout, and neither were the project's own checks.
+
+``harq_top_base_1226_final.png`` is the routed top of this run (final
+database): the four lanes in the corners, and the spine between them with
+the crossbar, gather and pool logic and its wires, the spine SRAMs in the
+middle.
