@@ -346,7 +346,8 @@ Pool (``pool_``)
        - one ``pool_resp_valid`` pulse with ``pool_resp_rdata``,
          ``POOL_LATENCY`` (3) cycles after acceptance
 
-  When other ports want the same bank, an answer comes up to 7 cycles later.
+  When other ports want the same bank, a read waits at most for the other
+  lanes' reads of that bank, and a write as long as reads keep the bank busy.
   A write is reported complete once its bank has granted it. Every read of
   that bank granted afterwards returns the new word, so the write-back rule
   of the interlock holds with this earlier completion.
