@@ -384,21 +384,6 @@ module harq_packer
     grant_page_q <= page_grant_page;
   end
 
-  // Once the lane has no spare, no grant on its way and both lists empty, the
-  // next need goes on without a page, even if one comes back meanwhile. The
-  // grant of that page would come too late for the beats that the port has
-  // already taken. A page that has become a spare by the time of the need is
-  // still taken, a pool head page included.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bare_q <= 1'b0;
-    end else if (take) begin
-      bare_q <= 1'b0;
-    end else if (!spare_valid && !request_busy && !own_usable && !pool_usable) begin
-      bare_q <= 1'b1;
-    end
-  end
-
   // Spares: own pages are fetched ahead, a pool page only half a page before
   // it is needed. A pool spare goes back once an own spare has come in behind
   // it, so that a crossing never finds the lane without a page while the own
@@ -418,7 +403,7 @@ module harq_packer
   logic [2:0] heads_due;
   logic       second_wanted;
 
-  assign second_wanted = spare_count == 2'd1 && active_q && heads_due != 3'd0;
+  assign second_wanted = spare_count == 2'd1 && active_q && !overflow_q && heads_due != 3'd0;
   assign give_first = spare_count == 2'd2 && spare_pool && (!spare_next_pool || own_usable) && !take;
   assign give_second = spare_count == 2'd2 && !spare_pool && spare_next_pool && own_usable && !take;
   assign give_back = give_first || give_second;
@@ -427,7 +412,7 @@ module harq_packer
   assign spare_push = grant_valid_q && !grant_none_q;
   assign spare_pop = take || (give_first && free_ready);
   assign drop_tail = give_second && free_ready;
-  assign pool_wanted = !overflow_q && ((active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || heads_due != 3'd0);
+  assign pool_wanted = (!overflow_q && active_q && (index[5] || index == 6'd0)) || (p2_valid && p2_start) || heads_due != 3'd0;
   assign ask_own = !request_busy && spare_count != 2'd2 && own_usable;
   assign ask_pool = !request_busy && (!spare_valid || second_wanted) && !own_usable && pool_usable && pool_wanted;
   assign page_req_valid = ask_own || ask_pool;
@@ -440,10 +425,11 @@ module harq_packer
   end
 
   // A head page is wanted from the time the codeblock's header leaves the
-  // combiner, also while the codeblock before is still being packed, because
-  // its first piece comes through the encoder's group buffer several cycles
-  // later and would otherwise wait for the grant. Headers are counted, since
-  // a short codeblock's header can leave before the one ahead has started.
+  // combiner, also while the codeblock before is still being packed or
+  // overflows, because its first piece comes through the encoder's group
+  // buffer several cycles later and would otherwise wait for the grant.
+  // Headers are counted, since a short codeblock's header can leave before
+  // the one ahead has started.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       heads_due <= '0;
@@ -494,6 +480,24 @@ module harq_packer
           own_none_q <= 3'd7;
         end
       end
+    end
+  end
+
+  // Once the lane has no spare, no grant on its way and both lists empty
+  // while a codeblock is being packed or due, the next need goes on without a
+  // page, even if one comes back meanwhile. The grant of that page would come
+  // too late for the beats that the port has already taken. A page that has
+  // become a spare by the time of the need is still taken, a pool head page
+  // included. The mark ends with its codeblock and is not set while the lane
+  // is idle, so that a page freed before the next header is asked for then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bare_q <= 1'b0;
+    end else if (take || (step && flush_q)) begin
+      bare_q <= 1'b0;
+    end else if (!spare_valid && !request_busy && !own_usable && !pool_usable &&
+                 (active_q || busy_step || heads_due != 3'd0)) begin
+      bare_q <= 1'b1;
     end
   end
 
