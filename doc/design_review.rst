@@ -200,19 +200,29 @@ for none, and the run that shows it. Model runs are ``make model``.
        crossing.
      - overflow run
    * - M4
-     - The mark that no page could be had (``bare_q`` in the packer) is
-       cleared only when a page is taken. A lane that set it and then goes
-       idle keeps it while pool pages come free (for example by the walk of
-       an old pool chain), because an idle lane asks for no pool page. The
-       next codeblock's head page is asked for when its header leaves the
-       combiner, and the copy overflows at its first word unless the grant
-       has come by then, although the pool has pages.
-     - minor
-     - Open, found by the page model. It needs an overflow with the own
-       list and the pool empty, and then only pool pages coming free before
-       the lane's next codeblock. No testbench run reaches it, and the
-       present layout has the RTL as it is.
-     - page model
+     - The mark that no page could be had (``bare_q`` in the packer) was
+       cleared only when a page was taken, so it outlived the codeblock that
+       set it. Lane 0 full (its 32 pages and the pool's 16 in use), new data
+       for id 100 of 16 groups and id 101 of 1 group back to back, and two
+       releases of pool codeblocks about 10 cycles after id 100's header:
+       the two pool pages came back some 50 cycles before id 101's header,
+       yet id 101 overflowed at its first word, because no pool page was
+       asked for during id 100's overflow and the mark sent id 101 on
+       without waiting for the grant. A lane that went bare and then idle
+       lost its next codeblock the same way. A stored copy is lost, and its
+       retransmission is sent uncombined and counted as an error.
+     - serious
+     - The mark now ends with its codeblock's last word and is set only
+       while a codeblock is packed or due, and a header due behind an
+       overflowing codeblock asks for its pool head page at once. The
+       overflow run has the case, its four-group variant and the idle case,
+       each with a check that the retransmission combines. The idle case
+       fails on the old packer only when the head page's grant waits about
+       7 cycles in the allocator behind the other lanes' page crossings,
+       which the run gets from combines on lanes 1 to 3 timed 92 cycles
+       ahead. A change of pipeline timing can take the case out of that
+       window, and the ports give no way to see that it was reached.
+     - overflow run, page model
    * - F1
      - A lane whose old and new copies both lie in pool pages sends reads and
        writes through its one pool port at one request a cycle. The stream

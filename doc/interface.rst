@@ -198,7 +198,10 @@ codeblock invalid. A later retransmission of it is sent uncombined and counted
 as an error. A lane that has found no free page does not wait for one: a page
 that comes back to a free list (from a walk, or from the old copy of a
 combine) saves the codeblock only if it reaches the lane before the codeblock
-needs it, which takes about 7 core cycles.
+needs it, which takes about 7 core cycles. That holds for the codeblock in
+progress and one whose header is due. Each later codeblock of the lane asks
+for its pages afresh, so one that follows an overflowed codeblock is stored
+when a page has come back by then.
 
 Order
 -----

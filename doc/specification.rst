@@ -567,11 +567,16 @@ head page is then the spare in the first place, which can be a pool page
 with an own spare behind it.
 
 Once the lane holds no spare, no grant is on its way and both free lists are
-empty, the packer does not wait for a page at its next page need: the step
-that needs the page starts the overflow of that codeblock, unless a page
-that came back meanwhile has become a spare by then. Waiting for such a page
+empty while a codeblock is being packed or its header is due, the packer
+does not wait for a page at that codeblock's next page need: the step that
+needs the page starts the overflow of that codeblock, unless a page that
+came back meanwhile has become a spare by then. Waiting for such a page
 would hold data beats that the port has already taken past their bound,
-because its grant takes about 7 cycles. Words go to the
+because its grant takes about 7 cycles. The mark ends with the codeblock's
+last word and is not set while the lane is idle. A header due behind an
+overflowing codeblock asks for its head page at once, so the next codeblock
+is stored whenever a page came back about 7 cycles before its first word.
+Words go to the
 banks or to the pool write port through a write queue. The descriptor is
 written back only when every word and link of the codeblock has been
 acknowledged. A codeblock starts only once the one two before it has been
