@@ -163,6 +163,11 @@ package harq_ref_model_pkg;
     bit missing_last = 0;
     int odd_kind_beat = -1;
 
+    // A directed case may demand that the copy is stored where the model's
+    // page counts cannot tell, and names itself in the failure messages
+    bit must_store = 0;
+    string case_name = "";
+
     function new(int id, bit ndi, int groups);
       this.id = id;
       this.ndi = ndi;
@@ -232,6 +237,7 @@ package harq_ref_model_pkg;
   class expectation;
     int channel;
     int id;
+    codeblock block;
     int lane;
     int beats;
     int mode;
@@ -637,6 +643,7 @@ package harq_ref_model_pkg;
       exp = new();
       exp.channel = channel;
       exp.id = block.id;
+      exp.block = block;
       exp.beats = block.beats();
       exp.header_time = header.time_accepted;
       exp.check_latency = latency_checks;
@@ -679,6 +686,15 @@ package harq_ref_model_pkg;
       // Storage of the new copy
       need = pages_of(after.bits);
       outcome = storage_outcome(after.home, need, block.id, mode == MODE_COMBINE, own_part);
+
+      // Demanded storage is never left open to be learnt
+      if (block.must_store && outcome == STORE_UNSURE) begin
+        outcome = STORE_FIT;
+      end else if (block.must_store && outcome == STORE_OVERFLOW) begin
+        unsure_events++;
+        $display("BENCH FAIL model: storage of id %0d demanded, but its %0d pages are not free on lane %0d",
+                 block.id, need, after.home);
+      end
       if (outcome == STORE_UNSURE && learn_outcomes) begin
         // Held as stored until learnt, and its partial copy may be walked
         // back as after an overflow

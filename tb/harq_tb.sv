@@ -408,7 +408,16 @@ module harq_tb;
       other_ok = item.has_alternative && item.match_alternative && beat == item.alternative[index];
       item.match_main = main_ok;
       item.match_alternative = other_ok;
-      if (!main_ok && !other_ok) begin
+      if (!main_ok && !other_ok && item.block.case_name != "" && item.mode == MODE_COMBINE
+          && beat == pack_out(item.block.llr, index * BEAT_LLRS)) begin
+        fail($sformatf("%s: retransmission of id %0d left uncombined at beat %0d of %0d (%h, combined %h due), so its stored copy was lost",
+                       item.block.case_name, item.id, index, item.beats, beat, item.data[index]));
+      end else if (!main_ok && !other_ok && item.block.case_name != "") begin
+        fail($sformatf("%s: channel %0d id %0d (%s) beat %0d of %0d: got %h, expected %h",
+                       item.block.case_name, c, item.id,
+                       item.mode == MODE_COMBINE ? "combine" : "first", index, item.beats, beat,
+                       item.data[index]));
+      end else if (!main_ok && !other_ok) begin
         fail($sformatf("channel %0d id %0d (%s) beat %0d of %0d: got %h, expected %h", c, item.id,
                        item.mode == MODE_COMBINE ? "combine" : "first", index, item.beats, beat,
                        item.data[index]));
@@ -1627,6 +1636,15 @@ module harq_tb;
     overflow_behind_walks();
     empty_pool_grant();
     overflow_at_head_page();
+    stored_behind_overflow("1-group copy behind an overflow", 1, 2, 10);
+    stored_behind_overflow("4-group copy behind an overflow", 4, 4, 20);
+    stored_after_idle_overflow("copy after an overflowed lane went idle");
+    release_all();
+    wait_quiet();
+    check_status("pool cases released");
+    if (status_pool_free != POOL_PAGES) begin
+      fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
+    end
   endtask
 
   // An overflowed copy written back while the walk table is full. On the
@@ -1812,6 +1830,159 @@ module harq_tb;
     if (status_pool_free != POOL_PAGES) begin
       fail($sformatf("status_pool_free %0d after releasing everything", status_pool_free));
     end
+  endtask
+
+  // Lane 0 and the pool filled by one-group codeblocks (ids 0 to 47), each
+  // drained at out_ before the next, so that ids 32 to 47 hold the pool pages
+  task automatic fill_lane_and_pool(string where);
+    /*verilator no_inline_task*/
+    release_all();
+    send_config(0, CFG_CLEAR, 0);
+    wait_quiet();
+    check_status($sformatf("%s: storage empty", where));
+    for (int id = 0; id < LANE_PAGES + POOL_PAGES; id++) begin
+      void'(send(0, id, 1, 1, 1));
+      wait_quiet(0);
+    end
+    wait_quiet();
+    check_status($sformatf("%s: lane 0 and pool full", where));
+    if (status_pool_free != 0 || status_overflow) begin
+      fail($sformatf("%s: status_pool_free %0d and status_overflow %0d with 48 pages in use, 0 and 0 planned",
+                     where, status_pool_free, status_overflow));
+    end
+  endtask
+
+  // A copy demanded stored must combine with its retransmission, and the
+  // retransmission must count no error
+  task automatic combine_stored_copy(string where, codeblock stored);
+    /*verilator no_inline_task*/
+    codeblock again;
+    int errors_before;
+    if (!model.desc[stored.id].valid || model.desc[stored.id].open) begin
+      fail($sformatf("%s: model does not hold id %0d as stored", where, stored.id));
+    end
+    errors_before = int'(status_error_count);
+    again = make_block(stored.id, 0, stored.groups, 1);
+    again.must_store = 1;
+    again.case_name = where;
+    send_block(0, again);
+    wait_quiet();
+    if (int'(status_error_count) != errors_before) begin
+      fail($sformatf("%s: retransmission of id %0d counted as an error (status_error_count %0d after %0d), so its stored copy was lost",
+                     where, stored.id, status_error_count, errors_before));
+    end
+    check_status($sformatf("%s: id %0d combined", where, stored.id));
+  endtask
+
+  // Ids 100 and 101 back to back on channel 0 with lane 0 and the pool
+  // full. From `release_cycle` after the port takes the header of id 100,
+  // channel 1 releases pool ids from 47 down, with a steering beat between
+  // two releases. Id 100 overflows, since nothing was free at its header.
+  // The released pages are back long before the header of id 101, so that
+  // copy must be stored, in a pool page.
+  task automatic stored_behind_overflow(string where, int groups, int releases, int release_cycle);
+    /*verilator no_inline_task*/
+    expectation earlier;
+    codeblock behind;
+    longint header_edge;
+    longint taken [$];
+    string cycles;
+    int start_count;
+    fill_lane_and_pool(where);
+
+    start_count = model.overflow_events;
+    earlier = model.current_expect[0];
+    void'(send(0, 100, 1, 16, 1));
+    behind = make_block(101, 1, groups, 1);
+    behind.must_store = 1;
+    behind.case_name = where;
+    send_block(0, behind);
+
+    // Releases timed from the header of id 100. A beat queued between edges
+    // h and h + 1 with gap g is taken at edge h + g + 2.
+    do begin
+      @(negedge clk);
+    end while (model.current_expect[0] == earlier);
+    header_edge = clk_edge_at(model.current_expect[0].header_time);
+    for (int k = 0; k < releases; k++) begin
+      if (k > 0) begin
+        send_config(1, CFG_STEER, 1);
+      end
+      send_release(1, LANE_PAGES + POOL_PAGES - 1 - k,
+                   k > 0 ? 0 : release_cycle - 2 - int'(clk_edge_at($realtime) - header_edge));
+    end
+    while (taken.size() < 2 * releases - 1 && clk_edge_at($realtime) - header_edge < 200) begin
+      @(negedge clk);
+      if (in_valid[1] && in_ready[1]) begin
+        taken.push_back(clk_edge_at($realtime) + 1 - header_edge);
+      end
+    end
+    cycles = "";
+    foreach (taken[i]) begin
+      cycles = {cycles, $sformatf(" %0d", taken[i])};
+    end
+    if (taken.size() != 2 * releases - 1 || taken[0] != release_cycle) begin
+      fail($sformatf("%s: channel 1 took %0d of %0d beats, at cycles%s after the header of id 100, the first planned at %0d",
+                     where, taken.size(), 2 * releases - 1, cycles, release_cycle));
+    end
+    note($sformatf("%s: channel 1 beats taken at cycles%s after the header of id 100", where, cycles));
+    while (model.current_expect[0].id != 101) begin
+      @(negedge clk);
+    end
+    note($sformatf("%s: header of id 101 taken at cycle %0d after the header of id 100", where,
+                   clk_edge_at(model.current_expect[0].header_time) - header_edge));
+    wait_quiet();
+    expect_overflows($sformatf("%s: ids 100 and 101 sent", where), start_count, 1);
+    combine_stored_copy(where, behind);
+  endtask
+
+  // Lane 0 overflows with its own list and the pool empty, then stays idle
+  // while the walks of two released ids put their pool pages back. Lanes 1
+  // to 3 then combine copies of the same raw groups, and the next codeblock
+  // of lane 0 follows 92 cycles behind their headers. That gap puts its head
+  // page request among the link reads and frees of their page crossings, and
+  // the grant waits behind about six of them in the allocator. The pool
+  // pages have been free for tens of cycles by then, so the copy must be
+  // stored.
+  task automatic stored_after_idle_overflow(string where);
+    /*verilator no_inline_task*/
+    codeblock load;
+    codeblock later;
+    int start_count;
+    fill_lane_and_pool(where);
+    load = make_block(0, 1, 24, 2);
+    for (int c = 1; c < CHANNELS; c++) begin
+      codeblock copy;
+      copy = new(32 * c + 20, 1, load.groups);
+      copy.llr = load.llr;
+      send_block(c, copy);
+    end
+    wait_quiet();
+    check_status($sformatf("%s: copies on lanes 1 to 3", where));
+
+    start_count = model.overflow_events;
+    void'(send(0, 100, 1, 16, 1));
+    wait_quiet();
+    expect_overflows($sformatf("%s: id 100 overflowed", where), start_count, 1);
+    send_release(1, LANE_PAGES + POOL_PAGES - 1);
+    send_release(1, LANE_PAGES + POOL_PAGES - 2);
+    wait_quiet();
+    check_status($sformatf("%s: two pool pages back", where));
+
+    // Head page request among three page crossings
+    for (int c = 1; c < CHANNELS; c++) begin
+      codeblock copy;
+      copy = new(32 * c + 20, 0, load.groups);
+      copy.llr = load.llr;
+      send_block(c, copy);
+    end
+    later = make_block(101, 1, 1, 1);
+    later.must_store = 1;
+    later.case_name = where;
+    send_block(0, later, 92);
+    wait_quiet();
+    check_status($sformatf("%s: id 101 sent", where));
+    combine_stored_copy(where, later);
   endtask
 
   task automatic run_release();
