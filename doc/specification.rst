@@ -1070,8 +1070,8 @@ run over five minutes.
    * - Page protocol (``pages.m``)
      - 2 lanes, 2 ids, 2 own pages a lane, 2 pool pages, copies of up to 2
        pages, 5 headers or releases
-     - 12,026,229
-     - 154 s
+     - 8,732,345
+     - 111 s
      - no error
    * - Descriptor pipeline (``descriptor.m``)
      - 2 channels, 2 lanes, 2 ids, 3 headers or releases
@@ -1084,7 +1084,10 @@ the pages came in. It has the packer's rules for them: a head page waits for
 an own page while the own list or the other place holds one, a second pool
 page is asked for while a header is due behind the codeblock being packed, a
 pool spare goes back from either place once an own page is free, and once no
-page could be had the next page need takes a spare or starts the overflow.
+page could be had while a codeblock is packed or due, that codeblock's next
+page need takes a spare or starts the overflow. The mark ends with the
+codeblock, and a due header asks for a pool head page also while the
+codeblock ahead of it overflows.
 
 The page model checks that every page has exactly one holder in every state
 (a free list, a spare place, a lane's new copy, the unpacker's old chain, a
@@ -1093,7 +1096,10 @@ pool pages, that a lane's spares and a grant on its way never need more than
 its two places (so it never holds more than two pool spares), that no page
 need waits once no page could be had, that a retransmission reads only pages
 whose words were all written before the write-back, that no page is written
-twice or freed twice, and that a link is never read before it is written. A
+twice or freed twice, and that a link is never read before it is written. It
+also checks that a codeblock whose header came while a page lay on its lane's
+own list, on the pool list or in a spare place gets its head page, unless
+another codeblock has taken a page or another lane a pool page since. A
 message that its receiver does not expect is an error. Every rule is guarded
 by the change it makes, so any state with work left and nothing enabled is a
 deadlock, and so is a state with all work done in which a lane keeps a pool
@@ -1122,8 +1128,11 @@ grant's delay decides whether the next need finds the page. It does not track
 the position in a page, so a lane may ask for a pool page at any time while it
 packs, and it leaves out the hold-off of a list after a refused grant. A
 header is due only behind a codeblock whose data has all come in, and the due
-codeblock starts as the one before ends. The model writes the words and link
-of a page as one request, walks a chain in one step, and decides a
+codeblock starts as the one before ends. There is no time between a header
+and the first word, so a page that comes back after the header is not
+checked, and the pool head page asked for during an overflow only brings the
+grant earlier, which the model does not see. The model writes the words and
+link of a page as one request, walks a chain in one step, and decides a
 retransmission's length match without lengths. Both models bound the number of
 headers and releases, and the descriptor model lets a codeblock end one cycle
 after it starts. The descriptor model stands the data beats of a served header
@@ -1159,6 +1168,9 @@ The models found or forced these decisions:
   them to go back, because no own page can come in while both places are
   full. A pool spare therefore goes back from place 0 once an own page is
   free, and not only once an own spare has come in behind it.
+* The mark that no page could be had ends with its codeblock and is not set
+  while the lane is idle. Otherwise a lane that goes idle with it overflows
+  its next codeblock at the head page although pages have come back since.
 
 With the fixes of the design review taken out one at a time, the models give
 the failing traces of findings R4, R5, S1, S3 and S4 and of two headers of one
@@ -1172,12 +1184,20 @@ own spare, the page model stops in 20 steps with a head page waiting behind
 two pool spares. Each of the other two checks of the spare places fails on a
 copy of the model without its rule, a second pool page asked for with both
 places full (7 steps) and a head page that waits for an own page once no page
-could be had (25 steps). The order check of the descriptor model fails in 3 to
-7 cycles with the notes taken out, with a note that does not follow its
-operation from slot 1 to slot 0 or into the release register, and with a
-header that does not wait for a release of its id in its own channel. A note
-that is not cleared when its release is served is left on an empty register,
-which the model stops at in 5 cycles, and a release register that waits for
-its turn even with no header behind it breaks the liveness property. Leaving
-out the comparison of ids makes a read wait longer but serves no operation out
-of order.
+could be had (25 steps). The check on head pages fails in 18 steps on a copy
+whose mark is set also while the lane is idle and cleared only by a page
+take, and whose due header asks for no pool page during an overflow. In its
+trace lane 0 takes the last pool page, goes idle with the mark, gets its own
+pages back from a walk and overflows the next codeblock at its head page.
+Counted on pool pages alone, the same copy fails in 21 steps with pool pages
+put back by a walk instead, which is a case in ``tests/cases``. A copy that
+keeps the mark past the codeblock end fails in 18 steps, and one that sets it
+while the lane is idle fails in 22. The order check of the descriptor model
+fails in 3 to 7 cycles with the notes taken out, with a note that does not
+follow its operation from slot 1 to slot 0 or into the release register, and
+with a header that does not wait for a release of its id in its own channel. A
+note that is not cleared when its release is served is left on an empty
+register, which the model stops at in 5 cycles, and a release register that
+waits for its turn even with no header behind it breaks the liveness property.
+Leaving out the comparison of ids makes a read wait longer but serves no
+operation out of order.

@@ -108,6 +108,13 @@ var
   drain_active: array [lane_t] of boolean;
   drain: array [lane_t] of copy_t;
 
+  -- Head page owed: when the header of the codeblock in front (or of the
+  -- due one) came, a page lay on the lane's own list, the pool list or in a
+  -- spare place, and since then no other codeblock has taken a page and no
+  -- other lane a pool page. Cleared once the head page is taken.
+  front_owed: array [lane_t] of boolean;
+  due_owed: array [lane_t] of boolean;
+
 -- Pages and lists
 
 function owner(p: page_t): lane_t;
@@ -128,6 +135,18 @@ end;
 function pool_avail(): boolean;
 begin
   return exists p: page_t do is_pool(p) & free[p] end;
+end;
+
+function page_in_reach(l: lane_t): boolean;
+begin
+  return own_avail(l) | pool_avail() | spare[l][0] != NONE;
+end;
+
+-- Another codeblock has taken a page
+procedure forget_owed(l: lane_t);
+begin
+  front_owed[l] := false;
+  due_owed[l] := false;
 end;
 
 
@@ -193,7 +212,7 @@ end;
 -- them in the same step as the page or the place frees, which leaves out
 -- only the grant's delay. Once no page could be had, that delay decides
 -- whether the next need finds the page, so the grant is then a rule of its
--- own.
+-- own, also for a page that came back before the mark ended.
 procedure refill(l: lane_t);
 begin
   if request[l] = NO_REQUEST & !bare[l] then
@@ -206,15 +225,16 @@ begin
   end;
 end;
 
--- No spare, no grant on its way and both lists empty (bare_q). A need that
--- waits now starts the overflow, and so does the next one unless a page has
--- become a spare by then. The flag clears only when a page is taken.
+-- No spare, no grant on its way and both lists empty while a codeblock is
+-- packed or due (bare_q). A need that waits now starts the overflow, and so
+-- does the next one of that codeblock unless a page has become a spare by
+-- then. The flag clears when a page is taken and at the codeblock end.
 procedure check_bare(l: lane_t);
 begin
-  if !bare[l] & spare[l][0] = NONE & request[l] = NO_REQUEST
-     & !own_avail(l) & !pool_avail() then
+  if !bare[l] & front_active[l] & spare[l][0] = NONE
+     & request[l] = NO_REQUEST & !own_avail(l) & !pool_avail() then
     bare[l] := true;
-    if front_active[l] & need[l] then
+    if need[l] then
       front[l].overflow := true;
       need[l] := false;
     end;
@@ -405,10 +425,11 @@ begin
     front[l].pending[n - 1] := true;
   end;
   front[l].len := n + 1;
+  forget_owed(l);
 end;
 
 -- A need takes the leading spare, starts the overflow when no page could be
--- had since the last take (drop_now), or else waits.
+-- had since the last take or codeblock end (drop_now), or else waits.
 procedure next_page(l: lane_t);
 begin
   need[l] := false;
@@ -472,6 +493,8 @@ begin
     need[l] := false;
     due_active[l] := false;
     drain_active[l] := false;
+    front_owed[l] := false;
+    due_owed[l] := false;
   end;
   for p: page_t do
     free[p] := false;
@@ -552,9 +575,11 @@ ruleset c: channel_t; l: lane_t do
       due[l].id := start[c].copy.id;
       due[l].combine := start[c].copy.combine;
       due_active[l] := true;
+      due_owed[l] := page_in_reach(l);
     else
       front[l] := start[c].copy;
       front_active[l] := true;
+      front_owed[l] := page_in_reach(l);
       next_page(l);
     end;
     unpacker[l] := start[c].unpacker;
@@ -566,9 +591,9 @@ end;
 -- Lane page supply
 
 ruleset l: lane_t do
-  -- ask_own and its grant while bare_q is set
-  rule "own page granted after no page could be had"
-    bare[l] & request[l] = NO_REQUEST & spare[l][1] = NONE & own_avail(l)
+  -- ask_own and its grant for a page that came back while bare_q was set
+  rule "own page granted late"
+    request[l] = NO_REQUEST & spare[l][1] = NONE & own_avail(l)
   ==>
   var
     done: boolean;
@@ -587,12 +612,13 @@ ruleset l: lane_t do
   -- while a header is due behind the codeblock being packed (ask_pool,
   -- pool_wanted, second_wanted). The model does not track the position in
   -- the page, so the lane may ask at any time while it packs. A codeblock
-  -- that waits for its head page is not packed yet (active_q).
+  -- that waits for its head page is not packed yet (active_q). During an
+  -- overflow only a due header asks, and only for the first place.
   rule "ask for pool page"
-    request[l] = NO_REQUEST & !own_avail(l) & pool_avail()
-    & front_active[l] & !front[l].overflow
-    & (spare[l][0] = NONE
-       | (spare[l][1] = NONE & due_active[l] & front[l].len > 0))
+    request[l] = NO_REQUEST & !own_avail(l) & pool_avail() & front_active[l]
+    & ((spare[l][0] = NONE & (!front[l].overflow | due_active[l]))
+       | (spare[l][1] = NONE & due_active[l] & front[l].len > 0
+          & !front[l].overflow))
   ==>
   begin
     request[l] := POOL_REQUEST;
@@ -651,6 +677,7 @@ ruleset l: lane_t do
     end;
     drain[l] := front[l];
     drain_active[l] := true;
+    bare[l] := false;
     if due_active[l] then
       front[l].id := due[l].id;
       front[l].combine := due[l].combine;
@@ -660,9 +687,12 @@ ruleset l: lane_t do
       undefine front[l].pending;
       due_active[l] := false;
       undefine due[l];
+      front_owed[l] := due_owed[l];
+      due_owed[l] := false;
       next_page(l);
     else
       front_active[l] := false;
+      front_owed[l] := false;
       undefine front[l];
       undefine unpacker[l];
     end;
@@ -778,6 +808,9 @@ ruleset l: lane_t do
     request[l] := NO_REQUEST;
     refill(l);
     for k: lane_t do
+      if k != l then
+        forget_owed(k);
+      end;
       check_bare(k);
     end;
   end;
@@ -876,6 +909,19 @@ invariant "spares and a grant on its way fit the two places"
 invariant "no need waits once no page could be had"
   forall l: lane_t do
     !(front_active[l] & need[l] & bare[l])
+  end;
+
+function dropped_owed(l: lane_t): boolean;
+begin
+  if front_active[l] & front_owed[l] then
+    return front[l].overflow;
+  end;
+  return false;
+end;
+
+invariant "no head page lost that was in reach when its header came"
+  forall l: lane_t do
+    !dropped_owed(l)
   end;
 
 -- Deadlock: the verifier runs with stuck-state detection and every rule is
