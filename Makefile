@@ -171,7 +171,7 @@ $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_clock.odb
 # The ECO's last SLVT swaps, then repeaters on the nets that its new wires
 # left over the slew or capacitance limit, with those nets routed again
 $(RUN_DIR)/final.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco eco_fix)
+	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco eco_fix)
 
 $(RUN_DIR)/10_slvt.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_eco.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)

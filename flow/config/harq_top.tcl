@@ -183,10 +183,12 @@ set eco(cap_margin) 20
 # The last SLVT swaps leave cells on hold-critical paths alone
 set eco(hold_guard) 1
 # Nets that the ECO's last route leaves over the slew or capacitance limit
-# get a repeater and hold endpoints under zero an eco(hold_cell). The small
+# get a repeater, or a chain of them at most eco(repeater_span) um apart,
+# and hold endpoints under zero an eco(hold_cell). The small
 # nets of the cells in the same row within eco(neighbour_reach) um of each
 # new cell are routed again with them.
 set eco(repeater) BUFx4f_ASAP7_75t_L
+set eco(repeater_span) 40
 set eco(hold_cell) BUFx2_ASAP7_75t_R
 # A hold endpoint takes delay cells in a chain until it is timed at this
 # slack (ps) or better, with at most eco_fix(hold_cells) cells: the new cells'

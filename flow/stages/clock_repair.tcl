@@ -110,6 +110,9 @@ global_route -start_incremental
 # within clock_repair(reach) um of it. A buffer stands at the group's
 # centre, or halfway to it where the centre is more than clock_repair(span)
 # um from the driver, because then the wire to the group is what is slow.
+# A chain of buffers at most that far apart was tried on the route of
+# harq_top/base of 12-26: 101 buffers in place of 62 left 10 nets over the
+# bound as before, and setup and hold came out 6 and 10 ps worse.
 set buffer_master [$db findMaster $clock_repair(buffer)]
 set reach [expr {$clock_repair(reach) * $micron}]
 set span [expr {$clock_repair(span) * $micron}]
@@ -161,22 +164,11 @@ foreach {net sinks} [clock_sinks] {
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master clock_repair_$number]
-    set output [odb::dbNet_create $block clock_repair_net_$number]
-    $output setSigType CLOCK
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     puts [format "clock_repair: %s, %d of %d sinks behind clock_repair_%d at %.1f %.1f, %.1f um from the driver" \
       [$net getName] [llength $group] [llength $sinks] $number [expr {$x / double($micron)}] \
       [expr {$y / double($micron)}] [expr {$distance / double($micron)}]]
-    incr number
+    buffer_chain $net [lmap sink $group {lindex $sink 0}] $buffer_master clock_repair number \
+      $driver_x $driver_y $x $y 1
   }
 }
 puts "clock_repair: $number clock buffers added"

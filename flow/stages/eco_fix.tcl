@@ -12,6 +12,7 @@
 source flow/stages/corners.tcl
 source flow/stages/groute.tcl
 source flow/stages/eco_route.tcl
+source flow/stages/parasitics.tcl
 ord::set_thread_count $route(threads)
 
 load_stage_corners 10_slvt
@@ -131,7 +132,14 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
   global_route -start_incremental
 
   # Repeaters
+  # A clock net takes the clock buffer: a BUFx4f on the feed of the
+  # crossbar's field gate 1 in harq_top/base of 12-26 added 48 ps and 80 ps
+  # of slew inside that branch, and its registers came 84 ps after the mean
+  # of the port registers. With eco(repeater_span), a long net gets a chain
+  # of repeaters no more than that apart: one halfway left two lane word
+  # registers of the crossbar at 406.8 ps of slew.
   set repeater [$db findMaster $eco(repeater)]
+  set clock_repeater [$db findMaster $tech(clock_root_buffer)]
   set changed {}
   set number 0
   dict for {name net} $nets {
@@ -155,21 +163,25 @@ if {([dict size $nets] > 0 || [llength $hold_pins] > 0) && [info exists eco(repe
       incr sum_x $x
       incr sum_y $y
     }
-    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    set buffer [odb::dbInst_create $block $repeater eco_repeater_$number]
-    set output [odb::dbNet_create $block eco_repeater_net_$number]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count 1
+    if {[info exists eco(repeater_span)]} {
+      set count [expr {max(1, int(ceil(double($distance) / ($eco(repeater_span) * [$block getDbUnitsPerMicron]))) - 1)}]
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend changed $net $output
-    puts "eco_fix: $name, [llength $loads] loads, repeater at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-    incr number
+    # The chain ends one step short of the loads
+    set end_x [expr {$driver_x + ($x - $driver_x) * $count / ($count + 1)}]
+    set end_y [expr {$driver_y + ($y - $driver_y) * $count / ($count + 1)}]
+    set first $number
+    foreach changed_net [buffer_chain $net $loads [expr {[$net getSigType] eq "CLOCK" ? $clock_repeater : $repeater}] \
+        eco_repeater number $driver_x $driver_y $end_x $end_y $count] {
+      if {$changed_net ni $changed} {
+        lappend changed $changed_net
+      }
+    }
+    puts [format "eco_fix: %s, %d loads %.1f um from the driver, repeaters eco_repeater_%d to _%d" \
+      $name [llength $loads] [expr {$distance / double([$block getDbUnitsPerMicron])}] $first [expr {$number - 1}]]
   }
   # Delay cells
   # One cell in front of a hold endpoint gains less than its own delay,
@@ -305,3 +317,15 @@ cell_summary "final"
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
 write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
+
+# Timing of the final database
+# Its extraction comes after the database is written, because OpenRCX
+# rewrites the wires that it extracts.
+annotate_extracted $run_dir/final.spef {SS FF}
+constrain_extracted
+puts "eco_fix: timing final"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $run_dir/final_electrical.rpt
+report_worst_paths $run_dir/final_worst.rpt 5000

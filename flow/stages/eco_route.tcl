@@ -318,6 +318,40 @@ proc cell_places {} {
   return $cells
 }
 
+# Buffers in a chain from a point near the driver to the loads
+# The buffers stand at equal steps on the straight line from (x0 y0) to
+# (x1 y1), the last one at (x1 y1), and the loads move to the last output.
+# Returns the nets whose pins changed. Names count on from the variable that
+# number names.
+proc buffer_chain {net loads master prefix number_name x0 y0 x1 y1 count} {
+  upvar $number_name number
+  set block [ord::get_db_block]
+  set changed [list $net]
+  set input $net
+  for {set step 1} {$step <= $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$number]
+    set output [odb::dbNet_create $block ${prefix}_net_$number]
+    if {$buffer eq "NULL" || $output eq "NULL"} {
+      error "buffer_chain: ${prefix}_$number exists already"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      $output setSigType CLOCK
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend changed $output
+    set input $output
+    incr number
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $changed
+}
+
 # Legalisation and route of an edit made since cell_places and net_pins
 # Reports go to files that start with prefix. Returns the router's
 # violations.
