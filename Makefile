@@ -171,14 +171,30 @@ $(RUN_DIR)/10_eco.odb: $(RUN_DIR)/10_eco.stamp $(RUN_DIR)/9_clock.odb
 # The ECO's last SLVT swaps, then repeaters on the nets that its new wires
 # left over the slew or capacitance limit, with those nets routed again
 $(RUN_DIR)/final.stamp: FORCE | $(TECH)
-	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco eco_fix)
+	$(call stamp,flow/stages/eco_slvt.tcl flow/stages/eco_fix.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco eco_fix close)
 
 $(RUN_DIR)/10_slvt.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_eco.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_eco_slvt.log flow/stages/eco_slvt.tcl)
 
-$(RUN_DIR)/final.odb: $(RUN_DIR)/final.stamp $(RUN_DIR)/10_slvt.odb
+# The top's final stage writes 10_fix.odb, and a closing round on its
+# extraction the final database
+ifeq ($(LEVEL),harq_top)
+FIX_DB := $(RUN_DIR)/10_fix.odb
+else
+FIX_DB := $(RUN_DIR)/final.odb
+endif
+
+$(FIX_DB): $(RUN_DIR)/final.stamp $(RUN_DIR)/10_slvt.odb
 	$(call timed,$(OPENROAD) -log $(RUN_DIR)/10_fix.log flow/stages/eco_fix.tcl \
 	  || ECO_FIX_REPEATERS=0 $(OPENROAD) -log $(RUN_DIR)/10_fix_plain.log flow/stages/eco_fix.tcl)
+
+ifeq ($(LEVEL),harq_top)
+$(RUN_DIR)/11_close.stamp: FORCE | $(TECH)
+	$(call stamp,flow/stages/close.tcl flow/stages/eco_route.tcl flow/stages/groute.tcl flow/stages/parasitics.tcl flow/stages/corners.tcl flow/stages/common.tcl $(LAYER_RC_FIT) $(SDC_FUNC),design route groute droute eco close)
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/11_close.stamp $(RUN_DIR)/10_fix.odb
+	$(call timed,$(OPENROAD) -log $(RUN_DIR)/11_close.log flow/stages/close.tcl)
+endif
 
 # GDS
 # The routed DEF is streamed with the kit's cell layouts. The kit has no

@@ -201,6 +201,16 @@ set eco(neighbour_pins) 4
 # its net routed again, at most this many times in one route
 set eco(access_retries) 6
 
+# Closing round on the final stage's database
+# Paths short of the setup margin (ps) take SLVT; a repair and route follow
+# only if setup, hold or slews still miss, hold then to its own margin. On
+# the final stage of harq_top/base of the first session of 12-26 (scratch
+# run harq_top/cr3), the repair left +9.5 ps on its estimate and -24.1 ps
+# once the changed nets were routed again and extracted, so the margin
+# takes in that step.
+set close(setup_margin) 25
+set close(hold_margin) 5
+
 # Clock repair on the routed database
 # Clock nets whose slowest sink is over this slew (ps, SS, extracted) get a
 # buffer for each group of slow sinks within the reach (um); a group more

@@ -314,18 +314,20 @@ if {!$routed && $eco_markers > 0} {
 }
 cell_summary "final"
 
-write_db $run_dir/final.odb
-write_def $run_dir/final.def
-write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/final.v
+# A level with a closing round writes this database as 10_fix for it
+set output [expr {[info exists close(setup_margin)] ? "10_fix" : "final"}]
+write_db $run_dir/$output.odb
+write_def $run_dir/$output.def
+write_verilog -remove_cells [concat $tech(fillers) $tech(tap_cell)] $run_dir/$output.v
 
-# Timing of the final database
+# Timing of the database
 # Its extraction comes after the database is written, because OpenRCX
 # rewrites the wires that it extracts.
-annotate_extracted $run_dir/final.spef {SS FF}
+annotate_extracted $run_dir/$output.spef {SS FF}
 constrain_extracted
-puts "eco_fix: timing final"
+puts "eco_fix: timing $output"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators > $run_dir/final_electrical.rpt
-report_worst_paths $run_dir/final_worst.rpt 5000
+report_check_types -max_slew -max_capacitance -violators > $run_dir/${output}_electrical.rpt
+report_worst_paths $run_dir/${output}_worst.rpt 5000

@@ -127,7 +127,7 @@ SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s (
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | at the top, a clock buffer for each group of slow sinks of every clock net over 50 ps at SS on the route's extraction, those nets routed again (`9_clock.odb`; the lane passes its routed database on); repair on the extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, and the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`) |
+| `make LEVEL=... RUN=... eco` | at the top, a clock buffer for each group of slow sinks of every clock net over 50 ps at SS on the route's extraction, those nets routed again (`9_clock.odb`; the lane passes its routed database on); repair on the extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters (a clock buffer on a clock net, a chain at most `eco(repeater_span)` apart on a long net) and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`), and the extracted timing and electrical reports of the final database (`final_worst.rpt`, `final_electrical.rpt`) |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
@@ -206,9 +206,10 @@ The RTL is frozen at commit `6adc275` ("Synthesis keeps registers out of
 memory read ports; packer offsets as a packed array"). A later change of the
 frozen design is an ECO: a script on the routed database, with any RTL or
 bench change as a patch under `eco/` and a sign-off configuration of its
-own. The mends of 12-25 are the exception: they change the lane and the
-top in many places, and the top's outline had to change as well, so they
-are laid out by a new run from the changed RTL, not by an ECO. The last
+own. The mends of 12-25 and the packer's mend of 12-26 are the exception:
+they change the lane and the top in many places, and the top's outline had
+to change as well, so they are laid out by a new run from the changed RTL,
+not by an ECO. The last
 RTL changes before the freeze, each called for by a run of the first full
 pass, and the changes since:
 
@@ -228,6 +229,7 @@ pass, and the changes since:
 | `2b5c479` | The input stage's hold after a combining header ends when the first stored beat is due, and a 5-cycle pause follows group 0 of every codeblock of two or more groups | group 1's stored beats came up to 5 cycles after the data beats, which waited inside the block |
 | `77c1dce` | The fetcher takes the old copy's last page from the stream length in the descriptor | word reads stopped at page crossings until the parser reached the next page |
 | `efbd480`, `88664de` | Once no page can be had, the packer goes on to its next page need without waiting and overflows there unless a page has become a spare; it holds a second pool spare for a header due behind a crossing and gives a pool spare back from either place once an own page is free; each pool bank serves reads before writes | with the lane's own list and the pool run out, data beats of growing combines and of new data over stored copies waited up to 14 core cycles, and a combine whose copies both lay in the pool read at half rate in stretches |
+| `7e13435` | The packer's mark that no page could be had ends with its codeblock and is set only while a codeblock is packed or due, and a header due behind an overflowing codeblock asks for its pool head page at once | the mark outlived the codeblock that set it, so the codeblock behind an overflowed one, or the next one of a lane that had gone idle, overflowed at its first word although pool pages had come back tens of cycles before (design review, M4) |
 
 ## Status
 
