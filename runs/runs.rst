@@ -639,6 +639,66 @@ macros.
      - 0 router violations
      - 6,256.3
      - 44,398
+   * - harq_top/cr1, scratch: the clock repair with chains of buffers at most 40 um apart, on the route of harq_top/base above (kept as harq_top/pre32)
+     - 12-26 09:57
+     - 101 clock buffers (62 with one buffer a group), 10 clock nets over 50 ps at SS as before, worst 262.3 ps on net8683; not kept
+     - -76.03
+     - not read
+     - -101.83
+     - 0
+     - 0 router violations
+     - 6,108.4
+     - 42,298
+   * - harq_top/cr2, scratch: the final stage with clock buffers on clock nets and chains of repeaters, on the earlier top's SLVT database
+     - 12-26 11:11
+     - 20 repeaters on 11 nets (a BUFx12f on net8683) and 4 delay cells, routed again; extracted
+     - -54.86 (crossbar lane words and gather FIFO entries)
+     - -0.58
+     - +1.39
+     - 0
+     - 0 router violations
+     - 6,257.5
+     - 44,407
+   * - harq_top/cr3, scratch: the closing round on harq_top/cr2
+     - 12-26 12:00
+     - 127 SLVT swaps (-31.92 ps), then repair (13 resized, 1 cloned, 27 buffers of a repair_design on wire load models, 2 hold buffers), 270 nets routed again; extracted
+     - -24.11 (crossbar lane words, 5 endpoints)
+     - -0.04
+     - +7.14
+     - 0
+     - 0 router violations; 10 slew misses from the repair_design buffers
+     - 6,259.9
+     - 44,437
+   * - harq_lane/base, built again from synthesis on the packer's mend (commit 7e13435)
+     - 12-26 11:16 (final), 11:23 (GDS)
+     - placement +61.3, tree and hold +15.6, global route +30.0 (no overflow); detailed route 3,963 s, 0 violations, +24.42 and hold +2.68 extracted; ECO 1,979 s, 132 hold buffers; final stage's extraction
+     - +24.70
+     - 0.00
+     - +9.57
+     - 0
+     - 0 router violations
+     - 9,704.0
+     - 79,276
+   * - harq_top/base, started again on harq_lane/base of commit 7e13435 (same netlist)
+     - 12-26 12:16
+     - placement +102.6, tree and hold repair -34.7 (hold +9.76); global route stopped with 4 overflowed cells after 30 passes
+     - -34.7
+     - not read
+     - +9.76
+     - 4
+     - not routed
+     - not read
+     - not read
+   * - harq_top/base, global route again with M6 keeping no tracks free
+     - 12-26 12:41
+     - global route with no overflow, repair and 1,566 SLVT swaps; detailed route started
+     - +41.8
+     - 0.00
+     - +8.96
+     - 0
+     - not routed
+     - 6,115.3
+     - 42,818
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

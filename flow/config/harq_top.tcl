@@ -138,8 +138,11 @@ set route(threads) 12
 # their vias take horizontal tracks. With M4 and M6 keeping 0.1 and 0.05
 # free, the same database routed with none left after 26 passes (run record
 # "Latency with the pages run out, and lanes drawn wider for the top's
-# spine"); detailed route has not been run on it yet.
-set groute(adjustment) {M2 0.25 M3 0.25 M4 0.1 M5 0.25 M6 0.05 M7 0.25}
+# spine"). On the lane of commit 7e13435, 4 cells stayed one track over
+# after 30 passes, in one column at the east edge of pool bank 2 just below
+# the north lanes, where M6 is the only horizontal layer over the SRAMs, so
+# M6 keeps none free.
+set groute(adjustment) {M2 0.25 M3 0.25 M4 0.1 M5 0.25 M6 0.0 M7 0.25}
 # Run harq_top/r3 still had 26 overflowed cells after 50 passes of about a
 # minute each, and r4 1,921 after 20 passes of two to three minutes. Since
 # the spine corridor (r5) the top left 2 overflowed cells after 10 passes at

@@ -13,24 +13,26 @@ table, the page allocator and the overflow pool, and gathers the outputs.
 
 ![Routed top, run harq_top/base of 12-24: four lanes around the spine, the spine SRAMs and the top's logic in the middle](runs/harq_top_base_final.png)
 
-The design is **not signed off**. Its present RTL mends six faults that
+The design is **not signed off**. Its present RTL mends seven faults that
 were found at the ports after release 1.0 (a beat taken at the first edge
 of either reset, headers and releases of one id served out of the order
 taken, output channels dead after a core reset with `ldpc_clk` stopped,
 data and first beats later than their bounds in back-to-back codeblocks,
-and data beats later than 9 core cycles once a lane's own pages and the
-pool run out). That RTL passes every testbench run. Its lane,
-`harq_lane/base` built from commit `fecaca7`, drawn at 1.55:1 so that the top keeps a spine
-of 70.2 um and about 1.34:1, was built to GDS and signs off (**SIGNOFF
-PASS**, 29 checks: setup +20.6 ps at SS, hold +5.4 ps at FF, IR drop
-0.61%, clock slew 17.4 ps). The top of the present RTL,
-`harq_top/base` on that lane's views, was routed on 12-26 with no router
-violation, and a new clock repair stage took its routed clock nets from
-454.7 ps of slew at SS to 389.4 ps at worst (42 nets over 50 ps to 10). Its
-layout then passed clock slew in a partial sign-off run but missed setup
-by 33.0 ps, two data slews and the port skew of `clk`, so the top has no
-whole sign-off run on the present RTL, and the top's layout figures below are
-still those of release 1.0, built from the RTL before these mends.
+data beats later than 9 core cycles once a lane's own pages and the pool
+run out, and a codeblock lost behind an overflowed one although pool pages
+had come back). That RTL passes every testbench run. Its lane,
+`harq_lane/base` built from commit `7e13435`, drawn at 1.55:1 so that the
+top keeps a spine of 70.2 um and about 1.34:1, was built to GDS and signs
+off (**SIGNOFF PASS**, 28 checks: setup +24.5 ps at SS, hold +9.6 ps at
+FF, IR drop 0.73%, clock slew 25.6 ps). The top of the present RTL,
+`harq_top/base` on that lane's views, was started again on 12-26 and had
+reached global route when this round ended, so the top has no sign-off
+run on the present RTL, and the top's layout figures below are still those
+of release 1.0, built from the RTL before these mends. The top of the RTL
+before the packer's last mend was routed earlier on 12-26 and missed setup
+by 33.0 ps, two data slews and the port skew of `clk` in a partial
+sign-off run (run record "The top of the present RTL routed, and its clock
+nets repaired after the route").
 
 Release 1.0 is the tag `v1.0` (run record "Release 1.0"), built by `make`
 from a clean checkout on 12-24:
@@ -60,34 +62,34 @@ The top's rows of layout figures give release 1.0, whose RTL is that of
 commit `8fe9c63`, before the mends of 12-25, because the top of the present
 RTL has not been routed. The lane's rows give both: release 1.0's lane
 (`harq_lane/base` of 12-23) and the lane of the present RTL
-(`harq_lane/base` built from commit `fecaca7`, named "present RTL" below).
+(`harq_lane/base` built from commit `7e13435`, named "present RTL" below).
 Throughput, latency, coverage and mutants are of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +20.6 ps extracted on the present RTL; release 1.0 +14.5 ps (`r7`: +13.8 ps) | harq_lane/base of `fecaca7` and of 12-23, sign-off |
+| Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +24.5 ps extracted on the present RTL (the lane of commit `fecaca7` before the packer's last mend: +20.6 ps); release 1.0 +14.5 ps (`r7`: +13.8 ps) | harq_lane/base of `7e13435` and of 12-23, sign-off |
 | Core clock, top | 909 ps | met: +28.9 ps at SS, extracted (`r9`: +6.3 ps) | harq_top/base of 12-24, sign-off |
-| Hold at FF and SS, lane | met | met: +5.4 ps at FF, +21.3 ps at SS on the present RTL; release 1.0 +9.9 ps and +22.8 ps | harq_lane/base of `fecaca7` and of 12-23, sign-off |
+| Hold at FF and SS, lane | met | met: +9.6 ps at FF, +25.1 ps at SS on the present RTL; release 1.0 +9.9 ps and +22.8 ps | harq_lane/base of `7e13435` and of 12-23, sign-off |
 | Hold, top | met | met: +0.1 ps at FF (an SRAM address pin of the pool that no stage mended), +16.2 ps at TT, +26.8 ps at SS; the first final stage of the same run left -13.0 ps at FF (`r9`: -14.6 ps) | harq_top/base of 12-24, sign-off |
-| Slew, capacitance | within the limits | lane: met at every corner, clock slew 17.4 ps on the present RTL (release 1.0: 23.5 ps); top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off |
-| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,029 synthesized and 79,149 placed and routed on the present RTL; release 1.0 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of `fecaca7` and of 12-23 |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 25.6 ps on the present RTL (release 1.0: 23.5 ps); top: met at every corner (worst 0.282 ns at SS against 0.32 ns), clock slew missed, 128.69 ps at TT against 60 ps on 62 of 6,810 clock pins of the crossbar's gated clocks (`r9`: 113.8 ps on 29, `r8`: 57.2 ps) | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24, sign-off |
+| Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,189 synthesized and 79,276 placed and routed on the present RTL; release 1.0 73,479 in the scan netlist, 79,916 placed and routed | harq_lane/base of `7e13435` and of 12-23 |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 31,281 without buffers and ties (34,548 synthesized), 39,232 placed and routed (`r9`: 44,104) | harq_top/r9 (synthesis, the same netlist since), harq_top/base of 12-24 |
-| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 197.64 x 127.98 um (25,294 um2) on the present RTL, 194.832 x 130.68 um (25,460.6 um2) in release 1.0; top 430.488 x 332.64 um (143,197.5 um2) in release 1.0, and 437.292 x 327.24 um (143,100 um2) in the present plan: met | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off goals; plan: harq_top/plan70 |
-| Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | present RTL: lane core 1.55:1, 3.3% off (met), drawn so that the top keeps a spine of 70.2 um; top core 1.337:1, 4.5% off (met in the plan; the top of the present RTL is not routed). Release 1.0: lane 1.49:1 (met), top 1.29:1, 7.9% off (missed). A 62.64 um spine that gave 1.36:1 on the narrower lane overflowed in global route | harq_lane/base of `fecaca7`, harq_top/plan70 (floorplan); release 1.0: harq_lane/base and harq_top/base of 12-24 |
-| SLVT share | at most 25% | lane 19.3% (present RTL; release 1.0 19.7%), top 4.1% | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.61% (present RTL; release 1.0 0.85%); top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, sign-off |
-| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of `fecaca7`, and of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
-| RTL proof | netlist equal to the RTL | lane: passed (present RTL and release 1.0); top: passed (release 1.0) | sign-off runs (harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24) |
+| Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 197.64 x 127.98 um (25,294 um2) on the present RTL, 194.832 x 130.68 um (25,460.6 um2) in release 1.0; top 430.488 x 332.64 um (143,197.5 um2) in release 1.0, and 437.292 x 327.24 um (143,100 um2) in the present plan: met | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24, sign-off goals; plan: harq_top/plan70 |
+| Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | present RTL: lane core 1.55:1, 3.3% off (met), drawn so that the top keeps a spine of 70.2 um; top core 1.337:1, 4.5% off (met in the plan; the top of the present RTL is not routed). Release 1.0: lane 1.49:1 (met), top 1.29:1, 7.9% off (missed). A 62.64 um spine that gave 1.36:1 on the narrower lane overflowed in global route | harq_lane/base of `7e13435`, harq_top/plan70 (floorplan); release 1.0: harq_lane/base and harq_top/base of 12-24 |
+| SLVT share | at most 25% | lane 19.2% (present RTL; release 1.0 19.7%), top 4.1% | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.73% (present RTL; release 1.0 0.85%); top 1.84% (VDD), 1.31% (VSS) with the lanes loaded | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed (`harq_lane/base` of `7e13435`, and of 12-23); top: 0 router markers, 0 deck violations (258 rules), 0 shorts, 0 opens, LVS by tracing passed (`harq_top/base` of 12-24) | sign-off runs |
+| RTL proof | netlist equal to the RTL | lane: passed (present RTL and release 1.0); top: passed (release 1.0) | sign-off runs (harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24) |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, commit `b5e70bf` |
 | Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 56,288 beats, isolated and back-to-back codeblocks of 1 to 70 groups, and growing combines and new data over stored copies back to back with lane 0's own list and the pool run out (before the page mends of the packer and the pool: 10 of 9 at the run's first miss, up to 13 with every miss let through; before those of 12-25: 11 of 9). Seeds 1 to 60 of the same run: at most 8. Groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, commit `b5e70bf` |
 | First combined beat | at most 16 core cycles after its header | met: 14 of 16, also over seeds 1 to 60 (before the mends of 12-25: 17 of 16, a 4-group combine behind a 3-group one; before the page mends, seed 2 of the new cases: 17) | testbench run latency, commit `b5e70bf` |
 | Coverage | 90% of lines and branches | top 99.47% and 99.27%, lane 99.00% and 98.65% (before the overflow run's cases of an empty pool grant and a head page due right after the last own page: top 99.09% and 98.78%, lane 98.30% and 97.75%). Three packer branches stay unreached: the step that goes on when no word is due at a page need with nothing possible, and the hold-off after an empty grant from a lane's own list; the design review, Unreached branches, argues why no port sequence reaches them | `signoff run --only lock,design,bench,coverage,mutants`, commit `dfaa4b4` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, lane 29 and 17 (seed 0); every survivor is traced in the design review's table as unobservable at the ports | `signoff run --only lock,design,bench,coverage,mutants`, commits `b5e70bf` and `dfaa4b4` |
-| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,750 flops on the present RTL (release 1.0: 6,748), each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
-| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 221.2 to 253.3 ps at SS, 22.2 ps off the mean of 231.1 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
-| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 5 endpoints beyond 45.45 ps, mean 6.4 ps on the present RTL (missed; the lane of 12-25 before it: 5, release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of `fecaca7` and of 12-23, harq_top/base of 12-24 |
+| Scan chains | at most 1,000 flops each, balanced, `ldpc_clk` on a chain of its own | met: lane 8 chains, 6,750 flops on the present RTL (release 1.0: 6,748), each shifting its pattern after exactly its length; top 7 core chains of 914 to 919 flops and the `ldpc_clk` chain of 364 | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24, floorplan check, scan shift |
+| Clock tree | register clock pins within 5% of the period of their mean | lane: met, registers 205.0 to 248.4 ps at SS, 27.4 ps off the mean of 232.4 ps at worst on the present RTL (release 1.0: 222.6 to 251.8 ps, 18.0 ps off); top: missed, registers 405.8 to 488.6 ps at SS, 477 of 6,442 more than 45.5 ps off the mean of 432.0 ps, worst 56.6 ps (`r9`: 374.2 to 520.0 ps, 97.4 ps off) | clock tree check, harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24 |
+| RC correlation | 1,000 worst endpoints within 5% of the period | lane: 38 endpoints beyond 45.45 ps, mean 10.5 ps, deviation 14.5 ps on the present RTL (missed; the lane of commit `fecaca7` before it: 5, release 1.0: 19, `r7`: 6, `r6` with the fit: 0); top: 29 beyond, mean 5.0 ps, deviation 18.7 ps (missed; `r9`: 48, `r8` before the fit: 393) | harq_lane/base of `7e13435` and of 12-23, harq_top/base of 12-24 |
 | Flat timing | met across the hierarchy | missed: setup -6.4 ps at SS on 10 endpoints from the pool into lane 2 (TNS -45.1 ps; `r9`: -20.8 ps on 9, `r8`: -59.3 ps on 39); hold met, +22.8 ps at SS, +28.2 ps at FF across the boundary | harq_top/base of 12-24 with harq_lane/base of 12-24 |
-| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +61.0 against 95 ps, tree and hold repair +34.3 against 40 ps (both missed), global route +27.5 against 20 ps (met) on the present RTL (the lane of 12-25 before it: +66.5, -0.1, +23.9; release 1.0: +59.0, +26.5, +17.4; `r7`: +84.1, +30.9, +19.0); the present top (`harq_top/base`, not routed): placement +105.0 against 105 ps (met), tree and hold repair +6.8 against 80 ps (missed; on the first round's plan +105.3 and +21.9); release 1.0's top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) in release 1.0 | harq_lane/base of `fecaca7`, harq_top/base started on it; harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO), both repeated to the picosecond on 12-24 |
+| Stage margins | each stage leaves its margin (specification, Stage margins) | lane: placement +61.3 against 95 ps, tree and hold repair +15.6 against 40 ps (both missed), global route +30.0 against 20 ps (met) on the present RTL (the lane of commit `fecaca7` before it: +61.0, +34.3, +27.5; release 1.0: +59.0, +26.5, +17.4; `r7`: +84.1, +30.9, +19.0); the present top (`harq_top/base`, not routed): placement +102.6 against 105 ps, tree and hold repair -34.7 against 80 ps, global route +41.8 against 45 ps after 1,566 SLVT swaps (all three missed; on the lane of commit `fecaca7`: +105.0, +6.8 and -34.9); release 1.0's top: placement +105.2 against 105 ps (met), tree and hold repair +18.8 against 80 ps (missed; `r9`: -4.6), global route +45.9 against 45 ps (met) in release 1.0 | harq_lane/base of `7e13435`, harq_top/base started on it; harq_lane/base of 12-23, harq_top/base of 12-23 (before its ECO), both repeated to the picosecond on 12-24 |
 
 ## Use
 
@@ -127,7 +129,7 @@ SLVT step (two route calls after a DRT-1231 retry) and its final stage 5,125 s (
 | Target | What it builds |
 |---|---|
 | `make LEVEL=harq_lane RUN=name route` | the lane through placement, clock tree, hold repair, global and detailed route (`9_route.odb`) |
-| `make LEVEL=... RUN=... eco` | at the top, a clock buffer for each group of slow sinks of every clock net over 50 ps at SS on the route's extraction, those nets routed again (`9_clock.odb`; the lane passes its routed database on); repair on the extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters (a clock buffer on a clock net, a chain at most `eco(repeater_span)` apart on a long net) and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`), and the extracted timing and electrical reports of the final database (`final_worst.rpt`, `final_electrical.rpt`) |
+| `make LEVEL=... RUN=... eco` | at the top, a clock buffer for each group of slow sinks of every clock net over 50 ps at SS on the route's extraction, those nets routed again (`9_clock.odb`; the lane passes its routed database on); repair on the extracted wires, SLVT on failing paths, the changed nets routed again with every other net's wires kept (`10_eco.odb`), SLVT on the paths that the new wires leave short (`10_slvt.odb`), repeaters (a clock buffer on a clock net, a chain at most `eco(repeater_span)` apart on a long net) and delay cells (chained, each endpoint timed again after each cell) on the last misses, a route in a new session of those and of any marker that the ECO's route left, and the extracted timing and electrical reports of that database; the lane's is the final database, DEF and netlist (`final.odb`, `final.def`, `final.v`), and at the top it is `10_fix.odb`, on whose extraction a closing round (`11_close`: SLVT on short paths, then repair and a route of the changed nets only where a miss is left) writes the final ones and their reports |
 | `make LEVEL=... RUN=... gds` | the GDS streamed from the final DEF |
 | `make LEVEL=harq_top RUN=name LANE_RUN=lane eco` | the top with a view of that lane (`VIEW_STAGE=6_place`, `9_route` or `final`, the default); `harq_top/r8` was built and signed off on the views of `harq_lane/r6`'s `final` |
 | `make LEVEL=harq_top RUN=name bumps` | the IR check's feed points from the top's grid |
@@ -232,6 +234,29 @@ pass, and the changes since:
 | `7e13435` | The packer's mark that no page could be had ends with its codeblock and is set only while a codeblock is packed or due, and a header due behind an overflowing codeblock asks for its pool head page at once | the mark outlived the codeblock that set it, so the codeblock behind an overflowed one, or the next one of a lane that had gone idle, overflowed at its first word although pool pages had come back tens of cycles before (design review, M4) |
 
 ## Status
+
+Second round of 12-26 (run record "The no-page mark mended, and both
+levels built again from it"). The packer's mark that no page could be had
+outlived its codeblock, so a codeblock behind an overflowed one, or the
+next one of a lane that had gone idle, overflowed although pool pages had
+come back (design review, M4). The mark now ends with its codeblock, and a
+header due behind an overflow asks for its head page at once (commit
+`7e13435`). The specification's pool answer times under contention now read as in
+its Top units. The overflow run got the three cases, which fail before the
+mend; both benches pass, the latency run still gives 6 and 14 core
+cycles, and coverage and mutants are unchanged. The page model has the
+mended rule and a check that fails on the old one. The lane was built
+again from synthesis and signs off (**SIGNOFF PASS**, 28 checks, recorded
+in `runs/signoff.csv`); its own scan, layout and clock tree checks pass,
+and RC correlation fails with 38 endpoints. The final stage now puts a
+clock buffer on a clock net and chains of repeaters on long nets, and at
+the top a closing round follows it, both tried on the earlier top's
+database (scratch runs `harq_top/cr2` and `cr3`: -54.86 ps after the final
+stage, -24.11 ps after the closing round). The top was started again on
+the new lane's views; its global route needed M6 to keep no tracks free
+(4 overflowed cells at the east edge of pool bank 2) and then gave +41.8 ps
+and hold +9.0 ps on its estimate, where the top on the earlier lane had
+-34.9 ps. Its detailed route was running when this round ended.
 
 Round of 12-26 (run record "The top of the present RTL routed, and its
 clock nets repaired after the route"). The top of the present RTL,
