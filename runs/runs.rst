@@ -687,8 +687,8 @@ macros.
      - +9.76
      - 4
      - not routed
-     - not read
-     - not read
+     - 5,952.0 (after hold repair)
+     - 40,999
    * - harq_top/base, global route again with M6 keeping no tracks free
      - 12-26 12:41
      - global route with no overflow, repair and 1,566 SLVT swaps; detailed route started
