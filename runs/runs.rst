@@ -808,4 +808,8 @@ groups on the south edge.
 built from commit ``fecaca7``: the wider lanes, the spine SRAMs against the spine's north side
 and the top's cells on both sides of them and in the corridor below.
 
+``harq_lane_base_7e13435_final.png`` is the final database of
+``harq_lane/base`` built from commit ``7e13435`` (the packer's last mend),
+drawn with ``PICTURE_STAGE=final`` and renamed in the same way.
+
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
