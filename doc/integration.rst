@@ -416,7 +416,7 @@ back to the value in parentheses.
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``groute(adjustment)``             | global route | share   | M2 0.55, M3 0.45, | M2 0.25, M3 0.25, | share of each layer's tracks kept free             |
 |                                    |              |         | M4 0.3, M5 0.15,  | M4 0.1, M5 0.25,  |                                                    |
-|                                    |              |         | M6 0.15           | M6 0.05, M7 0.25  |                                                    |
+|                                    |              |         | M6 0.15           | M6 0.0, M7 0.25   |                                                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``groute(iterations)``,            | global route | passes, | 50, 0             | 30, 0             | congestion passes at most, overflow allowed        |
 | ``max_overflow``                   |              | cells   |                   |                   |                                                    |
@@ -440,6 +440,13 @@ back to the value in parentheses.
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``eco(repeater)``, ``hold_cell``   | final        | cell    | unset             | BUFx4f, BUFx2     | repeater on a net over a limit, delay cell on a    |
 |                                    |              |         |                   | (RVT)             | hold miss                                          |
++------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
+| ``eco(repeater_span)``             | final        | um      | unset             | 40                | longest step of a repeater chain on a long net;    |
+|                                    |              |         |                   |                   | a clock net takes the clock buffer                 |
++------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
+| ``close(setup_margin)``,           | closing round| ps      | unset             | 25, 5             | paths under this setup slack take SLVT, and        |
+| ``hold_margin``                    | (top)        |         |                   |                   | repair and route follow only on a miss left;       |
+|                                    |              |         |                   |                   | hold repair target of that step                    |
 +------------------------------------+--------------+---------+-------------------+-------------------+----------------------------------------------------+
 | ``eco_fix(hold_target)``,          | final        | ps,     | unset             | 10, 4             | a hold endpoint takes delay cells in a chain,      |
 | ``hold_cells``                     |              | cells   |                   |                   | timed again after each, until it reaches this      |

@@ -751,6 +751,7 @@ Records
    round_1225
    round_1225_pages
    round_1226_top
+   round_1226_m4
 
 Pictures
 --------
