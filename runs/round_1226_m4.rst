@@ -147,5 +147,14 @@ tracks. Over the SRAMs M6 is the only horizontal layer, and it kept 5% of
 its tracks free. With none kept free there, global route left no overflow,
 and after its repair and 1,566 SLVT swaps gave +41.8 ps and hold +8.96 ps
 (margin 45 ps, missed by 3.2 ps), where the top on the earlier lane had
--34.9 ps on one endpoint. Detailed route started at 12:41 and was still
-running when this round was written up.
+-34.9 ps on one endpoint. Detailed route took 5,268 s on 12 threads and
+ended with no router violation (0 after its 13th pass). Extracted::
+
+    route: 0 violations after detailed route
+    worst slack max -71.87
+    worst slack min -69.09
+    tns max -224.86
+
+against -121.06 ps and -127.34 ps on the earlier lane. The paths were not
+read in this round, and the clock repair, ECO, final stage and closing
+round were not run; ``make`` resumes from the saved route database.

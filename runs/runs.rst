@@ -699,6 +699,16 @@ macros.
      - not routed
      - 6,115.3
      - 42,818
+   * - harq_top/base, detailed route of the same run
+     - 12-26 14:03
+     - detailed route (5,268 s), 0 router violations; extracted (route stage's OpenRCX)
+     - -71.87
+     - -0.22
+     - -69.09
+     - 0
+     - 0 router markers
+     - 6,115.3
+     - 42,818
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

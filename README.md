@@ -26,7 +26,7 @@ top keeps a spine of 70.2 um and about 1.34:1, was built to GDS and signs
 off (**SIGNOFF PASS**, 28 checks: setup +24.5 ps at SS, hold +9.6 ps at
 FF, IR drop 0.73%, clock slew 25.6 ps). The top of the present RTL,
 `harq_top/base` on that lane's views, was started again on 12-26 and had
-reached global route when this round ended, so the top has no sign-off
+reached detailed route when this round ended, so the top has no sign-off
 run on the present RTL, and the top's layout figures below are still those
 of release 1.0, built from the RTL before these mends. The top of the RTL
 before the packer's last mend was routed earlier on 12-26 and missed setup
@@ -256,7 +256,10 @@ stage, -24.11 ps after the closing round). The top was started again on
 the new lane's views; its global route needed M6 to keep no tracks free
 (4 overflowed cells at the east edge of pool bank 2) and then gave +41.8 ps
 and hold +9.0 ps on its estimate, where the top on the earlier lane had
--34.9 ps. Its detailed route was running when this round ended.
+-34.9 ps. Its detailed route took 5,268 s and left no router violation;
+extracted, it gives setup -71.87 ps and hold -69.09 ps (the top on the
+earlier lane: -121.06 and -127.34 ps). The clock repair, ECO, final stage
+and closing round were not run in this round.
 
 Round of 12-26 (run record "The top of the present RTL routed, and its
 clock nets repaired after the route"). The top of the present RTL,
