@@ -155,6 +155,11 @@ ended with no router violation (0 after its 13th pass). Extracted::
     worst slack min -69.09
     tns max -224.86
 
-against -121.06 ps and -127.34 ps on the earlier lane. The paths were not
-read in this round, and the clock repair, ECO, final stage and closing
-round were not run; ``make`` resumes from the saved route database.
+against -121.06 ps and -127.34 ps on the earlier lane. From the stage's
+own reports (paths not traced further): setup misses at 8 of the
+crossbar's lane word registers behind ``skid_valid`` (-71.9 ps) and at one
+pool read data bit into lane 1 (-1.9 ps), every other unit +9.6 ps or
+more; the worst hold path runs between two lane word registers
+(``lane_word[78]`` to ``lane_word[73]``), the same gated branch of the
+crossbar. The clock repair, ECO, final stage and closing round were not
+run; ``make`` resumes from the saved route database.
