@@ -709,6 +709,16 @@ macros.
      - 0 router markers
      - 6,115.3
      - 42,818
+   * - harq_top/base, clock repair on the same route
+     - 12-26 15:38
+     - 51 clock buffers on 36 clock nets over 50 ps at SS (3,568 s), 0 router violations; 26 nets still over 50 ps, worst 188.0 ps at the root of the crossbar's field gate 1 branch; extracted
+     - -36.05
+     - -0.18
+     - -42.12
+     - 0
+     - 0 router markers
+     - 6,128.7
+     - 42,869
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
