@@ -9,7 +9,7 @@ checkout"). The lane was built at ``2582712`` and the top up to its ECO at
 the top's last SLVT step and final stage were built again, and the lane's
 final stage at ``cb72d28`` writes a database byte for byte the same as
 its own (run record "Top from a clean checkout", section "Final stage
-again"). The tag ``v1.0`` is on the commit that records these figures.
+again"). Commit ``8fe9c63`` records these figures; this repository has no tag for it.
 
 A whole ``make signoff`` from an empty ``build/`` takes about 4 hours for
 the lane and 8 for the top on this machine, more than one working session,

@@ -772,6 +772,7 @@ Records
    round_1225_pages
    round_1226_top
    round_1226_m4
+   round_1226_close
 
 Pictures
 --------

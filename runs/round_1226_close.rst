@@ -1,0 +1,150 @@
+The top of the present RTL after its route
+==========================================
+
+On the evening of 12-26 ``make LEVEL=harq_top RUN=base LANE_RUN=base gds``
+went on from the saved route database of ``harq_top/base`` (the top of the
+present RTL on ``harq_lane/base`` built from commit ``7e13435``), through
+the clock repair, the ECO, the final stage and the closing round. The
+netlists of the same runs were also given the netlist reset simulation.
+
+Where the routed top loses its hold
+-----------------------------------
+
+The worst hold path of the route's extraction (-69.1 ps at FF) runs
+between two lane word registers of the crossbar, ``lane_word[78]`` to
+``lane_word[73]``, both under the crossbar's field gate 1. Timed in a
+scratch session on the route stage's SPEF, the launch clock reaches its
+register at 264.8 ps and the capture clock at 375.7 ps. The capture's
+last net, ``clknet_3_1_0_u_crossbar/g_fields[1].fields_clk`` (11 sinks),
+gives 251.4 ps of slew and 83.6 ps of wire delay at FF, and the feed of
+the gate itself from ``clkbuf_leaf_2_clk`` 182.5 ps and 54.8 ps.
+
+The route's clock nets are much slower than the tree step counted, and not
+because any clock buffer moved: all 898 clock buffers and gates stand
+where the tree step put them (compared between ``7_cts.odb`` and
+``9_route.odb``). One level net, ``clknet_5_24_0_clk_regs``, from its
+driver at (251.0, 176.6) um to eleven sinks in a column at x = 208 um and
+one at (252.8, 187.7) um, shows the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clknet_5_24_0_clk_regs``, SS
+     - Estimate on the global route database (fitted wire RC)
+     - Route stage's extraction
+   * - Wire capacitance
+     - 16.3 fF
+     - 30.8 fF in all, 11.4 fF of it to ground
+   * - Resistance
+     - about 1.9 kOhm (about 90 um)
+     - 4.1 kOhm over 83 pieces
+   * - Slew at the sinks
+     - 72.6 to 78.3 ps
+     - up to 454.7 ps
+
+The net's sinks stand in the channel between pool banks 0 and 1 (x = 203.5
+to 213.5 um), and its driver in the channel between banks 2 and 3 (x =
+248.9 to 258.9 um); banks 1 and 2 lie between them from y = 154.8 to
+196.8 um. The routed wire (156.3 um: 101.3 um on M5, 33.2 um on M4,
+21.9 um on M6, 90 vias) goes south from the driver, round the banks' south
+end on M4 at y = 145 um, and north again up the west channel on M5. The
+estimate draws the net straight across the two banks, where only M6 runs
+horizontally and the global route keeps none of its tracks free. The tree
+step clustered sinks across the banks, and nothing in it sees that the
+wire must go round. The field gate 1 branch of the crossbar spans banks 2
+and 3 in the same way (its sinks from x = 231 to 287 um).
+
+Netlist reset simulation
+------------------------
+
+``make RUN=base LANE_RUN=base reset-sim-netlist`` on the synthesized
+netlists of ``harq_top/base`` and ``harq_lane/base`` (867 s)::
+
+    reset: four-state run, every flop unknown at power-up: FAIL, 38818 misses
+    in 2048 clk and 2235 ldpc_clk cycles, 198 beats out, 140 s
+    reset: four-state u_lane0.pool_req_valid unknown, first at core cycle 188
+    ...
+    reset: 5 power-up runs, traces of 83 control outputs (256 bits) compared
+    over 2048 clk and 2235 ldpc_clk cycles
+    RESET SIM NETLIST PASS
+
+The five power-up runs (all 0, all 1 and three random states, 33,930
+flops) each send 3,231 beats with no miss. The plain four-state run fails
+from gate pessimism as on the earlier RTL, now from core cycle 188 with
+38,818 misses.
+
+Clock repair
+------------
+
+The clock repair stage found 36 clock nets over 50 ps at SS, the worst
+252.2 ps on ``clknet_3_1_0_u_crossbar/g_fields[1].fields_clk``, and put 51
+clock buffers in (3,568 s on 12 threads, 0 router violations). It left 26
+nets over 50 ps, the worst 188.0 ps at the root of the same gated branch
+(``clknet_0_u_crossbar/g_fields[1].fields_clk``, whose sinks are now four
+of the new buffers up to 45 um from its driver). Setup went from -71.87 ps
+to -36.05 ps and hold from -69.09 ps to -42.12 ps on the stage's
+extraction (42,869 cells, 6,128.7 um2).
+
+ECO
+---
+
+The ECO read the clock repair's extraction: 95 slew and capacitance
+misses, setup -36.05 ps (TNS -177.8 ps) and hold -42.12 ps. Its repair
+found 198 slew misses on its estimate and mended them with 181 buffers and
+47 resized cells; 125 cells went to SLVT (5.5% of the cells), setup repair
+took the last endpoint (lane 2's ``pool_req_ready``) from -14.4 ps to
++15.5 ps, and hold repair put in 698 buffers for 246 endpoints, from
+-79.4 ps at the crossbar's ``lane_word[244]``. In all 881 cells were
+added and 5,483 nets lost their wires (3,640 of them beside new or moved
+cells).
+
+The route refused an access point in its third pass::
+
+    [ERROR DRT-1231] Pin g_channel\[2\].u_input_stage/header_word\[13\]$_DFF_P_/D
+    does not have access point
+    eco: no access point at g_channel\[2\].u_input_stage/header_word\[13\]$_DFF_P_/D,
+    net decision_word\[13\] and 43 nets around its pins routed again
+
+Markers after each pass of the two calls, against the ECO of the top on
+the earlier lane (``harq_top/pre32``), which met no refused pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - First call
+     - Second call
+     - ``harq_top/pre32``
+   * - 0
+     - 19,846
+     - 23,351
+     - 20,347
+   * - 1
+     - 4,038
+     - 7,512
+     - 2,010
+   * - 2
+     - refused pin
+     - 6,401
+     - 1,317
+   * - 3
+     - 
+     - 5,276
+     - 338
+   * - 4
+     - 
+     - 5,013
+     - 204
+   * - 5
+     - 
+     - 4,885
+     - 102
+   * - 6
+     - 
+     - 4,670
+     - 53
+
+After the refused pin the second call's markers fell by 2 to 5% a pass
+instead of by half; most of them were shorts and end-of-line spacing on
+M2 (1,530 shorts and 861 end-of-line keep-outs after pass 4). Why the
+second call converges so much more slowly was not traced.
