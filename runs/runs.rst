@@ -834,4 +834,12 @@ and the top's cells on both sides of them and in the corridor below.
 ``harq_lane/base`` built from commit ``7e13435`` (the packer's last mend),
 drawn with ``PICTURE_STAGE=final`` and renamed in the same way.
 
+``harq_top_base_9_clock.png`` is the top of the present RTL,
+``harq_top/base`` on ``harq_lane/base`` built from commit ``7e13435``,
+after its clock repair stage (``PICTURE_STAGE=9_clock``, 12-26): the four
+lanes 2 x 2 around the spine, the pool and allocator SRAMs in a row in the
+middle of the spine, the top's logic on both sides of them, densest at the
+west end (input stages, descriptor table) and the east end (gather and its
+FIFOs), and ``clk`` entering from the south channel.
+
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.
