@@ -1,7 +1,7 @@
 The top of the present RTL after its route
 ==========================================
 
-On the evening of 12-26 ``make LEVEL=harq_top RUN=base LANE_RUN=base gds``
+From 14:33 on 12-26 ``make LEVEL=harq_top RUN=base LANE_RUN=base gds``
 went on from the saved route database of ``harq_top/base`` (the top of the
 present RTL on ``harq_lane/base`` built from commit ``7e13435``), through
 the clock repair, the ECO, the final stage and the closing round. The
@@ -39,7 +39,7 @@ one at (252.8, 187.7) um, shows the difference:
      - about 1.9 kOhm (about 90 um)
      - 4.1 kOhm over 83 pieces
    * - Slew at the sinks
-     - 72.6 to 78.3 ps
+     - up to 81.3 ps
      - up to 454.7 ps
 
 The net's sinks stand in the channel between pool banks 0 and 1 (x = 203.5
@@ -53,6 +53,42 @@ horizontally and the global route keeps none of its tracks free. The tree
 step clustered sinks across the banks, and nothing in it sees that the
 wire must go round. The field gate 1 branch of the crossbar spans banks 2
 and 3 in the same way (its sinks from x = 231 to 287 um).
+
+The same clock nets on global-route estimates
+---------------------------------------------
+
+In a scratch session on the global route stage's database (``8_grt.odb``,
+SS, fitted wire RC, global route run again on 3 threads in 208 s), the
+slowest sink of every clock net on placement estimates and on global-route
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net, SS
+     - Placement estimate
+     - Global-route estimate
+     - Route stage's extraction
+   * - ``clknet_3_1_0_u_crossbar/g_fields[1].fields_clk``
+     - 35.8 ps
+     - 231.3 ps
+     - 252.2 ps
+   * - ``clknet_5_24_0_clk_regs``
+     - 81.3 ps
+     - 187.4 ps
+     - 454.7 ps
+   * - clock nets over 50 ps
+     - 17
+     - 38
+     - 36
+
+The global route goes round the SRAMs as the detailed route does, so its
+estimate finds the slow clock nets before the detailed route, where the
+placement estimate that the tree step and the global route stage's repair
+read does not (the global route stage's repair_design leaves clock nets
+alone). A clock repair on global-route estimates ahead of the detailed
+route would route those nets once; it was not built in this round, since
+the global route stage's script is shared with the signed-off lane.
 
 Netlist reset simulation
 ------------------------

@@ -250,9 +250,12 @@ Known weaknesses, each also in its run record or the design review:
   SRAMs from a buffer in another: `clknet_5_24_0_clk_regs` runs from the
   channel east of pool bank 2 to the one west of bank 1, and its wire went
   round the banks' south end on M4 (156 um routed where the estimate had
-  about 90), for 454.7 ps of slew at SS against 78 ps estimated. The
+  about 90), for 454.7 ps of slew at SS against 81.3 ps estimated. The
   clock repair stage mends such nets after the route, one buffer a group
-  of slow sinks, and leaves the longest over 50 ps.
+  of slow sinks, and leaves the longest over 50 ps. The global route's
+  estimate already shows them (38 clock nets over 50 ps at SS, against 17
+  on the placement estimate that the tree step reads), but no stage
+  repairs clock nets before the detailed route.
 - The crossbar's field gate 1 clocks lane word registers spread over
   about 60 um of the spine, across pool banks 2 and 3; its branch had the
   top's worst clock slew in release 1.0 and the worst setup and hold paths
