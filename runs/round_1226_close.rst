@@ -86,9 +86,41 @@ The global route goes round the SRAMs as the detailed route does, so its
 estimate finds the slow clock nets before the detailed route, where the
 placement estimate that the tree step and the global route stage's repair
 read does not (the global route stage's repair_design leaves clock nets
-alone). A clock repair on global-route estimates ahead of the detailed
-route would route those nets once; it was not built in this round, since
-the global route stage's script is shared with the signed-off lane.
+alone).
+
+A second scratch session ran the clock repair stage's grouping (its
+procedures and settings, taken from its script) on those global-route
+estimates instead of an extraction, in two rounds, each followed by
+legalisation of the new buffers and a new global route, with nothing else
+repaired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On global-route estimates, SS
+     - Clock buffers
+     - Clock nets over 50 ps
+     - Setup
+   * - ``8_grt.odb`` as saved
+     - 
+     - 38 (worst 231.3 ps)
+     - -5.64 ps
+   * - first round
+     - 54
+     - 25
+     - -40.46 ps
+   * - second round
+     - 79
+     - 18
+     - +19.76 ps
+
+The worst net left in both rounds is the port net ``clk`` itself
+(165.6 ps), which the repair leaves to the port's constraints. Hold and
+the detailed route were not run on it. A clock repair on global-route
+estimates ahead of the detailed route would route those nets once, where
+the present flow routes them, repairs them and routes them again; it was
+not built in this round, since the global route stage's script is shared
+with the signed-off lane, whose stamps it would change.
 
 Netlist reset simulation
 ------------------------
