@@ -114,7 +114,10 @@ repaired:
      - 18
      - +19.76 ps
 
-The worst net left in both rounds is the port net ``clk`` itself
+The global route stage itself had ended at +41.8 ps; why this session,
+with its global route run afresh and one corner loaded, reads -5.64 ps on
+the same database was not traced, so only the differences between the
+rows mean anything. The worst net left in both rounds is the port net ``clk`` itself
 (165.6 ps), which the repair leaves to the port's constraints. Hold and
 the detailed route were not run on it. A clock repair on global-route
 estimates ahead of the detailed route would route those nets once, where
