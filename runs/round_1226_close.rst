@@ -218,4 +218,50 @@ the earlier lane (``harq_top/pre32``), which met no refused pin:
 After the refused pin the second call's markers fell by 2 to 5% a pass
 instead of by half; most of them were shorts and end-of-line spacing on
 M2 (1,530 shorts and 861 end-of-line keep-outs after pass 4). Why the
-second call converges so much more slowly was not traced.
+second call converges so much more slowly was not traced. Passes 7 to 14
+took it from 4,606 to 3,491 markers, and the stage ended after 12,260 s::
+
+    10_eco: 3491 violations after detailed route
+    eco: timing routed
+    worst slack max -332.39
+    worst slack min -22.85
+    eco: 91 slew and capacitance violations routed
+    slvt: 301 cells swapped to SLVT
+    eco: timing after
+    worst slack max -96.32
+    worst slack min -22.85
+    tns max -915.12
+    after ECO: 43750 cells, 6196.7 um2, LVT 35788, RVT 5297, SLVT 2665 (6.1%)
+
+These figures come from an extraction of wires with 3,491 markers in
+them, shorts among them, so they say little about the layout that a clean
+route will give. The worst setup path runs from the crossbar's
+``skid_valid[0]`` to ``lane_word[219]``, and the seven hold misses that
+the final stage found are at pool bank 2's SRAM data and address pins
+(up to -22.9 ps at ``wd_in[50]``).
+
+Final stage
+-----------
+
+The final stage (``10_fix``) started at 18:57 on the ECO's database: 40
+nets over the slew or capacitance limit, 7 hold endpoints under zero and
+the ECO's 3,491 markers. It put 40 chains of repeaters on the long nets
+and 2 or 3 delay cells ahead of each of the 7 SRAM pins (hold +5.7 to
++19.0 ps before the route), and started its route in a new session at
+about 19:10, with 563 nets of neighbouring cells routed again. Its first
+pass left 6,165 markers. The stage was stopped in its second pass at the
+end of the session, so ``10_fix.odb`` was not written; ``make`` starts
+the stage again from the ECO's database.
+
+What the next round has
+-----------------------
+
+The route, clock repair and ECO databases of ``harq_top/base`` are saved
+under ``build/`` and ``make LEVEL=harq_top RUN=base LANE_RUN=base gds``
+goes on from the final stage. The ECO's route is the weak step of this
+run: the clock repair's 51 buffers and the ECO's 881 cells touched 5,483
+nets, and after the refused pin the router did not converge within its
+15 passes. The scratch sessions above point at a different order for a
+new top run: repair the clock nets on global-route estimates before the
+detailed route, so that the ECO has fewer clock-driven hold and slew
+misses to mend.

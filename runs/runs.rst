@@ -719,6 +719,16 @@ macros.
      - 0 router markers
      - 6,128.7
      - 42,869
+   * - harq_top/base, ECO on the clock repair's database
+     - 12-26 18:57
+     - ECO (12,260 s): 181 slew buffers, 47 resized cells, 125 + 301 SLVT swaps, 698 hold buffers; its route met DRT-1231, routed 44 nets around the refused pin again and ended its 15 passes with 3,491 router markers; extracted with the markers in place
+     - -96.32
+     - -0.92
+     - -22.85
+     - 0
+     - 3,491 router markers
+     - 6,196.7
+     - 43,750
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

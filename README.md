@@ -21,10 +21,11 @@ The design is **not signed off**: its lane is, its top is not.
 - Lane: `harq_lane/base` built from commit `7e13435` signs off
   (**SIGNOFF PASS**, 28 checks: setup +24.5 ps at SS, hold +9.6 ps at FF,
   IR drop 0.73%, clock slew 25.6 ps at TT).
-- Top: `harq_top/base` on that lane's views was routed with no router violation; after its
-  clock repair it misses setup by 36.05 ps and hold by 42.12 ps on its own
-  extraction. Its ECO had not finished when this round ended, so it has no
-  final database and no sign-off run.
+- Top: `harq_top/base` on that lane's views was routed with no router
+  violation; after its clock repair it misses setup by 36.05 ps and hold
+  by 42.12 ps on its own extraction. Its ECO left 3,491 router markers,
+  and the final stage that routes them again had not finished when this
+  round ended, so the top has no final database and no sign-off run.
 - Release 1.0 is commit `8fe9c63` (run record "Release 1.0"), whose lane
   signed off and whose top ended SIGNOFF OPEN on the clock slew at TT. Its
   RTL has the seven faults above. The picture of the top above is of that
@@ -36,9 +37,9 @@ See Status, and `signoff/pending` for every open item with its figure.
 
 Every figure is of the present RTL. The lane's are of `harq_lane/base`
 built from commit `7e13435` and its sign-off run; the top's are of
-`harq_top/base` on that lane's views at its last finished stage, the clock repair of 12-26,
-on that stage's own extraction, because the top of the present RTL has no
-sign-off run. Release 1.0's figures are in its run record.
+`harq_top/base` on that lane's views at its clock repair stage of 12-26,
+the last that left no router marker, on that stage's own extraction,
+because the top of the present RTL has no sign-off run. Release 1.0's figures are in its run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,7 +91,7 @@ working session on this machine, so it runs outside CI. On 12-26 the lane
 took 2.6 hours from synthesis to GDS (detailed route 3,963 s on 6
 threads) and its sign-off run 2,540 s at `-j 3`; the top took 2,672 s from synthesis to
 the end of global route, 5,268 s in detailed route and 3,568 s in the
-clock repair on 12 threads, and its ECO had not finished after TBD s. Release 1.0's top
+clock repair on 12 threads, and its ECO 12,260 s. Release 1.0's top
 sign-off run took 2,603 s at `-j 12`. Other targets:
 
 | Target | What it builds |
@@ -211,7 +212,8 @@ table above). Every testbench run passes on both levels (16 on the top,
 seed 0 catches 28 of 30 and 19 of 20 on the top and 29 of 30 and 17 of 20
 on the lane, and every survivor is traced in the design review's table.
 The page model holds the packer's mended no-page rule (8.7 million states).
-The four-state reset simulation of the RTL passes. The synthesized
+The four-state reset simulation of the RTL passes (`make reset-sim`,
+run on 12-26 at commit `b4e27f1`, 34 s). The synthesized
 netlists of `harq_top/base` and `harq_lane/base` pass the netlist reset
 simulation from five power-up states (all 0, all 1, three random seeds;
 867 s, so it runs in `make signoff` and not in CI); their plain
@@ -230,18 +232,22 @@ stage margins.
 
 Top, `harq_top/base` on that lane's views (run records "The no-page mark
 mended, and both levels built again from it" and "The top of the present
-RTL after its route"). Global route needed M6 to keep no tracks free over the pool
-SRAMs and left +41.8 ps and hold +8.96 ps on its estimate; detailed route
+RTL after its route"). Global route needed M6 to keep no tracks free
+over the pool SRAMs and left +41.8 ps and hold +8.96 ps on its estimate; detailed route
 (5,268 s on 12 threads) left no router violation, and setup -71.87 ps and
 hold -69.09 ps extracted. The clock repair stage put 51 clock buffers on
 36 slow clock nets and left setup -36.05 ps and hold -42.12 ps. Its ECO
 repaired the slew misses with 181 buffers and 47 resized cells, swapped
 125 cells to SLVT and put in 698 hold buffers (881 cells in all); its
 route met a pin without access point (DRT-1231), routed 44 nets around
-it again and was still converging (4,670 markers after its seventh pass)
-when this round ended. The final stage, closing round, GDS, sign-off and
-the own checks have not been run on this top; `make LEVEL=harq_top
-RUN=base LANE_RUN=base gds` goes on from its last saved database.
+it again and ended its 15 passes with 3,491 router markers (12,260 s for
+the stage). On that database's extraction setup is -96.32 ps after 301
+SLVT swaps and hold -22.85 ps, figures that the markers make uncertain.
+The final stage put 40 chains of repeaters and 19 delay cells in and was
+in the second pass of its route (6,165 markers after the first) when it
+was stopped at the end of this round. The closing round, GDS, sign-off
+and the own checks have not been run on this top; `make LEVEL=harq_top RUN=base LANE_RUN=base gds` goes on
+from its last saved database.
 
 Known weaknesses, each also in its run record or the design review:
 
