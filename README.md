@@ -213,7 +213,7 @@ seed 0 catches 28 of 30 and 19 of 20 on the top and 29 of 30 and 17 of 20
 on the lane, and every survivor is traced in the design review's table.
 The page model holds the packer's mended no-page rule (8.7 million states).
 The four-state reset simulation of the RTL passes (`make reset-sim`,
-run on 12-26 at commit `b4e27f1`, 34 s). The synthesized
+run on 12-26 at commit `7fb0558`, 34 s). The synthesized
 netlists of `harq_top/base` and `harq_lane/base` pass the netlist reset
 simulation from five power-up states (all 0, all 1, three random seeds;
 867 s, so it runs in `make signoff` and not in CI); their plain
