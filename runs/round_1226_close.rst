@@ -248,20 +248,39 @@ nets over the slew or capacitance limit, 7 hold endpoints under zero and
 the ECO's 3,491 markers. It put 40 chains of repeaters on the long nets
 and 2 or 3 delay cells ahead of each of the 7 SRAM pins (hold +5.7 to
 +19.0 ps before the route), and started its route in a new session at
-about 19:10, with 563 nets of neighbouring cells routed again. Its first
-pass left 6,165 markers. The stage was stopped in its second pass at the
-end of the session, so ``10_fix.odb`` was not written; ``make`` starts
-the stage again from the ECO's database.
+about 19:10, with 563 nets of neighbouring cells routed again. Markers
+after each pass: 6,165, 476, 312, then down to 56, 12, 12 and 1, where
+the route ended (a metal spacing marker on M2 between pool bank 2's edge
+and a net of bank 1). The stage took 4,280 s::
+
+    eco_fix: 1 router violations left, see 10_fix_drc.rpt
+    final: 43839 cells, 6206.2 um2, LVT 35857, RVT 5317, SLVT 2665 (6.1%)
+    eco_fix: timing 10_fix
+    worst slack max -141.49
+    worst slack min -2.91
+    tns max -1245.15
+
+Every failing endpoint is one of 23 crossbar lane word registers behind
+``skid_valid[0]`` (``lane_word[71]`` the worst); every other unit has
++4.0 ps or more. Seven of those registers' data pins are over the slew
+limit of 320 ps at SS, up to 463.7 ps at ``lane_word[82]``. The hold
+misses at the SRAM pins were mended to -2.91 ps.
+
+The closing round then started on that extraction: 7 slew and
+capacitance misses, 57 cells to SLVT for -126.92 ps, and a repair and
+route of the changed nets because misses were left. It was stopped at the
+end of the session, so ``final.odb`` was not written.
 
 What the next round has
 -----------------------
 
-The route, clock repair and ECO databases of ``harq_top/base`` are saved
+The route, clock repair, ECO and final stage databases of ``harq_top/base`` are saved
 under ``build/`` and ``make LEVEL=harq_top RUN=base LANE_RUN=base gds``
-goes on from the final stage. The ECO's route is the weak step of this
+goes on from the closing round. The ECO's route is the weak step of this
 run: the clock repair's 51 buffers and the ECO's 881 cells touched 5,483
 nets, and after the refused pin the router did not converge within its
 15 passes. The scratch sessions above point at a different order for a
 new top run: repair the clock nets on global-route estimates before the
 detailed route, so that the ECO has fewer clock-driven hold and slew
-misses to mend.
+misses to mend. The last misses of this run are local: the fan-out of
+the crossbar's ``skid_valid[0]`` to the lane word registers.

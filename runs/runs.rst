@@ -729,6 +729,16 @@ macros.
      - 3,491 router markers
      - 6,196.7
      - 43,750
+   * - harq_top/base, final stage on the ECO's database
+     - 12-26 20:07
+     - 40 repeater chains, 19 delay cells, the ECO's markers routed again in a new session (4,280 s): 1 router marker left; extracted; the closing round after it was stopped at the session's end
+     - -141.49
+     - -1.25
+     - -2.91
+     - 0
+     - 1 router marker
+     - 6,206.2
+     - 43,839
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI

@@ -21,11 +21,11 @@ The design is **not signed off**: its lane is, its top is not.
 - Lane: `harq_lane/base` built from commit `7e13435` signs off
   (**SIGNOFF PASS**, 28 checks: setup +24.5 ps at SS, hold +9.6 ps at FF,
   IR drop 0.73%, clock slew 25.6 ps at TT).
-- Top: `harq_top/base` on that lane's views was routed with no router
-  violation; after its clock repair it misses setup by 36.05 ps and hold
-  by 42.12 ps on its own extraction. Its ECO left 3,491 router markers,
-  and the final stage that routes them again had not finished when this
-  round ended, so the top has no final database and no sign-off run.
+- Top: `harq_top/base` on that lane's views was routed, and its final
+  stage left 1 router marker and setup -141.49 ps on 23 crossbar lane word
+  registers (hold -2.91 ps) on its own extraction. Its closing round had
+  not finished when this round ended, so the top has no final database
+  and no sign-off run.
 - Release 1.0 is commit `8fe9c63` (run record "Release 1.0"), whose lane
   signed off and whose top ended SIGNOFF OPEN on the clock slew at TT. Its
   RTL has the seven faults above. The picture of the top above is of that
@@ -243,11 +243,17 @@ route met a pin without access point (DRT-1231), routed 44 nets around
 it again and ended its 15 passes with 3,491 router markers (12,260 s for
 the stage). On that database's extraction setup is -96.32 ps after 301
 SLVT swaps and hold -22.85 ps, figures that the markers make uncertain.
-The final stage put 40 chains of repeaters and 19 delay cells in and was
-in the second pass of its route (6,165 markers after the first) when it
-was stopped at the end of this round. The closing round, GDS, sign-off
-and the own checks have not been run on this top; `make LEVEL=harq_top RUN=base LANE_RUN=base gds` goes on
-from its last saved database.
+The final stage put 40 chains of repeaters and 19 delay cells in, and
+its route in a new session took the markers from 6,165 after its first
+pass to 1 (a metal spacing marker on M2 at the edge of pool bank 2; 4,280
+s for the stage). On its extraction setup is -141.49 ps on 23 crossbar
+lane word registers behind `skid_valid[0]`, whose data pins see up to
+463.7 ps of slew against the limit of 320 ps; every other unit has
++4.0 ps or more, and hold is -2.91 ps. The closing round swapped 57 cells to SLVT
+(-126.92 ps) and was repairing when it was stopped at the end of this
+round. The GDS, sign-off and the own checks have not been run on this
+top; `make LEVEL=harq_top RUN=base LANE_RUN=base gds` goes on from the
+final stage's saved database with the closing round.
 
 Known weaknesses, each also in its run record or the design review:
 
