@@ -45,8 +45,8 @@ See Status, and `signoff/pending` for every open item with its figure.
 Every figure is of the present RTL. The lane's are of `harq_lane/base`
 built on 12-27 from commit `40c4c3d` and its sign-off run and own checks;
 the lane built again on 12-27 evening on the flow of commit `4abc8fe`
-repeated every stage figure (+24.70 ps and hold +9.57 ps at the final stage, 79,276 cells), and its own checks were not run
-again. The top's are of `harq_top/base` of 12-27 evening on that lane's
+repeated every stage figure (+24.70 ps and hold +9.57 ps at the final stage, 79,276 cells), and its own checks, run on it on
+12-28, repeated theirs. The top's are of `harq_top/base` of 12-27 evening on that lane's
 views at its last finished stage,
 on estimated wires, because the top of the present RTL has no detailed
 route and no sign-off run. Release 1.0's figures are in its run record.
@@ -237,9 +237,9 @@ on the top and 29 of 30 and 17 of 20 on the lane, and every survivor is
 traced in the design review's table. The page model holds the packer's
 mended no-page rule (8.7 million states). The four-state reset simulation
 of the RTL passes (`make reset-sim`, 32 s). The synthesized netlists of
-`harq_top/base` and `harq_lane/base` of 12-27 pass the netlist reset
+`harq_top/base` and `harq_lane/base` of 12-27 evening pass the netlist reset
 simulation from five power-up states (all 0, all 1, three random seeds;
-1,202 s beside other runs, so it runs in `make signoff` and not in CI);
+1,519 s on 12-28 beside other runs, so it runs in `make signoff` and not in CI);
 their plain four-state run fails from gate pessimism at core cycle 188
 (pending row `reset_sim.netlist`). The netlist runs of the testbench
 (sign-off's gatesim) were not run on the present RTL.
