@@ -869,6 +869,16 @@ macros.
      - not routed
      - 6,156.4
      - 42,866
+   * - harq_top/base of 12-27 evening, detailed route again from its global route stage (12 threads)
+     - 12-28 08:23
+     - detailed route 19,689 s, 15 passes: 22,362 markers after the first, 91 after the last, all in the corridor under pool bank 2; extracted setup -116.43, hold -19.53, TNS -390.91; clock repair started 08:23
+     - -116.43
+     - -0.391
+     - -19.53
+     - 0
+     - 91 router markers
+     - 6,156.4
+     - 42,866
 
 ``harq_top/top2`` and ``harq_lane/lane2`` placed the top and the lane with
 RTL of their timing rework before it was committed. The last row is the CI
@@ -925,6 +935,7 @@ Records
    round_1226_close
    round_1227
    round_1227_grid
+   round_1228_route
 
 Pictures
 --------
@@ -1009,5 +1020,12 @@ and the top's new grid, at the end of its global route stage
 (``PICTURE_STAGE=8_grt``): the lanes, the spine SRAM row against the
 spine's north side, the top's cells densest at the two ends of the spine
 and thinner in the corridor under the pool banks.
+
+``harq_top_base_1228_9_route.png`` is the same top after its detailed
+route of 12-28 (``9_route.odb``, 91 router markers left under pool bank
+2), drawn by ``scripts/picture.tcl`` with ``PICTURE_STAGE=9_route`` and
+shrunk by ``scripts/shrink_png.py`` to a new name: the spine's wires
+between the four lanes, its east-west wires densest along the middle of the
+spine, and the two clock ports' nets from the south edge.
 
 All are drawn by ``make LEVEL=... RUN=... picture`` without the supply nets.

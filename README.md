@@ -32,8 +32,14 @@ The design is **not signed off**: its lane is, its top is not.
   ran through: no overflow in any of its routes, 41 clock buffers split
   off the slow clock nets, setup +46.9 ps (margin 45 ps: met) and hold
   +1.09 ps on the route's estimates, 42,866 cells. Its detailed route
-  was started at 01:45 and had not ended when this was written.
-  It has no detailed route, final database, GDS or sign-off run.
+  (12 threads, from 02:54 on 12-28) converged slowly, mostly on M2:
+  22,362 markers after the first pass, 91 left after the stage's last
+  pass, 19,689 s in all, every one in the corridor under pool bank 2
+  (run record "The top's detailed route on the new grid converges
+  slowly"). Extracted, the routed top reads setup -116.4 ps and hold
+  -19.5 ps, which the clock repair and the ECO stages after it are there
+  to take; the clock repair started at 08:23 on 12-28.
+  It has no final database, GDS or sign-off run.
 - Release 1.0 is commit `8fe9c63` (run record "Release 1.0"), whose lane
   signed off and whose top ended SIGNOFF OPEN on the clock slew at TT. Its
   RTL has the seven faults above.
@@ -47,24 +53,24 @@ built on 12-27 from commit `40c4c3d` and its sign-off run and own checks;
 the lane built again on 12-27 evening on the flow of commit `4abc8fe`
 repeated every stage figure (+24.70 ps and hold +9.57 ps at the final stage, 79,276 cells), and its own checks, run on it on
 12-28, repeated theirs. The top's are of `harq_top/base` of 12-27 evening on that lane's
-views at its last finished stage,
-on estimated wires, because the top of the present RTL has no detailed
-route and no sign-off run. Release 1.0's figures are in its run record.
+views at its last finished stage, the detailed route of 12-28 on
+extracted wires, and before it on estimated wires, because the top of the
+present RTL has no final database and no sign-off run. Release 1.0's figures are in its run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, lane | 909 ps | met: +24.5 ps, extracted | harq_lane/base of 12-27 (`40c4c3d`), sign-off |
-| Core clock, top | 909 ps | not known: +46.9 ps at SS on global-route estimates at the end of the global route stage (stage margin 45 ps met); no detailed route, extraction or sign-off run | harq_top/base of 12-27 evening, global route |
+| Core clock, top | 909 ps | not known: -116.4 ps at SS extracted after the detailed route (9 endpoints into lane 1's pool read data), before the clock repair, ECO and closing stages; +46.9 ps on estimates at the end of the global route stage (stage margin 45 ps met); no sign-off run | harq_top/base of 12-27 evening, detailed route (12-28) |
 | Hold at FF and SS, lane | met | met: +9.6 ps at FF, +25.1 ps at SS | harq_lane/base of 12-27 (`40c4c3d`), sign-off |
-| Hold, top | met | not known: +1.09 ps at the end of the global route stage, on estimates (the hold repair's margin is 10 ps; the SLVT swaps after it took hold down); no detailed route or sign-off run | harq_top/base of 12-27 evening, global route |
-| Slew, capacitance | within the limits | lane: met at every corner, clock slew 25.6 ps at TT; top: not known, no detailed route or sign-off run | harq_lane/base of 12-27 (`40c4c3d`), sign-off |
+| Hold, top | met | not known: -19.5 ps extracted after the detailed route, before the ECO stages that repair hold; +1.09 ps on estimates at the end of the global route stage; no sign-off run | harq_top/base of 12-27 evening, detailed route (12-28) |
+| Slew, capacitance | within the limits | lane: met at every corner, clock slew 25.6 ps at TT; top: not known, no final database or sign-off run | harq_lane/base of 12-27 (`40c4c3d`), sign-off |
 | Lane size | about 73,000 cells (corrected plan; first plan 25,000) | 73,189 synthesized, 79,276 placed and routed | harq_lane/base of 12-27 (`40c4c3d`) |
 | Top own logic | about 31,000 cells (corrected plan; first plan 17,000) | 34,397 without buffers and ties (37,682 standard cells synthesized), 41,565 after the tree and hold repair, 42,866 after global route | harq_top/base of 12-27 evening (synthesis, tree and hold repair, global route) |
 | Outline | lane at most 25,500 um2, top at most 143,200 um2 | lane 197.64 x 127.98 um (25,294 um2), top 437.292 x 327.24 um (143,100 um2): met | harq_lane/base of 12-27 (sign-off goals), harq_top/base of 12-27 evening (floorplan) |
 | Outline ratio | lane about 1.5:1, top about 1.4:1, each within 5% (specification, Floorplan) | lane core 1.55:1, 3.3% off, drawn so that the top keeps a spine of 70.2 um; top core 1.337:1, 4.5% off: met | harq_lane/base of 12-27, harq_top/base of 12-27 evening (floorplan) |
 | SLVT share | at most 25% | lane 19.2%; top 2.9% after global route (the stage's cell count; the layout figures check was not run) | harq_lane/base of 12-27 (layout figures); harq_top/base of 12-27 evening, global route |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.73%; top not run | harq_lane/base of 12-27, sign-off |
-| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed; top: not routed | harq_lane/base of 12-27, sign-off |
+| DRC and LVS | clean | lane: 0 deck violations, 0 router markers, LVS passed; top: 91 router markers left by the detailed route, under pool bank 2, no GDS | harq_lane/base of 12-27, sign-off |
 | RTL proof | netlist equal to the RTL | lane: passed; top: not run | harq_lane/base of 12-27, sign-off |
 | Throughput, workload | at least 30.4 LLRs per core cycle | 30.85 | testbench run workload, RTL of `40c4c3d` with the bench of `7491f6f` (run record "The lane built again on a new machine, and the top started again on a mended crossbar") |
 | Data beat latency | at most 9 core cycles from the port to the output FIFO | met: 6 of 9 core cycles over 56,288 beats, isolated and back-to-back codeblocks of 1 to 70 groups, and growing combines and new data over stored copies back to back with lane 0's own list and the pool run out; seeds 1 to 60 of the same run at commit `b5e70bf`, before the packer's last mend: at most 8. Groups 2 and 3 at their longest coded length have no slack by derivation, and no run reached that case | testbench run latency, RTL of `40c4c3d` with the bench of `7491f6f` (run record "The lane built again on a new machine, and the top started again on a mended crossbar") |
@@ -270,10 +276,12 @@ routes, and the repair after it, which had stopped with EST-0104, now
 starts once an estimate from placement has cleared the marks that the
 split's edits leave in the estimator. The stage ended at +46.9 ps and hold
 +1.09 ps on its estimates with 42,866 cells and 2.9% SLVT. The detailed
-route was started and had not ended when this was written, so the top has
-no routed or final database, GDS, sign-off run or own check on a layout;
-`make LEVEL=harq_top RUN=base LANE_RUN=base gds` goes on from its last
-saved stage.
+route of 12-28 took 19,689 s and left 91 router markers, all in the
+corridor under pool bank 2, and extracted it reads setup -116.4 ps and
+hold -19.5 ps (run record "The top's detailed route on the new grid
+converges slowly"). The top has no final database, GDS, sign-off run or
+own check on a layout; `make LEVEL=harq_top RUN=base LANE_RUN=base gds`
+goes on from its last saved stage.
 
 Known weaknesses, each also in its run record or the design review:
 
@@ -289,8 +297,13 @@ Known weaknesses, each also in its run record or the design review:
   at its bound, so the corridor cannot grow. The top's grid now leaves
   the corridor's worst column 2,132 free horizontal tracks instead of
   2,019 (`make free-tracks`), but M2 still keeps only 0.15 of its tracks
-  free for the detailed router, and whether the top's detailed route
-  converges with that is not known.
+  free for the detailed router, and the top's detailed route with that
+  took about five and a half hours over 15 passes, most markers on M2 (run record
+  "The top's detailed route on the new grid converges slowly"), where
+  the route of 12-26 with M2 keeping 0.25 free took two.
+  Every marker left stands in the corridor under pool bank 2. A scratch
+  global route with M2 keeping 0.25 free on the new grid was still removing
+  overflow after 34 extra passes, where 0.15 needed 15.
 - The top's new grid (M5 pairs 0.6 um apart, via pads on the tracks) was
   run through the kit's deck only on a 15 x 15 um clip of the corridor,
   not on a whole GDS.
