@@ -113,10 +113,10 @@ Global route with M2 keeping 0.25 free on the new grid
 A scratch global route of this top's tree and hold repair stage
 (``7_hold.odb``), with M2 keeping 0.25 of its tracks free and every other
 share as in the top's configuration, ran on 3 threads beside the route from
-07:44. The first route left overflow, and the router was still in its
-extra passes to remove it at pass 34 of 40 at 08:23, where the route with
-M2 keeping 0.15 free had none left after 15. Whether it ends with no
-overflow was not seen. A freer M2 on this grid is therefore no ready cure,
+07:44. The first route left overflow, and after all 40 extra passes
+(2,853 s) 10 overflowed resources were left (``groute: 10 overflow
+left``), where the route with M2 keeping 0.15 free had none left after 15.
+A freer M2 on this grid is therefore no ready cure,
 and the markers' place points again at the corridor under pool bank 2.
 
 The lane's own checks and the netlist reset simulation

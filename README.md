@@ -302,8 +302,8 @@ Known weaknesses, each also in its run record or the design review:
   "The top's detailed route on the new grid converges slowly"), where
   the route of 12-26 with M2 keeping 0.25 free took two.
   Every marker left stands in the corridor under pool bank 2. A scratch
-  global route with M2 keeping 0.25 free on the new grid was still removing
-  overflow after 34 extra passes, where 0.15 needed 15.
+  global route with M2 keeping 0.25 free on the new grid left 10
+  overflowed resources after its 40 extra passes, where 0.15 needed 15.
 - The top's new grid (M5 pairs 0.6 um apart, via pads on the tracks) was
   run through the kit's deck only on a 15 x 15 um clip of the corridor,
   not on a whole GDS.
